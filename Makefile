@@ -143,16 +143,42 @@ CROSSINGS := constraints/crossings.tsv
 
 .PHONY: crossing-check crossing-check-negative
 
+# The pad paths of every I/O-cell register (scripts/pin_paths.py) bound the pin rows: the USB pins with the
+# expectations of the USB pin flow, the SDRAM pins with theirs. The hold limit at the pin is the USB budget's;
+# the SDRAM read data hold is in the SDRAM budget. make crossing-check CROSSING_SEEDS="7 1 2 3" checks
+# several routed seeds.
+TOP_PINS_EXPECT := $(USB_PINS_EXPECT) --hold-pads 'usb_.*' \
+	--expect 'sdram_dq\[([0-9]|[12][0-9]|3[01])\]=output,tristate,input' \
+	--expect 'sdram_(cke|cs_n|ras_n|cas_n|we_n|ba\[[01]\]|address\[([0-9]|1[0-2])\]|dqm\[[0-3]\])=output'
+CROSSING_SEEDS ?= $(SEED)
+
 crossing-check: $(CROSSINGS)
-	python3 scripts/crossing_check.py $(call PNR_DIR,$(SEED))/report.json --log $(call PNR_DIR,$(SEED))/nextpnr.log \
-		--table $(CROSSINGS) | tee $(call PNR_DIR,$(SEED))/crossings.txt; test $${PIPESTATUS[0]} = 0
+	@for seed in $(CROSSING_SEEDS); do \
+		dir=$(call PNR_DIR,$$seed); \
+		test "$$(cat $$dir/nextpnr.status)" = 0 || { echo "seed $$seed: no routed run in $$dir"; exit 1; }; \
+		python3 scripts/pin_paths.py $$dir $(TOP_PINS_EXPECT) --json $$dir/pin_paths.json > $$dir/pin_paths.txt \
+			|| { tail -n 40 $$dir/pin_paths.txt; exit 1; }; \
+		python3 scripts/crossing_check.py $$dir/report.json --log $$dir/nextpnr.log --table $(CROSSINGS) \
+			--pin-paths $$dir/pin_paths.json > $$dir/crossings.txt || { cat $$dir/crossings.txt; exit 1; }; \
+		echo "seed $$seed: $$(tail -n 1 $$dir/pin_paths.txt); $$(tail -n 1 $$dir/crossings.txt)"; \
+	done
 
 # The good case must pass and every bad case must fail for the reason in its name.
+# The I/O-cell form of the good case (tests/cases/crossing_io_case.py) is the good case with pad paths. The good
+# case itself, whose pin registers nextpnr timed, must fail with pad paths given.
+CROSSING_IO := build/crossing/good_io
+
 crossing-check-negative: $(CROSSINGS)
 	python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) > /dev/null
-	python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) \
-		--pin-paths tests/cases/crossing_good.pins > /dev/null
-	@ls tests/cases/crossing_bad_*.json > /dev/null && mkdir -p build/crossing
+	@mkdir -p build/crossing
+	python3 tests/cases/crossing_io_case.py tests/cases/crossing_good $(CROSSING_IO)
+	python3 scripts/crossing_check.py $(CROSSING_IO).json --log $(CROSSING_IO).log --table $(CROSSINGS) \
+		--pin-paths $(CROSSING_IO).pins > /dev/null
+	@python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) \
+		--pin-paths tests/cases/crossing_good.pins > build/crossing/case.txt; status=$$?; \
+	if [ $$status = 1 ] && grep -q "\[not_in_io\]" build/crossing/case.txt; then echo "rejected fabric pin registers (not_in_io)"; \
+	else echo "NOT REJECTED fabric pin registers (status $$status, expected [not_in_io])"; exit 1; fi
+	@ls tests/cases/crossing_bad_*.json > /dev/null
 	@for report in tests/cases/crossing_bad_*.json; do \
 		case=$${report%.json}; reason=$${case#tests/cases/crossing_bad_}; \
 		python3 scripts/crossing_check.py $$report --log $$case.log --table $(CROSSINGS) > build/crossing/case.txt; \
@@ -163,7 +189,7 @@ crossing-check-negative: $(CROSSINGS)
 	@ls tests/cases/crossing_bad_pin_*.pins > /dev/null
 	@for pins in tests/cases/crossing_bad_pin_*.pins; do \
 		reason=$${pins#tests/cases/crossing_bad_pin_}; reason=$${reason%.pins}; \
-		python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) \
+		python3 scripts/crossing_check.py $(CROSSING_IO).json --log $(CROSSING_IO).log --table $(CROSSINGS) \
 			--pin-paths $$pins > build/crossing/case.txt; \
 		status=$$?; \
 		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/crossing/case.txt; then echo "rejected $$pins ($$reason)"; \

@@ -453,8 +453,9 @@ The bounds follow three rules.
      - 16.667
      - 1.95
    * - bridge, core
-     - request toggle with held address and data (``register_crossing``),
-       reset request hold and done (``reset_request``), core reset
+     - request toggle with held address and data (``register_crossing``)
+       into the register block, the trace registers and the history word
+       hold, reset request hold and done (``reset_request``), core reset
        synchronizers
      - 16.667
      - 3.99
@@ -508,10 +509,22 @@ The bounds follow three rules.
      - 4.627
      - not built then
 
-Each clock pair is held to the tightest bound among its rows, because
-nextpnr reports only the worst path of a pair. In the early run the check
-fails on one pair, the USB input path described above, and passes
-the other twelve::
+Nextpnr reports only the worst path of a clock pair, so that path is held
+to the tightest bound among the pair's rows. The pin rows take part in that
+only when their registers sit in the fabric. With the pad paths of the
+I/O-cell registers given (``scripts/pin_paths.py``, which ``make
+crossing-check`` runs first and which fails if an expected register is not
+in its I/O cell), the pin rows are bounded by those pad paths, because
+nextpnr times no path between a pad and its IOLOGIC register. The worst
+reported path is then held to the tightest bound of the pair's other rows,
+and a reported path or endpoint that only a pin row names fails as a pin
+register outside its I/O cell (``not_in_io``). The hold limit at the pin of
+``scripts/pin_paths.py`` is applied to the USB inputs only, since the SDRAM
+read data hold is in the SDRAM budget above.
+
+In the early run, with the USB registers still in the fabric, the check
+fails on one pair, the USB input path described above, and passes the other
+twelve::
 
    <async>                usb_clock                10.33   9.490   -0.84  pin input, OVER BOUND
    crossing_check: [over_bound] <async> -> usb_clock: 10.33 ns over the 9.490 ns bound (pin input,
@@ -524,9 +537,11 @@ register, the routing, the 2.193 ns output buffer and 0.3 ns of board, so the
 routed part may take 4.627 ns. Read data must reach the input register before
 the edge at 20 ns, after 8.99 ns to the SDRAM clock edge, 5.4 ns tAC, 0.3 ns of
 board and 0.97 ns of input buffer, so the routed part may take 4.340 ns. In the
-I/O cells both paths are fixed and far shorter. Because the reset pin into the
-SDRAM domain's reset synchronizer shares the clock pair with the read data,
-that path is held to 4.340 ns as well.
+I/O cells both paths are fixed and far shorter. The reset pin into the SDRAM
+domain's reset synchronizer shares the clock pair with the read data. With
+the read data in I/O-cell registers, that path is held to the reset
+synchronizer's 10.000 ns, and the bridge reset synchronizer's path to
+16.667 ns instead of the USB input's 7.642 ns.
 
 The trace and readout FIFOs follow the Gray pointer rule with the SDRAM
 period as the shorter one (10 ns), also for the pointers that cross into the
@@ -555,10 +570,12 @@ must stay apart from the trace copy of the slot, so it loads every cycle.
 What nextpnr does not check
 ---------------------------
 
-* Nextpnr-ecp5 has no hold analysis. ``make pnr`` prints an estimate, the
-  earliest same-clock arrival at a flop input less the flop hold time, with
-  no clock skew. In the early run the smallest estimate was 0.400 ns on the
-  core clock (early run).
+* Nextpnr-ecp5 0.11.1 checks hold after routing on paths within one clock,
+  and logs nothing when it finds no violation. ``make pnr`` fails on a
+  logged violation or on a log that cannot show that the check ran, and
+  works out the hold slack from the report and the routed clock-pin delays
+  (runs/hold_check.rst). A clock made in fabric is outside that check; the
+  design has none.
 * There is no maximum delay or false path constraint for paths between
   clocks. Nextpnr reports their worst delays and does not act on them, so
   the router is free to make them long. The routed delays are checked after

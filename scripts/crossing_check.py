@@ -57,6 +57,16 @@ def rows_for_endpoint(rows, pair, cell):
     return [row for row in rows_for(rows, pair) if row["endpoint"].search(cell)]
 
 
+# Pad paths of I/O-cell registers. nextpnr does not time a path between a pad and its IOLOGIC register, so
+# with the pad paths given (pin_paths.py, which also checks that every expected register sits in its I/O
+# cell), these rows are bounded by the pad paths alone, and no path that nextpnr reports can belong to them.
+PIN_STRUCTURES = ("pin input", "pin output")
+
+
+def is_pin_row(row):
+    return row["structure"] in PIN_STRUCTURES
+
+
 # routed crossings from the log
 # nextpnr prints the Max delay block twice, after placement and after routing. Only the block after
 # "Routing complete." describes the routed design.
@@ -216,6 +226,8 @@ def check(report_path, log_path, rows, out, pin_paths_path=None):
     # of the pair.
     print(f"{'source':<22} {'destination':<22} {'routed':>7} {'bound':>7} {'margin':>7}  structure at worst "
           f"endpoint, result", file=out)
+    # With pad paths given, the pin rows are left out of that bound: their registers are in I/O cells, which
+    # nextpnr does not time, and a reported path that ends at a pin row's endpoint alone fails.
     for pair in sorted(worst):
         path = worst[pair]
         matching = rows_for(rows, pair)
@@ -224,7 +236,8 @@ def check(report_path, log_path, rows, out, pin_paths_path=None):
                                          f"{path['endpoint']}) is not in the crossing table"))
             print(f"{pair[0]:<22} {pair[1]:<22} {path['delay']:7.2f} {'-':>7} {'-':>7}  UNLISTED", file=out)
             continue
-        bound = min(row["bound"] for row in matching)
+        timed = [row for row in matching if not (pin_paths_path and is_pin_row(row))]
+        bound = min(row["bound"] for row in (timed or matching))
         owners = rows_for_endpoint(rows, pair, path["endpoint"])
         structure = owners[0]["structure"] if owners else "no listed structure"
         result = []
@@ -232,6 +245,11 @@ def check(report_path, log_path, rows, out, pin_paths_path=None):
             result.append("UNLISTED ENDPOINT")
             failures.append(("endpoint", f"{pair[0]} -> {pair[1]}: worst path ends at {path['endpoint']}, "
                                          f"which no row of the pair names"))
+        elif pin_paths_path and all(is_pin_row(row) for row in owners):
+            result.append("PIN REGISTER OUTSIDE I/O CELL")
+            failures.append(("not_in_io", f"{pair[0]} -> {pair[1]}: nextpnr timed the worst path to "
+                                          f"{path['endpoint']}, a pin row's endpoint, so its register is not in "
+                                          f"the I/O cell"))
         if path["delay"] > bound:
             result.append("OVER BOUND")
             failures.append(("over_bound", f"{pair[0]} -> {pair[1]}: {path['delay']:.2f} ns over the "
@@ -254,6 +272,10 @@ def check(report_path, log_path, rows, out, pin_paths_path=None):
         if not owners:
             failures.append(("endpoint", f"{pair[0]} -> {pair[1]} reaches {cell}.{port}, which no row of the "
                                          f"pair names"))
+            continue
+        if pin_paths_path and all(is_pin_row(row) for row in owners):
+            failures.append(("not_in_io", f"{pair[0]} -> {pair[1]} reaches {cell}.{port}, a pin row's endpoint "
+                                          f"that nextpnr timed, so its register is not in the I/O cell"))
             continue
         row = min(owners, key=lambda candidate: candidate["bound"])
         per_row[row["line"]][0] += 1

@@ -95,8 +95,11 @@ def clock_arrival(pin_nets, cell_clocks, cells, database, iologic):
             raise ValueError(f"no net into global buffer {driver['cell']}")
         steps.insert(0, ("route to the global buffer", user["delay"]))
         driver = pin_nets[feed]["driver"]
+    # A PLL output has no pad: the arrival starts at the PLL, and its phase to the board is the budget's.
+    if driver is not None and driver["type"] == "EHXPLLL":
+        return clock_name(net), f"PLL {driver['port']}", steps
     if driver is None or driver["type"] != "TRELLIS_IO":
-        raise ValueError(f"clock {net} of {iologic} does not come from a pad")
+        raise ValueError(f"clock {net} of {iologic} does not come from a pad or a PLL")
     io_type = cells[driver["cell"]]["attributes"].get("IO_TYPE", "")
     steps.insert(0, ("pad buffer", database.path(f"PIO:IOTYPE={io_type}", "PAD", "PADDI")[1]))
     return clock_name(net), pad_of(pin_nets, driver["cell"]), steps
@@ -187,9 +190,10 @@ def check_taps(rows, pads, expectations):
     return failures
 
 
-def check_hold(rows, limit):
+def check_hold(rows, limit, pads_pattern=None):
     return [f"{row['pad']}: hold at the pin {row['hold_at_pin']:.3f} ns is above the {limit:.3f} ns limit"
-            for row in rows if row["pad"] is not None and row["kind"] == "input" and row["hold_at_pin"] > limit + SAME_NS]
+            for row in rows if row["pad"] is not None and row["kind"] == "input" and row["hold_at_pin"] > limit + SAME_NS
+            and (pads_pattern is None or re.fullmatch(pads_pattern, row["pad"]))]
 
 
 def check_expected(rows, pads, expectations):
@@ -244,6 +248,8 @@ def main():
     parser.add_argument("--tap-delay", type=float, metavar="NS", help="delay of one input delay tap")
     parser.add_argument("--hold-limit", type=float, metavar="NS",
                         help="largest hold time at the pin that an input register may need, clock tree excluded")
+    parser.add_argument("--hold-pads", metavar="PATTERN",
+                        help="apply --hold-limit only to the input pads matching PATTERN (default: every input)")
     parser.add_argument("--json", help="write the pad paths of the first run for crossing_check.py --pin-paths")
     parser.add_argument("--speed", default="8")
     args = parser.parse_args()
@@ -281,7 +287,7 @@ def main():
         failures.extend(f"{run}: {failure}" for failure in check_expected(rows, pads, expectations))
         failures.extend(f"{run}: {failure}" for failure in check_taps(rows, pads, tap_expectations))
         if args.hold_limit is not None:
-            failures.extend(f"{run}: {failure}" for failure in check_hold(rows, args.hold_limit))
+            failures.extend(f"{run}: {failure}" for failure in check_hold(rows, args.hold_limit, args.hold_pads))
 
     # The I/O-cell part of every pad path must be the same on every seed. The clock reaches the global
     # buffer through general routing, which can change from seed to seed, so it is only reported.

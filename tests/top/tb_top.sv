@@ -1203,6 +1203,7 @@ module tb_top;
   endtask
 
 `include "trace_checks.svh"
+`include "held_checks.svh"
 
   // Scenario
   initial begin
