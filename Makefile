@@ -223,9 +223,9 @@ ci:
 # full-size runs of a release, outside CI
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory -k pnr-seeds crossing-check bitstream utilization usb-pins sim-long sim-netlist \
+	$(MAKE) --no-print-directory -k pnr-seeds crossing-check CROSSING_SEEDS="$(SEED) $(OTHER_SEEDS)" bitstream utilization usb-pins sim-long sim-netlist \
 		sim-icarus coverage model trace-long-lane trace-long-event usb-readout-rate sdram-fill \
-		sim-marker-negative sim-map-negative sim-sync-negative unit-sdram_cases-planted unit-sdram_controller-planted
+		sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative unit-sdram_cases-planted unit-sdram_controller-planted
 
 clean:
 	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci

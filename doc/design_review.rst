@@ -10,7 +10,8 @@ receive path, the bridge and the flow as built gave H1, S5, U1 to U3, W1
 and W2. Trace
 capture, the SDRAM controller, the readout path and their resets were
 reviewed again once they were built (T1 to T18), and the top-level,
-netlist and full-length runs found T19 to T22. Each row gives the
+netlist and full-length runs found T19 to T22, and the routed crossing check
+T23 and T24. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Case files are in ``tests/cases/`` and unit tests in
 ``tests/unit/``. The top-level reset cases of ``tests/top/scenarios.txt`` run
@@ -474,6 +475,34 @@ models are run by ``make model``.
      - minor
      - The wait is 20,016 cycles.
      - ``make sim-netlist`` (the SDRAM model's power-up check)
+   * - T23
+     - The first routed run with trace capture: the crossing table named no
+       row for the bridge's held address, data and direction caught by the
+       trace registers and the history word hold in the core domain (87
+       endpoints), and no check showed that the bridge keeps those fields
+       still while a request is out, which every held-data row of the table
+       relies on.
+     - minor
+     - A row for those endpoints, with the same bound as the register
+       block's. The testbench checks on every bridge edge that the core and
+       SDRAM crossings' fields stay as they were at the toggle until the
+       echo.
+     - ``make crossing-check`` on the routed seeds, ``make sim`` (held-field
+       check), ``make sim-held-negative``
+   * - T24
+     - In the same run the check held the board reset pin's path into the
+       SDRAM reset synchronizer (9.39 ns) to the 4.340 ns of the SDRAM read
+       data, and its path into the bridge's to the USB inputs' 7.642 ns,
+       because nextpnr reports one worst path per clock pair. With every pin
+       register in its I/O cell, nextpnr reports no pin path at all, so the
+       two pin output rows had no clock pair in the report.
+     - minor
+     - ``make crossing-check`` works out the pad path of every USB and SDRAM
+       I/O-cell register and bounds the pin rows by those. The worst
+       reported path is held to the pair's other rows, and a reported path
+       to a pin row's endpoint fails as a register outside its I/O cell.
+     - ``make crossing-check``, ``make crossing-check-negative`` (good
+       I/O-cell case, ``not_in_io``)
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

@@ -13,6 +13,7 @@ LANE_RATE_GBPS = 3 * 67 * 7.5e6 / 1e9
 EFFICIENCY_TARGET = 0.70
 USB_BOUND_MBPS = 60.0
 LIVE_SLOTS = 204_800
+HISTORY_SLOTS = 1_024
 USB_BLOCK_BYTES = 4 * 65_536
 
 NUMBER = r"([0-9]+(?:\.[0-9]+)?)"
@@ -21,6 +22,7 @@ PATTERNS = {
         r"live capture of " + NUMBER + r" ms, live stream " + NUMBER + r" Gb/s, SDRAM writes " + NUMBER +
         r" Gb/s, write efficiency " + NUMBER + r" \(WRITE_WORDS ([0-9]+) / WRITE_CYCLES ([0-9]+)\)"),
     "words": re.compile(r"capture 1: ([0-9]+) history and ([0-9]+) live words, ([0-9]+) live slots, ([0-9]+) dropped$"),
+    "slots": re.compile(r"capture 1: ([0-9]+) history slots, ([0-9]+) sync words among the live words$"),
     "bench_read": re.compile(
         r"bench count at the WRITE_CYCLES read: ([0-9]+) words written in ([0-9]+) cycles with writes due or "
         r"running, efficiency " + NUMBER + r" \(([0-9]+) SDRAM cycles in all, " + NUMBER + r"\)$"),
@@ -36,6 +38,7 @@ PATTERNS = {
 PREFIXES = {
     "capture": "live capture of",
     "words": "capture 1: ",
+    "slots": "history slots,",
     "bench_read": "bench count at the WRITE_CYCLES read",
     "bench_live": "bench count of the live region",
     "usb": "USB block read of",
@@ -57,7 +60,8 @@ def read(path):
                 if match:
                     found[key].append(match.groups())
                 elif PREFIXES.get(key) and PREFIXES[key] in body:
-                    if key == "words" and not re.search(r"capture 1: [0-9]+ history", body):
+                    if key == "words" and (not re.search(r"capture 1: [0-9]+ history", body)
+                                           or PATTERNS["slots"].search(body)):
                         continue
                     raise FigureError(f"unparsed line: {text}")
     return found
@@ -99,6 +103,7 @@ def main():
         bench_words, bench_cycles, bench_efficiency, all_cycles, all_efficiency = one(
             found, "bench_read", "bench count at the WRITE_CYCLES read")
         live_words, first_us, last_us, capture_rate = one(found, "bench_live", "bench count of the live region")
+        history_slots, sync_words = (int(value) for value in one(found, "slots", "history slots"))
         mode = one(found, "checked", "trace check summary")
         print(f"{kind} run {path}")
         print(f"  live slots {int(slots):,}, live words {live:,}, history words {history:,}, dropped {dropped}")
@@ -111,6 +116,9 @@ def main():
         print(f"  write efficiency, bench count: {float(bench_efficiency):.4f} ({bench_words} words in "
               f"{bench_cycles} cycles), {float(all_efficiency):.4f} of all {all_cycles} cycles")
         print(f"  trace check: {mode[0]} mode, {mode[1].strip()} {mode[2]} dropped")
+        print(f"  history slots drained {history_slots:,}, sync words among the live words {sync_words:,}")
+        if history_slots != HISTORY_SLOTS:
+            failures.append(f"{history_slots} history slots drained, expected {HISTORY_SLOTS}")
         if dropped != 0 or int(mode[2]) != 0:
             failures.append(f"the capture dropped ({dropped} in TRACE_DROPPED, {mode[2]} in the trace)")
         if kind != "usb" and slots < LIVE_SLOTS:
