@@ -1409,9 +1409,9 @@ returned, about 37 columns.
 
 The top-level testbench measures the relock of the RTL in far-end column
 times, from the clock's return until every lane of that side is joined again.
-The figures below come from ``make sim`` at a106e25 and ``make sim-long`` at
-f12c0c8, which have the same RTL, and where every scenario of the receive
-path passed.
+The figures below come from ``make sim`` and ``make sim-long`` at 21d4d7b,
+where every scenario passed. They are the same as in the earlier runs at
+a106e25 and f12c0c8.
 
 .. list-table::
    :header-rows: 1
@@ -1456,13 +1456,25 @@ path passed.
      - left
      - long
      - 2,078
+   * - ``trace_side_loss``
+     - left
+     - short and long
+     - 3,567, and 2,126 for the second return of the long version
+
+The testbench takes a side as joined at the LINK_STATUS read that shows it,
+and it reads LINK_STATUS every 16 slots while the USB bus is free. In
+``trace_side_loss`` the trace readout holds the bus, so its figure is an
+upper bound: the same case file without trace capture (``left_clock_loss``)
+reads 1,891 columns.
 
 In ``clock_return_worst_phase`` the clock returns so that the last right lane
 finishes block lock just after a marker, and the next marker is damaged on
 every right lane. The same case one column earlier lets that lane lock
 before the marker, and the testbench then measured 2,307 columns (at
-49f7e18). The worst figure, 3,348 columns, stays 324 columns inside the
-3,672 of the budget and 748 inside the requirement.
+49f7e18). The worst figure of the cases that read LINK_STATUS on a free bus,
+3,348 columns, stays 324 columns inside the 3,672 of the budget and 748
+inside the requirement. The 3,567 of ``trace_side_loss`` is an upper bound
+and still 529 inside the requirement.
 
 The ``relock_second_marker_sequence`` cases repeat the damaged second marker
 with one bit error in the sequence field instead of the lane or width field,
