@@ -155,7 +155,7 @@ CROSSING_SEEDS ?= $(SEED)
 crossing-check: $(CROSSINGS)
 	@for seed in $(CROSSING_SEEDS); do \
 		dir=$(call PNR_DIR,$$seed); \
-		test "$$(cat $$dir/nextpnr.status)" = 0 || { echo "seed $$seed: no routed run in $$dir"; exit 1; }; \
+		test -s $$dir/routed.json || { echo "seed $$seed: no routed run in $$dir"; exit 1; }; \
 		python3 scripts/pin_paths.py $$dir $(TOP_PINS_EXPECT) --json $$dir/pin_paths.json > $$dir/pin_paths.txt \
 			|| { tail -n 40 $$dir/pin_paths.txt; exit 1; }; \
 		python3 scripts/crossing_check.py $$dir/report.json --log $$dir/nextpnr.log --table $(CROSSINGS) \

@@ -31,8 +31,8 @@ pair, and the complement pins are given in the pin and bank plan.
      - 25 MHz oscillator, PLL input
    * - ``reset_n``
      - in
-     - AA26
-     - 4
+     - A17
+     - 1
      - LVCMOS33, pull-up
      - asynchronous, active low
    * - ``left_clock``

@@ -14,9 +14,9 @@ Banks
 Bank  Side    VCCIO  Pins used  Contents
 ====  ======  =====  =========  ======================================================
 0     top     3.3 V  31 of 32   oscillator, SDRAM address, clock and dq[15:0]
-1     top     3.3 V  31 of 40   USB bridge, SDRAM dq[31:16]
+1     top     3.3 V  32 of 40   USB bridge, board reset, SDRAM dq[31:16]
 3     right   2.5 V  18 of 48   right forwarded clock and lanes 8 to 15 (9 pairs)
-4     bottom  3.3 V  12 of 14   SDRAM control, byte masks and bank address, board reset
+4     bottom  3.3 V  11 of 14   SDRAM control, byte masks and bank address
 6     left    2.5 V  18 of 48   left forwarded clock and lanes 0 to 7 (9 pairs)
 2     right   -      0          not used
 7     left    -      0          not used
@@ -85,7 +85,9 @@ PCLKT1_1, so both reach their clock trees without fabric routing. The SDRAM addr
 top banks and its control group on the bottom bank, which holds only 14 pins. Outputs are LVCMOS33 with 8 mA drive
 and fast slew. The two bidirectional buses (``sdram_dq`` and ``usb_data``) and the USB status inputs have weak
 pull-ups, so they read as idle when the SDRAM is parked or the USB chip is unpowered. The reset input is pulled up
-as well.
+as well. It sits on bank 1 between the USB pins and the SDRAM data pins, close to the bridge and SDRAM reset
+synchronizers at the top of the die. On the bottom bank (AA26) its routed path to the SDRAM reset synchronizer took
+9.4 to 10.4 ns against the 10 ns bound of the crossing table (runs/pnr_final.rst).
 
 Bank 0, top, 3.3 V
 ~~~~~~~~~~~~~~~~~~
@@ -147,6 +149,7 @@ usb_rd_n      E16  -                 LVCMOS33
 usb_wr_n      B16  -                 LVCMOS33
 usb_oe_n      C16  -                 LVCMOS33
 usb_siwu_n    A16  -                 LVCMOS33
+reset_n       A17  -                 LVCMOS33
 sdram_dq[16]  B17  -                 LVCMOS33
 sdram_dq[17]  C17  -                 LVCMOS33
 sdram_dq[18]  D17  -                 LVCMOS33
@@ -171,7 +174,6 @@ Bank 4, bottom, 3.3 V
 ============  ====  ====  ========  ========
 Port          Pin   Pair  Function  Standard
 ============  ====  ====  ========  ========
-reset_n       AA26  -               LVCMOS33
 sdram_cke     AA22  -               LVCMOS33
 sdram_cs_n    AA23  -               LVCMOS33
 sdram_ras_n   AB24  -               LVCMOS33

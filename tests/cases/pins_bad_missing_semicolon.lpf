@@ -19,7 +19,7 @@ FREQUENCY PORT "right_clock" 251.25 MHz;
 # oscillator and board reset
 LOCATE COMP "osc_clock" SITE "A2";
 IOBUF PORT "osc_clock" IO_TYPE=LVCMOS33 PULLMODE=NONE;
-LOCATE COMP "reset_n" SITE "AA26";
+LOCATE COMP "reset_n" SITE "A17";
 IOBUF PORT "reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP
 
 # left side, bank 6 at 2.5 V
