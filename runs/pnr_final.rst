@@ -1,0 +1,127 @@
+Place and route of the final RTL
+================================
+
+This record covers the place-and-route runs of the RTL as it stands since
+ac9a75a (the SDRAM discard and power-up changes, the packer written for
+Icarus and the per-slice history register are all in), on the committed
+seed 7 and on seeds 1, 2 and 3. Every run uses nextpnr-ecp5 0.11.1,
+``--placer static``, router1 and the pre-place floorplan of
+``scripts/floorplan.py``. The netlist is ``make synth`` at 56b0610, whose
+RTL is that of ac9a75a.
+
+Netlist
+-------
+
+``make utilization`` on that netlist, by cell name, against the estimates
+of the requirements (estimates, neither padded nor cut)::
+
+    unit                                                              LUT4    est.  CCU2C      FF  EBR est. LUT RAM
+    Lane capture and gearing                                           184    2400     28     677    0    0      64
+    Block lock, decode, descrambler, ordered sets and lane state     12801   28800    561    6802    0    0       0
+    Deskew and skip FIFOs                                             1184    7200    708    2713   32   32       0
+    Width control and lane mapping                                    5343    6000    157    3241    0    0       0
+    Trace trigger, history, packing                                  13673    3500    973   12881   94   72       0
+    SDRAM controller                                                  1718    1500    240    1387    5    4       0
+    Bridge, register bus, counters                                    1603    2500    228    1325    0    6      64
+    other                                                               74       0      9      86    0    0       0
+    total                                                            36580   51900   2904   29112  131  114     128
+
+After packing, nextpnr reports 45,410 of 83,640 logic cells (54%), 28,963
+flip-flops (34%), 131 of 208 DP16KD (62%) and 128 LUT-RAM write cells.
+
+First run: floorplan of 9ed5b34, reset pin on the bottom bank
+-------------------------------------------------------------
+
+``make -j4 pnr-seeds`` at 56b0610, the four seeds side by side. Routing
+took 77 to 97 minutes a seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Core
+     - SDRAM
+     - Bridge
+     - Capture left, right
+     - Result
+   * - 7
+     - 72.53
+     - 108.83
+     - 106.78
+     - 230.31, 122.79
+     - right capture below 125.625 MHz
+   * - 1
+     - 72.35
+     - 108.98
+     - 102.65
+     - 256.08, 126.45
+     - every clock met, hold clean; crossing check fails
+   * - 2
+     - SEED2
+     - 
+     - 
+     - 
+     - 
+   * - 3
+     - 69.16
+     - 121.15
+     - 105.04
+     - 173.55, 124.60
+     - right capture below 125.625 MHz
+
+Figures in MHz, from ``scripts/timing_summary.py`` on each report. No
+seed logged a hold violation.
+
+On seeds 7 and 3 the right capture clock misses its target on the same
+path, the FIFO write enable into the capture FIFO's LUT RAM::
+
+    routing  4.62  7.88 Net u_right.u_logic.u_fifo.write_accept (97,71) -> (48,26)
+    Sink u_right.u_logic.u_fifo.u_ram.memory.0.7$DPRAM_COMB3.WRE
+
+The LUT RAM is read asynchronously by the core, so the placer drew it
+towards the core logic in the middle of the die, 50 to 70 columns from the
+capture logic at the right edge, and the 125.625 MHz write side paid for it
+in routing. Out of context the capture side reaches 167 MHz and more.
+
+On seed 1 the crossing check fails on one path, the board reset pin into
+the last stage of the SDRAM reset synchronizer::
+
+    crossing_check: [over_bound] <async> -> sdram_domain_clock: 10.39 ns over the 10.000 ns bound
+    (reset synchronizer, 2 levels, reset_n$tr_io -> sdram_reset_n_TRELLIS_FF_Q)
+
+The pin (AA26) is on the bottom bank and the synchronizer sits with the
+SDRAM controller at the top right. On seeds 7 and 3 the same path took 9.51
+and 8.45 ns, inside the bound. Synthesis named that flop after its
+output net, which no row of the table named, so the check also reported it
+as an unlisted endpoint.
+
+Fixes
+-----
+
+* ``scripts/floorplan.py`` now also confines each side's capture logic, its
+  LUT-RAM FIFO and the FIFO's core-side output register to a region within
+  25 columns of the side's edge, rows 40 to 90 around the lane pins (47 to
+  83). Only the registered FIFO word leaves the region, on the 60 MHz core
+  clock.
+* The board reset pin moves to A17 on bank 1, between the USB pins and the
+  SDRAM data pins, near the bridge and SDRAM reset synchronizers
+  (doc/pins.rst). The USB pin flow was run again with the new pin
+  (``make usb-pins``, four seeds, every check passes).
+* The reset synchronizer rows of the crossing table also name the last
+  stage by the reset net that synthesis gives it (``core_reset_n``,
+  ``sdram_reset_n``, ``bridge_reset_n``).
+
+Second run: capture regions, reset pin on bank 1
+------------------------------------------------
+
+ROUND2
+
+Synthesis without wide multiplexers
+-----------------------------------
+
+While the first run routed, we also placed and routed a netlist made with
+``synth_ecp5 -nowidelut`` (35,963 LUT4 and no PFUMX or L6MUX21 cells,
+against 36,580 LUT4, 3,085 PFUMX and 270 L6MUX21) on seeds 7 and 1 with the
+same floorplan. Router1 took 79 and 74 minutes, no faster than on the
+default netlist, and the runs met the right capture clock (133.16 and 133.74 MHz) but missed the
+SDRAM clock (95.71 and 94.65 MHz). It was not adopted.
