@@ -22,6 +22,13 @@ test-model-vectors:
 test-model: test-model-vectors $(TEST_MODEL_PROGRAM)
 	$(TEST_MODEL_PROGRAM) $(TEST_MODEL_VECTORS)
 
-# Passes only when the test fails on a corrupted copy of the vectors
-test-model-negative: $(TEST_MODEL_PROGRAM)
-	python3 tests/model/check_negative.py $(TEST_MODEL_PROGRAM) $(TEST_MODEL_VECTORS) $(TEST_MODEL_BUILD)/negative
+# Passes only when the test fails on a corrupted copy of the vectors. It links a program of its own, so that it
+# can run beside test-model, which relinks its program on every run.
+TEST_MODEL_NEGATIVE_PROGRAM := $(TEST_MODEL_BUILD)/negative/test_lane_format
+
+$(TEST_MODEL_NEGATIVE_PROGRAM): tests/model/test_lane_format.cpp reference-model
+	@mkdir -p $(dir $@)
+	g++ $(TEST_MODEL_CXXFLAGS) $< $(MODEL_LIBRARY) -o $@
+
+test-model-negative: $(TEST_MODEL_NEGATIVE_PROGRAM)
+	python3 tests/model/check_negative.py $(TEST_MODEL_NEGATIVE_PROGRAM) $(TEST_MODEL_VECTORS) $(TEST_MODEL_BUILD)/negative

@@ -11,6 +11,7 @@ GOOD = """\
 27800.891 us bench count at the WRITE_CYCLES read: 1292862 words written in 1639555 cycles with writes due or running, efficiency 0.7885 (2730891 SDRAM cycles in all, 0.4734)
 27800891829776 ps capture 1: live capture of 27.308 ms, live stream 1.5075 Gb/s, SDRAM writes 1.5150 Gb/s, write efficiency 0.7885 (WRITE_WORDS 1292862 / WRITE_CYCLES 1639555)
 27806742011360 ps capture 1: 3216 history and 643248 live words, 204815 live slots, 0 dropped
+27807958715792 ps capture 1: 1024 history slots, 0 sync words among the live words
 28378409755376 ps capture 1, history: USB block read of 25728 bytes at 45.01 MB/s
 34199923782896 ps capture 1, first live words: USB block read of 262144 bytes at 45.03 MB/s
 TRACE DUMP build/long/run/trace_long_lane/trace_long_lane.trace1
@@ -34,6 +35,8 @@ BAD = {
     "test_failed": ("TEST PASSED trace", "TEST FAILED trace: 1 violation(s)"),
     "no_usb": ("USB block read of", None),
     "usb_over_bound": ("262144 bytes at 45.03 MB/s", "262144 bytes at 61.20 MB/s"),
+    "history_slots": ("1024 history slots,", "1016 history slots,"),
+    "unparsed_slots": ("1024 history slots, 0 sync words", "1024 history slots, sync words"),
 }
 
 
