@@ -10,8 +10,8 @@ receive path, the bridge and the flow as built gave H1, S5, U1 to U3, W1
 and W2. Trace
 capture, the SDRAM controller, the readout path and their resets were
 reviewed again once they were built (T1 to T18), and the top-level,
-netlist and full-length runs found T19 to T22, and the routed crossing check
-T23 and T24. Each row gives the
+netlist and full-length runs found T19 to T22, the routed crossing check
+T23 and T24, and the place and route of the final RTL T25 and T26. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Case files are in ``tests/cases/`` and unit tests in
 ``tests/unit/``. The top-level reset cases of ``tests/top/scenarios.txt`` run
@@ -503,6 +503,28 @@ models are run by ``make model``.
        to a pin row's endpoint fails as a register outside its I/O cell.
      - ``make crossing-check``, ``make crossing-check-negative`` (good
        I/O-cell case, ``not_in_io``)
+   * - T25
+     - Place and route of the final RTL: the core reads the capture FIFO's
+       LUT RAM asynchronously, so the placer drew the right side's RAM to
+       the middle of the die, and its write enable, decoded from the full
+       check, took up to 4.6 ns of routing on top of two LUTs. The right
+       capture clock reached 120.69 to 124.60 MHz against 125.625 on seeds
+       7, 2 and 3.
+     - serious
+     - The FIFO writes the RAM one capture cycle after the accept, from
+       write-enable, address and data flops of its own, so every RAM input
+       comes straight from a flop. The core reads an entry no earlier than
+       33 ns after its pointer moved; the entry is written 7.96 ns after.
+     - ``make unit-capture``, ``make pnr-seeds`` (runs/pnr_final.rst)
+   * - T26
+     - In the same runs the board reset pin, on the bottom bank, reached the
+       SDRAM reset synchronizer at the top in 10.39 and 10.11 ns (seeds 1
+       and 2) against the 10 ns bound of the crossing table.
+     - minor
+     - The pin moves to A17 on bank 1, near the bridge and SDRAM reset
+       synchronizers.
+     - ``make crossing-check`` on the routed seeds, ``make pins-check``,
+       ``make usb-pins``
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

@@ -32,8 +32,10 @@ flip-flops (34%), 131 of 208 DP16KD (62%) and 128 LUT-RAM write cells.
 First run: floorplan of 9ed5b34, reset pin on the bottom bank
 -------------------------------------------------------------
 
-``make -j4 pnr-seeds`` at 56b0610, the four seeds side by side. Routing
-took 77 to 97 minutes a seed.
+``make -j4 pnr-seeds`` at 56b0610, the four seeds side by side. Router1
+took 78, 87, 101 and 97 minutes on seeds 7, 1, 2 and 3, and the whole run
+112 minutes. ``make pnr-seeds`` ended with "committed seed misses every
+target, 1 of 3 other seeds meet every target".
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +59,11 @@ took 77 to 97 minutes a seed.
      - 256.08, 126.45
      - every clock met, hold clean; crossing check fails
    * - 2
-     - SEED2
-     - 
-     - 
-     - 
-     - 
+     - 66.50
+     - 111.09
+     - 108.99
+     - 186.05, 120.69
+     - right capture below 125.625 MHz; crossing check fails
    * - 3
      - 69.16
      - 121.15
@@ -72,8 +74,8 @@ took 77 to 97 minutes a seed.
 Figures in MHz, from ``scripts/timing_summary.py`` on each report. No
 seed logged a hold violation.
 
-On seeds 7 and 3 the right capture clock misses its target on the same
-path, the FIFO write enable into the capture FIFO's LUT RAM::
+On seeds 7, 2 and 3 the right capture clock misses its target on the same
+path, the FIFO write enable into the capture FIFO's LUT RAM (seed 7)::
 
     routing  4.62  7.88 Net u_right.u_logic.u_fifo.write_accept (97,71) -> (48,26)
     Sink u_right.u_logic.u_fifo.u_ram.memory.0.7$DPRAM_COMB3.WRE
@@ -83,8 +85,8 @@ towards the core logic in the middle of the die, 50 to 70 columns from the
 capture logic at the right edge, and the 125.625 MHz write side paid for it
 in routing. Out of context the capture side reaches 167 MHz and more.
 
-On seed 1 the crossing check fails on one path, the board reset pin into
-the last stage of the SDRAM reset synchronizer::
+On seeds 1 and 2 the crossing check fails on one path, the board reset pin
+into the SDRAM reset synchronizer (10.39 and 10.11 ns; seed 1)::
 
     crossing_check: [over_bound] <async> -> sdram_domain_clock: 10.39 ns over the 10.000 ns bound
     (reset synchronizer, 2 levels, reset_n$tr_io -> sdram_reset_n_TRELLIS_FF_Q)
@@ -98,11 +100,6 @@ as an unlisted endpoint.
 Fixes
 -----
 
-* ``scripts/floorplan.py`` now also confines each side's capture logic, its
-  LUT-RAM FIFO and the FIFO's core-side output register to a region within
-  25 columns of the side's edge, rows 40 to 90 around the lane pins (47 to
-  83). Only the registered FIFO word leaves the region, on the 60 MHz core
-  clock.
 * The board reset pin moves to A17 on bank 1, between the USB pins and the
   SDRAM data pins, near the bridge and SDRAM reset synchronizers
   (doc/pins.rst). The USB pin flow was run again with the new pin
@@ -110,11 +107,29 @@ Fixes
 * The reset synchronizer rows of the crossing table also name the last
   stage by the reset net that synthesis gives it (``core_reset_n``,
   ``sdram_reset_n``, ``bridge_reset_n``).
+* First try at the capture path (9b98f2d): ``scripts/floorplan.py``
+  confined each side's capture logic, its LUT-RAM FIFO and the FIFO's
+  core-side register (701 and 664 cells) to a region within 25 columns of
+  the side's edge, rows 40 to 90. With these regions the static placer
+  finished its global placement in about two minutes and then stayed in
+  "Strict legalising 49515 cells..." for 26 minutes on all four seeds,
+  where the runs without regions pass that step at once. We stopped the
+  runs and took the regions out again. We did not find out why the
+  legalisation stalls.
+* Second try (9b24f67): the capture FIFO writes its LUT RAM one capture
+  cycle after it accepts an entry, from write-enable, address and data
+  flops of its own (``rtl/capture/capture_fifo.sv``). Every input of the
+  RAM then comes straight from a flop, wherever the placer puts the RAM.
+  The write pointer still moves at the accept. The core reads an entry no
+  earlier than two core periods (33 ns) after that move, and the entry is
+  in the RAM one capture period (7.96 ns) after it. ``make unit-capture``
+  passes 38 of 38 and ``make unit-capture-planted`` still fails on the
+  planted gearing fault.
 
-Second run: capture regions, reset pin on bank 1
-------------------------------------------------
+Second run: pipelined capture FIFO write, reset pin on bank 1
+-------------------------------------------------------------
 
-ROUND2
+ROUND3
 
 Synthesis without wide multiplexers
 -----------------------------------
