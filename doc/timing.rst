@@ -597,6 +597,9 @@ What nextpnr does not check
   and read asynchronously by the core. Nextpnr has no arc from the write
   clock through the RAM to the read data, so this crossing does not appear
   in the report at all. It is safe by construction, because the core reads
-  an entry only after the new write pointer has passed two core flops.
+  an entry only after the new write pointer has passed two core flops, at
+  least two core periods (33 ns) after the pointer moved, and the entry is
+  written into the RAM one capture period (7.96 ns) after that move, from
+  the FIFO's own write registers.
 * Clock jitter and PLL output uncertainty are not modelled, as noted for the
   PLL above.

@@ -24,11 +24,7 @@ sites = {row: [bel for x, bel in sorted(row_sites)] for row, row_sites in sites.
 slices = {}
 lanes = {}
 crossing = []
-capture_cells = {"left": [], "right": []}
 for name, cell in ctx.cells:
-    for side in capture_cells:
-        if name.startswith("u_%s.u_logic." % side):
-            capture_cells[side].append(name)
     if cell.type != "DP16KD":
         continue
     match = re.match(r"u_aligner\.u_history\.u_slice\[(\d+)\]\.", name)
@@ -69,24 +65,3 @@ for bel, (name, cell) in zip(following, sorted(crossing)):
 
 print("floorplan: %d history RAMs in EBR rows %s, %d event FIFOs and %d crossing FIFOs in row %d"
       % (len(slices), ", ".join(map(str, HISTORY_ROWS)), len(lanes), len(crossing), EVENT_ROW))
-
-# Capture logic next to its pins
-# Each side's capture logic, its LUT-RAM FIFO and the core-side register of that FIFO stay within 25
-# columns of the side's edge, around the rows of its lane pins (47 to 83). Left free, the placer drew
-# the right FIFO's LUT RAM towards the core logic in the middle of the die, and the write enable from
-# the capture clock's logic at the edge then took 4.6 ns of routing, which missed 125.625 MHz on seed 7.
-# Only a registered word leaves the region on the core clock.
-SIDE_REGIONS = {"left": (2, 40, 26, 90), "right": (100, 40, 124, 90)}
-constrained = {}
-for side, (x0, y0, x1, y1) in SIDE_REGIONS.items():
-    region = "capture_" + side
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    names = capture_cells[side]
-    for name in names:
-        ctx.constrainCellToRegion(name, region)
-    constrained[side] = len(names)
-if min(constrained.values()) < 300:
-    raise RuntimeError("floorplan: only %s capture cells found for the side regions" % constrained)
-print("floorplan: capture logic in side regions, %d cells left and %d right, columns %d-%d and %d-%d"
-      % (constrained["left"], constrained["right"], SIDE_REGIONS["left"][0], SIDE_REGIONS["left"][2],
-         SIDE_REGIONS["right"][0], SIDE_REGIONS["right"][2]))

@@ -32,14 +32,35 @@ module capture_fifo #(
   // this only happens if the core side stops reading while the side is up.
   assign write_accept = write_enable && !write_full;
 
+  // The RAM is written one write cycle after the entry is accepted, from flops of its own, so its write
+  // enable, address and data come straight from flops wherever the placer puts the RAM. The core side
+  // draws the RAM towards itself, and the enable through the full check missed the capture clock on the
+  // whole device. The write pointer still moves at the accept. The core reads an entry no earlier than
+  // two core periods after its pointer move, over 33 ns, and the entry is in the RAM 7.96 ns after it.
+  logic                    ram_write;
+  logic [ADDRESS_BITS-1:0] ram_address;
+  logic [WIDTH-1:0]        ram_data;
+
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n)
+      ram_write <= 1'b0;
+    else
+      ram_write <= write_accept;
+  end
+
+  always_ff @(posedge write_clock) begin
+    ram_address <= write_pointer[ADDRESS_BITS-1:0];
+    ram_data    <= write_data;
+  end
+
   ram_lut_async #(
     .DEPTH(DEPTH),
     .WIDTH(WIDTH)
   ) u_ram (
     .write_clock   (write_clock),
-    .write_enable  (write_accept),
-    .write_address (write_pointer[ADDRESS_BITS-1:0]),
-    .write_data    (write_data),
+    .write_enable  (ram_write),
+    .write_address (ram_address),
+    .write_data    (ram_data),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_data)
   );
