@@ -597,9 +597,8 @@ What nextpnr does not check
   and read asynchronously by the core. Nextpnr has no arc from the write
   clock through the RAM to the read data, so this crossing does not appear
   in the report at all. It is safe by construction, because the core reads
-  an entry only after the new write pointer has passed two core flops, at
-  least two core periods (33 ns) after the pointer moved, and the entry is
-  written into the RAM one capture period (7.96 ns) after that move, from
-  the FIFO's own write registers.
+  an entry only after the new write pointer has passed two core flops. The
+  FIFO writes the RAM one capture cycle after it accepts an entry, from
+  write registers of its own, and moves the write pointer with that write.
 * Clock jitter and PLL output uncertainty are not modelled, as noted for the
   PLL above.

@@ -30,14 +30,16 @@ module capture_fifo #(
   // storage
   // A full FIFO drops the new entry rather than stall the line. The core reads at about twice the write rate, so
   // this only happens if the core side stops reading while the side is up.
-  assign write_accept = write_enable && !write_full;
-
   // The RAM is written one write cycle after the entry is accepted, from flops of its own, so its write
   // enable, address and data come straight from flops wherever the placer puts the RAM. The core side
   // draws the RAM towards itself, and the enable through the full check missed the capture clock on the
-  // whole device. The write pointer still moves at the accept. The core reads an entry no earlier than
-  // two core periods after its pointer move, over 33 ns, and the entry is in the RAM 7.96 ns after it.
+  // whole device. The write pointer moves with the RAM write, so the core never sees an entry that is not
+  // yet in the RAM, also when the write clock stops in between. An entry offered in the cycle right after
+  // an accepted one is dropped, as on a full FIFO; the capture side offers one every fourth cycle.
   logic                    ram_write;
+
+  assign write_accept = write_enable && !write_full && !ram_write;
+
   logic [ADDRESS_BITS-1:0] ram_address;
   logic [WIDTH-1:0]        ram_data;
 
@@ -70,7 +72,7 @@ module capture_fifo #(
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_accept) begin
+    end else if (ram_write) begin
       write_pointer <= write_pointer + 1'b1;
       write_gray <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
     end
