@@ -120,11 +120,17 @@ Fixes
   cycle after it accepts an entry, from write-enable, address and data
   flops of its own (``rtl/capture/capture_fifo.sv``). Every input of the
   RAM then comes straight from a flop, wherever the placer puts the RAM.
-  The write pointer still moves at the accept. The core reads an entry no
-  earlier than two core periods (33 ns) after that move, and the entry is
-  in the RAM one capture period (7.96 ns) after it. ``make unit-capture``
-  passes 38 of 38 and ``make unit-capture-planted`` still fails on the
-  planted gearing fault.
+  In that commit the write pointer still moved at the accept. ``make
+  unit-capture`` passed 38 of 38, but ``make sim-long`` failed four of 47
+  scenarios (``left_clock_loss``, ``right_clock_loss``,
+  ``marker_field_errors_side_loss`` and ``trace_side_loss``, long
+  versions): when the forwarded clock stopped right after an accept, the
+  core read an entry whose RAM write never came ("left capture word out of
+  step with the far end"). We stopped that run before routing.
+* Third try (3363e54): the write pointer moves with the delayed RAM write, so
+  the core only sees entries that are in the RAM, and an entry offered in
+  the cycle right after an accepted one is dropped as on a full FIFO (the
+  side offers one every fourth cycle).
 
 Second run: pipelined capture FIFO write, reset pin on bank 1
 -------------------------------------------------------------
