@@ -513,9 +513,12 @@ models are run by ``make model``.
      - serious
      - The FIFO writes the RAM one capture cycle after the accept, from
        write-enable, address and data flops of its own, so every RAM input
-       comes straight from a flop. The core reads an entry no earlier than
-       33 ns after its pointer moved; the entry is written 7.96 ns after.
-     - ``make unit-capture``, ``make pnr-seeds`` (runs/pnr_final.rst)
+       comes straight from a flop, and moves its write pointer with that
+       write. A first form that moved the pointer at the accept let the
+       core read an unwritten entry when the clock stopped in between.
+     - ``make unit-capture``, the long clock-loss scenarios of ``make
+       sim-long`` (which failed on the first form), ``make pnr-seeds``
+       (runs/pnr_final.rst)
    * - T26
      - In the same runs the board reset pin, on the bottom bank, reached the
        SDRAM reset synchronizer at the top in 10.39 and 10.11 ns (seeds 1
