@@ -1409,9 +1409,9 @@ returned, about 37 columns.
 
 The top-level testbench measures the relock of the RTL in far-end column
 times, from the clock's return until every lane of that side is joined again.
-The figures below come from ``make sim`` and ``make sim-long`` at 21d4d7b,
+The figures below come from ``make sim`` and ``make sim-long`` at 3363e54,
 where every scenario passed. They are the same as in the earlier runs at
-a106e25 and f12c0c8.
+a106e25, f12c0c8 and 21d4d7b.
 
 .. list-table::
    :header-rows: 1
