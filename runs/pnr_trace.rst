@@ -246,3 +246,6 @@ What is open
   changes, ``make sim`` passes 47 of 47 (CI at d7274fc). The RTL of that
   commit also has the SDRAM discard and power-up changes and the packer
   written for Icarus, which were not placed and routed.
+
+The place and route of the final RTL, with the fixes that followed these
+findings, is recorded in runs/pnr_final.rst.
