@@ -1,33 +1,35 @@
 Place and route of the final RTL
 ================================
 
-This record covers the place-and-route runs of the RTL as it stands since
+This record covers the place-and-route runs of the final RTL on the
+committed seed 7 and on seeds 1, 2 and 3. The first run used the RTL of
 ac9a75a (the SDRAM discard and power-up changes, the packer written for
-Icarus and the per-slice history register are all in), on the committed
-seed 7 and on seeds 1, 2 and 3. Every run uses nextpnr-ecp5 0.11.1,
-``--placer static``, router1 and the pre-place floorplan of
-``scripts/floorplan.py``. The netlist is ``make synth`` at 56b0610, whose
-RTL is that of ac9a75a.
+Icarus and the per-slice history register), and its findings led to the
+fixes below, the last of them in the RTL at 3363e54. Every run uses
+nextpnr-ecp5 0.11.1, ``--placer static``, router1 and the pre-place
+floorplan of ``scripts/floorplan.py``.
 
 Netlist
 -------
 
-``make utilization`` on that netlist, by cell name, against the estimates
-of the requirements (estimates, neither padded nor cut)::
+``make utilization`` on the netlist of 3363e54, by cell name, against the
+estimates of the requirements (estimates, neither padded nor cut)::
 
     unit                                                              LUT4    est.  CCU2C      FF  EBR est. LUT RAM
-    Lane capture and gearing                                           184    2400     28     677    0    0      64
-    Block lock, decode, descrambler, ordered sets and lane state     12801   28800    561    6802    0    0       0
-    Deskew and skip FIFOs                                             1184    7200    708    2713   32   32       0
-    Width control and lane mapping                                    5343    6000    157    3241    0    0       0
-    Trace trigger, history, packing                                  13673    3500    973   12881   94   72       0
-    SDRAM controller                                                  1718    1500    240    1387    5    4       0
-    Bridge, register bus, counters                                    1603    2500    228    1325    0    6      64
-    other                                                               74       0      9      86    0    0       0
-    total                                                            36580   51900   2904   29112  131  114     128
+    Lane capture and gearing                                           170    2400     31     756    0    0      64
+    Block lock, decode, descrambler, ordered sets and lane state     12816   28800    538    6813    0    0       0
+    Deskew and skip FIFOs                                             1171    7200    718    2714   32   32       0
+    Width control and lane mapping                                    5353    6000    157    3242    0    0       0
+    Trace trigger, history, packing                                  13988    3500   1032   13026   94   72       0
+    SDRAM controller                                                  1684    1500    240    1388    5    4       0
+    Bridge, register bus, counters                                    1348    2500    177    1164    0    6      64
+    other                                                               67       0      9      83    0    0       0
+    total                                                            36597   51900   2902   29186  131  114     128
 
-After packing, nextpnr reports 45,410 of 83,640 logic cells (54%), 28,963
-flip-flops (34%), 131 of 208 DP16KD (62%) and 128 LUT-RAM write cells.
+After packing, nextpnr reports 45,423 of 83,640 logic cells (54%), 29,037
+flip-flops (34%), 131 of 208 DP16KD (62%) and 128 LUT-RAM write cells. The
+netlist of the first run (56b0610) had 36,580 LUT4, 2,904 CCU2C, 29,112
+flip-flops and the same block RAMs.
 
 First run: floorplan of 9ed5b34, reset pin on the bottom bank
 -------------------------------------------------------------
@@ -135,7 +137,66 @@ Fixes
 Second run: pipelined capture FIFO write, reset pin on bank 1
 -------------------------------------------------------------
 
-ROUND3
+``make -j4 pnr-seeds`` at 3363e54 (synthesis 2.5 minutes, then the four
+seeds side by side). Router1 took 64, 66, 48 and 74 minutes on seeds 7, 1,
+2 and 3, and the whole run 83 minutes. Every seed meets every clock::
+
+    domain             target      seed7      seed1      seed2      seed3
+    core               60.000      68.89      71.93      66.54      73.28
+    sdram             100.000     120.86     118.91     122.19     118.41
+    bridge             60.000     105.19     106.29      99.98     103.90
+    capture_left      125.625     304.88     341.88     311.92     318.88
+    capture_right     125.625     174.52     197.39     206.19     178.03
+    result                          pass       pass       pass       pass
+    committed seed meets every target, 3 of 3 other seeds meet every target
+
+The right capture clock went from 120.69 to 126.45 MHz in the first run
+to 174.52 to 206.19 MHz. Its worst path on seed 7 is now the registered
+write address into the LUT RAM (5.73 ns, one level). The SDRAM clock
+reaches 118.41 to 122.19 MHz against 108.83 to 121.15 MHz in the first run;
+we did not look into why. The worst core path is still in the deskew
+decisions (seed 7)::
+
+    14.515 ns  19 levels  u_aligner.u_deskew.fill_next -> u_aligner.u_deskew.running
+
+``scripts/timing_summary.py`` on each seed (``make pnr`` on seed 7) passes
+with no hold violation logged by nextpnr and a worked-out hold slack of at
+least 0.090 ns on every clock (the deskew FIFO RAM addresses on the core
+clock).
+
+``make crossing-check CROSSING_SEEDS="7 1 2 3"`` passes on all four
+seeds, with the pad paths of every USB and SDRAM I/O-cell register
+(``scripts/pin_paths.py``: every expected register in its I/O cell, the
+127 taps on the USB inputs, USB hold at the pin within its limit)::
+
+    seed 7: pin_paths: PASS, 0 failures; crossing_check: PASS, 0 failures
+    seed 1: pin_paths: PASS, 0 failures; crossing_check: PASS, 0 failures
+    seed 2: pin_paths: PASS, 0 failures; crossing_check: PASS, 0 failures
+    seed 3: pin_paths: PASS, 0 failures; crossing_check: PASS, 0 failures
+
+The pairs with the least margin on seed 7::
+
+    <async>                sdram_domain_clock        3.49  10.000    6.51  reset synchronizer, pass
+    core_clock             u_left.capture_clock      5.18   7.960    2.78  reset synchronizer, pass
+    core_clock             u_right.capture_clock     6.09   7.960    1.87  reset synchronizer, pass
+    sdram_domain_clock     usb_clock                 5.24  10.000    4.76  toggle handshake with held data, pass
+
+With the pin on bank 1 the board reset reaches the SDRAM reset
+synchronizer in 3.27 to 4.09 ns on the four seeds (8.45 to 10.39 ns from
+the bottom bank). The SDRAM pad paths from the I/O-cell registers are
+1.118 ns inside the cell for commands and write data, 0.813 ns for the
+data enable and 0.367 ns for read data, against the 4.627 and 4.340 ns
+bounds.
+
+``make bitstream`` packs the seed 7 result into a 1,351,710-byte
+compressed bitstream. ``runs/placement.png`` is drawn by
+``scripts/placement_png.py`` from the seed 7 result: history red, trace
+capture pink, SDRAM logic black at the top right, lane receivers blue,
+deskew green, mapping orange, capture cyan at the side edges.
+
+What was not done: the bitstream was not loaded on a board, and the runs
+with the capture regions of the first try stalled before routing, so
+whether those regions would have helped is not known.
 
 Synthesis without wide multiplexers
 -----------------------------------

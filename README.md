@@ -61,16 +61,16 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `mutants-draw` | draws new rows into the mutant table |
 | `ci` | the CI stages |
 | `sim-long`, `sim-netlist`, `sim-icarus`, `coverage` | long scenarios, the smoke scenario on the synthesized netlist, a four-state Icarus run, line coverage |
-| `crossing-check`, `crossing-check-negative` | routed clock crossings against constraints/crossings.tsv, and its bad cases |
+| `crossing-check`, `crossing-check-negative` | pad paths of every I/O-cell register and the routed clock crossings of the committed seed (`CROSSING_SEEDS` for others) against constraints/crossings.tsv, and the bad cases of the check |
 | `trace-long-lane`, `trace-long-event` | 200-metaframe trace captures on the top level, every record checked, with the capture rate and write efficiency (tests/long/README.rst) |
 | `usb-readout-rate` | block read rate over the bridge with the USB chip never stalling and with 10% stalls |
 | `sdram-fill` | the whole SDRAM written once in stop mode and in wrap mode on the controller bench |
 | `utilization` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table |
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
 | `negatives` | the crossing check, model test, capture, deskew and trace unit tests on their planted bad cases (in CI) |
-| `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
+| `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
-| `release` | the full-size runs: four seeds, crossing check, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate and the SDRAM fill |
+| `release` | the full-size runs: four seeds, crossing check on all four, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate and the SDRAM fill |
 
 Place and route, the seed comparison, the bitstream, the long scenarios and the model check are full-size runs
 and are not part of `make ci`; `make release` runs them all.
@@ -99,51 +99,48 @@ SDRAM controller with its FIFOs, the USB bridge with the register map, counters 
 decoder (scripts/trace_decode.py). The four-lane capture that the requirements ask for after the first release is
 not built.
 
-Figures name the commit of their run. The RTL changed after some of them: the refresh during discards
-(927de20), the SDRAM power-up wait (b79eaa7) and the history write register (ac9a75a). Those changes went
-through CI's `make sim`, `make unit` and `make mutants`, not through the long runs.
+Figures name the commit of their run. The RTL last changed at 3363e54 (the capture FIFO's delayed RAM write), and
+every simulation, synthesis and place-and-route figure below comes from that RTL; the out-of-context unit runs
+and the model check are older and name their own commits. Later commits change documents and run records only.
 
 | Target | Status | Run |
 |---|---|---|
-| every clock met on the full device, committed seed and at least one other | not met: seed 7 routed at 9ed5b34 with every clock met (core 73.87, SDRAM 111.68, bridge 102.90, capture 177.59 and 128.50 MHz), no other seed finished routing, and the final RTL was not placed and routed | runs/pnr_trace.rst |
-| hold | met on the one routed full-design run (seed 7 at 9ed5b34) and all four seeds of the USB pin flow, no violation logged | runs/pnr_trace.rst, runs/hold_check.rst |
+| every clock met on the full device, committed seed and at least one other | met at 3363e54 on all four seeds: committed seed 7 core 68.89, SDRAM 120.86, bridge 105.19, capture 304.88 and 174.52 MHz; seeds 1, 2 and 3 core 66.54 to 73.28, SDRAM 118.41 to 122.19, bridge 99.98 to 106.29, right capture 178.03 to 206.19 MHz | runs/pnr_final.rst |
+| hold | met at 3363e54 on all four seeds, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow | runs/pnr_final.rst, runs/hold_check.rst |
 | every port has its pin and I/O standard | met, 92 ports | `make pins-check` |
-| clock crossings listed, synchronized and bounded in the routed delays | not met: on seed 7 at 9ed5b34 the check finds 87 trace-register and bridge endpoints that the crossing table does not list, two clock pairs missing from the report, and the reset pin over its bound to the SDRAM (9.39 ns against 4.34) and bridge (8.84 against 7.64) reset synchronizers | `make crossing-check`, runs/pnr_trace.rst |
-| every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); USB pins on four seeds of the pin flow: setup margin 4.00 ns, hold margin 0.70 to 1.09 ns | `make usb-pins`, runs/usb_input_delay.rst |
-| all 16 lanes lock, deskew and map in every scenario | met, every receive-path scenario short (a106e25) and long (f12c0c8) | `make sim`, `make sim-long` |
-| relock within 4,096 columns of a clock's return | met, worst 3,348 columns (f12c0c8) | long clock-loss scenarios |
-| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 47 of 47 short scenarios (CI on a clean clone at d7274fc), among them lane mode from both sides with pattern, lane-event and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a trigger in a width change, a side lost under a chosen lane, drops under WRITE_HOLD, re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, counter clear and history readout | `make sim` |
-| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7871 (a106e25) | `make trace-long-lane`, runs/trace_long.rst |
-| event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped (a106e25) | `make trace-long-event` |
-| SDRAM efficiency of at least 70% | met, 0.787 in lane-mode capture, 0.972 and 0.980 when saturated (927de20) | `make trace-long-lane`, `make sdram-fill` |
-| whole 64 MB written once, stop and wrap | met, every address written, refresh interval kept (927de20) | `make sdram-fill` |
-| USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling (5ecdafc) | `make usb-readout-rate` |
-| line coverage of 90% | met, 97.5% of 2,695 lines at b99563f | `make coverage` |
-| no unknown control output after reset (four-state run) | met at 5b6fed5 | `make sim-icarus` |
-| smoke test on the synthesized netlist | met at b79eaa7, clean_link passes on the netlist | `make sim-netlist` |
+| clock crossings listed, synchronized and bounded in the routed delays | met at 3363e54 on all four seeds, every crossing listed and inside its bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register; least margin 1.87 ns (core reset into the right capture reset synchronizer, seed 7) | `make crossing-check`, runs/pnr_final.rst |
+| every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds with the reset pin on bank 1 (9b98f2d) | `make usb-pins`, runs/usb_input_delay.rst |
+| all 16 lanes lock, deskew and map in every scenario | met, every scenario short and long (3363e54) | `make sim`, `make sim-long` |
+| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,567, an upper bound because its trace readout holds the USB bus that the status polls use (3363e54) | long clock-loss scenarios, doc/specification.rst |
+| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 47 of 47 short scenarios (3363e54), among them lane mode from both sides with pattern, lane-event and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a trigger in a width change, a side lost under a chosen lane, drops under WRITE_HOLD, re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, counter clear and history readout | `make sim` |
+| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7888 (3363e54) | `make trace-long-lane`, runs/trace_long.rst |
+| event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped (3363e54) | `make trace-long-event` |
+| SDRAM efficiency of at least 70% | met, 0.789 in lane-mode capture, 0.972 and 0.980 when saturated (3363e54) | `make trace-long-lane`, `make sdram-fill` |
+| whole 64 MB written once, stop and wrap | met, every address written, longest refresh gap 682 cycles of 781 (3363e54) | `make sdram-fill` |
+| USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling (3363e54) | `make usb-readout-rate` |
+| line coverage of 90% | met, 97.5% of 2,701 lines (3363e54) | `make coverage` |
+| no unknown control output after reset (four-state run) | met at 3363e54 | `make sim-icarus` |
+| smoke test on the synthesized netlist | met at 3363e54, clean_link passes on the netlist | `make sim-netlist` |
 | protocol model check | both Murphi models pass in under five minutes (runs/model_check.rst) | `make model` |
-| bitstream packs | not packed from a routed run of the final RTL; `make pack` passes in CI | `make bitstream` |
-| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught at 09e8c9a, M006 equivalent | `make mutants` |
-| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check, model test, capture, deskew and trace units; outside CI: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives` |
+| bitstream packs | met, the seed 7 result of 3363e54 packs (1,351,710 bytes, compressed); not loaded on a board | `make bitstream` |
+| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught in the clean-clone CI at 16683de, M006 equivalent | `make mutants` |
+| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), model test, capture, deskew and trace units, long-run figures; outside CI, all passing at 3363e54: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives` |
 | four-lane capture (after the first release) | not built | |
 
 ## Known issues
 
-1. Place and route of the whole design is not closed (runs/pnr_trace.rst). With trace capture in, router1 no
-   longer converged: the wide slot buses of the 78 history RAMs and the 16 event FIFOs crowded the middle EBR
-   rows. Registering the history write data per RAM slice and binding the RAMs before placement
-   (scripts/floorplan.py) let seed 7 of 9ed5b34 route in 68 minutes with every clock met and hold clean, but no
-   other seed has finished, the final RTL (SDRAM discard and power-up changes, packer form) was not placed and
-   routed, and the bitstream was not packed from a routed run. The crossing check on that run fails: the crossing
-   table lacks rows for the trace register and bridge endpoints, two clock pairs are missing from the report, and
-   the reset pin, at the bottom edge, reaches the SDRAM and bridge reset synchronizers near the top in 9.39 and
-   8.84 ns against 4.34 and 7.64 ns. The SDRAM command pins sit at the bottom edge and its address and data pins
-   at the top, so the controller spans the die. The deskew join decision is the worst core path. The SDRAM
-   controller alone misses the third-above-target margin on seed 2 (126.50 MHz against 133).
+1. Place and route closes, but slowly and with the block RAMs bound by hand (runs/pnr_final.rst). Router1 takes 48
+   to 74 minutes a seed (83 minutes for the four side by side) against 5 minutes before trace capture; without
+   the block RAM floorplan of scripts/floorplan.py it did not converge. Confining the capture logic to regions
+   near its pins stalled nextpnr's static placer in legalisation, and we did not find why. The deskew decisions
+   are the worst core path (13.6 to 15.0 ns of 16.67). The SDRAM command pins sit at the bottom edge and its
+   address and data pins at the top, so the controller spans the die. The SDRAM controller alone misses the
+   third-above-target margin out of context on seed 2 (126.50 MHz against 133); in the full design it reaches
+   118.41 to 122.19 MHz.
 2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` at
-   713d7f0, by cell name): trace capture with the history takes 12,767 LUT4 and 94 block RAMs against 3,500 LUTs
-   and 72, the SDRAM controller with its FIFOs 1,666 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
-   receivers take 13,190 against 28,800 and deskew 1,113 against 7,200. The whole design is 36,496 LUT4, 2,903
+   3363e54, by cell name): trace capture with the history takes 13,988 LUT4 and 94 block RAMs against 3,500 LUTs
+   and 72, the SDRAM controller with its FIFOs 1,684 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
+   receivers take 12,816 against 28,800 and deskew 1,171 against 7,200. The whole design is 36,597 LUT4, 2,902
    carry cells and 131 of 208 block RAMs against the estimated 51,900 LUTs and 114 block RAMs.
 3. The FT232H clock-to-output and setup times are cited; its hold, the SDRAM figures, the 25 ps input delay tap,
    the 1.0 ns global clock tree, board skew and PLL jitter in doc/timing.rst are assumed. The side restart order,
@@ -154,9 +151,10 @@ through CI's `make sim`, `make unit` and `make mutants`, not through the long ru
    none. The asynchronous reset paths into the SDRAM controller's pin flops and the reset synchronizers are not
    timed by nextpnr and are assumed to settle within one cycle.
 5. The crossing check measures one worst path per clock pair exactly; other crossing endpoints are checked by
-   name. The capture FIFO's LUT-RAM read path does not appear in nextpnr's report. The board reset pin reaches
-   the bridge reset synchronizer with a small margin (0.03 ns in an earlier full-design run, 0.28 ns on seed 7
-   of the USB pin flow).
+   name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
+   Endpoints are named by the cell names that synthesis gives, so a new synthesis can name a flop after another
+   net; the check then fails as an unlisted endpoint until the table names it. The capture FIFO's LUT-RAM read
+   path does not appear in nextpnr's report.
 6. After a line slip, about 30 blocks are delivered with the lane still ALIGNED before lock is lost. The scoreboard
    accepts them only because the model marks that window disturbed.
 7. A transmitter reseed gives one metaframe of wrongly descrambled data flagged good, because a reload needs two
@@ -183,23 +181,23 @@ through CI's `make sim`, `make unit` and `make mutants`, not through the long ru
 14. An SDRAM reset in mid-capture loses the words in the trace FIFOs and up to 15 more per stream, and the host must
     arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
     whole power-up sequence and keeps no SDRAM contents.
-15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative` and the SDRAM planted-fault targets each build
-    their own testbench and are run outside CI (release), to keep CI near twenty minutes.
+15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` and the SDRAM planted-fault
+    targets each build their own testbench and are run outside CI (release), to keep CI near twenty minutes.
 16. The four-lane capture (2.01 Gb/s) that the requirements ask for after the first release is not built.
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
-| relock after a clock return, worst | 3,348 columns of 4,096 | `make sim-long` at f12c0c8 |
-| CI on a clean clone with an empty HOME | 12 stages passed in 17 min 2 s | `bash .ci/run` at d7274fc |
-| whole design routed, seed 7 at 9ed5b34 | core 73.87 MHz, SDRAM 111.68 MHz, bridge 102.90 MHz, capture 177.59 and 128.50 MHz, no hold violation, 68 minutes | runs/pnr_trace.rst |
-| logic of the synthesized design | 36,496 LUT4, 2,903 CCU2C, 27,726 flip-flops, 131 of 208 DP16KD | `make utilization` at 713d7f0 |
-| line coverage | 97.5% of 2,695 lines | `make coverage` at b99563f |
-| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7871 (bench count 0.7183) | `make trace-long-lane` at a106e25 |
-| event-mode capture, sixteen lanes, 204,820 live slots | 0.0682 Gb/s, 0 dropped, write efficiency 0.7586 | `make trace-long-event` at a106e25 |
-| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate` at 5ecdafc |
-| whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9803, longest refresh gap 688 cycles of 781 | `make sdram-fill` at 927de20 |
-| USB pins, four seeds of the pin flow | setup margin 4.00 ns, hold margin 0.70 to 1.09 ns at the pin | `make usb-pins`, runs/usb_input_delay.rst |
+| relock after a clock return, worst | 3,348 columns of 4,096 (3,567 as an upper bound in `trace_side_loss`) | `make sim-long` at 3363e54 |
+| CI on a clean clone with an empty HOME | 12 stages passed in 10 min 46 s | `bash .ci/run` at 16683de |
+| whole design routed, four seeds at 3363e54 | seed 7 / 1 / 2 / 3: core 68.89 / 71.93 / 66.54 / 73.28 MHz, SDRAM 120.86 / 118.91 / 122.19 / 118.41 MHz, bridge 105.19 / 106.29 / 99.98 / 103.90 MHz, capture left 304.88 / 341.88 / 311.92 / 318.88 MHz, right 174.52 / 197.39 / 206.19 / 178.03 MHz, no hold violation, router1 64 / 66 / 48 / 74 minutes | `make pnr-seeds`, runs/pnr_final.rst |
+| logic of the synthesized design | 36,597 LUT4, 2,902 CCU2C, 29,186 flip-flops, 131 of 208 DP16KD | `make utilization` at 3363e54 |
+| line coverage | 97.5% of 2,701 lines | `make coverage` at 3363e54 |
+| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7888 (bench count 0.7194) | `make trace-long-lane` at 3363e54 |
+| event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event` at 3363e54 |
+| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate` at 3363e54 |
+| whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9804, longest refresh gap 682 cycles of 781 | `make sdram-fill` at 3363e54 |
+| USB pins, four seeds of the pin flow | setup margin 4.00 ns, hold margin 0.70 to 1.09 ns at the pin (runs/usb_input_delay.rst, with the reset pin on the bottom bank); every check passes again with the reset pin on bank 1 | `make usb-pins` at 9b98f2d |
 | SDRAM controller out of context | 142.45 / 142.23 / 126.50 / 141.94 MHz on seeds 7 / 1 / 2 / 3 (target 133, a third above 100) | runs/sdram_review.rst |
 | trace capture out of context | 89.69 MHz on seed 7 (target 80) | runs/trace_review.rst |
