@@ -141,7 +141,7 @@ timing-check-negative: $(HOLD_CASE)/nextpnr.status
 # clock crossings of a routed run against the crossing table, run after pnr
 CROSSINGS := constraints/crossings.tsv
 
-.PHONY: crossing-check crossing-check-negative
+.PHONY: crossing-check crossing-check-negative reset-release-negative
 
 # The pad paths of every I/O-cell register (scripts/pin_paths.py) bound the pin rows: the USB pins with the
 # expectations of the USB pin flow, the SDRAM pins with theirs. The hold limit at the pin is the USB budget's;
@@ -160,7 +160,44 @@ crossing-check: $(CROSSINGS)
 			|| { tail -n 40 $$dir/pin_paths.txt; exit 1; }; \
 		python3 scripts/crossing_check.py $$dir/report.json --log $$dir/nextpnr.log --table $(CROSSINGS) \
 			--pin-paths $$dir/pin_paths.json > $$dir/crossings.txt || { cat $$dir/crossings.txt; exit 1; }; \
-		echo "seed $$seed: $$(tail -n 1 $$dir/pin_paths.txt); $$(tail -n 1 $$dir/crossings.txt)"; \
+		python3 scripts/reset_release.py $$dir $(RESET_RELEASE) > $$dir/reset_release.txt \
+			|| { tail -n 40 $$dir/reset_release.txt; exit 1; }; \
+		echo "seed $$seed: $$(tail -n 1 $$dir/pin_paths.txt); $$(tail -n 1 $$dir/crossings.txt); $$(tail -n 2 $$dir/reset_release.txt | head -n 1)"; \
+	done
+
+# Reset release into the I/O-cell registers. The 55 SDRAM and 13 USB I/O cells are reset from their own
+# domain's synchronizer and bounded against the period. The capture side's divider reset reaches the IDDRX2F
+# cells from the core clock, and the side sequencer releases it only while the edge clock is stopped.
+RESET_RELEASE := --targets $(CLOCK_TARGETS) --expect 68 \
+	--sequenced 'u_(left|right)[.]u_logic[.]u_control[.]divider_reset_TRELLIS_FF_Q=released while the edge clock is stopped'
+
+# The routed case must pass and each bad form of it fail for the reason in its name.
+RESET_CASE := build/reset_case
+RESET_CASE_SOURCES := rtl/top/reset_synchronizer.sv rtl/io/io_output_register.sv rtl/io/io_input_register.sv \
+	rtl/io/io_bidirectional_register.sv tests/cases/reset_release_case.sv
+
+$(RESET_CASE)/nextpnr.status: $(RESET_CASE_SOURCES) tests/cases/reset_release_case.lpf scripts/clock_pins.py
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) $(RESET_CASE_SOURCES) \
+		--top reset_release_case; synth_ecp5 -top reset_release_case -json $(@D)/case.json"
+	CLOCK_PINS=$(@D)/clock_pins.json nextpnr-ecp5 $(DEVICE) --json $(@D)/case.json --lpf tests/cases/reset_release_case.lpf \
+		--placer static --seed $(SEED) --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
+		--post-route scripts/clock_pins.py -l $(@D)/nextpnr.log -q; \
+		echo $$? > $@
+
+reset-release-negative: $(RESET_CASE)/nextpnr.status
+	test "$$(cat $<)" = 0
+	python3 scripts/reset_release.py $(RESET_CASE) --targets tests/cases/reset_release_targets.tsv --expect 2
+	@for reason in over_period count through_logic unsequenced no_arrival; do \
+		run=$(RESET_CASE); targets=tests/cases/reset_release_targets.tsv; expect=2; \
+		case $$reason in \
+			over_period) targets=tests/cases/reset_release_fast.tsv ;; \
+			count) expect=3 ;; \
+			*) run=$(RESET_CASE)/bad_$$reason; python3 tests/cases/reset_release_bad.py $(RESET_CASE) $$run $$reason || exit 1 ;; \
+		esac; \
+		python3 scripts/reset_release.py $$run --targets $$targets --expect $$expect > $(RESET_CASE)/case.txt; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" $(RESET_CASE)/case.txt; then echo "rejected $$reason"; \
+		else echo "NOT REJECTED $$reason (status $$status)"; exit 1; fi; \
 	done
 
 # The good case must pass and every bad case must fail for the reason in its name.
@@ -211,7 +248,7 @@ mutants-draw:
 	python3 scripts/mutate.py draw $(MUTANT_DRAW)
 
 # checks seen to fail on their planted bad inputs
-NEGATIVES := crossing-check-negative test-model-negative unit-capture-planted unit-deskew-negative unit-trace-planted
+NEGATIVES := crossing-check-negative reset-release-negative test-model-negative unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted
 
 .PHONY: negatives
 negatives:

@@ -11,8 +11,8 @@ and W2. Trace
 capture, the SDRAM controller, the readout path and their resets were
 reviewed again once they were built (T1 to T18), and the top-level,
 netlist and full-length runs found T19 to T22, the routed crossing check
-T23 and T24, and the place and route of the final RTL T25 and T26. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or
+T23 and T24, the place and route of the final RTL T25 and T26, and the
+release checks T27 onward. Each row gives the failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Case files are in ``tests/cases/`` and unit tests in
 ``tests/unit/``. The top-level reset cases of ``tests/top/scenarios.txt`` run
 ``clean_link.scn`` with a reset of one domain in mid-traffic. Both Murphi
@@ -528,6 +528,21 @@ models are run by ``make model``.
        synchronizers.
      - ``make crossing-check`` on the routed seeds, ``make pins-check``,
        ``make usb-pins``
+   * - T27
+     - The release of each domain's reset into its I/O-cell registers (55
+       SDRAM and 13 USB cells) was taken to settle within one cycle, and the
+       IDDRX2F resets come from the core clock into the capture clock.
+       Nextpnr times an I/O cell's LSR as a register input, but reports
+       only the worst path of each clock.
+     - minor
+     - No RTL change. ``make crossing-check`` bounds every I/O-cell reset
+       release from its synchronizer against the period of its clock
+       (``scripts/reset_release.py``), and the capture unit test checks
+       that the side sequencer releases the IDDRX2F resets only while the
+       edge clock is stopped.
+     - ``make crossing-check`` on the routed seeds, ``make
+       reset-release-negative`` and ``make unit-capture-release-negative``
+       (both in CI)
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

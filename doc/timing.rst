@@ -553,6 +553,47 @@ least one reading cycle. While the aligner side of the trace FIFOs is tied
 off, synthesis removes them, and the core and SDRAM pair is then missing
 from a routed run (``make crossing-check`` reports it absent).
 
+Reset release
+-------------
+
+Every domain's reset is asserted asynchronously and released from the
+second flop of its own reset synchronizer (receive aligner specification,
+Resets). The release is an ordinary same-clock path, and nextpnr-ecp5
+0.11.1 times it like data. A slice flop's LSR input carries the Trellis
+recovery time of 0.287 ns, and an I/O cell's LSR input nextpnr's own
+0.10 ns. The routed reset release case shows it, with its clock pushed to
+1,000 MHz so that the release becomes the worst path::
+
+   clk-to-q  0.40  0.40 Source u_reset.stages_TRELLIS_FF_DI.Q
+   routing   0.34  0.73 Net u_reset.stages_TRELLIS_FF_DI_Q (72,44) -> (72,44)
+   logic     0.18  0.91 Source u_reset.stages_TRELLIS_FF_DI_Q_LUT4_D.F
+   routing   2.69  3.60 Net u_reset.stages_TRELLIS_FF_DI_Q_LUT4_D_Z (72,44) -> (80,0)
+                        Sink usb_rd_n$tr_io$IOL.LSR
+   setup     0.10  3.70 Source usb_rd_n$tr_io$IOL.LSR
+
+Nextpnr reports only the worst path of a clock, so ``make crossing-check``
+also bounds each I/O-cell reset on its own (``scripts/reset_release.py``).
+For each of the 85 I/O cells it follows the LSR net back to a flop, through
+at most one buffer or inverter LUT, takes nextpnr's routed arrival at the
+LSR pin, adds the difference of the routed clock delays to the two flops and
+the database recovery time of the registers that use the reset (0.081 ns
+input, 0.092 ns output and tristate), and compares the sum with the clock
+period. The 55 SDRAM cells are reset by the SDRAM controller's own
+synchronizer and the 13 USB cells by the bridge reset synchronizer. The CKE
+register has no reset, so that CKE stays high through a reset of the SDRAM
+domain, and its LSR is tied off. A reset through other logic, from another
+clock without a stated reason, or without a routed arrival fails the check.
+The global clock tree is left out, as for every other path within one clock.
+
+The 16 IDDRX2F cells take their reset from the side sequencer in the core
+clock domain. The sequencer stops the edge clock before it releases the
+divider and the IDDRX2F cells and restarts the clock 8 core cycles later, so
+that release has no timing relation to the capture clock. ``make
+unit-capture`` checks that every release falls at least one core period from
+the last edge clock edge before it and the first after it, and
+``unit-capture-release-negative`` shows the check failing when the sequencer
+never stops the clock.
+
 Block RAM floorplan
 -------------------
 

@@ -336,6 +336,38 @@ module capture_tb;
     end
   end
 
+  // divider release
+  // The IDDRX2F cells take their reset from the core clock domain, so it must fall while the edge clock is
+  // stopped, at least one core period from the last edge before it and the first edge after it.
+  localparam real RELEASE_GUARD_NS = COLUMN_NS / 8.0;
+  int  release_count [2];
+  int  release_wrong = 0;
+
+  for (genvar side = 0; side < 2; side++) begin : release_monitor
+    realtime last_edge = 0.0;
+    realtime released = -1.0;
+    wire     edge_clock = side == 0 ? u_left.edge_clock : u_right.edge_clock;
+    wire     divider_reset = side == 0 ? u_left.divider_reset : u_right.divider_reset;
+
+    always @(posedge edge_clock) begin
+      if (released >= 0.0 && $realtime - released < RELEASE_GUARD_NS) begin
+        release_wrong++;
+        $display("release: side %0d edge clock ran %0.3f ns after the divider release", side, $realtime - released);
+      end
+      released = -1.0;
+      last_edge = $realtime;
+    end
+
+    always @(negedge divider_reset) begin
+      release_count[side]++;
+      released = $realtime;
+      if ($realtime - last_edge < RELEASE_GUARD_NS) begin
+        release_wrong++;
+        $display("release: side %0d divider released %0.3f ns after an edge clock edge", side, $realtime - last_edge);
+      end
+    end
+  end
+
   task automatic wait_until_up(input int side, input real limit_ns, output real waited_ns);
     realtime start;
     start = $realtime;
@@ -502,6 +534,10 @@ module capture_tb;
     check(settle_runs[0] > 1 && settle_runs[1] > 1 && settle_wrong == 0,
           "divider reset exactly SETTLE_CYCLES after the clock is seen running",
           $sformatf("%0d and %0d settles, %0d wrong", settle_runs[0], settle_runs[1], settle_wrong));
+
+    check(release_count[0] > 1 && release_count[1] > 1 && release_wrong == 0,
+          "divider released while the edge clock is stopped",
+          $sformatf("%0d and %0d releases, %0d wrong", release_count[0], release_count[1], release_wrong));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -6,7 +6,7 @@ UNIT_CAPTURE_RTL := rtl/common/ram_lut_async.sv rtl/top/reset_synchronizer.sv rt
   rtl/capture/capture_logic.sv rtl/capture/capture_side.sv
 UNIT_CAPTURE_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-BLKSEQ --top-module capture_tb
 
-.PHONY: unit-capture unit-capture-planted unit-capture-timing
+.PHONY: unit-capture unit-capture-planted unit-capture-release-negative unit-capture-timing
 
 unit-capture:
 	mkdir -p $(UNIT_CAPTURE_BUILD)
@@ -27,6 +27,19 @@ unit-capture-planted:
 	! $(UNIT_CAPTURE_BUILD)/planted/obj/Vcapture_tb > $(UNIT_CAPTURE_BUILD)/planted/run.log
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(UNIT_CAPTURE_BUILD)/planted/run.log
 	@echo "planted gearing fault caught"
+
+# The same test on a sequencer that never stops the edge clock must fail the divider release check.
+unit-capture-release-negative:
+	mkdir -p $(UNIT_CAPTURE_BUILD)/release
+	sed 's/edge_clock_stop <= state_next == EDGE_STOP || state_next == DIVIDER_RELEASE;/edge_clock_stop <= 1'"'"'b0;/' \
+	  rtl/capture/side_control.sv > $(UNIT_CAPTURE_BUILD)/release/side_control.sv
+	! cmp -s rtl/capture/side_control.sv $(UNIT_CAPTURE_BUILD)/release/side_control.sv
+	verilator $(UNIT_CAPTURE_FLAGS) -Mdir $(UNIT_CAPTURE_BUILD)/release/obj -f sim/sources.f \
+	  $(filter-out rtl/capture/side_control.sv,$(UNIT_CAPTURE_RTL)) $(UNIT_CAPTURE_BUILD)/release/side_control.sv \
+	  tests/unit/capture/capture_tb.sv
+	! $(UNIT_CAPTURE_BUILD)/release/obj/Vcapture_tb > $(UNIT_CAPTURE_BUILD)/release/run.log
+	grep -q "^FAIL divider released while the edge clock is stopped" $(UNIT_CAPTURE_BUILD)/release/run.log
+	@echo "divider release with a running edge clock caught"
 
 # Capture logic alone, out of context, at 167 MHz on the capture clock and 80 MHz on the core clock
 unit-capture-timing:

@@ -148,8 +148,12 @@ and the model check are older and name their own commits. Later commits change d
    vendor's text. The IDDRX2F capture and the pin-to-IDDRX2F path are not timed, the forwarded clock is assumed
    centred in the eye, and there is no eye training.
 4. nextpnr's hold check does not cover a clock made in fabric through LUTs (runs/hold_check.rst); the design has
-   none. The asynchronous reset paths into the SDRAM controller's pin flops and the reset synchronizers are not
-   timed by nextpnr and are assumed to settle within one cycle.
+   none. Reset release is timed: nextpnr times every LSR pin as a register input, and `make crossing-check`
+   bounds each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 2.60 ns,
+   sdram_dqm[3], seed 7 of 3363e54; doc/timing.rst, Reset release). The recovery time of an I/O cell is the
+   Trellis database's, nextpnr uses its own 0.10 ns, and the global clock tree is left out, as for every path
+   within one clock. The 16 IDDRX2F resets are released while the edge clock is stopped, which the capture unit
+   test checks in simulation only.
 5. The crossing check measures one worst path per clock pair exactly; other crossing endpoints are checked by
    name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
    Endpoints are named by the cell names that synthesis gives, so a new synthesis can name a flop after another
