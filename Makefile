@@ -257,12 +257,10 @@ negatives:
 ci:
 	scripts/ci.sh
 
-# full-size runs of a release, outside CI
+# full-size runs of a release, outside CI, from a clean checkout; the summary is build/release/summary.txt
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory -k pnr-seeds crossing-check CROSSING_SEEDS="$(SEED) $(OTHER_SEEDS)" bitstream utilization usb-pins sim-long sim-netlist \
-		sim-icarus coverage model trace-long-lane trace-long-event usb-readout-rate sdram-fill \
-		sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative unit-sdram_cases-planted unit-sdram_controller-planted
+	bash scripts/release.sh
 
 clean:
 	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci

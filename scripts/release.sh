@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Full-size release runs, outside CI. Place and route of the four seeds runs beside the simulations, and the
+# run ends with scripts/release_summary.py, which fails unless every part ran and passed.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/release
+mkdir -p "$logs"
+rm -f "$logs"/*.rc "$logs"/*.log "$logs"/*.seconds "$logs"/summary.txt
+git rev-parse HEAD > "$logs/commit" 2>/dev/null || echo "not a git checkout" > "$logs/commit"
+git status --porcelain --untracked-files=no > "$logs/tree_changes" 2>/dev/null
+date +%s > "$logs/start"
+
+run_part() {
+    local part=$1
+    shift
+    local start
+    start=$(date +%s)
+    make --no-print-directory "$@" > "$logs/$part.log" 2>&1
+    echo $? > "$logs/$part.rc"
+    echo $(( $(date +%s) - start )) > "$logs/$part.seconds"
+}
+
+# synthesis first, since place and route, utilization and the netlist run read it
+run_part synth synth
+
+# place and route of the committed seed and the three others, then what reads the routed runs
+(
+    run_part pnr-seeds -j 4 pnr-seeds
+    run_part crossing-check crossing-check CROSSING_SEEDS="7 1 2 3"
+    run_part bitstream bitstream
+) &
+pnr_job=$!
+
+# every other part, one after another; the shared testbench binaries are built first
+run_part lint lint
+run_part pins-check pins-check
+run_part utilization utilization
+run_part pack pack
+run_part sim-build sim-build long-build
+run_part sim sim
+run_part sim-long sim-long
+run_part trace-long-lane trace-long-lane
+run_part trace-long-event trace-long-event
+run_part usb-readout-rate usb-readout-rate
+run_part sdram-fill sdram-fill
+run_part coverage coverage
+run_part sim-netlist sim-netlist
+run_part sim-icarus sim-icarus
+run_part model model
+run_part unit unit
+run_part usb-pins usb-pins
+run_part negatives -k negatives pins-check-negative timing-check-negative
+run_part release-negatives -k sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative \
+    unit-sdram_cases-planted unit-sdram_controller-planted
+
+wait "$pnr_job"
+date +%s > "$logs/end"
+python3 scripts/release_summary.py "$logs" | tee "$logs/summary.txt"
+exit "${PIPESTATUS[0]}"
