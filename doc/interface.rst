@@ -180,22 +180,22 @@ end's rate may differ from the oscillator by up to 100 ppm. A side whose
 clock stops is taken down about 20 core cycles later and its lanes drop out
 of the link.
 
-Every SDRAM output leaves an I/O-cell register at the rising edge of the
-SDRAM domain clock, and ``sdram_dq`` is sampled by an I/O-cell register at the
-same edge. ``sdram_clock`` is that clock delayed by 180 degrees, so the SDRAM
-samples each command and write word in the middle of its cycle.
-``sdram_cke`` is low from configuration until the first power-up sequence
-starts and high from then on, also through later resets of the SDRAM
+Every SDRAM output except ``sdram_clock`` leaves an I/O-cell register at the
+rising edge of the SDRAM domain clock, and ``sdram_dq`` is sampled by an
+I/O-cell register at the same edge. ``sdram_clock`` is that clock delayed by
+180 degrees, so the SDRAM samples each command and write word in the middle of
+its cycle. ``sdram_cke`` is low from configuration until the first power-up
+sequence starts and high from then on, also through later resets of the SDRAM
 domain. From the second SDRAM clock edge after the SDRAM domain reset is
 asserted until two edges after it ends, CS# is high (INHIBIT), ``sdram_ba``
-and ``sdram_address`` are zero, every byte is masked and ``sdram_dq`` is
-not driven. The pins change only at clock edges, also when the reset
-begins. After the reset the controller runs the
-power-up sequence of the receive aligner specification (SDRAM controller),
-without its 200 µs wait when the SDRAM has been configured before. The pins then carry only NOP, ACTIVE, READ, WRITE, PRECHARGE and
-AUTO REFRESH, never auto precharge or BURST TERMINATE. ``sdram_dq`` is driven
-only during the 8 cycles of a write burst, with DQM high on the words that are
-not written.
+and ``sdram_address`` are zero, every byte is masked and ``sdram_dq`` is not
+driven. The pins change only at clock edges, also when the reset begins. After
+the reset the controller runs the power-up sequence of the receive aligner
+specification (SDRAM controller), without its 200 µs wait when the SDRAM has
+been configured before. The pins then carry only NOP, ACTIVE, READ, WRITE,
+PRECHARGE and AUTO REFRESH, never auto precharge or BURST TERMINATE.
+``sdram_dq`` is driven only during the 8 cycles of a write burst, with DQM
+high on the words that are not written.
 
 Nextpnr does not time the lane pins into the IDDRX2F. The lane budget of the
 timing budgets and clock crossings document stands in for it (LVDS lanes and
@@ -266,9 +266,13 @@ Every USB pin is driven and sampled on the rising edge of ``usb_clock``,
 and every one of them sits in a register of its I/O cell: RD#, WR#, OE# and
 SIWU# in output registers, RXF# and TXE# in input registers, and the bus in
 a bidirectional cell with registers for its output, its enable and its
-input. No logic sits between a register and its pad. The bridge therefore
+input. No logic sits between a register and its pad, and the ten inputs
+pass the cell's fixed input delay of 127 taps before their registers (timing
+budgets and clock crossings document, USB FIFO bridge). The bridge therefore
 learns whether a byte moved at an edge only in the cycle after that edge,
-and it works from that delayed view in both directions.
+and it works from that delayed view in both directions. While the bridge is
+in reset, RD#, WR#, OE# and SIWU# are high and the bus is not driven. OE#
+goes low at the first edge after the reset and RD# can follow at the next.
 
 The chip's behaviour is that of the FT232H data sheet (section 4.4, FT245
 Synchronous FIFO Interface Mode Description, and the pin descriptions of
@@ -471,8 +475,10 @@ Registers are 32 bits wide at 16-bit word addresses. Only CONTROL,
 HISTORY_INDEX, the trace registers 0x0040 to 0x0047 (0x0043 excepted),
 READ_ADDRESS, WRITE_HOLD and RESET_CONTROL can be written. Any other write, a
 read of RESET_CONTROL and a read of an address not listed are answered ``02``
-and have no effect. Counters are 32 bits, wrap, and are cleared by CONTROL bit 0
-and by a core reset.
+and have no effect. Every register that can be written and read reads zero
+after a reset of its domain. The link counters (0x0003 to 0x0007) and the lane
+counters are 32 bits and wrap, and they are cleared by CONTROL bit 0 and by a
+core reset. CONTROL bit 0 does not clear the trace or SDRAM-domain counters.
 
 Core domain
 ~~~~~~~~~~~
@@ -497,10 +503,12 @@ Core domain
    * - 0x0002
      - CONTROL
      - RW
-     - bit 0 clear all counters, 1 freeze history, 8 reset the bridge
-       domain, 9 reset the left capture side, 10 reset the right capture
-       side. Bits 0, 8, 9 and 10 act once per write and read as zero. Every
-       write sets the freeze to its bit 1, and a trace ARM clears it.
+     - bit 0 clear the link and lane counters, 1 freeze history, 8 reset
+       the bridge domain, 9 reset the left capture side, 10 reset the right
+       capture side. Bits 0, 8, 9 and 10 act once per write and read as zero.
+       Every write sets the freeze to its bit 1, and a trace ARM clears it.
+       Bit 1 reads back this freeze only, not the one that a trace trigger
+       sets.
    * - 0x0003
      - COLUMN_COUNT
      - R
@@ -682,9 +690,11 @@ and of the history drain never change within a capture, and a pattern
 written one half at a time never fires the trigger on a mix of old and new
 halves. While the history drain of the
 last capture runs, ARM waits with TRACE_STATUS bit 17 set and acts when the
-drain has pushed its last word. A write with both ARM and STOP set is an
-ARM. TRIGGER counts only in ARMED or while an ARM waits, and a TRIGGER
-written together with ARM fires on the first slot after that ARM.
+drain has pushed its last word. TRACE_TRIGGER_POSITION and
+TRACE_TRIGGER_COLUMN keep the values of the last trigger until the next one.
+A write with both ARM and STOP set is an ARM. TRIGGER counts only in ARMED or
+while an ARM waits, and a TRIGGER written together with ARM fires on the
+first slot after that ARM.
 
 The table gives the state after a TRACE_CONTROL write for every combination
 of its action bits. "Fires" means that the register trigger fires on the
@@ -699,7 +709,7 @@ checks every cell.
      - IDLE
      - ARMED
      - CAPTURING or STOPPED
-     - ARM waiting (CAPTURING)
+     - ARM waiting (CAPTURING or STOPPED)
    * - none
      - IDLE
      - ARMED
@@ -750,12 +760,13 @@ fires at most once per ARM. The enabled sources are ORed:
   is zero,
 * register write: the first slot that starts after the TRIGGER write.
 
-The trigger slot is the newest slot that the history keeps. TRACE_TRIGGER_
-POSITION *p* counts the slots from ARM to the trigger slot, so slots −\ *p*
-to 0 started after ARM acted. When an ARM that releases a frozen history acts
-in the cycle in which a slot is stored, that slot still counts as position
-0, but the history was frozen when it arrived and does not hold it. The run
-of written slots then gives *h* = *p* instead of *p* + 1.
+The trigger slot is the newest slot that the history keeps.
+TRACE_TRIGGER_POSITION *p* counts the slots from ARM to the trigger slot, so
+slots −\ *p* to 0 started after ARM acted. When an ARM that releases a frozen
+history acts in the cycle in which a slot is stored, or one cycle earlier when
+the host froze the history with CONTROL, that slot still counts as position 0,
+but the history was frozen when it arrived and does not hold it. The run of
+written slots then gives *h* = *p* instead of *p* + 1.
 
 The history stream holds only the slots that the history wrote one after
 another up to the trigger slot, and TRACE_HISTORY_SLOTS gives their number
@@ -784,12 +795,12 @@ SDRAM and bridge domains
      - SDRAM_STATUS
      - R
      - bit 0 initialized (power-up sequence done), 1 live region full in
-       stop mode, 2 live stream wrapped, 3 history written (its last word is
-       in the SDRAM), 4 live last word written (or dropped because the region
-       was full or the stream cut), 5 writes paused by WRITE_HOLD, 6 block
-       readout busy, 7 live words dropped because an SDRAM reset cut their
-       stream, 8 the same for history words, 19 to 16 live capture number,
-       23 to 20 history capture number
+       stop mode, 2 live stream wrapped, 3 history last word written (or
+       dropped because the stream was cut), 4 live last word written (or
+       dropped because the region was full or the stream cut), 5 writes
+       paused by WRITE_HOLD, 6 block readout busy, 7 live words dropped
+       because an SDRAM reset cut their stream, 8 the same for history
+       words, 19 to 16 live capture number, 23 to 20 history capture number
    * - 0x8002
      - LIVE_POINTER
      - R
@@ -840,16 +851,17 @@ SDRAM and bridge domains
      - bit 0 reset the core domain, bit 1 reset the SDRAM domain, once per
        write
 
-The SDRAM-domain counters are 32 bits and wrap. A first word of either
-stream clears WRITE_WORDS and WRITE_CYCLES, and an SDRAM reset clears every
-SDRAM-domain register. When a stream's first word is written, its flags
-(bits 1 to 4, 7 and 8 as they belong to it) are cleared and its capture
-number is incremented in the same cycle. A host that waits for a capture
-reads SDRAM_STATUS before ARM, keeps the stream's capture number and waits
-until the number has changed and the stream's done bit (3 or 4) is set. The
-done bit alone may still be set from the previous capture. Stream words are 64 bits, and word *k* of a stream is
-stored at base + 2\ *k* (bits 31 to 0) and base + 2\ *k* + 1 (bits 63 to
-32), with the history base at 0 and the live base at 147,456.
+The SDRAM-domain counters are 32 bits and wrap. A first word of either stream
+clears WRITE_WORDS and WRITE_CYCLES. An SDRAM reset clears every SDRAM-domain
+register, except that LIVE_POINTER returns to the live base. When a stream's
+first word is written, its flags (bits 1 to 4, 7 and 8 as they belong to it)
+are cleared and its capture number is incremented in the same cycle. A host
+that waits for a capture reads SDRAM_STATUS before ARM, keeps the stream's
+capture number and waits until the number has changed and the stream's done
+bit (3 or 4) is set. The done bit alone may still be set from the previous
+capture. Stream words are 64 bits, and word *k* of a stream is stored at
+base + 2\ *k* (bits 31 to 0) and base + 2\ *k* + 1 (bits 63 to 32), with
+the history base at 0 and the live base at 147,456.
 
 A RESET_CONTROL write is answered ``00`` at once. The target domain is held
 in reset for at least 16 of its own cycles, and its accesses are answered
@@ -1080,13 +1092,18 @@ Requests that meet
      - A read returns what the SDRAM holds when its burst runs, and words
        still in a trace FIFO are not seen. The order is free unless the host
        first waits for SDRAM_STATUS bit 3 (history) or bit 4 (live), after
-       which every word of that stream is in the SDRAM.
+       which every word of that stream is in the SDRAM or was dropped
+       (bits 1, 7 and 8 tell).
    * - READ_DATA or a block read while capture writes are due
      - Writes go first, and a read burst is issued only when no write burst
        is due. The read waits, during a history drain until the drain ends
        (about 0.3 ms with three lanes), and then completes. The bridge
        waits for the answer. Writes held by WRITE_HOLD are not due, so the
        read does not wait for them.
+   * - refresh, capture bursts and reads due at once
+     - The controller chooses one job at a time, in the order refresh, live
+       burst, history burst, READ_DATA, block read burst. The live stream
+       therefore goes before the history, and a due refresh before both.
    * - READ_DATA before the power-up sequence has ended
      - The access waits until SDRAM_STATUS bit 0 is set (200 µs after the
        board reset, about 70 SDRAM cycles after an SDRAM reset alone) and
@@ -1119,6 +1136,13 @@ Requests that meet
        bit 8 (history), and nothing reaches the SDRAM until a stream's next
        first word. The host waits for SDRAM_STATUS bit 0 and arms the trace
        again.
+   * - core reset during capture
+     - The trace returns to IDLE with its registers cleared, and both trace
+       FIFOs are reset as a whole, so the words in them are lost. A stream
+       that the SDRAM has begun but not ended gets no last word, so its done
+       bit (SDRAM_STATUS bit 3 or 4) stays clear until a later capture of
+       that stream ends. The next capture writes both streams from their
+       region bases.
    * - bridge or SDRAM reset during a block read
      - The readout FIFO is reset as a whole, the controller abandons the
        readout and drops its words still in flight, so no stale word reaches
@@ -1165,6 +1189,11 @@ Requests that meet
        meanwhile cancels or repeats the waiting ARM. An ARM that acts while
        CAPTURING or STOPPED ends the live stream where it is, without a last
        word, and the next live word is a new first word.
+   * - trace register write without ARM in the cycle in which a waiting ARM
+       acts
+     - The ARM acts with the settings from before the write, and the
+       written settings act from the next ARM. A STOP in that write has no
+       effect, and a TRIGGER fires on the first slot after the ARM.
    * - trace STOP
      - STOP in ARMED returns to IDLE. STOP and a trigger in the same cycle
        give IDLE and no trigger. STOP while CAPTURING stops the live path at
@@ -1184,14 +1213,15 @@ Requests that meet
        and releases before the trigger breaks the run of written slots, and
        only the slots written after the release are drained. A CONTROL write
        with bit 1 clear does not release a history that the trace holds
-       frozen.
+       frozen. A CONTROL write in the cycle in which a waiting ARM clears
+       the freeze wins, and the freeze takes its bit 1.
    * - live FIFO full from the trigger until after STOP
      - No live word goes in while the FIFO is full. Once it has room, the
-       live stream starts with a first word as usual, holding one gap unit
-       for every live slot in lane mode or the lanes' gap records in event
-       mode, and ends with its last word, so SDRAM_STATUS and the host see
-       the new capture. An ARM before that ends the stream without a last
-       word.
+       live stream starts with a first word as usual, holding a single gap
+       unit that stands for every live slot in lane mode or the lanes' gap
+       records in event mode, and ends with its last word, so SDRAM_STATUS and
+       the host see the new capture. An ARM before that ends the stream
+       without a last word.
    * - live FIFO full and a live slot
      - The live path never waits. In lane mode a unit is taken only when the
        live FIFO shows room for its words and 15 more, otherwise it is
