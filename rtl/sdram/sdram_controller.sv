@@ -1004,9 +1004,10 @@ module sdram_controller (
         readout_next      <= {readout_next[23:3] + 21'd1, 3'b000};
         readout_remaining <= readout_remaining - 17'(job_words);
       end
+      // A word stays in flight until the FIFO write that write_free counts, a cycle after it returns.
       readout_in_flight <= readout_in_flight
                            + (issue_read && job_kind == JOB_READOUT ? 10'(job_words) : 10'd0)
-                           - 10'(readout_return);
+                           - 10'(readout_write_enable);
 
       if (readout_start) begin
         readout_busy      <= 1'b1;

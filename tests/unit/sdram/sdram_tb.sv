@@ -795,14 +795,15 @@ module sdram_tb;
     history.active = 0;
   endtask
 
-  // A long block read while the USB side stops reading: the FIFO fills and no word is lost
-  task automatic stalled_readout_case();
+  // A long block read while the USB side stops reading: the FIFO fills to within 9 words of full, never
+  // completely, and no word is lost
+  task automatic stalled_readout_case(int unsigned start);
     readout_refused = 0;
     pop_stop = 1;
-    readout(24'd2_000_005, 20_000);
+    readout(24'(start), 20_000);
     repeat (30_000) @(posedge sdram_clock);
-    check(readout_read_count >= 480, $sformatf("readout FIFO holds only %0d words with the reader stalled",
-          readout_read_count));
+    check(readout_read_count >= 503 && readout_read_count <= 511,
+          $sformatf("readout FIFO holds %0d words with the reader stalled, from %0d", readout_read_count, start));
     for (int stall = 0; stall < 6; stall++) begin
       pop_stop = 0;
       repeat (700 + 311 * stall) @(posedge bridge_clock);
@@ -1001,7 +1002,9 @@ module sdram_tb;
       if (failed == 0)
         hold_read_case(10);
       if (failed == 0)
-        stalled_readout_case();
+        stalled_readout_case(2_000_005);
+      if (failed == 0)
+        stalled_readout_case(2_000_000);
       if (failed == 0)
         unaligned_case(11);
       if (failed == 0)
