@@ -543,6 +543,20 @@ models are run by ``make model``.
      - ``make crossing-check`` on the routed seeds, ``make
        reset-release-negative`` and ``make unit-capture-release-negative``
        (both in CI)
+   * - T28
+     - Reading the interface document against the RTL: a block read that
+       the host stops reading, from an address that is a multiple of 8,
+       filled the readout FIFO completely. A returned word left the words
+       in flight a cycle before the FIFO counted it, so the room check
+       missed it, and the controller took the full FIFO for a reset of its
+       write side and abandoned the read. The bridge then waited for words
+       that never came, and only a board reset freed the USB link.
+     - serious
+     - A word stays in flight until its FIFO write. The FIFO now stops
+       within 9 words of full, as the interface document gives.
+     - ``make unit-sdram_cases`` (stalled readout from 2,000,005 and from
+       2,000,000, the second failing on the old RTL with 512 words in the
+       FIFO and 19,488 words missing)
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR
