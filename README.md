@@ -25,6 +25,30 @@ reference for the top-level testbench.
 | tests/top/README.rst | the top-level testbench, its checks and its reset cases |
 | runs/ | records of the runs that decided something |
 
+## Hand-off
+
+A board or a later change starts from these documents.
+
+| Item | Where |
+|---|---|
+| pin and bank plan | doc/pins.rst, with constraints/bilge.lpf as the constraint file that `make pins-check` holds to it |
+| clock and reset plan | doc/specification.rst, sections Clocks, Clock crossings and Resets; constraints/clock_targets.tsv gives each clock's target and constraints/crossings.tsv each crossing's bound |
+| floorplan | doc/floorplan.rst: device use by unit, block RAM binding (scripts/floorplan.py), pin banks, routed margins and routing load, and what a later change must keep |
+| ports and registers | doc/interface.rst: every port, the USB command protocol, the register map and the outcome where requests meet |
+| timing budgets | doc/timing.rst: the LVDS, USB and SDRAM budgets with their assumed figures marked, the crossing bounds and the reset release |
+| trace decoding | scripts/trace_decode.py |
+
+The host reads a trace with the block reads of doc/interface.rst and decodes the history and live regions with
+scripts/trace_decode.py. It takes the mode and the TRACE_LANES, TRACE_HISTORY_WORDS, TRACE_HISTORY_SLOTS and
+TRACE_LIVE_WORDS values read after the capture, and writes a listing of slots, lane or event records and gaps,
+for example
+
+    python3 scripts/trace_decode.py --mode lane --lanes 0xC73 --history history.bin --history-words 428 \
+        --history-slots 136 --live live.bin --live-words 4000 --format usb
+
+In wrap mode it takes `--wrap`, and once SDRAM_STATUS bit 2 shows that the live region has wrapped, `--wrapped`
+with the whole region and LIVE_POINTER. `python3 scripts/trace_decode.py --help` lists every option.
+
 ## Building and testing
 
 The test command is
