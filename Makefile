@@ -57,12 +57,25 @@ $(SYNTH_JSON): $(RTL_LIST) $(RTL_FILES)
 	@mkdir -p $(@D)
 	yosys -l build/synth/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP) -json $@; tee -o build/synth/stat.txt stat"
 
-# packing only, which checks every cell, pin and IO_TYPE against the device
-# logic cells, flip-flops and block RAMs by unit of the requirements' table, by cell name
-.PHONY: utilization
+# logic cells, flip-flops and block RAMs by unit of the requirements' table, by cell name, then the trace
+# unit by sub-unit and by RTL file
+.PHONY: utilization utilization-negative
 utilization: $(SYNTH_JSON)
-	python3 scripts/unit_utilization.py $(SYNTH_JSON) | tee build/synth/units.txt
+	python3 scripts/unit_utilization.py --trace-parts $(SYNTH_JSON) | tee build/synth/units.txt; test $${PIPESTATUS[0]} = 0
 
+# A trace cell outside every sub-unit must stop the breakdown, with the cell named.
+utilization-negative:
+	@mkdir -p build/utilization
+	python3 scripts/unit_utilization.py --trace-parts tests/cases/utilization_good.json > build/utilization/good.txt
+	@python3 scripts/unit_utilization.py --trace-parts tests/cases/utilization_bad_unattributed.json \
+		> build/utilization/case.txt 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "\[unattributed\]" build/utilization/case.txt \
+		&& grep -q "u_aligner.u_trace.u_spare.flag_TRELLIS_FF_Q matches no trace sub-unit" build/utilization/case.txt; \
+	then echo "rejected tests/cases/utilization_bad_unattributed.json: $$(grep 'matches no' build/utilization/case.txt)"; \
+	else echo "NOT REJECTED tests/cases/utilization_bad_unattributed.json (status $$status, expected [unattributed])"; \
+		cat build/utilization/case.txt; exit 1; fi
+
+# packing only, which checks every cell, pin and IO_TYPE against the device
 pack: $(SYNTH_JSON) $(LPF)
 	@mkdir -p build/pack
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only --report build/pack/report.json -l build/pack/nextpnr.log -q
@@ -211,7 +224,8 @@ mutants-draw:
 	python3 scripts/mutate.py draw $(MUTANT_DRAW)
 
 # checks seen to fail on their planted bad inputs
-NEGATIVES := crossing-check-negative test-model-negative unit-capture-planted unit-deskew-negative unit-trace-planted
+NEGATIVES := crossing-check-negative test-model-negative unit-capture-planted unit-deskew-negative unit-trace-planted \
+	utilization-negative
 
 .PHONY: negatives
 negatives:
@@ -228,4 +242,4 @@ release:
 		sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative unit-sdram_cases-planted unit-sdram_controller-planted
 
 clean:
-	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci
+	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci build/utilization

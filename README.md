@@ -65,9 +65,9 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `trace-long-lane`, `trace-long-event` | 200-metaframe trace captures on the top level, every record checked, with the capture rate and write efficiency (tests/long/README.rst) |
 | `usb-readout-rate` | block read rate over the bridge with the USB chip never stalling and with 10% stalls |
 | `sdram-fill` | the whole SDRAM written once in stop mode and in wrap mode on the controller bench |
-| `utilization` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table |
+| `utilization`, `utilization-negative` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table, then the trace unit by sub-unit and by RTL file, and the bad case of the breakdown |
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
-| `negatives` | the crossing check, model test, capture, deskew and trace unit tests on their planted bad cases (in CI) |
+| `negatives` | the crossing check, model test, capture, deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
 | `release` | the full-size runs: four seeds, crossing check on all four, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate and the SDRAM fill |
