@@ -78,8 +78,11 @@ def main():
                 if not found:
                     problems.append(f"no line matches '{pattern}'")
                 else:
-                    figures.append(found[-1].strip() if part not in ("negatives", "release-negatives")
-                                   else f"{len(found)} lines like '{found[0].strip()[:60]}'")
+                    if part in ("negatives", "release-negatives"):
+                        figures.append(f"{len(found)} lines like '{found[0].strip()[:60]}'")
+                    else:
+                        # the unit table comes before the trace breakdown, whose tables end in total lines too
+                        figures.append((found[0] if part == "utilization" else found[-1]).strip())
         verdict = "pass" if not problems else "FAIL"
         failures += bool(problems)
         figure = " | ".join(figures)
