@@ -596,6 +596,19 @@ module sdram_controller (
   assign history_next = history_end_late[3] ? {{1'b0, history_start_late[23:3]} + 22'd1, 3'b000}
                                             : {1'b0, history_start_late[23:3], history_end_late[2:0]};
 
+  // The end of region test compares the late start with constants instead of the sums above, which keeps
+  // the pointer increment off the path into job_at_end.
+  logic live_next_at_end;
+  logic history_next_at_end;
+
+  assign live_next_at_end    = live_end_late[3]
+                               ? {1'b0, live_start_late[23:3]} == LIVE_END[24:3] - 22'd1 && LIVE_END[2:0] == '0
+                               : {1'b0, live_start_late[23:3], live_end_late[2:0]} == LIVE_END;
+  assign history_next_at_end = history_end_late[3]
+                               ? {1'b0, history_start_late[23:3]} == HISTORY_END[24:3] - 22'd1
+                                 && HISTORY_END[2:0] == '0
+                               : {1'b0, history_start_late[23:3], history_end_late[2:0]} == HISTORY_END;
+
   logic write_due;
   assign write_due = live_due_late || history_due_late;
 
@@ -629,7 +642,7 @@ module sdram_controller (
         job_end    <= live_end_late;
         job_first  <= live_first_late;
         job_next   <= live_next;
-        job_at_end <= live_next == LIVE_END;
+        job_at_end <= live_next_at_end;
       end else if (history_due_late && !discard_hold) begin
         job_valid  <= 1'b1;
         job_kind   <= JOB_HISTORY;
@@ -637,7 +650,7 @@ module sdram_controller (
         job_end    <= history_end_late;
         job_first  <= history_first_late;
         job_next   <= history_next;
-        job_at_end <= history_next == HISTORY_END;
+        job_at_end <= history_next_at_end;
       end else if (read_data_pending && !read_data_issued && !discard_hold) begin
         job_valid  <= 1'b1;
         job_kind   <= JOB_REGISTER_READ;
@@ -830,6 +843,18 @@ module sdram_controller (
     end
   end
 
+  // The PRECHARGE ALL flag is worked out from the waits as they stand, and the command of this cycle only
+  // overrides it at the end. A WRITE, READ or ACTIVE always leaves its bank open with time to run, and a
+  // PRECHARGE closes its bank, so the command never has to pass through the wait arithmetic.
+  logic [3:0] precharge_pending;
+  logic [3:0] bank_select;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      precharge_pending[bank] = bank_open[bank] && precharge_wait[bank] > 4'd1;
+    bank_select = 4'b0001 << job_bank;
+  end
+
   always_ff @(posedge clock or negedge local_reset_n) begin
     if (!local_reset_n) begin
       bank_open           <= '0;
@@ -859,14 +884,14 @@ module sdram_controller (
       if (issue_active)
         bank_row[job_bank] <= job_row;
 
-      all_precharge_ready <= 1'b1;
+      all_precharge_ready <= issue_precharge_all || init_state == INIT_PRECHARGE
+                             || !issue_active && !((issue_write || issue_read) && bank_open[job_bank])
+                                && (precharge_pending & ~(issue_precharge ? bank_select : 4'd0)) == '0;
       all_activate_ready  <= activate_any_next == '0;
       for (int bank = 0; bank < 4; bank++) begin
         precharge_ready[bank] <= precharge_next[bank] == '0;
         activate_ready[bank]  <= activate_next[bank] == '0;
         access_ready[bank]    <= access_next[bank] == '0;
-        if (bank_open_next[bank] && precharge_next[bank] != '0)
-          all_precharge_ready <= 1'b0;
         if (activate_next[bank] != '0)
           all_activate_ready <= 1'b0;
       end
@@ -979,6 +1004,13 @@ module sdram_controller (
   logic readout_return;
   assign readout_return = read_return[0] && !read_return_register[0];
 
+  // Both sums come from flops alone and the READ only picks one of them, to keep the issue logic off the
+  // carry chain.
+  logic [9:0] readout_settled;
+  logic [9:0] readout_with_burst;
+  assign readout_settled    = readout_in_flight - 10'(readout_return);
+  assign readout_with_burst = readout_settled + 10'(job_words);
+
   always_ff @(posedge clock or negedge local_reset_n) begin
     if (!local_reset_n) begin
       read_return          <= '0;
@@ -1004,9 +1036,7 @@ module sdram_controller (
         readout_next      <= {readout_next[23:3] + 21'd1, 3'b000};
         readout_remaining <= readout_remaining - 17'(job_words);
       end
-      readout_in_flight <= readout_in_flight
-                           + (issue_read && job_kind == JOB_READOUT ? 10'(job_words) : 10'd0)
-                           - 10'(readout_return);
+      readout_in_flight <= issue_read && job_kind == JOB_READOUT ? readout_with_burst : readout_settled;
 
       if (readout_start) begin
         readout_busy      <= 1'b1;
