@@ -233,6 +233,32 @@ crossing-check-negative: $(CROSSINGS)
 		else echo "NOT REJECTED $$pins (status $$status, expected [$$reason])"; exit 1; fi; \
 	done
 
+# routed wires per tile of every routed seed, with the hottest tiles and a load map
+.PHONY: routing-load routing-load-negative
+
+routing-load:
+	@runs=$$(ls build/pnr/seed*/routed.json 2>/dev/null); \
+	test -n "$$runs" || { echo "routing-load: no routed.json under build/pnr/seed*/"; exit 1; }; \
+	for routed in $$runs; do \
+		dir=$$(dirname $$routed); \
+		python3 scripts/routing_load.py $$routed --png $$dir/routing_load.png > $$dir/routing_load.txt \
+			|| { cat $$dir/routing_load.txt; exit 1; }; \
+		cat $$dir/routing_load.txt; echo; \
+	done
+
+# The good case must pass and every bad case must fail for the reason in its name.
+routing-load-negative:
+	@mkdir -p build/routing_load
+	python3 scripts/routing_load.py tests/cases/routing_load_good.json --png build/routing_load/good.png > /dev/null
+	@ls tests/cases/routing_load_bad_*.json > /dev/null
+	@for routed in tests/cases/routing_load_bad_*.json; do \
+		reason=$${routed#tests/cases/routing_load_bad_}; reason=$${reason%.json}; \
+		python3 scripts/routing_load.py $$routed > build/routing_load/case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/routing_load/case.txt; then \
+			echo "rejected $$routed: $$(cat build/routing_load/case.txt)"; \
+		else echo "NOT REJECTED $$routed (status $$status, expected [$$reason])"; exit 1; fi; \
+	done
+
 # unit tests from the fragments
 UNIT_NAMES := $(sort $(patsubst tests/unit/%/unit.mk,%,$(wildcard tests/unit/*/unit.mk)))
 
@@ -248,7 +274,7 @@ mutants-draw:
 	python3 scripts/mutate.py draw $(MUTANT_DRAW)
 
 # checks seen to fail on their planted bad inputs
-NEGATIVES := crossing-check-negative reset-release-negative test-model-negative unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted
+NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted
 
 .PHONY: negatives
 negatives:
@@ -263,4 +289,4 @@ release:
 	bash scripts/release.sh
 
 clean:
-	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci
+	rm -rf build/lint build/synth build/pack build/pnr build/bitstream build/ooc build/mutants build/ci build/routing_load

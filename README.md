@@ -21,6 +21,7 @@ reference for the top-level testbench.
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
 | doc/pins.rst | pin and bank plan |
 | doc/timing.rst | timing budgets of the external interfaces and the clock crossings |
+| doc/floorplan.rst | how the design sits on the device: utilization, block RAM floorplan, pins and the logic near them, worst paths per clock, routing load and what a later change must respect |
 | model/README.rst | the reference model and the scenario file format |
 | tests/top/README.rst | the top-level testbench, its checks and its reset cases |
 | runs/ | records of the runs that decided something |
