@@ -29,6 +29,7 @@ run_part synth synth
     run_part pnr-seeds -j 4 pnr-seeds
     run_part crossing-check crossing-check CROSSING_SEEDS="7 1 2 3"
     run_part bitstream bitstream
+    run_part routing-load routing-load
 ) &
 pnr_job=$!
 

@@ -15,6 +15,7 @@ PARTS = [
                                       r"^capture_right\s.*"]),
     ("crossing-check", [], [r"^seed 7: .*PASS.*", r"^seed 1: .*PASS.*", r"^seed 2: .*PASS.*", r"^seed 3: .*PASS.*"]),
     ("bitstream", ["bitstream/bilge_top.bit"], []),
+    ("routing-load", [], [r"^interconnect wires per tile: .*"]),
     ("lint", [], [r"Verilator: Built from"]),
     ("pins-check", [], [r"^pin_check: PASS, .*"]),
     ("utilization", [], [r"^total\s+\d+.*"]),

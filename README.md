@@ -86,16 +86,18 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `mutants-draw` | draws new rows into the mutant table |
 | `ci` | the CI stages |
 | `sim-long`, `sim-netlist`, `sim-icarus`, `coverage` | long scenarios, the smoke scenario on the synthesized netlist, a four-state Icarus run, line coverage |
-| `crossing-check`, `crossing-check-negative` | pad paths of every I/O-cell register and the routed clock crossings of the committed seed (`CROSSING_SEEDS` for others) against constraints/crossings.tsv, and the bad cases of the check |
+| `crossing-check`, `crossing-check-negative` | pad paths of every I/O-cell register and the routed clock crossings of the committed seed (`CROSSING_SEEDS` for others) against constraints/crossings.tsv, the reset release into every I/O-cell register, and the bad cases of the check |
 | `trace-long-lane`, `trace-long-event` | 200-metaframe trace captures on the top level, every record checked, with the capture rate and write efficiency (tests/long/README.rst) |
 | `usb-readout-rate` | block read rate over the bridge with the USB chip never stalling and with 10% stalls |
 | `sdram-fill` | the whole SDRAM written once in stop mode and in wrap mode on the controller bench |
 | `utilization`, `utilization-negative` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table, then the trace unit by sub-unit and by RTL file, and the bad case of the breakdown |
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
-| `negatives` | the crossing check, model test, capture, deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
+| `routing-load`, `routing-load-negative` | routed wires per tile, the most loaded tiles and a heat map of each routed seed, and the bad cases of the script |
+| `reset-release-negative` | the reset release check of `crossing-check` on a small routed case and its bad forms |
+| `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
-| `release` | the full-size runs: four seeds, crossing check on all four, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate and the SDRAM fill |
+| `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, ending with a line per part in build/release/summary.txt |
 
 Place and route, the seed comparison, the bitstream, the long scenarios and the model check are full-size runs
 and are not part of `make ci`; `make release` runs them all.
