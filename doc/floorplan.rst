@@ -590,7 +590,328 @@ trace capture.
 Trace capture by sub-unit
 -------------------------
 
-.. TRACE-BREAKDOWN ..
+Trace capture is the history store of the last 1,024 column slots, the slot
+event word stored with each slot, and the trace module (``trace_capture``)
+that loads every slot, judges the trigger on it, drains the frozen history
+and sends the live slots in lane mode or event mode. Most of its
+sub-units handle the whole 1,440-bit slot or all sixteen physical lanes of
+it, and that is where most of its size comes from. The
+requirements estimated 3,500 LUTs and 72 EBR for it. The netlist has
+13,988 LUT4, 1,032 CCU2C, 13,026 flip-flops and 94 EBR under its cell names.
+
+The figures below come from ``make utilization`` at a5e83d0, on the
+netlist of ``make synth`` for the RTL of 3363e54, which a5e83d0 leaves
+unchanged. They are synthesis counts before packing.
+
+How cells are counted
+~~~~~~~~~~~~~~~~~~~~~
+
+``make utilization`` first splits the trace unit's row by cell name
+(``u_aligner.u_trace.u_<name>`` and so on). Every cell of the row falls in
+exactly one sub-unit, and the script stops with the cell named when one
+does not. The names are only a guide at the borders, though. Yosys names a
+logic cell after a net near it, and that net can belong to the next unit,
+so we also count the same cells by RTL file. A flip-flop counts for the file
+in its ``src`` attribute, which is exact. A LUT or carry cell counts for the
+file of the flip-flops it drives. Logic that drives flip-flops of several
+trace files, such as a lane select read by two units, counts for the file
+of the flip-flops it reads. RAMs carry no RTL file and are counted by name
+only, which is unambiguous for them.
+
+.. list-table:: Trace unit by cell name (``make utilization`` at a5e83d0)
+   :header-rows: 1
+
+   * - Sub-unit
+     - LUT4
+     - CCU2C
+     - FF
+     - EBR
+   * - history store
+     - 1,981
+     - 24
+     - 2,950
+     - 78
+   * - slot events
+     - 1,448
+     - 255
+     - 769
+     - 0
+   * - history read port and trace window
+     - 13
+     - 0
+     - 3
+     - 0
+   * - trigger
+     - 440
+     - 51
+     - 313
+     - 0
+   * - live slot and lane extraction
+     - 194
+     - 6
+     - 1,455
+     - 0
+   * - live unit, gap and piece select
+     - 764
+     - 0
+     - 243
+     - 0
+   * - event FIFOs
+     - 5,349
+     - 596
+     - 3,401
+     - 16
+   * - live packer
+     - 1,036
+     - 39
+     - 1,005
+     - 0
+   * - history drain
+     - 1,938
+     - 41
+     - 1,764
+     - 0
+   * - history packer
+     - 749
+     - 4
+     - 827
+     - 0
+   * - trace registers and capture state
+     - 76
+     - 16
+     - 296
+     - 0
+   * - total, equal to the unit row
+     - 13,988
+     - 1,032
+     - 13,026
+     - 94
+
+No sub-unit uses LUT RAM.
+
+.. list-table:: Trace unit by RTL file (``make utilization`` at a5e83d0)
+   :header-rows: 1
+
+   * - RTL file
+     - LUT4
+     - CCU2C
+     - FF
+     - Named in other units (LUT4, CCU2C, FF)
+   * - ``history.sv``
+     - 2
+     - 10
+     - 2,816
+     -
+   * - ``slot_events.sv``
+     - 288
+     - 48
+     - 265
+     - 0, 0, 23
+   * - ``trace_capture.sv``
+     - 170
+     - 43
+     - 317
+     -
+   * - ``trace_event_fifos.sv``
+     - 4,867
+     - 567
+     - 3,293
+     -
+   * - ``trace_extract.sv`` (live path and drain)
+     - 2,034
+     - 18
+     - 2,985
+     -
+   * - ``trace_history_drain.sv``
+     - 391
+     - 22
+     - 251
+     -
+   * - ``trace_packer.sv`` (live and history)
+     - 2,376
+     - 27
+     - 1,802
+     -
+   * - ``trace_registers.sv``
+     - 376
+     - 67
+     - 630
+     - 150, 16, 78
+   * - ``trace_trigger.sv``
+     - 173
+     - 0
+     - 33
+     -
+   * - ``aligner_regs.sv``
+     - 1,977
+     - 30
+     - 14
+     -
+   * - ``lane_rx.sv``
+     - 973
+     - 180
+     - 481
+     -
+   * - ``lane_map.sv``
+     - 82
+     - 0
+     - 114
+     -
+   * - six other files
+     - 39
+     - 15
+     - 25
+     -
+   * - several files, or RAM inputs only
+     - 240
+     - 5
+     - 0
+     -
+   * - total
+     - 13,988
+     - 1,032
+     - 13,026
+     -
+
+The trace RTL itself is about 10,800 LUT4, 820 CCU2C and 12,490 flip-flops
+once the cells named in other units are added back. About 3,100 LUT4 and
+630 flip-flops of the row belong to other units. Most of them are the core
+register block's HISTORY_WORD read mux, named after the history read data,
+and lane receiver event logic, named after the slot event inputs.
+
+Sub-units
+~~~~~~~~~
+
+History store
+    The slot is 16 lane entries of 72 bits, 144 bits of column status and a
+    144-bit event word (16 x 9), 1,440 bits, in 1,024 x 18 EBR. That makes
+    80 slices, and synthesis keeps 78 because the top 38 status bits are
+    zero. The write data is registered again at each slice and the read
+    data once, so we get 2 x 1,402 flip-flops plus the write index, 2,816
+    in all. The store has almost no logic of its own. Of the 1,981 LUT4
+    named under it, 1,817 are the core register block's HISTORY_WORD read,
+    a 32-bit mux over the 45 words of the read slot, about 1.3 LUT4 per
+    slot bit. The requirements' 72 EBR were for a 1,296-bit slot
+    without the event word. Each physical lane costs 81 slot bits, which is
+    4.5 EBR and 162 flip-flops here.
+
+Slot events
+    Each lane keeps a 4-bit saturating BIP sum, 5 event flags and the 9-bit
+    word put out at the window end, so 16 x 18 = 288 flip-flops, 288 LUT4
+    and 48 CCU2C (a 5-bit add per lane). Most of the other cells named
+    under it are lane receiver logic that yosys named after the event
+    inputs (973 LUT4, 180 CCU2C and 481 flip-flops), and 160 LUT4 are
+    register block counter logic.
+
+History read port and trace window
+    This is the aligner's window decode and the hold of the history read
+    port during a HISTORY_WORD read, a few cells. The read index mux that
+    feeds the EBR addresses is 10 LUT4.
+
+Trigger
+    The trigger has 33 flip-flops (early results, sources and the column
+    stamp) and 173 LUT4. The 64-bit masked pattern compare is about 85 LUT4
+    and the map and width change compare about 45, and the per-lane lock
+    loss, BIP and ordered-set terms take the rest. The 274 flip-flops and
+    289 LUT4 also named under it belong to the register block. They are
+    the settings copied at ARM (169 flip-flops) and most of the counter
+    bits, which the names tie to the trigger inputs.
+
+Live slot and lane extraction
+    The live path keeps its own copy of the slot, 1,402 bits, with 84 bits
+    of the slot before (map, missing flags, width and valid), about 1,490
+    flip-flops. The lane search and the one-hot AND-OR that picks the
+    chosen lane's fields cost about 10 LUT4 per output bit, because every
+    bit is a 16-way choice. The live path needs the 67 bits of the lane
+    record, so the select is about 900 LUT4 by file (194 named here, most of
+    the rest named after the ``lane_record`` net in the trace module). One
+    select serves the pattern lane and the three record lanes, one per
+    phase.
+
+Live unit, gap and piece select
+    The trace module holds the 201-bit unit (3 x 67), the live slot number,
+    the gap start and count (32 bits each) and the history run, 317
+    flip-flops, with 170 LUT4 and 43 CCU2C of counters and room tests. The
+    select that cuts a unit or gap unit into 64-bit pieces for the packer is
+    counted with the packer by file.
+
+Event FIFOs
+    This is the largest sub-unit, and it is sixteen copies of one lane. A
+    lane has one 512 x 36 EBR, the 36-bit write register, the gap start,
+    count and content (128 bits), the pointers, record count and room flags,
+    199 flip-flops, and builds its own record entries with its own copy of
+    the record logic. That is about 296 LUT4 and 35 CCU2C per lane, 4,736
+    LUT4 for the sixteen. The 16-way read AND-OR, the drop sum and the
+    round-robin drain add 109 flip-flops. So the event FIFOs scale with the
+    number of physical lanes, not with the lanes a lane-mode capture keeps.
+
+Packers
+    Each packer rotates a piece into place in six registered steps of 64
+    bits (one per position bit) and keeps the spill mask, accumulator, held
+    word, word register, skid register and output register. That is about
+    830 flip-flops and 750 LUT4 for the history packer. The live packer adds
+    the frame counter and sync word for wrap mode, about 970 flip-flops and
+    880 LUT4. The piece selects in front of them (unit, gap unit or event
+    entry into 64 bits) are about 370 LUT4 on the live path and 380 on the
+    drain, which the names put under the event FIFOs and the drain.
+
+History drain
+    The drain has its own extraction, a second 1,402-bit slot register with
+    the slot before (1,498 flip-flops) and a lane select with 1,120 LUT4. It
+    is larger than the live one because event mode needs every field of the
+    chosen lane (entry, event word, logical lanes, missing flag), about 94
+    bits of 16-way choice, and the record entries. The drain's own unit,
+    counters and read index are 251 flip-flops and 391 LUT4. By the
+    counting rule the LUT4 include the lane-mode record logic that feeds
+    only its unit.
+
+Trace registers and capture state
+    The settings as written and their copies taken at ARM (mode, lanes,
+    event lanes, 64-bit pattern and mask) are about 340 flip-flops. The
+    request stage, capture state, trigger position and column, and the four
+    32-bit counters make up the rest of the 708. The counters and the
+    16-way readback AND-OR are most of its 526 LUT4 and 83 CCU2C. Only 296
+    flip-flops are named under it, and the rest appear under the trigger,
+    the trace module and the bridge unit.
+
+Four-lane capture
+~~~~~~~~~~~~~~~~~
+
+A capture of four lanes per slot instead of three changes only the parts
+that hold or move the lanes a slot keeps. The unit grows from 201 to 268
+bits in the trace module and in the drain, 134 more flip-flops. A unit
+becomes 5 pieces instead of 4, so the live and drain piece selects gain a
+source. The LANES setting and its copy gain 4 bits each. The lane select
+is shared in time and has phases 4 to 7 free, so it does not multiply.
+Selecting the four lanes side by side instead would cost about 900 LUT4 per
+extra select on the live path.
+
+The path width is the other factor. A unit and a gap unit of the same size
+are 10 pieces, more than the 8 a slot can carry at one piece per cycle. A
+four-lane capture therefore needs either a shorter gap unit or a live
+packer that takes two pieces per cycle. The second would double the live
+piece select and the packer registers and take the rotation to 7 steps of
+128 bits, about 2.3 times the present rotator. The history drain waits
+for room instead of keeping to the slot, so its packer can stay at 64
+bits.
+
+The history store, the slot registers, the lane searches, the slot events,
+the HISTORY_WORD read and the event FIFOs depend on the 16 physical lanes
+and the 1,440-bit slot. A four-lane capture leaves them as they are.
+
+What was run
+~~~~~~~~~~~~
+
+``make synth`` (yosys 0.69) ran at 6efbddc, the parent of a5e83d0 with
+the same RTL. ``make utilization`` and ``make utilization-negative`` ran at
+a5e83d0. The second rejected the hand-written netlist with a trace
+flip-flop under no sub-unit and passed the good one. The
+per-lane and per-field arithmetic above was worked from the RTL and checked
+against the flip-flop counts by file, which match it exactly for the
+history store, slot events, trigger, trace module, event FIFOs and drain.
+The LUT figures by file follow the rule given above, and the
+LUT arithmetic is an estimate. No place and route and no CI run were made
+for this breakdown.
 
 What a later change must respect
 --------------------------------

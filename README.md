@@ -161,9 +161,7 @@ and the model check are older and name their own commits. Later commits change d
    the block RAM floorplan of scripts/floorplan.py it did not converge. Confining the capture logic to regions
    near its pins stalled nextpnr's static placer in legalisation, and we did not find why. The deskew decisions
    are the worst core path (13.6 to 15.0 ns of 16.67). The SDRAM command pins sit at the bottom edge and its
-   address and data pins at the top, so the controller spans the die. The SDRAM controller alone misses the
-   third-above-target margin out of context on seed 2 (126.50 MHz against 133); in the full design it reaches
-   118.41 to 122.19 MHz.
+   address and data pins at the top, so the controller spans the die.
 2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` at
    3363e54, by cell name): trace capture with the history takes 13,988 LUT4 and 94 block RAMs against 3,500 LUTs
    and 72, the SDRAM controller with its FIFOs 1,684 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
@@ -230,5 +228,5 @@ and the model check are older and name their own commits. Later commits change d
 | USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate` at 3363e54 |
 | whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9804, longest refresh gap 682 cycles of 781 | `make sdram-fill` at 3363e54 |
 | USB pins, four seeds of the pin flow | setup margin 4.00 ns, hold margin 0.70 to 1.09 ns at the pin (runs/usb_input_delay.rst, with the reset pin on the bottom bank); every check passes again with the reset pin on bank 1 | `make usb-pins` at 9b98f2d |
-| SDRAM controller out of context | 142.45 / 142.23 / 126.50 / 141.94 MHz on seeds 7 / 1 / 2 / 3 (target 133, a third above 100) | runs/sdram_review.rst |
+| SDRAM controller out of context | 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 (target 133, a third above 100) | `make ooc-sdram_controller` at 7ccc472, runs/sdram_review.rst |
 | trace capture out of context | 89.69 MHz on seed 7 (target 80) | runs/trace_review.rst |
