@@ -104,3 +104,56 @@ met on the committed seed and on two of the three others. A version that
 also replaced the FIFO count subtraction by a compare was run and dropped,
 since it gave 134.59, 140.19, 128.65 and 131.18 MHz. The place and route of
 the whole design was not rerun.
+
+Release 1.0: out of context on the four seeds
+---------------------------------------------
+
+The power-up wait and the discard rule that came after 7885b16 took the
+controller below its target again. ``make ooc-sdram_controller`` at 6efbddc
+gave 130.86, 138.18, 131.37 and 132.89 MHz on seeds 7, 1, 2 and 3. On seeds
+7, 1 and 3 the worst path ran from the job's row hit through the readout
+READ decision into the words-in-flight sum and its 10-bit carry chain, and
+on seed 2 from a bank's access timer through the write decision and the
+PRECHARGE timer compare into the PRECHARGE ALL ready flag.
+
+Three changes move the late command decision behind the arithmetic without
+a new register. The words in flight are worked out both with and without
+the READ's burst, from flops alone, and the READ picks one. The PRECHARGE
+ALL ready flag is worked out from the bank states as they stand and the
+command of the cycle is applied last. The end-of-region test compares the
+registered stream start with the last address instead of adding one first.
+A Yosys equivalence check (``equiv_simple -seq 2``) against 6efbddc proved
+all 1,770 matched signals equal, and deliberately broken copies were left
+unproven at the three changed signals. That check is not part of the flow.
+
+The readout FIFO fix of review row T28 (a word stays in flight until its FIFO
+write) went in on top. ``make ooc-sdram_controller`` at 7ccc472:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 6efbddc (MHz)
+     - 7ccc472 (MHz)
+     - Worst path at 7ccc472
+   * - 7
+     - 130.86
+     - 143.49
+     - live stream end compare into the register read data, 25 levels
+   * - 1
+     - 138.18
+     - 142.94
+     - burst stream into the register read data, 16 levels
+   * - 2
+     - 131.37
+     - 141.52
+     - live stream end compare into the register read data, 22 levels
+   * - 3
+     - 132.89
+     - 142.29
+     - register address decode into the register read data, 9 levels
+
+The controller then used 1,471 LUT4 and 883 flip-flops. At 7ccc472 ``make
+unit-sdram_controller`` (14 of 14), ``unit-sdram_controller-long`` (16 of
+16), ``unit-sdram``, ``unit-sdram_cases`` (2,406 passed, with the stalled
+readout from 2,000,000), ``sdram-fill`` and both planted-fault targets passed.
