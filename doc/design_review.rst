@@ -557,6 +557,35 @@ models are run by ``make model``.
      - ``make unit-sdram_cases`` (stalled readout from 2,000,005 and from
        2,000,000, the second failing on the old RTL with 512 words in the
        FIFO and 19,488 words missing)
+   * - T29
+     - The power-up wait and the discard rule took the SDRAM controller
+       below its 133 MHz unit target out of context on seeds 7, 2 and 3
+       (130.86, 131.37, 132.89 MHz). The readout and write decisions fed
+       the words-in-flight carry chain and the PRECHARGE ALL ready flag.
+     - minor
+     - The words in flight are worked out with and without the READ's
+       burst and the READ picks one, the PRECHARGE ALL flag takes the
+       command of the cycle last, and the end-of-region test compares the
+       registered start with the last address. No cycle changes at the
+       ports or pins.
+     - ``make ooc-sdram_controller`` on seeds 7, 1, 2 and 3 (141.52 to
+       143.49 MHz), the SDRAM benches and their planted faults
+       (runs/sdram_review.rst)
+   * - T30
+     - Reading the interface document against the RTL found ten
+       statements that differed from what is built, among them that
+       CONTROL bit 0 clears every counter (it clears the link and lane
+       counters), that CONTROL bit 1 reads back a trigger's freeze, the
+       SDRAM reset value of LIVE_POINTER, and a one-cycle freeze release
+       window that is two cycles for a freeze set with CONTROL.
+     - minor
+     - The document now states what the RTL does, and gives the outcome
+       where it was missing: the USB pins around a bridge reset, the reset
+       values of writable registers, a trace register write meeting a
+       waiting ARM, and the SDRAM controller's job order.
+     - ``make unit-bridge``, ``make unit-trace`` and ``make pins-check``
+       were run against the changed statements; the column output and
+       lane map outcomes were checked by reading the RTL only
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR
