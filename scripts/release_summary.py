@@ -81,6 +81,8 @@ def main():
                 else:
                     if part in ("negatives", "release-negatives"):
                         figures.append(f"{len(found)} lines like '{found[0].strip()[:60]}'")
+                    elif part == "usb-readout-rate":
+                        figures.extend(line.strip() for line in found)
                     else:
                         # the unit table comes before the trace breakdown, whose tables end in total lines too
                         figures.append((found[0] if part == "utilization" else found[-1]).strip())
