@@ -11,17 +11,18 @@ and readout FIFOs to fixed EBR sites before placement, and nextpnr's static
 placer places everything else. The flow is nextpnr-ecp5 0.11.1 with
 ``--placer static`` and router1.
 
-Unless a figure names another run, it comes from ``make pnr-seeds`` at
-3363e54, the final RTL, on seeds 7 (the committed seed), 1, 2 and 3. Tile
-coordinates are nextpnr's, X from 0 at the left edge to 126 at the right
-and Y from 0 at the top edge to 95 at the bottom.
+Unless a figure names another run, it comes from the release run
+(``make release``) at b5d7896, from its ``make pnr-seeds``, ``make
+utilization`` and ``make routing-load`` parts, on seeds 7 (the committed
+seed), 1, 2 and 3. Its RTL differs from that of 3363e54 only in the SDRAM
+controller. Tile coordinates are nextpnr's, X from 0 at the left edge to
+126 at the right and Y from 0 at the top edge to 95 at the bottom.
 
 Device use
 ----------
 
 By unit of the requirements' table, counted by cell name in the synthesized
-netlist (``make utilization`` at 3363e54, and the same figures again at
-2acbee3, whose RTL is that of 3363e54):
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -33,56 +34,56 @@ netlist (``make utilization`` at 3363e54, and the same figures again at
      - EBR
      - LUT RAM
    * - Lane capture and gearing
-     - 170
-     - 31
-     - 756
+     - 164
+     - 28
+     - 749
      - 0
      - 64
    * - Block lock, decode, descrambler, ordered sets and lane state
-     - 12,816
-     - 538
-     - 6,813
+     - 13,116
+     - 575
+     - 6,850
      - 0
      - 0
    * - Deskew and skip FIFOs
-     - 1,171
-     - 718
-     - 2,714
+     - 1,080
+     - 695
+     - 2,710
      - 32
      - 0
    * - Width control and lane mapping
-     - 5,353
+     - 5,391
      - 157
-     - 3,242
+     - 3,222
      - 0
      - 0
    * - Trace trigger, history, packing
-     - 13,988
-     - 1,032
-     - 13,026
+     - 13,342
+     - 973
+     - 12,920
      - 94
      - 0
    * - SDRAM controller
-     - 1,684
-     - 240
-     - 1,388
+     - 1,694
+     - 245
+     - 1,387
      - 5
      - 0
    * - Bridge, register bus, counters
-     - 1,348
-     - 177
-     - 1,164
+     - 1,620
+     - 228
+     - 1,264
      - 0
      - 64
    * - other
      - 67
      - 9
-     - 83
+     - 84
      - 0
      - 0
    * - total
-     - 36,597
-     - 2,902
+     - 36,474
+     - 2,910
      - 29,186
      - 131
      - 128
@@ -92,8 +93,15 @@ FIFOs of the two sides hold 64 of them, and the counter RAM of the register
 block (``u_aligner.u_regs.u_counter_ram``) the other 64. The five SDRAM
 controller RAMs are the live, history and readout FIFOs.
 
+Only the SDRAM controller's RTL changed after 3363e54, where ``make
+utilization`` counted 36,597 LUT4, 2,902 CCU2C and 29,186 flip-flops, yet
+the rows of the other units moved too. Synthesis maps and names the
+flattened design as a whole, so a change in one unit can shift cells
+between the rows of the others.
+
 Against the device, from nextpnr's utilisation report after packing (seed 7,
-the same on every seed, shares rounded down as nextpnr prints them):
+the same on every seed and in ``make pack``, shares rounded down as nextpnr
+prints them):
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +112,7 @@ the same on every seed, shares rounded down as nextpnr prints them):
      - Share
    * - logic cells (TRELLIS_COMB, which holds the LUT4, CCU2C and LUT RAM
        logic)
-     - 45,423
+     - 45,320
      - 83,640
      - 54%
    * - flip-flops (TRELLIS_FF)
@@ -174,10 +182,10 @@ change the script too.
 Left to itself, the placer filled the middle of rows 22 and 46 with history
 RAMs and pushed the event FIFOs and the crossing FIFOs to the ends of the
 rows, so their write and read data ran some 28 tiles to their logic and the
-design did not route (Place and route after trace capture, Cause). With the
-binding, the history sits in the lower middle of the die next to the
-mapping logic that supplies its write data, and the trace logic sits
-between its event FIFOs in row 22 and the history in row 46.
+design did not route (runs at a106e25, Place and route after trace capture,
+Cause). With the binding, the history sits in the lower middle of the die
+next to the mapping logic that supplies its write data, and the trace logic
+sits between its event FIFOs in row 22 and the history in row 46.
 
 The placement of every RAM, from ``make routing-load`` on the four seeds:
 
@@ -190,31 +198,32 @@ The placement of every RAM, from ``make routing-load`` on the four seeds:
      - Free sites, seeds 7 / 1 / 2 / 3
    * - Y22
      - event FIFOs at X44 to X80, trace and readout FIFOs at X82 to X91
-     - 6 / 6 / 4 / 4
-     - 25 / 25 / 27 / 27
+     - 9 / 6 / 7 / 9
+     - 22 / 25 / 24 / 22
    * - Y46
      - history slices at X33 to X91
-     - 18 / 16 / 17 / 22
-     - 8 / 10 / 9 / 4
+     - 14 / 15 / 17 / 15
+     - 12 / 11 / 9 / 11
    * - Y70
      - history slices at X33 to X91
-     - 6 / 9 / 9 / 5
-     - 20 / 17 / 17 / 21
+     - 7 / 10 / 8 / 7
+     - 19 / 16 / 18 / 19
    * - Y82
      - history slices at X33 to X91
-     - 2 / 1 / 2 / 1
-     - 24 / 25 / 24 / 25
+     - 2 / 1 / 0 / 1
+     - 24 / 25 / 26 / 25
 
 Every seed leaves 77 sites free. The deskew RAMs spread along the rows from
-X4 to X111, mostly in row 46 near the middle of the die.
+X6 to X111, and row 46 takes the largest share of them (14 to 17 of the 32).
 
 Pins and the logic near them
 ----------------------------
 
 The pin plan (Pin and bank plan) puts each group of pins on one bank. The
-I/O sites below are those of the I/O-cell registers in ``make
-crossing-check`` at 3363e54, seed 7, and the logic positions come from the
-worst paths in the nextpnr logs and from the placement picture.
+I/O sites below are those of the I/O-cell registers that
+``scripts/pin_paths.py`` reports for seed 7 in ``make crossing-check`` of
+the release run, the same sites as at 3363e54. The logic positions come
+from the worst paths in the nextpnr logs and from the placement picture.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +243,7 @@ worst paths in the nextpnr logs and from the placement picture.
    * - ``usb_*``
      - 1, top
      - X69 to X83, Y0
-     - the bridge, at X71 to X88 and Y0 to Y15 in the worst bridge paths
+     - the bridge, at X71 to X95 and Y0 to Y20 in the worst bridge paths
    * - ``sdram_address``, ``sdram_clock``, ``sdram_dq[15:0]``
      - 0, top
      - address at X6 to X20, data at X49 to X65
@@ -242,7 +251,7 @@ worst paths in the nextpnr logs and from the placement picture.
    * - ``sdram_dq[31:16]``
      - 1, top
      - X96 to X112
-     - the SDRAM controller, at X89 to X103 and Y5 to Y15 in the worst
+     - the SDRAM controller, at X90 to X114 and Y4 to Y16 in the worst
        SDRAM paths
    * - SDRAM control, ``sdram_ba``, ``sdram_dqm``
      - 4, bottom
@@ -259,24 +268,29 @@ worst paths in the nextpnr logs and from the placement picture.
 
 Every SDRAM and USB pin other than the clocks has its register in its I/O
 cell (``make crossing-check`` checks this), so the fabric paths to those
-pins are ordinary register paths within the SDRAM or bridge clock. The
-controller sits near ``sdram_dq[31:16]`` at the top right. Its address
+pins are ordinary register paths within the SDRAM or bridge clock. In the
+release run this pad-path step passed on seed 7. The crossing check itself
+then stopped on seed 7 at an endpoint that the crossing table did not name,
+the controller's direction flop, which synthesis named after the request
+net of the register crossing, so seeds 1, 2 and 3 were not checked in that
+run. The table has named that flop since.
+
+The controller sits near ``sdram_dq[31:16]`` at the top right. Its address
 pins are at the top left and its command pins at the bottom right, so
 those paths cross the die, and still the worst SDRAM path on every seed
 lies inside the controller.
 
 The reset pin moved from the bottom bank (AA26) to A17 on bank 1 because its
 path to the SDRAM reset synchronizer took 8.45 to 10.39 ns from the bottom
-against the 10 ns bound of the crossing table. From A17 it takes 3.27 to
-4.09 ns on the four seeds (Place and route of the final RTL, Fixes and
-Second run).
+against the 10 ns bound of the crossing table (``make pnr-seeds`` at
+56b0610). From A17 it took 3.27 to 4.09 ns on the four seeds at 3363e54
+(Place and route of the final RTL, Fixes and Second run).
 
 Clocks and worst paths
 ----------------------
 
 Margin is the target period less the worst routed path of the clock, from
-``make pnr-seeds`` at 3363e54 (``scripts/timing_summary.py`` on each
-report).
+``make pnr-seeds`` (``scripts/timing_summary.py`` on each report).
 
 .. list-table::
    :header-rows: 1
@@ -287,29 +301,34 @@ report).
      - Margin, seeds 7 / 1 / 2 / 3 (ns)
    * - core
      - 60
-     - 68.89 / 71.93 / 66.54 / 73.28
-     - 2.15 / 2.76 / 1.64 / 3.02
+     - 76.57 / 72.03 / 69.67 / 68.83
+     - 3.61 / 2.78 / 2.31 / 2.14
    * - SDRAM
      - 100
-     - 120.86 / 118.91 / 122.19 / 118.41
-     - 1.73 / 1.59 / 1.82 / 1.55
+     - 114.40 / 119.12 / 112.59 / 113.11
+     - 1.26 / 1.61 / 1.12 / 1.16
    * - bridge
      - 60
-     - 105.19 / 106.29 / 99.98 / 103.90
-     - 7.16 / 7.26 / 6.66 / 7.04
+     - 101.31 / 95.47 / 107.70 / 97.31
+     - 6.80 / 6.19 / 7.38 / 6.39
    * - left capture
      - 125.625
-     - 304.88 / 341.88 / 311.92 / 318.88
-     - 4.68 / 5.04 / 4.75 / 4.82
+     - 330.25 / 327.98 / 280.90 / 273.52
+     - 4.93 / 4.91 / 4.40 / 4.30
    * - right capture
      - 125.625
-     - 174.52 / 197.39 / 206.19 / 178.03
-     - 2.23 / 2.89 / 3.11 / 2.34
+     - 184.33 / 173.28 / 175.62 / 188.68
+     - 2.54 / 2.19 / 2.27 / 2.66
 
-No seed logs a hold violation, and the worked-out hold slack is at least
-0.090 ns on every clock (Place and route of the final RTL). The worst path
-of each clock, from the critical path reports at the end of each nextpnr
-log, with its logic and routing delay:
+No seed logged a hold violation in nextpnr, and the worked-out hold slack
+is at least 0.090 ns on every clock of every seed. The least is on the core
+clock (the deskew FIFO RAM addresses) on all four seeds, and on the SDRAM
+and bridge clocks of seed 7 (the live and readout FIFO RAM addresses).
+These figures come from ``make pnr`` for seed 7 (run by the release
+run's ``make bitstream`` part) and from ``scripts/timing_summary.py``, run
+the same way afterwards on the reports of seeds 1, 2 and 3 of that run.
+The worst path of each clock, from the critical path reports at
+the end of each nextpnr log, with its logic and routing delay:
 
 .. list-table::
    :header-rows: 1
@@ -320,68 +339,81 @@ log, with its logic and routing delay:
      - From, to
    * - core
      - 7
-     - 14.52 (2.92 + 11.59)
-     - ``u_aligner.u_deskew.fill_next`` to ``u_aligner.u_deskew.running``
+     - 13.06 (2.33 + 10.73)
+     - ``u_aligner.u_deskew.read_entry`` to ``u_aligner.u_map.follow_twice``
    * - core
      - 1
-     - 13.90 (1.96 + 11.94)
-     - ``u_aligner.u_regs.stage_address`` to ``u_aligner.u_regs.result_value``
+     - 13.88 (2.50 + 11.38)
+     - ``u_aligner.u_deskew.start_candidate`` to
+       ``u_aligner.u_lane[12].u_rx.aligned``
    * - core
      - 2
-     - 15.03 (2.22 + 12.81)
-     - ``u_aligner.u_deskew.start_candidate`` to
-       ``u_aligner.u_lane[13].u_rx.aligned``
+     - 14.35 (2.31 + 12.05)
+     - ``u_aligner.u_deskew.read_entry`` to ``u_aligner.u_map.follow_twice``
    * - core
      - 3
-     - 13.65 (2.53 + 11.12)
-     - ``u_aligner.u_deskew.start_candidate`` to
-       ``u_aligner.u_lane[9].u_rx.aligned``
+     - 14.53 (2.23 + 12.30)
+     - ``u_aligner.u_deskew.read_entry`` to ``u_aligner.u_map.follow_twice``
    * - SDRAM
-     - 7 / 1 / 2 / 3
-     - 8.27 / 8.41 / 8.18 / 8.44 (3.20 to 3.25 + 4.99 to 5.25)
-     - ``u_sdram_controller.history_start`` to
-       ``u_sdram_controller.history_end``, a carry chain of 25 to 27 levels
-   * - bridge
      - 7, 1
-     - 9.51 (2.36 + 7.15), 9.41 (2.29 + 7.11)
-     - ``u_bridge.receive_buffer`` to ``u_bridge.state``
+     - 8.74 (3.25 + 5.49), 8.40 (3.20 + 5.20)
+     - ``u_sdram_controller.history_start`` to
+       ``u_sdram_controller.history_end``, a carry chain of 27 and 25 levels
+   * - SDRAM
+     - 2, 3
+     - 8.88 (2.57 + 6.31), 8.84 (2.50 + 6.34)
+     - ``u_sdram_controller.command`` to
+       ``u_sdram_controller.precharge_next``, 12 and 11 levels
+   * - bridge
+     - 7, 3
+     - 9.87 (2.93 + 6.94), 10.28 (2.93 + 7.34)
+     - ``u_bridge.argument`` to the tristate of
+       ``u_bridge.u_data_pads.g_bit[1]`` (7) or ``g_bit[7]`` (3) in its I/O
+       cell
+   * - bridge
+     - 1
+     - 10.47 (3.11 + 7.36)
+     - ``u_bridge.byte_taken`` to the ``usb_wr_n`` output register in its
+       I/O cell
    * - bridge
      - 2
-     - 10.00 (2.74 + 7.26)
+     - 9.28 (3.11 + 6.17)
      - ``u_bridge.receive_buffer`` to the tristate of
-       ``u_bridge.u_data_pads.g_bit[1]`` in its I/O cell
-   * - bridge
-     - 3
-     - 9.62 (2.36 + 7.26)
-     - ``u_bridge.byte_taken`` to ``u_bridge.push_byte``
+       ``u_bridge.u_data_pads.g_bit[0]`` in its I/O cell
    * - left capture
      - 7, 1, 2, 3
-     - 3.28, 2.92, 3.21, 3.14
-     - capture FIFO write address into its LUT RAM (7), write pointer to
-       its Gray copy (1, 3), gear word into the FIFO write data (2)
+     - 3.03, 3.05, 3.56, 3.66
+     - capture FIFO write pointer's Gray copy to the delayed RAM write
+       enable (7, 2), write pointer to its Gray copy (1), write address into
+       its LUT RAM (3)
    * - right capture
      - 7, 1, 2, 3
-     - 5.73, 5.07, 4.85, 5.62 (0.40 to 0.66 + 4.41 to 5.34)
-     - capture FIFO write address (7, 2) or write enable (1, 3) into its LUT
-       RAM
+     - 5.43, 5.77, 5.69, 5.30 (0.40 + 4.91 to 5.38)
+     - capture FIFO write address into its LUT RAM
 
-The core paths are the deskew decisions on three seeds, two of them ending
-at a lane receiver's aligned flag. On seed 1 a register read path is the
-worst, with one net from X80/Y14 to X61/Y76 (3.94 ns) across the die. The
-SDRAM path runs through the controller and the live FIFO's pointer logic at
-the top right and is about 60% routing.
+The worst core path on seeds 7, 2 and 3 runs from the deskew read entry
+to the mapping's follow decision, and on seed 1 from a deskew decision to
+a lane receiver's aligned flag. It is 82 to 85% routing. On seeds 2 and 3
+its first net crosses from the deskew read register near row 22 to the
+mapping logic (X94/Y21 to X52/Y60, 3.97 ns, and X96/Y28 to X49/Y62,
+4.18 ns). The SDRAM path lies inside the controller at the top right and
+is 62 to 72% routing. On seeds 7 and 1 it is the history burst arithmetic,
+which also passes through the history FIFO's fetch logic, and on seeds 2
+and 3 it is the bank and precharge timer update of the command decision.
 
 The right capture clock has the least margin of the capture clocks because
 the placer draws the right capture FIFO's LUT RAM towards the core, which
 reads it asynchronously (Place and route of the final RTL, First run).
-The long net of its worst path runs from X110/Y75 to X42/Y33 on seed 7,
-from X109/Y63 to X43/Y28 on seed 1, from X107/Y66 to X60/Y27 on seed 2 and
-from X121/Y67 to X40/Y40 on seed 3. The left side's RAM stays
-near its edge (X5/Y72 to X3/Y31 on seed 7). The path meets its target
+The long net of its worst path runs from X115/Y60 to X27/Y43 on seed 7,
+from X117/Y69 to X52/Y24 on seed 1, from X109/Y75 to X39/Y39 on seed 2 and
+from X112/Y65 to X54/Y26 on seed 3. The left side's RAM stays near its
+edge, with its write address from X9/Y80 to X10/Y28 on seed 3, the one
+seed where that is the worst left path. The path meets its target
 because every input of the RAM comes straight from a flop of its own, as
 the capture FIFO writes the RAM one capture cycle after it accepts an entry
 (Place and route of the final RTL, Fixes). Before that change the right
-capture clock reached 120.69 to 126.45 MHz.
+capture clock reached 120.69 to 126.45 MHz (``make pnr-seeds`` at
+56b0610).
 
 Routing load
 ------------
@@ -395,21 +427,22 @@ Router1 time and routed arcs from each nextpnr log:
      - Arcs
      - Router1 time
    * - 7
-     - 197,040
-     - 3,832 s (64 min)
+     - 196,764
+     - 3,878 s (65 min)
    * - 1
-     - 197,452
-     - 3,985 s (66 min)
+     - 196,849
+     - 3,204 s (53 min)
    * - 2
-     - 197,113
-     - 2,858 s (48 min)
+     - 196,797
+     - 3,652 s (61 min)
    * - 3
-     - 197,073
-     - 4,461 s (74 min)
+     - 196,790
+     - 3,695 s (62 min)
 
-The four seeds ran side by side in 83 minutes. Before trace capture
-(499eeaf) router1 took 361 to 511 s a seed (Four seeds and the full-size
-runs at commit 499eeaf).
+The four seeds ran side by side, with simulations of the release run beside
+them, and the whole ``make pnr-seeds`` part took 4,331 s (72 minutes).
+Before trace capture (499eeaf) router1 took 361 to 511 s a seed (Four seeds
+and the full-size runs at commit 499eeaf).
 
 ``scripts/routing_load.py`` reads the ROUTING attribute of every net in a
 routed result and counts the wires at the tile that names them. It ranks the
@@ -417,7 +450,7 @@ tiles by interconnect wires (the H and V segments that nets compete for),
 because an EBR tile counts over a hundred pin wires of its own and would
 top a ranking by all wires. Global clock wires are counted apart. ``make
 routing-load`` runs it on every seed under build/pnr/ and writes a heat map
-beside each result. On the four results of ``make pnr-seeds`` at 3363e54:
+beside each result. On the four results of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -429,90 +462,100 @@ beside each result. On the four results of ``make pnr-seeds`` at 3363e54:
      - Tiles at 90% of the most
      - Cells in those tiles
    * - 7
-     - 902,407
-     - 310,016
-     - 64
-     - 292
-     - trace capture 1,905, mapping 941, deskew 302, history 246
-   * - 1
-     - 910,277
-     - 315,979
-     - 64
-     - 324
-     - trace capture 2,378, mapping 773, history 360, deskew 280
-   * - 2
-     - 902,466
-     - 309,652
+     - 902,154
+     - 310,020
      - 63
-     - 409
-     - trace capture 2,909, mapping 1,054, history 434, deskew 183
-   * - 3
-     - 903,906
-     - 311,576
+     - 432
+     - trace capture 2,618, mapping 1,337, deskew 444, history 417
+   * - 1
+     - 899,219
+     - 306,862
+     - 63
+     - 378
+     - trace capture 2,382, mapping 1,138, history 376, deskew 334
+   * - 2
+     - 902,518
+     - 310,204
      - 64
-     - 319
-     - trace capture 2,110, mapping 957, deskew 357, history 316
+     - 299
+     - trace capture 1,949, mapping 946, history 292, deskew 215
+   * - 3
+     - 900,593
+     - 308,372
+     - 63
+     - 398
+     - trace capture 2,701, mapping 1,045, history 475, deskew 322
 
-The mean over the tiles with interconnect is 31.0 to 31.8 wires. The load
+The mean over the tiles with interconnect is 30.8 to 31.0 wires. The load
 peaks in the middle of the upper half of the die, between the event FIFOs
-in row 22 and the history in row 46, where trace capture sits. The region
-map of seed 7 (mean interconnect wires per tile in regions of 16 x 12
-tiles)::
+in row 22 and the history in row 46, where trace capture sits, and stays
+high below it through the mapping logic and the history. In the region map
+of seed 7 (mean interconnect wires per tile in regions of 16 x 12 tiles),
+the regions of columns 32 to 63 hold 39 to 56 wires a tile from row 24
+down to row 83::
 
                  X0    X16    X32    X48    X64    X80    X96   X112
-        Y0      0.3    0.3    3.8    7.3   12.6   22.7   14.0    0.2
-       Y12      2.6   18.9   27.5   27.1   25.7   33.6   22.6    2.6
-       Y24     17.5   23.7   36.0   51.7   45.9   41.1   23.7    4.5
-       Y36     23.3   35.6   45.8   56.4   54.2   39.0   34.7   16.7
-       Y48     18.0   34.0   48.3   47.6   48.5   36.7   29.6   20.5
-       Y60     19.0   36.1   50.4   52.7   45.0   34.7   23.0   14.4
-       Y72     10.9   27.3   40.2   50.7   48.0   36.3    8.5    8.3
-       Y84      0.5   11.7   21.2   11.4    6.1    7.0    0.4    0.4
+        Y0      0.3    1.9    4.4    9.3   16.9   22.1   12.8    0.7
+       Y12      3.1   23.2   26.9   28.4   28.1   34.7   18.4    3.1
+       Y24      9.8   22.2   39.1   51.2   44.6   41.1   24.1    6.4
+       Y36     13.6   30.0   47.4   55.8   53.7   46.0   33.5   18.6
+       Y48     11.8   28.8   46.2   47.3   47.0   37.0   28.0   21.5
+       Y60     18.9   39.3   52.4   51.8   40.6   35.1   23.7   18.4
+       Y72     15.1   30.8   42.4   51.8   47.9   38.3   16.2    3.7
+       Y84      3.2   16.6   14.8    8.9    4.8    4.6    0.4    0.2
 
-The region at X48/Y36 is the most loaded on every seed (56.2 to 56.8). The
-ten hottest tiles of seed 7 all hold trace capture::
+The region at X48/Y36 is the most loaded on every seed (55.8 to 56.7). The
+ten hottest tiles of seed 7 are six mapping tiles, most of them at X43 to
+X56 and Y65 to Y68, and four trace capture tiles at X53 to X60 and Y39 to
+Y44::
 
     tile        inter  wires  cells by unit
-    X50/Y40        64    181  trace capture 14
-    X57/Y32        64    175  trace capture 14
-    X49/Y42        63    173  trace capture 13
-    X50/Y42        63    190  trace capture 16
-    X55/Y37        63    187  trace capture 13, mapping 1
-    X57/Y42        63    151  trace capture 9
-    X65/Y40        63    167  trace capture 12
-    X51/Y39        62    157  trace capture 11
-    X51/Y42        62    189  trace capture 12, mapping 4
-    X54/Y37        62    163  trace capture 10, deskew 2, mapping 1
+    X43/Y68        63    170  mapping 10, history 2, deskew 1
+    X53/Y42        63    184  trace capture 12, history 3
+    X54/Y68        63    163  mapping 12
+    X56/Y65        63    140  mapping 9
+    X56/Y66        63    166  mapping 11
+    X60/Y39        63    157  trace capture 10, mapping 1
+    X60/Y44        63    148  trace capture 9, history 3
+    X74/Y48        63    169  mapping 9, deskew 3, history 2
+    X53/Y68        62    170  mapping 12, history 1
+    X54/Y40        62    185  trace capture 13, mapping 2
 
-On seeds 1, 2 and 3 the mapping logic near X52 to X57, Y60 to Y68 joins
-them. The routing needs two things that are in the flow now: the block RAM
-floorplan and the static placer. What was tried and did not help:
+On seeds 1, 2 and 3 trace capture is in seven or eight of the ten hottest
+tiles. The others are mapping tiles between X40 and X59 and between Y61
+and Y71, and on seed 2 a deskew tile (X31/Y48) and a tile of EBR row 46
+with no logic cell (X50/Y46). The routing needs two things that are in the
+flow now: the block RAM floorplan and the static placer. What was tried
+and did not help:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Result
-     - Record
+     - Run and record
    * - no floorplan, or the history bound without the event and crossing
        FIFOs
      - router1 stopped with 18,417 to 139,417 arcs left after 464 to
        3,417 s, or routed in 4,740 s with the SDRAM clock below target
-     - Place and route after trace capture, Runs
+     - seed 7 at a106e25 and on the split history register after it
+       (Place and route after trace capture, Runs)
    * - heap placer with beta 0.6
      - 123,016 arcs left after 1,333 s
-     - Place and route after trace capture, Runs
+     - seed 7 on the split history register after a106e25 (Place and
+       route after trace capture, Runs)
    * - router2 on the committed floorplan
      - overused wires fell to 13,314 and rose again
-     - Place and route after trace capture, Runs
+     - seed 7 at 9ed5b34 (Place and route after trace capture, Runs)
    * - each side's capture logic and LUT RAM confined to a region within 25
        columns of its edge, rows 40 to 90
      - the static placer stayed in strict legalisation for 26 minutes on
        every seed, and the runs were stopped, cause not found
-     - Place and route of the final RTL, Fixes
+     - four seeds at 9b98f2d (Place and route of the final RTL, Fixes)
    * - synthesis with ``-nowidelut``
      - router1 no faster (79 and 74 minutes), SDRAM clock missed
-     - Place and route of the final RTL, Synthesis without wide multiplexers
+     - seeds 7 and 1 on the RTL of 56b0610 (Place and route of the final
+       RTL, Synthesis without wide multiplexers)
 
 Placement picture
 -----------------
@@ -520,10 +563,10 @@ Placement picture
 .. image:: ../runs/placement.png
 
 ``scripts/placement_png.py`` draws the picture from the seed 7 result of
-``make pnr-seeds`` at 3363e54, and drawn again from that result it is
-byte-identical to the committed file. Each tile is a 3 x 3 pixel square in
-the colour of the unit with the most cells in it, and Y0 is at the top.
-The picture carries no legend of its own:
+``make pnr-seeds`` in the release run at b5d7896, and drawn twice from that
+result it comes out byte-identical. Each tile is a 3 x 3 pixel square, 4
+pixels apart, in the colour of the unit with the most cells in it, and Y0
+is at the top. The picture carries no legend of its own:
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +625,12 @@ The picture carries no legend of its own:
 The EBR rows show as broken white lines at Y22, Y46, Y70 and Y82, with
 each used site in its unit's colour: the event FIFOs pink and the trace and
 readout FIFOs black in row 22, the history red in the other three rows and
-the deskew RAMs green. The lane receivers fill the left part, the lower
-edge and the right side, trace capture the upper middle, and the SDRAM
-controller and the bridge the top right. Mapping and the history sit below
-trace capture.
+the deskew RAMs green. The lane receivers fill the left part, the top left
+and the right side. Trace capture takes the upper middle, between rows 12
+and 47, and its history drain sits in the lower middle beside the history
+in rows 70 and 82. The SDRAM controller and the bridge are at the top
+right. The mapping fills the middle rows (Y48 to Y71) left of centre, with
+the register block to its right.
 
 Trace capture by sub-unit
 -------------------------
@@ -597,11 +642,14 @@ and sends the live slots in lane mode or event mode. Most of its
 sub-units handle the whole 1,440-bit slot or all sixteen physical lanes of
 it, and that is where most of its size comes from. The
 requirements estimated 3,500 LUTs and 72 EBR for it. The netlist has
-13,988 LUT4, 1,032 CCU2C, 13,026 flip-flops and 94 EBR under its cell names.
+13,342 LUT4, 973 CCU2C, 12,920 flip-flops and 94 EBR under its cell names.
 
-The figures below come from ``make utilization`` at a5e83d0, on the
-netlist of ``make synth`` for the RTL of 3363e54, which a5e83d0 leaves
-unchanged. They are synthesis counts before packing.
+The figures below come from ``make utilization`` in the release run, on the
+netlist of its ``make synth``. They are synthesis counts before packing.
+The trace RTL is that of 3363e54, but most counts below moved from the
+first breakdown (``make utilization`` at a5e83d0, on the netlist of
+3363e54), for the reason given under Device use. The flip-flops of each
+trace file, named in the trace unit or elsewhere, came out the same.
 
 How cells are counted
 ~~~~~~~~~~~~~~~~~~~~~
@@ -618,7 +666,7 @@ trace files, such as a lane select read by two units, counts for the file
 of the flip-flops it reads. RAMs carry no RTL file and are counted by name
 only, which is unambiguous for them.
 
-.. list-table:: Trace unit by cell name (``make utilization`` at a5e83d0)
+.. list-table:: Trace unit by cell name (``make utilization``, release run)
    :header-rows: 1
 
    * - Sub-unit
@@ -627,69 +675,69 @@ only, which is unambiguous for them.
      - FF
      - EBR
    * - history store
-     - 1,981
-     - 24
-     - 2,950
+     - 1,746
+     - 29
+     - 2,956
      - 78
    * - slot events
-     - 1,448
-     - 255
-     - 769
+     - 1,442
+     - 247
+     - 757
      - 0
    * - history read port and trace window
-     - 13
+     - 36
      - 0
-     - 3
+     - 67
      - 0
    * - trigger
-     - 440
-     - 51
-     - 313
+     - 183
+     - 0
+     - 146
      - 0
    * - live slot and lane extraction
-     - 194
-     - 6
+     - 134
+     - 8
      - 1,455
      - 0
    * - live unit, gap and piece select
-     - 764
+     - 774
      - 0
-     - 243
+     - 250
      - 0
    * - event FIFOs
-     - 5,349
-     - 596
-     - 3,401
+     - 4,699
+     - 542
+     - 3,300
      - 16
    * - live packer
-     - 1,036
-     - 39
-     - 1,005
+     - 1,134
+     - 60
+     - 1,020
      - 0
    * - history drain
      - 1,938
-     - 41
-     - 1,764
+     - 34
+     - 1,768
      - 0
    * - history packer
-     - 749
+     - 733
      - 4
-     - 827
+     - 820
      - 0
    * - trace registers and capture state
-     - 76
-     - 16
-     - 296
+     - 523
+     - 49
+     - 381
      - 0
    * - total, equal to the unit row
-     - 13,988
-     - 1,032
-     - 13,026
+     - 13,342
+     - 973
+     - 12,920
      - 94
 
 No sub-unit uses LUT RAM.
 
-.. list-table:: Trace unit by RTL file (``make utilization`` at a5e83d0)
+.. list-table:: Trace unit by RTL file (``make utilization``, release run)
    :header-rows: 1
 
    * - RTL file
@@ -705,25 +753,25 @@ No sub-unit uses LUT RAM.
    * - ``slot_events.sv``
      - 288
      - 48
-     - 265
-     - 0, 0, 23
+     - 266
+     - 0, 0, 22
    * - ``trace_capture.sv``
-     - 170
+     - 166
      - 43
      - 317
-     -
+     - 2, 0, 0
    * - ``trace_event_fifos.sv``
-     - 4,867
+     - 4,793
      - 567
-     - 3,293
-     -
+     - 3,287
+     - 0, 0, 6
    * - ``trace_extract.sv`` (live path and drain)
-     - 2,034
-     - 18
+     - 1,943
+     - 13
      - 2,985
-     -
+     - 35, 8, 0
    * - ``trace_history_drain.sv``
-     - 391
+     - 394
      - 22
      - 251
      -
@@ -733,51 +781,58 @@ No sub-unit uses LUT RAM.
      - 1,802
      -
    * - ``trace_registers.sv``
-     - 376
-     - 67
-     - 630
-     - 150, 16, 78
+     - 106
+     - 16
+     - 504
+     - 422, 67, 204
    * - ``trace_trigger.sv``
-     - 173
+     - 178
      - 0
      - 33
      -
    * - ``aligner_regs.sv``
-     - 1,977
-     - 30
-     - 14
+     - 1,697
+     - 38
+     - 46
      -
    * - ``lane_rx.sv``
-     - 973
-     - 180
-     - 481
+     - 982
+     - 169
+     - 493
      -
    * - ``lane_map.sv``
-     - 82
+     - 125
      - 0
-     - 114
+     - 97
      -
-   * - six other files
-     - 39
+   * - four other files
+     - 56
      - 15
-     - 25
+     - 23
      -
-   * - several files, or RAM inputs only
-     - 240
+   * - several files
+     - 226
      - 5
      - 0
      -
+   * - no RTL file (logic that feeds only RAM inputs)
+     - 10
+     - 0
+     - 0
+     -
    * - total
-     - 13,988
-     - 1,032
-     - 13,026
+     - 13,342
+     - 973
+     - 12,920
      -
 
-The trace RTL itself is about 10,800 LUT4, 820 CCU2C and 12,490 flip-flops
-once the cells named in other units are added back. About 3,100 LUT4 and
-630 flip-flops of the row belong to other units. Most of them are the core
-register block's HISTORY_WORD read mux, named after the history read data,
-and lane receiver event logic, named after the slot event inputs.
+The four other files are ``aligner.sv``, ``side_control.sv``,
+``async_fifo.sv`` and ``deskew.sv``. The trace RTL itself is about 10,700
+LUT4, 820 CCU2C and 12,490 flip-flops once the cells named in other units
+are added back. About 2,900 LUT4 and 660 flip-flops of the row belong to
+other units. Most of them are the core register block's HISTORY_WORD read
+mux, named after the history read data, and lane receiver event logic,
+named after the slot event inputs.
 
 Sub-units
 ~~~~~~~~~
@@ -788,10 +843,10 @@ History store
     80 slices, and synthesis keeps 78 because the top 38 status bits are
     zero. The write data is registered again at each slice and the read
     data once, so we get 2 x 1,402 flip-flops plus the write index, 2,816
-    in all. The store has almost no logic of its own. Of the 1,981 LUT4
-    named under it, 1,817 are the core register block's HISTORY_WORD read,
-    a 32-bit mux over the 45 words of the read slot, about 1.3 LUT4 per
-    slot bit. The requirements' 72 EBR were for a 1,296-bit slot
+    in all. The store has almost no logic of its own. Of the 1,746 LUT4
+    named under it, 1,532 belong to the core register block's HISTORY_WORD
+    read, a 32-bit mux over the 45 words of the read slot, and 100 to the
+    lane mapping. The requirements' 72 EBR were for a 1,296-bit slot
     without the event word. Each physical lane costs 81 slot bits, which is
     4.5 EBR and 162 flip-flops here.
 
@@ -800,22 +855,22 @@ Slot events
     word put out at the window end, so 16 x 18 = 288 flip-flops, 288 LUT4
     and 48 CCU2C (a 5-bit add per lane). Most of the other cells named
     under it are lane receiver logic that yosys named after the event
-    inputs (973 LUT4, 180 CCU2C and 481 flip-flops), and 160 LUT4 are
-    register block counter logic.
+    inputs (947 LUT4, 169 CCU2C and 469 flip-flops), and 165 LUT4 and 30
+    CCU2C are register block counter logic.
 
 History read port and trace window
     This is the aligner's window decode and the hold of the history read
-    port during a HISTORY_WORD read, a few cells. The read index mux that
-    feeds the EBR addresses is 10 LUT4.
+    port during a HISTORY_WORD read, 35 LUT4 and one flip-flop of
+    ``aligner.sv``. The other 66 flip-flops named here belong to the trace
+    registers and the register block, 33 each.
 
 Trigger
     The trigger has 33 flip-flops (early results, sources and the column
-    stamp) and 173 LUT4. The 64-bit masked pattern compare is about 85 LUT4
-    and the map and width change compare about 45, and the per-lane lock
-    loss, BIP and ordered-set terms take the rest. The 274 flip-flops and
-    289 LUT4 also named under it belong to the register block. They are
-    the settings copied at ARM (169 flip-flops) and most of the counter
-    bits, which the names tie to the trigger inputs.
+    stamp) and 178 LUT4, 22 of them named in the trace module. The 64-bit
+    masked pattern compare is about 85 LUT4 and the map and width change
+    compare about 45, and the per-lane lock loss, BIP and ordered-set terms
+    take the rest. Another 113 flip-flops and 15 LUT4 named under it belong
+    to the trace registers, which the names tie to the trigger inputs.
 
 Live slot and lane extraction
     The live path keeps its own copy of the slot, 1,402 bits, with 84 bits
@@ -823,15 +878,15 @@ Live slot and lane extraction
     flip-flops. The lane search and the one-hot AND-OR that picks the
     chosen lane's fields cost about 10 LUT4 per output bit, because every
     bit is a 16-way choice. The live path needs the 67 bits of the lane
-    record, so the select is about 900 LUT4 by file (194 named here, most of
-    the rest named after the ``lane_record`` net in the trace module). One
+    record, so the select is about 900 LUT4 by file (121 named here, 667
+    named after the ``lane_record`` net in the trace module). One
     select serves the pattern lane and the three record lanes, one per
     phase.
 
 Live unit, gap and piece select
     The trace module holds the 201-bit unit (3 x 67), the live slot number,
     the gap start and count (32 bits each) and the history run, 317
-    flip-flops, with 170 LUT4 and 43 CCU2C of counters and room tests. The
+    flip-flops, with 168 LUT4 and 43 CCU2C of counters and room tests. The
     select that cuts a unit or gap unit into 64-bit pieces for the packer is
     counted with the packer by file.
 
@@ -853,15 +908,16 @@ Packers
     the frame counter and sync word for wrap mode, about 970 flip-flops and
     880 LUT4. The piece selects in front of them (unit, gap unit or event
     entry into 64 bits) are about 370 LUT4 on the live path and 380 on the
-    drain, which the names put under the event FIFOs and the drain.
+    drain. By name, 400 packer LUT4 fall under the drain and 305 under the
+    trace registers.
 
 History drain
     The drain has its own extraction, a second 1,402-bit slot register with
-    the slot before (1,498 flip-flops) and a lane select with 1,120 LUT4. It
+    the slot before (1,498 flip-flops) and a lane select with 1,091 LUT4. It
     is larger than the live one because event mode needs every field of the
     chosen lane (entry, event word, logical lanes, missing flag), about 94
     bits of 16-way choice, and the record entries. The drain's own unit,
-    counters and read index are 251 flip-flops and 391 LUT4. By the
+    counters and read index are 251 flip-flops and 394 LUT4. By the
     counting rule the LUT4 include the lane-mode record logic that feeds
     only its unit.
 
@@ -870,9 +926,11 @@ Trace registers and capture state
     event lanes, 64-bit pattern and mask) are about 340 flip-flops. The
     request stage, capture state, trigger position and column, and the four
     32-bit counters make up the rest of the 708. The counters and the
-    16-way readback AND-OR are most of its 526 LUT4 and 83 CCU2C. Only 296
-    flip-flops are named under it, and the rest appear under the trigger,
-    the trace module and the bridge unit.
+    16-way readback AND-OR are most of its 528 LUT4 and 83 CCU2C. Only 297
+    of its flip-flops are named under it. The rest appear in the bridge
+    unit (203), under the trigger (113), the trace module (48), the history
+    read port (33), the drain (12) and the history store (1), and one in
+    the other row.
 
 Four-lane capture
 ~~~~~~~~~~~~~~~~~
@@ -902,22 +960,26 @@ and the 1,440-bit slot. A four-lane capture leaves them as they are.
 What was run
 ~~~~~~~~~~~~
 
-``make synth`` (yosys 0.69) ran at 6efbddc, the parent of a5e83d0 with
-the same RTL. ``make utilization`` and ``make utilization-negative`` ran at
-a5e83d0. The second rejected the hand-written netlist with a trace
-flip-flop under no sub-unit and passed the good one. The
-per-lane and per-field arithmetic above was worked from the RTL and checked
-against the flip-flop counts by file, which match it exactly for the
-history store, slot events, trigger, trace module, event FIFOs and drain.
-The LUT figures by file follow the rule given above, and the
-LUT arithmetic is an estimate. No place and route and no CI run were made
-for this breakdown.
+``make synth`` (yosys 0.69) and ``make utilization`` ran in the release
+run at b5d7896, and ``make utilization-negative`` ran in its negatives
+part, where it rejected the hand-written netlist with a trace flip-flop
+under no sub-unit. ``make utilization`` does not print how the cells named
+under one sub-unit split by RTL file. Those figures in the notes above (for
+example the 1,532 HISTORY_WORD LUT4 under the history store) were counted
+on the same netlist with the rule of its file table, by a short script
+that is not in the repository. The per-lane and per-field arithmetic above
+was worked from the RTL at a5e83d0 and checked against the flip-flop
+counts by file. These match it exactly for the history store, slot events,
+trigger, trace module, event FIFOs and drain, at a5e83d0 and again in the
+release run. The LUT figures by file follow the rule given above, and the
+LUT arithmetic is an estimate. The breakdown uses no place-and-route
+result.
 
 What a later change must respect
 --------------------------------
 
-* **Block RAM.** 77 of the 208 sites are free on every seed, 25 to 27 in
-  row 22, 4 to 10 in row 46, 17 to 21 in row 70 and 24 to 25 in row 82. The
+* **Block RAM.** 77 of the 208 sites are free on every seed, 22 to 25 in
+  row 22, 9 to 12 in row 46, 16 to 19 in row 70 and 24 to 26 in row 82. The
   bound sites in row 22 run from X44 to X91, so room there is at its ends.
   A new RAM that is not bound lands where the placer puts it, which is how
   the event and crossing FIFOs ended up far from their logic before the
@@ -933,12 +995,12 @@ What a later change must respect
 * **Four-lane capture.** The lane-mode unit grows from 201 to 268 bits and
   the extraction takes a fourth lane (Receive aligner specification, Rates),
   estimated at about 2,100 LUTs more (Design review, R7). That logic lands
-  in trace capture, in the hottest region of the die, where every seed
-  already routes for 48 to 74 minutes, and four lanes at 2.01 Gb/s leave
-  0.23 Gb/s of the 2.24 Gb/s write rate to the history drain.
+  in trace capture, in the hottest region of the die, where router1
+  already takes 53 to 65 minutes on every seed, and four lanes at 2.01
+  Gb/s leave 0.23 Gb/s of the 2.24 Gb/s write rate to the history drain.
 * **Capture FIFOs near their pins.** The right capture FIFO's LUT RAM is
   drawn towards the core on every seed, and the long net of the right
-  capture clock's worst path spans 47 to 81 columns. The clock still meets
+  capture clock's worst path spans 58 to 88 columns. The clock still meets
   its target only because every RAM input comes from a flop of its own.
   Keep the delayed RAM write and put no logic between those flops and the
   RAM. Region constraints for the capture logic stalled the placer, so they
@@ -954,7 +1016,7 @@ What a later change must respect
   crossing table names endpoints by the cell names that synthesis gives. A
   renamed instance or a new synthesis can break both, and ``make
   crossing-check`` then fails on an unlisted endpoint until the table names
-  it.
+  it, as it did in the release run at b5d7896.
 * **Pins.** The reset pin stays on bank 1 near the bridge and SDRAM reset
   synchronizers. The 11 SDRAM command pins cannot all move to the top,
   because banks 0 and 1 have 9 pins free between them. Banks 2 and 7 are
