@@ -189,10 +189,11 @@ data enable and 0.367 ns for read data, against the 4.627 and 4.340 ns
 bounds.
 
 ``make bitstream`` packs the seed 7 result into a 1,351,710-byte
-compressed bitstream. ``runs/placement.png`` is drawn by
-``scripts/placement_png.py`` from the seed 7 result: history red, trace
-capture pink, SDRAM logic black at the top right, lane receivers blue,
-deskew green, mapping orange, capture cyan at the side edges.
+compressed bitstream. ``scripts/placement_png.py`` drew the placement
+picture from the seed 7 result: history red, trace capture pink, SDRAM logic
+black at the top right, lane receivers blue, deskew green, mapping orange,
+capture cyan at the side edges. The committed ``runs/placement.png`` has
+since been drawn again from the release run (Release 1.0).
 
 What was not done: the bitstream was not loaded on a board, and the runs
 with the capture regions of the first try stalled before routing, so

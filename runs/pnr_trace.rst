@@ -190,10 +190,10 @@ pnr``)::
     13.538 ns  12 levels  u_aligner.u_deskew.start_candidate -> u_aligner.u_lane[15].u_rx.aligned
     hold violations logged by nextpnr after routing: 0
 
-The placement figure (``runs/placement.png``, drawn by
-``scripts/placement_png.py`` from this run) shows the history (red) in the
-lower EBR rows, trace capture (pink) around the event FIFOs in the middle of
-row 22, and the SDRAM logic (black) at the top right.
+The placement figure that ``scripts/placement_png.py`` drew from this run
+(the committed ``runs/placement.png`` is now that of Release 1.0) showed the
+history (red) in the lower EBR rows, trace capture (pink) around the event
+FIFOs in the middle of row 22, and the SDRAM logic (black) at the top right.
 
 The routed run of the split register before the floorplan moved the event
 and crossing FIFOs met the core clock and hold, but not the SDRAM clock::
