@@ -11,11 +11,13 @@ and readout FIFOs to fixed EBR sites before placement, and nextpnr's static
 placer places everything else. The flow is nextpnr-ecp5 0.11.1 with
 ``--placer static`` and router1.
 
-Unless a figure names another run, it comes from the release run
+Unless a figure names another run, it comes from the first release run
 (``make release``) at b5d7896, from its ``make pnr-seeds``, ``make
 utilization`` and ``make routing-load`` parts, on seeds 7 (the committed
-seed), 1, 2 and 3. Its RTL differs from that of 3363e54 only in the SDRAM
-controller. Tile coordinates are nextpnr's, X from 0 at the left edge to
+seed), 1, 2 and 3. The release 1.0 run at 4629034 has the same RTL and gave
+identical routed results, netlist figures and bitstream, and only its run
+times differ (Release 1.0). The RTL differs from that of 3363e54 only in the
+SDRAM controller. Tile coordinates are nextpnr's, X from 0 at the left edge to
 126 at the right and Y from 0 at the top edge to 95 at the bottom.
 
 Device use
@@ -269,11 +271,11 @@ from the worst paths in the nextpnr logs and from the placement picture.
 Every SDRAM and USB pin other than the clocks has its register in its I/O
 cell (``make crossing-check`` checks this), so the fabric paths to those
 pins are ordinary register paths within the SDRAM or bridge clock. In the
-release run this pad-path step passed on seed 7. The crossing check itself
-then stopped on seed 7 at an endpoint that the crossing table did not name,
-the controller's direction flop, which synthesis named after the request
-net of the register crossing, so seeds 1, 2 and 3 were not checked in that
-run. The table has named that flop since.
+release 1.0 run the pad paths and the crossing check passed on all four
+seeds. The first release run stopped on seed 7 at an endpoint that the
+crossing table did not name, the controller's direction flop, which
+synthesis named after the request net of the register crossing. The table
+has named that flop since.
 
 The controller sits near ``sdram_dq[31:16]`` at the top right. Its address
 pins are at the top left and its command pins at the bottom right, so
@@ -440,7 +442,9 @@ Router1 time and routed arcs from each nextpnr log:
      - 3,695 s (62 min)
 
 The four seeds ran side by side, with simulations of the release run beside
-them, and the whole ``make pnr-seeds`` part took 4,331 s (72 minutes).
+them, and the whole ``make pnr-seeds`` part took 4,331 s (72 minutes). In
+the release 1.0 run the same routing took 3,783, 3,039, 3,699 and 3,936 s
+and the part 4,250 s.
 Before trace capture (499eeaf) router1 took 361 to 511 s a seed (Four seeds
 and the full-size runs at commit 499eeaf).
 
@@ -996,7 +1000,7 @@ What a later change must respect
   the extraction takes a fourth lane (Receive aligner specification, Rates),
   estimated at about 2,100 LUTs more (Design review, R7). That logic lands
   in trace capture, in the hottest region of the die, where router1
-  already takes 53 to 65 minutes on every seed, and four lanes at 2.01
+  took 51 to 66 minutes a seed in the release 1.0 run, and four lanes at 2.01
   Gb/s leave 0.23 Gb/s of the 2.24 Gb/s write rate to the history drain.
 * **Capture FIFOs near their pins.** The right capture FIFO's LUT RAM is
   drawn towards the core on every seed, and the long net of the right
@@ -1016,7 +1020,7 @@ What a later change must respect
   crossing table names endpoints by the cell names that synthesis gives. A
   renamed instance or a new synthesis can break both, and ``make
   crossing-check`` then fails on an unlisted endpoint until the table names
-  it, as it did in the release run at b5d7896.
+  it, as it did in the first release run at b5d7896.
 * **Pins.** The reset pin stays on bank 1 near the bridge and SDRAM reset
   synchronizers. The 11 SDRAM command pins cannot all move to the top,
   because banks 0 and 1 have 9 pins free between them. Banks 2 and 7 are

@@ -126,47 +126,52 @@ SDRAM controller with its FIFOs, the USB bridge with the register map, counters 
 decoder (scripts/trace_decode.py). The four-lane capture that the requirements ask for after the first release is
 not built.
 
-Figures name the commit of their run. The RTL last changed at 3363e54 (the capture FIFO's delayed RAM write), and
-every simulation, synthesis and place-and-route figure below comes from that RTL; the out-of-context unit runs
-and the model check are older and name their own commits. Later commits change documents and run records only.
+Release 1.0 is commit 4629034. `make release` ran on it from a clean clone with an empty build folder and passed
+every one of its 24 parts in 74.5 minutes (runs/release_1_0.rst). Every figure in the status table below and in
+the figures table comes from that run unless it names its own run. The first release run, on b5d7896, failed
+`make crossing-check` on a flop that its synthesis had named outside the crossing table; 4629034 adds the row,
+and the RTL of the two commits is the same. Commits after 4629034 change documents and run records only.
 
 | Target | Status | Run |
 |---|---|---|
-| every clock met on the full device, committed seed and at least one other | met at 3363e54 on all four seeds: committed seed 7 core 68.89, SDRAM 120.86, bridge 105.19, capture 304.88 and 174.52 MHz; seeds 1, 2 and 3 core 66.54 to 73.28, SDRAM 118.41 to 122.19, bridge 99.98 to 106.29, right capture 178.03 to 206.19 MHz | runs/pnr_final.rst |
-| hold | met at 3363e54 on all four seeds, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow | runs/pnr_final.rst, runs/hold_check.rst |
-| every port has its pin and I/O standard | met, 92 ports | `make pins-check` |
-| clock crossings listed, synchronized and bounded in the routed delays | met at 3363e54 on all four seeds, every crossing listed and inside its bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register; least margin 1.87 ns (core reset into the right capture reset synchronizer, seed 7) | `make crossing-check`, runs/pnr_final.rst |
-| every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds with the reset pin on bank 1 (9b98f2d) | `make usb-pins`, runs/usb_input_delay.rst |
-| all 16 lanes lock, deskew and map in every scenario | met, every scenario short and long (3363e54) | `make sim`, `make sim-long` |
-| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,567, an upper bound because its trace readout holds the USB bus that the status polls use (3363e54) | long clock-loss scenarios, doc/specification.rst |
-| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 47 of 47 short scenarios (3363e54), among them lane mode from both sides with pattern, lane-event and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a trigger in a width change, a side lost under a chosen lane, drops under WRITE_HOLD, re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, counter clear and history readout | `make sim` |
-| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7888 (3363e54) | `make trace-long-lane`, runs/trace_long.rst |
-| event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped (3363e54) | `make trace-long-event` |
-| SDRAM efficiency of at least 70% | met, 0.789 in lane-mode capture, 0.972 and 0.980 when saturated (3363e54) | `make trace-long-lane`, `make sdram-fill` |
-| whole 64 MB written once, stop and wrap | met, every address written, longest refresh gap 682 cycles of 781 (3363e54) | `make sdram-fill` |
-| USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling (3363e54) | `make usb-readout-rate` |
-| line coverage of 90% | met, 97.5% of 2,701 lines (3363e54) | `make coverage` |
-| no unknown control output after reset (four-state run) | met at 3363e54 | `make sim-icarus` |
-| smoke test on the synthesized netlist | met at 3363e54, clean_link passes on the netlist | `make sim-netlist` |
-| protocol model check | both Murphi models pass in under five minutes (runs/model_check.rst) | `make model` |
-| bitstream packs | met, the seed 7 result of 3363e54 packs (1,351,710 bytes, compressed); not loaded on a board | `make bitstream` |
-| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught in the clean-clone CI at 16683de, M006 equivalent | `make mutants` |
-| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), model test, capture, deskew and trace units, long-run figures; outside CI, all passing at 3363e54: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives` |
+| every clock met on the full device, committed seed and at least one other | met on all four seeds: committed seed 7 core 76.57, SDRAM 114.40, bridge 101.31, capture 330.25 and 184.33 MHz; seeds 1, 2 and 3 core 68.83 to 72.03, SDRAM 112.59 to 119.12, bridge 95.47 to 107.70, right capture 173.28 to 188.68 MHz | `make pnr-seeds`, runs/release_1_0.rst |
+| hold | met on all four seeds, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
+| every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
+| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing listed and inside its bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.39 ns (core reset into the right capture reset synchronizer, seed 2), least reset release slack 2.72 ns, sdram_dqm[1], seed 2 | `make crossing-check`, runs/release_1_0.rst |
+| every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
+| all 16 lanes lock, deskew and map in every scenario | met, 47 of 47 short and 47 of 47 long scenarios | `make sim`, `make sim-long` |
+| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,567, an upper bound because its trace readout holds the USB bus that the status polls use | long clock-loss scenarios, doc/specification.rst |
+| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 47 of 47 short scenarios, among them lane mode from both sides with pattern, lane-event and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a trigger in a width change, a side lost under a chosen lane, drops under WRITE_HOLD, re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, counter clear and history readout | `make sim` |
+| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7888 | `make trace-long-lane`, runs/trace_long.rst |
+| event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped | `make trace-long-event` |
+| SDRAM efficiency of at least 70% | met, 0.789 in lane-mode capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make sdram-fill` |
+| whole 64 MB written once, stop and wrap | met, every address written, longest refresh gap 682 cycles of 781 | `make sdram-fill` |
+| USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling | `make usb-readout-rate` |
+| line coverage of 90% | met, 97.5% of 2,707 lines | `make coverage` |
+| no unknown control output after reset (four-state run) | met | `make sim-icarus` |
+| smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
+| protocol model check | both Murphi models pass, 29.6 M states in 67 s and 31.5 M states in 98 s (runs/model_check.rst) | `make model` |
+| bitstream packs | met, the seed 7 result packs (1,351,510 bytes, compressed); not loaded on a board | `make bitstream` |
+| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught, M006 equivalent | `make mutants` in the clean-clone CI at CICOMMIT |
+| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
 | four-lane capture (after the first release) | not built | |
 
 ## Known issues
 
-1. Place and route closes, but slowly and with the block RAMs bound by hand (runs/pnr_final.rst). Router1 takes 48
-   to 74 minutes a seed (83 minutes for the four side by side) against 5 minutes before trace capture; without
-   the block RAM floorplan of scripts/floorplan.py it did not converge. Confining the capture logic to regions
-   near its pins stalled nextpnr's static placer in legalisation, and we did not find why. The deskew decisions
-   are the worst core path (13.6 to 15.0 ns of 16.67). The SDRAM command pins sit at the bottom edge and its
-   address and data pins at the top, so the controller spans the die.
-2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` at
-   3363e54, by cell name): trace capture with the history takes 13,988 LUT4 and 94 block RAMs against 3,500 LUTs
-   and 72, the SDRAM controller with its FIFOs 1,684 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
-   receivers take 12,816 against 28,800 and deskew 1,171 against 7,200. The whole design is 36,597 LUT4, 2,902
-   carry cells and 131 of 208 block RAMs against the estimated 51,900 LUTs and 114 block RAMs.
+1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 51
+   to 66 minutes a seed in the release run against 5 minutes before trace capture; without the block RAM
+   floorplan of scripts/floorplan.py it did not converge. Confining the capture logic to regions near its pins
+   stalled nextpnr's static placer in legalisation, and we did not find why. The core clock's worst paths run from
+   the deskew read entry into the mapping and from a deskew decision into a lane's aligned flag (13.06 to 14.53 ns
+   of 16.67). The SDRAM command pins sit at the bottom edge and its address and data pins at the top, so the
+   controller spans the die.
+2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` in the
+   release run, by cell name): trace capture with the history takes 13,342 LUT4 and 94 block RAMs against 3,500
+   LUTs and 72, the SDRAM controller with its FIFOs 1,694 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
+   receivers take 13,116 against 28,800 and deskew 1,080 against 7,200. The whole design is 36,474 LUT4, 2,910
+   carry cells and 131 of 208 block RAMs against the estimated 51,900 LUTs and 114 block RAMs. Cell names put
+   about 3,000 LUT4 of other units under trace capture; doc/floorplan.rst breaks it down by sub-unit and by RTL
+   file.
 3. The FT232H clock-to-output and setup times are cited; its hold, the SDRAM figures, the 25 ps input delay tap,
    the 1.0 ns global clock tree, board skew and PLL jitter in doc/timing.rst are assumed. The side restart order,
    the IDDRX2F bit order and the PLL phase convention are our reading of the device, not checked against the
@@ -174,16 +179,17 @@ and the model check are older and name their own commits. Later commits change d
    centred in the eye, and there is no eye training.
 4. nextpnr's hold check does not cover a clock made in fabric through LUTs (runs/hold_check.rst); the design has
    none. Reset release is timed: nextpnr times every LSR pin as a register input, and `make crossing-check`
-   bounds each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 2.60 ns,
-   sdram_dqm[3], seed 7 of 3363e54; doc/timing.rst, Reset release). The recovery time of an I/O cell is the
+   bounds each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 2.72 ns, sdram_dqm[1], seed 2;
+   doc/timing.rst, Reset release). The recovery time of an I/O cell is the
    Trellis database's, nextpnr uses its own 0.10 ns, and the global clock tree is left out, as for every path
    within one clock. The 16 IDDRX2F resets are released while the edge clock is stopped, which the capture unit
    test checks in simulation only.
 5. The crossing check measures one worst path per clock pair exactly; other crossing endpoints are checked by
    name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
    Endpoints are named by the cell names that synthesis gives, so a new synthesis can name a flop after another
-   net; the check then fails as an unlisted endpoint until the table names it. The capture FIFO's LUT-RAM read
-   path does not appear in nextpnr's report.
+   net; the check then fails as an unlisted endpoint until the table names it. This happened in the first release
+   run (b5d7896), where the SDRAM controller's register direction flop was named after the register crossing's
+   request net. The capture FIFO's LUT-RAM read path does not appear in nextpnr's report.
 6. After a line slip, about 30 blocks are delivered with the lane still ALIGNED before lock is lost. The scoreboard
    accepts them only because the model marks that window disturbed.
 7. A transmitter reseed gives one metaframe of wrongly descrambled data flagged good, because a reload needs two
@@ -212,21 +218,31 @@ and the model check are older and name their own commits. Later commits change d
     whole power-up sequence and keeps no SDRAM contents.
 15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` and the SDRAM planted-fault
     targets each build their own testbench and are run outside CI (release), to keep CI near twenty minutes.
-16. The four-lane capture (2.01 Gb/s) that the requirements ask for after the first release is not built.
+16. The four-lane capture (2.01 Gb/s) that the requirements ask for after the first release is not built. At
+    one 64-bit piece per core cycle, a four-lane unit and a gap unit are 10 pieces against the 8 a slot can carry,
+    so it needs a shorter gap unit or a live packer that takes two pieces a cycle (doc/floorplan.rst).
+17. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
+    the wait of about 0.3 ms for a register read during a three-lane history drain was not measured. What a core
+    reset does to the SDRAM side of the trace FIFOs in the middle of an SDRAM burst was not analysed.
+18. The release does not run the out-of-context unit builds (`ooc-<module>`, the SDRAM controller's last run is
+    at 7ccc472), `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of `make mutants`, which CI
+    runs on every landing (runs/release_1_0.rst).
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
-| relock after a clock return, worst | 3,348 columns of 4,096 (3,567 as an upper bound in `trace_side_loss`) | `make sim-long` at 3363e54 |
-| CI on a clean clone with an empty HOME | 12 stages passed in 10 min 46 s | `bash .ci/run` at 16683de |
-| whole design routed, four seeds at 3363e54 | seed 7 / 1 / 2 / 3: core 68.89 / 71.93 / 66.54 / 73.28 MHz, SDRAM 120.86 / 118.91 / 122.19 / 118.41 MHz, bridge 105.19 / 106.29 / 99.98 / 103.90 MHz, capture left 304.88 / 341.88 / 311.92 / 318.88 MHz, right 174.52 / 197.39 / 206.19 / 178.03 MHz, no hold violation, router1 64 / 66 / 48 / 74 minutes | `make pnr-seeds`, runs/pnr_final.rst |
-| logic of the synthesized design | 36,597 LUT4, 2,902 CCU2C, 29,186 flip-flops, 131 of 208 DP16KD | `make utilization` at 3363e54 |
-| line coverage | 97.5% of 2,701 lines | `make coverage` at 3363e54 |
-| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7888 (bench count 0.7194) | `make trace-long-lane` at 3363e54 |
-| event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event` at 3363e54 |
-| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate` at 3363e54 |
-| whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9804, longest refresh gap 682 cycles of 781 | `make sdram-fill` at 3363e54 |
-| USB pins, four seeds of the pin flow | setup margin 4.00 ns, hold margin 0.70 to 1.09 ns at the pin (runs/usb_input_delay.rst, with the reset pin on the bottom bank); every check passes again with the reset pin on bank 1 | `make usb-pins` at 9b98f2d |
+| relock after a clock return, worst | 3,348 columns of 4,096 (3,567 as an upper bound in `trace_side_loss`) | `make sim-long`, release 1.0 |
+| release run from a clean clone | 24 of 24 parts passed in 74.5 minutes, the four seeds side by side with every other part beside them | `make release` at 4629034, runs/release_1_0.rst |
+| CI on a clean clone with an empty HOME | 12 stages passed in CITIME | `bash .ci/run` at CICOMMIT |
+| whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 76.57 / 72.03 / 69.67 / 68.83 MHz, SDRAM 114.40 / 119.12 / 112.59 / 113.11 MHz, bridge 101.31 / 95.47 / 107.70 / 97.31 MHz, capture left 330.25 / 327.98 / 280.90 / 273.52 MHz, right 184.33 / 173.28 / 175.62 / 188.68 MHz, no hold violation, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
+| logic of the synthesized design | 36,474 LUT4, 2,910 CCU2C, 29,186 flip-flops, 131 of 208 DP16KD; 45,320 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 1.0 |
+| line coverage | 97.5% of 2,707 lines | `make coverage`, release 1.0 |
+| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7888 (bench count 0.7194) | `make trace-long-lane`, release 1.0 |
+| event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event`, release 1.0 |
+| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 1.0 |
+| whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9804, longest refresh gap 682 cycles of 781 | `make sdram-fill`, release 1.0 |
+| bitstream | 1,351,510 bytes, compressed | `make bitstream`, release 1.0 |
+| USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out at an earlier run with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 1.0 |
 | SDRAM controller out of context | 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 (target 133, a third above 100) | `make ooc-sdram_controller` at 7ccc472, runs/sdram_review.rst |
 | trace capture out of context | 89.69 MHz on seed 7 (target 80) | runs/trace_review.rst |
