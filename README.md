@@ -28,7 +28,7 @@ reference for the top-level testbench.
 
 ## Hand-off
 
-A board or a later change starts from these documents.
+The hand-off is release 1.0, commit 4629034 (see Status). A board or a later change starts from these documents.
 
 | Item | Where |
 |---|---|
@@ -152,7 +152,7 @@ and the RTL of the two commits is the same. Commits after 4629034 change documen
 | smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 67 s and 31.5 M states in 98 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,351,510 bytes, compressed); not loaded on a board | `make bitstream` |
-| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught, M006 equivalent | `make mutants` in the clean-clone CI at CICOMMIT |
+| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught, M006 equivalent | `make mutants` in the clean-clone CI at be7e2c7 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
 | four-lane capture (after the first release) | not built | |
 
@@ -234,7 +234,7 @@ and the RTL of the two commits is the same. Commits after 4629034 change documen
 |---|---|---|
 | relock after a clock return, worst | 3,348 columns of 4,096 (3,567 as an upper bound in `trace_side_loss`) | `make sim-long`, release 1.0 |
 | release run from a clean clone | 24 of 24 parts passed in 74.5 minutes, the four seeds side by side with every other part beside them | `make release` at 4629034, runs/release_1_0.rst |
-| CI on a clean clone with an empty HOME | 12 stages passed in CITIME | `bash .ci/run` at CICOMMIT |
+| CI on a clean clone with an empty HOME | 12 stages passed in 13 min 29 s | `bash .ci/run` at be7e2c7 |
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 76.57 / 72.03 / 69.67 / 68.83 MHz, SDRAM 114.40 / 119.12 / 112.59 / 113.11 MHz, bridge 101.31 / 95.47 / 107.70 / 97.31 MHz, capture left 330.25 / 327.98 / 280.90 / 273.52 MHz, right 184.33 / 173.28 / 175.62 / 188.68 MHz, no hold violation, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
 | logic of the synthesized design | 36,474 LUT4, 2,910 CCU2C, 29,186 flip-flops, 131 of 208 DP16KD; 45,320 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 1.0 |
 | line coverage | 97.5% of 2,707 lines | `make coverage`, release 1.0 |
