@@ -1,7 +1,7 @@
 // Trace capture on the core clock. Every slot that the history stores is also loaded here and judged
 // by the trigger. After the trigger the history is frozen and drained oldest first into the history
-// FIFO, while later slots take the live path into the live FIFO, in lane mode as one 201-bit unit per
-// slot and in event mode through the per-lane event FIFOs. The live path never waits. It drops what
+// FIFO, while later slots take the live path into the live FIFO, in lane mode as one unit of three or
+// four lane records per slot and in event mode through the per-lane event FIFOs. The live path never waits. It drops what
 // its FIFO cannot take and marks the place with a gap record, and the history drain waits instead.
 module trace_capture
   import aligner_pkg::*;
@@ -71,7 +71,8 @@ module trace_capture
   logic            event_mode, wrap;
   logic [1:0]      set_kind;
   logic [15:0]     event_lanes;
-  logic [2:0][3:0] record_lanes;
+  logic [3:0][3:0] record_lanes;
+  logic            four_lanes;
   logic [3:0]      pattern_lane;
   logic [63:0]     pattern, mask;
   logic [5:0]      trigger_sources;
@@ -118,6 +119,7 @@ module trace_capture
     .set_kind             (set_kind),
     .event_lanes          (event_lanes),
     .record_lanes         (record_lanes),
+    .four_lanes           (four_lanes),
     .pattern_lane         (pattern_lane),
     .pattern              (pattern),
     .mask                 (mask)
@@ -139,7 +141,8 @@ module trace_capture
   end
 
   // Live slot and lane selection
-  // Phase 0 fetches the pattern lane for the trigger, phases 1 to 3 the three lanes of the unit.
+  // Phase 0 fetches the pattern lane for the trigger, phases 1 to 4 the lanes of the unit. Phase 7
+  // can't serve a fourth lane, because the slot register reloads at its end.
   logic [SLOT_WIDTH-1:0] slot;
   logic [15:0]           previous_missing;
   logic [63:0]           previous_map;
@@ -161,7 +164,8 @@ module trace_capture
       3'd0:    live_select = pattern_lane;
       3'd1:    live_select = record_lanes[0];
       3'd2:    live_select = record_lanes[1];
-      default: live_select = record_lanes[2];
+      3'd3:    live_select = record_lanes[2];
+      default: live_select = record_lanes[3];
     endcase
   end
 
@@ -225,19 +229,21 @@ module trace_capture
   end
 
   // Lane mode: unit of the slot
-  logic [200:0] unit;
+  logic [267:0] unit;
 
   always_ff @(posedge clock) begin
     case (phase)
       3'd2:    unit[66:0]    <= lane_record;
       3'd3:    unit[133:67]  <= lane_record;
       3'd4:    unit[200:134] <= lane_record;
+      3'd5:    unit[267:201] <= lane_record;
       default: ;
     endcase
   end
 
   // Lane mode: take or drop the unit at phase 2
-  // A taken unit goes out in phases 7, 0, 1 and 2, and a gap unit before it in phases 3 to 6.
+  // A taken unit goes out in phases 5, 6, 7, 0 and 1 (phase 1 only with four lanes), and a gap record
+  // before it in phases 3 and 4, so a slot never carries more than 7 pieces.
   logic        unit_taken;
   logic        gap_sending;
   logic        gap_pending;
@@ -249,8 +255,13 @@ module trace_capture
   logic        unit_room, gap_room, word_room;
   logic        lane_decision;
 
-  assign unit_room     = 32'(live_write_free) >= 32'((gap_pending ? 7 : 4) + MARGIN);
-  assign gap_room      = 32'(live_write_free) >= 32'(4 + MARGIN);
+  // Words that the commitment can complete from any stream position: a unit of 201 or 268 bits, and a
+  // gap record of 67 bits ahead of it
+  logic [2:0] unit_words;
+
+  assign unit_words    = (four_lanes ? 3'd5 : 3'd4) + 3'(gap_pending);
+  assign unit_room     = 32'(live_write_free) >= 32'(unit_words) + 32'(MARGIN);
+  assign gap_room      = 32'(live_write_free) >= 32'(2 + MARGIN);
   assign word_room     = 32'(live_write_free) >= 32'(1 + MARGIN);
   assign lane_decision = loaded && phase == 3'd2 && !event_mode;
 
@@ -291,7 +302,7 @@ module trace_capture
             gap_count   <= 32'd1;
           end
         end else if (stopped && !live_flushed) begin
-          // The last unit has gone out by now. A pending gap unit follows it, then the last word.
+          // The last unit has gone out by now. A pending gap record follows it, then the last word.
           if (gap_pending) begin
             if (gap_room) begin
               gap_sending <= 1'b1;
@@ -306,9 +317,9 @@ module trace_capture
     end
   end
 
-  logic [200:0] gap_unit;
+  logic [66:0] gap_record;
 
-  assign gap_unit = {1'b1, 64'd0, 2'b11, 1'b1, 64'd0, 2'b11, 1'b1, gap_first, gap_count, 2'b11};
+  assign gap_record = {1'b1, gap_first, gap_count, 2'b11};
 
   // Event mode: per-lane FIFOs
   logic        event_piece_valid;
@@ -349,9 +360,14 @@ module trace_capture
   logic [63:0] live_piece;
   logic [6:0]  live_piece_length;
   logic        live_piece_start;
-  logic [1:0]  piece_index;
+  logic        gap_phase, unit_phase;
+  logic [2:0]  piece_index;
+  logic        last_piece;
 
-  assign piece_index = 2'(phase - (gap_sending && phase >= 3'd3 && phase <= 3'd6 ? 3'd3 : 3'd7));
+  assign gap_phase   = gap_sending && (phase == 3'd3 || phase == 3'd4);
+  assign unit_phase  = unit_taken && (phase >= 3'd5 || phase == 3'd0 || (phase == 3'd1 && four_lanes));
+  assign piece_index = phase - (gap_phase ? 3'd3 : 3'd5);
+  assign last_piece  = gap_phase ? piece_index == 3'd1 : piece_index == (four_lanes ? 3'd4 : 3'd3);
 
   always_comb begin
     live_piece_valid  = 1'b0;
@@ -366,16 +382,22 @@ module trace_capture
       live_piece_start  = event_piece_start;
       live_flush        = stopped && !live_flushed && event_idle && word_room;
     end else begin
-      if (gap_sending && phase >= 3'd3 && phase <= 3'd6) begin
+      if (gap_phase) begin
         live_piece_valid = 1'b1;
-        live_piece       = piece_index == 2'd3 ? 64'(gap_unit[200:192]) : gap_unit[64 * piece_index +: 64];
-      end else if (unit_taken && (phase == 3'd7 || phase <= 3'd2)) begin
+        live_piece       = piece_index[0] ? 64'(gap_record[66:64]) : gap_record[63:0];
+      end else if (unit_phase) begin
         live_piece_valid = 1'b1;
-        live_piece       = piece_index == 2'd3 ? 64'(unit[200:192]) : unit[64 * piece_index +: 64];
+        case (piece_index)
+          3'd0:    live_piece = unit[63:0];
+          3'd1:    live_piece = unit[127:64];
+          3'd2:    live_piece = unit[191:128];
+          3'd3:    live_piece = four_lanes ? unit[255:192] : 64'(unit[200:192]);
+          default: live_piece = 64'(unit[267:256]);
+        endcase
       end
-      if (piece_index == 2'd3)
-        live_piece_length = 7'd9;
-      live_piece_start = piece_index == 2'd0;
+      if (last_piece)
+        live_piece_length = gap_phase ? 7'd3 : four_lanes ? 7'd12 : 7'd9;
+      live_piece_start = piece_index == 3'd0;
       live_flush       = lane_flush;
     end
   end
@@ -409,6 +431,7 @@ module trace_capture
     .start         (fire),
     .event_mode    (event_mode),
     .record_lanes  (record_lanes),
+    .four_lanes    (four_lanes),
     .trigger_index (history_write_index - 10'd1),
     .slots         (history_slots),
     .busy          (drain_busy),
@@ -417,7 +440,7 @@ module trace_capture
     .read_index    (history_read_index),
     .read_grant    (history_read_grant),
     .read_data     (history_read_data),
-    .room_unit     (32'(history_write_free) >= 32'(4 + MARGIN)),
+    .room_unit     (32'(history_write_free) >= 32'(four_lanes ? 5 + MARGIN : 4 + MARGIN)),
     .room_record   (32'(history_write_free) >= 32'(3 + MARGIN)),
     .room_word     (32'(history_write_free) >= 32'(1 + MARGIN)),
     .last_written  (history_last_written),

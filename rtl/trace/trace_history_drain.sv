@@ -2,7 +2,7 @@
 // first, builds the same records as the live path and hands them to the history packer, waiting
 // whenever the history FIFO lacks room. A slot is read through the history read port, which a
 // HISTORY_WORD register read takes over for a few cycles, so each read waits for its grant. In lane
-// mode the three records of a slot form one unit, and in event mode the lanes are visited in order
+// mode the three or four records of a slot form one unit, and in event mode the lanes are visited in order
 // with up to two records each. The drain ends with a flush.
 module trace_history_drain
   import aligner_pkg::*;
@@ -12,7 +12,8 @@ module trace_history_drain
 
   input  logic                  start,
   input  logic                  event_mode,
-  input  logic [2:0][3:0]       record_lanes,
+  input  logic [3:0][3:0]       record_lanes,
+  input  logic                  four_lanes,
   input  logic [9:0]            trigger_index,
   input  logic [10:0]           slots,
   output logic                  busy,
@@ -51,7 +52,7 @@ module trace_history_drain
   logic [1:0]   wait_count;
   logic [1:0]   step;
   logic [3:0]   lane_index;
-  logic [1:0]   piece_index;
+  logic [2:0]   piece_index;
   logic         loaded_first;
 
   // Extraction
@@ -75,7 +76,7 @@ module trace_history_drain
 
   assign load           = state == DRAIN_WAIT && wait_count == 2'd1;
   assign select_logical = !event_mode;
-  assign select         = event_mode ? lane_index : record_lanes[step == 2'd3 ? 2'd2 : step];
+  assign select         = event_mode ? lane_index : record_lanes[step];
   assign slot_number    = 32'(slot_count) - 32'(slot_total);
 
   trace_extract u_extract (
@@ -97,12 +98,12 @@ module trace_history_drain
     .set_valid        (set_valid),
     .event_valid      (event_valid),
     .record_pick      (state == DRAIN_SET ? 3'b001 : 3'b010),
-    .entry_pick       (4'd1 << piece_index),
+    .entry_pick       (4'd1 << piece_index[1:0]),
     .entry_data       (entry_data)
   );
 
   // Unit of the slot in lane mode
-  logic [200:0] unit;
+  logic [267:0] unit;
   logic         record_ready;
   logic [1:0]   record_step;
 
@@ -114,13 +115,15 @@ module trace_history_drain
   // Sequencing
   logic slot_finished;
   logic unit_piece, set_piece, event_piece;
+  logic last_unit_piece;
 
-  assign unit_piece  = state == DRAIN_UNIT && (piece_index != 2'd0 || (room_unit && !record_ready));
-  assign set_piece   = state == DRAIN_SET && set_valid && (piece_index != 2'd0 || room_record);
-  assign event_piece = state == DRAIN_EVENT && event_valid && (piece_index != 2'd0 || room_record);
+  assign last_unit_piece = piece_index == (four_lanes ? 3'd4 : 3'd3);
+  assign unit_piece  = state == DRAIN_UNIT && (piece_index != 3'd0 || (room_unit && !record_ready));
+  assign set_piece   = state == DRAIN_SET && set_valid && (piece_index != 3'd0 || room_record);
+  assign event_piece = state == DRAIN_EVENT && event_valid && (piece_index != 3'd0 || room_record);
 
-  assign slot_finished = (state == DRAIN_UNIT && piece_index == 2'd3) ||
-                         (state == DRAIN_EVENT && lane_index == 4'd15 && (!event_valid || piece_index == 2'd3));
+  assign slot_finished = (state == DRAIN_UNIT && last_unit_piece) ||
+                         (state == DRAIN_EVENT && lane_index == 4'd15 && (!event_valid || piece_index == 3'd3));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -170,7 +173,7 @@ module trace_history_drain
           end
         end
 
-        // Lane mode asks for the three records one per cycle, event mode for one lane.
+        // Lane mode asks for the records one per cycle, event mode for one lane.
         DRAIN_SELECT: begin
           piece_index <= '0;
           if (event_mode) begin
@@ -179,27 +182,28 @@ module trace_history_drain
             record_ready <= 1'b1;
             record_step  <= step;
             step         <= step + 2'd1;
-            if (step == 2'd2)
+            if (step == (four_lanes ? 2'd3 : 2'd2))
               state <= DRAIN_UNIT;
           end
         end
 
         DRAIN_UNIT: begin
           if (unit_piece)
-            piece_index <= piece_index + 2'd1;
+            piece_index <= piece_index + 3'd1;
         end
 
+        // An event record has four entries, so the index wraps from 3 to 0 for the next record.
         DRAIN_SET: begin
           if (set_piece)
-            piece_index <= piece_index + 2'd1;
-          if (!set_valid || (set_piece && piece_index == 2'd3))
+            piece_index <= {1'b0, piece_index[1:0] + 2'd1};
+          if (!set_valid || (set_piece && piece_index == 3'd3))
             state <= DRAIN_EVENT;
         end
 
         DRAIN_EVENT: begin
           if (event_piece)
-            piece_index <= piece_index + 2'd1;
-          if (!event_valid || (event_piece && piece_index == 2'd3)) begin
+            piece_index <= {1'b0, piece_index[1:0] + 2'd1};
+          if (!event_valid || (event_piece && piece_index == 3'd3)) begin
             lane_index <= lane_index + 4'd1;
             if (lane_index != 4'd15)
               state <= DRAIN_SELECT;
@@ -242,8 +246,14 @@ module trace_history_drain
     piece_data   = 64'(entry_data);
     piece_length = 7'd36;
     if (state == DRAIN_UNIT) begin
-      piece_data   = piece_index == 2'd3 ? 64'(unit[200:192]) : unit[64 * piece_index +: 64];
-      piece_length = piece_index == 2'd3 ? 7'd9 : 7'd64;
+      case (piece_index)
+        3'd0:    piece_data = unit[63:0];
+        3'd1:    piece_data = unit[127:64];
+        3'd2:    piece_data = unit[191:128];
+        3'd3:    piece_data = four_lanes ? unit[255:192] : 64'(unit[200:192]);
+        default: piece_data = 64'(unit[267:256]);
+      endcase
+      piece_length = !last_unit_piece ? 7'd64 : four_lanes ? 7'd12 : 7'd9;
     end
   end
 

@@ -46,7 +46,8 @@ module trace_registers (
   output logic               wrap,
   output logic [1:0]         set_kind,
   output logic [15:0]        event_lanes,
-  output logic [2:0][3:0]    record_lanes,
+  output logic [3:0][3:0]    record_lanes,
+  output logic               four_lanes,
   output logic [3:0]         pattern_lane,
   output logic [63:0]        pattern,
   output logic [63:0]        mask
@@ -114,7 +115,8 @@ module trace_registers (
   logic            mode_setting, wrap_setting;
   logic [4:0]      enables_setting;
   logic [1:0]      kind_setting;
-  logic [2:0][3:0] lanes_setting;
+  logic [3:0][3:0] lanes_setting;
+  logic            four_lanes_setting;
   logic [3:0]      pattern_lane_setting;
   logic [15:0]     event_lanes_setting;
   logic [63:0]     pattern_setting, mask_setting;
@@ -126,6 +128,7 @@ module trace_registers (
       enables_setting      <= '0;
       kind_setting         <= '0;
       lanes_setting        <= '0;
+      four_lanes_setting   <= 1'b0;
       pattern_lane_setting <= '0;
       event_lanes_setting  <= '0;
       pattern_setting      <= '0;
@@ -139,8 +142,9 @@ module trace_registers (
           kind_setting    <= stage_data[17:16];
         end
         LANES_ADDRESS: begin
-          lanes_setting        <= stage_data[11:0];
+          lanes_setting        <= stage_data[15:0];
           pattern_lane_setting <= stage_data[19:16];
+          four_lanes_setting   <= stage_data[20];
         end
         EVENT_LANES_ADDRESS:  event_lanes_setting    <= stage_data[15:0];
         PATTERN_LOW_ADDRESS:  pattern_setting[31:0]  <= stage_data;
@@ -202,6 +206,7 @@ module trace_registers (
       enables          <= '0;
       set_kind         <= '0;
       record_lanes     <= '0;
+      four_lanes       <= 1'b0;
       pattern_lane     <= '0;
       event_lanes      <= '0;
       pattern          <= '0;
@@ -224,6 +229,7 @@ module trace_registers (
         enables        <= arm_write ? stage_data[12:8] : enables_setting;
         set_kind       <= arm_write ? stage_data[17:16] : kind_setting;
         record_lanes   <= lanes_setting;
+        four_lanes     <= four_lanes_setting;
         pattern_lane   <= pattern_lane_setting;
         event_lanes    <= event_lanes_setting;
         pattern        <= pattern_setting;
@@ -315,13 +321,13 @@ module trace_registers (
     values = '0;
     values[CONTROL_ADDRESS]       = {14'd0, kind_setting, 3'd0, enables_setting, 2'd0, wrap_setting, mode_setting,
                                      4'd0};
-    values[LANES_ADDRESS]         = {12'd0, pattern_lane_setting, 4'd0, lanes_setting};
+    values[LANES_ADDRESS]         = {11'd0, four_lanes_setting, pattern_lane_setting, lanes_setting};
     values[EVENT_LANES_ADDRESS]   = {16'd0, event_lanes_setting};
     values[PATTERN_LOW_ADDRESS]   = pattern_setting[31:0];
     values[PATTERN_HIGH_ADDRESS]  = pattern_setting[63:32];
     values[MASK_LOW_ADDRESS]      = mask_setting[31:0];
     values[MASK_HIGH_ADDRESS]     = mask_setting[63:32];
-    values[STATUS_ADDRESS]        = {14'd0, arm_pending, history_sent, 2'd0, sources_fired, 2'd0, wrap, mode,
+    values[STATUS_ADDRESS]        = {14'd0, arm_pending, history_sent, 2'd0, sources_fired, 1'b0, four_lanes, wrap, mode,
                                      2'd0, state};
     values[POSITION_ADDRESS]      = trigger_position;
     values[COLUMN_ADDRESS]        = trigger_column;
