@@ -72,7 +72,8 @@ def event_records(slots, first_number, previous_is_self):
 
 
 def write_case(name, slots, first_index, trigger, settings, history_words, live_words,
-               slots_file="trace_check_slots.txt"):
+               slots_file="trace_check_slots.txt", reason=None):
+    """reason is the text that the checker's report of a bad case must contain"""
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(CASES, slots_file), "w") as handle:
@@ -85,7 +86,8 @@ def write_case(name, slots, first_index, trigger, settings, history_words, live_
             for word in sdram_words(words):
                 handle.write(f"{word:08x}\n")
     column = slots[trigger - first_index][3]
-    trace = {"comment": GENERATED, "slots": "../" + slots_file, "history": "history.txt", "live": "live.txt",
+    comment = GENERATED + (f"; rejected: {reason}" if reason else "")
+    trace = {"comment": comment, "slots": "../" + slots_file, "history": "history.txt", "live": "live.txt",
              "history_words": len(history_words), "live_words": len(live_words),
              "trigger_column": (column % 1024) | (column // 1024 % 1024) << 10 | 1 << 20,
              "trigger_position": 0, "live_slots": 0, "trigger_sources": 1 << 5, "trigger_source": 5,
@@ -113,16 +115,19 @@ def main():
     # A wrong payload bit in one live record
     words = pack(live_units, 201)
     words[5] ^= 1 << 17
-    write_case("trace_check_bad_payload", slots, first_index, trigger, settings, history_words, words)
+    write_case("trace_check_bad_payload", slots, first_index, trigger, settings, history_words, words,
+               reason="live slot 2: read")
 
     # A unit missing without a gap unit
     write_case("trace_check_bad_lost_unit", slots, first_index, trigger, settings, history_words,
-               pack(live_units[:10] + live_units[11:], 201))
+               pack(live_units[:10] + live_units[11:], 201),
+               reason="TRACE_LIVE_SLOTS 40, the live region covers 39 slots")
 
     # A gap unit the dropped count does not show
     gap = lane_unit([lane_record("gap", (signed(11) << 32) | 1), lane_record("gap"), lane_record("gap")])
     write_case("trace_check_bad_dropped", slots, first_index, trigger, {**settings, "expect_drops": True},
-               history_words, pack(live_units[:10] + [gap] + live_units[11:], 201))
+               history_words, pack(live_units[:10] + [gap] + live_units[11:], 201),
+               reason="TRACE_DROPPED 0, the gaps account for 1")
 
     # The same gap with its count in TRACE_DROPPED passes
     write_case("trace_check_good_gap", slots, first_index, trigger, {**settings, "expect_drops": True, "dropped": 1},
@@ -135,11 +140,13 @@ def main():
     write_case("trace_check_good_event", slots, first_index, trigger, event_settings,
                pack(history_records, 144), pack(live_records, 144))
     write_case("trace_check_bad_event_missing", slots, first_index, trigger, event_settings,
-               pack(history_records[:3] + history_records[4:], 144), pack(live_records, 144))
+               pack(history_records[:3] + history_records[4:], 144), pack(live_records, 144),
+               reason="history lane 2: 1 records missing")
 
     # The records of the last 8 live slots missing, with nothing after them
     write_case("trace_check_bad_event_tail", slots, first_index, trigger, event_settings,
-               pack(history_records, 144), pack(event_records(live[:-8], 1, False), 144))
+               pack(history_records, 144), pack(event_records(live[:-8], 1, False), 144),
+               reason="live lane 0: 1 records missing")
 
     # A second capture whose ARM acts 300 slots after the first trigger and which triggers at position 100.
     # The history was frozen in between, so it holds only the 101 slots from the ARM on.
@@ -157,20 +164,23 @@ def main():
     # The same capture with a full history, as if the slots before its ARM had been written
     write_case("trace_check_bad_rearm_history", slots, first_index, second, {**rearm, "history_slots": 1024},
                pack(lane_units(slots[index - 1023:index + 1], lanes), 201),
-               pack(lane_units(slots[index + 1:index + 41], lanes), 201))
+               pack(lane_units(slots[index + 1:index + 41], lanes), 201),
+               reason="TRACE_HISTORY_SLOTS 1024, but the history wrote 101 slots")
 
     # The history written again from a slot before the ARM
     write_case("trace_check_bad_rearm_early", slots, first_index, second,
                {**rearm, "history_slots": position + 3, "kept_out": [[trigger + 1, second - position - 3]]},
                pack(lane_units(slots[index - position - 2:index + 1], lanes), 201),
-               pack(lane_units(slots[index + 1:index + 41], lanes), 201))
+               pack(lane_units(slots[index + 1:index + 41], lanes), 201),
+               reason="the history was written again from the testbench's slot 1421, but ARM acted at slot 1423")
 
     # A core reset 500 slots into the saved slots breaks the history's run
     reset = {**settings, "reset_slot": first_index + 500, "history_slots": 524}
     write_case("trace_check_good_reset", slots, first_index, trigger, reset,
                pack(lane_units(history[500:], lanes), 201), pack(live_units, 201))
     write_case("trace_check_bad_reset_history", slots, first_index, trigger, {**reset, "history_slots": 1024},
-               history_words, pack(live_units, 201))
+               history_words, pack(live_units, 201),
+               reason="TRACE_HISTORY_SLOTS 1024, but the history wrote 524 slots")
 
     # Wrap mode: 400 live slots with four sync words, after a core reset that leaves 100 history slots
     live = slots[1024:1424]
@@ -181,12 +191,12 @@ def main():
     short_history = pack(lane_units(history[924:], lanes), 201)
     write_case("trace_check_good_wrap", slots, first_index, trigger, wrap, short_history, words)
     write_case("trace_check_bad_wrap_syncs", slots, first_index, trigger, {**wrap, "live_sync_words": 3},
-               short_history, words)
+               short_history, words, reason="the live FIFO took 3 sync words")
 
 
     # The trigger column names no slot that was seen
     write_case("trace_check_bad_trigger", slots, first_index, trigger, {**settings, "trigger_column": 1 << 20},
-               history_words, pack(live_units, 201))
+               history_words, pack(live_units, 201), reason="matches 0 slots seen")
 
 
     # A faulty map gives logical lane 9 to physical lanes 9 and 12 in live slot 5, so its record is flagged.
@@ -202,7 +212,8 @@ def main():
     write_case("trace_check_good_duplicate", faulty, 0, 20, duplicate, history, pack(units, 201),
                "trace_check_slots_duplicate.txt")
     write_case("trace_check_bad_duplicate", faulty, 0, 20, duplicate, history,
-               pack(lane_units(faulty[21:61], lanes), 201), "trace_check_slots_duplicate.txt")
+               pack(lane_units(faulty[21:61], lanes), 201), "trace_check_slots_duplicate.txt",
+               reason="live slot 5: read")
 
 
 if __name__ == "__main__":
