@@ -5,6 +5,11 @@ The testbench leaves a directory with trace.json, the slots it saw (slots.txt), 
 both regions and the history as the USB block read returned it. We decode the dumps with trace_decode,
 build the records that the trace rules give for the same slots, and compare them record by record.
 Exit status 0 when everything agrees, 1 on any difference or missing input.
+
+    trace_check.py DIRECTORY
+
+In trace.json "lanes" is the TRACE_LANES value in hex, whose bit 20 gives three or four records a unit.
+When trace.json also holds "trace_status" (TRACE_STATUS after the capture), its bit 6 must agree.
 """
 
 import json
@@ -165,8 +170,8 @@ def compare_lane_region(name, lines, slot_of, lanes, first, report):
             index += 1
             continue
         number = int(line.split()[1])
-        records = lines[index + 1:index + 4]
-        index += 4
+        records = lines[index + 1:index + 1 + len(lanes)]
+        index += 1 + len(lanes)
         if number != expected_slot:
             report.fail(f"{name}: slot {number} where slot {expected_slot} was due")
             expected_slot = number
@@ -266,7 +271,8 @@ def main():
 
 def decode_dump(settings, directory, source, data_format):
     options = {
-        "mode": settings["mode"], "lanes": settings.get("lanes"), "format": data_format,
+        "mode": settings["mode"], "lanes": settings.get("lanes"), "trace_status": settings.get("trace_status"),
+        "format": data_format,
         "block_words": settings.get("block_words", 65536), "allow_partial": False,
         "history_slots": settings["history_slots"], "wrap": settings["wrap"],
         "wrapped": settings.get("wrapped", False), "live_pointer": settings.get("live_pointer"),
@@ -344,6 +350,7 @@ def check(directory, settings, slots, report):
     lanes = trace_decode.parse_lanes(settings["lanes"]) if mode == "lane" else None
     dropped = 0
     if mode == "lane":
+        report.note(f"lane mode with {len(lanes)} records a unit, logical lanes {lanes}")
         taken, history_dropped, _ = compare_lane_region("history", regions.get("history", []), slot_of,
                                                         lanes, 1 - history_slots, report)
         if taken != history_slots or history_dropped:
@@ -370,9 +377,9 @@ def check(directory, settings, slots, report):
     # Registers against the trace
     if settings["dropped"] != dropped:
         report.fail(f"TRACE_DROPPED {settings['dropped']}, the gaps account for {dropped}")
-    if mode == "lane" and settings["history_words"] != trace_decode.lane_history_words(history_slots):
-        report.fail(f"TRACE_HISTORY_WORDS {settings['history_words']}, a lane-mode history of {history_slots} "
-                    f"slots is {trace_decode.lane_history_words(history_slots)} words")
+    if mode == "lane" and settings["history_words"] != trace_decode.lane_history_words(history_slots, len(lanes)):
+        report.fail(f"TRACE_HISTORY_WORDS {settings['history_words']}, a {len(lanes)}-lane history of "
+                    f"{history_slots} slots is {trace_decode.lane_history_words(history_slots, len(lanes))} words")
     wanted = settings["live_words"] // trace_decode.FRAME_WORDS if settings["wrap"] else 0
     if settings["live_sync_words"] != wanted:
         report.fail(f"the live FIFO took {settings['live_sync_words']} sync words, {settings['live_words']} live "

@@ -10,7 +10,6 @@ import json
 import os
 import sys
 
-UNIT_BITS = 201
 RECORD_BITS = 67
 EVENT_BITS = 144
 HISTORY_DEPTH = 1024
@@ -29,11 +28,18 @@ USAGE_EXAMPLES = """
 A lane-mode capture read after STOP, history and the whole live stream:
   trace_decode.py --mode lane --lanes 0xC73 --history history.bin --history-words 428 --history-slots 136 \\
       --live live.bin --live-words 4000 --format usb
-A lane-mode record ends in "flagged" when its block has the error bit or when two physical lanes carried
-its logical lane, of which the record holds the lower one.
+TRACE_LANES bit 20 selects four records a unit (268 bits) instead of three (201 bits). Give TRACE_STATUS as
+well and its bit 6 is checked against that lane count:
+  trace_decode.py --mode lane --lanes 0x105C73 --trace-status 0x12043 --history history.bin \\
+      --history-words 570 --history-slots 136 --live live.bin --live-words 4000 --format usb
+Dropped live slots show as one 67-bit gap record ("gap first F units N") ahead of the next unit taken, or at
+the end of the stream after STOP. Its sync bits are 11, which no lane record has, and that is how the decoder
+tells it from a unit. A lane-mode record ends in "flagged" when its block has the error bit or when two
+physical lanes carried its logical lane, of which the record holds the lower one.
 In wrap mode (--wrap) every 256th live word is a sync word, which is checked and taken out. Once
 SDRAM_STATUS bit 2 shows that the region has wrapped (--wrapped), give the whole live region and
-LIVE_POINTER. The stream is then picked up at the oldest whole page at or after LIVE_POINTER:
+LIVE_POINTER. The stream is then picked up at the oldest whole page at or after LIVE_POINTER, from the
+unit or gap record that its sync word names:
   trace_decode.py --mode event --history history.txt --history-words 4100 --history-slots 1024 \\
       --live region.txt --live-words 8314880 --wrap --wrapped --live-pointer 0x1A3F00
 """
@@ -51,9 +57,9 @@ def signed32(value):
     return value - (1 << 32) if value & 0x80000000 else value
 
 
-def lane_history_words(slots):
+def lane_history_words(slots, lanes):
     """Words of a lane-mode history stream of that many slots, one zero word when there is none"""
-    return max(1, (UNIT_BITS * slots + 63) // 64)
+    return max(1, (RECORD_BITS * lanes * slots + 63) // 64)
 
 
 # Reading the regions
@@ -116,13 +122,12 @@ def read_region(path, words64, data_format, block_words):
 
 
 class Stream:
-    """Data words of one stream with the bit of its first whole record. marks holds, for each record
-    start that a sync word names, where that sync word is and the slot it gives."""
+    """Data words of one stream with the bit of its first whole record and the sync words taken out of it"""
 
-    def __init__(self, words, start=0, marks=None):
+    def __init__(self, words, start=0, syncs=None):
         self.words = words
         self.start = start
-        self.marks = marks or {}
+        self.syncs = syncs or []
 
     def empty(self):
         # A stream without any record is a single zero word
@@ -147,6 +152,13 @@ class BitReader:
         self.buffer >>= width
         self.count -= width
         return value
+
+    def peek(self, width):
+        while self.count < width:
+            self.buffer |= self.words[self.next_word] << self.count
+            self.next_word += 1
+            self.count += 64
+        return self.buffer & ((1 << width) - 1)
 
     def rest(self):
         """Bits left after the last whole piece, as (number of bits, value)"""
@@ -180,6 +192,49 @@ def split_records(name, stream, width, what, allow_partial):
 
 # Sync words of a wrap-mode live stream
 
+class SyncWord:
+    def __init__(self, where, frame_start, offset, slot):
+        self.where = where
+        self.frame_start = frame_start
+        self.offset = offset
+        self.slot = slot
+
+
+class SyncCheck:
+    """Checks each sync word against the record starts of the stream, which are given in order"""
+
+    def __init__(self, syncs):
+        self.syncs = syncs
+        self.next = 0
+
+    def record(self, position, slot=None, gap_end=None):
+        """A record starts at this data bit. slot is that of a unit, gap_end the slot after a gap record."""
+        while self.next < len(self.syncs) and self.syncs[self.next].frame_start <= position:
+            sync = self.syncs[self.next]
+            self.next += 1
+            starts_inside = position < sync.frame_start + FRAME_DATA_BITS
+            expected = position - sync.frame_start if starts_inside else NO_RECORD_START
+            if sync.offset != expected:
+                raise TraceError(f"{sync.where}: offset {sync.offset}, but the first record of the frame starts "
+                                 f"at bit {expected}")
+            if not starts_inside:
+                continue
+            if gap_end is not None and sync.slot != gap_end:
+                raise TraceError(f"{sync.where} gives slot {sync.slot} to the unit after a gap, which is slot "
+                                 f"{gap_end}")
+            if slot is not None and sync.slot != slot:
+                raise TraceError(f"{sync.where} gives slot {sync.slot} to the unit of slot {slot}")
+
+    def finish(self):
+        for sync in self.syncs[self.next:]:
+            if sync.offset != NO_RECORD_START:
+                raise TraceError(f"{sync.where}: offset {sync.offset}, but no record starts in the frame")
+        self.next = len(self.syncs)
+
+    def first_slot(self):
+        return self.syncs[0].slot if self.syncs else None
+
+
 def live_frames(words, wrapped, pointer):
     """The stream's frames in order, each as (64-bit word address of its first word, its words)."""
     count = len(words)
@@ -207,8 +262,8 @@ def live_frames(words, wrapped, pointer):
 
 
 def unframe_live(words, mode, wrapped, pointer, allow_partial):
-    """Takes the sync words out of a wrap-mode live stream and checks them against the record boundaries."""
-    width = UNIT_BITS if mode == "lane" else EVENT_BITS
+    """Takes the sync words out of a wrap-mode live stream. Their offsets and slots are checked later
+    against the record starts, which in lane mode follow only from the records themselves."""
     frames = live_frames(words, wrapped, pointer)
     data = []
     syncs = []
@@ -233,7 +288,7 @@ def unframe_live(words, mode, wrapped, pointer, allow_partial):
             raise TraceError(f"live sync word at word address {address}: {word:016x} names no record start, so "
                              f"the stream cannot be picked up there")
 
-    marks = {}
+    checked_syncs = []
     for index, address, word in syncs:
         where = f"sync word of live frame {(number + index) % 65536} (word address {address})"
         offset = field(word, 0, 14)
@@ -244,74 +299,98 @@ def unframe_live(words, mode, wrapped, pointer, allow_partial):
                              f"{field(word, 14, 2)})")
         if frame_number != (number + index) % 65536:
             raise TraceError(f"{where}: frame number {frame_number}, expected {(number + index) % 65536}")
-        frame_start = FRAME_DATA_BITS * index
-        first = start + max(0, -(-(frame_start - start) // width)) * width
-        expected = first - frame_start if first < frame_start + FRAME_DATA_BITS else NO_RECORD_START
-        if offset != expected:
-            raise TraceError(f"{where}: offset {offset}, but the first record of the frame starts at bit {expected}")
         if mode == "event" and slot != 0:
             raise TraceError(f"{where}: slot {slot} in event mode")
-        marks[first] = (where, slot)
-    return Stream(data, start, marks), number if wrapped else None
+        checked_syncs.append(SyncWord(where, FRAME_DATA_BITS * index, offset, slot))
+    return Stream(data, start, checked_syncs), number if wrapped else None
 
 
 # Lane mode
 
 def decode_lane_region(name, stream, lanes, first_slot, allow_partial, lines):
-    units_read, padding = split_records(name, stream, UNIT_BITS, "unit", allow_partial)
+    """Units of len(lanes) records, each unit possibly led by a 67-bit gap record. The sync bits at a
+    record start tell the two apart, because no lane record has sync 11."""
+    unit_bits = RECORD_BITS * len(lanes)
+    syncs = SyncCheck(stream.syncs)
     slot = first_slot
-    for index, unit in enumerate(units_read):
-        records = [field(unit, RECORD_BITS * r, RECORD_BITS) for r in range(3)]
-        syncs = [field(record, 0, 2) for record in records]
-        where = f"{name} unit {index}"
-        mark = stream.marks.get(stream.start + UNIT_BITS * index)
-        if all(sync == 3 for sync in syncs):
+    if stream.empty():
+        return slot
+    bits = 64 * len(stream.words)
+    reader = BitReader(stream.words)
+    if stream.start:
+        reader.take(min(stream.start, bits))
+    position = stream.start
+    units = 0
+    after_gap = False
+    while bits - position >= RECORD_BITS:
+        if reader.peek(2) == 3:
+            where = f"{name} gap record before unit {units}"
+            record = reader.take(RECORD_BITS)
             if name == "history":
-                raise TraceError(f"{where}: gap unit in the history region, which never drops")
-            if any(field(record, 66, 1) != 1 for record in records):
-                raise TraceError(f"{where}: gap unit with a record flag of 0")
-            if field(records[1], 2, 64) or field(records[2], 2, 64):
-                raise TraceError(f"{where}: gap unit with non-zero records 1 or 2")
-            payload = field(records[0], 2, 64)
-            first = signed32(payload >> 32)
-            dropped = payload & 0xFFFFFFFF
+                raise TraceError(f"{where}: gap record in the history region, which never drops")
+            if after_gap:
+                raise TraceError(f"{where}: a second gap record before the same unit")
+            if not field(record, 66, 1):
+                raise TraceError(f"{where}: gap record with sync 11 and flag 0")
+            first = signed32(field(record, 34, 32))
+            dropped = field(record, 2, 32)
             if dropped == 0:
-                raise TraceError(f"{where}: gap unit of zero units")
+                raise TraceError(f"{where}: gap record of zero units")
             if slot is None:
                 slot = first
             if first != slot:
                 raise TraceError(f"{where}: gap from slot {first}, but the next slot is {slot}")
-            # A sync word names the slot of the unit that follows a gap unit
-            if mark and mark[1] != first + dropped:
-                raise TraceError(f"{mark[0]} gives slot {mark[1]} to the unit after a gap, which is slot "
-                                 f"{first + dropped}")
+            # A sync word names the slot of the unit that follows a gap record
+            syncs.record(position, gap_end=first + dropped)
             lines.append(f"gap first {first} units {dropped}")
             slot += dropped
+            position += RECORD_BITS
+            after_gap = True
             continue
-        if any(sync == 3 for sync in syncs):
-            raise TraceError(f"{where}: gap sync in some records only: {syncs}")
-        if slot is None and mark:
-            slot = mark[1]
-        if mark and mark[1] != slot:
-            raise TraceError(f"{mark[0]} gives slot {mark[1]} to the unit of slot {slot}")
+
+        if bits - position < unit_bits:
+            break
+        where = f"{name} unit {units}"
+        unit = reader.take(unit_bits)
+        if slot is None:
+            slot = syncs.first_slot()
+        syncs.record(position, slot=slot)
         lines.append(f"slot {slot}")
-        for r, record in enumerate(records):
-            sync = syncs[r]
+        for r, lane in enumerate(lanes):
+            record = field(unit, RECORD_BITS * r, RECORD_BITS)
+            sync = field(record, 0, 2)
             payload = field(record, 2, 64)
             flag = field(record, 66, 1)
+            if sync == 3:
+                raise TraceError(f"{where} record {r}: gap sync 11 inside a unit")
             if sync == 0:
                 if payload or not flag:
                     raise TraceError(f"{where} record {r}: missing record with payload {payload:016x} "
                                      f"flag {flag}")
-                lines.append(f"record {r} lane {lanes[r]} missing")
+                lines.append(f"record {r} lane {lane} missing")
             else:
                 kind = "data" if sync == 2 else "control"
                 # The flag is the block's error bit or, after a faulty map, a second physical lane with the number
                 suffix = " flagged" if flag else ""
-                lines.append(f"record {r} lane {lanes[r]} {kind} {payload:016x}{suffix}")
+                lines.append(f"record {r} lane {lane} {kind} {payload:016x}{suffix}")
         slot += 1
-    if padding >= 64 and not stream.empty():
-        lines.append(f"partial unit of {padding} bits")
+        units += 1
+        position += unit_bits
+        after_gap = False
+
+    padding, rest = reader.rest()
+    if padding >= 64 and not allow_partial:
+        raise TraceError(f"{name}: {len(stream.words)} words are not a whole number of units and gap records "
+                         f"({padding} bits after the last whole record)")
+    if rest != 0 and not allow_partial:
+        raise TraceError(f"{name}: padding after the last unit or gap record is not zero")
+    # A stream that is still being written ends inside the record that starts here
+    if allow_partial and padding:
+        syncs.record(position)
+    syncs.finish()
+    if padding >= 64:
+        what = "gap record" if rest & 3 == 3 else "unit"
+        lines.append(f"partial {what} of {padding} bits")
     return slot
 
 
@@ -319,6 +398,12 @@ def decode_lane_region(name, stream, lanes, first_slot, allow_partial, lines):
 
 def decode_event_region(name, stream, history_slots, allow_partial, lines):
     records_read, padding = split_records(name, stream, EVENT_BITS, "record", allow_partial)
+    syncs = SyncCheck(stream.syncs)
+    for index in range(len(records_read)):
+        syncs.record(stream.start + EVENT_BITS * index)
+    if allow_partial and padding:
+        syncs.record(stream.start + EVENT_BITS * len(records_read))
+    syncs.finish()
     records = []
     last_slot = {}
     seen = set()
@@ -394,19 +479,35 @@ def event_line(record):
 
 # Settings
 
+def lanes_of_register(value):
+    """Lanes of lane-mode records from a TRACE_LANES value, four when bit 20 is set"""
+    count = 4 if field(value, 20, 1) else 3
+    return [field(value, 4 * r, 4) for r in range(count)]
+
+
 def parse_lanes(text):
     if isinstance(text, list):
         lanes = text
-    elif isinstance(text, int):
-        lanes = [field(text, 0, 4), field(text, 4, 4), field(text, 8, 4)]
-    elif text.lower().startswith("0x"):
-        value = int(text, 16)
-        lanes = [field(value, 0, 4), field(value, 4, 4), field(value, 8, 4)]
-    else:
+    elif isinstance(text, int) and not isinstance(text, bool):
+        lanes = lanes_of_register(text)
+    elif isinstance(text, str) and text.lower().startswith("0x"):
+        lanes = lanes_of_register(int(text, 16))
+    elif isinstance(text, str):
         lanes = [int(part) for part in text.split(",")]
-    if len(lanes) != 3 or any(not isinstance(lane, int) or not 0 <= lane <= 15 for lane in lanes):
-        raise TraceError(f"lanes must be three logical lanes 0..15, got {text!r}")
+    else:
+        lanes = []
+    if len(lanes) not in (3, 4) or any(isinstance(lane, bool) or not isinstance(lane, int) or not 0 <= lane <= 15
+                                       for lane in lanes):
+        raise TraceError(f"lanes must be three or four logical lanes 0..15, got {text!r}")
     return lanes
+
+
+def check_lane_count(lanes, status):
+    """TRACE_STATUS bit 6 shows whether the capture took four-lane units"""
+    four = bool(field(status, 6, 1))
+    if four != (len(lanes) == 4):
+        raise TraceError(f"TRACE_STATUS {status:#x} bit 6 shows {'four' if four else 'three'}-lane units, but the "
+                         f"lanes give {len(lanes)} records a unit")
 
 
 def whole_number(name, value):
@@ -426,8 +527,8 @@ def flag(name, value):
     raise TraceError(f"{name} must be true or false, got {value!r}")
 
 
-SETTING_KEYS = ("mode", "lanes", "history", "history_words", "history_slots", "live", "live_words", "format",
-                "block_words", "wrap", "wrapped", "live_pointer")
+SETTING_KEYS = ("mode", "lanes", "trace_status", "history", "history_words", "history_slots", "live", "live_words",
+                "format", "block_words", "wrap", "wrapped", "live_pointer")
 
 
 def settings(arguments):
@@ -469,8 +570,10 @@ def checked(merged):
         raise TraceError("block words must be 1..65536")
     if merged["mode"] == "lane":
         if merged.get("lanes") is None:
-            raise TraceError("lane mode needs the three logical lanes")
+            raise TraceError("lane mode needs the logical lanes (TRACE_LANES)")
         merged["lanes"] = parse_lanes(merged["lanes"])
+        if merged.get("trace_status") is not None:
+            check_lane_count(merged["lanes"], whole_number("TRACE_STATUS", merged["trace_status"]))
     for region in ("history", "live"):
         if merged.get(region) is not None and merged.get(region + "_words") is None:
             raise TraceError(f"the {region} region needs its word count")
@@ -508,9 +611,10 @@ def decode(options):
             raise TraceError(f"history: {len(words)} words, but a history of 0 slots is a single zero word")
         lines.append("history")
         if options["mode"] == "lane":
-            if len(words) != lane_history_words(slots):
-                raise TraceError(f"history: {len(words)} words, a lane-mode history of {slots} slots is "
-                                 f"{lane_history_words(slots)} words")
+            count = len(options["lanes"])
+            if len(words) != lane_history_words(slots, count):
+                raise TraceError(f"history: {len(words)} words, a {count}-lane history of {slots} slots is "
+                                 f"{lane_history_words(slots, count)} words")
             decode_lane_region("history", stream, options["lanes"], 1 - slots, False, lines)
         else:
             decode_event_region("history", stream, slots, False, lines)
@@ -548,7 +652,10 @@ def main():
     parser.add_argument("--config", help="JSON file with any of the settings below (keys as the options, "
                                          "with _ for -)")
     parser.add_argument("--mode", choices=["lane", "event"])
-    parser.add_argument("--lanes", help="logical lanes of records 0, 1, 2 (3,7,12) or the TRACE_LANES value (0xC73)")
+    parser.add_argument("--lanes", help="logical lanes of records 0 to 2 or 0 to 3 (3,7,12 or 3,7,12,5) or the "
+                                        "TRACE_LANES value (0xC73, or 0x105C73 with bit 20 for four lanes)")
+    parser.add_argument("--trace-status", type=lambda text: int(text, 0),
+                        help="TRACE_STATUS, whose bit 6 must agree with the lane count")
     parser.add_argument("--history", help="history region readout")
     parser.add_argument("--history-words", type=int, help="64-bit words of the history (TRACE_HISTORY_WORDS)")
     parser.add_argument("--history-slots", type=int, help="slots in the history (TRACE_HISTORY_SLOTS)")
