@@ -94,16 +94,20 @@ def signed(value):
     return value & 0xFFFFFFFF
 
 
-# Lane mode good case: three lanes, a full history, a live region with a gap and a padded last word
+# Lane mode good case: a full history, a live region with a gap record in front of a unit and a padded last
+# word. The four-lane stream also ends in a gap record, as a capture does when slots were dropped just
+# before STOP.
 
-def lane_case(random_source):
-    lanes = [3, 7, 12]
+LIVE_KINDS = [("data", 0), ("control", 1), ("missing", 0), ("data", 1)]
+
+
+def lane_case(random_source, lanes, end_gap=0):
     history_units = []
     listing = ["history"]
     for slot in range(-1023, 1):
         records = []
         listing.append(f"slot {slot}")
-        for r in range(3):
+        for r in range(len(lanes)):
             choice = random_source.random()
             if choice < 0.1:
                 records.append(lane_record("missing"))
@@ -124,16 +128,26 @@ def lane_case(random_source):
             live_pieces.append(gap_piece(slot, 5))
             listing.append(f"gap first {slot} units 5")
             slot += 5
-        payloads = [random_source.getrandbits(64) for _ in range(3)]
-        live_pieces.append(unit_piece([lane_record("data", payloads[0]), lane_record("control", payloads[1], 1),
-                                       lane_record("missing")]))
-        listing += [f"slot {slot}", f"record 0 lane 3 data {payloads[0]:016x}",
-                    f"record 1 lane 7 control {payloads[1]:016x} flagged", "record 2 lane 12 missing"]
+        payloads = [random_source.getrandbits(64) for _ in lanes]
+        records = []
+        listing.append(f"slot {slot}")
+        for r, lane in enumerate(lanes):
+            kind, error = LIVE_KINDS[r]
+            if kind == "missing":
+                records.append(lane_record("missing"))
+                listing.append(f"record {r} lane {lane} missing")
+            else:
+                records.append(lane_record(kind, payloads[r], error))
+                listing.append(f"record {r} lane {lane} {kind} {payloads[r]:016x}" + (" flagged" if error else ""))
+        live_pieces.append(unit_piece(records))
         slot += 1
-    history = pack(history_units, 201)
+    if end_gap:
+        live_pieces.append(gap_piece(slot, end_gap))
+        listing.append(f"gap first {slot} units {end_gap}")
+    history = pack(history_units, RECORD_BITS * len(lanes))
     live = pack(live_pieces)
-    assert len(history) == 3216
-    return lanes, history, live, listing
+    assert len(history) == (RECORD_BITS * len(lanes) * 1024 + 63) // 64
+    return history, live, listing
 
 
 # Event mode good case
@@ -337,25 +351,43 @@ def wrapped_region(words, pages):
 
 def first_kept_record(pieces, words, pages):
     """Piece index and frame number at which a host picks the stream up after the wrap"""
-    frame = -(-(len(words) - 256 * pages) // 256)
+    frame = kept_frame(pages)(words)
+    return first_record_of_frame(pieces, frame), frame
+
+
+def first_record_of_frame(pieces, frame):
     starts = record_starts(pieces)
-    first = next(index for index, start in enumerate(starts) if start >= FRAME_DATA_BITS * frame)
-    return first, frame
+    return next(index for index, start in enumerate(starts) if start >= FRAME_DATA_BITS * frame)
 
 
-def wrapped_lane_stream(random_source, count, pages, gap_at, lanes=(3, 7, 12)):
-    """A lane stream that has gone round a region of that many pages, made so that the pick-up starts at a
-    gap record. Gap records are put in until the first record of the first kept frame is one."""
+def lane_stream_framed(random_source, count, gap_at, lanes, frame_of, gap_first=True):
+    """A framed lane stream whose frame frame_of(words) starts with a gap record, or with a unit when
+    gap_first is false. Gap records are put in or taken out in front of that frame's first unit until it
+    does, because each one moves the records after it and may move the frame."""
     state = random_source.getstate()
     gap_at = set(gap_at)
     while True:
         random_source.setstate(state)
         pieces, sync_slots, listings, units = lane_stream(random_source, count, gap_at, lanes)
         words = framed(pieces, sync_slots)
-        first, frame = first_kept_record(pieces, words, pages)
-        if pieces[first][1] == RECORD_BITS:
+        frame = frame_of(words)
+        first = first_record_of_frame(pieces, frame)
+        is_gap = pieces[first][1] == RECORD_BITS
+        if is_gap == gap_first:
             return pieces, sync_slots, listings, words, first, frame
-        gap_at.add(units[first])
+        if gap_first:
+            gap_at.add(units[first])
+        else:
+            gap_at.discard(units[first])
+
+
+def kept_frame(pages):
+    """Frame at which a host picks the stream up once it has gone round a region of that many pages"""
+    return lambda words: -(-(len(words) - 256 * pages) // 256)
+
+
+def wrapped_lane_stream(random_source, count, pages, gap_at, lanes=(3, 7, 12), gap_first=True):
+    return lane_stream_framed(random_source, count, gap_at, lanes, kept_frame(pages), gap_first)
 
 
 def wrap_cases():
@@ -451,10 +483,135 @@ def wrap_cases():
              live=sdram_words(words))
 
 
+# Four lanes: TRACE_LANES bit 20 set, record 3 from bits 15:12 (lane 5). Bits 19:16, the pattern trigger's
+# lane, are set as well to show that they do not count.
+
+FOUR_LANES = [3, 7, 12, 5]
+FOUR_REGISTER = "0x1a5c73"
+STATUS_FOUR = 0x12043
+STATUS_THREE = 0x12003
+
+
+def four_lane_cases():
+    random_source = random.Random(4)
+    lane = {"mode": "lane", "lanes": FOUR_REGISTER, "trace_status": STATUS_FOUR}
+
+    history, live, listing = lane_case(random_source, FOUR_LANES, end_gap=3)
+    assert len(history) == 4288
+    write_dump(os.path.join(CASES, "trace_good_lane4_history.txt"), sdram_words(history))
+    write_dump(os.path.join(CASES, "trace_good_lane4_live.txt"), sdram_words(live))
+    write_config(os.path.join(CASES, "trace_good_lane4.json"),
+                 {**lane, "history": "trace_good_lane4_history.txt", "history_words": len(history),
+                  "history_slots": 1024, "live": "trace_good_lane4_live.txt", "live_words": len(live),
+                  "live_pointer": LIVE_BASE + 2 * len(live)})
+    write_listing(os.path.join(CASES, "trace_good_lane4.listing"), listing)
+    write_usb(os.path.join(CASES, "trace_good_usb4_history.bin"), sdram_words(history), 777)
+    write_usb(os.path.join(CASES, "trace_good_usb4_live.bin"), sdram_words(live), 777)
+    write_config(os.path.join(CASES, "trace_good_usb4.json"),
+                 {"mode": "lane", "lanes": FOUR_LANES, "format": "usb", "block_words": 777,
+                  "history": "trace_good_usb4_history.bin", "history_words": len(history), "history_slots": 1024,
+                  "live": "trace_good_usb4_live.bin", "live_words": len(live)})
+    write_listing(os.path.join(CASES, "trace_good_usb4.listing"), listing)
+
+    # Wrap mode without a wrap. The sync word of frame 4 names a gap record.
+    wrap = {**lane, "wrap": True}
+    pieces, sync_slots, listings, words, first, _ = lane_stream_framed(
+        random_source, 700, {2, 90, 91 + 1, 400}, FOUR_LANES, lambda words: 4)
+    assert len(words) // 256 >= 10 and len(words) % 256
+    write_dump(os.path.join(CASES, "trace_good_wrap4_live.txt"), sdram_words(words))
+    write_config(os.path.join(CASES, "trace_good_wrap4.json"),
+                 {**wrap, "live": "trace_good_wrap4_live.txt", "live_words": len(words),
+                  "live_pointer": LIVE_BASE + 2 * len(words)})
+    write_listing(os.path.join(CASES, "trace_good_wrap4.listing"), ["live"] + sum(listings, []))
+    wrap_stream = (pieces, words, first)
+
+    # Gone round a region of six pages, picked up once at a gap record and once at a unit
+    pages = 6
+    for name, gap_first in (("wrapped_lane4", True), ("wrapped_lane4_unit", False)):
+        pieces, sync_slots, listings, words, first, frame = wrapped_lane_stream(
+            random_source, 640, pages, {150, 500}, FOUR_LANES, gap_first)
+        region, pointer = wrapped_region(words, pages)
+        assert 0 < (pointer - LIVE_BASE) // 512 < pages - 1
+        write_dump(os.path.join(CASES, f"trace_good_{name}_live.txt"), sdram_words(region))
+        write_config(os.path.join(CASES, f"trace_good_{name}.json"),
+                     {**wrap, "wrapped": True, "live": f"trace_good_{name}_live.txt", "live_words": len(region),
+                      "live_pointer": pointer})
+        write_listing(os.path.join(CASES, f"trace_good_{name}.listing"),
+                      ["live", f"resync frame {frame}"] + sum(listings[first:], []))
+
+    # Bad cases, one fault each
+    good = [unit_piece([lane_record("data", 1), lane_record("data", 2), lane_record("data", 3),
+                        lane_record("control", 4)])] * 4
+    short = unit_piece([lane_record("data", 1), lane_record("data", 2), lane_record("data", 3)])
+
+    def lane_live(name, reason, pieces, settings=None):
+        packed = pack(pieces)
+        bad_case(name, reason, {**lane, "live_words": len(packed), **(settings or {})}, live=sdram_words(packed))
+
+    lane_live("four_unit_length", "12 words are not a whole number of units and gap records (232 bits after the "
+              "last whole record)", good[:1] + [short] + good[:1])
+    lane_live("four_unit_length_end", "not a whole number of units and gap records", good[:3] + [short])
+    lane_live("four_gap_flag", "live gap record before unit 1: gap record with sync 11 and flag 0",
+              good[:1] + [gap_piece(2, 3, flag=0)] + good[1:])
+    lane_live("four_gap_slot", "gap from slot 4, but the next slot is 2", good[:1] + [gap_piece(4, 2)] + good[1:])
+    lane_live("four_gap_zero", "gap record of zero units", good[:2] + [gap_piece(3, 0)] + good[2:])
+    inside = unit_piece([lane_record("data", 1), lane_record("data", 2), lane_record("data", 3),
+                         lane_record("gap", 4)])
+    lane_live("four_gap_inside", "live unit 1 record 3: gap sync 11 inside a unit", good[:1] + [inside] + good[1:])
+    lane_live("four_status", "bit 6 shows three-lane units, but the lanes give 4 records a unit", good,
+              {"trace_status": STATUS_THREE})
+    lane_live("three_status", "bit 6 shows four-lane units, but the lanes give 3 records a unit", good,
+              {"lanes": "0xc73"})
+    lane_live("four_lanes_five", "three or four logical lanes", good, {"lanes": [3, 7, 12, 5, 1]})
+
+    packed = pack([short] * 1024)
+    bad_case("four_history_length", "a 4-lane history of 1024 slots is 4288 words",
+             {**lane, "history_words": len(packed), "history_slots": 1024}, history=sdram_words(packed))
+    # Any gap record makes a history too long for its slots, so here record 0 of the second unit has sync 11
+    gap_led = unit_piece([gap_record(-1, 1), lane_record("data", 2), lane_record("data", 3),
+                          lane_record("control", 4)])
+    packed = pack(good[:1] + [gap_led] + good[:1])
+    bad_case("four_history_gap", "history gap record before unit 1: gap record in the history region",
+             {**lane, "history_words": len(packed), "history_slots": 3}, history=sdram_words(packed))
+
+    # Sync words: an offset into the middle of a unit, and a gap record's sync word with the gap's own slot
+    pieces, words, first = wrap_stream
+    starts = record_starts(pieces)
+    changed = list(words)
+    offset = words[255 + 256 * 2] & 0x3FFF
+    changed[255 + 256 * 2] += RECORD_BITS
+    bad_case("four_wrap_offset_inside", f"offset {offset + RECORD_BITS}, but the first record of the frame starts "
+             f"at bit {offset}", {**wrap, "live_words": len(changed)}, live=sdram_words(changed))
+    assert pieces[first][1] == RECORD_BITS and starts[first] - FRAME_DATA_BITS * 4 == words[255 + 256 * 4] & 0x3FFF
+    dropped = pieces[first][0] >> 2 & 0xFFFFFFFF
+    gap_slot = signed(pieces[first][0] >> 34 & 0xFFFFFFFF)
+    changed = list(words)
+    changed[255 + 256 * 4] = sync_word(4, words[255 + 256 * 4] & 0x3FFF, gap_slot)
+    bad_case("four_wrap_gap_slot", f"gives slot {gap_slot} to the unit after a gap, which is slot "
+             f"{gap_slot + dropped}", {**wrap, "live_words": len(changed)}, live=sdram_words(changed))
+
+    # A wrapped region whose pick-up offset points at record 1 of a unit. The walk then runs one record
+    # late and the next sync word shows it.
+    pieces, sync_slots, listings, words, first, frame = wrapped_lane_stream(
+        random_source, 640, pages, {150, 500}, FOUR_LANES, False)
+    starts = [start - FRAME_DATA_BITS * frame for start in record_starts(pieces)[first:]]
+    assert all(width > RECORD_BITS for _, width in pieces[first:first + 80])
+    changed = list(words)
+    changed[256 * frame + 255] += RECORD_BITS
+    late = min(start + RECORD_BITS for start in starts if start + RECORD_BITS >= FRAME_DATA_BITS)
+    offset = words[256 * (frame + 1) + 255] & 0x3FFF
+    region, pointer = wrapped_region(changed, pages)
+    address = LIVE_BASE + 2 * (256 * ((frame + 1) % pages) + 255)
+    bad_case("four_wrapped_offset_inside", f"frame {frame + 1} (word address {address}): offset {offset}, but the "
+             f"first record of the frame starts at bit {late - FRAME_DATA_BITS}",
+             {**wrap, "wrapped": True, "live_words": len(region), "live_pointer": pointer}, live=sdram_words(region))
+
+
 def main():
     random_source = random.Random(20240611)
 
-    lanes, history, live, listing = lane_case(random_source)
+    lanes = [3, 7, 12]
+    history, live, listing = lane_case(random_source, lanes)
     write_dump(os.path.join(CASES, "trace_good_lane_history.txt"), sdram_words(history))
     write_dump(os.path.join(CASES, "trace_good_lane_live.txt"), sdram_words(live))
     write_config(os.path.join(CASES, "trace_good_lane.json"),
@@ -583,6 +740,7 @@ def main():
              {**event, "live_words": 2, "live_pointer": LIVE_BASE + 2}, live=[0] * 4)
 
     wrap_cases()
+    four_lane_cases()
 
 
 if __name__ == "__main__":
