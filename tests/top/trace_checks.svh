@@ -342,7 +342,8 @@
     $fclose(file);
 
     file = $fopen({directory, "/trace.json"}, "w");
-    $fdisplay(file, "{\"mode\": \"%s\", \"lanes\": \"0x%03h\",", trace_mode, trace_lanes[11:0]);
+    $fdisplay(file, "{\"mode\": \"%s\", \"lanes\": \"0x%06h\", \"trace_status\": %0d,", trace_mode, trace_lanes[23:0],
+              registers["trace_status"]);
     $fdisplay(file, " \"history\": \"history.txt\", \"live\": \"live.txt\", \"usb_history\": \"usb_history.bin\",");
     $fdisplay(file, " \"block_words\": %0d,", USB_BLOCK_WORDS);
     $fdisplay(file, " \"slots\": \"slots.txt\", \"reset_slot\": %0d, \"kept_out\": [%0s],", trace_reset_slot, kept_out);
@@ -449,6 +450,7 @@
     wait_bit(ADDRESS_SDRAM_STATUS, 4, 16384, {name, ", live last word written"});
 
     trace_read(ADDRESS_TRACE_STATUS, value);
+    registers["trace_status"] = value;
     registers["sources"] = 32'(value[13:8]);
     trace_read(ADDRESS_TRACE_POSITION, registers["position"]);
     trace_read(ADDRESS_TRACE_COLUMN, registers["column"]);
