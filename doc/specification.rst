@@ -781,9 +781,9 @@ live path into the live FIFO. Both paths build the same records with one
 module (``trace_record``), in one of two modes.
 
 Lane mode
-    keeps three chosen logical lanes, found through each slot's own map.
-    A slot gives one unit of three 67-bit records (sync bits, payload,
-    error-or-missing flag), 201 bits.
+    keeps three or four chosen logical lanes, found through each slot's own
+    map. A slot gives one unit of three or four 67-bit records (sync bits,
+    payload, error-or-missing flag), 201 or 268 bits.
 
 Event mode
     keeps the ordered sets and lane events of all sixteen physical lanes as
@@ -824,8 +824,14 @@ Slot timing
 
 The history write strobe of a slot loads the live slot register, and the
 slot then stays there for 8 cycles. We count these cycles as trace phases
-0 to 7. Each phase asks the lane search for one logical lane, and the
-chosen lane's record is ready in the next phase.
+0 to 7. The live path has one lane search, which it shares out over the
+phases. The search registers its one-hot choice at the end of the phase
+that asks for a lane and picks the lane's fields from the slot register in
+the next phase. A lane asked for in phase 7 would therefore be chosen by
+this slot's map but read from the next slot, because the slot register
+reloads at the end of phase 7. The records are asked for in phases 1 to 4
+(1 to 3 with three lanes), and each is written into the unit register at
+the end of the phase after its request.
 
 .. list-table::
    :header-rows: 1
@@ -834,20 +840,76 @@ chosen lane's record is ready in the next phase.
      - Live path
    * - 0
      - lane events, ordered sets and width judged for the trigger, pattern
-       lane asked for
+       lane asked for, piece 3 of the previous slot's unit
    * - 1
-     - pattern compared, record 0 asked for
+     - pattern compared, record 0 asked for, piece 4 of the previous slot's
+       unit (four lanes)
    * - 2
      - trigger decision, lane-mode unit taken or dropped, record 1 asked
-       for, record 0 into the unit
+       for, record 0 into the unit register
    * - 3
-     - history frozen from here if the trigger fired, record 2 asked for
-   * - 3 to 6
-     - gap unit, when one is due, into the live packer
-   * - 7, 0, 1, 2
-     - the unit, in four pieces, into the live packer
+     - history frozen from here if the trigger fired, record 2 asked for,
+       record 1 into the unit register, gap record piece 0
+   * - 4
+     - record 3 asked for (four lanes), record 2 into the unit register,
+       gap record piece 1
+   * - 5
+     - record 3 into the unit register, unit piece 0
+   * - 6
+     - unit piece 1
    * - 7
-     - event mode: the next slot's records decided per lane
+     - unit piece 2. Event mode: the next slot's records decided per lane
+
+The live packer takes one piece of at most 64 bits per cycle. The table
+below follows each piece to the records it carries. Every piece leaves at
+least two cycles after its last record reached the unit register, and the
+next slot overwrites record 0 at the end of its phase 2, one cycle after
+the last piece of the previous unit has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Bits
+     - Records
+     - Last record in the unit register from phase
+     - Leaves in phase
+   * - gap record 0 and 1
+     - 63 to 0 and 66 to 64 of the gap record
+     - built from the gap counters
+     - (set in phase 2)
+     - 3 and 4
+   * - unit 0
+     - 63 to 0
+     - 0
+     - 3
+     - 5
+   * - unit 1
+     - 127 to 64
+     - 0, 1
+     - 4
+     - 6
+   * - unit 2
+     - 191 to 128
+     - 1, 2
+     - 5
+     - 7
+   * - unit 3
+     - 255 to 192 (200 to 192 with three lanes)
+     - 2, 3
+     - 6
+     - 0 of the next slot
+   * - unit 4, four lanes only
+     - 267 to 256
+     - 3
+     - 6
+     - 1 of the next slot
+
+Phase 2 carries no piece, so any 8 cycles carry at most 7 pieces: 2 of a
+gap record and 5 of a four-lane unit, or 2 and 4 with three lanes (phases 1
+and 2 free). Record 3 could be asked for as late as phase 6 and still reach
+the unit register before piece 3 leaves, so the request in phase 4 leaves
+two phases to spare.
 
 The history writes a slot in phase 0, so a trigger decided in phase 2 leaves
 five cycles before the next slot would be written. The trigger slot is
@@ -856,31 +918,62 @@ therefore the newest slot kept, and the history holds slots −1,023 to 0.
 Lane mode
 ~~~~~~~~~
 
-The three records are fetched in phases 1 to 3 and go into a 201-bit unit
-register. In phase 2 the live path takes the slot's unit when the live
-FIFO shows room for its 4 words (7 with a gap unit) plus a margin of 15
-words, which covers the words still inside the packer (seven rotation steps,
-the held word, the word register, the skid register, a sync word and the
-output register) and the FIFO's view of the last writes. Otherwise the unit is dropped whole, counted in
-TRACE_DROPPED and remembered for a gap unit. The gap unit goes out in
-phases 3 to 6 of the slot in which the next unit is taken, ahead of it. So
-the live path puts at most 8 pieces into its packer per slot and never
-waits, and every live slot either adds a unit or is counted in a gap unit.
+TRACE_LANES bit 20 selects three or four lanes at ARM. Three lanes remain
+selectable because a three-lane capture fills the live region in about
+0.35 s, the third of a second that the requirements ask the SDRAM to hold,
+while four lanes fill it in about 0.26 s (Rates and sizes). The records go
+into a 268-bit unit register. Three lanes use its bits 200 to 0 and ignore
+the lane field of record 3.
+
+In phase 2 the live path takes the slot's unit when the live FIFO shows
+room for the words that the unit can complete, with a pending gap record
+ahead of it, plus a margin of 15 words. The margin covers the words still
+inside the packer (seven rotation steps, the held word, the word register,
+the skid register, a sync word and the output register) and the FIFO's view
+of the last writes. Otherwise the unit is dropped whole, counted in
+TRACE_DROPPED and remembered for a gap record. The gap record is one 67-bit
+record with sync bits 11 and flag 1, which carries the slot number of the
+first dropped unit and the number of dropped units, the same for both lane
+counts (receive aligner interface, Trace words). It goes out in phases 3 and 4 of the slot in which the next unit is
+taken, ahead of that unit. So the live path never waits, and every live
+slot either adds a unit or is counted in a gap record.
 
 For example, if the SDRAM side holds the live FIFO full from slot 40 to slot
 52, units 40 to 52 are dropped and the unit of slot 53 is preceded by a gap
-unit saying 40 and 13.
+record saying 40 and 13. The next decision that finds room sends 335 bits
+with four lanes: the gap record in phases 3 and 4 of slot 53 and unit 53 in
+phases 5, 6, 7, 0 and 1.
 
-The room test covers the largest commitment. A gap unit and a unit are 402
-bits, which complete at most 7 words from any stream position (a unit alone
-completes at most 4), and the margin covers the words of the previous slot
-that may still be in the packer. Event records and gap records are 144 bits
-and complete at most 3 words. ``make unit-trace`` empties the live FIFO
-only while fewer than 0 to 31 words are free, a limit that changes every
-three slots, so that units, records and gap records are taken at the edge
-of their room and the SDRAM side often stops right after. The highest fill
-was 500 of 512 words in lane mode and 503 in event mode, and the same case
-overflows the FIFO with a margin of 4.
+The room test covers the largest commitment. A commitment of *b* bits
+completes at most floor((63 + *b*) / 64) words, the most being when the
+stream stands at bit 63 of a word, and the words of the previous slot that
+may still be in the packer fall under the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commitment
+     - Three lanes
+     - Four lanes
+   * - unit
+     - 201 bits: 4 + 15 = 19 free words
+     - 268 bits: 5 + 15 = 20 free words
+   * - gap record and unit
+     - 268 bits: 5 + 15 = 20 free words
+     - 335 bits: 6 + 15 = 21 free words
+   * - gap record alone, after STOP
+     - 67 bits: 2 + 15 = 17 free words
+     - 67 bits: 2 + 15 = 17 free words
+
+Event records and event-mode gap records are 144 bits and complete at most
+3 words. ``make unit-trace`` empties the live FIFO only while fewer than 0
+to 31 words are free, a limit that changes every three slots, so that units,
+records and gap records are taken at the edge of their room and the SDRAM
+side often stops right after. At c004bfa, a three-lane build that marked
+dropped units with a 201-bit gap block and reserved 7 words for it with a
+unit, the highest fill was 500 of 512 words in lane mode and 503 in event
+mode, and the same case overflowed the FIFO with a margin of 4. The case has
+not been run on the gap record or on four-lane units.
 
 Event mode
 ~~~~~~~~~~
@@ -911,11 +1004,16 @@ History drain
 After the trigger the drain reads the frozen slots oldest first through the
 history read port, waiting for each grant, and loads each slot into the
 slot register of its own ``trace_extract``. For the first slot the previous
-slot is taken as equal to it. In lane mode it sends one unit per slot, and
-in event mode it visits the lanes in order and sends their records entry by
-entry. It waits whenever the history FIFO lacks room and never drops, and
-it ends with the last word, which sets TRACE_STATUS bit 16. In lane mode
-a full history stream is 1,024 x 201 bits, 3,216 words.
+slot is taken as equal to it. In lane mode it asks for the three or four
+records one per cycle into a 268-bit unit register of its own and sends the
+unit in the pieces of the live path, once the history FIFO shows room for 4
+words (three lanes) or 5 (four lanes) plus the margin. In event mode it
+visits the lanes in order and sends their records entry by entry. It waits
+whenever the history FIFO lacks room and never drops, so the history stream
+holds no gap record, and it ends with the last word, which sets
+TRACE_STATUS bit 16. Its packer takes one piece of at most 64 bits per
+cycle like the live one. A full lane-mode history stream is 3,216 words
+with three lanes and 4,288 with four (Rates and sizes).
 
 The drain sends only the slots that the history wrote one after another up
 to the trigger slot. Trace capture counts them: every slot strobe that the
@@ -931,8 +1029,9 @@ power-up contents.
 Packing and streams
 ~~~~~~~~~~~~~~~~~~~
 
-A packer takes pieces of 1 to 64 bits: the 64-bit quarters of a unit (64,
-64, 64 and 9 bits) or the 36-bit entries of an event record. Each piece gets
+A packer takes pieces of 1 to 64 bits: the pieces of a unit (64, 64, 64 and
+9 bits with three lanes, 64, 64, 64, 64 and 12 with four), of a lane-mode gap
+record (64 and 3) or the 36-bit entries of an event record. Each piece gets
 its stream position on arrival and is rotated to it in six registered steps,
 one bit of the position per step, then ORed into an accumulator of fewer
 than 64 bits. A piece completes at most one word, so a word can leave every
@@ -944,35 +1043,95 @@ tag, and the first live word also carries the wrap setting.
 In wrap mode the live packer puts a sync word after every 255 data words,
 the rule of the receive aligner interface (Trace words). The packer notes,
 as the pieces come in, the bit offset and the caller's slot number of the
-first piece that starts a record in each frame, and copies them for the
-sync word when the piece that completes the frame's last data word comes
-in. The sync word leaves in the cycle after that data word, and a data word
-that completes in the same cycle waits one cycle in a skid register. Words
-complete at most seven times in eight cycles, so the skid is empty again
-within a slot, long before the next frame ends. The sync words add 1/255 to
-the live rate, 1.51 Gb/s becoming 1.52 Gb/s with three lanes, and
-``make unit-trace`` runs a wrapping lane-mode capture against a live FIFO
-emptied at 2.24 Gb/s (7 words in 12 core cycles) without a drop.
+first piece that starts a unit, a gap record or an event record in each
+frame, and copies them for the sync word when the piece that completes the
+frame's last data word comes in. The slot number of a gap record's first
+piece is that of the slot whose unit follows it. The sync word leaves in
+the cycle after that data word, and a data word that completes in the same
+cycle waits one cycle in a skid register. Any 8 cycles bring at most 335
+bits in lane mode and 288 in event mode, so words complete at most six
+times in eight cycles and the skid is empty again within a slot, long
+before the next frame ends. The sync words add 1/255 to the live rate.
+``make unit-trace`` at 906d427 ran a wrapping three-lane capture against a
+live FIFO emptied at 2.24 Gb/s (7 words in 12 core cycles) without a drop.
 
 At STOP the live path stops taking slots at the next slot. In lane mode the
-units already taken go out, then a pending gap unit, then the last word. In
-event mode the slots still decide gap records but take no new records, the
-event FIFOs are emptied, and the last word follows once every pending gap
-record has gone out. The history drain runs on to its end.
+units already taken go out, then a pending gap record, then the last word.
+In event mode the slots still decide gap records but take no new records,
+the event FIFOs are emptied, and the last word follows once every pending
+gap record has gone out. The history drain runs on to its end.
 
 Rates and sizes
 ~~~~~~~~~~~~~~~
 
-Lane mode puts 201 bits per slot into the live FIFO, 3 or 4 words in 8
-cycles, and 7 or 8 when a gap unit goes with them. Event mode drains two
-records (288 bits) per slot. The SDRAM side takes 2.24 Gb/s at 70% (Rates),
-so the live FIFO fills only when the SDRAM side stops.
+A slot comes every 8 core cycles, 7.5 M slots/s. Lane mode puts one unit per
+slot into the live FIFO, at most 4 words with three lanes and 5 with four,
+and at most 5 and 6 when a gap record goes with it. Event mode drains two
+records (288 bits) per slot. The SDRAM side writes 2.24 Gb/s at 70%, the
+efficiency that the requirements assume (Sizes and margins, Rates), so the
+live FIFO fills only when the SDRAM side stops.
 
 The trace words go to the SDRAM in two regions. The history region is
 sized for the worst case of event mode, 1,024 slots x 16 lanes x 2 records x
-144 bits, 589,824 bytes or 288 pages of 2 KiB. Lane mode needs 25,728 bytes of
-it with three lanes and 34,304 with four. The live region is the rest of
-the 64 MiB, 66,519,040 bytes.
+144 bits, 589,824 bytes or 288 pages of 2 KiB. The live region is the rest
+of the 64 MiB, 67,108,864 − 589,824 = 66,519,040 bytes or 532,152,320 bits.
+The lane-mode figures follow from these and the unit size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Three lanes
+     - Four lanes
+     - Derivation
+   * - live stream, stop mode
+     - 1.5075 Gb/s
+     - 2.01 Gb/s
+     - 201 or 268 bits x 7.5 M
+   * - live stream, wrap mode
+     - 1.5134 Gb/s
+     - 2.018 Gb/s
+     - x 256 / 255 for the sync words
+   * - share of the SDRAM's 3.2 Gb/s
+     - 47.3%
+     - 63.1%
+     - wrap mode
+   * - left at 70% for the history drain, then reads
+     - 0.727 Gb/s
+     - 0.222 Gb/s
+     - 2.24 Gb/s less the wrap-mode stream
+   * - history stream of 1,024 slots
+     - 205,824 bits, 3,216 words
+     - 274,432 bits, 4,288 words
+     - 1,024 x 201 or 268 bits, / 64
+   * - history drain at 70%
+     - 0.28 ms
+     - 1.24 ms
+     - history stream / what is left
+   * - history region used
+     - 25,728 bytes
+     - 34,304 bytes
+     - of 589,824
+   * - capture that the live region holds, wrap mode
+     - 0.352 s
+     - 0.264 s
+     - 532,152,320 bits / wrap-mode rate
+
+In stop mode, without sync words, the live region lasts 0.353 s with three
+lanes and 0.265 s with four.
+
+Refresh takes 12 of every 660 SDRAM cycles (1.8%) and a single stream with
+refresh writes at 98.2% (Sizes and margins, Rates). Live bursts go before
+history bursts and both go before reads (SDRAM controller, Jobs). With four
+lanes the live stream takes 63.1% of the cycles, so 35.1% (1.12 Gb/s) is
+left when switching between the streams costs nothing and 6.9% (0.222 Gb/s)
+at 70%. A READ_DATA access or a block readout during a history drain may
+wait until the drain has ended, up to 0.28 ms with three lanes and 1.24 ms
+with four at 70%. After the drain a block readout during a four-lane
+capture gets 0.222 Gb/s (about 28 MB/s) at 70%, less the bus turnaround
+behind each read burst (SDRAM controller, Reads), against the 60 MB/s that
+the USB link takes. The readout slows and the capture does not. With three
+lanes 0.727 Gb/s is left at 70%.
 
 SDRAM controller
 ----------------
@@ -1261,22 +1420,18 @@ Rates
      - 3.2 Gb/s raw, 2.24 Gb/s at 70%
      - 32 bits x 100 MHz
    * - capture, three lanes
-     - 1.5075 Gb/s
-     - 3 x 67 x 7.5 M, leaves 0.73 Gb/s (33%) for the history drain
+     - 1.5075 Gb/s, 1.5134 Gb/s in wrap mode
+     - 3 x 67 x 7.5 M, x 256 / 255 with the sync words. The SDRAM shares
+       are worked out in Trace capture (Rates and sizes).
    * - capture, four lanes
-     - 2.01 Gb/s
-     - 4 x 67 x 7.5 M, leaves 0.23 Gb/s (10%)
+     - 2.01 Gb/s, 2.018 Gb/s in wrap mode
+     - 4 x 67 x 7.5 M, x 256 / 255 with the sync words
    * - event records
      - 0.10 Gb/s
      - 96 records x 144 bits per metaframe of 1,024 columns
    * - event FIFO drain
      - 2.16 Gb/s
      - 36 bits per core cycle
-
-With three lanes the history drain takes 1,024 x 201 bits / 0.73 Gb/s, about
-0.28 ms, and with four lanes 1,024 x 268 bits / 0.23 Gb/s, about 1.2 ms. The
-live region holds 0.35 s of three-lane capture and 0.27 s of four-lane
-capture.
 
 The SDRAM controller's write efficiency is the share of SDRAM cycles that
 move a stream word while writes are due. A running stream writes a burst of
@@ -1308,16 +1463,17 @@ WRITE comes 20 cycles after the last instead of 8.
      - 5 cycles (tWR, PRECHARGE, tRP, ACTIVE, tRCD after the burst)
      - 61.5% when every burst changes stream, 60.4% with refresh
 
-The live stream has priority and needs 1.5075 / 3.2 = 47% of the cycles
-with three lanes and 2.01 / 3.2 = 63% with four. In the worst case, when the
-history drain runs in the live stream's bank and every burst changes stream,
-60.4% of 3.2 Gb/s is 1.93 Gb/s, so three lanes keep up with 0.42 Gb/s to
-spare for the history. A due live burst waits at most for a history burst
-already chosen, a refresh and two stream changes, a few tens of cycles,
-while the 512 words of the live FIFO last 22 µs at 1.5075 Gb/s. Four lanes
-would not fit in that worst case, and the live stream would then take bursts
-back to back and leave the history drain the rest. At 70%, the efficiency the
-requirement assumes, 2.24 Gb/s covers either.
+The live stream has priority and needs 1.5134 / 3.2 = 47% of the cycles
+with three lanes and 2.018 / 3.2 = 63% with four, in wrap mode. In the worst
+case, when the history drain runs in the live stream's bank and every burst
+changes stream, 60.4% of 3.2 Gb/s is 1.93 Gb/s, so three lanes keep up with
+0.42 Gb/s to spare for the history. A due live burst waits at most for a
+history burst already chosen, a refresh and two stream changes, a few tens
+of cycles, while the 512 words of the live FIFO last 22 µs at 1.5134 Gb/s
+and 16 µs at 2.018 Gb/s. Four lanes would not fit in that worst case, and
+the live stream would then take bursts back to back and leave the history
+drain the rest. At 70%, the efficiency the requirement assumes, 2.24 Gb/s
+covers either.
 
 WRITE_WORDS over WRITE_CYCLES measures the efficiency. WRITE_CYCLES counts
 every cycle in which a write burst is due, chosen or running, including the
