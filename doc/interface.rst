@@ -623,9 +623,10 @@ receive aligner specification (Trace capture).
    * - 0x0041
      - TRACE_LANES
      - RW
-     - bits 3 to 0, 7 to 4 and 11 to 8 the logical lanes of lane-mode
-       records 0, 1 and 2, bits 19 to 16 the logical lane of the pattern
-       trigger
+     - bits 3 to 0, 7 to 4, 11 to 8 and 15 to 12 the logical lanes of
+       lane-mode records 0, 1, 2 and 3, bits 19 to 16 the logical lane of
+       the pattern trigger, bit 20 lane count (0 three records per unit, 1
+       four). With bit 20 clear, bits 15 to 12 are ignored.
    * - 0x0042
      - TRACE_EVENT_LANES
      - RW
@@ -643,7 +644,8 @@ receive aligner specification (Trace capture).
      - TRACE_STATUS
      - R
      - bits 1 to 0 state (0 IDLE, 1 ARMED, 2 CAPTURING, 3 STOPPED), 4 mode
-       in use, 5 wrap in use, 13 to 8 the enabled sources that fired at the
+       in use, 5 wrap in use, 6 four-lane units in use (the lane count
+       taken at the last ARM), 13 to 8 the enabled sources that fired at the
        trigger (8 to 12 as the enables, 13 the register write), 16 history
        sent, 17 ARM pending
    * - 0x0049
@@ -685,10 +687,10 @@ the sources and the history-sent bit, releases the history (also the
 CONTROL freeze) and takes the settings that the capture uses: mode, wrap,
 the trigger enables and the ordered-set kind of TRACE_CONTROL, TRACE_LANES,
 TRACE_EVENT_LANES, the pattern and the mask. A setting written later reads
-back as written and acts from the next ARM, so the lanes of the live units
-and of the history drain never change within a capture, and a pattern
-written one half at a time never fires the trigger on a mix of old and new
-halves. While the history drain of the
+back as written and acts from the next ARM, so the lanes and the lane
+count of the live units and of the history drain never change within a
+capture, and a pattern written one half at a time never fires the trigger on
+a mix of old and new halves. While the history drain of the
 last capture runs, ARM waits with TRACE_STATUS bit 17 set and acts when the
 drain has pushed its last word. TRACE_TRIGGER_POSITION and
 TRACE_TRIGGER_COLUMN keep the values of the last trigger until the next one.
@@ -912,24 +914,30 @@ have none.
    * - Sync word bits
      - Field
    * - 13 to 0
-     - offset of the first record that starts in the frame, in data bits
-       from the frame's first bit (``3FFF`` when none starts)
+     - offset of the first unit, gap record or event record that starts in
+       the frame, in data bits from the frame's first bit (``3FFF`` when none
+       starts)
    * - 15 to 14
      - zero
    * - 31 to 16
      - frame number, 0 for the first frame of the stream, modulo 65,536
    * - 63 to 32
-     - lane mode: slot number of that record, or for a gap unit the slot of
+     - lane mode: slot number of that unit, or for a gap record the slot of
        the unit that follows it. Event mode: zero.
 
-Records have a fixed length in each mode (201 bits for units and gap units,
-144 bits for event and gap records), so every record boundary of a frame
-follows from the offset. After a wrap (SDRAM_STATUS bit 2) the host finds
-the oldest whole frame in the first page that starts at or after
-LIVE_POINTER, drops the sync words, starts at the offset its sync word gives
-and numbers lane-mode units from its slot number, counting gap units as
-usual. The frame numbers of the pages that follow must count up by one, and
-the data continues into the page that holds LIVE_POINTER, which is the
+In event mode every record is 144 bits. In lane mode the live stream holds
+units of 67\ *n* bits (*n* = 3 or 4, TRACE_STATUS bit 6) and gap records of
+67 bits. No lane record has sync bits ``11``, so the two bits at a record
+start tell the kinds apart: ``11`` starts a gap record and anything else a
+unit. Every record boundary of a frame therefore follows from the offset.
+After a wrap (SDRAM_STATUS bit 2) the host finds the oldest whole frame in
+the first page that starts at or after LIVE_POINTER, drops the sync words,
+starts at the offset its sync word gives and takes the sync word's slot
+number as that of the first unit from there. It then reads the records in
+turn. A gap record is 67 bits, and the unit after it is its first dropped
+slot plus its count. A unit is 67\ *n* bits, and the unit after it is the
+next slot. The frame numbers of the pages that follow must count up by one,
+and the data continues into the page that holds LIVE_POINTER, which is the
 newest and has no sync word yet. The records of the part of a page that
 survives in front of LIVE_POINTER's page start cannot be numbered and are
 dropped. For example, with LIVE_POINTER at word address 147,456 + 1,300 the
@@ -942,12 +950,15 @@ Slot numbers are
 so on.
 
 Lane mode
-    Each slot gives one unit of 201 bits, three 67-bit records for the
-    lanes of TRACE_LANES, record *r* at unit bits 67\ *r* to 67\ *r* + 66.
-    The history stream holds one unit per history slot (slot −\ *h* + 1
-    first), 3,216 words when *h* is 1,024, and the live stream one unit per
-    slot from slot 1, so that
-    TRACE_LIVE_SLOTS units follow in it once drops are counted.
+    Each slot gives one unit of *n* 67-bit records for the lanes of
+    TRACE_LANES, *n* = 3 or 4 by its bit 20, record *r* at unit bits
+    67\ *r* to 67\ *r* + 66. A unit is 201 bits with three lanes and 268
+    with four. The history stream holds one unit per history slot (slot
+    −\ *h* + 1 first) and nothing else, ceil(67\ *nh* / 64) words, which is
+    3,216 words with three lanes and 4,288 with four when *h* is 1,024. The
+    live stream holds one unit per slot from slot 1, with a gap record in
+    place of every run of dropped units, so that TRACE_LIVE_SLOTS units
+    follow in it once the gap records' counts are added.
 
 .. list-table::
    :header-rows: 1
@@ -967,11 +978,30 @@ slot (in width and mapped to it) or that lane's entry is missing. A faulty
 map can give one logical number to two physical lanes. The record then
 holds the block of the lowest of them and its flag is set, and the pattern
 trigger looks at that lane as well. A slot
-without a column gives three missing records. A gap unit stands for units
-that the live path dropped and comes before the next unit it takes. All
-three of its records have sync ``11`` and flag 1, record 0 carries the slot
-number of the first dropped unit in payload bits 63 to 32 and the number of
-dropped units in bits 31 to 0, and records 1 and 2 carry zero payload.
+without a column gives a unit of missing records.
+
+A gap record stands for units that the live path dropped and comes just
+before the next unit it takes. It is a single 67-bit record for either lane
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap record bits
+     - Field
+   * - 1 to 0
+     - ``11``
+   * - 33 to 2
+     - number of dropped units (payload bits 31 to 0)
+   * - 65 to 34
+     - slot number of the first dropped unit (payload bits 63 to 32)
+   * - 66
+     - 1
+
+For example, when units 40 to 52 are dropped, the unit of slot 53 is
+preceded by a gap record with payload 0x00000028_0000000D. A host that finds
+it at a record start reads 67 bits, notes slots 40 to 52 as dropped and
+takes the next 67\ *n* bits as the unit of slot 53.
 
 Event mode
     Records of 144 bits. For every slot and physical lane there is at most
@@ -1096,8 +1126,10 @@ Requests that meet
        (bits 1, 7 and 8 tell).
    * - READ_DATA or a block read while capture writes are due
      - Writes go first, and a read burst is issued only when no write burst
-       is due. The read waits, during a history drain until the drain ends
-       (about 0.3 ms with three lanes), and then completes. The bridge
+       is due. The read waits, during a history drain until the drain ends,
+       and then completes. At the 70% write efficiency of the receive
+       aligner specification (Trace capture, Rates and sizes) that is up to
+       about 0.28 ms with three lanes and 1.24 ms with four. The bridge
        waits for the answer. Writes held by WRITE_HOLD are not due, so the
        read does not wait for them.
    * - refresh, capture bursts and reads due at once
@@ -1129,8 +1161,8 @@ Requests that meet
        are the words (at most 15 per stream) that trace capture had already
        started towards them. Trace capture sees no free space while the
        reset lasts. It goes on judging every live slot, counts the units or
-       records it cannot take in TRACE_DROPPED and marks them with gap units
-       or gap records, and the history drain waits. The SDRAM keeps its
+       records it cannot take in TRACE_DROPPED and marks them with gap
+       records, and the history drain waits. The SDRAM keeps its
        contents and its refresh interval. The words that follow carry no
        first word and are dropped, which sets SDRAM_STATUS bit 7 (live) or
        bit 8 (history), and nothing reaches the SDRAM until a stream's next
@@ -1198,7 +1230,7 @@ Requests that meet
      - STOP in ARMED returns to IDLE. STOP and a trigger in the same cycle
        give IDLE and no trigger. STOP while CAPTURING stops the live path at
        the next slot: in lane mode the units already taken go out, then a
-       pending gap unit and the last word. In event mode the event FIFOs are
+       pending gap record and the last word. In event mode the event FIFOs are
        emptied, pending gap records are written, and the last word follows.
        The history drain runs on to its end either way.
    * - HISTORY_WORD read during the history drain
@@ -1218,14 +1250,16 @@ Requests that meet
    * - live FIFO full from the trigger until after STOP
      - No live word goes in while the FIFO is full. Once it has room, the
        live stream starts with a first word as usual, holding a single gap
-       unit that stands for every live slot in lane mode or the lanes' gap
-       records in event mode, and ends with its last word, so SDRAM_STATUS and
-       the host see the new capture. An ARM before that ends the stream
-       without a last word.
+       record that stands for every live slot in lane mode (two words, taken
+       once 17 words are free) or the lanes' gap records in event mode, and
+       ends with its last word, so SDRAM_STATUS and the host see the new
+       capture. An ARM before that ends the stream without a last word.
    * - live FIFO full and a live slot
-     - The live path never waits. In lane mode a unit is taken only when the
-       live FIFO shows room for its words and 15 more, otherwise it is
-       dropped whole and a gap unit goes in before the next unit taken. In
-       event mode a lane whose event FIFO lacks room drops the record, and a
-       gap record goes in with the lane's next record (or alone when the
-       lane offers none). TRACE_DROPPED counts both.
+     - The live path never waits. In lane mode a unit is taken only when
+       the live FIFO shows room for the words that it and a pending gap
+       record can complete and 15 more (19 or 20 free words with three
+       lanes, 20 or 21 with four), otherwise it is dropped whole and a gap
+       record goes in before the next unit taken. In event mode a lane whose
+       event FIFO lacks room drops the record, and a gap record goes in with
+       the lane's next record (or alone when the lane offers none).
+       TRACE_DROPPED counts both.
