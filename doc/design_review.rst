@@ -3,9 +3,11 @@ Design review
 
 The architecture was reviewed against the requirements before design work
 started (R1 to R8), and the changes made later were reviewed the same way
-(S1 to S4). The protocol model of deskew, skip and width control added its
-own counterexamples (M1 to M5), and one more fault (P1) was found by reading
-the RTL while the cycle-level pipeline model was written. Reading the
+(S1 to S4). The four-lane lane mode of trace capture was reviewed against
+the requirements and the trace and SDRAM sections of the specification and
+interface before its RTL was written (R9 to R11). The protocol model of
+deskew, skip and width control added its own counterexamples (M1 to M5),
+and one more fault (P1) was found by reading the RTL while the cycle-level pipeline model was written. Reading the
 receive path, the bridge and the flow as built gave H1, S5, U1 to U3, W1
 and W2. Trace
 capture, the SDRAM controller, the readout path and their resets were
@@ -101,6 +103,40 @@ models are run by ``make model``.
      - The region is sized for the worst case of either mode, 589,824
        bytes (32,768 records of 144 bits, two per lane and slot).
      - ``unit-sdram`` (history region end), ``trace_event_clean``
+   * - R9
+     - Four-lane lane mode with the fourth record asked for in phase 7, the
+       phase that looks free. The lane search registers its choice from the
+       slot's map at the end of phase 7 and picks the fields in the next
+       cycle, after the slot register has reloaded. Logical lane 3 of every
+       unit then comes from the next column, and across a map change from
+       the physical lane that the old map named.
+     - serious
+     - Records are asked for in phases 1 to 4. The gap record leaves in
+       phases 3 and 4 and the unit in phases 5, 6, 7, 0 and 1, so every
+       piece leaves at least two cycles after its records are in the unit
+       register, and a slot carries at most 7 pieces.
+     - the four-lane trace scenarios of ``make sim`` (units checked record
+       by record against the model across a width change and a map change,
+       with a gap record ahead of a unit), ``make trace-long-lane`` at four
+       lanes. No run is recorded yet.
+   * - R10
+     - The four-lane capture length worked on the whole 64 MiB gives
+       0.27 s, but the live region is 66,519,040 bytes and holds 0.264 s at
+       2.018 Gb/s.
+     - minor
+     - Capture lengths are worked on the live region, 0.352 s with three
+       lanes and 0.264 s with four.
+     - receive aligner specification (Trace capture, Rates and sizes)
+   * - R11
+     - Lane mode with four lanes only. The longest lane-mode capture is then
+       0.264 s, short of the third of a second that the requirements ask
+       the SDRAM to hold.
+     - minor
+     - TRACE_LANES bit 20 keeps three or four lanes selectable (0.352 s or
+       0.264 s). Both use the same 67-bit gap record, so a slot carries at
+       most 6 or 7 pieces.
+     - ``make trace-long-lane`` at three and at four lanes, the four-lane
+       trace scenarios of ``make sim``. No run is recorded yet.
    * - S1
      - One bit error at a width change, in the single announcement or in
        the marker of the change column, leaves a lane on the old map.
@@ -594,3 +630,11 @@ shape were recomputed and held. After the later changes the relock budget
 (130 of 208, 131 as built) were recomputed and held too. The top-level
 testbench measured the relock of the RTL at 3,348 columns at worst, as given
 in the receive aligner specification (Relock after a clock returns).
+
+For the four-lane lane mode the pieces per slot, the room test (a gap
+record and a unit complete at most 6 words), the live, history and readout
+shares of the SDRAM with refresh, the history region and the wrap-mode sync
+words were recomputed and held. The interface document's rule of one record
+length per mode and its read wait during a history drain change with it,
+and the interface document gives both as they stand (Trace words, Requests
+that meet).
