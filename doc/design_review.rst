@@ -5,10 +5,11 @@ The architecture was reviewed against the requirements before design work
 started (R1 to R8), and the changes made later were reviewed the same way
 (S1 to S4). The four-lane lane mode of trace capture was reviewed against
 the requirements and the trace and SDRAM sections of the specification and
-interface before its RTL was written (R9 to R11). The protocol model of
-deskew, skip and width control added its own counterexamples (M1 to M5),
-and one more fault (P1) was found by reading the RTL while the cycle-level
-pipeline model was written. Reading the receive path, the bridge and the flow as built gave H1, S5, U1 to U3, W1
+interface before its RTL was written (R9 to R11).
+The protocol model of deskew, skip and width control added its
+own counterexamples (M1 to M5), and one more fault (P1) was found by reading
+the RTL while the cycle-level pipeline model was written. Reading the
+receive path, the bridge and the flow as built gave H1, S5, U1 to U3, W1
 and W2. Trace
 capture, the SDRAM controller, the readout path and their resets were
 reviewed again once they were built (T1 to T18), and the top-level,
