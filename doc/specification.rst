@@ -1131,7 +1131,7 @@ with four at 70%. After the drain a block readout during a four-lane
 capture gets 0.222 Gb/s (about 28 MB/s) at 70%, less the bus turnaround
 behind each read burst (SDRAM controller, Reads), against the 60 MB/s that
 the USB link takes. The readout slows and the capture does not. With three
-lanes 0.727 Gb/s is left at 70%.
+lanes 0.727 Gb/s (about 91 MB/s) is left at 70%.
 
 SDRAM controller
 ----------------
