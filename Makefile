@@ -58,22 +58,28 @@ $(SYNTH_JSON): $(RTL_LIST) $(RTL_FILES)
 	yosys -l build/synth/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP) -json $@; tee -o build/synth/stat.txt stat"
 
 # logic cells, flip-flops and block RAMs by unit of the requirements' table, by cell name, then the trace
-# unit by sub-unit and by RTL file
+# unit by sub-unit, by RTL file and each sub-unit by RTL file
 .PHONY: utilization utilization-negative
 utilization: $(SYNTH_JSON)
 	python3 scripts/unit_utilization.py --trace-parts $(SYNTH_JSON) | tee build/synth/units.txt; test $${PIPESTATUS[0]} = 0
 
-# A trace cell outside every sub-unit must stop the breakdown, with the cell named.
+# A trace cell outside every sub-unit, or a trace flip-flop without an RTL file, must stop the breakdown
+# with the cell named.
+UTILIZATION_CASES := unattributed:u_aligner.u_trace.u_spare.flag_TRELLIS_FF_Q \
+	ff_no_source:u_aligner.u_trace.u_live.slot_TRELLIS_FF_Q
+
 utilization-negative:
 	@mkdir -p build/utilization
 	python3 scripts/unit_utilization.py --trace-parts tests/cases/utilization_good.json > build/utilization/good.txt
-	@python3 scripts/unit_utilization.py --trace-parts tests/cases/utilization_bad_unattributed.json \
-		> build/utilization/case.txt 2>&1; status=$$?; \
-	if [ $$status = 1 ] && grep -q "\[unattributed\]" build/utilization/case.txt \
-		&& grep -q "u_aligner.u_trace.u_spare.flag_TRELLIS_FF_Q matches no trace sub-unit" build/utilization/case.txt; \
-	then echo "rejected tests/cases/utilization_bad_unattributed.json: $$(grep 'matches no' build/utilization/case.txt)"; \
-	else echo "NOT REJECTED tests/cases/utilization_bad_unattributed.json (status $$status, expected [unattributed])"; \
-		cat build/utilization/case.txt; exit 1; fi
+	@for entry in $(UTILIZATION_CASES); do \
+		reason=$${entry%%:*}; cell=$${entry#*:}; json=tests/cases/utilization_bad_$$reason.json; \
+		python3 scripts/unit_utilization.py --trace-parts $$json > build/utilization/case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/utilization/case.txt \
+			&& grep -qF "$$cell" build/utilization/case.txt; \
+		then echo "rejected $$json: $$(grep -F "$$cell" build/utilization/case.txt)"; \
+		else echo "NOT REJECTED $$json (status $$status, expected [$$reason] naming $$cell)"; \
+			cat build/utilization/case.txt; exit 1; fi; \
+	done
 
 # packing only, which checks every cell, pin and IO_TYPE against the device
 pack: $(SYNTH_JSON) $(LPF)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Logic cells, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table, and with
---trace-parts the trace unit by sub-unit and by RTL file."""
+--trace-parts the trace unit by sub-unit, by RTL file and each sub-unit by RTL file."""
 import argparse
 import collections
 import json
@@ -76,8 +76,8 @@ def main():
           f"{totals['EBR']:4d} {sum(u[2] for u in UNITS):4d} {totals['LUT RAM']:7d}")
 
     if args.trace_parts:
-        print_trace_parts(tops[0]["cells"], trace_cells, counts[TRACE_UNIT])
-        print_trace_sources(tops[0]["cells"], set(trace_cells), counts[TRACE_UNIT])
+        part_of = print_trace_parts(tops[0]["cells"], trace_cells, counts[TRACE_UNIT])
+        print_trace_sources(tops[0]["cells"], part_of, counts[TRACE_UNIT])
 
 
 def print_trace_parts(cells, trace_cells, unit_counts):
@@ -87,11 +87,13 @@ def print_trace_parts(cells, trace_cells, unit_counts):
     parts = [(name, re.compile(pattern)) for name, pattern in TRACE_PARTS]
     counts = collections.defaultdict(collections.Counter)
     unattributed = []
+    part_of = {}
     for cell_name in trace_cells:
         matches = [name for name, pattern in parts if pattern.search(cell_name)]
         if len(matches) != 1:
             unattributed.append((cell_name, matches))
             continue
+        part_of[cell_name] = matches[0]
         kind = COUNTED.get(cells[cell_name]["type"])
         if kind is not None:
             counts[matches[0]][kind] += 1
@@ -112,6 +114,7 @@ def print_trace_parts(cells, trace_cells, unit_counts):
           f"{totals['LUT RAM']:7d}")
     if +totals != +unit_counts:
         sys.exit(f"unit_utilization: the trace sub-units sum to {dict(totals)}, the unit row to {dict(unit_counts)}")
+    return part_of
 
 
 def source_file(cell):
@@ -120,7 +123,7 @@ def source_file(cell):
     return " + ".join(files) if files else None
 
 
-def print_trace_sources(cells, trace_cells, unit_counts):
+def print_trace_sources(cells, part_of, unit_counts):
     # Yosys names a logic cell after a net near it, which can lie in the next unit, so the names
     # misplace cells at unit borders. Here a flip-flop counts for the RTL file in its src attribute,
     # and a logic cell for the file of the flip-flops it drives through other logic. Logic that
@@ -176,17 +179,28 @@ def print_trace_sources(cells, trace_cells, unit_counts):
 
     inside = collections.defaultdict(collections.Counter)
     outside = collections.defaultdict(collections.Counter)
+    by_part = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
+    unsourced = []
     for cell_name, cell in cells.items():
         kind = COUNTED.get(cell["type"])
         if kind not in ("LUT4", "CCU2C", "FF"):
             continue
         row = row_of(cell_name)
-        if cell_name in trace_cells:
+        if cell_name in part_of:
             inside[row][kind] += 1
+            by_part[part_of[cell_name]][row][kind] += 1
+            if kind == "FF" and row == "no source":
+                unsourced.append(cell_name)
         elif row.startswith(TRACE_SOURCES):
             outside[row][kind] += 1
     if not any(row.startswith(TRACE_SOURCES) for row in inside):
         sys.exit("unit_utilization: no cell of the trace unit carries a trace RTL file [no_source]")
+
+    # The file of a flip-flop is the one count by file that is exact, so a flip-flop without it stops the table.
+    if unsourced:
+        for cell_name in unsourced[:20]:
+            print(f"unit_utilization: TRELLIS_FF {cell_name} has no RTL file in its src attribute", file=sys.stderr)
+        sys.exit(f"unit_utilization: {len(unsourced)} trace flip-flops have no RTL file [ff_no_source]")
 
     print()
     print(f"{'trace unit by RTL file':40} {'-- in the trace unit --':>22} {'-- named elsewhere --':>22}")
@@ -205,6 +219,15 @@ def print_trace_sources(cells, trace_cells, unit_counts):
     unit_logic = {kind: unit_counts[kind] for kind in ("LUT4", "CCU2C", "FF")}
     if +totals != +collections.Counter(unit_logic):
         sys.exit(f"unit_utilization: the RTL files sum to {dict(totals)}, the unit row to {unit_logic}")
+
+    print()
+    print(f"{'trace sub-unit by RTL file':50} {'LUT4':>7} {'CCU2C':>6} {'FF':>7}")
+    for name, _ in TRACE_PARTS:
+        rows = by_part[name]
+        part = sum(rows.values(), collections.Counter())
+        print(f"{name:50} {part['LUT4']:7d} {part['CCU2C']:6d} {part['FF']:7d}")
+        for row, row_counts in sorted(rows.items(), key=lambda item: (-item[1]["LUT4"], -item[1]["FF"], item[0])):
+            print(f"  {row:48} {row_counts['LUT4']:7d} {row_counts['CCU2C']:6d} {row_counts['FF']:7d}")
 
 
 if __name__ == "__main__":
