@@ -17,6 +17,9 @@ INTERCONNECT = re.compile(r"^[HV]\d\d[NSEWLRTB]\d{4}$")
 REGIONS = 8
 HOT_TILES = 10
 
+# EBR rows of the LFE5U-85F, sites per row
+EBR_ROWS = {22: 52, 46: 52, 70: 52, 82: 52}
+
 
 def fail(reason, message):
     print(f"routing_load: [{reason}] {message}", file=sys.stderr)
@@ -96,6 +99,8 @@ def main():
         x, y = int(match.group(1)), int(match.group(2))
         cells[(x, y)][unit_of(name)] += 1
         if cell.get("type") == "DP16KD":
+            if y not in EBR_ROWS:
+                fail("ebr_row", f"block RAM {name} at {bel} is not in an EBR row of the LFE5U-85F")
             block_rams[y].append((x, unit_of(name)))
 
     # Tiles are ranked by interconnect wires (H and V segments), the wires that nets compete for. A block
@@ -143,14 +148,16 @@ def main():
         print(f"{'Y' + str(top_row):>6}  " + "".join(line))
 
     print()
-    print(f"block RAMs by EBR row: {sum(len(placed) for placed in block_rams.values())} placed")
-    for row in sorted(block_rams):
+    placed = sum(len(rams) for rams in block_rams.values())
+    print(f"block RAMs by EBR row: {placed} placed, {sum(EBR_ROWS.values()) - placed} of {sum(EBR_ROWS.values())} "
+          f"sites free")
+    for row, sites in sorted(EBR_ROWS.items()):
         by_unit = collections.defaultdict(list)
         for x, unit in block_rams[row]:
             by_unit[unit].append(x)
-        spans = ", ".join(f"{unit} {len(xs)} at X{min(xs)}-{max(xs)}"
-                          for unit, xs in sorted(by_unit.items(), key=lambda item: min(item[1])))
-        print(f"  Y{row}: {len(block_rams[row])}, {spans}")
+        spans = "".join(f", {unit} {len(xs)} at X{min(xs)}-{max(xs)}"
+                        for unit, xs in sorted(by_unit.items(), key=lambda item: min(item[1])))
+        print(f"  Y{row}: {len(block_rams[row])} used, {sites - len(block_rams[row])} free{spans}")
 
     if args.png:
         pixels = [[(255, 255, 255)] * (width * SCALE) for _ in range(height * SCALE)]
