@@ -105,9 +105,10 @@ pnr: $(call PNR_DIR,$(SEED))/nextpnr.status
 		--clock-pins $(<D)/clock_pins.json --version $(<D)/nextpnr.version | tee $(<D)/summary.txt; test $${PIPESTATUS[0]} = 0
 	test "$$(cat $<)" = 0
 
+# Each seed's own summary, with the worst path within each clock, goes to summary.txt in its directory.
 pnr-seeds: $(foreach seed,$(SEED) $(OTHER_SEEDS),$(call PNR_DIR,$(seed))/nextpnr.status)
-	python3 scripts/timing_summary.py --seeds --targets $(CLOCK_TARGETS) $(foreach seed,$(SEED) $(OTHER_SEEDS),$(call PNR_DIR,$(seed))) \
-		| tee build/pnr/seeds.txt; test $${PIPESTATUS[0]} = 0
+	python3 scripts/timing_summary.py --seeds --write-summaries --targets $(CLOCK_TARGETS) \
+		$(foreach seed,$(SEED) $(OTHER_SEEDS),$(call PNR_DIR,$(seed))) | tee build/pnr/seeds.txt; test $${PIPESTATUS[0]} = 0
 
 bitstream: pnr
 	@mkdir -p build/bitstream

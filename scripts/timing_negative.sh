@@ -33,6 +33,7 @@ check_rejected below_target "reaches 118.00 MHz" tests/cases/timing_bad_below_ta
 check_rejected wrong_constraint "constrained to 50.000 MHz" tests/cases/timing_bad_wrong_constraint.json $good
 check_rejected extra_clock "has no target" tests/cases/timing_bad_extra_clock.json $good
 check_rejected no_detail "no 'detailed_net_timings' section" tests/cases/timing_bad_no_detail.json $good
+check_rejected no_clock_path "core: no path within u_clock_reset.core_clock" tests/cases/timing_bad_no_clock_path.json $good
 check_rejected edge_missing "edge_right: no constrained clock net" tests/cases/timing_good.json \
     --log tests/cases/timing_bad_edge.log $good_pins $good_version
 check_rejected no_log "edge_left: no constrained clock net" tests/cases/timing_good.json $good_pins $good_version

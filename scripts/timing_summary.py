@@ -172,6 +172,23 @@ def path_summary(path):
     return total, levels, start, end
 
 
+def register_name(cell):
+    # the net that yosys named the cell after, without the suffixes of its mapping
+    return re.split(r"_(?:TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD)_|\$", cell)[0]
+
+
+def router_figures(log_path):
+    arcs = seconds = None
+    for line in open(log_path, errors="replace"):
+        match = re.match(r"^\w+: Routing (\d+) arcs\.", line)
+        if match:
+            arcs = int(match.group(1))
+        match = re.match(r"^\w+: Router1 time ([0-9.]+)s", line)
+        if match:
+            seconds = float(match.group(1))
+    return arcs, seconds
+
+
 def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_pins=None, version=None):
     """Return the list of failures, printing the summary to out."""
     failures = []
@@ -191,6 +208,7 @@ def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_
     # Fmax per clock
     print(f"{'domain':<15} {'clock':<36} {'target':>9} {'constraint':>10} {'achieved':>9}  result", file=out)
     used = set()
+    timed = []
     if ooc_mhz is not None:
         targets = [{"domain": name, "mhz": ooc_mhz, "pattern": re.compile("^" + re.escape(name) + "$"),
                     "paths": "fabric"} for name in sorted(fmax)]
@@ -218,6 +236,7 @@ def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_
             continue
         for name in matches:
             used.add(name)
+            timed.append((target["domain"], name, target["mhz"]))
             entry = fmax[name]
             problems = []
             if abs(entry["constraint"] - target["mhz"]) > 5e-4 * target["mhz"]:
@@ -244,6 +263,30 @@ def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_
         print(f"  {total:7.3f} ns  {levels:2d} levels  {clock_name(path['from'])} -> {clock_name(path['to'])}"
               f"  {start} -> {end}", file=out)
 
+    # Cell delay is clock-to-out, logic and setup. Registers are named after their nets.
+    print("\nworst path within each clock against the target period, ns", file=out)
+    print(f"  {'domain':<15} {'period':>7} {'path':>7} {'cell':>6} {'routing':>7} {'margin':>7} {'levels':>6}"
+          f"  from -> to", file=out)
+    for domain, name, mhz in timed:
+        paths = [path for path in report["critical_paths"]
+                 if clock_name(path["from"]) == name and clock_name(path["to"]) == name]
+        if not paths:
+            failures.append(f"{domain}: no path within {name} in the report")
+            print(f"  {domain:<15} {1000 / mhz:7.3f} {'-':>7} {'-':>6} {'-':>7} {'-':>7} {'-':>6}  MISSING", file=out)
+            continue
+        path = max(paths, key=lambda path: path_summary(path)[0])
+        total, levels, start, end = path_summary(path)
+        routing = sum(step["delay"] for step in path["path"] if step["type"] == "routing")
+        print(f"  {domain:<15} {1000 / mhz:7.3f} {total:7.3f} {total - routing:6.3f} {routing:7.3f} "
+              f"{1000 / mhz - total:7.3f} {levels:6d}  {register_name(start)} -> {register_name(end)}", file=out)
+
+    if log_path:
+        arcs, seconds = router_figures(log_path)
+        if arcs is not None and seconds is not None:
+            print(f"\nrouter1: {arcs} arcs in {seconds:.1f} s", file=out)
+        else:
+            print("\nrouter1: no 'Routing N arcs' and 'Router1 time' lines in the log", file=out)
+
     # hold
     if ooc_mhz is not None and not log_path:
         print("\nhold: out of context, decided by the exit status of nextpnr, which fails on any violation", file=out)
@@ -260,14 +303,14 @@ def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_
     return failures
 
 
-def seed_table(directories, targets, speed):
+def seed_table(directories, targets, speed, worst, write_summaries):
     """Compare place-and-route runs side by side; the first one is the committed seed."""
     results = []
     for directory in directories:
         import io
         text = io.StringIO()
         failures = summarize(os.path.join(directory, "report.json"), os.path.join(directory, "nextpnr.log"),
-                             targets, None, speed, 0, text, os.path.join(directory, "clock_pins.json"),
+                             targets, None, speed, worst, text, os.path.join(directory, "clock_pins.json"),
                              os.path.join(directory, "nextpnr.version"))
         status_path = os.path.join(directory, "nextpnr.status")
         status = open(status_path).read().strip() if os.path.isfile(status_path) else "missing"
@@ -276,15 +319,25 @@ def seed_table(directories, targets, speed):
         achieved = {}
         for line in text.getvalue().splitlines():
             fields = line.split()
-            if len(fields) >= 5 and fields[0] in [t["domain"] for t in targets]:
+            if len(fields) >= 5 and not line[0].isspace() and fields[0] in [t["domain"] for t in targets]:
                 achieved[fields[0]] = fields[4]
+            router = re.match(r"^router1: \d+ arcs in ([0-9.]+) s$", line)
+            if router:
+                achieved["router1 s"] = router.group(1)
         results.append((directory, failures, achieved))
+        if write_summaries:
+            with open(os.path.join(directory, "summary.txt"), "w") as summary:
+                summary.write(text.getvalue())
+                for failure in failures:
+                    print(f"timing_summary: {failure}", file=summary)
+                print(f"timing_summary: {'FAIL' if failures else 'PASS'}, {len(failures)} failures", file=summary)
 
     names = [os.path.basename(directory.rstrip("/")) for directory in directories]
     print(f"{'domain':<15} {'target':>9} " + " ".join(f"{name:>10}" for name in names))
     for target in targets:
         row = " ".join(f"{result[2].get(target['domain'], 'missing'):>10}" for result in results)
         print(f"{target['domain']:<15} {target['mhz']:>9.3f} {row}")
+    print(f"{'router1 s':<15} {'':>9} " + " ".join(f"{r[2].get('router1 s', '-'):>10}" for r in results))
     print(f"{'result':<15} {'':>9} " + " ".join(f"{'pass' if not r[1] else 'FAIL':>10}" for r in results))
     for directory, failures, _ in results:
         for failure in failures:
@@ -307,11 +360,13 @@ def main():
     parser.add_argument("--version", help="file holding the output of nextpnr-ecp5 --version for the run")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--worst", type=int, default=8)
+    parser.add_argument("--write-summaries", action="store_true",
+                        help="with --seeds, also write each run's own summary to summary.txt in its directory")
     args = parser.parse_args()
 
     targets = load_targets(args.targets)
     if args.seeds:
-        return seed_table(args.report, targets, args.speed)
+        return seed_table(args.report, targets, args.speed, args.worst, args.write_summaries)
     if len(args.report) != 1:
         parser.error("one report unless --seeds is given")
     failures = summarize(args.report[0], args.log, targets, args.ooc, args.speed, args.worst, sys.stdout,
