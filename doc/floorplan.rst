@@ -95,8 +95,8 @@ trace flip-flop must carry one. A LUT or carry cell counts for the file of
 the flip-flops it drives. Logic that drives flip-flops of several files,
 such as a lane select read by two units, counts for the file of the
 flip-flops it reads. RAMs carry no RTL file and are counted by name only,
-which is unambiguous for them. The three tables below are the rest of the
-output of ``make utilization`` in the release 1.0 run.
+which is unambiguous for them. The three tables below follow the unit table
+in the output of ``make utilization`` on the release 1.0 netlist.
 
 By cell name::
 
