@@ -1204,6 +1204,7 @@ module tb_top;
 
 `include "trace_checks.svh"
 `include "held_checks.svh"
+`include "core_reset_checks.svh"
 
   // Scenario
   initial begin

@@ -6,7 +6,7 @@ endif
 
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
-TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh
+TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
@@ -229,3 +229,32 @@ sim-held-negative: $(TB_HELD_NEGATIVE_BINARY)
 		$(SIM_TIMEOUT) | tee $(TB_HELD_NEGATIVE)/result.txt
 	! grep -q "^PASS clean_link" $(TB_HELD_NEGATIVE)/result.txt
 	grep -m1 "held fields: core request changed" $(TB_HELD_NEGATIVE)/run/clean_link.log
+
+# trace_reset_core_live on a copy of the RTL whose SDRAM controller takes an even beat's word without
+# looking at the FIFO's valid flag, so the burst that a core reset cuts writes the stale head on. The
+# bench must report the live pointer behind the cut.
+TB_CUT_NEGATIVE := $(TB_BUILD)/core_reset_negative
+TB_CUT_NEGATIVE_BINARY := $(TB_CUT_NEGATIVE)/verilator/Vtb_top
+
+.PHONY: sim-core-reset-negative
+
+$(TB_CUT_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
+	rm -rf $(TB_CUT_NEGATIVE)/rtl
+	mkdir -p $(TB_CUT_NEGATIVE)
+	cp -r rtl $(TB_CUT_NEGATIVE)/rtl
+	sed -i -e "s/burst_take = burst_head_valid \&\& !burst_head\[WORD_FIRST\];/burst_take = !burst_head[WORD_FIRST];/" \
+		$(TB_CUT_NEGATIVE)/rtl/sdram/sdram_controller.sv
+	grep -q "burst_take = !burst_head\[WORD_FIRST\];" $(TB_CUT_NEGATIVE)/rtl/sdram/sdram_controller.sv
+	sed -e 's:^rtl/:$(TB_CUT_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_CUT_NEGATIVE_BINARY): $(TB_CUT_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_CUT_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-core-reset-negative: $(TB_CUT_NEGATIVE_BINARY)
+	ONLY=trace_reset_core_live bash $(TB_RUNNER) $(TB_CUT_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 $(TB_CUT_NEGATIVE)/run \
+		$(SIM_TIMEOUT) | tee $(TB_CUT_NEGATIVE)/result.txt
+	! grep -q "^PASS trace_reset_core_live" $(TB_CUT_NEGATIVE)/result.txt
+	grep -m1 "live pointer [0-9]* after a reset in beat 4 of group [0-9]*, expected" $(TB_CUT_NEGATIVE)/run/trace_reset_core_live.log

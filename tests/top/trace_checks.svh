@@ -418,6 +418,12 @@
                   usb_words, usb_history_during);
     end
 
+    // A core reset picks its own moment in the first capture
+    if ((trace_reset == "core_live" || trace_reset == "core_drain") && number == 1) begin
+      core_reset_during_capture(name);
+      return;
+    end
+
     // The first capture is cut by the reset, and the second one after it is checked whole
     if (trace_reset != "none" && number == 1) begin
       wait_slots(trace_live_slots / 2);
