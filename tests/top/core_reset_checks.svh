@@ -101,6 +101,8 @@
     logic [31:0] expected;
     logic [31:0] live_pointer;
     logic [31:0] history_pointer;
+    logic [31:0] write_words;
+    logic [31:0] write_cycles;
     logic [31:0] usb_words [$];
     logic [7:0]  usb_answer [$];
     logic [7:0]  status;
@@ -219,6 +221,8 @@
     trace_read(ADDRESS_SDRAM_STATUS, status_word);
     trace_read(ADDRESS_LIVE_POINTER, live_pointer);
     trace_read(ADDRESS_HISTORY_POINTER, history_pointer);
+    trace_read(ADDRESS_WRITE_WORDS, write_words);
+    trace_read(ADDRESS_WRITE_CYCLES, write_cycles);
     note($sformatf("%s: SDRAM_STATUS %08h before the reset, %08h after, LIVE_POINTER %0d, HISTORY_POINTER %0d", name,
                    status_before, status_word, live_pointer, history_pointer));
     if (status_word !== expected)
@@ -246,6 +250,18 @@
     trace_read(ADDRESS_SDRAM_STATUS, value);
     if (value !== status_word)
       fail($sformatf("%s: SDRAM_STATUS went from %08h to %08h with no capture armed", name, status_word, value));
+    trace_read(ADDRESS_LIVE_POINTER, value);
+    if (value !== live_pointer)
+      fail($sformatf("%s: LIVE_POINTER went from %0d to %0d with no capture armed", name, live_pointer, value));
+    trace_read(ADDRESS_HISTORY_POINTER, value);
+    if (value !== history_pointer)
+      fail($sformatf("%s: HISTORY_POINTER went from %0d to %0d with no capture armed", name, history_pointer, value));
+    trace_read(ADDRESS_WRITE_WORDS, value);
+    if (value !== write_words)
+      fail($sformatf("%s: WRITE_WORDS went from %0d to %0d with no capture armed", name, write_words, value));
+    trace_read(ADDRESS_WRITE_CYCLES, value);
+    if (value !== write_cycles)
+      fail($sformatf("%s: WRITE_CYCLES went from %0d to %0d with no capture armed", name, write_cycles, value));
     if (u_sdram.write_words != writes_after)
       fail($sformatf("%s: %0d SDRAM words written with no capture armed", name, u_sdram.write_words - writes_after));
     note($sformatf("%s: link back at slot %0d, nothing written since the reset", name, slot));
