@@ -1058,7 +1058,9 @@ Requests that meet
      - Answered ``01``. An access that was waiting may have been executed
        if it was a write. An access that arrives in the first cycles after
        the reset ends is answered ``01`` until the crossing is out of reset,
-       about five bridge cycles later, and is executed normally after that.
+       at the fifth bridge clock edge after the reset ends, and is executed
+       normally after that. A reset of the core domain alone leaves SDRAM
+       accesses untouched, and the reverse.
    * - bridge reset and an access in flight
      - No answer. The access may or may not have been executed. The host
        recovers with SYNC and gets ``E5``.
@@ -1137,12 +1139,20 @@ Requests that meet
        first word. The host waits for SDRAM_STATUS bit 0 and arms the trace
        again.
    * - core reset during capture
-     - The trace returns to IDLE with its registers cleared, and both trace
-       FIFOs are reset as a whole, so the words in them are lost. A stream
-       that the SDRAM has begun but not ended gets no last word, so its done
-       bit (SDRAM_STATUS bit 3 or 4) stays clear until a later capture of
-       that stream ends. The next capture writes both streams from their
-       region bases.
+     - The trace returns to IDLE with its registers cleared, settings
+       included, and both trace FIFOs are reset as a whole, so the words in
+       them are lost. The SDRAM controller is not reset. A write burst that
+       it is running ends at its next word, so every word in the SDRAM is
+       whole, LIVE_POINTER and HISTORY_POINTER point behind the last word
+       written, and nothing at or above them is written. A stream that the
+       SDRAM has begun but not ended gets no last word, so its done bit
+       (SDRAM_STATUS bit 3 or 4) stays clear until a later capture of that
+       stream ends. Bits 7 and 8 stay clear, and the other bits and the
+       capture numbers keep their values. The host writes the trace
+       settings again and arms, and the next capture writes both streams
+       from their region bases. In silicon the 8 words of the burst that
+       the reset meets are not guaranteed (receive aligner specification,
+       Write bursts).
    * - bridge or SDRAM reset during a block read
      - The readout FIFO is reset as a whole, the controller abandons the
        readout and drops its words still in flight, so no stale word reaches

@@ -295,8 +295,13 @@ domain. The table gives what a reset of one domain alone does.
        lane mapped, and every counter reads zero. The history write index
        returns to slot 0 and the freeze is released, while the slot contents
        are kept. Both side sequencers are core logic, so both capture sides
-       are reset and restarted too. The bridge answers 0x01 to every core
-       access while the reset lasts.
+       are reset and restarted too. Trace capture returns to IDLE with every
+       trace register at zero, its settings included. Both trace FIFOs are
+       reset and their words are lost, while the SDRAM controller runs on
+       and ends a write burst it is running at the next word (SDRAM
+       controller, Write bursts). The bridge answers 0x01 to every core
+       access while the reset lasts and until the core crossing is out of
+       reset, at the fifth bridge clock edge after the reset ends.
    * - SDRAM
      - RESET_CONTROL bit 1, pin
      - The controller, the SDRAM register crossing and all three trace and
@@ -1077,6 +1082,44 @@ would be written from the region base as if it were a new capture, and the
 host could not tell the splice from a real trace. Trace capture sees no free
 space in either FIFO while the reset lasts, so it drops live units and counts
 them, and the history drain waits.
+
+A reset of the core domain alone resets both trace FIFOs but not the
+controller, which then sees an empty head. A running burst stops at the next
+beat that would take a new word, and that beat and the rest of the burst are
+masked. A beat that writes bits 63 to 32 still writes them, because its word
+stays in the FIFO's output register, which the reset does not clear. Every
+word in the SDRAM is therefore whole, the stream pointer points behind the
+last word written, and nothing at or above it is written. The words still in
+the FIFO are lost, and a job chosen for the stream is dropped, since its
+WRITE waits for a head. For example, a core reset in beat 4 of a live burst
+to words 157,072 to 157,079 leaves LIVE_POINTER at 157,076, and one in beat 5
+of a history burst to words 920 to 927 leaves HISTORY_POINTER at 926
+(``trace_reset_core_live`` and ``trace_reset_core_drain`` of ``make sim`` at
+953a824).
+
+A stream cut by a core reset never receives its last word, so its done bit
+stays clear until a later capture of that stream ends. SDRAM_STATUS
+otherwise keeps its flags and capture numbers, both pointers, WRITE_WORDS
+and WRITE_CYCLES keep their values, and bits 7 and 8 stay clear, because the
+stream's remaining words are lost in the FIFO rather than dropped at its
+head. Below its pointer a cut stream holds its first words, which the host
+can read as usual, and above it the region keeps what it held before. A
+stream that had ended before the reset, such as the history once
+SDRAM_STATUS bit 3 is set, stays complete. The host writes the trace
+settings again and arms, and the next capture writes both streams from their
+region bases.
+
+The outcome above relies on every controller flop that depends on the head
+seeing it empty from the same SDRAM cycle on. The FIFO's read side is cleared
+from a core clock edge, and since the two clocks share an edge every 50 ns,
+that edge falls 10, 6.7 or 3.3 ns before the next SDRAM edge. No timing check
+covers the path from that reset through the FIFO's output flops into the
+controller's burst, pointer and command decisions. A simulation without delays
+always meets it. In silicon a late path could leave a beat masked and the next
+one written, or a WRITE on the pins that the controller does not track, so the
+8-word group being written when the reset comes, and the pointer of its
+stream, are not guaranteed. This is listed in the design review document as
+open.
 
 Each stream also has a capture number in SDRAM_STATUS (bits 19 to 16 live,
 bits 23 to 20 history), which counts its first words written, modulo 16. It
