@@ -625,27 +625,30 @@ models are run by ``make model``.
        lane map outcomes were checked by reading the RTL only
    * - T32
      - A core reset alone during a capture, read against the RTL. The core
-       reset clears the read side of both trace FIFOs from a core clock
-       edge, so the SDRAM controller sees its stream head vanish within an
-       SDRAM cycle. In simulation a burst cut this way stops cleanly at its
-       next word, but the path from that reset through the FIFO's output
-       flops into the controller's take, DQM, pointer and WRITE decisions is
-       not timed, and a core edge can fall 3.3 ns before an SDRAM edge. A
-       late path could leave half a word below the pointer unwritten, or put
-       a WRITE on the pins that the controller does not track, which writes
-       8 words from an undriven bus without the controller waiting tWR
-       after it.
-     - minor
-     - Open, no RTL change. Only the cut stream's last 8-word group and its
-       pointer are at risk, and that stream already shows as incomplete
-       (its done bit stays clear), while the next capture starts from the
-       region bases. The simulated outcome is specified, with the silicon
-       limit (receive aligner specification, Write bursts). A fix would let
-       the FIFO's read side enter a reset of the write domain only at an
-       edge of its own clock, which needs the write side to keep its
-       pointer until the read side is in reset.
-     - ``trace_reset_core_live`` and ``trace_reset_core_drain`` (the
-       simulated outcome), ``make sim-core-reset-negative``
+       reset cleared the read side of both trace FIFOs from a core clock
+       edge, so the SDRAM controller saw its stream head vanish between two
+       SDRAM edges. The path from that reset through the FIFO's output
+       flops into the controller's take, DQM, pointer and WRITE decisions
+       was not timed, and a core edge can fall 3.3 ns before an SDRAM edge.
+       A late path could leave half a word below the pointer unwritten, or
+       put a WRITE on the pins that the controller does not track, which
+       writes 8 words from an undriven bus without the controller waiting
+       tWR after it. An SDRAM reset cleared the write side the same way,
+       under trace capture's room decisions.
+     - serious
+     - Fixed. The trace FIFOs are built with separate resets: neither side
+       is cleared by the other domain's reset, each hears of it through a
+       synchronizer and acts on its own edge, the read side empties by
+       stepping its pointer one entry a cycle so the Gray code never jumps,
+       and the pointers are cleared only by the board reset (receive
+       aligner specification, Clock crossings). The readout FIFO keeps the
+       shared reset, since a clear there only makes the controller abandon
+       a readout that the bridge reset or SDRAM reset ends anyway.
+     - ``trace_reset_core_live`` and ``trace_reset_core_drain`` (head empty
+       from the fourth SDRAM edge, cut inside the burst's group, words
+       below the pointer equal to the stream), ``unit-sdram`` and
+       ``unit-sdram_reset`` (no room seen from the fourth core edge of an
+       SDRAM reset), ``make sim-core-reset-negative``
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

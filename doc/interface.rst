@@ -1159,10 +1159,10 @@ Requests that meet
        capture number changes in the same cycle. A host that waits for the
        number to change is never misled by the old bits (Register map).
    * - SDRAM reset during capture
-     - The trace FIFOs are reset as a whole and their words are lost, and so
-       are the words (at most 15 per stream) that trace capture had already
-       started towards them. Trace capture sees no free space while the
-       reset lasts. It goes on judging every live slot, counts the units or
+     - The trace FIFOs are emptied and their words are lost, and so are the
+       words (at most 15 per stream) that trace capture had already started
+       towards them. Trace capture sees no free space from the fourth core
+       edge of the reset until the FIFOs have emptied after it. It goes on judging every live slot, counts the units or
        records it cannot take in TRACE_DROPPED and marks them with gap
        records, and the history drain waits. The SDRAM keeps its
        contents and its refresh interval. The words that follow carry no
@@ -1172,19 +1172,18 @@ Requests that meet
        again.
    * - core reset during capture
      - The trace returns to IDLE with its registers cleared, settings
-       included, and both trace FIFOs are reset as a whole, so the words in
-       them are lost. The SDRAM controller is not reset. A write burst that
-       it is running ends at its next word, so every word in the SDRAM is
-       whole, LIVE_POINTER and HISTORY_POINTER point behind the last word
-       written, and nothing at or above them is written. A stream that the
+       included, and both trace FIFOs are emptied, so the words in them are
+       lost. The SDRAM controller is not reset. A write burst that it is
+       running ends within its group of 8 at the next word that the FIFO
+       no longer shows, so every word in the SDRAM is whole,
+       LIVE_POINTER and HISTORY_POINTER point behind the last word written,
+       and nothing at or above them is written. A stream that the
        SDRAM has begun but not ended gets no last word, so its done bit
        (SDRAM_STATUS bit 3 or 4) stays clear until a later capture of that
        stream ends. Bits 7 and 8 stay clear, and the other bits and the
        capture numbers keep their values. The host writes the trace
        settings again and arms, and the next capture writes both streams
-       from their region bases. In silicon the 8 words of the burst that
-       the reset meets are not guaranteed (receive aligner specification,
-       Write bursts).
+       from their region bases.
    * - bridge or SDRAM reset during a block read
      - The readout FIFO is reset as a whole, the controller abandons the
        readout and drops its words still in flight, so no stale word reaches

@@ -238,10 +238,26 @@ check.
 
 Every crossing is reset as a whole when either of its domains is reset. The
 capture FIFO takes the side reset directly on the core side and through a
-reset synchronizer on the capture side. The trace and readout FIFOs clear both
-sides on the AND of the two domain resets, like the register crossings and
-the readout request crossing, and accept no write and show no word until
-both sides are out of reset. Each register crossing clears both of its
+reset synchronizer on the capture side. The readout FIFO clears both sides
+on the AND of the two domain resets, like the register crossings and the
+readout request crossing, and accepts no write and shows no word until both
+sides are out of reset.
+
+The two trace FIFOs are never cleared by the other domain's reset, because
+their read side drives the SDRAM controller's burst, DQM, pointer and WRITE
+decisions and their write side the drops of trace capture, and a clear from
+the other domain would change those outputs between two edges of their own
+clock. Each side instead hears of the other's reset through a synchronizer
+and acts on its own edge. The read side takes the write side's release
+through two SDRAM flops and becomes inactive on the next edge, so it shows no
+word from the fourth SDRAM edge after a core reset. While inactive it steps
+its pointer up to the write pointer one entry per cycle, so the FIFO empties
+and the Gray code that the write side samples still changes one bit at a
+time. It becomes active again once both sides are out of reset and it is
+empty. The write side takes that active flag through three core flops, one
+more than the read pointer, and shows no room until it sees it, which is
+from the fourth core edge of an SDRAM reset. The pointers are cleared only by
+the board reset. Each register crossing clears both of its
 halves on the AND of the two resets, and each half leaves that reset through
 two flops of its own clock. A toggle or an acknowledge therefore
 never survives a reset on either side.
@@ -297,15 +313,16 @@ domain. The table gives what a reset of one domain alone does.
        are kept. Both side sequencers are core logic, so both capture sides
        are reset and restarted too. Trace capture returns to IDLE with every
        trace register at zero, its settings included. Both trace FIFOs are
-       reset and their words are lost, while the SDRAM controller runs on
-       and ends a write burst it is running at the next word (SDRAM
-       controller, Write bursts). The bridge answers 0x01 to every core
+       emptied and their words are lost, while the SDRAM controller runs on
+       and ends a write burst it is running at the next word that the FIFO
+       no longer shows (SDRAM controller, Write bursts). The bridge answers 0x01 to every core
        access while the reset lasts and until the core crossing is out of
        reset, at the fifth bridge clock edge after the reset ends.
    * - SDRAM
      - RESET_CONTROL bit 1, pin
-     - The controller, the SDRAM register crossing and all three trace and
-       readout FIFOs are reset, and SDRAM accesses are answered 0x01. The
+     - The controller, the SDRAM register crossing and the readout FIFO are
+       reset, the two trace FIFOs are emptied (Clock crossings), and SDRAM
+       accesses are answered 0x01. The
        command pins carry INHIBIT while the reset lasts and CKE stays high,
        so a burst that the reset cuts runs out masked. After the reset the
        controller closes the rows left open, refreshes at once and reloads
@@ -1239,22 +1256,27 @@ arrives, and a dropped word sets SDRAM_STATUS bit 7 (live) or bit 8
 (history). Without this rule the rest of a stream cut by an SDRAM reset
 would be written from the region base as if it were a new capture, and the
 host could not tell the splice from a real trace. Trace capture sees no free
-space in either FIFO while the reset lasts, so it drops live units and counts
-them, and the history drain waits.
+space in either FIFO from the fourth core edge of the reset until the FIFO
+has emptied after it, so it drops live units and counts them, and the
+history drain waits.
 
-A reset of the core domain alone resets both trace FIFOs but not the
-controller, which then sees an empty head. A running burst stops at the next
-beat that would take a new word, and that beat and the rest of the burst are
-masked. A beat that writes bits 63 to 32 still writes them, because its word
-stays in the FIFO's output register, which the reset does not clear. Every
-word in the SDRAM is therefore whole, the stream pointer points behind the
-last word written, and nothing at or above it is written. The words still in
-the FIFO are lost, and a job chosen for the stream is dropped, since its
-WRITE waits for a head. For example, a core reset in beat 4 of a live burst
-to words 157,072 to 157,079 leaves LIVE_POINTER at 157,076, and one in beat 5
-of a history burst to words 920 to 927 leaves HISTORY_POINTER at 926
-(``trace_reset_core_live`` and ``trace_reset_core_drain`` of ``make sim`` at
-953a824).
+A reset of the core domain alone empties both trace FIFOs but does not reset
+the controller. The FIFO's read side drops its head at the fourth SDRAM edge
+after the reset (Clock crossings), so the controller sees the head go empty
+at a clock edge like any other, and a running burst stops at the next beat
+that would take a new word, with that beat and the rest of the burst masked.
+A beat that writes bits 63 to 32 still writes them, because its word stays
+in the FIFO's output register. Every word in the SDRAM is therefore whole,
+the stream pointer points behind the last word written, and nothing at or
+above it is written. The burst that the reset meets can run up to 4 more
+beats, so the cut lands between the beat of the reset and the end of its
+group of 8. The words still in the FIFO are lost, and a job chosen for the
+stream is dropped, since its WRITE waits for a head. For example, a core
+reset in beat 2 of a live burst to words 157,080 to 157,087 shows the head
+empty from the fourth SDRAM edge and leaves LIVE_POINTER at 157,086, and one
+in beat 1 of a history burst to words 928 to 935 leaves HISTORY_POINTER at
+934 (``trace_reset_core_live`` and ``trace_reset_core_drain`` of
+``make sim``).
 
 A stream cut by a core reset never receives its last word, so its done bit
 stays clear until a later capture of that stream ends. SDRAM_STATUS
@@ -1267,18 +1289,6 @@ stream that had ended before the reset, such as the history once
 SDRAM_STATUS bit 3 is set, stays complete. The host writes the trace
 settings again and arms, and the next capture writes both streams from their
 region bases.
-
-The outcome above relies on every controller flop that depends on the head
-seeing it empty from the same SDRAM cycle on. The FIFO's read side is cleared
-from a core clock edge, and since the two clocks share an edge every 50 ns,
-that edge falls 10, 6.7 or 3.3 ns before the next SDRAM edge. No timing check
-covers the path from that reset through the FIFO's output flops into the
-controller's burst, pointer and command decisions. A simulation without delays
-always meets it. In silicon a late path could leave a beat masked and the next
-one written, or a WRITE on the pins that the controller does not track, so the
-8-word group being written when the reset comes, and the pointer of its
-stream, are not guaranteed. This is listed in the design review document as
-open.
 
 Each stream also has a capture number in SDRAM_STATUS (bits 19 to 16 live,
 bits 23 to 20 history), which counts its first words written, modulo 16. It

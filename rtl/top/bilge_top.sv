@@ -30,6 +30,9 @@ module bilge_top (
 );
 
   logic core_clock;
+  logic core_base_reset_n;
+  logic sdram_base_reset_n;
+  logic bridge_base_reset_n;
   logic core_reset_n;
   logic sdram_domain_clock;
   // The SDRAM controller takes its reset through two flops of its own, while the FIFOs use it directly.
@@ -56,6 +59,9 @@ module bilge_top (
     .core_clock           (core_clock),
     .sdram_clock          (sdram_domain_clock),
     .sdram_clock_pin      (sdram_clock),
+    .core_base_reset_n    (core_base_reset_n),
+    .sdram_base_reset_n   (sdram_base_reset_n),
+    .bridge_base_reset_n  (bridge_base_reset_n),
     .core_reset_n         (core_reset_n),
     .sdram_reset_n        (sdram_reset_n),
     .bridge_reset_n       (bridge_reset_n),
@@ -224,6 +230,9 @@ module bilge_top (
   );
 
   // trace FIFOs
+  // The SDRAM controller decides its bursts, DQM and WRITE from the trace FIFOs' read side, and trace
+  // capture its drops from their room, so neither side of them may change between its own clock edges
+  // when the other domain is reset.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  readout_read_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -241,54 +250,62 @@ module bilge_top (
   logic [9:0]  readout_write_free;
 
   async_fifo #(
-    .WIDTH      (72),
-    .DEPTH_LOG2 (9)
+    .WIDTH           (72),
+    .DEPTH_LOG2      (9),
+    .SEPARATE_RESETS (1'b1)
   ) u_live_fifo (
-    .write_clock   (core_clock),
-    .write_reset_n (core_reset_n),
-    .write_enable  (trace_live_write_enable),
-    .write_data    (trace_live_write_data),
-    .write_free    (trace_live_write_free),
-    .read_clock    (sdram_domain_clock),
-    .read_reset_n  (sdram_reset_n),
-    .read_enable   (live_read_enable),
-    .read_data     (live_read_data),
-    .read_valid    (live_read_valid),
-    .read_count    (live_read_count)
+    .write_clock        (core_clock),
+    .write_base_reset_n (core_base_reset_n),
+    .write_reset_n      (core_reset_n),
+    .write_enable       (trace_live_write_enable),
+    .write_data         (trace_live_write_data),
+    .write_free         (trace_live_write_free),
+    .read_clock         (sdram_domain_clock),
+    .read_base_reset_n  (sdram_base_reset_n),
+    .read_reset_n       (sdram_reset_n),
+    .read_enable        (live_read_enable),
+    .read_data          (live_read_data),
+    .read_valid         (live_read_valid),
+    .read_count         (live_read_count)
   );
 
   async_fifo #(
-    .WIDTH      (72),
-    .DEPTH_LOG2 (9)
+    .WIDTH           (72),
+    .DEPTH_LOG2      (9),
+    .SEPARATE_RESETS (1'b1)
   ) u_history_fifo (
-    .write_clock   (core_clock),
-    .write_reset_n (core_reset_n),
-    .write_enable  (trace_history_write_enable),
-    .write_data    (trace_history_write_data),
-    .write_free    (trace_history_write_free),
-    .read_clock    (sdram_domain_clock),
-    .read_reset_n  (sdram_reset_n),
-    .read_enable   (history_read_enable),
-    .read_data     (history_read_data),
-    .read_valid    (history_read_valid),
-    .read_count    (history_read_count)
+    .write_clock        (core_clock),
+    .write_base_reset_n (core_base_reset_n),
+    .write_reset_n      (core_reset_n),
+    .write_enable       (trace_history_write_enable),
+    .write_data         (trace_history_write_data),
+    .write_free         (trace_history_write_free),
+    .read_clock         (sdram_domain_clock),
+    .read_base_reset_n  (sdram_base_reset_n),
+    .read_reset_n       (sdram_reset_n),
+    .read_enable        (history_read_enable),
+    .read_data          (history_read_data),
+    .read_valid         (history_read_valid),
+    .read_count         (history_read_count)
   );
 
   async_fifo #(
     .WIDTH      (36),
     .DEPTH_LOG2 (9)
   ) u_readout_fifo (
-    .write_clock   (sdram_domain_clock),
-    .write_reset_n (sdram_reset_n),
-    .write_enable  (readout_write_enable),
-    .write_data    (readout_write_data),
-    .write_free    (readout_write_free),
-    .read_clock    (usb_clock),
-    .read_reset_n  (bridge_reset_n),
-    .read_enable   (readout_read_enable),
-    .read_data     (readout_read_data),
-    .read_valid    (readout_read_valid),
-    .read_count    (readout_read_count)
+    .write_clock        (sdram_domain_clock),
+    .write_base_reset_n (sdram_base_reset_n),
+    .write_reset_n      (sdram_reset_n),
+    .write_enable       (readout_write_enable),
+    .write_data         (readout_write_data),
+    .write_free         (readout_write_free),
+    .read_clock         (usb_clock),
+    .read_base_reset_n  (bridge_base_reset_n),
+    .read_reset_n       (bridge_reset_n),
+    .read_enable        (readout_read_enable),
+    .read_data          (readout_read_data),
+    .read_valid         (readout_read_valid),
+    .read_count         (readout_read_count)
   );
 
   // SDRAM controller

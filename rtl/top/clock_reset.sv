@@ -16,6 +16,9 @@ module clock_reset #(
   output logic core_clock,
   output logic sdram_clock,
   output logic sdram_clock_pin,
+  output logic core_base_reset_n,
+  output logic sdram_base_reset_n,
+  output logic bridge_base_reset_n,
   output logic core_reset_n,
   output logic sdram_reset_n,
   output logic bridge_reset_n,
@@ -80,9 +83,6 @@ module clock_reset #(
 
   // board reset
   logic board_reset_n;
-  logic core_base_reset_n;
-  logic sdram_base_reset_n;
-  logic bridge_base_reset_n;
 
   assign board_reset_n = reset_pin_n && pll_locked;
 

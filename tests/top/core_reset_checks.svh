@@ -159,18 +159,33 @@
       return;
     end
     group = {dut.u_sdram_controller.burst_group, 3'b000};
-    expected_pointer = group + (beat % 2 == 1 ? beat + 1 : beat);
     force dut.u_clock_reset.core_hold = 1'b1;
     #1;
-    if ((stream ? dut.history_read_valid : dut.live_read_valid) !== 1'b0)
-      fail($sformatf("%s: the %s FIFO still shows a word with the core in reset", name, what));
     note($sformatf("%s: core reset in beat %0d of a %s burst at %0d", name, beat, what, group));
     cut_watch = 0;
+
+    // The FIFO's read side hears of the reset through its synchronizer and drops its word at an SDRAM edge,
+    // the fourth after the reset.
+    fork
+      begin
+        int edges;
+        edges = 0;
+        while ((stream ? dut.history_read_valid : dut.live_read_valid) !== 1'b0 && edges < 8) begin
+          @(posedge dut.sdram_domain_clock);
+          #1;
+          edges++;
+        end
+        if (edges > 4)
+          fail($sformatf("%s: the %s FIFO still showed a word %0d SDRAM edges after the core reset", name, what, edges));
+        note($sformatf("%s: the %s FIFO showed no word from SDRAM edge %0d after the core reset", name, what, edges));
+      end
+    join_none
     for (int cycle = 0; cycle < 20; cycle++) begin
       if (cycle == 20 - read_lead)
         u_usb.hold_index = -1;
       @(posedge core_clock);
     end
+
     release dut.u_clock_reset.core_hold;
     writes_after = u_sdram.write_words;
     wait_level(DOMAIN_CORE, 1'b1, 20.0e6, ok);
@@ -227,9 +242,13 @@
                    status_before, status_word, live_pointer, history_pointer));
     if (status_word !== expected)
       fail($sformatf("%s: SDRAM_STATUS %08h after the core reset, %08h before", name, status_word, status_before));
-    if ((stream ? history_pointer : live_pointer) != expected_pointer)
-      fail($sformatf("%s: %s pointer %0d after a reset in beat %0d of group %0d, expected %0d", name, what,
-                     stream ? history_pointer : live_pointer, beat, group, expected_pointer));
+    // The read side stops at an SDRAM edge a few beats after the reset, so the cut lands between the beat
+    // of the reset and the end of the burst. check_cut_stream below holds the words to the stream's.
+    expected_pointer = group + (beat % 2 == 1 ? beat + 1 : beat);
+    if ((stream ? history_pointer : live_pointer) < expected_pointer ||
+        (stream ? history_pointer : live_pointer) > group + 8)
+      fail($sformatf("%s: %s pointer %0d after a reset in beat %0d of group %0d, expected %0d to %0d", name, what,
+                     stream ? history_pointer : live_pointer, beat, group, expected_pointer, group + 8));
     check_cut_stream({name, ", live"}, TRACE_LIVE_BASE, live_pointer, cut_live_words);
     check_cut_stream({name, ", history"}, 0, history_pointer, cut_history_words);
     if (!stream && history_pointer != 2 * cut_history_words.size())

@@ -257,4 +257,4 @@ sim-core-reset-negative: $(TB_CUT_NEGATIVE_BINARY)
 	ONLY=trace_reset_core_live bash $(TB_RUNNER) $(TB_CUT_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 $(TB_CUT_NEGATIVE)/run \
 		$(SIM_TIMEOUT) | tee $(TB_CUT_NEGATIVE)/result.txt
 	! grep -q "^PASS trace_reset_core_live" $(TB_CUT_NEGATIVE)/result.txt
-	grep -m1 "live pointer [0-9]* after a reset in beat 4 of group [0-9]*, expected" $(TB_CUT_NEGATIVE)/run/trace_reset_core_live.log
+	grep -m1 "live: [0-9]* of the [0-9]* words below the pointer differ from the stream" $(TB_CUT_NEGATIVE)/run/trace_reset_core_live.log

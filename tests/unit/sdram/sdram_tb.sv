@@ -51,6 +51,7 @@ module sdram_tb;
   logic core_reset_n = 0;
   logic sdram_reset_n = 0;
   logic bridge_reset_n = 0;
+  logic base_reset_n = 0;
   wire  sdram_pin_clock = ~sdram_clock;
 
   always #(50.0 / 6.0) core_clock = ~core_clock;
@@ -83,22 +84,22 @@ module sdram_tb;
   logic        readout_read_valid;
   logic [9:0]  readout_read_count;
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) live_fifo (
-    .write_clock(core_clock), .write_reset_n(core_reset_n), .write_enable(live_write_enable),
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .SEPARATE_RESETS(1'b1)) live_fifo (
+    .write_clock(core_clock), .write_base_reset_n(base_reset_n), .write_reset_n(core_reset_n), .write_enable(live_write_enable),
     .write_data(live_write_data), .write_free(live_write_free),
-    .read_clock(sdram_clock), .read_reset_n(sdram_reset_n), .read_enable(live_read_enable),
+    .read_clock(sdram_clock), .read_base_reset_n(base_reset_n), .read_reset_n(sdram_reset_n), .read_enable(live_read_enable),
     .read_data(live_read_data), .read_valid(live_read_valid), .read_count(live_read_count));
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) history_fifo (
-    .write_clock(core_clock), .write_reset_n(core_reset_n), .write_enable(history_write_enable),
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .SEPARATE_RESETS(1'b1)) history_fifo (
+    .write_clock(core_clock), .write_base_reset_n(base_reset_n), .write_reset_n(core_reset_n), .write_enable(history_write_enable),
     .write_data(history_write_data), .write_free(history_write_free),
-    .read_clock(sdram_clock), .read_reset_n(sdram_reset_n), .read_enable(history_read_enable),
+    .read_clock(sdram_clock), .read_base_reset_n(base_reset_n), .read_reset_n(sdram_reset_n), .read_enable(history_read_enable),
     .read_data(history_read_data), .read_valid(history_read_valid), .read_count(history_read_count));
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) readout_fifo (
-    .write_clock(sdram_clock), .write_reset_n(sdram_reset_n), .write_enable(readout_write_enable),
+    .write_clock(sdram_clock), .write_base_reset_n(base_reset_n), .write_reset_n(sdram_reset_n), .write_enable(readout_write_enable),
     .write_data(readout_write_data), .write_free(readout_write_free),
-    .read_clock(bridge_clock), .read_reset_n(bridge_reset_n), .read_enable(readout_read_enable),
+    .read_clock(bridge_clock), .read_base_reset_n(base_reset_n), .read_reset_n(bridge_reset_n), .read_enable(readout_read_enable),
     .read_data(readout_read_data), .read_valid(readout_read_valid), .read_count(readout_read_count));
 
   // Controller and SDRAM
@@ -454,8 +455,9 @@ module sdram_tb;
   endtask
 
   // Port and refresh monitors
-  // A readout word offered to a full FIFO whose write side is out of reset would be lost. Trace capture
-  // must see no free space while the SDRAM domain is in reset. The refresh gap is counted in SDRAM cycles
+  // A readout word offered to a full FIFO whose write side is active would be lost. Trace capture must
+  // see no free space from the fourth core edge of an SDRAM domain reset until it ends, which is when the
+  // FIFO's write side has heard of it through its three synchronizer flops. The refresh gap is counted in SDRAM cycles
   // between AUTO REFRESH commands at the pins, across domain resets too.
   longint readout_refused;
   longint trace_free_in_reset;
@@ -464,7 +466,7 @@ module sdram_tb;
   longint refresh_gap_longest;
 
   always @(posedge sdram_clock) begin
-    if (readout_write_enable && readout_write_free == 0 && readout_fifo.write_side_reset_n === 1'b1)
+    if (readout_write_enable && readout_write_free == 0 && readout_fifo.write_active === 1'b1)
       readout_refused++;
     if (sdram.refresh_count != refresh_seen) begin
       if (refresh_seen != 0 && refresh_age > refresh_gap_longest)
@@ -476,9 +478,13 @@ module sdram_tb;
     end
   end
 
-  always @(posedge core_clock)
-    if (sdram_reset_n === 1'b0 && (live_write_free != 0 || history_write_free != 0))
+  int sdram_reset_core_edges;
+
+  always @(posedge core_clock) begin
+    sdram_reset_core_edges = sdram_reset_n === 1'b0 ? sdram_reset_core_edges + 1 : 0;
+    if (sdram_reset_core_edges > 4 && (live_write_free != 0 || history_write_free != 0))
       trace_free_in_reset++;
+  end
 
   // Short cases
   task automatic register_cases();
@@ -985,6 +991,7 @@ module sdram_tb;
     live_write_enable = 0;
     history_write_enable = 0;
     repeat (10) @(posedge sdram_clock);
+    base_reset_n <= 1;
     core_reset_n <= 1;
     bridge_reset_n <= 1;
     sdram_reset_n <= 1;

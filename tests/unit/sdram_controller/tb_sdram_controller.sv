@@ -77,6 +77,12 @@ module tb_sdram_controller;
   assign core_reset_n   = core_sync[1];
   assign bridge_reset_n = bridge_sync[1];
 
+  // board reset of the FIFO pointers, released with the first release of any domain
+  logic base_reset_n = 1'b0;
+
+  always @(posedge sdram_reset_n or posedge core_reset_n or posedge bridge_reset_n)
+    base_reset_n <= 1'b1;
+
   // FIFOs and controller
   logic        live_write_enable = 1'b0, history_write_enable = 1'b0;
   logic [71:0] live_write_data = '0, history_write_data = '0;
@@ -93,22 +99,22 @@ module tb_sdram_controller;
   logic        readout_read_valid;
   logic [9:0]  readout_read_count;
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) u_live_fifo (
-    .write_clock (core_clock), .write_reset_n (core_reset_n), .write_enable (live_write_enable),
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .SEPARATE_RESETS(1'b1)) u_live_fifo (
+    .write_clock (core_clock), .write_base_reset_n (base_reset_n), .write_reset_n (core_reset_n), .write_enable (live_write_enable),
     .write_data (live_write_data), .write_free (live_write_free),
-    .read_clock (sdram_clock), .read_reset_n (sdram_reset_n), .read_enable (live_read_enable),
+    .read_clock (sdram_clock), .read_base_reset_n (base_reset_n), .read_reset_n (sdram_reset_n), .read_enable (live_read_enable),
     .read_data (live_read_data), .read_valid (live_read_valid), .read_count (live_read_count));
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) u_history_fifo (
-    .write_clock (core_clock), .write_reset_n (core_reset_n), .write_enable (history_write_enable),
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .SEPARATE_RESETS(1'b1)) u_history_fifo (
+    .write_clock (core_clock), .write_base_reset_n (base_reset_n), .write_reset_n (core_reset_n), .write_enable (history_write_enable),
     .write_data (history_write_data), .write_free (history_write_free),
-    .read_clock (sdram_clock), .read_reset_n (sdram_reset_n), .read_enable (history_read_enable),
+    .read_clock (sdram_clock), .read_base_reset_n (base_reset_n), .read_reset_n (sdram_reset_n), .read_enable (history_read_enable),
     .read_data (history_read_data), .read_valid (history_read_valid), .read_count (history_read_count));
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_readout_fifo (
-    .write_clock (sdram_clock), .write_reset_n (sdram_reset_n), .write_enable (readout_write_enable),
+    .write_clock (sdram_clock), .write_base_reset_n (base_reset_n), .write_reset_n (sdram_reset_n), .write_enable (readout_write_enable),
     .write_data (readout_write_data), .write_free (readout_write_free),
-    .read_clock (bridge_clock), .read_reset_n (bridge_reset_n), .read_enable (readout_read_enable),
+    .read_clock (bridge_clock), .read_base_reset_n (base_reset_n), .read_reset_n (bridge_reset_n), .read_enable (readout_read_enable),
     .read_data (readout_read_data), .read_valid (readout_read_valid), .read_count (readout_read_count));
 
   logic        register_request = 1'b0, register_write = 1'b0;
