@@ -1,7 +1,8 @@
 // Controller-level bench: stream generators on the core clock write the live and history FIFOs, the
 // controller writes them to the SDRAM model, and the bench checks every word through the model's
 // backdoor, the registers through the register port and block readouts through the readout FIFO.
-// The plusarg +reset runs the domain reset case alone, and +fill=stop or +fill=wrap the whole-part fill.
+// The plusarg +reset runs the domain reset case alone, and +fill=stop, +fill=stop_capture,
+// +fill=stop_capture_four or +fill=wrap the whole-part fill.
 module sdram_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -176,12 +177,14 @@ module sdram_tb;
   endfunction
 
   // Stream generators on the core clock. Lane-mode capture of three lanes adds 201 bits a slot of
-  // 8 core cycles, so a live word is due every 512 / 201 cycles. A full-rate stream offers a word
-  // every cycle, like the history drain. A word that finds the FIFO full waits and is counted.
+  // 8 core cycles, so a live word is due every 512 / 201 cycles, and of four lanes 268 bits, a word
+  // every 512 / 268 cycles. A full-rate stream offers a word every cycle, like the history drain. A
+  // word that finds the FIFO full waits and is counted.
   typedef struct {
     bit     active;
     bit     full_rate;
     bit     wrap;
+    int     slot_bits;
     int     capture;
     longint total;
     longint pushed;
@@ -215,7 +218,7 @@ module sdram_tb;
     if (live.active && live.pushed < live.total) begin
       due = live.full_rate;
       if (!live.full_rate) begin
-        live.credit += 201;
+        live.credit += live.slot_bits;
         if (live.credit >= 512) begin
           due = 1;
           live.credit -= 512;
@@ -248,6 +251,7 @@ module sdram_tb;
     state.total = total;
     state.full_rate = full_rate;
     state.wrap = wrap;
+    state.slot_bits = 201;
     state.pushed = 0;
     state.credit = 0;
     state.waits = 0;
@@ -902,10 +906,11 @@ module sdram_tb;
 
   // Whole-part fill, outside CI. Both streams run at full rate. In stop mode each stream brings more words
   // than its region holds, and the rest must be dropped, so every word of the part is written exactly once.
-  // At the capture rate the live stream comes at the lane-mode rate and only it runs beyond its region.
+  // At the capture rate the live stream comes at the lane-mode rate of three or four lanes (slot_bits 201
+  // or 268), must never wait, and only it runs beyond its region.
   localparam longint FILL_EXTRA = 5_003;
 
-  task automatic fill_case(bit wrap, bit capture_rate = 0);
+  task automatic fill_case(bit wrap, int slot_bits = 0);
     logic [31:0] value;
     logic [31:0] words_register;
     logic [31:0] cycles_register;
@@ -917,8 +922,11 @@ module sdram_tb;
     realtime start_time;
     realtime end_time;
     string mode;
+    bit capture_rate;
 
-    mode = wrap ? "wrap" : capture_rate ? "stop at the capture rate" : "stop";
+    capture_rate = slot_bits != 0;
+    mode = wrap ? "wrap" : slot_bits == 268 ? "stop at the four-lane capture rate" :
+           capture_rate ? "stop at the capture rate" : "stop";
     live_total = wrap ? longint'(LIVE_WORDS / 2) + 1_000_003 : longint'(LIVE_WORDS / 2) + FILL_EXTRA;
     history_total = wrap || capture_rate ? longint'(HISTORY_WORDS / 2) : longint'(HISTORY_WORDS / 2) + FILL_EXTRA;
     writes_before = sdram.write_words;
@@ -927,6 +935,8 @@ module sdram_tb;
     @(posedge core_clock);
     history = new_stream(1, history_total, 1, 0);
     live = new_stream(1, live_total, !capture_rate, wrap);
+    if (capture_rate)
+      live.slot_bits = slot_bits;
     wait_streams_pushed(longint'(60_000_000));
     wait_status(STATUS_LIVE_LAST, 1, 1_000_000, "live last word written");
     wait_status(STATUS_HISTORY, 1, 1_000_000, "history written");
@@ -975,6 +985,8 @@ module sdram_tb;
              mode, sdram.write_words - writes_before, sdram.edges - edges_before,
              real'(sdram.write_words - writes_before) / real'(sdram.edges - edges_before));
     $display("fill %s: %0d live and %0d history waits for a full FIFO", mode, live.waits, history.waits);
+    if (capture_rate)
+      check(live.waits == 0, $sformatf("fill %s: the live stream waited %0d times for its FIFO", mode, live.waits));
     live.active = 0;
     history.active = 0;
   endtask
@@ -993,7 +1005,8 @@ module sdram_tb;
 
     if ($value$plusargs("fill=%s", fill)) begin
       pop_slow = 0;
-      fill_case(fill == "wrap", fill == "stop_capture");
+      check(fill inside {"stop", "stop_capture", "stop_capture_four", "wrap"}, {"unknown fill run ", fill});
+      fill_case(fill == "wrap", fill == "stop_capture" ? 201 : fill == "stop_capture_four" ? 268 : 0);
     end else if ($test$plusargs("reset")) begin
       reset_case(4);
     end else if ($test$plusargs("review")) begin

@@ -1,6 +1,6 @@
 # SDRAM controller with the trace FIFOs and the SDRAM model. unit-sdram and unit-sdram_reset run the short
 # cases in CI, sdram-fill writes the whole part once in stop mode, with words beyond both regions that must be dropped,
-# once more in stop mode with the live stream at the lane-mode capture rate, and once in wrap mode.
+# twice more in stop mode with the live stream at the three-lane and the four-lane capture rate, and once in wrap mode.
 
 SDRAM_BENCH_BUILD := build/unit-sdram
 SDRAM_BENCH_SOURCES := tests/sim/sdram_model.sv tests/unit/sdram/sdram_tb.sv
@@ -41,12 +41,15 @@ sdram-fill: $(SDRAM_BENCH_BUILD)/fill/Vsdram_tb
 	@date +%s > $(SDRAM_BENCH_BUILD)/fill/start
 	$< $(SDRAM_BENCH_RUN) +fill=stop > $(SDRAM_BENCH_BUILD)/fill/stop.log 2>&1 & \
 	$< $(SDRAM_BENCH_RUN) +fill=stop_capture > $(SDRAM_BENCH_BUILD)/fill/stop_capture.log 2>&1 & \
+	$< $(SDRAM_BENCH_RUN) +fill=stop_capture_four > $(SDRAM_BENCH_BUILD)/fill/stop_capture_four.log 2>&1 & \
 	$< $(SDRAM_BENCH_RUN) +fill=wrap > $(SDRAM_BENCH_BUILD)/fill/wrap.log 2>&1 & wait
 	grep -h "^fill\|FAIL\|passed\|sdram model" $(SDRAM_BENCH_BUILD)/fill/stop.log \
-	  $(SDRAM_BENCH_BUILD)/fill/stop_capture.log $(SDRAM_BENCH_BUILD)/fill/wrap.log
+	  $(SDRAM_BENCH_BUILD)/fill/stop_capture.log $(SDRAM_BENCH_BUILD)/fill/stop_capture_four.log \
+	  $(SDRAM_BENCH_BUILD)/fill/wrap.log
 	@echo "sdram-fill: run time $$(( $$(date +%s) - $$(cat $(SDRAM_BENCH_BUILD)/fill/start) )) s"
 	grep -q "^[0-9]* passed, 0 failed" $(SDRAM_BENCH_BUILD)/fill/stop.log
 	grep -q "^[0-9]* passed, 0 failed" $(SDRAM_BENCH_BUILD)/fill/stop_capture.log
+	grep -q "^[0-9]* passed, 0 failed" $(SDRAM_BENCH_BUILD)/fill/stop_capture_four.log
 	grep -q "^[0-9]* passed, 0 failed" $(SDRAM_BENCH_BUILD)/fill/wrap.log
 
 # The directed cases must fail on a controller that never abandons a readout after a bridge reset, one whose
