@@ -15,6 +15,7 @@ module trace_tb;
   int missing_lanes;
   int map_rotation_period;
   int narrow_from, narrow_to;
+  int second_narrow_from, second_narrow_to;
   int lock_loss_slot, bip_slot, pattern_slot;
 
   function automatic logic [31:0] mix(input logic [31:0] value);
@@ -33,7 +34,7 @@ module trace_tb;
   endfunction
 
   function automatic logic [2:0] width_of(input int n);
-    return n >= narrow_from && n < narrow_to ? 3'd3 : 3'd4;
+    return (n >= narrow_from && n < narrow_to) || (n >= second_narrow_from && n < second_narrow_to) ? 3'd3 : 3'd4;
   endfunction
 
   function automatic logic slot_valid_of(input int n);
@@ -139,8 +140,21 @@ module trace_tb;
     return {entry[ENTRY_ERROR] || carried > 1, entry[63:0], entry[ENTRY_CONTROL] ? 2'b01 : 2'b10};
   endfunction
 
-  function automatic logic [200:0] unit_of(input int n, input logic [2:0][3:0] lanes);
-    return {lane_record_of(n, lanes[2]), lane_record_of(n, lanes[1]), lane_record_of(n, lanes[0])};
+  // Lanes of records 0 to 3, as TRACE_LANES bits 15:0 give them. Record 3's lane is ignored in a
+  // three-lane capture.
+  typedef logic [3:0][3:0] lanes_t;
+
+  function automatic logic [31:0] lanes_value(input lanes_t lanes, input int records,
+                                              input logic [3:0] pattern_lane = 4'd0);
+    return {11'd0, records == 4, pattern_lane, lanes};
+  endfunction
+
+  function automatic logic [267:0] unit_of(input int n, input lanes_t lanes, input int records);
+    logic [267:0] unit;
+    unit = '0;
+    for (int r = 0; r < records; r++)
+      unit[67 * r +: 67] = lane_record_of(n, lanes[r]);
+    return unit;
   endfunction
 
   function automatic logic [71:0] fields_of(input int n, input int lane, input int number);
@@ -223,7 +237,6 @@ module trace_tb;
   // often stops right after a unit or record has been taken
   bit          live_tight;
   int          live_fill_highest;
-  int          event_capture_bits;
   int          overflow;
 
   // in_reset: the SDRAM domain is in reset, and both FIFOs show no free space
@@ -344,6 +357,57 @@ module trace_tb;
     if (reset_n && u_dut.u_live_packer.sync_due && u_dut.u_live_packer.skid_valid && u_dut.u_live_packer.word_valid)
       packer_overruns++;
 
+  // Slot phases seen from the bench: the strobe goes with cycle % 8 == 7, phase 0 is the cycle after
+  // it, and the edge that ends phase p has cycle % 8 == p + 1 before it.
+  function automatic int phase_of(input int at_cycle);
+    return (at_cycle + 7) % 8;
+  endfunction
+
+  // Live FIFO free words at each lane-mode decision, the edge that ends phase 2, by slot number
+  int decision_free [int];
+
+  always @(posedge clock)
+    if (reset_n && phase_of(cycle) == 2)
+      decision_free[slot_count - 1] = int'(live_write_free);
+
+  // Live packer pieces while piece_records is 3 or 4: a gap record's 64 and 3 bits in phases 3 and 4,
+  // a unit's 64-bit pieces from phase 5 on and its last piece of 9 bits in phase 0 (three records) or
+  // of 12 bits in phase 1 (four records). No 8 cycles in a row carry more than 7 pieces.
+  int       piece_records;
+  int       pieces_seen, piece_faults;
+  bit [7:0] piece_window;
+
+  always @(posedge clock) begin
+    if (reset_n && piece_records != 0) begin
+      int phase, expected;
+      phase        = phase_of(cycle);
+      piece_window = {piece_window[6:0], u_dut.u_live_packer.piece_valid};
+      case (phase)
+        0:       expected = piece_records == 4 ? 64 : 9;
+        1:       expected = piece_records == 4 ? 12 : 0;
+        2:       expected = 0;
+        4:       expected = 3;
+        default: expected = 64;
+      endcase
+      if (u_dut.u_live_packer.piece_valid) begin
+        pieces_seen++;
+        if (int'(u_dut.u_live_packer.piece_length) != expected) begin
+          if (piece_faults == 0)
+            $display("piece of %0d bits in phase %0d, expected %0d (slot %0d)", u_dut.u_live_packer.piece_length,
+                     phase, expected, slot_count);
+          piece_faults++;
+        end
+      end
+      if ($countones(piece_window) > 7) begin
+        if (piece_faults == 0)
+          $display("8 pieces in 8 cycles (slot %0d)", slot_count);
+        piece_faults++;
+      end
+    end else begin
+      piece_window = '0;
+    end
+  end
+
   // Checks
   int passed, failed;
 
@@ -425,10 +489,12 @@ module trace_tb;
     return word[bit_index];
   endfunction
 
-  function automatic logic [200:0] stream_unit(input int index);
-    logic [200:0] unit;
-    for (int i = 0; i < 201; i++)
-      unit[i] = stream_bit(longint'(index) * 201 + i);
+  // Unit at index of a stream of units only, as the history drain sends them
+  function automatic logic [267:0] stream_unit(input int index, input int records);
+    logic [267:0] unit;
+    unit = '0;
+    for (int i = 0; i < 67 * records; i++)
+      unit[i] = stream_bit(longint'(index) * 67 * records + i);
     return unit;
   endfunction
 
@@ -439,13 +505,58 @@ module trace_tb;
     return record;
   endfunction
 
-  // Live stream of a wrapping capture: every 256th word is a sync word. They are taken out here and
-  // checked: frame numbers count up, and each names the first record start of its frame's data bits.
-  logic [63:0] sync_seen[$];
+  // Lane-mode live stream: units of 3 or 4 lane records and 67-bit gap records. A lane record never
+  // has sync bits 11, so those bits at a record start mark a gap record. Each item gets the live slot
+  // number of its unit, or of the unit after it for a gap record.
+  typedef struct {
+    bit           gap;
+    longint       start;
+    int           number;
+    logic [267:0] bits;
+  } lane_item_t;
 
-  task automatic load_live(ref logic [71:0] words[$], input bit wrap, input int record_bits);
+  lane_item_t lane_items[$];
+  longint     lane_items_end;
+
+  task automatic decode_lane_items(input int records, input longint start, input int first_number);
+    longint total, index;
+    int     number, length;
+    lane_items.delete();
+    total  = longint'(stream_words.size()) * 64;
+    index  = start;
+    number = first_number;
+    while (index + 2 <= total) begin
+      lane_item_t item;
+      item.gap = stream_bit(index) && stream_bit(index + 1);
+      length   = item.gap ? 67 : 67 * records;
+      if (index + longint'(length) > total)
+        break;
+      item.start = index;
+      item.bits  = '0;
+      for (int i = 0; i < length; i++)
+        item.bits[i] = stream_bit(index + i);
+      if (item.gap)
+        number = int'(item.bits[65:34]) + int'(item.bits[33:2]);
+      item.number = number;
+      if (!item.gap)
+        number++;
+      lane_items.push_back(item);
+      index += longint'(length);
+    end
+    lane_items_end = index;
+  endtask
+
+  // Live stream of a wrapping capture: every 256th word is a sync word. They are taken out here and
+  // checked: frame numbers count up, and each names the first record start of its frame's data bits,
+  // in lane mode with the slot number of that unit or gap record. Event mode (records 0) has records
+  // of 144 bits.
+  logic [63:0] sync_seen[$];
+  int          sync_at_gap;
+
+  task automatic load_live(ref logic [71:0] words[$], input bit wrap, input int records);
     logic [71:0] data[$];
     bit          ok;
+    int          item;
     sync_seen.delete();
     foreach (words[i])
       if (wrap && i % 256 == 255 && i != words.size() - 1)
@@ -453,17 +564,111 @@ module trace_tb;
       else
         data.push_back(words[i]);
     load_stream(data);
-    ok = 1;
+    if (records != 0)
+      decode_lane_items(records, 0, 1);
+    ok          = 1;
+    item        = 0;
+    sync_at_gap = 0;
     foreach (sync_seen[k]) begin
-      longint start;
-      start = longint'(k) * 255 * 64 + longint'(sync_seen[k][13:0]);
-      if (sync_seen[k][31:16] != 16'(k) || sync_seen[k][15:14] != '0 || int'(sync_seen[k][13:0]) >= record_bits ||
-          start % record_bits != 0) begin
-        if (ok) $display("sync word %0d: %h", k, sync_seen[k]);
+      longint frame_start, start;
+      bit     named;
+      frame_start = longint'(k) * 255 * 64;
+      start       = frame_start + longint'(sync_seen[k][13:0]);
+      if (records == 0) begin
+        named = int'(sync_seen[k][13:0]) < 144 && start % 144 == 0;
+      end else begin
+        while (item < lane_items.size() && lane_items[item].start < frame_start)
+          item++;
+        named = item < lane_items.size() && lane_items[item].start == start &&
+                int'(sync_seen[k][63:32]) == lane_items[item].number;
+        if (named && lane_items[item].gap)
+          sync_at_gap++;
+      end
+      if (sync_seen[k][31:16] != 16'(k) || sync_seen[k][15:14] != '0 || !named) begin
+        if (ok)
+          $display("sync word %0d: %h, first record of the frame at bit %0d, slot %0d", k, sync_seen[k],
+                   item < lane_items.size() ? lane_items[item].start - frame_start : -1,
+                   item < lane_items.size() ? lane_items[item].number : -1);
         ok = 0;
       end
     end
-    check(ok, $sformatf("%0d sync words name record starts", sync_seen.size()));
+    check(ok, $sformatf("%0d sync words name record starts%s", sync_seen.size(),
+                        records != 0 ? $sformatf(" and their slots, %0d at gap records", sync_at_gap) : ""));
+  endtask
+
+  // Units against the slots fed, gap records against the slots they leave out. A gap record is
+  // followed by a unit or ends the stream. With whole set the items start at the stream's start
+  // with live slot 1, and only zero padding of less than a word may follow the last one.
+  int lane_units, lane_gaps, lane_lost, lane_first_gap, lane_last;
+
+  task automatic check_lane_items(input int trigger, input lanes_t lanes, input int records, input string name,
+                                  input bit whole);
+    int  number, shown;
+    bit  ok;
+    number         = whole ? 1 : -1;
+    shown          = 0;
+    ok             = 1;
+    lane_units     = 0;
+    lane_gaps      = 0;
+    lane_lost      = 0;
+    lane_first_gap = -1;
+    foreach (lane_items[k]) begin
+      logic [267:0] bits;
+      bits = lane_items[k].bits;
+      if (lane_items[k].gap) begin
+        int first, count;
+        first = int'(bits[65:34]);
+        count = int'(bits[33:2]);
+        if (!bits[66] || count == 0 || (number >= 0 && first != number) ||
+            (k + 1 < lane_items.size() && lane_items[k + 1].gap)) begin
+          if (shown < 3)
+            $display("%s: gap record %0d at bit %0d: %h, flag %0d, first %0d, count %0d, live slot %0d due%s", name,
+                     k, lane_items[k].start, bits[66:0], bits[66], first, count, number,
+                     k + 1 < lane_items.size() && lane_items[k + 1].gap ? ", another gap record follows" : "");
+          shown++;
+          ok = 0;
+        end
+        if (lane_first_gap < 0)
+          lane_first_gap = first;
+        lane_lost += count;
+        lane_gaps++;
+        number = first + count;
+      end else begin
+        int n;
+        if (number < 0)
+          number = lane_items[k].number;
+        n = trigger + number;
+        if (bits != unit_of(n, lanes, records)) begin
+          for (int r = 0; r < records; r++) begin
+            logic [66:0] seen, expected;
+            seen     = bits[67 * r +: 67];
+            expected = lane_record_of(n, lanes[r]);
+            if (seen != expected && shown < 3) begin
+              $display("%s: unit %0d at bit %0d, live slot %0d, record %0d (logical lane %0d): %h, expected %h%s",
+                       name, k, lane_items[k].start, number, r, lanes[r], seen, expected,
+                       seen == lane_record_of(n + 1, lanes[r]) ? ", the next slot's record" :
+                       seen == lane_record_of(n - 1, lanes[r]) ? ", the previous slot's record" : "");
+              shown++;
+            end
+          end
+          ok = 0;
+        end
+        lane_units++;
+        number++;
+      end
+    end
+    lane_last = number - 1;
+    if (whole) begin
+      longint tail;
+      bit     padding;
+      tail    = longint'(stream_words.size()) * 64 - lane_items_end;
+      padding = tail < 64;
+      for (longint i = lane_items_end; padding && i < lane_items_end + tail; i++)
+        padding &= !stream_bit(i);
+      check(padding, $sformatf("%s: %0d bits after the last whole record are zero padding", name, tail));
+    end
+    check(ok, $sformatf("%s: %0d units of %0d records and %0d gap records agree with the slots", name, lane_units,
+                        records, lane_gaps));
   endtask
 
   function automatic bit tags_ok(ref logic [71:0] words[$], input bit wrap);
@@ -505,18 +710,22 @@ module trace_tb;
     return int'(column[19:10]) * 1024 + int'(column[9:0]);
   endfunction
 
-  // Lane mode with a register-write trigger
+  // Lane mode with a register-write trigger. Record 3's lane is set but bit 20 is not, so the units
+  // keep three records.
   task automatic test_lane_mode();
-    logic [31:0]     value, column, live_slots, dropped;
-    int              trigger, units;
-    logic [2:0][3:0] lanes;
-    bit              ok;
-    lanes = {4'd15, 4'd9, 4'd3};
+    logic [31:0] value, column, live_slots, dropped;
+    int          trigger;
+    lanes_t      lanes;
+    bit          ok;
+    lanes = {4'd5, 4'd15, 4'd9, 4'd3};
     wait_slots(1100);
-    reg_write(TRACE_LANES, {12'd0, 4'd7, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, 3, 4'd7));
+    reg_read(TRACE_LANES, value);
+    check(value == 32'h0007_5F93, $sformatf("TRACE_LANES reads back %h", value));
     reg_write(TRACE_CONTROL, 32'h0000_0021);
     reg_read(TRACE_STATUS, value);
-    check(value[1:0] == 2'd1 && value[4] == 1'b0 && value[5] == 1'b1, "lane mode armed with wrap");
+    check(value[1:0] == 2'd1 && value[4] == 1'b0 && value[5] == 1'b1 && value[6] == 1'b0,
+          "lane mode armed with wrap and three lanes");
     wait_slots(20);
     reg_write(TRACE_CONTROL, 32'h0000_0024);
     wait_slots(3);
@@ -540,7 +749,7 @@ module trace_tb;
     load_stream(history_words);
     ok = 1;
     for (int k = 0; k < 1024 && history_words.size() == 3216; k++)
-      if (stream_unit(k) != unit_of(trigger - 1023 + k, lanes)) begin
+      if (stream_unit(k, 3) != unit_of(trigger - 1023 + k, lanes, 3)) begin
         if (ok) $display("history unit %0d differs", k);
         ok = 0;
       end
@@ -553,16 +762,10 @@ module trace_tb;
     reg_read(TRACE_DROPPED, dropped);
     check(dropped == 0, "no units dropped");
     check(tags_ok(live_words, 1'b1), "live first, last and wrap tags");
-    load_live(live_words, 1'b1, 201);
-    units = stream_words.size() * 64 / 201;
-    check(units == int'(live_slots) && live_slots >= 55, $sformatf("live units %0d slots %0d", units, live_slots));
-    ok = 1;
-    for (int k = 0; k < units; k++)
-      if (stream_unit(k) != unit_of(trigger + 1 + k, lanes)) begin
-        if (ok) $display("live unit %0d differs", k);
-        ok = 0;
-      end
-    check(ok, "live units");
+    load_live(live_words, 1'b1, 3);
+    check_lane_items(trigger, lanes, 3, "live units", 1'b1);
+    check(lane_units == int'(live_slots) && lane_gaps == 0 && live_slots >= 55,
+          $sformatf("live units %0d, gap records %0d, slots %0d", lane_units, lane_gaps, live_slots));
     reg_read(TRACE_LIVE_WORDS, value);
     check(value == 32'(live_words.size()), "TRACE_LIVE_WORDS");
     check(overflow == 0, "no FIFO overflow");
@@ -570,13 +773,11 @@ module trace_tb;
 
   // Lane mode with the live FIFO held until it drops units
   task automatic test_lane_drops();
-    logic [31:0]     value, column, live_slots, dropped;
-    int              trigger, units, number, gaps, lost;
-    logic [2:0][3:0] lanes;
-    bit              ok;
-    logic [200:0]    unit;
-    lanes = {4'd1, 4'd8, 4'd12};
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    logic [31:0] column, live_slots, dropped;
+    int          trigger;
+    lanes_t      lanes;
+    lanes = {4'd0, 4'd1, 4'd8, 4'd12};
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
     reg_write(TRACE_CONTROL, 32'h0000_0001);
     wait_slots(2);
     live_hold = 1;
@@ -597,32 +798,11 @@ module trace_tb;
     reg_read(TRACE_DROPPED, dropped);
     check(dropped > 0, $sformatf("units dropped (%0d)", dropped));
     check(tags_ok(live_words, 1'b0), "live tags with stop mode");
-    load_live(live_words, 1'b0, 201);
-    units  = live_words.size() * 64 / 201;
-    number = 1;
-    gaps   = 0;
-    lost   = 0;
-    ok     = 1;
-    for (int k = 0; k < units; k++) begin
-      unit = stream_unit(k);
-      if (unit[1:0] == 2'b11) begin
-        ok &= unit[66] && unit[68:67] == 2'b11 && unit[135:134] == 2'b11 && unit[133] && unit[200];
-        ok &= unit[65:34] == 32'(number);
-        number += int'(unit[33:2]);
-        lost   += int'(unit[33:2]);
-        gaps++;
-      end else begin
-        if (unit != unit_of(trigger + number, lanes)) begin
-          if (ok) $display("live unit %0d (slot %0d) differs", k, number);
-          ok = 0;
-        end
-        number++;
-      end
-    end
-    check(ok, "live units and gap units agree");
-    check(gaps >= 2, $sformatf("gap units seen (%0d)", gaps));
-    check(lost == int'(dropped), $sformatf("gap counts %0d against TRACE_DROPPED %0d", lost, dropped));
-    check(number - 1 == int'(live_slots), "every live slot accounted for");
+    load_live(live_words, 1'b0, 3);
+    check_lane_items(trigger, lanes, 3, "live units with drops", 1'b1);
+    check(lane_gaps >= 2, $sformatf("gap records seen (%0d)", lane_gaps));
+    check(lane_lost == int'(dropped), $sformatf("gap counts %0d against TRACE_DROPPED %0d", lane_lost, dropped));
+    check(lane_last == int'(live_slots), "every live slot accounted for");
     check(overflow == 0, "no FIFO overflow");
   endtask
 
@@ -685,7 +865,7 @@ module trace_tb;
       end
     end
     check(tags_ok(live_words, 1'b1), "event live tags");
-    load_live(live_words, 1'b1, 144);
+    load_live(live_words, 1'b1, 0);
     count = stream_words.size() * 64 / 144;
     check(count == live_expected.size(), $sformatf("live records %0d expected %0d", count, live_expected.size()));
     ok = 1;
@@ -727,7 +907,7 @@ module trace_tb;
     reg_read(TRACE_DROPPED, dropped);
     check(dropped > 0, $sformatf("records dropped (%0d)", dropped));
     check(tags_ok(live_words, 1'b0), "event live tags after drops");
-    load_live(live_words, 1'b0, 144);
+    load_live(live_words, 1'b0, 0);
 
     // Per lane in stream order: records in slot order, each matching its slot, and a gap record
     // between the records before and after a drop
@@ -825,12 +1005,12 @@ module trace_tb;
     wait_slots(4);
   endtask
 
-  task automatic check_lane_history(input int trigger, input int slots, input logic [2:0][3:0] lanes,
+  task automatic check_lane_history(input int trigger, input int slots, input lanes_t lanes, input int records,
                                     input string name);
     logic [31:0] value;
     int          words;
     bit          ok;
-    words = slots == 0 ? 1 : (slots * 201 + 63) / 64;
+    words = slots == 0 ? 1 : (slots * 67 * records + 63) / 64;
     check(history_words.size() == words, $sformatf("%s: history words %0d for %0d slots", name,
                                                    history_words.size(), slots));
     check(tags_ok(history_words, 1'b0), {name, ": history first and last tags"});
@@ -840,49 +1020,60 @@ module trace_tb;
     ok = 1;
     if (slots == 0)
       ok = history_words.size() == 1 && history_words[0][63:0] == '0;
-    for (int k = 0; k < slots && history_words.size() == words; k++)
-      if (stream_unit(k) != unit_of(trigger - slots + 1 + k, lanes)) begin
-        if (ok) $display("%s: history unit %0d differs", name, k);
+    for (int k = 0; k < slots && history_words.size() == words; k++) begin
+      logic [267:0] unit;
+      int           n;
+      n    = trigger - slots + 1 + k;
+      unit = stream_unit(k, records);
+      if (unit != unit_of(n, lanes, records)) begin
+        if (ok)
+          for (int r = 0; r < records; r++)
+            if (unit[67 * r +: 67] != lane_record_of(n, lanes[r]))
+              $display("%s: history unit %0d, record %0d (logical lane %0d): %h, expected %h", name, k, r, lanes[r],
+                       unit[67 * r +: 67], lane_record_of(n, lanes[r]));
         ok = 0;
       end
-    check(ok, {name, ": history units are the slots up to the trigger"});
+    end
+    check(ok, $sformatf("%s: history units of %0d records are the slots up to the trigger", name, records));
   endtask
 
   task automatic test_history_run();
-    logic [2:0][3:0] lanes;
-    int              trigger, slots, count;
-    record_t         expected[$];
-    bit              ok;
-    lanes = {4'd2, 4'd6, 4'd10};
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    lanes_t  lanes;
+    int      trigger, slots, count;
+    record_t expected[$];
+    bit      ok;
+    lanes = {4'd13, 4'd2, 4'd6, 4'd10};
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
 
     // After a reset the RAM still holds the slots of the earlier tests.
     restart_bench();
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
     wait_slots(150);
     run_capture(0, 10, -1, 0, trigger, slots);
     check(slots > 150 && slots < 200, $sformatf("after reset: %0d slots", slots));
-    check_lane_history(trigger, slots, lanes, "after reset");
+    check_lane_history(trigger, slots, lanes, 3, "after reset");
 
     // Re-arm: the slots before the freeze of the last capture are not contiguous with the new ones.
     run_capture(0, 300, -1, 0, trigger, slots);
     check(slots >= 300 && slots < 310, $sformatf("after re-arm: %0d slots", slots));
-    check_lane_history(trigger, slots, lanes, "after re-arm");
+    check_lane_history(trigger, slots, lanes, 3, "after re-arm");
 
     // A full run after re-arm
     run_capture(0, 1100, -1, 0, trigger, slots);
     check(slots == 1024, $sformatf("full run: %0d slots", slots));
-    check_lane_history(trigger, slots, lanes, "full run");
+    check_lane_history(trigger, slots, lanes, 3, "full run");
 
-    // Host freeze set and released while armed
+    // Host freeze set and released while armed, here with four lanes
+    reg_write(TRACE_LANES, lanes_value(lanes, 4));
     run_capture(0, 200, 60, 20, trigger, slots);
     check(slots > 110 && slots < 125, $sformatf("host freeze while armed: %0d slots", slots));
-    check_lane_history(trigger, slots, lanes, "host freeze while armed");
+    check_lane_history(trigger, slots, lanes, 4, "host freeze while armed, four lanes");
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
 
     // Host freeze held over the trigger: the trigger slot is not in the history, nothing is drained.
     run_capture(0, 100, 50, 1000, trigger, slots);
     check(slots == 0, $sformatf("host freeze over the trigger: %0d slots", slots));
-    check_lane_history(trigger, slots, lanes, "host freeze over the trigger");
+    check_lane_history(trigger, slots, lanes, 3, "host freeze over the trigger");
 
     // Event mode after a reset
     restart_bench();
@@ -902,28 +1093,33 @@ module trace_tb;
   // Wrap: the live region is overwritten from its base, so the host finds the oldest whole frame after
   // the live pointer and starts at the record that its sync word names. The region here holds four
   // frames of 256 words, and the capture runs with the SDRAM side's rate, then with drops.
-  task automatic test_wrap_resync();
+  task automatic test_wrap_resync(input int records);
     localparam int REGION = 1024;
-    logic [2:0][3:0] lanes;
-    logic [31:0]     value, column, live_slots, dropped;
-    logic [63:0]     region [REGION];
-    logic [63:0]     data[$];
-    logic [63:0]     sync;
-    int              trigger, total, pointer, page, number, frame, units, gaps;
-    longint          bit_index;
-    bit              ok;
-    logic [200:0]    unit;
-    lanes = {4'd4, 4'd0, 4'd13};
+    lanes_t      lanes;
+    logic [31:0] value, column, live_slots, dropped;
+    logic [63:0] region [REGION];
+    logic [63:0] data[$];
+    logic [63:0] sync;
+    int          trigger, total, pointer, page, frame, paced_words, paced_fill;
+    string       name;
+    name  = $sformatf("wrap with %0d lanes", records);
+    lanes = {4'd9, 4'd4, 4'd0, 4'd13};
     restart_bench();
     wait_slots(1100);
     live_words.delete();
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, records));
     reg_write(TRACE_CONTROL, 32'h0000_0021);
-    live_paced = 1;
+    live_paced        = 1;
+    live_fill_highest = 0;
+    piece_records     = records;
+    pieces_seen       = 0;
+    piece_faults      = 0;
     reg_write(TRACE_CONTROL, 32'h0000_0004);
     wait_slots(1500);
     reg_read(TRACE_DROPPED, dropped);
-    check(dropped == 0, $sformatf("no unit dropped at 2.24 Gb/s with sync words (%0d)", dropped));
+    paced_words = live_words.size();
+    paced_fill  = live_fill_highest;
+    check(dropped == 0, $sformatf("%s: no unit dropped at 2.24 Gb/s with sync words (%0d)", name, dropped));
     live_paced = 0;
     for (int round = 0; round < 6; round++) begin
       live_hold = 1;
@@ -934,17 +1130,30 @@ module trace_tb;
     reg_write(TRACE_CONTROL, 32'h0000_0002);
     wait_history_sent(4000);
     wait_slots(8);
+    piece_records = 0;
     reg_read(TRACE_COLUMN, column);
     trigger = trigger_slot_of(column);
     reg_read(TRACE_LIVE_SLOTS, live_slots);
     reg_read(TRACE_DROPPED, dropped);
-    check(dropped > 0, $sformatf("units dropped while held (%0d)", dropped));
-    check(tags_ok(live_words, 1'b1), "wrap stream tags");
-    load_live(live_words, 1'b1, 201);
+    reg_read(TRACE_STATUS, value);
+    $display("  %s: %0d words in 1,500 slots at 2.24 Gb/s, highest fill %0d", name, paced_words, paced_fill);
+    check(value[6] == (records == 4), $sformatf("%s: TRACE_STATUS %h", name, value));
+    check(dropped > 0, $sformatf("%s: units dropped while held (%0d)", name, dropped));
+    check(piece_faults == 0 && pieces_seen > 0,
+          $sformatf("%s: %0d pieces, %0d out of their phase or length", name, pieces_seen, piece_faults));
+
+    // The whole stream: every sync word every 256th word, naming a unit or gap record and its slot
+    check(tags_ok(live_words, 1'b1), {name, ": stream tags"});
+    load_live(live_words, 1'b1, records);
+    $display("  %s: %0d sync words, %0d of them at gap records", name, sync_seen.size(), sync_at_gap);
+    check_lane_items(trigger, lanes, records, {name, ", whole stream"}, 1'b1);
+    check(lane_lost == int'(dropped) && lane_last == int'(live_slots),
+          $sformatf("%s: gap counts %0d against TRACE_DROPPED %0d, slots up to %0d against TRACE_LIVE_SLOTS %0d", name,
+                    lane_lost, dropped, lane_last, live_slots));
 
     // The region as the SDRAM holds it after the wrap, and the pointer to the next word
     total = live_words.size();
-    check(total > 3 * REGION, $sformatf("stream of %0d words wraps the region", total));
+    check(total > 3 * REGION, $sformatf("%s: stream of %0d words wraps the region", name, total));
     for (int i = 0; i < total; i++)
       region[i % REGION] = live_words[i][63:0];
     pointer = total % REGION;
@@ -967,76 +1176,34 @@ module trace_tb;
       stream_words[i] = data[i];
 
     // Records from the named start, numbered from the named slot
-    bit_index = longint'(sync[13:0]);
-    number    = int'(sync[63:32]);
-    units     = 0;
-    gaps      = 0;
-    ok        = 1;
-    while (bit_index + 201 <= longint'(stream_words.size()) * 64) begin
-      for (int i = 0; i < 201; i++)
-        unit[i] = stream_bit(bit_index + i);
-      if (unit[1:0] == 2'b11) begin
-        if (units == 0 && int'(unit[65:34]) + int'(unit[33:2]) != number) ok = 0;
-        if (units != 0 && int'(unit[65:34]) != number) ok = 0;
-        number = int'(unit[65:34]) + int'(unit[33:2]);
-        gaps++;
-      end else begin
-        if (unit != unit_of(trigger + number, lanes)) begin
-          if (ok) $display("resync: unit at bit %0d (slot %0d) differs", bit_index, number);
-          ok = 0;
-        end
-        number++;
-      end
-      units++;
-      bit_index += 201;
-    end
-    $display("  resync at page %0d, frame %0d, %0d units with %0d gap units, up to slot %0d", page, frame, units,
-             gaps, number - 1);
-    check(ok && units > 250 && gaps > 0, "records after the resync are the slots the sync word names");
-    check(number - 1 == int'(live_slots), $sformatf("resync reaches the last live slot %0d (%0d)", live_slots,
-                                                    number - 1));
+    decode_lane_items(records, longint'(sync[13:0]), int'(sync[63:32]));
+    check_lane_items(trigger, lanes, records, {name, ", resync"}, 1'b0);
+    $display("  %s: resync at page %0d, frame %0d, %0d units with %0d gap records, up to slot %0d", name, page, frame,
+             lane_units, lane_gaps, lane_last);
+    check(lane_items.size() > 0 && lane_items[0].number == int'(sync[63:32]) && lane_units * records > 750 &&
+          lane_gaps > 0 && longint'(stream_words.size()) * 64 - lane_items_end < 64,
+          $sformatf("%s: records after the resync start at the slot the sync word names and reach the end", name));
+    check(lane_last == int'(live_slots), $sformatf("%s: resync reaches the last live slot %0d (%0d)", name,
+                                                   live_slots, lane_last));
     check(packer_overruns == 0, "packer skid never overrun");
   endtask
 
-  // Live stream checks shared by the drop cases: lane-mode units and gap units in slot order, every
+  // Live stream checks shared by the drop cases: lane-mode units and gap records in slot order, every
   // live slot accounted for, gap counts against TRACE_DROPPED
-  task automatic check_lane_live(input int trigger, input logic [2:0][3:0] lanes, input string name,
+  task automatic check_lane_live(input int trigger, input lanes_t lanes, input int records, input string name,
                                  output int gaps, output int first_gap);
-    logic [31:0]  live_slots, dropped;
-    int           units, number, lost;
-    bit           ok;
-    logic [200:0] unit;
+    logic [31:0] live_slots, dropped;
     reg_read(TRACE_LIVE_SLOTS, live_slots);
     reg_read(TRACE_DROPPED, dropped);
     check(tags_ok(live_words, 1'b0), {name, ": live first and last tags"});
-    load_live(live_words, 1'b0, 201);
-    units     = stream_words.size() * 64 / 201;
-    number    = 1;
-    gaps      = 0;
-    lost      = 0;
-    first_gap = -1;
-    ok        = 1;
-    for (int k = 0; k < units; k++) begin
-      unit = stream_unit(k);
-      if (unit[1:0] == 2'b11) begin
-        ok &= unit[66] && unit[68:67] == 2'b11 && unit[135:134] == 2'b11 && unit[133] && unit[200];
-        ok &= unit[65:34] == 32'(number) && unit[33:2] != 0;
-        if (first_gap < 0) first_gap = number;
-        number += int'(unit[33:2]);
-        lost   += int'(unit[33:2]);
-        gaps++;
-      end else begin
-        if (unit != unit_of(trigger + number, lanes)) begin
-          if (ok) $display("%s: live unit %0d (slot %0d) differs", name, k, number);
-          ok = 0;
-        end
-        number++;
-      end
-    end
-    check(ok, {name, ": live units and gap units agree"});
-    check(lost == int'(dropped), $sformatf("%s: gap counts %0d against TRACE_DROPPED %0d", name, lost, dropped));
-    check(number - 1 == int'(live_slots), $sformatf("%s: %0d live slots accounted for, TRACE_LIVE_SLOTS %0d", name,
-                                                    number - 1, live_slots));
+    load_live(live_words, 1'b0, records);
+    check_lane_items(trigger, lanes, records, name, 1'b1);
+    gaps      = lane_gaps;
+    first_gap = lane_first_gap;
+    check(lane_lost == int'(dropped), $sformatf("%s: gap counts %0d against TRACE_DROPPED %0d", name, lane_lost,
+                                                dropped));
+    check(lane_last == int'(live_slots), $sformatf("%s: %0d live slots accounted for, TRACE_LIVE_SLOTS %0d", name,
+                                                   lane_last, live_slots));
   endtask
 
   task automatic check_event_live(input int trigger, input string name, output int gaps);
@@ -1047,7 +1214,7 @@ module trace_tb;
     bit          ok, found;
     reg_read(TRACE_DROPPED, dropped);
     check(tags_ok(live_words, 1'b0), {name, ": event live tags"});
-    load_live(live_words, 1'b0, 144);
+    load_live(live_words, 1'b0, 0);
     foreach (last_slot[lane]) last_slot[lane] = 0;
     count = stream_words.size() * 64 / 144;
     lost  = 0;
@@ -1078,20 +1245,20 @@ module trace_tb;
 
   // SDRAM domain reset in mid-capture: the FIFOs show no free space for 300 slots. The live path drops
   // and marks a gap, the history drain waits, and the live path still handles every slot.
-  task automatic test_sdram_reset(input bit event_capture);
-    logic [2:0][3:0] lanes;
-    logic [31:0]     column, value, dropped, live_slots;
-    int              trigger, gaps, first_gap, trigger_time, stop_time;
-    string           name;
-    name  = event_capture ? "SDRAM reset, event mode" : "SDRAM reset, lane mode";
-    lanes = {4'd5, 4'd11, 4'd14};
+  task automatic test_sdram_reset(input bit event_capture, input int records = 3);
+    lanes_t      lanes;
+    logic [31:0] column, value, dropped, live_slots;
+    int          trigger, gaps, first_gap, trigger_time, stop_time;
+    string       name;
+    name  = event_capture ? "SDRAM reset, event mode" : $sformatf("SDRAM reset, lane mode with %0d lanes", records);
+    lanes = {4'd2, 4'd5, 4'd11, 4'd14};
     restart_bench();
     wait_slots(1100);
     live_words.delete();
     history_words.delete();
     written_in_reset      = 0;
     written_late_in_reset = 0;
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, records));
     reg_write(TRACE_EVENT_LANES, 32'h0000_FFFF);
     reg_write(TRACE_CONTROL, event_capture ? 32'h0000_0011 : 32'h0000_0001);
     wait_slots(2);
@@ -1128,9 +1295,9 @@ module trace_tb;
       check_event_live(trigger, name, gaps);
       check(dropped > 0 && gaps > 0, $sformatf("%s: %0d records dropped in %0d gap records", name, dropped, gaps));
     end else begin
-      check_lane_live(trigger, lanes, name, gaps, first_gap);
+      check_lane_live(trigger, lanes, records, name, gaps, first_gap);
       check(dropped >= 295 && dropped <= 302 && gaps == 1 && first_gap >= 99 && first_gap <= 103,
-            $sformatf("%s: %0d units dropped in %0d gap units from slot %0d", name, dropped, gaps, first_gap));
+            $sformatf("%s: %0d units dropped in %0d gap records from slot %0d", name, dropped, gaps, first_gap));
     end
     check(overflow == 0, {name, ": no FIFO overflow"});
     dense_from = -1;
@@ -1138,17 +1305,19 @@ module trace_tb;
   endtask
 
   // Gap-only stream: the live FIFO is full from before the trigger until after STOP. Once it drains,
-  // the live stream still has its first word, the gap records and its last word.
-  task automatic test_gap_only(input bit event_capture);
-    logic [2:0][3:0] lanes;
-    logic [31:0]     column, dropped, live_slots;
-    int              trigger, gaps, first_gap;
-    string           name;
-    name  = event_capture ? "gap-only stream, event mode" : "gap-only stream, lane mode";
-    lanes = {4'd1, 4'd2, 4'd3};
+  // the live stream still has its first word, the gap records and its last word. In lane mode that is
+  // one gap record of 67 bits in 2 words.
+  task automatic test_gap_only(input bit event_capture, input int records = 3);
+    lanes_t      lanes;
+    logic [31:0] column, dropped, live_slots;
+    int          trigger, gaps, first_gap;
+    string       name;
+    name  = event_capture ? "gap-only stream, event mode" : $sformatf("gap-only stream, lane mode with %0d lanes",
+                                                                      records);
+    lanes = {4'd4, 4'd1, 4'd2, 4'd3};
     restart_bench();
     wait_slots(1100);
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, records));
     reg_write(TRACE_CONTROL, event_capture ? 32'h0000_0011 : 32'h0000_0001);
     live_hold = 1;
     live_fill = 512;
@@ -1173,36 +1342,36 @@ module trace_tb;
       check_event_live(trigger, name, gaps);
       check(dropped > 0 && gaps > 0, $sformatf("%s: %0d records in %0d gap records", name, dropped, gaps));
     end else begin
-      check_lane_live(trigger, lanes, name, gaps, first_gap);
-      check(gaps == 1 && first_gap == 1 && dropped == live_slots && live_words.size() == 4,
-            $sformatf("%s: one gap unit from slot %0d for %0d slots, %0d words", name, first_gap, dropped,
-                      live_words.size()));
+      check_lane_live(trigger, lanes, records, name, gaps, first_gap);
+      check(gaps == 1 && lane_units == 0 && first_gap == 1 && dropped == live_slots && live_words.size() == 2,
+            $sformatf("%s: %0d gap records from slot %0d for %0d slots, %0d units, %0d words", name, gaps, first_gap,
+                      dropped, lane_units, live_words.size()));
     end
   endtask
 
   // Settings written during a capture: the lanes, trigger lanes, pattern and mask in use stay those
   // that ARM took, for the live units, the history drain and the trigger.
   task automatic test_settings_latched();
-    logic [2:0][3:0] lanes, other;
-    logic [31:0]     column, value;
-    int              trigger, gaps, first_gap;
-    lanes = {4'd9, 4'd1, 4'd6};
-    other = {4'd0, 4'd0, 4'd0};
+    lanes_t      lanes, other;
+    logic [31:0] column, value;
+    int          trigger, gaps, first_gap;
+    lanes = {4'd0, 4'd9, 4'd1, 4'd6};
+    other = {4'd0, 4'd0, 4'd0, 4'd0};
     restart_bench();
     missing_lanes       = 0;
     map_rotation_period = 0;
     wait_slots(1100);
     live_words.delete();
     history_words.delete();
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
     reg_write(TRACE_CONTROL, 32'h0000_0001);
     history_hold = 1;
     wait_slots(2);
     reg_write(TRACE_CONTROL, 32'h0000_0004);
     wait_slots(2);
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, other[2], other[1], other[0]});
+    reg_write(TRACE_LANES, lanes_value(other, 3));
     reg_read(TRACE_LANES, value);
-    check(value[11:0] == 12'h000, "TRACE_LANES reads the value written");
+    check(value == 32'h0000_0000, "TRACE_LANES reads the value written");
     wait_slots(60);
     history_hold = 0;
     reg_write(TRACE_CONTROL, 32'h0000_0002);
@@ -1210,8 +1379,8 @@ module trace_tb;
     wait_slots(4);
     reg_read(TRACE_COLUMN, column);
     trigger = trigger_slot_of(column);
-    check_lane_live(trigger, lanes, "lanes changed while capturing", gaps, first_gap);
-    check_lane_history(trigger, 1024, lanes, "lanes changed before the drain");
+    check_lane_live(trigger, lanes, 3, "lanes changed while capturing", gaps, first_gap);
+    check_lane_history(trigger, 1024, lanes, 3, "lanes changed before the drain");
 
     // Trigger settings written while armed do not act until the next ARM.
     reg_write(TRACE_EVENT_LANES, 32'h0000_0000);
@@ -1240,19 +1409,19 @@ module trace_tb;
   // Duplicate logical lane: for 200 slots physical lanes 3 and 15 both carry logical lane 3. The record
   // of lane 3 is lane 3's block with its flag set, and logical lane 15 is missing.
   task automatic test_duplicate_lane();
-    logic [2:0][3:0] lanes;
-    logic [31:0]     column;
-    int              trigger, gaps, first_gap;
+    lanes_t      lanes;
+    logic [31:0] column;
+    int          trigger, gaps, first_gap;
     restart_bench();
     missing_lanes       = 0;
     map_rotation_period = 0;
     wait_slots(1100);
     duplicate_from = slot_count + 2;
     duplicate_to   = slot_count + 400;
-    lanes = {4'd8, 4'd15, 4'd3};
+    lanes = {4'd0, 4'd8, 4'd15, 4'd3};
     live_words.delete();
     history_words.delete();
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    reg_write(TRACE_LANES, lanes_value(lanes, 3));
     reg_write(TRACE_CONTROL, 32'h0000_0001);
     wait_slots(300);
     reg_write(TRACE_CONTROL, 32'h0000_0004);
@@ -1265,8 +1434,8 @@ module trace_tb;
     check(lane_record_of(trigger, 4'd3) == {1'b1, payload_of(trigger, 3),
                                             entry_of(trigger, 3)[ENTRY_CONTROL] ? 2'b01 : 2'b10} &&
           lane_record_of(trigger, 4'd15) == {1'b1, 64'd0, 2'b00}, "bench takes lane 3 flagged");
-    check_lane_live(trigger, lanes, "duplicate logical lane", gaps, first_gap);
-    check_lane_history(trigger, 1024, lanes, "duplicate logical lane");
+    check_lane_live(trigger, lanes, 3, "duplicate logical lane", gaps, first_gap);
+    check_lane_history(trigger, 1024, lanes, 3, "duplicate logical lane");
     duplicate_from      = -1;
     duplicate_to        = -1;
     missing_lanes       = 1;
@@ -1366,19 +1535,133 @@ module trace_tb;
       end
   endtask
 
+  // Lane count and record 3's lane: TRACE_LANES reads back as written while a capture runs, and the
+  // capture keeps the lanes and lane count that ARM took, shown in TRACE_STATUS bit 6.
+  task automatic lane_count_capture(input lanes_t lanes, input int records, input lanes_t written,
+                                    input int written_records, input string name);
+    logic [31:0] value, column, slots;
+    int          trigger, gaps, first_gap;
+    live_words.delete();
+    history_words.delete();
+    reg_write(TRACE_CONTROL, 32'h0000_0001);
+    reg_read(TRACE_STATUS, value);
+    check(value[1:0] == 2'd1 && value[6] == (records == 4), $sformatf("%s: armed, TRACE_STATUS %h", name, value));
+    wait_slots(40);
+    reg_write(TRACE_CONTROL, 32'h0000_0004);
+    wait_slots(2);
+    reg_write(TRACE_LANES, lanes_value(written, written_records));
+    reg_read(TRACE_LANES, value);
+    check(value == lanes_value(written, written_records),
+          $sformatf("%s: TRACE_LANES reads back %h, written %h", name, value, lanes_value(written, written_records)));
+    reg_read(TRACE_STATUS, value);
+    check(value[1:0] == 2'd2 && value[6] == (records == 4),
+          $sformatf("%s: capturing after the write, TRACE_STATUS %h", name, value));
+    wait_slots(100);
+    reg_write(TRACE_CONTROL, 32'h0000_0002);
+    wait_history_sent(8000);
+    wait_slots(4);
+    reg_read(TRACE_STATUS, value);
+    check(value[1:0] == 2'd3 && value[6] == (records == 4), $sformatf("%s: stopped, TRACE_STATUS %h", name, value));
+    reg_read(TRACE_COLUMN, column);
+    trigger = trigger_slot_of(column);
+    reg_read(TRACE_HISTORY_SLOTS, slots);
+    check(slots >= 40, $sformatf("%s: %0d history slots", name, slots));
+    check_lane_history(trigger, int'(slots), lanes, records, name);
+    check_lane_live(trigger, lanes, records, name, gaps, first_gap);
+    check(lane_units >= 100 && gaps == 0, $sformatf("%s: %0d units, %0d gap records", name, lane_units, gaps));
+  endtask
+
+  task automatic test_lane_count_at_arm();
+    lanes_t      first, second, third;
+    logic [31:0] value;
+    first  = {4'd11, 4'd0, 4'd7, 4'd14};
+    second = {4'd6, 4'd3, 4'd12, 4'd9};
+    third  = {4'd2, 4'd0, 4'd7, 4'd14};
+    restart_bench();
+    wait_slots(1100);
+    reg_write(TRACE_LANES, lanes_value(first, 4, 4'd5));
+    reg_read(TRACE_LANES, value);
+    check(value == 32'h0015_B07E, $sformatf("TRACE_LANES with four lanes reads back %h", value));
+    reg_read(TRACE_STATUS, value);
+    check(value[6] == 1'b0, $sformatf("lane count written while idle is not in use before ARM (%h)", value));
+    lane_count_capture(first, 4, second, 3, "four lanes, three written while capturing");
+    lane_count_capture(second, 3, third, 4, "three lanes, four written while capturing");
+    lane_count_capture(third, 4, first, 4, "four lanes, record 3's lane written while capturing");
+  endtask
+
+  // Four-lane capture checked record by record: a width change in the history and another in the live
+  // slots, map changes in both, and the live FIFO held for a while, so that a gap record leaves in the
+  // same slot as the unit after it.
+  task automatic test_four_lane_capture();
+    lanes_t      lanes;
+    logic [31:0] column, dropped;
+    int          trigger, gaps, first_gap;
+    bit          covered;
+    lanes = {4'd11, 4'd6, 4'd1, 4'd14};
+    restart_bench();
+    missing_lanes       = 1;
+    map_rotation_period = 300;
+    narrow_from         = slot_count + 600;
+    narrow_to           = slot_count + 650;
+    second_narrow_from  = slot_count + 1300;
+    second_narrow_to    = slot_count + 1360;
+    wait_slots(1100);
+    live_words.delete();
+    history_words.delete();
+    reg_write(TRACE_LANES, lanes_value(lanes, 4));
+    reg_write(TRACE_CONTROL, 32'h0000_0001);
+    wait_slots(2);
+    piece_records = 4;
+    pieces_seen   = 0;
+    piece_faults  = 0;
+    reg_write(TRACE_CONTROL, 32'h0000_0004);
+    wait_slots(400);
+    live_hold = 1;
+    wait_slots(250);
+    live_hold = 0;
+    wait_slots(300);
+    reg_write(TRACE_CONTROL, 32'h0000_0002);
+    wait_history_sent(8000);
+    wait_slots(4);
+    piece_records = 0;
+    reg_read(TRACE_COLUMN, column);
+    trigger = trigger_slot_of(column);
+    reg_read(TRACE_DROPPED, dropped);
+    check_lane_history(trigger, 1024, lanes, 4, "four lanes");
+    check_lane_live(trigger, lanes, 4, "four lanes", gaps, first_gap);
+    $display("  four lanes: %0d live units, %0d gap records for %0d dropped, %0d pieces", lane_units, gaps, dropped,
+             pieces_seen);
+    check(gaps >= 1 && dropped > 0, $sformatf("four lanes: %0d gap records", gaps));
+    check(piece_faults == 0 && pieces_seen > 0,
+          $sformatf("four lanes: %0d pieces, %0d out of their phase or length", pieces_seen, piece_faults));
+    covered = trigger - 1023 < narrow_from && trigger > narrow_to &&
+              trigger + 1 < second_narrow_from && trigger + lane_last > second_narrow_to &&
+              (trigger + 1) / 300 != (trigger + lane_last) / 300 && (trigger - 1023) / 300 != trigger / 300;
+    check(covered, "four lanes: history and live slots span width and map changes");
+    check(overflow == 0, "four lanes: no FIFO overflow");
+    narrow_from        = -1;
+    narrow_to          = -1;
+    second_narrow_from = -1;
+    second_narrow_to   = -1;
+  endtask
+
   // Room rule: with the live FIFO held at the edge of its room, units or records are taken, dropped
-  // and marked by gap units or records at almost every decision. The fill must never pass 512.
-  task automatic test_room_budget(input bit event_capture);
-    logic [2:0][3:0] lanes;
-    logic [31:0]     column, dropped;
-    int              trigger, gaps, first_gap;
-    string           name;
-    name  = $sformatf("room rule, %s mode", event_capture ? "event" : "lane");
-    lanes = {4'd7, 4'd12, 4'd2};
+  // and marked by gap records at almost every decision. The fill must never pass 512. In lane mode
+  // every decision is checked against the rule: the unit is taken exactly when the live FIFO has
+  // W + 15 words free, W being 4 for three lanes and 5 for four, and one more with a gap record
+  // pending, which is the case when the slot before was dropped.
+  task automatic test_room_budget(input bit event_capture, input int records = 3);
+    lanes_t      lanes;
+    logic [31:0] column, dropped;
+    int          trigger, gaps, first_gap;
+    string       name;
+    name  = event_capture ? "room rule, event mode" : $sformatf("room rule, lane mode with %0d lanes", records);
+    lanes = {4'd10, 4'd7, 4'd12, 4'd2};
     restart_bench();
     wait_slots(1100);
     live_words.delete();
-    reg_write(TRACE_LANES, {12'd0, 4'd0, 4'd0, lanes[2], lanes[1], lanes[0]});
+    decision_free.delete();
+    reg_write(TRACE_LANES, lanes_value(lanes, records));
     reg_write(TRACE_CONTROL, event_capture ? 32'h0000_0031 : 32'h0000_0021);
     if (event_capture) begin
       dense_from = slot_count + 2;
@@ -1388,35 +1671,85 @@ module trace_tb;
     live_tight        = 1;
     live_fill_highest = 0;
     overflow          = 0;
+    piece_records     = event_capture ? 0 : records;
+    pieces_seen       = 0;
+    piece_faults      = 0;
     reg_write(TRACE_CONTROL, 32'h0000_0004);
     wait_slots(1500);
     live_tight = 0;
     reg_write(TRACE_CONTROL, 32'h0000_0002);
     wait_history_sent(8000);
     wait_slots(400);
+    piece_records = 0;
     reg_read(TRACE_COLUMN, column);
     trigger = trigger_slot_of(column);
     reg_read(TRACE_DROPPED, dropped);
     $display("  %s: highest fill %0d, %0d dropped", name, live_fill_highest, dropped);
     check(overflow == 0 && live_fill_highest <= 512, $sformatf("%s: highest fill %0d", name, live_fill_highest));
     check(dropped > 100, $sformatf("%s: %0d dropped", name, dropped));
-    if (event_capture) begin
-      live_words_stop_mode_copy();
-      check_event_live(trigger, name, gaps);
-    end else begin
-      live_words_stop_mode_copy();
-      check_lane_live(trigger, lanes, name, gaps, first_gap);
+    live_words_stop_mode_copy(event_capture ? 0 : records);
+    if (!event_capture) begin
+      $display("  %s: %0d sync words, %0d of them at gap records", name, sync_seen.size(), sync_at_gap);
+      check(sync_at_gap > 0, $sformatf("%s: a sync word names a gap record", name));
     end
-    check(gaps > 50, $sformatf("%s: %0d gap units or records", name, gaps));
+    if (event_capture)
+      check_event_live(trigger, name, gaps);
+    else
+      check_lane_live(trigger, lanes, records, name, gaps, first_gap);
+    check(gaps > 50, $sformatf("%s: %0d gap records", name, gaps));
+    if (!event_capture) begin
+      check(piece_faults == 0 && pieces_seen > 0,
+            $sformatf("%s: %0d pieces, %0d out of their phase or length", name, pieces_seen, piece_faults));
+      check_room_decisions(trigger, records, name);
+    end
     dense_from = -1;
     dense_to   = -1;
   endtask
 
+  task automatic check_room_decisions(input int trigger, input int records, input string name);
+    bit taken [int];
+    int wrong, unseen;
+    int edge_taken [2], edge_dropped [2];
+    foreach (lane_items[k])
+      if (!lane_items[k].gap)
+        taken[lane_items[k].number] = 1;
+    wrong  = 0;
+    unseen = 0;
+    edge_taken   = '{0, 0};
+    edge_dropped = '{0, 0};
+    for (int slot = 1; slot <= lane_last; slot++) begin
+      bit pending, room;
+      int free, words;
+      pending = slot > 1 && !taken.exists(slot - 1);
+      words   = (records == 4 ? 5 : 4) + int'(pending);
+      if (!decision_free.exists(trigger + slot)) begin
+        unseen++;
+        continue;
+      end
+      free = decision_free[trigger + slot];
+      room = free >= words + 15;
+      if (room != taken.exists(slot)) begin
+        if (wrong < 3)
+          $display("%s: live slot %0d %s with %0d words free at its decision, gap record %0spending, rule %0d", name,
+                   slot, taken.exists(slot) ? "taken" : "dropped", free, pending ? "" : "not ", words + 15);
+        wrong++;
+      end
+      if (free == words + 15) edge_taken[pending]++;
+      if (free == words + 14) edge_dropped[pending]++;
+    end
+    $display("  %s: decisions at the room limit, without a gap record pending %0d taken and %0d dropped, with one %0d and %0d",
+             name, edge_taken[0], edge_dropped[0], edge_taken[1], edge_dropped[1]);
+    check(wrong == 0 && unseen == 0 && lane_last > 1000,
+          $sformatf("%s: %0d of %0d decisions against the rule, %0d not seen", name, wrong, lane_last, unseen));
+    check(edge_taken[0] > 0 && edge_dropped[0] > 0 && edge_taken[1] > 0 && edge_dropped[1] > 0,
+          $sformatf("%s: the room limit is met with and without a gap record pending", name));
+  endtask
+
   // The room cases run in wrap mode so that sync words are in the stream. The stream checks read
   // stop-mode streams, so the sync words are taken out and the first word's wrap tag cleared first.
-  task automatic live_words_stop_mode_copy();
+  task automatic live_words_stop_mode_copy(input int records);
     logic [71:0] data[$];
-    load_live(live_words, 1'b1, event_capture_bits);
+    load_live(live_words, 1'b1, records);
     foreach (live_words[i])
       if (i % 256 != 255 || i == live_words.size() - 1) data.push_back(live_words[i]);
     if (data.size() > 0) data[0][66] = 1'b0;
@@ -1446,6 +1779,9 @@ module trace_tb;
     map_rotation_period = 300;
     narrow_from         = 1500;
     narrow_to           = 1540;
+    second_narrow_from  = -1;
+    second_narrow_to    = -1;
+    piece_records       = 0;
     lock_loss_slot      = -1;
     bip_slot            = -1;
     pattern_slot        = -1;
@@ -1506,6 +1842,10 @@ module trace_tb;
     check(history_words.size() == 3216, "drain held and released completes");
     reg_write(TRACE_CONTROL, 32'h0000_0002);
 
+    $display("four-lane lane mode");
+    test_lane_count_at_arm();
+    test_four_lane_capture();
+
     $display("trigger sources");
     restart_bench();
     missing_lanes       = 0;
@@ -1549,14 +1889,17 @@ module trace_tb;
     test_history_run();
 
     $display("wrap and resync");
-    test_wrap_resync();
+    test_wrap_resync(3);
+    test_wrap_resync(4);
 
     $display("SDRAM domain reset");
     test_sdram_reset(0);
+    test_sdram_reset(0, 4);
     test_sdram_reset(1);
 
     $display("gap-only stream");
     test_gap_only(0);
+    test_gap_only(0, 4);
     test_gap_only(1);
 
     $display("settings taken at ARM");
@@ -1569,9 +1912,8 @@ module trace_tb;
     test_control_table();
 
     $display("room rule");
-    event_capture_bits = 201;
     test_room_budget(0);
-    event_capture_bits = 144;
+    test_room_budget(0, 4);
     test_room_budget(1);
 
     $display("%0d passed, %0d failed", passed, failed);
