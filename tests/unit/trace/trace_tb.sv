@@ -613,7 +613,7 @@ module trace_tb;
     lane_lost      = 0;
     lane_first_gap = -1;
     foreach (lane_items[k]) begin
-      logic [267:0] bits;
+      logic [267:0] bits, expected;
       bits = lane_items[k].bits;
       if (lane_items[k].gap) begin
         int first, count;
@@ -621,10 +621,13 @@ module trace_tb;
         count = int'(bits[33:2]);
         if (!bits[66] || count == 0 || (number >= 0 && first != number) ||
             (k + 1 < lane_items.size() && lane_items[k + 1].gap)) begin
-          if (shown < 3)
+          if (shown < 3) begin
+            string after;
+            after = "";
+            if (k + 1 < lane_items.size() && lane_items[k + 1].gap) after = ", another gap record follows";
             $display("%s: gap record %0d at bit %0d: %h, flag %0d, first %0d, count %0d, live slot %0d due%s", name,
-                     k, lane_items[k].start, bits[66:0], bits[66], first, count, number,
-                     k + 1 < lane_items.size() && lane_items[k + 1].gap ? ", another gap record follows" : "");
+                     k, lane_items[k].start, bits[66:0], bits[66], first, count, number, after);
+          end
           shown++;
           ok = 0;
         end
@@ -637,20 +640,15 @@ module trace_tb;
         int n;
         if (number < 0)
           number = lane_items[k].number;
-        n = trigger + number;
-        if (bits != unit_of(n, lanes, records)) begin
-          for (int r = 0; r < records; r++) begin
-            logic [66:0] seen, expected;
-            seen     = bits[67 * r +: 67];
-            expected = lane_record_of(n, lanes[r]);
-            if (seen != expected && shown < 3) begin
-              $display("%s: unit %0d at bit %0d, live slot %0d, record %0d (logical lane %0d): %h, expected %h%s",
-                       name, k, lane_items[k].start, number, r, lanes[r], seen, expected,
-                       seen == lane_record_of(n + 1, lanes[r]) ? ", the next slot's record" :
-                       seen == lane_record_of(n - 1, lanes[r]) ? ", the previous slot's record" : "");
+        n        = trigger + number;
+        expected = unit_of(n, lanes, records);
+        if (bits != expected) begin
+          for (int r = 0; r < records; r++)
+            if (bits[67 * r +: 67] != expected[67 * r +: 67] && shown < 3) begin
+              $display("%s: unit %0d at bit %0d, live slot %0d, record %0d (logical lane %0d): %h, expected %h", name,
+                       k, lane_items[k].start, number, r, lanes[r], bits[67 * r +: 67], expected[67 * r +: 67]);
               shown++;
             end
-          end
           ok = 0;
         end
         lane_units++;
@@ -1021,16 +1019,15 @@ module trace_tb;
     if (slots == 0)
       ok = history_words.size() == 1 && history_words[0][63:0] == '0;
     for (int k = 0; k < slots && history_words.size() == words; k++) begin
-      logic [267:0] unit;
-      int           n;
-      n    = trigger - slots + 1 + k;
-      unit = stream_unit(k, records);
-      if (unit != unit_of(n, lanes, records)) begin
+      logic [267:0] unit, expected;
+      unit     = stream_unit(k, records);
+      expected = unit_of(trigger - slots + 1 + k, lanes, records);
+      if (unit != expected) begin
         if (ok)
           for (int r = 0; r < records; r++)
-            if (unit[67 * r +: 67] != lane_record_of(n, lanes[r]))
+            if (unit[67 * r +: 67] != expected[67 * r +: 67])
               $display("%s: history unit %0d, record %0d (logical lane %0d): %h, expected %h", name, k, r, lanes[r],
-                       unit[67 * r +: 67], lane_record_of(n, lanes[r]));
+                       unit[67 * r +: 67], expected[67 * r +: 67]);
         ok = 0;
       end
     end
@@ -1729,9 +1726,13 @@ module trace_tb;
       free = decision_free[trigger + slot];
       room = free >= words + 15;
       if (room != taken.exists(slot)) begin
-        if (wrong < 3)
-          $display("%s: live slot %0d %s with %0d words free at its decision, gap record %0spending, rule %0d", name,
-                   slot, taken.exists(slot) ? "taken" : "dropped", free, pending ? "" : "not ", words + 15);
+        if (wrong < 3) begin
+          string outcome;
+          outcome = "dropped";
+          if (taken.exists(slot)) outcome = "taken";
+          $display("%s: live slot %0d %s with %0d words free at its decision, %0d gap record pending, rule %0d",
+                   name, slot, outcome, free, pending, words + 15);
+        end
         wrong++;
       end
       if (free == words + 15) edge_taken[pending]++;
