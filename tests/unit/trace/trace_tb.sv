@@ -236,6 +236,8 @@ module trace_tb;
   // slots, so that the FIFO sits around the points where the live path decides and the SDRAM side
   // often stops right after a unit or record has been taken
   bit          live_tight;
+  // trickle: a word leaves every 8 cycles, so the free count grows by one a slot
+  bit          live_trickle;
   int          live_fill_highest;
   int          overflow;
 
@@ -292,6 +294,7 @@ module trace_tb;
       end
       live_fill    <= live_fill + int'(live_write_enable) -
                       int'(!live_hold && live_fill > 0 && (!live_paced || cycle % 12 < 7) &&
+                           (!live_trickle || cycle % 8 == 0) &&
                            (!live_tight || live_fill > 512 - int'(mix(32'(cycle / 24)) % 32)));
       if (live_fill > live_fill_highest)
         live_fill_highest = live_fill;
@@ -375,6 +378,7 @@ module trace_tb;
   // of 12 bits in phase 1 (four records). No 8 cycles in a row carry more than 7 pieces.
   int       piece_records;
   int       pieces_seen, piece_faults;
+  int       first_piece_slot, first_piece_phase;
   bit [7:0] piece_window;
 
   always @(posedge clock) begin
@@ -390,6 +394,10 @@ module trace_tb;
         default: expected = 64;
       endcase
       if (u_dut.u_live_packer.piece_valid) begin
+        if (pieces_seen == 0) begin
+          first_piece_slot  = phase >= 3 ? slot_count - 1 : slot_count - 2;
+          first_piece_phase = phase;
+        end
         pieces_seen++;
         if (int'(u_dut.u_live_packer.piece_length) != expected) begin
           if (piece_faults == 0)
@@ -1303,7 +1311,8 @@ module trace_tb;
 
   // Gap-only stream: the live FIFO is full from before the trigger until after STOP. Once it drains,
   // the live stream still has its first word, the gap records and its last word. In lane mode that is
-  // one gap record of 67 bits in 2 words.
+  // one gap record of 67 bits in 2 words, and the FIFO first drains a word a slot, so the record must
+  // leave in phases 3 and 4 after the first decision that sees 2 + 15 words free.
   task automatic test_gap_only(input bit event_capture, input int records = 3);
     lanes_t      lanes;
     logic [31:0] column, dropped, live_slots;
@@ -1326,7 +1335,22 @@ module trace_tb;
     reg_write(TRACE_CONTROL, 32'h0000_0002);
     wait_slots(20);
     check(live_words.size() == 0, $sformatf("%s: nothing written while full", name));
-    live_hold = 0;
+    decision_free.delete();
+    piece_records = event_capture ? 0 : records;
+    pieces_seen   = 0;
+    piece_faults  = 0;
+    live_trickle  = 1;
+    live_hold     = 0;
+    wait_slots(40);
+    live_trickle  = 0;
+    piece_records = 0;
+    if (!event_capture)
+      check(pieces_seen == 2 && piece_faults == 0 && first_piece_phase == 3 &&
+            decision_free.exists(first_piece_slot) && decision_free[first_piece_slot] == 17 &&
+            decision_free.exists(first_piece_slot - 1) && decision_free[first_piece_slot - 1] == 16,
+            $sformatf("%s: gap record after STOP in %0d pieces from phase %0d, %0d words free at its decision", name,
+                      pieces_seen, first_piece_phase,
+                      decision_free.exists(first_piece_slot) ? decision_free[first_piece_slot] : -1));
     wait_history_sent(8000);
     wait_slots(400);
     reg_read(TRACE_COLUMN, column);
@@ -1769,6 +1793,7 @@ module trace_tb;
     live_hold           = 0;
     live_paced          = 0;
     live_tight          = 0;
+    live_trickle        = 0;
     in_reset            = 0;
     history_hold        = 0;
     deny_reads          = 1;
