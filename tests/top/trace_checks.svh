@@ -165,6 +165,228 @@
     if ($value$plusargs("trace_wrap=%d", value)) trace_wrap = value != 0;
   endfunction
 
+  // Options of the aimed holds and of the live readout during a capture
+  // +trace_hold_aim=N sets WRITE_HOLD in windows that end so that the drops end in the slots N, 2N, ...
+  // after the trigger slot (+trace_hold_aims of them), once the first window has measured the lead.
+  // +trace_readout_live=N reads N words of the live region over USB while the capture runs.
+  int     trace_hold_aim;
+  int     trace_hold_aims = 1;
+  int     trace_readout_live;
+  longint trace_trigger_slot = -1;
+
+  initial begin
+    void'($value$plusargs("trace_hold_aim=%d", trace_hold_aim));
+    void'($value$plusargs("trace_hold_aims=%d", trace_hold_aims));
+    void'($value$plusargs("trace_readout_live=%d", trace_readout_live));
+  end
+
+  // Records of the trace streams as they enter their FIFOs
+  // A lane-mode record that starts with sync 11 is a 67-bit gap record, and any other starts a unit of
+  // three or four lane records, so the lengths follow from the records themselves. The parse runs on
+  // the FIFO words and not on the SDRAM, so that it does not share the host decoder's reading. In a wrap
+  // stream each sync word must give the offset and the slot of the first record that starts in its
+  // frame, and for a gap record that is the slot of the unit after it.
+  localparam longint TRACE_FRAME_DATA_BITS = 64 * 255;
+
+  class trace_framing;
+    string        name;
+    bit           lane_mode;
+    int           unit_bits;
+    bit           gaps_allowed;
+    bit           running;
+    bit           ended;
+    bit [1023:0]  buffer;
+    int           count;
+    longint       position;
+    longint       data_words;
+    longint       syncs;
+    longint       next_slot;
+    longint       units;
+    longint       gaps;
+    longint       dropped;
+    bit           after_gap;
+    longint       last_frame;
+    longint       gap_ends [$];
+    longint       first_offset [longint];
+    longint       first_slot [longint];
+    logic [63:0]  sync_word [longint];
+    string        errors [$];
+
+    function new(string stream_name);
+      name = stream_name;
+    endfunction
+
+    function void start(bit lane, int bits, bit gaps_kept, longint slot);
+      lane_mode = lane;
+      unit_bits = bits;
+      gaps_allowed = gaps_kept;
+      next_slot = slot;
+      running = 1;
+      ended = 0;
+      buffer = '0;
+      count = 0;
+      position = 0;
+      data_words = 0;
+      syncs = 0;
+      units = 0;
+      gaps = 0;
+      dropped = 0;
+      after_gap = 0;
+      last_frame = -1;
+      gap_ends.delete();
+      first_offset.delete();
+      first_slot.delete();
+      sync_word.delete();
+    endfunction
+
+    function void error(string text);
+      errors.push_back($sformatf("%s stream: %s", name, text));
+    endfunction
+
+    function void add_word(logic [63:0] word, bit last);
+      if (!running) begin
+        error($sformatf("word %016h outside a stream", word));
+        return;
+      end
+      buffer |= 1024'(word) << count;
+      count += 64;
+      data_words++;
+      parse();
+      if (last)
+        finish();
+    endfunction
+
+    function void add_sync(logic [63:0] word);
+      longint frame;
+      frame = syncs++;
+      if (word[15:14] != 2'd0 || word[31:16] != 16'(frame))
+        error($sformatf("sync word %016h of frame %0d", word, frame));
+      if (first_offset.exists(frame)) begin
+        compare_sync(frame, word);
+        first_offset.delete(frame);
+        first_slot.delete(frame);
+      end else begin
+        sync_word[frame] = word;
+      end
+    endfunction
+
+    function void compare_sync(longint frame, logic [63:0] word);
+      longint slot;
+      slot = lane_mode ? first_slot[frame] : 0;
+      if (longint'(word[13:0]) != first_offset[frame] || word[63:32] != 32'(slot))
+        error($sformatf("sync word of frame %0d gives offset %0d and slot %0d, the first record of the frame starts at %0d with slot %0d",
+                        frame, word[13:0], $signed(word[63:32]), first_offset[frame], slot));
+    endfunction
+
+    function void parse();
+      int length;
+      while (count >= 2) begin
+        length = lane_mode && buffer[1:0] == 2'b11 ? 67 : unit_bits;
+        if (count < length)
+          break;
+        take(length);
+      end
+    endfunction
+
+    function void take(int length);
+      bit [267:0] record;
+      longint     slot;
+      longint     frame;
+      longint     first;
+      longint     number;
+      record = buffer[267:0] & ((268'(1) << length) - 268'(1));
+      if (lane_mode && length == 67) begin
+        first = longint'($signed(record[65:34]));
+        number = longint'(record[33:2]);
+        if (!gaps_allowed)
+          error($sformatf("gap record at bit %0d", position));
+        if (after_gap)
+          error($sformatf("a second gap record in a row at bit %0d", position));
+        if (!record[66] || number == 0 || first != next_slot)
+          error($sformatf("gap record flag %0d from slot %0d for %0d slots, where slot %0d is due", record[66],
+                          first, number, next_slot));
+        next_slot = first + number;
+        dropped += number;
+        gaps++;
+        after_gap = 1;
+        gap_ends.push_back(next_slot);
+        slot = next_slot;
+      end else begin
+        if (lane_mode)
+          for (int index = 0; index < unit_bits / 67; index++)
+            if (record[67 * index +: 2] == 2'b11 || (record[67 * index +: 2] == 2'b00 && !record[67 * index + 66]))
+              error($sformatf("unit of slot %0d has record %0d with sync %02b and flag %0d", next_slot, index,
+                              record[67 * index +: 2], record[67 * index + 66]));
+        slot = next_slot;
+        next_slot++;
+        units++;
+        after_gap = 0;
+      end
+
+      frame = position / TRACE_FRAME_DATA_BITS;
+      if (frame != last_frame) begin
+        last_frame = frame;
+        first_offset[frame] = position - frame * TRACE_FRAME_DATA_BITS;
+        first_slot[frame] = slot;
+        if (sync_word.exists(frame)) begin
+          compare_sync(frame, sync_word[frame]);
+          sync_word.delete(frame);
+          first_offset.delete(frame);
+          first_slot.delete(frame);
+        end
+      end
+
+      buffer >>= length;
+      count -= length;
+      position += length;
+    endfunction
+
+    // A stream ends in fewer than 64 zero bits after its last record, or is a single zero word
+    function void finish();
+      running = 0;
+      ended = 1;
+      if (!(units == 0 && gaps == 0 && data_words == 1 && buffer == '0) && (count >= 64 || buffer != '0))
+        error($sformatf("%0d bits after the last whole record, %0s", count, buffer == '0 ? "zero" : "not zero"));
+      foreach (sync_word[frame])
+        if (sync_word[frame][13:0] != 14'h3FFF)
+          error($sformatf("sync word %016h of frame %0d, in which no record starts", sync_word[frame], frame));
+    endfunction
+  endclass
+
+  trace_framing trace_live_framing = new("live");
+  trace_framing trace_history_framing = new("history");
+
+  function automatic int trace_unit_bits();
+    if (trace_mode != "lane")
+      return 144;
+    return trace_lanes[20] ? 4 * 67 : 3 * 67;
+  endfunction
+
+`ifndef TB_NETLIST
+  always @(posedge core_clock) begin
+    logic [71:0] word;
+    if (core_reset_n === 1'b1 && dut.trace_live_write_enable === 1'b1) begin
+      word = dut.trace_live_write_data;
+      if (word[64])
+        trace_live_framing.start(trace_mode == "lane", trace_unit_bits(), 1, 1);
+      if (word[67])
+        trace_live_framing.add_sync(word[63:0]);
+      else
+        trace_live_framing.add_word(word[63:0], word[65]);
+    end
+    if (core_reset_n === 1'b1 && dut.trace_history_write_enable === 1'b1) begin
+      word = dut.trace_history_write_data;
+      if (word[64])
+        trace_history_framing.start(trace_mode == "lane", trace_unit_bits(), 0, 0);
+      trace_history_framing.add_word(word[63:0], word[65]);
+    end
+    while (trace_live_framing.errors.size() != 0)
+      fail(trace_live_framing.errors.pop_front());
+    while (trace_history_framing.errors.size() != 0)
+      fail(trace_history_framing.errors.pop_front());
+  end
+`endif
+
   // USB block read: "T", address, count, then count words and a status byte. The answer's bytes, status
   // included, are appended to answer as they came off the bus.
   task automatic block_read(input logic [23:0] address, input int count, output logic [31:0] words [$],
@@ -342,7 +564,8 @@
     $fclose(file);
 
     file = $fopen({directory, "/trace.json"}, "w");
-    $fdisplay(file, "{\"mode\": \"%s\", \"lanes\": \"0x%03h\",", trace_mode, trace_lanes[11:0]);
+    $fdisplay(file, "{\"mode\": \"%s\", \"lanes\": \"0x%06h\", \"trace_status\": %0d,", trace_mode, trace_lanes[23:0],
+              registers["trace_status"]);
     $fdisplay(file, " \"history\": \"history.txt\", \"live\": \"live.txt\", \"usb_history\": \"usb_history.bin\",");
     $fdisplay(file, " \"block_words\": %0d,", USB_BLOCK_WORDS);
     $fdisplay(file, " \"slots\": \"slots.txt\", \"reset_slot\": %0d, \"kept_out\": [%0s],", trace_reset_slot, kept_out);
@@ -379,8 +602,11 @@
     if (trace_keep_from < 0)
       trace_keep_from = trace_slot_count - 1100;
     trace_write(ADDRESS_TRACE_LANES, trace_lanes);
+    trace_read(ADDRESS_TRACE_LANES, value);
+    if (value !== {11'd0, trace_lanes[20:0]})
+      fail($sformatf("%s: TRACE_LANES reads %08h after a write of %08h", name, value, trace_lanes));
     trace_write(ADDRESS_TRACE_EVENTS, trace_event_lanes);
-    if (trace_hold)
+    if (trace_hold && trace_hold_aim == 0)
       expect_write(ADDRESS_WRITE_HOLD, 32'h1, "WRITE_HOLD set");
 
     // Pattern: the far end's word of a data column some 1,500 columns ahead on the pattern lane
@@ -399,6 +625,9 @@
       fail($sformatf("%s: TRACE_STATUS %08h after ARM", name, value));
     if (value[4] != (trace_mode == "event") || value[5] != trace_wrap)
       fail($sformatf("%s: TRACE_STATUS %08h shows another mode or wrap", name, value));
+    if (value[6] != trace_lanes[20])
+      fail($sformatf("%s: TRACE_STATUS %08h shows %0s-lane units, TRACE_LANES %06h at ARM", name, value,
+                     value[6] ? "four" : "three", trace_lanes[23:0]));
 
     if (trace_trigger == "register") begin
       wait_slots(1100);
@@ -410,6 +639,7 @@
     trace_read(ADDRESS_TRACE_COLUMN, trigger_column);
     capture_start_time = $realtime;
     capture_start_words = u_sdram.write_words;
+    trace_trigger_slot = trace_slot_of_column(trigger_column);
 
     if (trace_readout_during) begin
       wait_bit(ADDRESS_SDRAM_STATUS, 3, 8192, {name, ", history written while the live capture runs"});
@@ -417,6 +647,8 @@
       usb_compare(0, 2 * registers["history_words"], {name, ", history read while the live capture runs"},
                   usb_words, usb_history_during);
     end
+    if (trace_readout_live > 0)
+      trace_live_readout_during(name);
 
     // The first capture is cut by the reset, and the second one after it is checked whole
     if (trace_reset != "none" && number == 1) begin
@@ -430,8 +662,10 @@
       return;
     end
 
+    if (trace_hold_aim > 0)
+      trace_aimed_holds(name);
     wait_slots(trace_live_slots);
-    if (trace_hold)
+    if (trace_hold && trace_hold_aim == 0)
       expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
     trace_read(ADDRESS_TRACE_LIVE, value);
     trace_read(ADDRESS_WRITE_WORDS, registers["write_words"]);
@@ -450,6 +684,7 @@
 
     trace_read(ADDRESS_TRACE_STATUS, value);
     registers["sources"] = 32'(value[13:8]);
+    registers["trace_status"] = value;
     trace_read(ADDRESS_TRACE_POSITION, registers["position"]);
     trace_read(ADDRESS_TRACE_COLUMN, registers["column"]);
     trace_read(ADDRESS_TRACE_DROPPED, registers["dropped"]);
@@ -476,6 +711,9 @@
                    registers["dropped"]));
     note($sformatf("%s: %0d history slots, %0d sync words among the live words", name, registers["history_slots"],
                    trace_live_syncs));
+`ifndef TB_NETLIST
+    trace_framing_checks(name, registers);
+`endif
 
     usb_compare(0, 2 * registers["history_words"], {name, ", history"}, usb_words, usb_history);
     if (2 * registers["live_words"] <= 2 * trace_usb_words) begin
@@ -500,6 +738,131 @@
                registers, usb_history);
     trace_previous_column = trigger_column;
     trace_previous_valid = 1;
+  endtask
+
+  // The bench's slot of a TRACE_TRIGGER_COLUMN value, the newest slot with that column stamp
+  function automatic longint trace_slot_of_column(input logic [31:0] column);
+    bit [143:0] status;
+    for (longint index = trace_slot_count - 1; index >= 0 && trace_slot.exists(index); index--) begin
+      status = trace_slot[index][1152 +: 144];
+      if (status[67 +: 10] == column[9:0] && status[77 +: 10] == column[19:10] && status[89] == column[20])
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Words of the live region read over USB while the capture runs, once the SDRAM holds them
+  task automatic trace_live_readout_during(input string name);
+    logic [31:0] value;
+    logic [31:0] words [$];
+    logic [7:0]  answer [$];
+    longint      limit;
+    limit = slot + 4 * longint'(trace_readout_live);
+    do begin
+      trace_read(ADDRESS_LIVE_POINTER, value);
+      if (value < TRACE_LIVE_BASE + trace_readout_live)
+        wait_slots(64);
+    end while (value < TRACE_LIVE_BASE + trace_readout_live && slot < limit);
+    if (value < TRACE_LIVE_BASE + trace_readout_live)
+      fail($sformatf("%s: LIVE_POINTER %0d never passed %0d live words", name, value, trace_readout_live));
+    usb_compare(24'(TRACE_LIVE_BASE), trace_readout_live, {name, ", live read while the live capture runs"}, words,
+                answer);
+  endtask
+
+  // Hold windows aimed so that the drops end in a chosen slot. The first window ends half a period after
+  // the trigger and measures the lead, the slots from the WRITE_HOLD clear to the first unit taken, and
+  // every later window ends that lead ahead of its slot. The lead is measured again each time.
+  localparam longint TRACE_AIM_HOLD_SLOTS = 400;
+
+  task automatic trace_aimed_holds(input string name);
+    longint lead;
+    longint target;
+    longint cleared;
+    longint limit;
+    longint taken;
+    int     gaps_before;
+    if (trace_trigger_slot < 0) begin
+      fail($sformatf("%s: no slot seen with the trigger column, so the holds cannot be aimed", name));
+      return;
+    end
+    lead = 8;
+    for (int window = 0; window <= trace_hold_aims; window++) begin
+      target = trace_trigger_slot + (window == 0 ? trace_hold_aim / 2 : window * trace_hold_aim);
+      while (trace_slot_count - 1 < target - lead - TRACE_AIM_HOLD_SLOTS)
+        @(posedge core_clock);
+      expect_write(ADDRESS_WRITE_HOLD, 32'h1, "WRITE_HOLD set");
+      while (trace_slot_count - 1 < target - lead)
+        @(posedge core_clock);
+      cleared = trace_slot_count - 1;
+      gaps_before = trace_live_framing.gap_ends.size();
+      expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
+      limit = slot + 512;
+      while (trace_live_framing.gap_ends.size() == gaps_before && slot < limit)
+        wait_slots(1);
+      if (trace_live_framing.gap_ends.size() == gaps_before) begin
+        fail($sformatf("%s: no gap record within 512 slots of the WRITE_HOLD clear at slot %0d", name, cleared));
+        continue;
+      end
+      taken = trace_trigger_slot + trace_live_framing.gap_ends[gaps_before];
+      note($sformatf("%s: hold window %0d cleared at slot %0d, drops ended in slot %0d, aimed at slot %0d", name,
+                     window, cleared, taken, target));
+      lead = taken - cleared;
+    end
+  endtask
+
+  // Streams against the registers, and the slots in which drops ended
+  task automatic trace_framing_checks(input string name, input logic [31:0] registers [string]);
+    longint history_words;
+    int     lanes;
+    int     changed;
+    string  ends;
+    if (trace_mode != "lane")
+      return;
+    lanes = trace_lanes[20] ? 4 : 3;
+    history_words = (67 * lanes * longint'(registers["history_slots"]) + 63) / 64;
+    if (history_words == 0)
+      history_words = 1;
+    if (registers["history_words"] != history_words)
+      fail($sformatf("%s: TRACE_HISTORY_WORDS %0d, %0d slots of %0d-lane units are %0d words", name,
+                     registers["history_words"], registers["history_slots"], lanes, history_words));
+    if (!trace_history_framing.ended || trace_history_framing.units != registers["history_slots"] ||
+        trace_history_framing.data_words != registers["history_words"])
+      fail($sformatf("%s: the history FIFO took %0d units in %0d words%0s, for %0d slots in %0d words", name,
+                     trace_history_framing.units, trace_history_framing.data_words,
+                     trace_history_framing.ended ? "" : " with no last word", registers["history_slots"],
+                     registers["history_words"]));
+    if (!trace_live_framing.ended || trace_live_framing.dropped != registers["dropped"])
+      fail($sformatf("%s: the live FIFO took gap records for %0d dropped slots%0s, TRACE_DROPPED %0d", name,
+                     trace_live_framing.dropped, trace_live_framing.ended ? "" : " and no last word",
+                     registers["dropped"]));
+    note($sformatf("%s: live stream of %0d units of %0d bits and %0d gap records for %0d dropped slots, history of %0d units",
+                   name, trace_live_framing.units, trace_unit_bits(), trace_live_framing.gaps,
+                   trace_live_framing.dropped, trace_history_framing.units));
+
+    // With aimed holds some drops must end in a slot whose width or lane map differs from the slot previous
+    if (trace_hold_aim == 0)
+      return;
+    changed = 0;
+    ends = "";
+    foreach (trace_live_framing.gap_ends[index]) begin
+      longint     taken;
+      bit [143:0] status;
+      bit [143:0] previous;
+      taken = trace_trigger_slot + trace_live_framing.gap_ends[index];
+      if (!trace_slot.exists(taken) || !trace_slot.exists(taken - 1))
+        continue;
+      status = trace_slot[taken][1152 +: 144];
+      previous = trace_slot[taken - 1][1152 +: 144];
+      if (status[64 +: 3] != previous[64 +: 3] || status[63:0] != previous[63:0]) begin
+        changed++;
+        ends = {ends, ends == "" ? "" : ", ", $sformatf("%0d (width %0d to %0d)", taken, previous[64 +: 3],
+                                                        status[64 +: 3])};
+      end
+    end
+    note($sformatf("%s: %0d of %0d gap records ahead of a unit whose slot changed the width or lane map: %0s", name,
+                   changed, trace_live_framing.gaps, ends == "" ? "none" : ends));
+    if (changed == 0)
+      fail($sformatf("%s: no drop ended in a slot that changed the width or lane map", name));
   endtask
 
   // Domain reset in the middle of a capture, an access in the first cycle after the release
