@@ -683,6 +683,7 @@
     wait_bit(ADDRESS_SDRAM_STATUS, 4, 16384, {name, ", live last word written"});
 
     trace_read(ADDRESS_TRACE_STATUS, value);
+    registers["trace_status"] = value;
     registers["sources"] = 32'(value[13:8]);
     registers["trace_status"] = value;
     trace_read(ADDRESS_TRACE_POSITION, registers["position"]);
