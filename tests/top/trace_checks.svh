@@ -685,7 +685,6 @@
     trace_read(ADDRESS_TRACE_STATUS, value);
     registers["trace_status"] = value;
     registers["sources"] = 32'(value[13:8]);
-    registers["trace_status"] = value;
     trace_read(ADDRESS_TRACE_POSITION, registers["position"]);
     trace_read(ADDRESS_TRACE_COLUMN, registers["column"]);
     trace_read(ADDRESS_TRACE_DROPPED, registers["dropped"]);
