@@ -480,10 +480,10 @@
     limit = slot + timeout_slots;
     do begin
       trace_read(ADDRESS_TRACE_STATUS, status);
-      if (status[1:0] != 2'(state))
+      if (status[1:0] != 2'(state) || status[17])
         wait_slots(8);
-    end while (status[1:0] != 2'(state) && slot < limit);
-    if (status[1:0] != 2'(state))
+    end while ((status[1:0] != 2'(state) || status[17]) && slot < limit);
+    if (status[1:0] != 2'(state) || status[17])
       fail($sformatf("%s: TRACE_STATUS %08h, state %0d not reached", what, status, state));
   endtask
 
@@ -602,9 +602,6 @@
     if (trace_keep_from < 0)
       trace_keep_from = trace_slot_count - 1100;
     trace_write(ADDRESS_TRACE_LANES, trace_lanes);
-    trace_read(ADDRESS_TRACE_LANES, value);
-    if (value !== {11'd0, trace_lanes[20:0]})
-      fail($sformatf("%s: TRACE_LANES reads %08h after a write of %08h", name, value, trace_lanes));
     trace_write(ADDRESS_TRACE_EVENTS, trace_event_lanes);
     if (trace_hold && trace_hold_aim == 0)
       expect_write(ADDRESS_WRITE_HOLD, 32'h1, "WRITE_HOLD set");
@@ -738,6 +735,14 @@
                registers, usb_history);
     trace_previous_column = trigger_column;
     trace_previous_valid = 1;
+  endtask
+
+  // TRACE_LANES keeps the value written, read once the captures are over so that their timing stays as it was
+  task automatic trace_lanes_readback();
+    logic [31:0] value;
+    trace_read(ADDRESS_TRACE_LANES, value);
+    if (value !== {11'd0, trace_lanes[20:0]})
+      fail($sformatf("TRACE_LANES reads %08h after a write of %08h", value, trace_lanes));
   endtask
 
   // The bench's slot of a TRACE_TRIGGER_COLUMN value, the newest slot with that column stamp
@@ -928,6 +933,7 @@
         trace_capture(1);
         if (trace_rearm || trace_reset != "none")
           trace_capture(2);
+        trace_lanes_readback();
         trace_keep_from = -1;
       end
       "bridge_readout_reset": bridge_reset_during_readout();
