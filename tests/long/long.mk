@@ -6,7 +6,7 @@ LONG_BINARY := $(LONG_BUILD)/verilator/Vtb_top
 LONG_SCENARIOS := tests/long/scenarios.txt
 LONG_TIMEOUT ?= 3600
 
-.PHONY: trace-long-lane trace-long-event usb-readout-rate long-build
+.PHONY: trace-long-lane trace-long-lane4 trace-long-lane4-readout trace-long-event usb-readout-rate long-build
 
 long-build: $(LONG_BINARY)
 
@@ -30,6 +30,12 @@ endef
 
 trace-long-lane: $(LONG_BINARY)
 	$(call long-run,trace_long_lane,lane)
+
+trace-long-lane4: $(LONG_BINARY)
+	$(call long-run,trace_long_lane4,lane4)
+
+trace-long-lane4-readout: $(LONG_BINARY)
+	$(call long-run,trace_long_lane4_readout,lane4-readout)
 
 trace-long-event: $(LONG_BINARY)
 	$(call long-run,trace_long_event,event)

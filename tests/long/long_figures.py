@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
-"""Figures of a full-length top-level run: long_figures.py lane|event|usb LOG.
+"""Figures of a full-length top-level run: long_figures.py lane|lane4|lane4-readout|event|usb LOG.
 
 Prints the capture rate, the write efficiency from the registers and from the bench's own count, and the
 USB block read rates, and exits 1 when a figure is missing or unparsed, the run dropped, a check failed, or
-a lane-mode figure misses its target.
+a lane-mode figure misses its target. lane is a capture of three records a unit and lane4 one of four, whose
+capture rate must reach 67 bits x records x 7.5 M slots/s. lane4-readout also reads the history and the live
+region over USB while the capture runs.
 """
 
 import re
 import sys
 
-LANE_RATE_GBPS = 3 * 67 * 7.5e6 / 1e9
+RECORD_BITS = 67
+SLOT_RATE = 7.5e6
+LANE_COUNTS = {"lane": 3, "lane4": 4, "lane4-readout": 4}
+LIVE_SLOTS_FOUR = 204_820
 EFFICIENCY_TARGET = 0.70
 USB_BOUND_MBPS = 60.0
 LIVE_SLOTS = 204_800
@@ -33,6 +38,9 @@ PATTERNS = {
     "trace_check": re.compile(r"^TRACE CHECK PASSED$"),
     "test": re.compile(r"^TEST PASSED trace$"),
     "checked": re.compile(r"^(lane|event) mode: (.*[^0-9])([0-9]+) (?:records )?dropped$"),
+    "units": re.compile(r"capture 1: live stream of ([0-9]+) units of ([0-9]+) bits and ([0-9]+) gap records for "
+                        r"([0-9]+) dropped slots, history of ([0-9]+) units$"),
+    "records": re.compile(r"^lane mode with ([0-9]+) records a unit, logical lanes \[([0-9, ]+)\]$"),
 }
 # Lines that must parse once they start this way
 PREFIXES = {
@@ -42,6 +50,8 @@ PREFIXES = {
     "bench_read": "bench count at the WRITE_CYCLES read",
     "bench_live": "bench count of the live region",
     "usb": "USB block read of",
+    "units": "capture 1: live stream of",
+    "records": "records a unit",
 }
 
 
@@ -86,9 +96,44 @@ def usb_figures(found, failures, kind):
         failures.append(f"no USB block read of {USB_BLOCK_BYTES} bytes or more")
 
 
+def lane_figures(found, failures, kind, history, slots):
+    """Records a unit from the bench's parse of the live FIFO and from the trace check, which must agree with
+    the run's kind. Returns the capture rate that the lane count asks for."""
+    units, unit_bits, gap_records, gap_dropped, history_units = (int(value) for value in one(
+        found, "units", "bench parse of the live stream"))
+    records, lanes = one(found, "records", "trace check lane count")
+    wanted = LANE_COUNTS[kind]
+    rate = RECORD_BITS * wanted * SLOT_RATE / 1e9
+    print(f"  live units {units:,} of {unit_bits} bits, {gap_records} gap records, history units {history_units:,}, "
+          f"logical lanes {lanes}")
+    if unit_bits != RECORD_BITS * wanted or int(records) != wanted:
+        failures.append(f"units of {unit_bits} bits and {records} records a unit in the trace check, a {kind} run "
+                        f"takes {wanted} records of {RECORD_BITS} bits")
+    if gap_records or gap_dropped:
+        failures.append(f"{gap_records} gap records for {gap_dropped} dropped slots in the live stream")
+    if history != max(1, -(-RECORD_BITS * wanted * HISTORY_SLOTS // 64)):
+        failures.append(f"{history} history words, {HISTORY_SLOTS} slots of {wanted} records are "
+                        f"{-(-RECORD_BITS * wanted * HISTORY_SLOTS // 64)} words")
+    if wanted == 4 and slots < LIVE_SLOTS_FOUR:
+        failures.append(f"{slots} live slots, fewer than {LIVE_SLOTS_FOUR}")
+    return rate
+
+
+def readout_figures(found, failures):
+    """The history and the live region read over USB while the live capture runs"""
+    for region, what in (("history", "history read while the live capture runs"),
+                         ("live region", "live read while the live capture runs")):
+        reads = [(size, rate) for name, size, rate in found["usb"] if name.strip().endswith(what)]
+        if not reads:
+            failures.append(f"no USB block read of the {region} during the capture")
+            continue
+        size, rate = reads[0]
+        print(f"  USB readout of the {region} during the capture: {int(size):,} bytes at {float(rate):.2f} MB/s")
+
+
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("lane", "event", "usb"):
-        print("usage: long_figures.py lane|event|usb LOG", file=sys.stderr)
+    if len(sys.argv) != 3 or sys.argv[1] not in ("lane", "lane4", "lane4-readout", "event", "usb"):
+        print("usage: long_figures.py lane|lane4|lane4-readout|event|usb LOG", file=sys.stderr)
         return 2
     kind, path = sys.argv[1], sys.argv[2]
     failures = []
@@ -125,13 +170,16 @@ def main():
             failures.append(f"{slots} live slots, fewer than {LIVE_SLOTS}")
         if mode[0] != ("event" if kind == "event" else "lane"):
             failures.append(f"the trace is in {mode[0]} mode")
-        if kind == "lane":
-            if float(capture_rate) < LANE_RATE_GBPS * 0.999:
-                failures.append(f"capture rate {capture_rate} Gb/s below {LANE_RATE_GBPS:.4f}")
+        if kind in LANE_COUNTS:
+            lane_rate = lane_figures(found, failures, kind, history, slots)
+            if float(capture_rate) < lane_rate * 0.999:
+                failures.append(f"capture rate {capture_rate} Gb/s below {lane_rate:.4f}")
             if float(efficiency) < EFFICIENCY_TARGET or float(bench_efficiency) < EFFICIENCY_TARGET:
                 failures.append(f"write efficiency {efficiency} (registers) or {bench_efficiency} (bench) "
                                 f"below {EFFICIENCY_TARGET}")
         usb_figures(found, failures, kind)
+        if kind == "lane4-readout":
+            readout_figures(found, failures)
     except (FigureError, OSError, ValueError) as error:
         failures.append(str(error))
     for failure in failures:

@@ -1,4 +1,5 @@
-# Figure check of the full-length runs: the good log passes and every bad one fails
+# Figure check of the full-length runs: the good logs pass and every bad one fails, each read as the kind of
+# run that its name gives
 
 .PHONY: unit-long_figures long-figures-cases
 
@@ -7,11 +8,13 @@ unit-long_figures:
 	@mkdir -p build
 	@status=0; \
 	for log in tests/cases/long_figures_good_*.log; do \
-	  if python3 tests/long/long_figures.py lane $$log > build/long_figures.log 2>&1; then echo "passed $$log"; \
+	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
+	  if python3 tests/long/long_figures.py $$kind $$log > build/long_figures.log 2>&1; then echo "passed $$log"; \
 	  else echo "FAILED $$log"; cat build/long_figures.log; status=1; fi; \
 	done; \
 	for log in tests/cases/long_figures_bad_*.log; do \
-	  python3 tests/long/long_figures.py lane $$log > build/long_figures.log 2>&1; result=$$?; \
+	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
+	  python3 tests/long/long_figures.py $$kind $$log > build/long_figures.log 2>&1; result=$$?; \
 	  if [ $$result = 1 ] && grep -q "^FIGURES FAILED" build/long_figures.log; then \
 	    echo "rejected $$log: $$(grep -m1 "^FIGURES FAILED" build/long_figures.log)"; \
 	  else echo "NOT REJECTED $$log (exit $$result)"; status=1; fi; \
