@@ -229,3 +229,77 @@ sim-held-negative: $(TB_HELD_NEGATIVE_BINARY)
 		$(SIM_TIMEOUT) | tee $(TB_HELD_NEGATIVE)/result.txt
 	! grep -q "^PASS clean_link" $(TB_HELD_NEGATIVE)/result.txt
 	grep -m1 "held fields: core request changed" $(TB_HELD_NEGATIVE)/run/clean_link.log
+
+# trace_lane4_width_map_drops on a copy of the RTL that asks for record 3 in phase 7, whose fields then come
+# from the next slot because the slot register reloads at the end of phase 7. The trace check must report a
+# live slot whose records differ from the slots the bench saw.
+TB_PHASE7_NEGATIVE := $(TB_BUILD)/phase7_negative
+TB_PHASE7_NEGATIVE_BINARY := $(TB_PHASE7_NEGATIVE)/verilator/Vtb_top
+
+.PHONY: sim-phase7-negative sim-framing-negative sim-aim-negative
+
+$(TB_PHASE7_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
+	rm -rf $(TB_PHASE7_NEGATIVE)/rtl
+	mkdir -p $(TB_PHASE7_NEGATIVE)
+	cp -r rtl $(TB_PHASE7_NEGATIVE)/rtl
+	sed -i -e "s/^      3'd5:    unit\[267:201\] <= lane_record;$$/      3'd0:    unit[267:201] <= lane_record;/" \
+		$(TB_PHASE7_NEGATIVE)/rtl/trace/trace_capture.sv
+	grep -q "^      3'd0:    unit\[267:201\] <= lane_record;$$" $(TB_PHASE7_NEGATIVE)/rtl/trace/trace_capture.sv
+	sed -e 's:^rtl/:$(TB_PHASE7_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_PHASE7_NEGATIVE_BINARY): $(TB_PHASE7_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_PHASE7_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-phase7-negative: $(TB_PHASE7_NEGATIVE_BINARY)
+	ONLY=trace_lane4_width_map_drops bash $(TB_RUNNER) $(TB_PHASE7_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 \
+		$(TB_PHASE7_NEGATIVE)/run $(SIM_TIMEOUT) | tee $(TB_PHASE7_NEGATIVE)/result.txt
+	! grep -q "^PASS trace_lane4_width_map_drops" $(TB_PHASE7_NEGATIVE)/result.txt
+	grep -m1 "^TRACE MISMATCH .*record 3" $(TB_PHASE7_NEGATIVE)/run/trace_lane4_width_map_drops.log
+
+# trace_lane4_hold_drops on a copy of the RTL that shows three-lane units in TRACE_STATUS bit 6, reads
+# TRACE_LANES bit 20 back as 0 and sends the gap record one bit short. The bench must report all three.
+TB_FRAMING_NEGATIVE := $(TB_BUILD)/framing_negative
+TB_FRAMING_NEGATIVE_BINARY := $(TB_FRAMING_NEGATIVE)/verilator/Vtb_top
+
+$(TB_FRAMING_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
+	rm -rf $(TB_FRAMING_NEGATIVE)/rtl
+	mkdir -p $(TB_FRAMING_NEGATIVE)
+	cp -r rtl $(TB_FRAMING_NEGATIVE)/rtl
+	sed -i -e "s/1'b0, four_lanes, wrap, mode,/1'b0, 1'b0, wrap, mode,/" \
+		-e "s/{11'd0, four_lanes_setting, pattern_lane_setting, lanes_setting}/{12'd0, pattern_lane_setting, lanes_setting}/" \
+		$(TB_FRAMING_NEGATIVE)/rtl/trace/trace_registers.sv
+	sed -i -e "s/live_piece_length = gap_phase ? 7'd3 :/live_piece_length = gap_phase ? 7'd2 :/" \
+		$(TB_FRAMING_NEGATIVE)/rtl/trace/trace_capture.sv
+	grep -q "1'b0, 1'b0, wrap, mode," $(TB_FRAMING_NEGATIVE)/rtl/trace/trace_registers.sv
+	grep -q "{12'd0, pattern_lane_setting, lanes_setting}" $(TB_FRAMING_NEGATIVE)/rtl/trace/trace_registers.sv
+	grep -q "live_piece_length = gap_phase ? 7'd2 :" $(TB_FRAMING_NEGATIVE)/rtl/trace/trace_capture.sv
+	sed -e 's:^rtl/:$(TB_FRAMING_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_FRAMING_NEGATIVE_BINARY): $(TB_FRAMING_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_FRAMING_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-framing-negative: $(TB_FRAMING_NEGATIVE_BINARY)
+	ONLY=trace_lane4_hold_drops bash $(TB_RUNNER) $(TB_FRAMING_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 \
+		$(TB_FRAMING_NEGATIVE)/run $(SIM_TIMEOUT) | tee $(TB_FRAMING_NEGATIVE)/result.txt
+	! grep -q "^PASS trace_lane4_hold_drops" $(TB_FRAMING_NEGATIVE)/result.txt
+	grep -m1 "VIOLATION capture 1: TRACE_STATUS [0-9a-f]* shows three-lane units" $(TB_FRAMING_NEGATIVE)/run/trace_lane4_hold_drops.log
+	grep -m1 "VIOLATION TRACE_LANES reads 0000af05 after a write of 0010af05" $(TB_FRAMING_NEGATIVE)/run/trace_lane4_hold_drops.log
+	grep -m1 "VIOLATION live stream: " $(TB_FRAMING_NEGATIVE)/run/trace_lane4_hold_drops.log
+
+# trace_lane4_width_map_drops with its hold windows aimed every 3,000 slots instead of 3,072, so they miss the
+# width changes by 72 slots and more. The bench must report that no drop ended in a slot that changed the
+# width or lane map.
+sim-aim-negative: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/aim_negative
+	! $(TB_BINARY) +scn=tests/cases/width_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
+		+log_dir=$(TB_BUILD)/aim_negative +trace_mode=lane +trace_lanes=103501 +trace_trigger=width \
+		+trace_live_slots=300 +trace_hold=1 +trace_hold_aim=3000 +trace_hold_aims=4 +usb_stall=0 \
+		> $(TB_BUILD)/aim_negative/run.log 2>&1
+	grep -m1 "VIOLATION capture 1: no drop ended in a slot that changed the width or lane map" \
+		$(TB_BUILD)/aim_negative/run.log
