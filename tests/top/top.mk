@@ -202,34 +202,6 @@ sim-sync-negative: $(TB_SYNC_NEGATIVE_BINARY)
 	! grep -q "^PASS trace_wrap_sync" $(TB_SYNC_NEGATIVE)/result.txt
 	grep -m1 "live FIFO word 254 of a wrap stream tagged 08" $(TB_SYNC_NEGATIVE)/run/trace_wrap_sync.log
 
-# clean_link on a copy of the RTL whose core register crossing flips its address bit 0 while the request is
-# out. The held-field check of the bench must report the changed core request.
-TB_HELD_NEGATIVE := $(TB_BUILD)/held_negative
-TB_HELD_NEGATIVE_BINARY := $(TB_HELD_NEGATIVE)/verilator/Vtb_top
-
-.PHONY: sim-held-negative
-
-$(TB_HELD_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
-	rm -rf $(TB_HELD_NEGATIVE)/rtl
-	mkdir -p $(TB_HELD_NEGATIVE)
-	cp -r rtl $(TB_HELD_NEGATIVE)/rtl
-	sed -i -e "s/^  assign register_address    = start_address;$$/  assign register_address    = start_address ^ {15'd0, acknowledge_sync[0] != request_toggle};/" \
-		$(TB_HELD_NEGATIVE)/rtl/bridge/register_crossing.sv
-	grep -q "start_address ^ {15'd0, acknowledge_sync\[0\] != request_toggle};" $(TB_HELD_NEGATIVE)/rtl/bridge/register_crossing.sv
-	sed -e 's:^rtl/:$(TB_HELD_NEGATIVE)/rtl/:' rtl/sources.f > $@
-
-$(TB_HELD_NEGATIVE_BINARY): $(TB_HELD_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
-	@mkdir -p $(@D)
-	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
-		-f $(TB_HELD_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
-		|| { tail -n 40 $(@D)/build.log; exit 1; }
-
-sim-held-negative: $(TB_HELD_NEGATIVE_BINARY)
-	ONLY=clean_link bash $(TB_RUNNER) $(TB_HELD_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 $(TB_HELD_NEGATIVE)/run \
-		$(SIM_TIMEOUT) | tee $(TB_HELD_NEGATIVE)/result.txt
-	! grep -q "^PASS clean_link" $(TB_HELD_NEGATIVE)/result.txt
-	grep -m1 "held fields: core request changed" $(TB_HELD_NEGATIVE)/run/clean_link.log
-
 # trace_lane4_width_map_drops on a copy of the RTL that asks for record 3 in phase 7, whose fields then come
 # from the next slot because the slot register reloads at the end of phase 7. The trace check must report a
 # live slot whose records differ from the slots the bench saw.
@@ -303,3 +275,31 @@ sim-aim-negative: $(TB_BINARY)
 		> $(TB_BUILD)/aim_negative/run.log 2>&1
 	grep -m1 "VIOLATION capture 1: no drop ended in a slot that changed the width or lane map" \
 		$(TB_BUILD)/aim_negative/run.log
+
+# clean_link on a copy of the RTL whose core register crossing flips its address bit 0 while the request is
+# out. The held-field check of the bench must report the changed core request.
+TB_HELD_NEGATIVE := $(TB_BUILD)/held_negative
+TB_HELD_NEGATIVE_BINARY := $(TB_HELD_NEGATIVE)/verilator/Vtb_top
+
+.PHONY: sim-held-negative
+
+$(TB_HELD_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
+	rm -rf $(TB_HELD_NEGATIVE)/rtl
+	mkdir -p $(TB_HELD_NEGATIVE)
+	cp -r rtl $(TB_HELD_NEGATIVE)/rtl
+	sed -i -e "s/^  assign register_address    = start_address;$$/  assign register_address    = start_address ^ {15'd0, acknowledge_sync[0] != request_toggle};/" \
+		$(TB_HELD_NEGATIVE)/rtl/bridge/register_crossing.sv
+	grep -q "start_address ^ {15'd0, acknowledge_sync\[0\] != request_toggle};" $(TB_HELD_NEGATIVE)/rtl/bridge/register_crossing.sv
+	sed -e 's:^rtl/:$(TB_HELD_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_HELD_NEGATIVE_BINARY): $(TB_HELD_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_HELD_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-held-negative: $(TB_HELD_NEGATIVE_BINARY)
+	ONLY=clean_link bash $(TB_RUNNER) $(TB_HELD_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 $(TB_HELD_NEGATIVE)/run \
+		$(SIM_TIMEOUT) | tee $(TB_HELD_NEGATIVE)/result.txt
+	! grep -q "^PASS clean_link" $(TB_HELD_NEGATIVE)/result.txt
+	grep -m1 "held fields: core request changed" $(TB_HELD_NEGATIVE)/run/clean_link.log

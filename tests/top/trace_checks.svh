@@ -644,8 +644,6 @@
       usb_compare(0, 2 * registers["history_words"], {name, ", history read while the live capture runs"},
                   usb_words, usb_history_during);
     end
-    if (trace_readout_live > 0)
-      trace_live_readout_during(name);
 
     // The first capture is cut by the reset, and the second one after it is checked whole
     if (trace_reset != "none" && number == 1) begin
@@ -659,6 +657,8 @@
       return;
     end
 
+    if (trace_readout_live > 0)
+      trace_live_readout_during(name);
     if (trace_hold_aim > 0)
       trace_aimed_holds(name);
     wait_slots(trace_live_slots);
