@@ -46,6 +46,9 @@ PARTS = [
     ("usb-pins", [], [r"^committed seed meets every target.*", r"^pin_paths: PASS, 0 failures$"]),
     ("negatives", [], [r"^rejected .*", r"^planted .* caught$", r"^divider release with a running edge clock caught$"]),
     ("release-negatives", [], [r"VIOLATION .*", r"^planted \S+: caught, .*"]),
+    ("lane4-negatives", [], [r"^TRACE MISMATCH .*record 3.*",
+                             r"^\d+ ps VIOLATION capture 1: TRACE_STATUS \w+ shows three-lane .*",
+                             r"^\d+ ps VIOLATION capture 1: no drop ended in a slot that changed the width .*"]),
 ]
 
 def read(path):
@@ -85,7 +88,7 @@ def main():
                 if not found:
                     problems.append(f"no line matches '{pattern}'")
                 else:
-                    if part in ("negatives", "release-negatives"):
+                    if part in ("negatives", "release-negatives", "lane4-negatives"):
                         figures.append(f"{len(found)} lines like '{found[0].strip()[:60]}'")
                     elif part == "usb-readout-rate":
                         figures.extend(line.strip() for line in found)
