@@ -169,15 +169,19 @@
   // +trace_hold_aim=N sets WRITE_HOLD in windows that end so that the drops end in the slots N, 2N, ...
   // after the trigger slot (+trace_hold_aims of them), once the first window has measured the lead.
   // +trace_readout_live=N reads N words of the live region over USB while the capture runs.
+  // +trace_hold_stop=1 keeps WRITE_HOLD set until the capture has stopped, so the stream ends in a gap record.
   int     trace_hold_aim;
   int     trace_hold_aims = 1;
   int     trace_readout_live;
+  bit     trace_hold_stop;
   longint trace_trigger_slot = -1;
 
   initial begin
+    int value;
     void'($value$plusargs("trace_hold_aim=%d", trace_hold_aim));
     void'($value$plusargs("trace_hold_aims=%d", trace_hold_aims));
     void'($value$plusargs("trace_readout_live=%d", trace_readout_live));
+    if ($value$plusargs("trace_hold_stop=%d", value)) trace_hold_stop = value != 0;
   end
 
   // Records of the trace streams as they enter their FIFOs
@@ -662,7 +666,7 @@
     if (trace_hold_aim > 0)
       trace_aimed_holds(name);
     wait_slots(trace_live_slots);
-    if (trace_hold && trace_hold_aim == 0)
+    if (trace_hold && trace_hold_aim == 0 && !trace_hold_stop)
       expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
     trace_read(ADDRESS_TRACE_LIVE, value);
     trace_read(ADDRESS_WRITE_WORDS, registers["write_words"]);
@@ -675,6 +679,8 @@
                    registers["write_words"], registers["write_cycles"]));
     trace_write(ADDRESS_TRACE_CONTROL, trace_control(0, 1, 0));
     wait_trace_state(3, 64, {name, ", stop"});
+    if (trace_hold_stop)
+      expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared after STOP");
     wait_bit(ADDRESS_TRACE_STATUS, 16, 16384, {name, ", history sent"});
     wait_bit(ADDRESS_SDRAM_STATUS, 3, 16384, {name, ", history written"});
     wait_bit(ADDRESS_SDRAM_STATUS, 4, 16384, {name, ", live last word written"});
@@ -840,6 +846,8 @@
       fail($sformatf("%s: the live FIFO took gap records for %0d dropped slots%0s, TRACE_DROPPED %0d", name,
                      trace_live_framing.dropped, trace_live_framing.ended ? "" : " and no last word",
                      registers["dropped"]));
+    if (trace_hold_stop && !(trace_live_framing.ended && trace_live_framing.after_gap))
+      fail($sformatf("%s: WRITE_HOLD was set at STOP, but the live stream does not end in a gap record", name));
     note($sformatf("%s: live stream of %0d units of %0d bits and %0d gap records for %0d dropped slots, history of %0d units",
                    name, trace_live_framing.units, trace_unit_bits(), trace_live_framing.gaps,
                    trace_live_framing.dropped, trace_history_framing.units));
