@@ -42,6 +42,8 @@ run_part sim-build sim-build long-build
 run_part sim sim
 run_part sim-long sim-long
 run_part trace-long-lane trace-long-lane
+run_part trace-long-lane4 trace-long-lane4
+run_part trace-long-lane4-readout trace-long-lane4-readout
 run_part trace-long-event trace-long-event
 run_part usb-readout-rate usb-readout-rate
 run_part sdram-fill sdram-fill
@@ -54,6 +56,7 @@ run_part usb-pins usb-pins
 run_part negatives -k negatives pins-check-negative timing-check-negative
 run_part release-negatives -k sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative \
     unit-sdram_cases-planted unit-sdram_controller-planted
+run_part lane4-negatives -k sim-phase7-negative sim-framing-negative sim-aim-negative
 
 wait "$pnr_job"
 date +%s > "$logs/end"
