@@ -53,9 +53,19 @@ SYNTH_JSON := build/synth/$(TOP).json
 
 synth: $(SYNTH_JSON)
 
+# Every flip-flop carries the RTL register it implements, for the crossing check. Before flattening, each
+# register cell of the frontend drives exactly its own register wire, so the wire's hdlname is copied onto the
+# cell and flatten prefixes it with the instance path. synth_ecp5 keeps the attribute down to TRELLIS_FF, where
+# it is renamed to rtl_register. The copy is a separate command ahead of synth_ecp5 and the rename comes after
+# it, because running synth_ecp5 in pieces changes the LUT mapping. Flip-flops that synthesis builds anew
+# (recoded state machines, the output registers of LUT RAM) carry no name.
+REGISTER_NAMES_COPY := attrmvcp -copy -attr hdlname t:\$$*dff* w:*
+REGISTER_NAMES_KEEP := attrmap -rename hdlname rtl_register t:TRELLIS_FF
+
 $(SYNTH_JSON): $(RTL_LIST) $(RTL_FILES)
 	@mkdir -p $(@D)
-	yosys -l build/synth/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP) -json $@; tee -o build/synth/stat.txt stat"
+	yosys -l build/synth/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP); \
+		$(REGISTER_NAMES_COPY); synth_ecp5 -top $(TOP); $(REGISTER_NAMES_KEEP); write_json $@; tee -o build/synth/stat.txt stat"
 
 # logic cells, flip-flops and block RAMs by unit of the requirements' table, by cell name, then the trace
 # unit by sub-unit and by RTL file

@@ -20,7 +20,7 @@ USB_PINS_EXPECT := --expect 'usb_data\[[0-7]\]=output,tristate,input' --expect '
 $(USB_PINS_JSON): $(USB_PINS_SOURCES)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) $(USB_PINS_SOURCES) \
-		--top usb_pins_top; synth_ecp5 -top usb_pins_top -json $@"
+		--top usb_pins_top; $(REGISTER_NAMES_COPY); synth_ecp5 -top usb_pins_top; $(REGISTER_NAMES_KEEP); write_json $@"
 
 $(USB_PINS_BUILD)/seed%/nextpnr.status: $(USB_PINS_JSON) $(LPF) scripts/clock_pins.py
 	@mkdir -p $(@D)
