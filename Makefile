@@ -181,8 +181,8 @@ crossing-check: $(CROSSINGS)
 		test -s $$dir/routed.json || { echo "seed $$seed: no routed run in $$dir"; exit 1; }; \
 		python3 scripts/pin_paths.py $$dir $(TOP_PINS_EXPECT) --json $$dir/pin_paths.json > $$dir/pin_paths.txt \
 			|| { tail -n 40 $$dir/pin_paths.txt; exit 1; }; \
-		python3 scripts/crossing_check.py $$dir/report.json --log $$dir/nextpnr.log --table $(CROSSINGS) \
-			--pin-paths $$dir/pin_paths.json > $$dir/crossings.txt || { cat $$dir/crossings.txt; exit 1; }; \
+		python3 scripts/crossing_check.py $$dir/report.json --log $$dir/nextpnr.log --netlist $$dir/routed.json \
+			--table $(CROSSINGS) --pin-paths $$dir/pin_paths.json > $$dir/crossings.txt || { cat $$dir/crossings.txt; exit 1; }; \
 		python3 scripts/reset_release.py $$dir $(RESET_RELEASE) > $$dir/reset_release.txt \
 			|| { tail -n 40 $$dir/reset_release.txt; exit 1; }; \
 		echo "seed $$seed: $$(tail -n 1 $$dir/pin_paths.txt); $$(tail -n 1 $$dir/crossings.txt); $$(tail -n 2 $$dir/reset_release.txt | head -n 1)"; \
@@ -223,34 +223,42 @@ reset-release-negative: $(RESET_CASE)/nextpnr.status
 		else echo "NOT REJECTED $$reason (status $$status)"; exit 1; fi; \
 	done
 
-# The good case must pass and every bad case must fail for the reason in its name.
-# The I/O-cell form of the good case (tests/cases/crossing_io_case.py) is the good case with pad paths. The good
-# case itself, whose pin registers nextpnr timed, must fail with pad paths given.
+# The good case must pass and every bad case must fail for the reason in its name, the part before any dot,
+# and a table row that can match a register it does not name must be refused.
+# Every case names its cells through one netlist (tests/cases/crossing_netlist.json), which gives the RTL
+# register of each flip-flop. The I/O-cell form of the good case (tests/cases/crossing_io_case.py) is the good
+# case with pad paths. The good case itself, whose pin registers nextpnr timed, must fail with pad paths given.
 CROSSING_IO := build/crossing/good_io
+CROSSING_NETLIST := tests/cases/crossing_netlist.json
+CROSSING_CASE = python3 scripts/crossing_check.py $(1) --log $(2) --netlist $(CROSSING_NETLIST) --table $(CROSSINGS)
 
-crossing-check-negative: $(CROSSINGS)
-	python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) > /dev/null
+crossing-check-negative: $(CROSSINGS) $(CROSSING_NETLIST)
+	$(call CROSSING_CASE,tests/cases/crossing_good.json,tests/cases/crossing_good.log) > /dev/null
 	@mkdir -p build/crossing
 	python3 tests/cases/crossing_io_case.py tests/cases/crossing_good $(CROSSING_IO)
-	python3 scripts/crossing_check.py $(CROSSING_IO).json --log $(CROSSING_IO).log --table $(CROSSINGS) \
-		--pin-paths $(CROSSING_IO).pins > /dev/null
-	@python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log --table $(CROSSINGS) \
+	$(call CROSSING_CASE,$(CROSSING_IO).json,$(CROSSING_IO).log) --pin-paths $(CROSSING_IO).pins > /dev/null
+	@$(call CROSSING_CASE,tests/cases/crossing_good.json,tests/cases/crossing_good.log) \
 		--pin-paths tests/cases/crossing_good.pins > build/crossing/case.txt; status=$$?; \
 	if [ $$status = 1 ] && grep -q "\[not_in_io\]" build/crossing/case.txt; then echo "rejected fabric pin registers (not_in_io)"; \
 	else echo "NOT REJECTED fabric pin registers (status $$status, expected [not_in_io])"; exit 1; fi
+	@python3 scripts/crossing_check.py tests/cases/crossing_good.json --log tests/cases/crossing_good.log \
+		--netlist $(CROSSING_NETLIST) --table tests/cases/crossing_bad_wildcard.tsv > build/crossing/case.txt 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "does not spell out" build/crossing/case.txt; then \
+		echo "rejected tests/cases/crossing_bad_wildcard.tsv: $$(cat build/crossing/case.txt)"; \
+	else echo "NOT REJECTED tests/cases/crossing_bad_wildcard.tsv (status $$status)"; cat build/crossing/case.txt; exit 1; fi
 	@ls tests/cases/crossing_bad_*.json > /dev/null
 	@for report in tests/cases/crossing_bad_*.json; do \
-		case=$${report%.json}; reason=$${case#tests/cases/crossing_bad_}; \
-		python3 scripts/crossing_check.py $$report --log $$case.log --table $(CROSSINGS) > build/crossing/case.txt; \
+		case=$${report%.json}; reason=$${case#tests/cases/crossing_bad_}; reason=$${reason%%.*}; \
+		$(call CROSSING_CASE,$$report,$$case.log) > build/crossing/case.txt; \
 		status=$$?; \
-		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/crossing/case.txt; then echo "rejected $$case ($$reason)"; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/crossing/case.txt; then \
+			echo "rejected $$case ($$reason): $$(grep -m 1 "\[$$reason\]" build/crossing/case.txt)"; \
 		else echo "NOT REJECTED $$case (status $$status, expected [$$reason])"; exit 1; fi; \
 	done
 	@ls tests/cases/crossing_bad_pin_*.pins > /dev/null
 	@for pins in tests/cases/crossing_bad_pin_*.pins; do \
 		reason=$${pins#tests/cases/crossing_bad_pin_}; reason=$${reason%.pins}; \
-		python3 scripts/crossing_check.py $(CROSSING_IO).json --log $(CROSSING_IO).log --table $(CROSSINGS) \
-			--pin-paths $$pins > build/crossing/case.txt; \
+		$(call CROSSING_CASE,$(CROSSING_IO).json,$(CROSSING_IO).log) --pin-paths $$pins > build/crossing/case.txt; \
 		status=$$?; \
 		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/crossing/case.txt; then echo "rejected $$pins ($$reason)"; \
 		else echo "NOT REJECTED $$pins (status $$status, expected [$$reason])"; exit 1; fi; \

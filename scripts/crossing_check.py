@@ -7,8 +7,15 @@ import json
 import re
 import sys
 
+try:
+    import re._parser as regex_parser
+except ImportError:
+    import sre_parse as regex_parser
+
 PRESENCE = ("required", "optional")
 LOG_TOLERANCE_NS = 0.011
+FLIP_FLOP = "TRELLIS_FF"
+IO_CELLS = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
 
 
 def clock_name(event):
@@ -42,6 +49,9 @@ def load_table(path):
             patterns = [re.compile(text) for text in (source, destination, endpoint)]
         except re.error as problem:
             raise SystemExit(f"crossing_check: {where}: bad pattern: {problem}")
+        if not spelt_out(endpoint):
+            raise SystemExit(f"crossing_check: {where}: endpoint '{endpoint}' can match names it does not spell out; "
+                             f"name the receiving registers with literals, alternatives and index ranges only")
         rows.append({"line": number, "source": patterns[0], "destination": patterns[1], "endpoint": patterns[2],
                      "structure": structure, "bound": bound_ns, "required": presence == "required"})
     if not rows:
@@ -49,12 +59,74 @@ def load_table(path):
     return rows
 
 
+# A row names its receiving registers exactly: literals, alternatives and character ranges, so that every
+# name it accepts is written in the table. A wildcard such as "u_sdram_controller[.].*" would let a new path
+# into any register of the unit pass under the row's structure.
+def spelt_out(pattern):
+    def finite(items):
+        for operator, argument in items:
+            kind = str(operator)
+            if kind in ("LITERAL", "AT"):
+                continue
+            if kind == "IN" and all(str(member) in ("LITERAL", "RANGE") for member, _ in argument):
+                continue
+            if kind == "SUBPATTERN" and finite(argument[-1]):
+                continue
+            if kind == "BRANCH" and all(finite(branch) for branch in argument[1]):
+                continue
+            return False
+        return True
+    return finite(regex_parser.parse(pattern))
+
+
 def rows_for(rows, pair):
     return [row for row in rows if row["source"].search(pair[0]) and row["destination"].search(pair[1])]
 
 
-def rows_for_endpoint(rows, pair, cell):
-    return [row for row in rows_for(rows, pair) if row["endpoint"].search(cell)]
+def rows_for_endpoint(rows, pair, name):
+    return [row for row in rows_for(rows, pair) if row["endpoint"].fullmatch(name)]
+
+
+# RTL names of the routed cells
+# Synthesis names a flip-flop after whatever net it drives at the end, so the table never sees that name. The
+# synthesis rule puts the RTL register of every flip-flop into its rtl_register attribute, in the hdlname form
+# of Yosys (instance path and register separated by spaces), and nextpnr keeps it. I/O cells are named after
+# their pad or buffer instance, and other hard cells after the RTL instance in their hdlname.
+def read_netlist(path, failures):
+    try:
+        modules = json.load(open(path))["modules"]
+        cells = {}
+        for module in modules.values():
+            cells.update(module["cells"])
+        return cells
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as problem:
+        failures.append(("no_section", f"cannot read the cells of netlist {path}: {problem}"))
+        return None
+
+
+def rtl_name(cell, cells):
+    """RTL name of a routed cell, or None and the reason it has none."""
+    entry = cells.get(cell)
+    if entry is None:
+        return None, "disagree", "is not in the routed netlist"
+    kind = entry.get("type")
+    attributes = entry.get("attributes", {})
+    if kind == FLIP_FLOP:
+        name = str(attributes.get("rtl_register", "")).strip()
+        if not name:
+            return None, "unnamed", "is a flip-flop without an rtl_register attribute"
+        return ".".join(name.split()), None, None
+    if kind in IO_CELLS:
+        return re.sub(r"(\$tr_io)?(\$IOL)?$", "", cell), None, None
+    instance = str(attributes.get("hdlname", "")).strip()
+    if instance:
+        return ".".join(instance.split()), None, None
+    return None, "unnamed", f"is a {kind} cell without an RTL instance name"
+
+
+def shown(cell, cells):
+    name = rtl_name(cell, cells)[0]
+    return f"{name} ({cell})" if name and name != cell else cell
 
 
 # Pad paths of I/O-cell registers. nextpnr does not time a path between a pad and its IOLOGIC register, so
@@ -179,8 +251,9 @@ def check_pin_paths(entries, rows, out, failures):
           file=out)
     for entry in entries:
         pair = entry["pair"]
-        owners = rows_for_endpoint(rows, pair, entry["endpoint"])
-        name = f"{entry['endpoint']} {entry['kind']}"
+        pad = re.sub(r"\$IOL$", "", entry["endpoint"])
+        owners = rows_for_endpoint(rows, pair, pad)
+        name = f"{pad} {entry['kind']}"
         if not rows_for(rows, pair):
             failures.append(("unlisted", f"{pair[0]} -> {pair[1]} ({name}, {entry['delay']:.2f} ns) is not in the "
                                          f"crossing table"))
@@ -201,16 +274,17 @@ def check_pin_paths(entries, rows, out, failures):
               f"{name}, {result}", file=out)
 
 
-def check(report_path, log_path, rows, out, pin_paths_path=None):
+def check(report_path, log_path, netlist_path, rows, out, pin_paths_path=None):
     failures = []
     pin_entries = []
     if pin_paths_path:
         pin_entries = read_pin_paths(pin_paths_path, failures)
         if pin_entries is None:
             return failures
+    cells = read_netlist(netlist_path, failures)
     delays = read_log(log_path, failures)
     worst, nets = read_report(report_path, failures)
-    if delays is None or worst is None:
+    if cells is None or delays is None or worst is None:
         return failures
 
     # log and report must describe the same run
@@ -230,71 +304,86 @@ def check(report_path, log_path, rows, out, pin_paths_path=None):
     # nextpnr does not time, and a reported path that ends at a pin row's endpoint alone fails.
     for pair in sorted(worst):
         path = worst[pair]
+        where = f"{shown(path['start'], cells)} -> {shown(path['endpoint'], cells)}"
         matching = rows_for(rows, pair)
         if not matching:
-            failures.append(("unlisted", f"{pair[0]} -> {pair[1]} ({path['delay']:.2f} ns, {path['start']} -> "
-                                         f"{path['endpoint']}) is not in the crossing table"))
+            failures.append(("unlisted", f"{pair[0]} -> {pair[1]} ({path['delay']:.2f} ns, {where}) is not in the "
+                                         f"crossing table"))
             print(f"{pair[0]:<22} {pair[1]:<22} {path['delay']:7.2f} {'-':>7} {'-':>7}  UNLISTED", file=out)
             continue
         timed = [row for row in matching if not (pin_paths_path and is_pin_row(row))]
         bound = min(row["bound"] for row in (timed or matching))
-        owners = rows_for_endpoint(rows, pair, path["endpoint"])
+        name, tag, problem = rtl_name(path["endpoint"], cells)
+        owners = rows_for_endpoint(rows, pair, name) if name else []
         structure = owners[0]["structure"] if owners else "no listed structure"
         result = []
-        if not owners:
+        if not name:
+            result.append("UNNAMED ENDPOINT")
+            failures.append((tag, f"{pair[0]} -> {pair[1]}: worst path ends at {path['endpoint']}, which {problem}"))
+        elif not owners:
             result.append("UNLISTED ENDPOINT")
-            failures.append(("endpoint", f"{pair[0]} -> {pair[1]}: worst path ends at {path['endpoint']}, "
+            failures.append(("endpoint", f"{pair[0]} -> {pair[1]}: worst path ends at {shown(path['endpoint'], cells)}, "
                                          f"which no row of the pair names"))
         elif pin_paths_path and all(is_pin_row(row) for row in owners):
             result.append("PIN REGISTER OUTSIDE I/O CELL")
             failures.append(("not_in_io", f"{pair[0]} -> {pair[1]}: nextpnr timed the worst path to "
-                                          f"{path['endpoint']}, a pin row's endpoint, so its register is not in "
-                                          f"the I/O cell"))
+                                          f"{shown(path['endpoint'], cells)}, a pin row's endpoint, so its register "
+                                          f"is not in the I/O cell"))
         if path["delay"] > bound:
             result.append("OVER BOUND")
             failures.append(("over_bound", f"{pair[0]} -> {pair[1]}: {path['delay']:.2f} ns over the "
-                                           f"{bound:.3f} ns bound ({structure}, {path['levels']} levels, "
-                                           f"{path['start']} -> {path['endpoint']})"))
+                                           f"{bound:.3f} ns bound ({structure}, {path['levels']} levels, {where})"))
         print(f"{pair[0]:<22} {pair[1]:<22} {path['delay']:7.2f} {bound:7.3f} {bound - path['delay']:7.2f}  "
               f"{structure}, {', '.join(result) or 'pass'}", file=out)
 
     # every crossing endpoint of the detailed report
     crossings = endpoint_crossings(nets, failures)
     per_row = collections.defaultdict(lambda: [0, None])
+    registers = collections.defaultdict(set)
     unattributed = 0
     for pair, cell, port, delay in crossings:
         matching = rows_for(rows, pair)
-        owners = rows_for_endpoint(rows, pair, cell)
+        name, tag, problem = rtl_name(cell, cells)
         if not matching:
-            failures.append(("unlisted", f"{pair[0]} -> {pair[1]} reaches {cell}.{port} and is not in the "
-                                         f"crossing table"))
+            failures.append(("unlisted", f"{pair[0]} -> {pair[1]} reaches {shown(cell, cells)}.{port} and is not in "
+                                         f"the crossing table"))
             continue
+        if not name:
+            failures.append((tag, f"{pair[0]} -> {pair[1]} reaches {cell}.{port}, which {problem}"))
+            continue
+        owners = rows_for_endpoint(rows, pair, name)
         if not owners:
-            failures.append(("endpoint", f"{pair[0]} -> {pair[1]} reaches {cell}.{port}, which no row of the "
-                                         f"pair names"))
+            failures.append(("endpoint", f"{pair[0]} -> {pair[1]} reaches {name} ({cell}.{port}), which no row of "
+                                         f"the pair names"))
             continue
         if pin_paths_path and all(is_pin_row(row) for row in owners):
-            failures.append(("not_in_io", f"{pair[0]} -> {pair[1]} reaches {cell}.{port}, a pin row's endpoint "
-                                          f"that nextpnr timed, so its register is not in the I/O cell"))
+            failures.append(("not_in_io", f"{pair[0]} -> {pair[1]} reaches {name} ({cell}.{port}), a pin row's "
+                                          f"endpoint that nextpnr timed, so its register is not in the I/O cell"))
             continue
         row = min(owners, key=lambda candidate: candidate["bound"])
         per_row[row["line"]][0] += 1
+        registers[row["line"]].add(name)
         if delay is None:
             unattributed += 1
             continue
         if per_row[row["line"]][1] is None or delay > per_row[row["line"]][1]:
             per_row[row["line"]][1] = delay
         if delay > row["bound"]:
-            failures.append(("over_bound", f"{pair[0]} -> {pair[1]}: {delay:.2f} ns at {cell}.{port} over the "
-                                           f"{row['bound']:.3f} ns bound ({row['structure']})"))
+            failures.append(("over_bound", f"{pair[0]} -> {pair[1]}: {delay:.2f} ns at {name} ({cell}.{port}) over "
+                                           f"the {row['bound']:.3f} ns bound ({row['structure']})"))
 
-    print(f"\n{'line':>4} {'endpoints':>9} {'worst':>7} {'bound':>7}  structure", file=out)
+    print(f"\n{'line':>4} {'endpoints':>9} {'worst':>7} {'bound':>7}  structure: registers reached", file=out)
     for row in rows:
         count, delay = per_row.get(row["line"], [0, None])
-        shown = f"{delay:7.2f}" if delay is not None else f"{'-':>7}"
-        print(f"{row['line']:>4} {count:>9} {shown} {row['bound']:7.3f}  {row['structure']}", file=out)
+        shown_delay = f"{delay:7.2f}" if delay is not None else f"{'-':>7}"
+        reached = ", ".join(sorted(registers[row["line"]])) or "none"
+        print(f"{row['line']:>4} {count:>9} {shown_delay} {row['bound']:7.3f}  {row['structure']}: {reached}",
+              file=out)
+    flops = [entry for entry in cells.values() if entry.get("type") == FLIP_FLOP]
+    named = sum(1 for entry in flops if str(entry.get("attributes", {}).get("rtl_register", "")).strip())
     print(f"{len(crossings)} crossing endpoints, {unattributed} on nets with several launch clocks "
-          f"(named only, delay covered by the worst path of the pair)", file=out)
+          f"(named only, delay covered by the worst path of the pair); {named} of {len(flops)} flip-flops of the "
+          f"netlist carry an RTL register name", file=out)
 
     if pin_paths_path:
         check_pin_paths(pin_entries, rows, out, failures)
@@ -313,12 +402,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--log", required=True, help="nextpnr log of the same run")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the same run (nextpnr --write)")
     parser.add_argument("--table", default="constraints/crossings.tsv")
     parser.add_argument("--pin-paths", help="pad paths of I/O-cell registers written by pin_paths.py --json")
     args = parser.parse_args()
 
     rows = load_table(args.table)
-    failures = check(args.report, args.log, rows, sys.stdout, args.pin_paths)
+    failures = check(args.report, args.log, args.netlist, rows, sys.stdout, args.pin_paths)
     for tag, text in failures:
         print(f"crossing_check: [{tag}] {text}")
     print(f"crossing_check: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")

@@ -50,8 +50,9 @@ usb-pins: $(foreach run,$(USB_PINS_RUNS),$(run)/nextpnr.status $(run)/delay_bits
 		| tee $(USB_PINS_BUILD)/pin_paths.txt; test $${PIPESTATUS[0]} = 0
 	for run in $(USB_PINS_RUNS); do \
 		python3 scripts/pin_paths.py $$run $(USB_PINS_EXPECT) --json $$run/pin_paths.json > /dev/null || exit 1; \
-		python3 scripts/crossing_check.py $$run/report.json --log $$run/nextpnr.log --table flow/usb_pins/crossings.tsv \
-			--pin-paths $$run/pin_paths.json > $$run/crossings.txt || { cat $$run/crossings.txt; exit 1; }; \
+		python3 scripts/crossing_check.py $$run/report.json --log $$run/nextpnr.log --netlist $$run/routed.json \
+			--table flow/usb_pins/crossings.tsv --pin-paths $$run/pin_paths.json > $$run/crossings.txt \
+			|| { cat $$run/crossings.txt; exit 1; }; \
 	done
 	cat $(USB_PINS_BUILD)/seed$(SEED)/crossings.txt
 	tail -n 1 $(foreach run,$(USB_PINS_RUNS),$(run)/delay_bits.txt)
