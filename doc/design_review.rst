@@ -586,6 +586,23 @@ models are run by ``make model``.
      - ``make unit-bridge``, ``make unit-trace`` and ``make pins-check``
        were run against the changed statements; the column output and
        lane map outcomes were checked by reading the RTL only
+   * - T31
+     - The crossing check matched endpoints by the cell names that synthesis
+       makes up. The release RTL's SDRAM direction flop came out named after
+       the bridge's request net and failed the first release run until a
+       row took that name. Rows for a whole unit, such as every flop of the
+       SDRAM controller under the held-data row, would have passed a new
+       unsynchronized path from a bridge register into the controller's
+       command register.
+     - minor
+     - Synthesis keeps each flop's RTL register in an ``rtl_register``
+       attribute, which nextpnr carries into the routed netlist, and the
+       check names every endpoint by it. Each row lists exactly its
+       receiving registers, a row that could match more is refused, and a
+       flop endpoint without a name fails.
+     - ``make crossing-check-negative`` (``endpoint.controller_command``,
+       ``unnamed``, ``disagree.netlist_cell``, wildcard row), ``make
+       crossing-check`` on a routed run of seed 7
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

@@ -151,9 +151,11 @@ says what keeps the crossing correct. Nextpnr cannot put a maximum delay on a
 path between unrelated clocks, so the routed delays are checked after routing
 instead. ``make crossing-check`` matches every crossing of the routed design
 against the committed crossing table and its delay bounds, which the timing
-budgets and clock crossings document derives (Clock crossings). An unlisted
-crossing, a delay over its bound or a missing report section fails the
-check.
+budgets and clock crossings document derives (Clock crossings). A crossing
+is matched by the RTL register that receives it, whose name synthesis keeps
+on the flop, and each row names exactly the registers it covers. An unlisted
+crossing or receiving register, an endpoint without an RTL name, a delay
+over its bound or a missing report section fails the check.
 
 .. list-table::
    :header-rows: 1

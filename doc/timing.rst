@@ -409,15 +409,43 @@ Clock crossings
 
 Every crossing between domains is listed in the crossing table
 (``constraints/crossings.tsv``). A row gives the source and destination
-clocks, the cells where the crossing lands, the structure that makes it safe
-and the largest routed delay it may have. ``make crossing-check`` runs after
-``make pnr`` and reads the log and the report of the routed run. It fails on
-a crossing that the table does not list, on a worst path or an endpoint that
-lands on no listed structure, on a routed delay above its bound, on a
-required row whose clocks do not meet in the report, and on a missing report
-section or a line it cannot read. ``make crossing-check-negative`` shows that
-each of these is caught on small synthetic inputs, and that a good input
-passes.
+clocks, the RTL registers where the crossing lands, the structure that makes
+it safe and the largest routed delay it may have. ``make crossing-check``
+runs after ``make pnr`` and reads the log, the report and the netlist of the
+routed run. It fails on a crossing that the table does not list, on a worst
+path or an endpoint that lands on no listed register, on an endpoint without
+an RTL name, on a routed delay above its bound, on a required row whose
+clocks do not meet in the report, and on a missing report section or a line
+it cannot read. ``make crossing-check-negative`` shows that each of these is
+caught on small synthetic inputs, and that a good input passes.
+
+Endpoints are named by RTL register, never by the cell names of the routed
+netlist. Synthesis names a flop after whatever net it drives at the end, so
+the same register can come out under another unit's net name. For the
+release RTL it named the SDRAM controller's direction flop
+``u_bridge.u_sdram_crossing.register_request_TRELLIS_FF_DI_Q_TRELLIS_FF_Q``.
+Before ``synth_ecp5`` the synthesis rule copies each register's hierarchical
+name onto the register cell, and after it keeps the name on every TRELLIS_FF
+as the attribute ``rtl_register`` (``u_sdram_controller request_write``),
+which nextpnr writes into the routed netlist. The netlist is otherwise the
+same as without it. The check names a flop by that attribute with dots
+(``u_sdram_controller.request_write``), an I/O cell by its pad
+(``left_lane[3]``) and another hard cell by its RTL instance
+(``u_left.u_divider``).
+
+A row names its registers with literals, alternatives and index ranges only,
+and must match the whole name, so the SDRAM controller's held-data row
+accepts ``request_address``, ``request_data`` and ``request_write`` and
+nothing else of the controller. The check refuses a row that could match a
+name it does not spell out. A crossing endpoint without an RTL name fails
+(``unnamed``). In ``make synth`` at 3b65f57 (the release RTL), 274 of 29,186
+flops have none, all built anew by synthesis: the recoded states of the
+bridge parser and the SDRAM controller's job and power-up sequences, and the
+output registers of the capture sides' LUT RAM. None of them is a crossing
+endpoint in the four routed seeds of the release run. Where synthesis merges two identical registers into one flop, the
+flop carries one of the two names, so the row lists both (the reset
+synchronizers of the register and readout crossings, and those of the live
+and history FIFOs).
 
 The bounds follow three rules.
 
