@@ -20,7 +20,7 @@ USB_PINS_EXPECT := --expect 'usb_data\[[0-7]\]=output,tristate,input' --expect '
 $(USB_PINS_JSON): $(USB_PINS_SOURCES)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "$(ECP5_LIBRARY); read_slang --empty-blackboxes $(ECP5_CELLS) $(USB_PINS_SOURCES) \
-		--top usb_pins_top; synth_ecp5 -top usb_pins_top -json $@"
+		--top usb_pins_top; $(REGISTER_NAMES_COPY); synth_ecp5 -top usb_pins_top; $(REGISTER_NAMES_KEEP); write_json $@"
 
 $(USB_PINS_BUILD)/seed%/nextpnr.status: $(USB_PINS_JSON) $(LPF) scripts/clock_pins.py
 	@mkdir -p $(@D)
@@ -50,8 +50,9 @@ usb-pins: $(foreach run,$(USB_PINS_RUNS),$(run)/nextpnr.status $(run)/delay_bits
 		| tee $(USB_PINS_BUILD)/pin_paths.txt; test $${PIPESTATUS[0]} = 0
 	for run in $(USB_PINS_RUNS); do \
 		python3 scripts/pin_paths.py $$run $(USB_PINS_EXPECT) --json $$run/pin_paths.json > /dev/null || exit 1; \
-		python3 scripts/crossing_check.py $$run/report.json --log $$run/nextpnr.log --table flow/usb_pins/crossings.tsv \
-			--pin-paths $$run/pin_paths.json > $$run/crossings.txt || { cat $$run/crossings.txt; exit 1; }; \
+		python3 scripts/crossing_check.py $$run/report.json --log $$run/nextpnr.log --netlist $$run/routed.json \
+			--table flow/usb_pins/crossings.tsv --pin-paths $$run/pin_paths.json > $$run/crossings.txt \
+			|| { cat $$run/crossings.txt; exit 1; }; \
 	done
 	cat $(USB_PINS_BUILD)/seed$(SEED)/crossings.txt
 	tail -n 1 $(foreach run,$(USB_PINS_RUNS),$(run)/delay_bits.txt)
