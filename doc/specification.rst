@@ -228,6 +228,11 @@ over its bound or a missing report section fails the check.
        its place is written again only after the pop pointer has passed two
        core flops. Pointer bit skew must stay below one SDRAM period
        (10 ns).
+   * - core, SDRAM and SDRAM, core
+     - trace FIFO write side released, read side active
+     - two SDRAM flops, three core flops
+     - level. The write side trusts the read pointer only after the active
+       flag, which takes one flop more than the pointer.
    * - SDRAM, bridge
      - readout words (36 bits)
      - ``async_fifo`` of 512 entries in 1 EBR

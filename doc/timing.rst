@@ -506,13 +506,13 @@ The bounds follow three rules.
      - 16.667
      - 3.88
    * - core, SDRAM
-     - Gray write pointers and resets of the live and history FIFOs
-       (``async_fifo``)
+     - Gray write pointers and the write side's release level of the live
+       and history FIFOs (``async_fifo``)
      - 10.000
      - not built then
    * - SDRAM, core
-     - Gray read pointers (10.000) and resets (16.667) of the live and
-       history FIFOs
+     - Gray read pointers (10.000) and the read side's active level
+       (16.667) of the live and history FIFOs
      - 10.000
      - not built then
    * - pins, core and SDRAM
