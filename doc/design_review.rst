@@ -116,10 +116,13 @@ models are run by ``make model``.
        phases 3 and 4 and the unit in phases 5, 6, 7, 0 and 1, so every
        piece leaves at least two cycles after its records are in the unit
        register, and a slot carries at most 7 pieces.
-     - the four-lane trace scenarios of ``make sim`` (units checked record
-       by record against the model across a width change and a map change,
-       with a gap record ahead of a unit), ``make trace-long-lane`` at four
-       lanes. No run is recorded yet.
+     - ``trace_lane4_width_map_drops`` of ``make sim`` (drops aimed to end
+       in the slots of four width and map changes, so that each sends a gap
+       record and a unit, checked record by record), the other
+       ``trace_lane4_*`` scenarios, the four-lane cases of ``make
+       unit-trace``, ``make trace-long-lane4``. ``make sim-phase7-negative``
+       and ``make unit-trace-planted`` plant the phase 7 request and are
+       caught.
    * - R10
      - The four-lane capture length worked on the whole 64 MiB gives
        0.27 s, but the live region is 66,519,040 bytes and holds 0.264 s at
@@ -136,8 +139,9 @@ models are run by ``make model``.
      - TRACE_LANES bit 20 keeps three or four lanes selectable (0.352 s or
        0.264 s). Both use the same 67-bit gap record, so a slot carries at
        most 6 or 7 pieces.
-     - ``make trace-long-lane`` at three and at four lanes, the four-lane
-       trace scenarios of ``make sim``. No run is recorded yet.
+     - ``make trace-long-lane`` (three lanes) and ``make trace-long-lane4``
+       (four lanes), the three- and four-lane trace scenarios of ``make
+       sim``, ``trace_lane3_record3_ignored``.
    * - S1
      - One bit error at a width change, in the single announcement or in
        the marker of the change column, leaves a lane on the old map.
