@@ -323,11 +323,21 @@ def check(directory, settings, slots, report):
 
     # TRACE_HISTORY_SLOTS counts the slots that the history wrote one after another up to the trigger. A run
     # starts after a core reset and after every slot kept out while the history was frozen.
+    # The trigger slot is kept out only when an ARM that releases a frozen history acts in the strobe cycle of
+    # the slot at position 0 and that slot fires: it counts as position 0 but the history does not hold it, and
+    # TRACE_HISTORY_SLOTS is then 0 (the receive aligner interface, Trace trigger). The testbench lists the
+    # slots kept out while the history's freeze input was already low, which is that case.
     history_slots = settings["history_slots"]
     run_start = settings["reset_slot"]
+    position = settings["trigger_position"]
     for first, last in settings["kept_out"]:
         if first <= trigger <= last:
-            report.fail(f"the history did not write the trigger slot, the testbench's slot {trigger}")
+            if position == 0 and trigger in settings.get("released_in_strobe", []) and first < trigger:
+                report.note(f"ARM acted in the strobe cycle of the trigger slot, the testbench's slot {trigger}, "
+                            f"which the history therefore did not write")
+                run_start = max(run_start, trigger + 1)
+            else:
+                report.fail(f"the history did not write the trigger slot, the testbench's slot {trigger}")
         if last < trigger:
             run_start = max(run_start, last + 1)
     wanted_slots = min(trace_decode.HISTORY_DEPTH, trigger - run_start + 1)
@@ -337,7 +347,6 @@ def check(directory, settings, slots, report):
 
     # After an earlier trigger the history stays frozen until ARM, and resumes with the slot at position 0,
     # or at position 1 when ARM acts in the strobe cycle of that slot
-    position = settings["trigger_position"]
     if "previous_trigger_column" in settings:
         previous = find_trigger(slots, settings["previous_trigger_column"], None)
         arm_slot = trigger - position

@@ -70,6 +70,7 @@
   // slots kept out and the first slot after the reset are noted as well.
   bit [1439:0] trace_slot [longint];
   bit          trace_slot_kept_out [longint];
+  bit          trace_slot_released [longint];
   longint      trace_slot_count;
   longint      trace_keep_from = -1;
   longint      trace_reset_slot;
@@ -83,16 +84,22 @@
       if (trace_keep_from < 0 && trace_slot.exists(trace_slot_count - 2048)) begin
         trace_slot.delete(trace_slot_count - 2048);
         trace_slot_kept_out.delete(trace_slot_count - 2048);
+        trace_slot_released.delete(trace_slot_count - 2048);
       end
       trace_slot_count++;
     end
   end
 
   // The history RAM writes a slot in the cycle after its strobe, unless it is frozen then
+  // A slot kept out while the freeze input is already low was released in its own strobe cycle, by an ARM
+  // that acted in that cycle.
   always @(posedge core_clock)
     if (core_reset_n === 1'b1 && dut.u_aligner.u_history.write_strobe === 1'b1 &&
-        dut.u_aligner.u_history.frozen !== 1'b0)
+        dut.u_aligner.u_history.frozen !== 1'b0) begin
       trace_slot_kept_out[trace_slot_count - 1] = 1;
+      if (dut.u_aligner.u_history.freeze === 1'b0)
+        trace_slot_released[trace_slot_count - 1] = 1;
+    end
 `endif
 
   // Words into the trace FIFOs
@@ -542,6 +549,7 @@
                             input logic [31:0] registers [string], input logic [7:0] usb_history [$]);
     int     file;
     string  kept_out;
+    string  released;
     longint run_first;
     void'($system($sformatf("mkdir -p %s", directory)));
 
@@ -558,6 +566,10 @@
         run_first = index;
       else if (!trace_slot_kept_out.exists(index) && trace_slot_kept_out.exists(index - 1))
         kept_out = {kept_out, kept_out == "" ? "" : ", ", $sformatf("[%0d, %0d]", run_first, index - 1)};
+    released = "";
+    for (longint index = first_slot; index <= last_slot; index++)
+      if (trace_slot_released.exists(index))
+        released = {released, released == "" ? "" : ", ", $sformatf("%0d", index)};
 
     void'(u_sdram.dump({directory, "/history.txt"}, 0, 2 * registers["history_words"]));
     void'(u_sdram.dump({directory, "/live.txt"}, TRACE_LIVE_BASE, 2 * registers["live_words"]));
@@ -573,6 +585,7 @@
     $fdisplay(file, " \"history\": \"history.txt\", \"live\": \"live.txt\", \"usb_history\": \"usb_history.bin\",");
     $fdisplay(file, " \"block_words\": %0d,", USB_BLOCK_WORDS);
     $fdisplay(file, " \"slots\": \"slots.txt\", \"reset_slot\": %0d, \"kept_out\": [%0s],", trace_reset_slot, kept_out);
+    $fdisplay(file, " \"released_in_strobe\": [%0s],", released);
     $fdisplay(file, " \"history_words\": %0d, \"history_slots\": %0d,", registers["history_words"],
               registers["history_slots"]);
     $fdisplay(file, " \"live_words\": %0d, \"wrap\": %0s, \"wrapped\": %0s, \"live_pointer\": %0d,",

@@ -42,6 +42,9 @@ module capture_tb;
   logic core_reset_n;
   logic sdram_reset_n;
   logic bridge_reset_n;
+  logic core_base_reset_n;    // unused here: the capture bench has no trace FIFO
+  logic sdram_base_reset_n;
+  logic bridge_base_reset_n;
   logic pll_locked;
 
   clock_reset u_clock_reset (
@@ -57,6 +60,9 @@ module capture_tb;
     .core_reset_n         (core_reset_n),
     .sdram_reset_n        (sdram_reset_n),
     .bridge_reset_n       (bridge_reset_n),
+    .core_base_reset_n    (core_base_reset_n),
+    .sdram_base_reset_n   (sdram_base_reset_n),
+    .bridge_base_reset_n  (bridge_base_reset_n),
     .pll_locked           (pll_locked)
   );
 

@@ -175,6 +175,19 @@ def main():
                pack(lane_units(slots[index + 1:index + 41], lanes), 201),
                reason="the history was written again from the testbench's slot 1421, but ARM acted at slot 1423")
 
+    # A second capture whose waiting ARM acts in the strobe cycle of the slot that its register trigger fires on:
+    # that slot is position 0 but the frozen history does not write it, so the history holds no slot and its
+    # stream is the last word alone. The testbench lists the slot as released in its strobe cycle; without
+    # that entry the slot was simply not written.
+    strobe = {**settings, "trigger_position": 0, "history_slots": 0, "kept_out": [[trigger + 1, second + 10]],
+              "released_in_strobe": [second],
+              "previous_trigger_column": (column % 1024) | (column // 1024 % 1024) << 10 | 1 << 20}
+    write_case("trace_check_good_rearm_strobe", slots, first_index, second, strobe, [0],
+               pack(lane_units(slots[index + 1:index + 41], lanes), 201))
+    write_case("trace_check_bad_rearm_kept", slots, first_index, second, {**strobe, "released_in_strobe": []}, [0],
+               pack(lane_units(slots[index + 1:index + 41], lanes), 201),
+               reason="the history did not write the trigger slot")
+
     # A core reset 500 slots into the saved slots breaks the history's run
     reset = {**settings, "reset_slot": first_index + 500, "history_slots": 524}
     write_case("trace_check_good_reset", slots, first_index, trigger, reset,
