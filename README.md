@@ -113,7 +113,8 @@ ever added, with for example
 which picks lines at random and applies one operator from the fixed list in scripts/mutate.py. `--lines REGEX`
 keeps the draw to matching lines. M010 was drawn that way from the SDRAM timing constants of the controller
 (`T_RCD` to `T_RFC`, `REFRESH_INTERVAL`, `INIT_REFRESHES`, `READ_RETURN`, `READ_TO_WRITE`, `MODE_REGISTER`),
-and M011 and M012 from the trace capture, the SDRAM controller and the dual-clock FIFO. A row leaves the
+M011 and M012 from the trace capture, the SDRAM controller and the dual-clock FIFO, and M013 to M015 from the
+four-lane lines of the trace capture. A row leaves the
 table only if its mutant does not build or its logic is deleted. When the line of a row is moved or rewritten,
 the row follows it by content. A mutant shown to be equivalent stays listed and another is drawn.
 
@@ -123,14 +124,18 @@ Built and tested at full size: the real top level (sixteen lanes, both sides, ev
 the per-lane receivers, deskew and skip, width control and mapping, the column output, the 1,024-column history,
 trace capture in lane and event mode with its trigger, history drain, per-lane event FIFOs and gap records, the
 SDRAM controller with its FIFOs, the USB bridge with the register map, counters and block read, and the host
-decoder (scripts/trace_decode.py). The four-lane capture that the requirements ask for after the first release is
-not built.
+decoder (scripts/trace_decode.py). The four-lane capture that the requirements ask for after the first release
+(2.01 Gb/s) is built and tested in simulation at 452ebc8, but it is not closed: `make pnr-seeds` and release 2.0
+have not run on it (known issue 16).
 
 Release 1.0 is commit 4629034. `make release` ran on it from a clean clone with an empty build folder and passed
 every one of its 24 parts in 74.5 minutes (runs/release_1_0.rst). Every figure in the status table below and in
 the figures table comes from that run unless it names its own run. The first release run, on b5d7896, failed
 `make crossing-check` on a flop that its synthesis had named outside the crossing table; 4629034 adds the row,
-and the RTL of the two commits is the same. Commits after 4629034 change documents and run records only.
+and the RTL of the two commits is the same. Commits after 4629034 add the four-lane capture, separate resets of
+the trace FIFOs' two sides, core resets during capture at the top level and crossing endpoints named by RTL
+register; CI passes at 452ebc8 (12 of 12 stages), but no release run has been made on them, so rows that name
+release 1.0 describe 4629034.
 
 | Target | Status | Run |
 |---|---|---|
@@ -152,9 +157,9 @@ and the RTL of the two commits is the same. Commits after 4629034 change documen
 | smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 67 s and 31.5 M states in 98 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,351,510 bytes, compressed); not loaded on a board | `make bitstream` |
-| planted bugs caught in CI | met, 11 of 11 rows that are not equivalent caught, M006 equivalent | `make mutants` in the clean-clone CI at be7e2c7 |
+| planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 452ebc8 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
-| four-lane capture (after the first release) | not built | |
+| four-lane capture (after the first release) | built, not closed: 63 of 63 short scenarios pass at 452ebc8, 14 of them four-lane; `make trace-long-lane4` at 06ff333 gave 2.0100 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7979, and `make trace-long-lane4-readout` at 06ff333 0 dropped with a USB history readout of 59.93 MB/s (logs not kept); place and route, hold and crossing check on four seeds and release 2.0 not run | `make sim` in CI at 452ebc8 |
 
 ## Known issues
 
@@ -186,10 +191,11 @@ and the RTL of the two commits is the same. Commits after 4629034 change documen
    test checks in simulation only.
 5. The crossing check measures one worst path per clock pair exactly; other crossing endpoints are checked by
    name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
-   Endpoints are named by the cell names that synthesis gives, so a new synthesis can name a flop after another
-   net; the check then fails as an unlisted endpoint until the table names it. This happened in the first release
-   run (b5d7896), where the SDRAM controller's register direction flop was named after the register crossing's
-   request net. The capture FIFO's LUT-RAM read path does not appear in nextpnr's report.
+   Endpoints are named by the RTL register that each flop comes from (the `rtl_register` attribute kept through
+   synthesis), and every row names only the registers that receive its crossing; a planted path from a bridge
+   register into a controller flop that no row names makes `make crossing-check-negative` fail. This naming has
+   not yet run on a routed four-lane design. The reset release check (`--sequenced`) still names I/O cells by cell
+   name. The capture FIFO's LUT-RAM read path does not appear in nextpnr's report.
 6. After a line slip, about 30 blocks are delivered with the lane still ALIGNED before lock is lost. The scoreboard
    accepts them only because the model marks that window disturbed.
 7. A transmitter reseed gives one metaframe of wrongly descrambled data flagged good, because a reload needs two
@@ -218,12 +224,21 @@ and the RTL of the two commits is the same. Commits after 4629034 change documen
     whole power-up sequence and keeps no SDRAM contents.
 15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` and the SDRAM planted-fault
     targets each build their own testbench and are run outside CI (release), to keep CI near twenty minutes.
-16. The four-lane capture (2.01 Gb/s) that the requirements ask for after the first release is not built. At
-    one 64-bit piece per core cycle, a four-lane unit and a gap unit are 10 pieces against the 8 a slot can carry,
-    so it needs a shorter gap unit or a live packer that takes two pieces a cycle (doc/floorplan.rst).
+16. The four-lane capture (2.01 Gb/s) is built with a 67-bit gap record and TRACE_LANES bit 20, and tested in
+    simulation (short and unit runs in CI at 452ebc8, the full-length runs at 06ff333), but it is not closed: the
+    four seeds of `make pnr-seeds`, the hold and crossing checks on them, the bitstream, `make routing-load` and
+    release 2.0 have not run on it, so the timing figures above are still those of release 1.0 (three lanes).
+    A four-seed run on an earlier four-lane commit was stopped in router1 after about 4,550 s with seeds 7, 1 and
+    3 still converging and seed 2 routed in 3,951 s; its logs were not kept. doc/floorplan.rst still describes the
+    release 1.0 placement. Open points of the four-lane tests: no top-level row has a sync word that names a gap
+    record; the four-lane SDRAM-reset rows' second ARM waits for the first drain, so their second capture holds
+    no or one history slot (`trace_lane4_reset_sdram` at 452ebc8 releases the history in the strobe cycle of the
+    trigger slot, which the interface allows and the trace check accepts only where the testbench saw it).
 17. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
-    the wait of about 0.3 ms for a register read during a three-lane history drain was not measured. What a core
-    reset does to the SDRAM side of the trace FIFOs in the middle of an SDRAM burst was not analysed.
+    the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
+    not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
+    `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets. The bridge
+    unit bench's own FIFO model (tests/unit/bridge/async_fifo.sv) still has the shared-reset behaviour.
 18. The release does not run the out-of-context unit builds (`ooc-<module>`, the SDRAM controller's last run is
     at 7ccc472), `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of `make mutants`, which CI
     runs on every landing (runs/release_1_0.rst).
