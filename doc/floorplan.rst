@@ -579,11 +579,13 @@ What a later change must respect
   the die (Place and route after trace capture, Cause).
 * **Cell names.** ``scripts/floorplan.py`` finds its RAMs by the cell names
   ``u_aligner.u_history.u_slice[k]``, ``u_aligner.u_trace.u_event.u_lane[k]``
-  and ``u_history_fifo``, ``u_live_fifo``, ``u_readout_fifo``, and the
-  crossing table names endpoints by the cell names that synthesis gives. A
-  renamed instance or a new synthesis can break both, and ``make
-  crossing-check`` then fails on an unlisted endpoint until the table names
-  it (Release 1.0, First run).
+  and ``u_history_fifo``, ``u_live_fifo``, ``u_readout_fifo``, and stops if a
+  renamed instance changes its counts. The crossing table names its
+  endpoints by the RTL register that each flop comes from (the
+  ``rtl_register`` attribute kept through synthesis), so a new synthesis
+  does not rename them, but a new register that receives a crossing makes
+  ``make crossing-check`` fail until a row names it. The reset release
+  check still names the I/O cells by cell name.
 * **Pins.** The board reset stays on bank 1 near the bridge and SDRAM reset
   synchronizers. The 11 SDRAM command pins cannot all move to the top,
   because banks 0 and 1 have 9 pins free between them (Pin and bank plan,

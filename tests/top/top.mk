@@ -269,7 +269,7 @@ sim-framing-negative: $(TB_FRAMING_NEGATIVE_BINARY)
 # width or lane map.
 sim-aim-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/aim_negative
-	! $(TB_BINARY) +scn=tests/cases/width_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
+	! $(TB_BINARY) +scn=tests/cases/width_map_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
 		+log_dir=$(TB_BUILD)/aim_negative +trace_mode=lane +trace_lanes=103501 +trace_trigger=width \
 		+trace_live_slots=300 +trace_hold=1 +trace_hold_aim=3000 +trace_hold_aims=4 +usb_stall=0 \
 		> $(TB_BUILD)/aim_negative/run.log 2>&1
