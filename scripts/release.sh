@@ -4,6 +4,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The Debian packages that the release parts use beyond those of CI: rumur for the Murphi models of make model.
+# The other tools (Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus) come with the machine, as .ci/run checks.
+if ! command -v rumur > /dev/null 2>&1; then
+    export DEBIAN_FRONTEND=noninteractive
+    apt-get update > /dev/null && apt-get install -y --no-install-recommends --no-upgrade rumur > /dev/null \
+        || echo "release: apt-get install rumur failed, make model will fail"
+fi
+
 logs=build/release
 mkdir -p "$logs"
 rm -f "$logs"/*.rc "$logs"/*.log "$logs"/*.seconds "$logs"/summary.txt

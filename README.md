@@ -69,7 +69,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 |---|---|
 | `lint` | source list check, Verilator `--lint-only -Wall` and Yosys read_slang of the RTL with top `bilge_top` |
 | `reference-model` | lane-format model library and command-line tool |
-| `model` | both Murphi models of the deskew, skip and width protocol (rumur, outside CI) |
+| `model` | both Murphi models of the deskew, skip and width protocol (rumur, outside CI; `make release` installs the Debian package rumur when it is missing) |
 | `test-model` | unit tests of the model |
 | `unit` | every `unit-<name>` target of tests/unit |
 | `sim` | short top-level testbench scenarios |
