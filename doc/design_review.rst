@@ -116,9 +116,10 @@ models are run by ``make model``.
        phases 3 and 4 and the unit in phases 5, 6, 7, 0 and 1, so every
        piece leaves at least two cycles after its records are in the unit
        register, and a slot carries at most 7 pieces.
-     - ``trace_lane4_width_map_drops`` of ``make sim`` (drops aimed to end
-       in the slots of four width and map changes, so that each sends a gap
-       record and a unit, checked record by record), the other
+     - ``trace_lane4_width_map_drops`` of ``make sim`` and ``make
+       sim-long`` (drops aimed to end in the slots of four width and map
+       changes, so that each sends a gap record and a unit, checked record
+       by record), the other
        ``trace_lane4_*`` scenarios, the four-lane cases of ``make
        unit-trace``, ``make trace-long-lane4``. ``make sim-phase7-negative``
        and ``make unit-trace-planted`` plant the phase 7 request and are
@@ -643,7 +644,7 @@ models are run by ``make model``.
        flop endpoint without a name fails.
      - ``make crossing-check-negative`` (``endpoint.controller_command``,
        ``unnamed``, ``disagree.netlist_cell``, wildcard row), ``make
-       crossing-check`` on a routed run of seed 7
+       crossing-check`` on the four routed seeds of release 2.0
    * - T32
      - A core reset alone during a capture, read against the RTL. The core
        reset cleared the read side of both trace FIFOs from a core clock

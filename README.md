@@ -28,7 +28,7 @@ reference for the top-level testbench.
 
 ## Hand-off
 
-The hand-off is release 1.0, commit 4629034 (see Status). A board or a later change starts from these documents.
+The hand-off is release 2.0, commit 18040b2 (see Status). A board or a later change starts from these documents.
 
 | Item | Where |
 |---|---|
@@ -88,14 +88,16 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `sim-long`, `sim-netlist`, `sim-icarus`, `coverage` | long scenarios, the smoke scenario on the synthesized netlist, a four-state Icarus run, line coverage |
 | `crossing-check`, `crossing-check-negative` | pad paths of every I/O-cell register and the routed clock crossings of the committed seed (`CROSSING_SEEDS` for others) against constraints/crossings.tsv, the reset release into every I/O-cell register, and the bad cases of the check |
 | `trace-long-lane`, `trace-long-event` | 200-metaframe trace captures on the top level, every record checked, with the capture rate and write efficiency (tests/long/README.rst) |
+| `trace-long-lane4`, `trace-long-lane4-readout` | the four-lane lane-mode capture over 200 metaframes, and over 360 metaframes with the history and 1 MB of the live region read over USB while it runs |
 | `usb-readout-rate` | block read rate over the bridge with the USB chip never stalling and with 10% stalls |
-| `sdram-fill` | the whole SDRAM written once in stop mode and in wrap mode on the controller bench |
+| `sdram-fill` | the whole SDRAM written once in stop mode at full rate, at the three-lane and at the four-lane capture rate, and in wrap mode, on the controller bench |
 | `utilization`, `utilization-negative` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table, then the trace unit by sub-unit and by RTL file, and the bad case of the breakdown |
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
 | `routing-load`, `routing-load-negative` | routed wires per tile, the most loaded tiles and a heat map of each routed seed, and the bad cases of the script |
 | `reset-release-negative` | the reset release check of `crossing-check` on a small routed case and its bad forms |
 | `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
-| `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
+| `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
+| `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, and WRITE_HOLD windows aimed to miss the width changes, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
 | `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, ending with a line per part in build/release/summary.txt |
 
@@ -122,61 +124,62 @@ the row follows it by content. A mutant shown to be equivalent stays listed and 
 
 Built and tested at full size: the real top level (sixteen lanes, both sides, every pin), lane capture and gearing,
 the per-lane receivers, deskew and skip, width control and mapping, the column output, the 1,024-column history,
-trace capture in lane and event mode with its trigger, history drain, per-lane event FIFOs and gap records, the
-SDRAM controller with its FIFOs, the USB bridge with the register map, counters and block read, and the host
-decoder (scripts/trace_decode.py). The four-lane capture that the requirements ask for after the first release
-(2.01 Gb/s) is built and tested in simulation at 452ebc8, but it is not closed: `make pnr-seeds` and release 2.0
-have not run on it (known issue 16).
+trace capture in lane mode with three or four lanes (1.51 or 2.01 Gb/s) and in event mode, with its trigger, history
+drain, per-lane event FIFOs and gap records, the SDRAM controller with its FIFOs, the USB bridge with the register
+map, counters and block read, and the host decoder (scripts/trace_decode.py).
 
-Release 1.0 is commit 4629034. `make release` ran on it from a clean clone with an empty build folder and passed
-every one of its 24 parts in 74.5 minutes (runs/release_1_0.rst). Every figure in the status table below and in
-the figures table comes from that run unless it names its own run. The first release run, on b5d7896, failed
-`make crossing-check` on a flop that its synthesis had named outside the crossing table; 4629034 adds the row,
-and the RTL of the two commits is the same. Commits after 4629034 add the four-lane capture, separate resets of
-the trace FIFOs' two sides, core resets during capture at the top level and crossing endpoints named by RTL
-register; CI passes at 452ebc8 (12 of 12 stages), but no release run has been made on them, so rows that name
-release 1.0 describe 4629034.
+Release 2.0 is commit 18040b2. It adds the four-lane capture that the requirements ask for after the first
+release, separate resets of the trace FIFOs' two sides, core resets during capture at the top level and crossing
+endpoints named by RTL register. `make release` ran on it from a clean clone with an empty build folder and an
+empty HOME and passed every one of its 27 parts in 111.5 minutes (runs/release_2_0.rst). Every figure in the
+status table below and in the figures table comes from that run unless it names its own run. The first release
+run, on 16cbadd, failed `sim-long` on a case whose aimed WRITE_HOLD windows missed the width changes of its long
+case file, and `model` on a missing tool of a new machine; 84f914f and 18040b2 fix the case file and make the
+release install the tool, and the RTL of the three commits is the same. Release 1.0 (commit 4629034, three lanes,
+runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits after 18040b2 change documents only.
 
 | Target | Status | Run |
 |---|---|---|
-| every clock met on the full device, committed seed and at least one other | met on all four seeds: committed seed 7 core 76.57, SDRAM 114.40, bridge 101.31, capture 330.25 and 184.33 MHz; seeds 1, 2 and 3 core 68.83 to 72.03, SDRAM 112.59 to 119.12, bridge 95.47 to 107.70, right capture 173.28 to 188.68 MHz | `make pnr-seeds`, runs/release_1_0.rst |
+| every clock met on the full device, committed seed and at least one other | met on all four seeds: committed seed 7 core 69.49, SDRAM 113.65, bridge 102.76, capture 255.89 and 216.68 MHz; seeds 1, 2 and 3 core 67.69 to 72.42, SDRAM 108.97 to 115.86, bridge 96.85 to 99.80, right capture 171.85 to 189.43 MHz; least margin 0.82 ns (SDRAM clock, seed 1) | `make pnr-seeds`, runs/release_2_0.rst |
 | hold | met on all four seeds, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
 | every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing listed and inside its bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.39 ns (core reset into the right capture reset synchronizer, seed 2), least reset release slack 2.72 ns, sdram_dqm[1], seed 2 | `make crossing-check`, runs/release_1_0.rst |
+| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
-| all 16 lanes lock, deskew and map in every scenario | met, 47 of 47 short and 47 of 47 long scenarios | `make sim`, `make sim-long` |
-| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,567, an upper bound because its trace readout holds the USB bus that the status polls use | long clock-loss scenarios, doc/specification.rst |
-| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 47 of 47 short scenarios, among them lane mode from both sides with pattern, lane-event and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a trigger in a width change, a side lost under a chosen lane, drops under WRITE_HOLD, re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, counter clear and history readout | `make sim` |
-| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7888 | `make trace-long-lane`, runs/trace_long.rst |
+| all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios | `make sim`, `make sim-long` |
+| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | long clock-loss scenarios, doc/specification.rst |
+| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 63 of 63 short scenarios, among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
+| lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
+| lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
 | event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped | `make trace-long-event` |
-| SDRAM efficiency of at least 70% | met, 0.789 in lane-mode capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make sdram-fill` |
-| whole 64 MB written once, stop and wrap | met, every address written, longest refresh gap 682 cycles of 781 | `make sdram-fill` |
+| SDRAM efficiency of at least 70% | met, 0.787 and 0.798 in three- and four-lane capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make trace-long-lane4`, `make sdram-fill` |
+| whole 64 MB written once, stop and wrap | met, every address written in stop mode at full rate, at the three- and four-lane capture rates and in wrap mode, no SDRAM model error | `make sdram-fill` |
 | USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling | `make usb-readout-rate` |
-| line coverage of 90% | met, 97.5% of 2,707 lines | `make coverage` |
+| line coverage of 90% | met, 98.0% of 2,756 lines | `make coverage` |
 | no unknown control output after reset (four-state run) | met | `make sim-icarus` |
 | smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
-| protocol model check | both Murphi models pass, 29.6 M states in 67 s and 31.5 M states in 98 s (runs/model_check.rst) | `make model` |
-| bitstream packs | met, the seed 7 result packs (1,351,510 bytes, compressed); not loaded on a board | `make bitstream` |
+| protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
+| bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
 | planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 452ebc8 |
-| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case and a fabric pin register case), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
-| four-lane capture (after the first release) | built, not closed: 63 of 63 short scenarios pass at 452ebc8, 14 of them four-lane; `make trace-long-lane4` at 06ff333 gave 2.0100 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7979, and `make trace-long-lane4-readout` at 06ff333 0 dropped with a USB history readout of 59.93 MB/s (logs not kept); place and route, hold and crossing check on four seeds and release 2.0 not run | `make sim` in CI at 452ebc8 |
+| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
 
 ## Known issues
 
-1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 51
-   to 66 minutes a seed in the release run against 5 minutes before trace capture; without the block RAM
-   floorplan of scripts/floorplan.py it did not converge. Confining the capture logic to regions near its pins
-   stalled nextpnr's static placer in legalisation, and we did not find why. The core clock's worst paths run from
-   the deskew read entry into the mapping and from a deskew decision into a lane's aligned flag (13.06 to 14.53 ns
-   of 16.67). The SDRAM command pins sit at the bottom edge and its address and data pins at the top, so the
-   controller spans the die.
+1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes
+   48 to 100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 5 minutes before trace
+   capture, and seed 1 took the longest of any seed so far; its routed result has the most wires of the four but no
+   more congested tiles, and the cause of its run time was not found. Without the block RAM floorplan of
+   scripts/floorplan.py the design did not converge. Confining the capture logic to regions near its pins stalled
+   nextpnr's static placer in legalisation, and we did not find why. The core clock's worst paths run from the
+   deskew read entry into the mapping and from a deskew decision into a lane's aligned flag (13.81 to 14.77 ns of
+   16.67), and the SDRAM clock's least margin is 0.82 ns (seed 1). The SDRAM command pins sit at the bottom edge and
+   its address and data pins at the top, so the controller spans the die.
 2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` in the
-   release run, by cell name): trace capture with the history takes 13,342 LUT4 and 94 block RAMs against 3,500
-   LUTs and 72, the SDRAM controller with its FIFOs 1,694 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
-   receivers take 13,116 against 28,800 and deskew 1,080 against 7,200. The whole design is 36,474 LUT4, 2,910
+   release 2.0 run, by cell name): trace capture with the history takes 12,282 LUT4 and 94 block RAMs against 3,500
+   LUTs and 72, the SDRAM controller with its FIFOs 1,753 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
+   receivers take 14,804 against 28,800 and deskew 932 against 7,200. The whole design is 36,474 LUT4, 2,918
    carry cells and 131 of 208 block RAMs against the estimated 51,900 LUTs and 114 block RAMs. Cell names put
-   about 3,000 LUT4 of other units under trace capture; doc/floorplan.rst breaks it down by sub-unit and by RTL
-   file.
+   cells of other units under trace capture and the reverse; doc/floorplan.rst breaks it down by sub-unit and by
+   RTL file.
 3. The FT232H clock-to-output and setup times are cited; its hold, the SDRAM figures, the 25 ps input delay tap,
    the 1.0 ns global clock tree, board skew and PLL jitter in doc/timing.rst are assumed. The side restart order,
    the IDDRX2F bit order and the PLL phase convention are our reading of the device, not checked against the
@@ -193,9 +196,10 @@ release 1.0 describe 4629034.
    name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
    Endpoints are named by the RTL register that each flop comes from (the `rtl_register` attribute kept through
    synthesis), and every row names only the registers that receive its crossing; a planted path from a bridge
-   register into a controller flop that no row names makes `make crossing-check-negative` fail. This naming has
-   not yet run on a routed four-lane design. The reset release check (`--sequenced`) still names I/O cells by cell
-   name. The capture FIFO's LUT-RAM read path does not appear in nextpnr's report.
+   register into a controller flop that no row names makes `make crossing-check-negative` fail. In the release 2.0
+   run 28,918 of the 29,192 flip-flops carried the name, and the check passed on all four seeds. The reset release
+   check (`--sequenced`) still names I/O cells by cell name. The capture FIFO's LUT-RAM read path does not appear
+   in nextpnr's report.
 6. After a line slip, about 30 blocks are delivered with the lane still ALIGNED before lock is lost. The scoreboard
    accepts them only because the model marks that window disturbed.
 7. A transmitter reseed gives one metaframe of wrongly descrambled data flagged good, because a reload needs two
@@ -222,42 +226,45 @@ release 1.0 describe 4629034.
 14. An SDRAM reset in mid-capture loses the words in the trace FIFOs and up to 15 more per stream, and the host must
     arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
     whole power-up sequence and keeps no SDRAM contents.
-15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative` and the SDRAM planted-fault
-    targets each build their own testbench and are run outside CI (release), to keep CI near twenty minutes.
-16. The four-lane capture (2.01 Gb/s) is built with a 67-bit gap record and TRACE_LANES bit 20, and tested in
-    simulation (short and unit runs in CI at 452ebc8, the full-length runs at 06ff333), but it is not closed: the
-    four seeds of `make pnr-seeds`, the hold and crossing checks on them, the bitstream, `make routing-load` and
-    release 2.0 have not run on it, so the timing figures above are still those of release 1.0 (three lanes).
-    A four-seed run on an earlier four-lane commit was stopped in router1 after about 4,550 s with seeds 7, 1 and
-    3 still converging and seed 2 routed in 3,951 s; its logs were not kept. doc/floorplan.rst still describes the
-    release 1.0 placement. Open points of the four-lane tests: no top-level row has a sync word that names a gap
-    record; the four-lane SDRAM-reset rows' second ARM waits for the first drain, so their second capture holds
-    no or one history slot (`trace_lane4_reset_sdram` at 452ebc8 releases the history in the strobe cycle of the
-    trigger slot, which the interface allows and the trace check accepts only where the testbench saw it).
+15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`,
+    `sim-phase7-negative`, `sim-framing-negative` and the SDRAM planted-fault targets each build their own testbench
+    and, with `sim-aim-negative`, are run outside CI (release), to keep CI near twenty minutes.
+16. Four-lane capture, open test points: no top-level row has a sync word that names a gap record, so that part of
+    the wrap-mode framing is checked only where a gap record happens to start a frame, which no row was seen to do;
+    the four-lane SDRAM-reset rows' second ARM waits for the first capture's history drain, so their second capture
+    holds no or one history slot (`trace_lane4_reset_sdram` releases the history in the strobe cycle of the trigger
+    slot, which the interface allows and the trace check accepts only where the testbench saw it). The four-lane
+    capture itself is closed in release 2.0 (runs/release_2_0.rst); a four-seed run on an earlier four-lane commit
+    was stopped in router1 when its session ended, and its logs were not kept.
 17. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
     the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
     not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
     `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets. The bridge
     unit bench's own FIFO model (tests/unit/bridge/async_fifo.sv) still has the shared-reset behaviour.
-18. The release does not run the out-of-context unit builds (`ooc-<module>`, the SDRAM controller's last run is
-    at 7ccc472), `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of `make mutants`, which CI
-    runs on every landing (runs/release_1_0.rst).
+18. The release does not run the out-of-context unit builds (`ooc-<module>`); at 18040b2, beside the release run,
+    `make ooc-trace_capture` reached 87.40 MHz (target 80) and `make ooc-sdram_controller` 143.49 MHz (target 133)
+    on seed 7 only. Nor does it run `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of
+    `make mutants`, which CI runs on every landing (runs/release_2_0.rst).
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
-| relock after a clock return, worst | 3,348 columns of 4,096 (3,567 as an upper bound in `trace_side_loss`) | `make sim-long`, release 1.0 |
-| release run from a clean clone | 24 of 24 parts passed in 74.5 minutes, the four seeds side by side with every other part beside them | `make release` at 4629034, runs/release_1_0.rst |
-| CI on a clean clone with an empty HOME | 12 stages passed in 13 min 29 s | `bash .ci/run` at be7e2c7 |
-| whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 76.57 / 72.03 / 69.67 / 68.83 MHz, SDRAM 114.40 / 119.12 / 112.59 / 113.11 MHz, bridge 101.31 / 95.47 / 107.70 / 97.31 MHz, capture left 330.25 / 327.98 / 280.90 / 273.52 MHz, right 184.33 / 173.28 / 175.62 / 188.68 MHz, no hold violation, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
-| logic of the synthesized design | 36,474 LUT4, 2,910 CCU2C, 29,186 flip-flops, 131 of 208 DP16KD; 45,320 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 1.0 |
-| line coverage | 97.5% of 2,707 lines | `make coverage`, release 1.0 |
-| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7888 (bench count 0.7194) | `make trace-long-lane`, release 1.0 |
-| event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event`, release 1.0 |
-| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 1.0 |
-| whole SDRAM in stop mode at full rate, at the capture rate, and in wrap mode | write efficiency 0.9722, 0.7893 and 0.9804, longest refresh gap 682 cycles of 781 | `make sdram-fill`, release 1.0 |
-| bitstream | 1,351,510 bytes, compressed | `make bitstream`, release 1.0 |
-| USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out at an earlier run with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 1.0 |
-| SDRAM controller out of context | 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 (target 133, a third above 100) | `make ooc-sdram_controller` at 7ccc472, runs/sdram_review.rst |
-| trace capture out of context | 89.69 MHz on seed 7 (target 80) | runs/trace_review.rst |
+| relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`) | `make sim-long`, release 2.0 |
+| release run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
+| release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
+| CI on a clean clone with an empty HOME | 12 stages passed in 17 min 21 s | `bash .ci/run` at 16cbadd |
+| whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
+| whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
+| logic of the synthesized design | 36,474 LUT4, 2,918 CCU2C, 29,341 flip-flops, 131 of 208 DP16KD; 45,340 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 2.0 |
+| line coverage | 98.0% of 2,756 lines | `make coverage`, release 2.0 |
+| lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7873 (bench count 0.7184) | `make trace-long-lane`, release 2.0 |
+| lane-mode capture, four lanes, 204,841 live slots | 2.0100 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7979 (bench count 0.7336) | `make trace-long-lane4`, release 2.0 |
+| lane-mode capture, four lanes, 367,285 live slots with USB readouts during the capture | 2.0100 Gb/s, 0 dropped, write efficiency 0.7496; history read at 59.93 MB/s and 1,048,576 bytes of the live region at 59.99 MB/s while the capture runs | `make trace-long-lane4-readout`, release 2.0 |
+| event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event`, release 2.0 |
+| USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 2.0 |
+| whole SDRAM in stop mode at full rate, at the three- and four-lane capture rates, and in wrap mode | write efficiency 0.9722, 0.7893, 0.7925 and 0.9804, longest refresh gap 690 cycles of 781 | `make sdram-fill`, release 2.0 |
+| bitstream | 1,349,306 bytes, compressed | `make bitstream`, release 2.0 |
+| USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out at an earlier run with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
+| SDRAM controller out of context | 143.49 MHz on seed 7 (target 133, a third above 100); 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` at 18040b2 |
+| trace capture out of context | 87.40 MHz on seed 7 (target 80); 89.69 MHz at cfe68ab, before the four-lane change (runs/trace_review.rst) | `make ooc-trace_capture` at 18040b2 |
