@@ -441,8 +441,10 @@ name it does not spell out. A crossing endpoint without an RTL name fails
 (``unnamed``). In ``make synth`` at 3b65f57 (the release RTL), 274 of 29,186
 flops have none, all built anew by synthesis: the recoded states of the
 bridge parser and the SDRAM controller's job and power-up sequences, and the
-output registers of the capture sides' LUT RAM. None of them is a crossing
-endpoint in the four routed seeds of the release run. Where synthesis merges two identical registers into one flop, the
+output registers of the capture sides' LUT RAM. In the release 2.0 run
+(18040b2) 274 of the 29,192 flip-flops of the routed netlist have none, and
+the check passed on all four seeds, so none of them is a crossing endpoint
+there. Where synthesis merges two identical registers into one flop, the
 flop carries one of the two names, so the row lists both (the reset
 synchronizers of the register and readout crossings, and those of the live
 and history FIFOs).

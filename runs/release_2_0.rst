@@ -403,7 +403,7 @@ Not run by the release
 * ``unit-sdram_controller-long``, since ``sdram-fill`` writes the whole part
   through the same controller.
 * The planted bugs of ``make mutants``, which CI runs on every landing
-  (14 of 14 caught, M006 equivalent, at 452ebc8).
+  (14 of 14 caught, M006 equivalent, in CI at 6cc58f4).
 * ``trace-long``, the older form of the full-length trace captures.
 * The bitstream was not loaded on a board, and nothing here was measured on
   hardware.
