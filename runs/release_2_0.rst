@@ -59,7 +59,7 @@ Earlier runs
 ------------
 
 A four-seed run of ``make pnr-seeds`` on an earlier four-lane commit was
-stopped in router1 after about 4,550 s, when the session that ran it ended.
+stopped in router1 after about 4,550 s, before it finished.
 Seed 2 had routed in 3,951 s, and seeds 7, 1 and 3 were still converging.
 Its logs were not kept, so nothing of it is used here.
 

@@ -235,7 +235,7 @@ runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits af
     holds no or one history slot (`trace_lane4_reset_sdram` releases the history in the strobe cycle of the trigger
     slot, which the interface allows and the trace check accepts only where the testbench saw it). The four-lane
     capture itself is closed in release 2.0 (runs/release_2_0.rst); a four-seed run on an earlier four-lane commit
-    was stopped in router1 when its session ended, and its logs were not kept.
+    was stopped in router1 before it finished, and its logs were not kept.
 17. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
     the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
     not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
