@@ -438,7 +438,10 @@ models are run by ``make model``.
        word with the frame number, the offset of the frame's first record
        and its slot number.
      - ``unit-trace`` (a wrapped region decoded from its oldest whole page,
-       lane mode at 2.24 Gb/s without a drop)
+       lane mode at 2.24 Gb/s without a drop), ``trace_wrap_sync``,
+       ``trace_lane4_wrap_sync``, and ``trace_wrap_sync_gap`` and
+       ``trace_lane4_wrap_sync_gap`` (a frame whose first record is a gap
+       record, see T33)
    * - T9
      - A gap record that goes out needs room on top of the unit or record
        that follows.
@@ -671,6 +674,26 @@ models are run by ``make model``.
        below the pointer equal to the stream), ``unit-sdram`` and
        ``unit-sdram_reset`` (no room seen from the fourth core edge of an
        SDRAM reset), ``make sim-core-reset-negative``
+   * - T33
+     - The four-lane trace cases against the specification's wrap-mode
+       framing and SDRAM reset: no top-level case had a frame whose first
+       record is a gap record, so the sync word's rule for it (the gap
+       record's offset and the slot of the unit after it) was checked only
+       on the generated regions of the decoder's unit test. And the second
+       capture of the four-lane SDRAM-reset cases held no or one history
+       slot, because the bench wrote its register trigger 1,100 slots after
+       an ARM that then waited for the first capture's history drain.
+     - minor
+     - No RTL change. Two cases aim WRITE_HOLD windows so that a gap record
+       starts a frame, with three and four lanes, and fail unless a sync
+       word names one. A third case writes the trigger 1,100 slots after
+       the waiting ARM has acted, so the capture after the SDRAM reset
+       holds 1,024 history slots.
+     - ``trace_wrap_sync_gap``, ``trace_lane4_wrap_sync_gap``,
+       ``trace_lane4_reset_sdram_history``; ``make sim-sync-slot-negative``
+       (sync word that names the slot before a gap record, caught) and
+       ``make sim-sync-gap-negative`` (windows aimed half a frame late,
+       reported)
 
 When the architecture was reviewed, its pin counts, PLL arithmetic, crossing
 FIFO rate, deskew depth, skip range, SDRAM rate and capacity and history EBR

@@ -48,7 +48,9 @@ PARTS = [
     ("release-negatives", [], [r"VIOLATION .*", r"^planted \S+: caught, .*"]),
     ("lane4-negatives", [], [r"^TRACE MISMATCH .*record 3.*",
                              r"^\d+ ps VIOLATION capture 1: TRACE_STATUS \w+ shows three-lane .*",
-                             r"^\d+ ps VIOLATION capture 1: no drop ended in a slot that changed the width .*"]),
+                             r"^\d+ ps VIOLATION capture 1: no drop ended in a slot that changed the width .*",
+                             r"^\d+ ps VIOLATION capture 1: 0 sync words named a gap record, 1 were asked for$",
+                             r"^\d+ ps VIOLATION live stream: sync word of frame \d+ gives offset .*"]),
 ]
 
 def read(path):

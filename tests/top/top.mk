@@ -276,6 +276,48 @@ sim-aim-negative: $(TB_BINARY)
 	grep -m1 "VIOLATION capture 1: no drop ended in a slot that changed the width or lane map" \
 		$(TB_BUILD)/aim_negative/run.log
 
+# trace_lane4_wrap_sync_gap with every hold window aimed half a frame late, so that no gap record starts a
+# frame. The bench must report that no sync word named a gap record.
+sim-sync-gap-negative: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/sync_gap_negative
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=sync_gap_negative \
+		+log_dir=$(TB_BUILD)/sync_gap_negative +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register \
+		+trace_live_slots=400 +trace_wrap=1 +trace_hold=1 +trace_sync_gap=1 +trace_sync_gap_aim_off=8160 +usb_stall=0 \
+		> $(TB_BUILD)/sync_gap_negative/run.log 2>&1
+	grep -m1 "VIOLATION capture 1: 0 sync words named a gap record, 1 were asked for" \
+		$(TB_BUILD)/sync_gap_negative/run.log
+
+# trace_lane4_wrap_sync_gap on a copy of the RTL whose live packer gets the slot before the current one with the
+# pieces of a gap record, so that a sync word that names a gap record gives the slot of the last unit before it
+# instead of the unit after it. The framing check of the bench must report that sync word.
+TB_SYNC_SLOT_NEGATIVE := $(TB_BUILD)/sync_slot_negative
+TB_SYNC_SLOT_NEGATIVE_BINARY := $(TB_SYNC_SLOT_NEGATIVE)/verilator/Vtb_top
+
+.PHONY: sim-sync-gap-negative sim-sync-slot-negative
+
+$(TB_SYNC_SLOT_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f
+	rm -rf $(TB_SYNC_SLOT_NEGATIVE)/rtl
+	mkdir -p $(TB_SYNC_SLOT_NEGATIVE)
+	cp -r rtl $(TB_SYNC_SLOT_NEGATIVE)/rtl
+	sed -i -e "s/^    .piece_slot   (event_mode ? 32'd0 : live_number),$$/    .piece_slot   (event_mode ? 32'd0 : live_number - 32'(gap_phase)),/" \
+		$(TB_SYNC_SLOT_NEGATIVE)/rtl/trace/trace_capture.sv
+	grep -q "^    .piece_slot   (event_mode ? 32'd0 : live_number - 32'(gap_phase)),$$" \
+		$(TB_SYNC_SLOT_NEGATIVE)/rtl/trace/trace_capture.sv
+	sed -e 's:^rtl/:$(TB_SYNC_SLOT_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_SYNC_SLOT_NEGATIVE_BINARY): $(TB_SYNC_SLOT_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_SYNC_SLOT_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-sync-slot-negative: $(TB_SYNC_SLOT_NEGATIVE_BINARY)
+	ONLY=trace_lane4_wrap_sync_gap bash $(TB_RUNNER) $(TB_SYNC_SLOT_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 \
+		$(TB_SYNC_SLOT_NEGATIVE)/run $(SIM_TIMEOUT) | tee $(TB_SYNC_SLOT_NEGATIVE)/result.txt
+	! grep -q "^PASS trace_lane4_wrap_sync_gap" $(TB_SYNC_SLOT_NEGATIVE)/result.txt
+	grep -m1 "VIOLATION live stream: sync word of frame [0-9]* gives offset [0-9]* and slot [0-9]*, the first record of the frame starts at [0-9]* with slot [0-9]*" \
+		$(TB_SYNC_SLOT_NEGATIVE)/run/trace_lane4_wrap_sync_gap.log
+
 # clean_link on a copy of the RTL whose core register crossing flips its address bit 0 while the request is
 # out. The held-field check of the bench must report the changed core request.
 TB_HELD_NEGATIVE := $(TB_BUILD)/held_negative

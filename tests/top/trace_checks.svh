@@ -177,10 +177,18 @@
   // after the trigger slot (+trace_hold_aims of them), once the first window has measured the lead.
   // +trace_readout_live=N reads N words of the live region over USB while the capture runs.
   // +trace_hold_stop=1 keeps WRITE_HOLD set until the capture has stopped, so the stream ends in a gap record.
+  // +trace_sync_gap=N sets WRITE_HOLD in windows aimed so that a gap record is the first record that starts in a
+  // wrap-mode frame, until N frames have had one (at most TRACE_SYNC_GAP_WINDOWS windows).
+  // +trace_sync_gap_aim_off=B moves each aim B data bits later, for the negative case that must miss.
+  // +trace_arm_settle=1 makes the register trigger of a second capture wait its slots from the moment its ARM acts,
+  // not from the ARM write, so that a waiting ARM still gets a full history.
   int     trace_hold_aim;
   int     trace_hold_aims = 1;
   int     trace_readout_live;
   bit     trace_hold_stop;
+  int     trace_sync_gap;
+  int     trace_sync_gap_aim_off;
+  bit     trace_arm_settle;
   longint trace_trigger_slot = -1;
 
   initial begin
@@ -189,6 +197,9 @@
     void'($value$plusargs("trace_hold_aims=%d", trace_hold_aims));
     void'($value$plusargs("trace_readout_live=%d", trace_readout_live));
     if ($value$plusargs("trace_hold_stop=%d", value)) trace_hold_stop = value != 0;
+    void'($value$plusargs("trace_sync_gap=%d", trace_sync_gap));
+    void'($value$plusargs("trace_sync_gap_aim_off=%d", trace_sync_gap_aim_off));
+    if ($value$plusargs("trace_arm_settle=%d", value)) trace_arm_settle = value != 0;
   end
 
   // Records of the trace streams as they enter their FIFOs
@@ -218,6 +229,9 @@
     bit           after_gap;
     longint       last_frame;
     longint       gap_ends [$];
+    longint       gap_starts [$];
+    longint       sync_gaps;
+    bit           first_gap [longint];
     longint       first_offset [longint];
     longint       first_slot [longint];
     logic [63:0]  sync_word [longint];
@@ -245,6 +259,9 @@
       after_gap = 0;
       last_frame = -1;
       gap_ends.delete();
+      gap_starts.delete();
+      sync_gaps = 0;
+      first_gap.delete();
       first_offset.delete();
       first_slot.delete();
       sync_word.delete();
@@ -276,6 +293,7 @@
         compare_sync(frame, word);
         first_offset.delete(frame);
         first_slot.delete(frame);
+        first_gap.delete(frame);
       end else begin
         sync_word[frame] = word;
       end
@@ -287,6 +305,8 @@
       if (longint'(word[13:0]) != first_offset[frame] || word[63:32] != 32'(slot))
         error($sformatf("sync word of frame %0d gives offset %0d and slot %0d, the first record of the frame starts at %0d with slot %0d",
                         frame, word[13:0], $signed(word[63:32]), first_offset[frame], slot));
+      else if (first_gap[frame])
+        sync_gaps++;
     endfunction
 
     function void parse();
@@ -321,6 +341,7 @@
         gaps++;
         after_gap = 1;
         gap_ends.push_back(next_slot);
+        gap_starts.push_back(position);
         slot = next_slot;
       end else begin
         if (lane_mode)
@@ -339,11 +360,13 @@
         last_frame = frame;
         first_offset[frame] = position - frame * TRACE_FRAME_DATA_BITS;
         first_slot[frame] = slot;
+        first_gap[frame] = lane_mode && length == 67;
         if (sync_word.exists(frame)) begin
           compare_sync(frame, sync_word[frame]);
           sync_word.delete(frame);
           first_offset.delete(frame);
           first_slot.delete(frame);
+          first_gap.delete(frame);
         end
       end
 
@@ -620,7 +643,7 @@
       trace_keep_from = trace_slot_count - 1100;
     trace_write(ADDRESS_TRACE_LANES, trace_lanes);
     trace_write(ADDRESS_TRACE_EVENTS, trace_event_lanes);
-    if (trace_hold && trace_hold_aim == 0)
+    if (trace_hold && trace_hold_aim == 0 && trace_sync_gap == 0)
       expect_write(ADDRESS_WRITE_HOLD, 32'h1, "WRITE_HOLD set");
 
     // Pattern: the far end's word of a data column some 1,500 columns ahead on the pattern lane
@@ -644,6 +667,12 @@
                      value[6] ? "four" : "three", trace_lanes[23:0]));
 
     if (trace_trigger == "register") begin
+      if (trace_arm_settle) begin
+        longint written;
+        written = slot;
+        wait_trace_state(1, 16384, {name, ", ARM acted"});
+        note($sformatf("%s: ARM acted %0d slots after it was written", name, slot - written));
+      end
       wait_slots(1100);
       trace_write(ADDRESS_TRACE_CONTROL, trace_control(0, 0, 1));
     end
@@ -684,8 +713,15 @@
       trace_live_readout_during(name);
     if (trace_hold_aim > 0)
       trace_aimed_holds(name);
+`ifndef TB_NETLIST
+    if (trace_sync_gap > 0)
+      trace_sync_gap_holds(name);
+`else
+    if (trace_sync_gap > 0)
+      fail($sformatf("%s: the sync gap windows watch the live FIFO inside the design, which the netlist build has not", name));
+`endif
     wait_slots(trace_live_slots);
-    if (trace_hold && trace_hold_aim == 0 && !trace_hold_stop)
+    if (trace_hold && trace_hold_aim == 0 && trace_sync_gap == 0 && !trace_hold_stop)
       expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
     trace_read(ADDRESS_TRACE_LIVE, value);
     trace_read(ADDRESS_WRITE_WORDS, registers["write_words"]);
@@ -840,6 +876,119 @@
     end
   endtask
 
+  // Hold windows aimed so that a gap record is the first record that starts in a wrap-mode frame. Under
+  // WRITE_HOLD the live FIFO fills, and the last unit taken ends where the FIFO's read side stood when the
+  // hold took effect, plus its depth less the room test. The gap record starts there. Each window sets
+  // WRITE_HOLD when the words read from the FIFO, as the core side sees them, are such that this position
+  // falls on the first unit boundary of a frame still to come, clears it once the FIFO is full, and waits
+  // for the gap record and for the FIFO to empty. The window measures again how far the reads run on after
+  // the set and how the position follows the reads, and the next window aims with them.
+`ifndef TB_NETLIST
+  localparam int TRACE_SYNC_GAP_WINDOWS = 32;
+
+  // Data bits of the live stream read from the FIFO as the core side sees them (its free count), the sync
+  // words left out
+  function automatic longint trace_live_read_bits();
+    longint reads;
+    reads = trace_live_index - (512 - longint'(dut.trace_live_write_free));
+    return 64 * (reads - reads / 256);
+  endfunction
+
+  task automatic trace_sync_gap_holds(input string name);
+    longint unit;
+    longint frame_bits;
+    longint place_low;
+    longint place_high;
+    longint low;
+    longint high;
+    longint run_on;
+    longint run_on_total;
+    longint base;
+    longint earliest;
+    longint target;
+    longint bits_aim;
+    longint bits_at_set;
+    longint bits_held;
+    longint start;
+    longint limit;
+    int     gaps_before;
+    bit     known;
+    string  aim;
+    unit = trace_unit_bits();
+    frame_bits = TRACE_FRAME_DATA_BITS;
+    known = 0;
+    place_low = 0;
+    place_high = 0;
+    run_on = 0;
+    run_on_total = 0;
+    for (int window = 0; window < TRACE_SYNC_GAP_WINDOWS && trace_live_framing.sync_gaps < trace_sync_gap;
+         window++) begin
+      // The record boundaries ahead are the parse position plus whole units. The target is the first of
+      // them in the first frame that the set moment can still reach, 8 units of reads from now.
+      base = trace_live_framing.position;
+      earliest = trace_live_read_bits() + place_high + run_on + 8 * unit;
+      target = ((earliest + frame_bits - 1) / frame_bits) * frame_bits;
+      target = base + ((target - base + trace_sync_gap_aim_off + unit - 1) / unit) * unit;
+      bits_aim = known ? target + unit / 2 - (place_low + place_high) / 2 - run_on : trace_live_read_bits();
+      limit = slot + 400;
+      while (trace_live_read_bits() < bits_aim && slot < limit)
+        @(posedge core_clock);
+      if (trace_live_read_bits() < bits_aim)
+        fail($sformatf("%s: sync gap window %0d: the live FIFO reads did not reach bit %0d within 400 slots", name,
+                       window, bits_aim));
+      bits_at_set = trace_live_read_bits();
+      gaps_before = trace_live_framing.gap_ends.size();
+      expect_write(ADDRESS_WRITE_HOLD, 32'h1, "WRITE_HOLD set");
+      limit = slot + 400;
+      while (dut.trace_live_write_free >= 20 && slot < limit)
+        @(posedge core_clock);
+      if (dut.trace_live_write_free >= 20)
+        fail($sformatf("%s: sync gap window %0d: the live FIFO did not fill within 400 slots of WRITE_HOLD", name,
+                       window));
+      bits_held = trace_live_read_bits();
+      wait_slots(2);
+      expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
+      limit = slot + 512;
+      while (trace_live_framing.gap_ends.size() == gaps_before && slot < limit)
+        wait_slots(1);
+      if (trace_live_framing.gap_ends.size() == gaps_before) begin
+        fail($sformatf("%s: sync gap window %0d: no gap record within 512 slots of the WRITE_HOLD clear", name,
+                       window));
+        return;
+      end
+      start = trace_live_framing.gap_starts[gaps_before];
+      aim = ", not aimed";
+      if (known)
+        aim = $sformatf(", aimed at bit %0d of frame %0d", target % frame_bits, target / frame_bits);
+
+      // The gap record starts at the last unit boundary at or before the held reads plus a fixed placement,
+      // so each window narrows the placement to less than a unit. A window outside the placement of the
+      // earlier ones starts it again. The reads run on after the set by a varying amount, and the aim takes
+      // the mean of the windows so far.
+      low = start - bits_held;
+      high = start - bits_held + unit;
+      if (known && low < place_high && high > place_low) begin
+        low = low > place_low ? low : place_low;
+        high = high < place_high ? high : place_high;
+      end else if (known) begin
+        aim = {aim, ", placement started again"};
+      end
+      place_low = low;
+      place_high = high;
+      run_on_total += bits_held - bits_at_set;
+      run_on = run_on_total / (window + 1);
+      known = 1;
+      note($sformatf("%s: sync gap window %0d: reads at bit %0d at the set and %0d held, gap record at bit %0d of frame %0d%0s",
+                     name, window, bits_at_set, bits_held, start % frame_bits, start / frame_bits, aim));
+      // Let the FIFO empty before the next window
+      limit = slot + 2048;
+      while (dut.trace_live_write_free < 480 && slot < limit)
+        @(posedge core_clock);
+      wait_slots(16);
+    end
+  endtask
+`endif
+
   // Streams against the registers, and the slots in which drops ended
   task automatic trace_framing_checks(input string name, input logic [31:0] registers [string]);
     longint history_words;
@@ -865,6 +1014,12 @@
       fail($sformatf("%s: the live FIFO took gap records for %0d dropped slots%0s, TRACE_DROPPED %0d", name,
                      trace_live_framing.dropped, trace_live_framing.ended ? "" : " and no last word",
                      registers["dropped"]));
+    if (trace_wrap && trace_mode == "lane")
+      note($sformatf("%s: %0d sync words name a gap record as the first record of their frame", name,
+                     trace_live_framing.sync_gaps));
+    if (trace_live_framing.sync_gaps < trace_sync_gap)
+      fail($sformatf("%s: %0d sync words named a gap record, %0d were asked for", name, trace_live_framing.sync_gaps,
+                     trace_sync_gap));
     if (trace_hold_stop && !(trace_live_framing.ended && trace_live_framing.after_gap))
       fail($sformatf("%s: WRITE_HOLD was set at STOP, but the live stream does not end in a gap record", name));
     note($sformatf("%s: live stream of %0d units of %0d bits and %0d gap records for %0d dropped slots, history of %0d units",
