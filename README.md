@@ -97,7 +97,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `reset-release-negative` | the reset release check of `crossing-check` on a small routed case and its bad forms |
 | `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
-| `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, and WRITE_HOLD windows aimed to miss the width changes, each passing only if the bench fails |
+| `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
 | `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, ending with a line per part in build/release/summary.txt |
 
@@ -136,7 +136,9 @@ status table below and in the figures table comes from that run unless it names 
 run, on 16cbadd, failed `sim-long` on a case whose aimed WRITE_HOLD windows missed the width changes of its long
 case file, and `model` on a missing tool of a new machine; 84f914f and 18040b2 fix the case file and make the
 release install the tool, and the RTL of the three commits is the same. Release 1.0 (commit 4629034, three lanes,
-runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits after 18040b2 change documents only.
+runs/release_1_0.rst) is the baseline that release 2.0 compares with. After 18040b2 the RTL is unchanged: a289c0f
+adds three top-level trace cases and two negative targets to the testbench (runs/trace_test_points.rst), and the
+other commits change documents only.
 
 | Target | Status | Run |
 |---|---|---|
@@ -145,9 +147,9 @@ runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits af
 | every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
 | clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
-| all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios | `make sim`, `make sim-long` |
+| all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there | `make sim`, `make sim-long`; runs/trace_test_points.rst |
 | relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | long clock-loss scenarios, doc/specification.rst |
-| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 63 of 63 short scenarios, among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words, the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
+| both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
 | lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
 | event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped | `make trace-long-event` |
@@ -160,7 +162,7 @@ runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits af
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
 | planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 6cc58f4 |
-| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | `make negatives`, `make release` |
+| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative` | `make negatives`, `make release` |
 
 ## Known issues
 
@@ -219,7 +221,10 @@ runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits af
     a planted removal of the stale-marker drop are not caught by it; to fit in five minutes it also limits where a
     wrong marker can fall (runs/model_check.rst). Mutant M006 is equivalent and stays listed.
 13. Trace capture at the top level: a wrapped live region (66 MB) is not captured; the decoder's pick-up after a
-    wrap is tested on generated regions only (`unit-trace_decode`). The live region is read over USB at its first
+    wrap is tested on generated regions only (`unit-trace_decode`). The cases whose sync word names a gap record
+    aim WRITE_HOLD windows at a frame start and hit it on the sixth (three lanes) and ninth (four lanes) of up
+    to 32 windows, because the live FIFO reads that follow a WRITE_HOLD write vary by up to 704 bits, more than a
+    unit; a change to the SDRAM schedule can make them need more windows or miss. The live region is read over USB at its first
     and last 256 words and checked in the middle through the SDRAM model. The event stamp bound of 6 to 43 slots
     is worked out from the deskew figures; the tests measured 7 to 39. The long runs were made once each, with one
     USB stall pattern, and the sustained rate of the FT232H on the USB side is not modelled.
@@ -227,21 +232,15 @@ runs/release_1_0.rst) is the baseline that release 2.0 compares with. Commits af
     arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
     whole power-up sequence and keeps no SDRAM contents.
 15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`,
-    `sim-phase7-negative`, `sim-framing-negative` and the SDRAM planted-fault targets each build their own testbench
-    and, with `sim-aim-negative`, are run outside CI (release), to keep CI near twenty minutes.
-16. Four-lane capture, open test points: no top-level row has a sync word that names a gap record, so that part of
-    the wrap-mode framing is checked only where a gap record happens to start a frame, which no row was seen to do;
-    the four-lane SDRAM-reset rows' second ARM waits for the first capture's history drain, so their second capture
-    holds no or one history slot (`trace_lane4_reset_sdram` releases the history in the strobe cycle of the trigger
-    slot, which the interface allows and the trace check accepts only where the testbench saw it). The four-lane
-    capture itself is closed in release 2.0 (runs/release_2_0.rst); a four-seed run on an earlier four-lane commit
-    was stopped in router1 before it finished, and its logs were not kept.
-17. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
+    `sim-phase7-negative`, `sim-framing-negative`, `sim-sync-slot-negative` and the SDRAM planted-fault targets each
+    build their own testbench and, with `sim-aim-negative` and `sim-sync-gap-negative`, are run outside CI
+    (release), to keep CI near twenty minutes.
+16. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
     the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
     not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
     `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets. The bridge
     unit bench's own FIFO model (tests/unit/bridge/async_fifo.sv) still has the shared-reset behaviour.
-18. The release does not run the out-of-context unit builds (`ooc-<module>`); at 18040b2, beside the release run,
+17. The release does not run the out-of-context unit builds (`ooc-<module>`); at 18040b2, beside the release run,
     `make ooc-trace_capture` reached 87.40 MHz (target 80) and `make ooc-sdram_controller` 143.49 MHz (target 133)
     on seed 7 only. Nor does it run `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of
     `make mutants`, which CI runs on every landing (runs/release_2_0.rst).
