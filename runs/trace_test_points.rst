@@ -63,6 +63,8 @@ Results at a289c0f
      - 66 passed, 0 failed
    * - ``make sim-long``
      - 66 passed, 0 failed
+   * - ``make coverage``
+     - 98.0% of 2,756 lines, as in release 2.0
    * - ``make sim-sync-gap-negative`` (windows aimed half a frame late)
      - passes: ``VIOLATION capture 1: 0 sync words named a gap record, 1
        were asked for`` after 32 windows

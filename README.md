@@ -161,7 +161,7 @@ other commits change documents only.
 | smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
-| planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 6cc58f4 |
+| planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 47db548 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative` | `make negatives`, `make release` |
 
 ## Known issues
@@ -252,7 +252,7 @@ other commits change documents only.
 | relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`) | `make sim-long`, release 2.0 |
 | release run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
 | release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
-| CI on a clean clone with an empty HOME | 12 stages passed in 15 min 57 s | `bash .ci/run` at 6cc58f4 |
+| CI on a clean clone with an empty HOME | 12 stages passed in 19 min 8 s, 14 of 14 planted bugs caught | `bash .ci/run` at 47db548 |
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
 | whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
 | logic of the synthesized design | 36,474 LUT4, 2,918 CCU2C, 29,341 flip-flops, 131 of 208 DP16KD; 45,340 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 2.0 |
