@@ -160,18 +160,48 @@ module tb_bridge;
   logic [9:0]  readout_write_free;
   logic [9:0]  readout_read_count;
 
+  // The readout FIFO has the shared reset, as in the top level, which leaves the base resets unused.
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_readout_fifo (
-    .write_clock   (sdram_clock),
-    .write_reset_n (sdram_reset_n),
-    .write_enable  (readout_write_enable),
-    .write_data    (readout_write_data),
-    .write_free    (readout_write_free),
-    .read_clock    (usb_clock),
-    .read_reset_n  (bridge_reset_n),
-    .read_enable   (readout_read_enable),
-    .read_data     (readout_read_data),
-    .read_valid    (readout_read_valid),
-    .read_count    (readout_read_count)
+    .write_clock        (sdram_clock),
+    .write_base_reset_n (1'b1),
+    .write_reset_n      (sdram_reset_n),
+    .write_enable       (readout_write_enable),
+    .write_data         (readout_write_data),
+    .write_free         (readout_write_free),
+    .read_clock         (usb_clock),
+    .read_base_reset_n  (1'b1),
+    .read_reset_n       (bridge_reset_n),
+    .read_enable        (readout_read_enable),
+    .read_data          (readout_read_data),
+    .read_valid         (readout_read_valid),
+    .read_count         (readout_read_count)
+  );
+
+  // FIFO stand-in with separate resets
+  // A small FIFO from the core into the SDRAM domain, as the trace FIFOs are built, checked on its own so
+  // that the stand-in keeps the RTL's behaviour in that mode too. Its resets are its own, not the domains'.
+  logic        separate_base_reset_n = 1'b0;
+  logic        separate_write_reset_n = 1'b0, separate_read_reset_n = 1'b0;
+  logic        separate_write_enable = 1'b0, separate_read_enable = 1'b0;
+  logic [15:0] separate_write_data = '0;
+  logic [15:0] separate_read_data;
+  logic        separate_read_valid;
+  logic [4:0]  separate_write_free, separate_read_count;
+
+  async_fifo #(.WIDTH(16), .DEPTH_LOG2(4), .SEPARATE_RESETS(1'b1)) u_separate_fifo (
+    .write_clock        (core_clock),
+    .write_base_reset_n (separate_base_reset_n),
+    .write_reset_n      (separate_write_reset_n),
+    .write_enable       (separate_write_enable),
+    .write_data         (separate_write_data),
+    .write_free         (separate_write_free),
+    .read_clock         (sdram_clock),
+    .read_base_reset_n  (separate_base_reset_n),
+    .read_reset_n       (separate_read_reset_n),
+    .read_enable        (separate_read_enable),
+    .read_data          (separate_read_data),
+    .read_valid         (separate_read_valid),
+    .read_count         (separate_read_count)
   );
 
   function automatic logic [31:0] sdram_word(logic [23:0] address);
@@ -1204,7 +1234,7 @@ module tb_bridge;
   int outcome;
   int ok_count, reset_count;
 
-  bit usb_done = 1'b0, direct_done = 1'b0;
+  bit usb_done = 1'b0, direct_done = 1'b0, separate_done = 1'b0;
 
   initial begin
     usb_sequence();
@@ -1217,9 +1247,142 @@ module tb_bridge;
   end
 
   initial begin
-    wait (usb_done && direct_done);
+    wait (usb_done && direct_done && separate_done);
     finish();
   end
+
+  initial begin
+    separate_sequence();
+    separate_done = 1'b1;
+  end
+
+  // Words are numbered as written. Both sides act at falling edges, where the FIFO's outputs are steady,
+  // and the resets are released there too.
+  int separate_written = 0, separate_expected = 0;
+
+  task automatic separate_write(input int count);
+    for (int index = 0; index < count; ) begin
+      @(negedge core_clock);
+      separate_write_enable = separate_write_free != '0 && $urandom_range(3) != 0;
+      separate_write_data   = 16'(separate_written);
+      if (separate_write_enable) begin
+        separate_written++;
+        index++;
+      end
+    end
+    @(negedge core_clock);
+    separate_write_enable = 1'b0;
+  endtask
+
+  task automatic separate_read(input int count, input string name);
+    int errors = 0, waited = 0;
+    for (int index = 0; index < count && waited < 2000; waited++) begin
+      @(negedge sdram_clock);
+      separate_read_enable = separate_read_valid && $urandom_range(3) != 0;
+      if (separate_read_enable) begin
+        if (separate_read_data != 16'(separate_expected))
+          errors++;
+        separate_expected++;
+        index++;
+      end
+    end
+    @(negedge sdram_clock);
+    separate_read_enable = 1'b0;
+    check(errors == 0 && waited < 2000, $sformatf("%s: %0d words in order", name, count));
+  endtask
+
+  task automatic separate_wait_room(input int cycles, input string name);
+    int waited = 0;
+    while (separate_write_free != 5'd16 && waited < cycles) begin
+      @(negedge core_clock);
+      waited++;
+    end
+    check(separate_write_free == 5'd16, $sformatf("%s: room for 16 within %0d core cycles", name, cycles));
+  endtask
+
+  task automatic separate_sequence();
+    bit shown [4];
+    int room [4];
+    bit stayed;
+
+    repeat (3) @(negedge core_clock);
+    separate_base_reset_n = 1'b1;
+    @(negedge core_clock);
+    separate_write_reset_n = 1'b1;
+    @(negedge sdram_clock);
+    separate_read_reset_n = 1'b1;
+    separate_wait_room(20, "separate FIFO after the base reset");
+
+    // streaming, with the FIFO full at times
+    fork
+      separate_write(300);
+      separate_read(300, "separate FIFO streaming");
+    join
+
+    // A write-side reset: the words are still shown for three SDRAM edges and no longer from the fourth,
+    // and the read side drops them instead of showing them after the reset.
+    separate_write(10);
+    repeat (4) @(negedge sdram_clock);
+    check(separate_read_count == 5'd10, "separate FIFO holds 10 words before the write reset");
+    #(SDRAM_PERIOD / 4);
+    separate_write_reset_n = 1'b0;
+    #1;
+    check(separate_write_free == '0, "separate FIFO: no room at once in a write reset");
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      @(negedge sdram_clock);
+      shown[edge_index] = separate_read_valid;
+    end
+    check(shown[0] && shown[1] && shown[2] && !shown[3],
+          $sformatf("separate FIFO: words shown after SDRAM edges 1 to 4 of a write reset %0d %0d %0d %0d",
+                    shown[0], shown[1], shown[2], shown[3]));
+    stayed = 1'b1;
+    repeat (20) begin
+      @(negedge core_clock);
+      stayed &= !separate_read_valid && separate_read_count == '0 && separate_write_free == '0;
+    end
+    check(stayed, "separate FIFO shows no word and no room while the write side is held");
+    @(negedge core_clock);
+    separate_write_reset_n = 1'b1;
+    separate_wait_room(40, "separate FIFO after the write reset");
+    separate_expected = separate_written;
+    fork
+      separate_write(5);
+      separate_read(5, "separate FIFO after the write reset, none of the words before it");
+    join
+
+    // A read-side reset: the room is still shown for three core edges and no longer from the fourth, and
+    // the words written before it are dropped. The room can grow in those edges, because the read side
+    // starts dropping words at once.
+    separate_write(8);
+    repeat (4) @(negedge sdram_clock);
+    check(separate_read_count == 5'd8, "separate FIFO holds 8 words before the read reset");
+    @(negedge core_clock);
+    #(CORE_PERIOD / 4);
+    separate_read_reset_n = 1'b0;
+    #1;
+    check(!separate_read_valid && separate_read_count == '0, "separate FIFO: no word at once in a read reset");
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      @(negedge core_clock);
+      room[edge_index] = int'(separate_write_free);
+    end
+    check(room[0] == 8 && room[1] != 0 && room[2] != 0 && room[3] == 0,
+          $sformatf("separate FIFO: room after core edges 1 to 4 of a read reset %0d %0d %0d %0d",
+                    room[0], room[1], room[2], room[3]));
+    stayed = 1'b1;
+    repeat (20) begin
+      @(negedge sdram_clock);
+      stayed &= !separate_read_valid && separate_write_free == '0;
+    end
+    check(stayed, "separate FIFO shows no word and no room while the read side is held");
+    @(negedge sdram_clock);
+    separate_read_reset_n = 1'b1;
+    separate_wait_room(40, "separate FIFO after the read reset");
+    separate_expected = separate_written;
+    fork
+      separate_write(5);
+      separate_read(5, "separate FIFO after the read reset, none of the words before it");
+    join
+  endtask
 
   task automatic direct_sequence();
     for (int lane = 0; lane < 16; lane++)
