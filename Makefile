@@ -124,25 +124,44 @@ bitstream: pnr
 	@mkdir -p build/bitstream
 	ecppack --compress $(call PNR_DIR,$(SEED))/$(TOP).config build/bitstream/$(TOP).bit
 
-# out-of-context timing of one module, for example make ooc-lane_rx or make ooc-capture_side OOC_MHZ=167
+# Out-of-context timing of one module at its unit target (receive aligner specification, Clocks), for
+# example make ooc-lane_rx. A module with several clocks gives each its own target.
 OOC_MHZ ?= 80
-OOC_MHZ_capture_side := 167
-OOC_MHZ_capture_logic := 167
 OOC_MHZ_sdram_controller := 133
+OOC_CLOCKS_capture_logic := capture_clock=167 core_clock=80
+OOC_CLOCKS_usb_register_bridge := usb_clock=80 core_clock=80 sdram_clock=133
+OOC_CLOCKS_clock_reset := core_clock=80 sdram_clock=133 usb_clock=80
+# The FIFO is built with its write side on the SDRAM clock (readout) and with its read side there (trace),
+# so both sides are held to the SDRAM target. It is timed in the trace FIFOs' form, with separate resets.
+OOC_CLOCKS_async_fifo := write_clock=133 read_clock=133
+OOC_PARAMETERS_async_fifo := -G SEPARATE_RESETS=1
+# The static placer never legalises the history's flip-flops, which are nearly all it has besides its RAMs
+# (its flip-flop overlap stayed at 55% for seven minutes), so the history is placed by the heap placer.
+OOC_PLACER_history := heap
 # Out of context there are no pads, so the data bus buffer is read as its behavioural model and its tristate
-# becomes plain logic, and the pin flops lose their I/O-cell placement. The pin paths sit in I/O-cell
-# registers and are not what this run times.
+# becomes plain logic, the input delays become wires, and the pin flops lose their I/O-cell placement. The
+# pin paths sit in I/O-cell registers and are not what this run times. The capture side cannot be built
+# this way at all, because its IDDRX2F cells must sit on their pads, so its fabric logic is timed as
+# capture_logic.
 OOC_LIBRARY_sdram_controller := sim/ecp5/BB.sv
 OOC_PREPARE_sdram_controller := hierarchy -top sdram_controller; proc; flatten; tribuf -formal; \
 	attrmap -remove syn_useioff; attrmap -remove ioff_dir;
+OOC_LIBRARY_usb_register_bridge := sim/ecp5/BB.sv
+OOC_PREPARE_usb_register_bridge := hierarchy -top usb_register_bridge; proc; flatten; \
+	techmap -map flow/ooc/delay_bypass.v t:DELAYG; tribuf -formal; attrmap -remove syn_useioff; attrmap -remove ioff_dir;
+OOC_TARGET = $(or $(OOC_MHZ_$*),$(OOC_MHZ))
 
 ooc-%: $(RTL_LIST) $(RTL_FILES)
-	@mkdir -p build/ooc/$*
-	yosys -q -l build/ooc/$*/yosys.log -p "$(if $(OOC_LIBRARY_$*),,$(ECP5_LIBRARY);) read_slang --empty-blackboxes $(ECP5_CELLS) $(OOC_LIBRARY_$*) -f $(RTL_LIST) --top $*; $(OOC_PREPARE_$*) synth_ecp5 -top $* -json build/ooc/$*/$*.json"
-	nextpnr-ecp5 $(DEVICE) --json build/ooc/$*/$*.json --out-of-context --freq $(or $(OOC_MHZ_$*),$(OOC_MHZ)) \
-		--placer static --seed $(SEED) --report build/ooc/$*/report.json --detailed-timing-report \
-		-l build/ooc/$*/nextpnr.log -q; echo $$? > build/ooc/$*/nextpnr.status
-	python3 scripts/timing_summary.py build/ooc/$*/report.json --ooc $(or $(OOC_MHZ_$*),$(OOC_MHZ)) \
+	@mkdir -p build/ooc/$* && rm -f build/ooc/$*/report.json build/ooc/$*/nextpnr.status
+	yosys -q -l build/ooc/$*/yosys.log -p "$(if $(OOC_LIBRARY_$*),,$(ECP5_LIBRARY);) read_slang --empty-blackboxes $(ECP5_CELLS) $(OOC_LIBRARY_$*) -f $(RTL_LIST) --top $* $(OOC_PARAMETERS_$*); $(OOC_PREPARE_$*) synth_ecp5 -top $* -json build/ooc/$*/$*.json"
+	for clock in $(OOC_CLOCKS_$*); do \
+		echo "create_clock -period $$(awk "BEGIN { printf \"%.4f\", 1000 / $${clock#*=} }") -name $${clock%=*} [get_nets $${clock%=*}]"; \
+	done > build/ooc/$*/clocks.sdc
+	nextpnr-ecp5 $(DEVICE) --json build/ooc/$*/$*.json --out-of-context --freq $(OOC_TARGET) \
+		$(if $(OOC_CLOCKS_$*),--sdc build/ooc/$*/clocks.sdc) --placer $(or $(OOC_PLACER_$*),static) --seed $(SEED) \
+		--report build/ooc/$*/report.json --detailed-timing-report -l build/ooc/$*/nextpnr.log -q; \
+		echo $$? > build/ooc/$*/nextpnr.status
+	python3 scripts/timing_summary.py build/ooc/$*/report.json --ooc $(OOC_TARGET) $(addprefix --ooc-clock ,$(OOC_CLOCKS_$*)) \
 		| tee build/ooc/$*/summary.txt; test $${PIPESTATUS[0]} = 0
 	test "$$(cat build/ooc/$*/nextpnr.status)" = 0
 

@@ -189,7 +189,8 @@ def router_figures(log_path):
     return arcs, seconds
 
 
-def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_pins=None, version=None):
+def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_pins=None, version=None,
+              ooc_clocks=None):
     """Return the list of failures, printing the summary to out."""
     failures = []
     try:
@@ -210,8 +211,10 @@ def summarize(report_path, log_path, targets, ooc_mhz, speed, worst, out, clock_
     used = set()
     timed = []
     if ooc_mhz is not None:
-        targets = [{"domain": name, "mhz": ooc_mhz, "pattern": re.compile("^" + re.escape(name) + "$"),
-                    "paths": "fabric"} for name in sorted(fmax)]
+        ooc_clocks = ooc_clocks or {}
+        targets = [{"domain": name, "mhz": ooc_clocks.get(name, ooc_mhz),
+                    "pattern": re.compile("^" + re.escape(name) + "$"), "paths": "fabric"}
+                   for name in sorted(set(fmax) | set(ooc_clocks))]
         if not targets:
             failures.append("report holds no clock")
     for target in targets:
@@ -355,6 +358,8 @@ def main():
     parser.add_argument("--log", help="nextpnr log, needed for clocks that only reach IOLOGIC")
     parser.add_argument("--targets", default="constraints/clock_targets.tsv")
     parser.add_argument("--ooc", type=float, metavar="MHZ", help="every clock in the report against one target")
+    parser.add_argument("--ooc-clock", action="append", default=[], metavar="CLOCK=MHZ",
+                        help="with --ooc, a target of its own for one clock, which must be in the report")
     parser.add_argument("--seeds", action="store_true", help="compare run directories, first is the committed seed")
     parser.add_argument("--clock-pins", help="routed clock-pin delays written by scripts/clock_pins.py")
     parser.add_argument("--version", help="file holding the output of nextpnr-ecp5 --version for the run")
@@ -365,12 +370,19 @@ def main():
     args = parser.parse_args()
 
     targets = load_targets(args.targets)
+    ooc_clocks = {}
+    for entry in args.ooc_clock:
+        name, _, mhz = entry.partition("=")
+        try:
+            ooc_clocks[name] = float(mhz)
+        except ValueError:
+            parser.error(f"--ooc-clock {entry}: expected CLOCK=MHZ")
     if args.seeds:
         return seed_table(args.report, targets, args.speed, args.worst, args.write_summaries)
     if len(args.report) != 1:
         parser.error("one report unless --seeds is given")
     failures = summarize(args.report[0], args.log, targets, args.ooc, args.speed, args.worst, sys.stdout,
-                         args.clock_pins, args.version)
+                         args.clock_pins, args.version, ooc_clocks)
     for failure in failures:
         print(f"timing_summary: {failure}")
     print(f"timing_summary: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
