@@ -332,7 +332,13 @@ mutants-draw:
 
 # checks seen to fail on their planted bad inputs
 NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative \
-	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative
+	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative \
+	release-summary-negative
+
+# the release summary of the parts that run beside place and route, on good and bad logs
+.PHONY: release-summary-negative
+release-summary-negative:
+	scripts/release_summary_negative.sh
 
 .PHONY: negatives
 negatives:

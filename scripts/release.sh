@@ -41,6 +41,22 @@ run_part synth synth
 ) &
 pnr_job=$!
 
+# Beside both: the controller's long bench first, because the unit part reuses its binary later, then the
+# out-of-context units three at a time, longest first, each in its own build/ooc folder, then the planted
+# bugs, two at a time with two simulations each.
+ooc_units="trace_capture lane_map deskew aligner_regs lane_rx history slot_events sdram_controller capture_logic \
+    usb_register_bridge async_fifo clock_reset"
+(
+    run_part unit-sdram_controller-long unit-sdram_controller-long
+    for unit in $ooc_units; do
+        while [ "$(jobs -pr | wc -l)" -ge 3 ]; do wait -n; done
+        run_part "ooc-$unit" "ooc-$unit" &
+    done
+    wait
+    run_part mutants mutants MUTANT_JOBS=2 SIM_JOBS=2
+) &
+side_job=$!
+
 # every other part, one after another; the shared testbench binaries are built first
 run_part lint lint
 run_part pins-check pins-check
@@ -68,6 +84,7 @@ run_part lane4-negatives -k sim-phase7-negative sim-framing-negative sim-aim-neg
     sim-sync-slot-negative
 
 wait "$pnr_job"
+wait "$side_job"
 date +%s > "$logs/end"
 python3 scripts/release_summary.py "$logs" | tee "$logs/summary.txt"
 exit "${PIPESTATUS[0]}"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """One line per release part with pass or fail and its main figure, from the logs of scripts/release.sh."""
 
+import argparse
 import os
 import re
 import sys
@@ -53,6 +54,87 @@ PARTS = [
                              r"^\d+ ps VIOLATION live stream: sync word of frame \d+ gives offset .*"]),
 ]
 
+# Parts that run beside place and route: the controller's long bench, the planted bugs and one part per
+# out-of-context unit. Each unit is held to the unit target of every clock it has (receive aligner
+# specification, Clocks), whatever target the run itself was given.
+OOC_TARGETS = {
+    "trace_capture": {"clock": 80},
+    "lane_map": {"clock": 80},
+    "deskew": {"clock": 80},
+    "aligner_regs": {"clock": 80},
+    "lane_rx": {"clock": 80},
+    "history": {"clock": 80},
+    "slot_events": {"clock": 80},
+    "sdram_controller": {"clock": 133},
+    "capture_logic": {"capture_clock": 167, "core_clock": 80},
+    "usb_register_bridge": {"usb_clock": 80, "core_clock": 80, "sdram_clock": 133},
+    "async_fifo": {"write_clock": 133, "read_clock": 133},
+    "clock_reset": {"core_clock": 80, "sdram_clock": 133, "usb_clock": 80},
+}
+MUTANT_TABLE = "tests/mutants/table.tsv"
+
+PARTS += [
+    ("unit-sdram_controller-long", [], [r"^PASS live_region_full_stop$", r"^PASS live_region_wrap$",
+                                        r"^refresh: \d+ commands, longest gap \d+ cycles$", r"^\d+ passed, 0 failed$"]),
+    ("mutants", [], [r"^mutants: \d+ of \d+ caught$"]),
+] + [(f"ooc-{unit}", [], [r"^timing_summary: PASS, 0 failures$"]) for unit in OOC_TARGETS]
+
+
+def mutant_figures(text, table=MUTANT_TABLE):
+    """Rows caught and rows shown equivalent. Every other row of the table must have run and been caught."""
+    problems = []
+    equivalent = re.findall(r"^equivalent (M\d+): ", text, re.MULTILINE)
+    results = re.findall(r"^(caught|SURVIVED|TIMEOUT|LOST)\s+(M\d+) ", text, re.MULTILINE)
+    counts = re.findall(r"^mutants: (\d+) of (\d+) caught$", text, re.MULTILINE)
+    if not counts:
+        return ["no 'mutants: N of N caught' line"], []
+    caught, total = (int(value) for value in counts[-1])
+    missed = [row for result, row in results if result != "caught"]
+    if caught != total or missed:
+        problems.append(f"{total - caught} rows not caught ({', '.join(missed) or 'not named'})")
+    if len(results) != total:
+        problems.append(f"{len(results)} row results for {total} rows run")
+    try:
+        rows = [line for line in open(table) if re.match(r"^M\d+\t", line)]
+        if len(rows) != total + len(equivalent):
+            problems.append(f"{total} rows run and {len(equivalent)} equivalent, but {table} holds {len(rows)}")
+    except OSError as problem:
+        problems.append(f"cannot read {table}: {problem}")
+    named = f" ({', '.join(equivalent)})" if equivalent else ""
+    return problems, [f"{caught} of {total} rows caught, {len(equivalent)} equivalent{named}"]
+
+
+def ooc_figures(unit, text):
+    """Reached MHz of each clock against its unit target, from the last clock table of timing_summary.py."""
+    headers = [match.end() for match in re.finditer(r"^domain\s+clock\s+target\s+constraint\s+achieved\s+result$",
+                                                    text, re.MULTILINE)]
+    if not headers:
+        return ["no clock table in the log"], []
+    rows = {}
+    for line in text[headers[-1]:].lstrip("\n").split("\n"):
+        match = re.match(r"^(\S+)\s+\S+\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)  (.+)$", line)
+        if not match:
+            break
+        rows[match.group(1)] = (float(match.group(2)), float(match.group(3)), float(match.group(4)), match.group(5))
+    problems, figures = [], []
+    for clock, target in OOC_TARGETS[unit].items():
+        if clock not in rows:
+            problems.append(f"{clock} missing from the clock table")
+            continue
+        run_target, constraint, achieved, result = rows[clock]
+        if abs(run_target - target) > 1e-3 or abs(constraint - target) > 5e-4 * target:
+            problems.append(f"{clock} run against {run_target:g} MHz (constraint {constraint:g}), unit target {target}")
+        if achieved < target or result != "pass":
+            problems.append(f"{clock} reaches {achieved:.2f} MHz, unit target {target} ({result})")
+        figures.append(f"{'' if clock == 'clock' else clock + ' '}{achieved:.2f} MHz (target {target})")
+    for clock in sorted(set(rows) - set(OOC_TARGETS[unit])):
+        problems.append(f"{clock} has no unit target")
+    return problems, [", ".join(figures)]
+
+
+FIGURE_CHECKS = {"mutants": mutant_figures,
+                 **{f"ooc-{unit}": lambda text, unit=unit: ooc_figures(unit, text) for unit in OOC_TARGETS}}
+
 def read(path):
     try:
         with open(path, errors="replace") as handle:
@@ -62,9 +144,23 @@ def read(path):
 
 
 def main():
-    logs = sys.argv[1] if len(sys.argv) > 1 else os.path.join(BUILD, "release")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("logs", nargs="?", default=os.path.join(BUILD, "release"))
+    parser.add_argument("--parts", nargs="+", metavar="PART", help="check these parts only")
+    parser.add_argument("--list", action="store_true", help="print the name of every part and stop")
+    parser.add_argument("--mutant-table", default=MUTANT_TABLE, help="the table that the mutants part ran")
+    arguments = parser.parse_args()
+    if arguments.list:
+        print("\n".join(part for part, _, _ in PARTS))
+        return 0
+    unknown = set(arguments.parts or []) - {part for part, _, _ in PARTS}
+    if unknown:
+        parser.error(f"no part named {', '.join(sorted(unknown))}")
+    selected = [entry for entry in PARTS if not arguments.parts or entry[0] in arguments.parts]
+    logs = arguments.logs
+    FIGURE_CHECKS["mutants"] = lambda text: mutant_figures(text, arguments.mutant_table)
     lines, failures = [], 0
-    for part, files, patterns in PARTS:
+    for part, files, patterns in selected:
         rc_text = read(os.path.join(logs, f"{part}.rc"))
         seconds = (read(os.path.join(logs, f"{part}.seconds")) or "?").strip()
         if rc_text is None:
@@ -97,6 +193,9 @@ def main():
                     else:
                         # the unit table comes before the trace breakdown, whose tables end in total lines too
                         figures.append((found[0] if part == "utilization" else found[-1]).strip())
+            if part in FIGURE_CHECKS:
+                more_problems, figures = FIGURE_CHECKS[part](text)
+                problems.extend(more_problems)
         verdict = "pass" if not problems else "FAIL"
         failures += bool(problems)
         figure = " | ".join(figures)
@@ -113,7 +212,7 @@ def main():
     if changes:
         failures += 1
         print("FAIL  tree               the checkout has uncommitted changes")
-    print(f"release: {'PASS' if not failures else 'FAIL'}, {len(PARTS) - failures} of {len(PARTS)} parts passed"
+    print(f"release: {'PASS' if not failures else 'FAIL'}, {len(selected) - failures} of {len(selected)} parts passed"
           if not changes else f"release: FAIL")
     return 1 if failures else 0
 
