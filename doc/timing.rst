@@ -13,10 +13,11 @@ with ``make crossing-check``.
 Every figure is marked by its source: *cited* (public document, named by
 title and section), *model* (the Trellis timing database of speed grade 8,
 which nextpnr uses), *assumed* (our own estimate, to be replaced by a
-measured or cited figure) or *early run*. The early run is a routed result
-of an earlier tree of this design on seed 7, whose core clock failed at
-50.95 MHz against its 60 MHz target. Its figures show the shape of the paths
-and must be rechecked on the release tree.
+measured or cited figure) or *early run*. The early run is the first run of
+the run record First place and route, ``make synth pnr`` on seed 7 on a
+working tree before d3c0bee that was never committed, whose core clock
+failed at 50.95 MHz against its 60 MHz target. Its figures show the shape of
+the paths and must be rechecked on the release tree.
 
 LVDS lanes and forwarded clocks
 -------------------------------
@@ -198,7 +199,8 @@ no longer than 56.5 ps. The worst path of the clock pair is the
 ``reset_n`` pin into the bridge reset synchronizer, which is held to the same
 bound because nextpnr reports only the worst path of a pair. It took 6.81 to
 7.62 ns in the four-seed run of the full design at c0b3dfe and 5.97 to
-7.37 ns in the pin test top, so it, not the data, sets the margin of the pair.
+7.37 ns in the pin test top (``make usb-pins`` at 9a51932), so it, not the
+data, sets the margin of the pair.
 
 Hold sets the delay. The chip may change its outputs 0 ns after its clock
 edge, so without a delay new data reach the flop 0.3 + 0.921 = 1.221 ns after
@@ -207,7 +209,8 @@ path from the clock pad to its global buffer and the 1.0 ns assumed for the
 global tree, and the flop needs the data 0.258 ns longer. With the route to
 the global buffer at 0.779 ns that is 2.086 ns short. The 127 taps add
 3.175 ns to the data path only, which leaves 1.089 ns of hold margin at that
-route and 0.701 ns at 1.167 ns, the longest route seen in the pin test top.
+route and 0.701 ns at 1.167 ns, the longest route seen in the pin test top
+(seed 1 of ``make usb-pins`` at 9a51932).
 We take no credit for the routes inside the I/O cell, whose figures are
 nextpnr's defaults. Hold is met as long as a tap is at least 19.5 ps at the
 longer route, so the tap may lie between 19.5 and 56.5 ps against the
@@ -361,10 +364,11 @@ word, and the SDRAM drives read data no earlier than two of its clock cycles
 after the next READ.
 
 The controller's own logic must meet the 100 MHz target of the flow and its
-unit target of 133 MHz out of context (``make ooc-sdram_controller``). It
-reached 138.79 MHz out of context at 4918bc8, and the SDRAM clock reached
-143.82 MHz on seed 7 and 158.73 MHz on seed 2 in the full design at cd26385
-(run record SDRAM controller timing and tests). In that run the SDRAM outputs
+unit target of 133 MHz out of context (``make ooc-sdram_controller``, which
+the release runs). It reached 143.49 MHz out of context on seed 7 at 027c632
+and 138.79 MHz at 4918bc8, and the SDRAM clock reached 143.82 MHz on seed 7
+and 158.73 MHz on seed 2 in the full design at cd26385 (run record SDRAM
+controller timing and tests). In that run the SDRAM outputs
 on bank 4 took up to 6.22 ns from their flops to the pads against the
 4.627 ns bound below, because the I/O-cell register wrappers were still
 behavioural fabric flops.
@@ -421,8 +425,9 @@ caught on small synthetic inputs, and that a good input passes.
 
 Endpoints are named by RTL register, never by the cell names of the routed
 netlist. Synthesis names a flop after whatever net it drives at the end, so
-the same register can come out under another unit's net name. For the
-release RTL it named the SDRAM controller's direction flop
+the same register can come out under another unit's net name. In the release
+2.0 run (``make synth`` at 18040b2) it named the SDRAM controller's
+direction flop ``u_bridge.command_write_TRELLIS_FF_DI``, and in release 1.0
 ``u_bridge.u_sdram_crossing.register_request_TRELLIS_FF_DI_Q_TRELLIS_FF_Q``.
 Before ``synth_ecp5`` the synthesis rule copies each register's hierarchical
 name onto the register cell, and after it keeps the name on every TRELLIS_FF
@@ -438,8 +443,8 @@ and must match the whole name, so the SDRAM controller's held-data row
 accepts ``request_address``, ``request_data`` and ``request_write`` and
 nothing else of the controller. The check refuses a row that could match a
 name it does not spell out. A crossing endpoint without an RTL name fails
-(``unnamed``). In ``make synth`` at 3b65f57 (the release RTL), 274 of 29,186
-flops have none, all built anew by synthesis: the recoded states of the
+(``unnamed``). In ``make synth`` at 3b65f57 (the release 1.0 RTL), 274 of
+29,186 flops have none, all built anew by synthesis: the recoded states of the
 bridge parser and the SDRAM controller's job and power-up sequences, and the
 output registers of the capture sides' LUT RAM. In the release 2.0 run
 (18040b2) 274 of the 29,192 flip-flops of the routed netlist have none, and
@@ -591,8 +596,9 @@ second flop of its own reset synchronizer (receive aligner specification,
 Resets). The release is an ordinary same-clock path, and nextpnr-ecp5
 0.11.1 times it like data. A slice flop's LSR input carries the Trellis
 recovery time of 0.287 ns, and an I/O cell's LSR input nextpnr's own
-0.10 ns. The routed reset release case shows it, with its clock pushed to
-1,000 MHz so that the release becomes the worst path::
+0.10 ns. The routed reset release case of ``make reset-release-negative``
+shows it, with its clock pushed to 1,000 MHz so that the release becomes the
+worst path (run at 027c632)::
 
    clk-to-q  0.40  0.40 Source u_reset.stages_TRELLIS_FF_DI.Q
    routing   0.34  0.73 Net u_reset.stages_TRELLIS_FF_DI_Q (72,44) -> (72,44)

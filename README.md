@@ -81,7 +81,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `pnr` | place and route on the committed seed (`SEED`), with the timing summary |
 | `pnr-seeds` | place and route on the committed seed and three others, reported side by side |
 | `bitstream` | ecppack of the committed seed's result |
-| `ooc-<module>` | out-of-context place and route of one module at `OOC_MHZ` (80 MHz unless the Makefile sets another) |
+| `ooc-<module>` | out-of-context place and route of one module at its unit timing target, 80 MHz (`OOC_MHZ`) unless the Makefile sets another, and a target for each clock of a module with several (for example `ooc-usb_register_bridge` at 80, 80 and 133 MHz) |
 | `mutants` | applies every planted bug in tests/mutants/table.tsv and fails unless its check catches it |
 | `mutants-draw` | draws new rows into the mutant table |
 | `ci` | the CI stages |
@@ -95,11 +95,12 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
 | `routing-load`, `routing-load-negative` | routed wires per tile, the most loaded tiles and a heat map of each routed seed, and the bad cases of the script |
 | `reset-release-negative` | the reset release check of `crossing-check` on a small routed case and its bad forms |
-| `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
+| `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests, the trace utilization breakdown and the release summary (`release-summary-negative`) on their planted bad cases (in CI) |
+| `release-summary-negative` | scripts/release_summary.py on good and bad logs of the planted bugs, the long controller bench and every out-of-context unit, passing only if each bad log fails for its reason |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
 | `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
-| `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, ending with a line per part in build/release/summary.txt |
+| `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, and beside them `unit-sdram_controller-long`, the out-of-context build of each of twelve units against its unit target and `make mutants`, ending with a line per part in build/release/summary.txt |
 
 Place and route, the seed comparison, the bitstream, the long scenarios and the model check are full-size runs
 and are not part of `make ci`; `make release` runs them all.
@@ -137,8 +138,9 @@ run, on 16cbadd, failed `sim-long` on a case whose aimed WRITE_HOLD windows miss
 case file, and `model` on a missing tool of a new machine; 84f914f and 18040b2 fix the case file and make the
 release install the tool, and the RTL of the three commits is the same. Release 1.0 (commit 4629034, three lanes,
 runs/release_1_0.rst) is the baseline that release 2.0 compares with. After 18040b2 the RTL is unchanged: a289c0f
-adds three top-level trace cases and two negative targets to the testbench (runs/trace_test_points.rst), and the
-other commits change documents only.
+adds three top-level trace cases and two negative targets to the testbench (runs/trace_test_points.rst), later
+commits add the out-of-context builds, the controller's long bench and the planted bugs to the release and bring
+the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other commits change documents only.
 
 | Target | Status | Run |
 |---|---|---|
@@ -148,7 +150,7 @@ other commits change documents only.
 | clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there | `make sim`, `make sim-long`; runs/trace_test_points.rst |
-| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | long clock-loss scenarios, doc/specification.rst |
+| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | `make sim-long` (long clock-loss scenarios), doc/specification.rst |
 | both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
 | lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
@@ -162,19 +164,20 @@ other commits change documents only.
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
 | planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 47db548 |
-| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative` | `make negatives`, `make release` |
+| every unit meets its unit timing target out of context | met by the twelve units that build out of context, the capture side through its capture logic; least margin the SDRAM controller's, 143.49 MHz against 133 | `make ooc-<module>` at 027c632 |
+| checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative`; in `make negatives` at 027c632 and in CI from then on: the release summary on a bad log of every part that runs beside place and route (`release-summary-negative`); by hand at 85ea672: the bridge bench's separate-reset checks on two planted faults of its FIFO stand-in (tests/unit/bridge/NOTES.rst) | `make negatives`, `make release` |
 
 ## Known issues
 
-1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes
-   48 to 100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 5 minutes before trace
-   capture, and seed 1 took the longest of any seed so far; its routed result has the most wires of the four but no
-   more congested tiles, and the cause of its run time was not found. Without the block RAM floorplan of
-   scripts/floorplan.py the design did not converge. Confining the capture logic to regions near its pins stalled
-   nextpnr's static placer in legalisation, and we did not find why. The core clock's worst paths run from the
-   deskew read entry into the mapping and from a deskew decision into a lane's aligned flag (13.81 to 14.77 ns of
-   16.67), and the SDRAM clock's least margin is 0.82 ns (seed 1). The SDRAM command pins sit at the bottom edge and
-   its address and data pins at the top, so the controller spans the die.
+1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 48 to
+   100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 285 s on seed 7 before trace
+   capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far; its routed result has the
+   most wires of the four but no more congested tiles, and the cause of its run time was not found. Without the
+   block RAM floorplan of scripts/floorplan.py the design did not converge. Confining the capture logic to regions
+   near its pins stalled nextpnr's static placer in legalisation, and we did not find why. The core clock's worst
+   paths run from the deskew read entry into the mapping and from a deskew decision into a lane's aligned flag
+   (13.81 to 14.77 ns of 16.67), and the SDRAM clock's least margin is 0.82 ns (seed 1). The SDRAM command pins sit
+   at the bottom edge and its address and data pins at the top, so the controller spans the die.
 2. Unit sizes against the requirements' estimates (estimates, neither padded nor cut; `make utilization` in the
    release 2.0 run, by cell name): trace capture with the history takes 12,282 LUT4 and 94 block RAMs against 3,500
    LUTs and 72, the SDRAM controller with its FIFOs 1,753 LUT4 and 5 block RAMs against 1,500 and 4, while the lane
@@ -188,12 +191,12 @@ other commits change documents only.
    vendor's text. The IDDRX2F capture and the pin-to-IDDRX2F path are not timed, the forwarded clock is assumed
    centred in the eye, and there is no eye training.
 4. nextpnr's hold check does not cover a clock made in fabric through LUTs (runs/hold_check.rst); the design has
-   none. Reset release is timed: nextpnr times every LSR pin as a register input, and `make crossing-check`
-   bounds each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 2.72 ns, sdram_dqm[1], seed 2;
-   doc/timing.rst, Reset release). The recovery time of an I/O cell is the
-   Trellis database's, nextpnr uses its own 0.10 ns, and the global clock tree is left out, as for every path
-   within one clock. The 16 IDDRX2F resets are released while the edge clock is stopped, which the capture unit
-   test checks in simulation only.
+   none. Reset release is timed: nextpnr times every LSR pin as a register input, and `make crossing-check` bounds
+   each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 3.69 ns, sdram_ba[1],
+   seed 7, in the release 2.0 run; doc/timing.rst, Reset release). The recovery time of an I/O cell is the Trellis
+   database's, nextpnr uses its own 0.10 ns, and the global clock tree is left out, as for every path within one
+   clock. The 16 IDDRX2F resets are released while the edge clock is stopped, which the capture unit test checks in
+   simulation only.
 5. The crossing check measures one worst path per clock pair exactly; other crossing endpoints are checked by
    name, and the pin rows by the pad paths that `scripts/pin_paths.py` works out from the Trellis timing database.
    Endpoints are named by the RTL register that each flop comes from (the `rtl_register` attribute kept through
@@ -221,13 +224,14 @@ other commits change documents only.
     a planted removal of the stale-marker drop are not caught by it; to fit in five minutes it also limits where a
     wrong marker can fall (runs/model_check.rst). Mutant M006 is equivalent and stays listed.
 13. Trace capture at the top level: a wrapped live region (66 MB) is not captured; the decoder's pick-up after a
-    wrap is tested on generated regions only (`unit-trace_decode`). The cases whose sync word names a gap record
-    aim WRITE_HOLD windows at a frame start and hit it on the sixth (three lanes) and ninth (four lanes) of up
-    to 32 windows, because the live FIFO reads that follow a WRITE_HOLD write vary by up to 704 bits, more than a
-    unit; a change to the SDRAM schedule can make them need more windows or miss. The live region is read over USB at its first
-    and last 256 words and checked in the middle through the SDRAM model. The event stamp bound of 6 to 43 slots
-    is worked out from the deskew figures; the tests measured 7 to 39. The long runs were made once each, with one
-    USB stall pattern, and the sustained rate of the FT232H on the USB side is not modelled.
+    wrap is tested on generated regions only (`unit-trace_decode`). The cases whose sync word names a gap record aim
+    WRITE_HOLD windows at a frame start and hit it on the sixth (three lanes) and ninth (four lanes) of up to 32
+    windows in `make sim` at a289c0f, because the live FIFO reads that follow a WRITE_HOLD write varied by up to 704
+    bits there, more than a unit; a change to the SDRAM schedule can make them need more windows or miss. The live
+    region is read over USB at its first and last 256 words and checked in the middle through the SDRAM model. The
+    event stamp bound of 6 to 43 slots is worked out from the deskew figures; `make unit-trace_stamp` measured 7 to
+    39 in the release 2.0 run. The long runs were made once each, with one USB stall pattern, and the sustained rate
+    of the FT232H on the USB side is not modelled.
 14. An SDRAM reset in mid-capture loses the words in the trace FIFOs and up to 15 more per stream, and the host must
     arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
     whole power-up sequence and keeps no SDRAM contents.
@@ -238,12 +242,17 @@ other commits change documents only.
 16. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
     the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
     not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
-    `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets. The bridge
-    unit bench's own FIFO model (tests/unit/bridge/async_fifo.sv) still has the shared-reset behaviour.
-17. The release does not run the out-of-context unit builds (`ooc-<module>`); at 18040b2, beside the release run,
-    `make ooc-trace_capture` reached 87.40 MHz (target 80) and `make ooc-sdram_controller` 143.49 MHz (target 133)
-    on seed 7 only. Nor does it run `unit-sdram_controller-long` (16 of 16 at 7ccc472) or the planted bugs of
-    `make mutants`, which CI runs on every landing (runs/release_2_0.rst).
+    `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets.
+17. The release now runs `unit-sdram_controller-long`, `make mutants` and the out-of-context build of twelve units
+    beside place and route, but these parts have not yet run inside a whole release. They ran once outside one at
+    027c632, in the order and side by side as the release runs them, in 36.8 minutes (figures below). Each
+    out-of-context build is placed and routed once, on seed 7, on an empty device without pads, so the pin paths
+    of the bridge and the SDRAM controller are not what it times. The capture side cannot be built out of
+    context, because its IDDRX2F cells need their pads, and is timed by its capture logic. The history is placed
+    by the heap placer, since the static placer never legalised its flip-flops. The FIFO is timed in the trace
+    FIFOs' form with both sides at 133 MHz, and its readout form (36 bits, shared reset) is not timed alone, nor
+    is the aligner subsystem as a whole (`ooc-aligner` was stopped after 66 minutes in the router,
+    runs/trace_review.rst).
 
 ## Figures
 
@@ -264,6 +273,9 @@ other commits change documents only.
 | USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 2.0 |
 | whole SDRAM in stop mode at full rate, at the three- and four-lane capture rates, and in wrap mode | write efficiency 0.9722, 0.7893, 0.7925 and 0.9804, longest refresh gap 690 cycles of 781 | `make sdram-fill`, release 2.0 |
 | bitstream | 1,349,306 bytes, compressed | `make bitstream`, release 2.0 |
-| USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out at an earlier run with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
-| SDRAM controller out of context | 143.49 MHz on seed 7 (target 133, a third above 100); 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` at 18040b2 |
-| trace capture out of context | 87.40 MHz on seed 7 (target 80); 89.69 MHz at cfe68ab, before the four-lane change (runs/trace_review.rst) | `make ooc-trace_capture` at 18040b2 |
+| USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out from `make usb-pins` at 9a51932, with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
+| units out of context, seed 7, against their unit targets | trace capture 87.40, lane mapping 98.01, deskew 119.13, register block 96.58, lane receiver 184.37, history 174.22 and slot events 343.64 MHz (each 80); SDRAM controller 143.49 (133); capture logic 357.65 and 239.46 (capture 167, core 80); bridge 119.27, 404.53 and 359.20 (USB 80, core 80, SDRAM 133); FIFO 148.68 and 156.59 (write and read, 133 each); clocks and resets 344.47, 334.00 and 356.25 (core 80, SDRAM 133, USB 80) | `make ooc-<module>` at 027c632 |
+| SDRAM controller out of context, other runs | 143.49 MHz on seed 7 at 18040b2 as well; 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` |
+| trace capture out of context, other runs | 87.40 MHz on seed 7 at 18040b2 as well; 89.69 MHz at cfe68ab, before the four-lane change (runs/trace_review.rst) | `make ooc-trace_capture` |
+| controller bench, whole live region in stop and wrap mode | 16 of 16 cases, longest refresh gap 675 cycles | `make unit-sdram_controller-long` at 027c632 |
+| planted bugs, run as a release part | 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` at 027c632 |
