@@ -10,11 +10,19 @@ Exit status 0 when everything agrees, 1 on any difference or missing input.
 
 In trace.json "lanes" is the TRACE_LANES value in hex, whose bit 20 gives three or four records a unit.
 When trace.json also holds "trace_status" (TRACE_STATUS after the capture), its bit 6 must agree.
+
+A live region that has wrapped is decoded by trace_decode.py --wrapped, as the host runs it, from an image of
+the region that holds the USB answers where the host read them (usb_region.bin) and the SDRAM dump elsewhere. It
+must be picked up at the frame and slot that the bench found in its own parse of the FIFO words ("pickup").
+Its slots are read from slots.txt as the comparison reaches them, because such a capture runs for millions.
 """
 
+import itertools
 import json
 import os
+import subprocess
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import trace_decode  # noqa: E402
@@ -53,17 +61,47 @@ class Slot:
         return bits(self.value, 1296 + 9 * lane, 9)
 
 
-def read_slots(path):
+def slot_line(path, number, line):
+    parts = line.split()
+    if not parts or parts[0].startswith("#"):
+        return None
+    if len(parts) != 2 or len(parts[1]) != 360:
+        raise CheckError(f"{path}:{number}: expected a slot index and 360 hex digits")
+    return int(parts[0]), parts[1]
+
+
+def read_slots(path, limit=None):
+    """The slots of the file, or its first limit slots"""
     slots = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            parts = line.split()
-            if not parts or parts[0].startswith("#"):
-                continue
-            if len(parts) != 2 or len(parts[1]) != 360:
-                raise CheckError(f"{path}:{number}: expected a slot index and 360 hex digits")
-            slots[int(parts[0])] = Slot(int(parts[1], 16))
+            if limit is not None and len(slots) >= limit:
+                break
+            parsed = slot_line(path, number, line)
+            if parsed:
+                slots[parsed[0]] = Slot(int(parsed[1], 16))
     return slots
+
+
+class SlotStream:
+    """The slots of the file one at a time, asked for in rising order"""
+
+    def __init__(self, path):
+        self.path = path
+        self.handle = open(path)
+        self.number = 0
+        self.pending = None
+
+    def get(self, index):
+        while self.pending is None or self.pending[0] < index:
+            line = self.handle.readline()
+            if not line:
+                return None
+            self.number += 1
+            self.pending = slot_line(self.path, self.number, line)
+        if self.pending[0] != index:
+            return None
+        return Slot(int(self.pending[1], 16))
 
 
 # Expected records
@@ -146,15 +184,14 @@ class Report:
 
 
 def compare_lane_region(name, lines, slot_of, lanes, first, report):
-    """slot_of(n) gives the bench's slot for trace slot n, or None when the bench did not see it"""
+    """slot_of(n) gives the bench's slot for trace slot n, or None when the bench did not see it. The lines
+    may come from a file, one at a time."""
     expected_slot = first
-    index = 0
     taken = 0
     dropped = 0
-    while index < len(lines):
-        line = lines[index]
+    lines = iter(lines)
+    for line in lines:
         if line.startswith("partial"):
-            index += 1
             continue
         if line.startswith("gap "):
             parts = line.split()
@@ -163,15 +200,12 @@ def compare_lane_region(name, lines, slot_of, lanes, first, report):
                 report.fail(f"{name}: {line}, next slot is {expected_slot}")
             expected_slot = first_dropped + count
             dropped += count
-            index += 1
             continue
         if not line.startswith("slot "):
             report.fail(f"{name}: unexpected line {line}")
-            index += 1
             continue
         number = int(line.split()[1])
-        records = lines[index + 1:index + 1 + len(lanes)]
-        index += 1 + len(lanes)
+        records = list(itertools.islice(lines, len(lanes)))
         if number != expected_slot:
             report.fail(f"{name}: slot {number} where slot {expected_slot} was due")
             expected_slot = number
@@ -254,7 +288,8 @@ def main():
     try:
         with open(os.path.join(directory, "trace.json")) as handle:
             settings = json.load(handle)
-        slots = read_slots(os.path.join(directory, settings["slots"]))
+        limit = HEAD_SLOTS if settings.get("wrapped") else None
+        slots = read_slots(os.path.join(directory, settings["slots"]), limit)
         check(directory, settings, slots, report)
     except (CheckError, OSError, KeyError, ValueError, trace_decode.TraceError) as error:
         report.fail(f"cannot check the trace: {error}")
@@ -269,7 +304,7 @@ def main():
     return 0
 
 
-def decode_dump(settings, directory, source, data_format):
+def decode_dump(settings, directory, source, data_format, regions=("history", "live")):
     options = {
         "mode": settings["mode"], "lanes": settings.get("lanes"), "trace_status": settings.get("trace_status"),
         "format": data_format,
@@ -277,12 +312,118 @@ def decode_dump(settings, directory, source, data_format):
         "history_slots": settings["history_slots"], "wrap": settings["wrap"],
         "wrapped": settings.get("wrapped", False), "live_pointer": settings.get("live_pointer"),
     }
-    for region in ("history", "live"):
+    for region in regions:
         name = settings.get(f"{source}{region}")
         if name:
             options[region] = os.path.join(directory, name)
             options[f"{region}_words"] = settings[f"{region}_words"]
     return trace_decode.decode(options)
+
+
+# The slots read whole for a wrapped capture, from the ARM wait through the trigger and the history
+HEAD_SLOTS = 8192
+REGION_WORDS = (trace_decode.REGION_FULL - trace_decode.LIVE_BASE) // 2
+PICKUP_PAGES = 8
+
+
+def usb_region_words(directory, settings):
+    """Word address to word of the USB reads of the live region, each read answered in blocks of block_words
+    words and a status byte"""
+    with open(os.path.join(directory, settings["usb_region"]), "rb") as handle:
+        data = handle.read()
+    block_words = settings.get("block_words", 65536)
+    words = {}
+    position = 0
+    for address, count in settings["usb_region_reads"]:
+        done = 0
+        while done < count:
+            block = min(block_words, count - done)
+            end = position + 4 * block
+            if end + 1 > len(data):
+                raise CheckError(f"usb_region.bin ends inside the read of {count} words at {address}")
+            if data[end] != 0:
+                raise CheckError(f"the USB read at {address + done} ends in status {data[end]:02x}")
+            for offset in range(block):
+                words[address + done + offset] = int.from_bytes(data[position + 4 * offset:position + 4 * offset + 4],
+                                                                "big")
+            position = end + 1
+            done += block
+    if position != len(data):
+        raise CheckError(f"usb_region.bin holds {len(data)} bytes, its reads take {position}")
+    return words
+
+
+def splice_region(directory, settings, path, report):
+    """The region image for the decoder: the USB words where the host read them, the SDRAM dump elsewhere"""
+    region_words = settings.get("live_region_words", REGION_WORDS)
+    usb = usb_region_words(directory, settings)
+    count = 0
+    differ = 0
+    with open(os.path.join(directory, settings["live"])) as dump, open(path, "w") as image:
+        for line in dump:
+            if not line.strip() or line.startswith("#"):
+                continue
+            word = usb.get(trace_decode.LIVE_BASE + count)
+            if word is None:
+                image.write(line)
+            else:
+                differ += int(line, 16) != word
+                image.write(f"{word:08x}\n")
+            count += 1
+    if count != 2 * region_words:
+        raise CheckError(f"{settings['live']} holds {count} words, the live region {2 * region_words}")
+    if differ:
+        report.fail(f"{differ} of the {len(usb)} words read over USB differ from the SDRAM dump")
+    return usb
+
+
+def compare_wrapped_live(directory, settings, trigger, lanes, report):
+    """Returns the first slot, the units taken, the slots dropped and the slot after the last"""
+    with tempfile.TemporaryDirectory() as scratch:
+        return compare_wrapped_image(directory, scratch, settings, trigger, lanes, report)
+
+
+def compare_wrapped_image(directory, scratch, settings, trigger, lanes, report):
+    pickup = settings["pickup"]
+    region_words = settings.get("live_region_words", REGION_WORDS)
+    image = os.path.join(scratch, "region.txt")
+    usb = splice_region(directory, settings, image, report)
+    # the pick-up page and the pages after it, which the host reads first
+    pages = min(PICKUP_PAGES, region_words // trace_decode.FRAME_WORDS - 1)
+    base = trace_decode.LIVE_BASE
+    starts = [base + (pickup["address"] - base + 512 * page) % (2 * region_words) for page in range(pages)]
+    if any(start + word not in usb for start in starts for word in range(512)):
+        report.fail(f"the {pages} pages from the pick-up at word address {pickup['address']} were not all read "
+                    f"over USB")
+    report.note(f"wrapped live region: {len(usb)} words read over USB in {len(settings['usb_region_reads'])} reads, "
+                f"the SDRAM dump for the other {2 * region_words - len(usb)}")
+
+    listing = os.path.join(scratch, "live_listing.txt")
+    command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "trace_decode.py"),
+               "--mode", "lane", "--lanes", settings["lanes"], "--trace-status", str(settings["trace_status"]),
+               "--live", image, "--live-words", str(region_words), "--wrap", "--wrapped",
+               "--live-pointer", str(settings["live_pointer"]), "--output", listing]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"trace_decode.py --wrapped failed: {result.stderr.strip()}")
+
+    stream = SlotStream(os.path.join(directory, settings["slots"]))
+    with open(listing) as handle:
+        lines = (line.rstrip("\n") for line in handle)
+        head = list(itertools.islice(lines, 3))
+        if len(head) != 3 or head[0] != "live" or not head[1].startswith("resync frame "):
+            raise CheckError(f"the wrapped listing starts {head}")
+        frame = int(head[1].split()[2])
+        if frame != pickup["frame"] % 65536 or head[2] != f"slot {pickup['slot']}":
+            report.fail(f"the decoder picked the wrapped region up at {head[1]}, {head[2]}, the bench's parse has "
+                        f"frame {pickup['frame']} ({pickup['frame'] % 65536}) starting with slot {pickup['slot']}")
+        else:
+            report.note(f"wrapped live region picked up at frame {pickup['frame']} (word address {pickup['address']},"
+                        f" {pickup['offset']} bits in), slot {pickup['slot']}, as the bench's parse has it")
+        taken, dropped, next_slot = compare_lane_region("live", itertools.chain(head[2:], lines),
+                                                        lambda number: stream.get(trigger + number), lanes,
+                                                        pickup["slot"], report)
+    return pickup["slot"], taken, dropped, next_slot
 
 
 def find_trigger(slots, column, hint):
@@ -299,10 +440,11 @@ def find_trigger(slots, column, hint):
 
 def check(directory, settings, slots, report):
     mode = settings["mode"]
-    # A wrapped region starts at an unknown slot, which the comparison below does not follow
-    if settings.get("wrapped"):
-        raise CheckError("the live region has wrapped, and a wrapped region is not compared")
-    listing = decode_dump(settings, directory, "", "words")
+    wrapped = settings.get("wrapped")
+    if wrapped and (mode != "lane" or "pickup" not in settings):
+        raise CheckError("the live region has wrapped, and only a lane-mode region with the bench's pick-up is "
+                         "compared")
+    listing = decode_dump(settings, directory, "", "words", ("history",) if wrapped else ("history", "live"))
     regions = split_regions(listing)
 
     # The history as the USB block read returned it decodes to the same listing
@@ -364,10 +506,16 @@ def check(directory, settings, slots, report):
                                                         lanes, 1 - history_slots, report)
         if taken != history_slots or history_dropped:
             report.fail(f"history holds {taken} slots and {history_dropped} dropped, expected {history_slots}")
-        taken, dropped, next_slot = compare_lane_region("live", regions.get("live", []), slot_of, lanes, 1, report)
-        report.note(f"lane mode: history {history_slots} slots, live slots 1..{next_slot - 1}, {taken} taken, "
+        if wrapped:
+            first, taken, dropped, next_slot = compare_wrapped_live(directory, settings, trigger, lanes, report)
+            live_units = next_slot - 1
+        else:
+            first = 1
+            taken, dropped, next_slot = compare_lane_region("live", regions.get("live", []), slot_of, lanes, 1,
+                                                            report)
+            live_units = taken + dropped
+        report.note(f"lane mode: history {history_slots} slots, live slots {first}..{next_slot - 1}, {taken} taken, "
                     f"{dropped} dropped")
-        live_units = taken + dropped
     else:
         history_lines = regions.get("history", [])
         compare_event_region("history", history_lines, slot_of, 1 - history_slots, 0, report)

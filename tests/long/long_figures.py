@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Figures of a full-length top-level run: long_figures.py lane|lane4|lane4-readout|event|usb LOG.
+"""Figures of a full-length top-level run: long_figures.py lane|lane4|lane4-readout|lane4-wrap|event|usb LOG.
 
 Prints the capture rate, the write efficiency from the registers and from the bench's own count, and the
 USB block read rates, and exits 1 when a figure is missing or unparsed, the run dropped, a check failed, or
 a lane-mode figure misses its target. lane is a capture of three records a unit and lane4 one of four, whose
 capture rate must reach 67 bits x records x 7.5 M slots/s. lane4-readout also reads the history and the live
-region over USB while the capture runs.
+region over USB while the capture runs. lane4-wrap runs in wrap mode past the end of the live region, and
+must show the wrap, the reads around LIVE_POINTER, the decoder's pick-up and the run time.
 """
 
 import re
@@ -13,7 +14,11 @@ import sys
 
 RECORD_BITS = 67
 SLOT_RATE = 7.5e6
-LANE_COUNTS = {"lane": 3, "lane4": 4, "lane4-readout": 4}
+LANE_COUNTS = {"lane": 3, "lane4": 4, "lane4-readout": 4, "lane4-wrap": 4}
+KINDS = ("lane", "lane4", "lane4-readout", "lane4-wrap", "event", "usb")
+# 64-bit words of the live region and data bits of its 256-word pages, which hold 255 data words and a sync word
+REGION_WORDS = 8_314_880
+REGION_DATA_BITS = REGION_WORDS // 256 * 255 * 64
 LIVE_SLOTS_FOUR = 204_820
 EFFICIENCY_TARGET = 0.70
 USB_BOUND_MBPS = 60.0
@@ -41,6 +46,15 @@ PATTERNS = {
     "units": re.compile(r"capture 1: live stream of ([0-9]+) units of ([0-9]+) bits and ([0-9]+) gap records for "
                         r"([0-9]+) dropped slots, history of ([0-9]+) units$"),
     "records": re.compile(r"^lane mode with ([0-9]+) records a unit, logical lanes \[([0-9, ]+)\]$"),
+    "wrapped": re.compile(r"capture 1: live region wrapped, SDRAM_STATUS ([0-9a-f]{8}) after ([0-9]+) live slots, "
+                          r"([0-9]+) units of ([0-9]+) bits fill it$"),
+    "pointer": re.compile(r"capture 1: LIVE_POINTER ([0-9]+) after ([0-9]+) live words, the region of ([0-9]+) words "
+                          r"wrapped ([0-9]+) times$"),
+    "pickup": re.compile(r"^wrapped live region picked up at frame ([0-9]+) \(word address ([0-9]+), ([0-9]+) bits "
+                         r"in\), slot ([0-9]+), as the bench's parse has it$"),
+    "usb_live": re.compile(r"^wrapped live region: ([0-9]+) words read over USB in ([0-9]+) reads, the SDRAM dump "
+                           r"for the other ([0-9]+)$"),
+    "run_time": re.compile(r"^[a-z0-9_]+: run time ([0-9]+) s$"),
 }
 # Lines that must parse once they start this way
 PREFIXES = {
@@ -52,6 +66,11 @@ PREFIXES = {
     "usb": "USB block read of",
     "units": "capture 1: live stream of",
     "records": "records a unit",
+    "wrapped": "live region wrapped",
+    "pointer": "the region of",
+    "pickup": "picked up at frame",
+    "usb_live": "words read over USB in",
+    "run_time": ": run time",
 }
 
 
@@ -131,9 +150,33 @@ def readout_figures(found, failures):
         print(f"  USB readout of the {region} during the capture: {int(size):,} bytes at {float(rate):.2f} MB/s")
 
 
+def wrap_figures(found, failures, slots, live):
+    """The live region wrapped before the STOP, and the host picked it up after the wrap from its USB reads"""
+    status, wrap_slots, capacity, unit_bits = one(found, "wrapped", "wrap of the live region")
+    pointer, pointer_words, region, laps = (int(value) for value in one(found, "pointer", "LIVE_POINTER"))
+    frame, address, offset, first_slot = (int(value) for value in one(found, "pickup", "pick-up of the region"))
+    usb_words, usb_reads, dump_words = (int(value) for value in one(found, "usb_live", "USB words of the region"))
+    wanted = REGION_DATA_BITS // (RECORD_BITS * LANE_COUNTS["lane4-wrap"])
+    print(f"  live region of {region:,} words wrapped after {int(wrap_slots):,} live slots (SDRAM_STATUS {status}), "
+          f"{int(capacity):,} units of {unit_bits} bits fill it; stopped at {slots:,} live slots")
+    print(f"  LIVE_POINTER {pointer} after {pointer_words:,} live words, {laps} wrap(s)")
+    print(f"  picked up at frame {frame:,} (word address {address}, {offset} bits in), slot {first_slot:,}; "
+          f"{usb_words:,} words read over USB in {usb_reads} reads, {dump_words:,} through the SDRAM model")
+    if region != REGION_WORDS or int(capacity) != wanted:
+        failures.append(f"a region of {region} words holding {capacity} units, expected {REGION_WORDS} and {wanted}")
+    if not int(status, 16) & 4 or laps < 1 or pointer_words != live:
+        failures.append(f"SDRAM_STATUS {status} and {laps} wraps of {pointer_words} words, for {live} live words")
+    if int(wrap_slots) < wanted or slots <= int(wrap_slots):
+        failures.append(f"wrapped after {wrap_slots} live slots and stopped at {slots}, the region holds {wanted}")
+    if first_slot <= slots - wanted - 1024 or first_slot > slots - wanted + 1024:
+        failures.append(f"picked up at slot {first_slot}, {slots} live slots leave about {slots - wanted} in front")
+    if usb_reads < 3 or not any(name.strip().endswith("around LIVE_POINTER") for name, _, _ in found["usb"]):
+        failures.append("no USB read of the live region around LIVE_POINTER")
+
+
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("lane", "lane4", "lane4-readout", "event", "usb"):
-        print("usage: long_figures.py lane|lane4|lane4-readout|event|usb LOG", file=sys.stderr)
+    if len(sys.argv) != 3 or sys.argv[1] not in KINDS:
+        print(f"usage: long_figures.py {'|'.join(KINDS)} LOG", file=sys.stderr)
         return 2
     kind, path = sys.argv[1], sys.argv[2]
     failures = []
@@ -180,6 +223,13 @@ def main():
         usb_figures(found, failures, kind)
         if kind == "lane4-readout":
             readout_figures(found, failures)
+        if kind == "lane4-wrap":
+            wrap_figures(found, failures, int(slots), live)
+            run_time = one(found, "run_time", "run time")
+        else:
+            run_time = found["run_time"][0] if found["run_time"] else None
+        if run_time:
+            print(f"  run time {int(run_time[0]):,} s ({int(run_time[0]) / 60:.1f} min)")
     except (FigureError, OSError, ValueError) as error:
         failures.append(str(error))
     for failure in failures:

@@ -1205,6 +1205,7 @@ module tb_top;
 `include "trace_checks.svh"
 `include "held_checks.svh"
 `include "core_reset_checks.svh"
+`include "read_wait_checks.svh"
 
   // Scenario
   initial begin

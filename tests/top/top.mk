@@ -6,7 +6,8 @@ endif
 
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
-TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh
+TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
+	tests/top/read_wait_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
@@ -40,6 +41,33 @@ sim-long: $(TB_BINARY)
 trace-long: $(TB_BINARY)
 	bash $(TB_RUNNER) $(TB_BINARY) tests/top/scenarios_trace_long.txt long 2 $(TB_BUILD)/trace-long 14400
 	grep -h "live capture of\|MB/s\|TRACE CHECK" $(TB_BUILD)/trace-long/*.log
+
+# Register reads timed during the history drains of trace_read_wait (three lanes) and trace_lane4_read_wait
+# (four lanes), with the longest wait of each kind against the worked bound. A four-lane capture then runs
+# against a bound of 0.25 ms and expects READ_DATA from the next word, and both checks must report it.
+READ_WAIT_CASES := trace_read_wait trace_lane4_read_wait
+READ_WAIT_BUILD := $(TB_BUILD)/read_wait
+
+.PHONY: trace-read-wait
+
+trace-read-wait: $(TB_BINARY)
+	@rm -rf $(READ_WAIT_BUILD)
+	@status=0; \
+	for name in $(READ_WAIT_CASES); do \
+		ONLY=$$name bash $(TB_RUNNER) $(TB_BINARY) $(TB_SCENARIOS) short 1 $(READ_WAIT_BUILD)/$$name $(SIM_TIMEOUT) \
+			|| status=1; \
+	done; \
+	grep -h "read wait, " $(foreach name,$(READ_WAIT_CASES),$(READ_WAIT_BUILD)/$(name)/$(name).log) \
+		| sed -e 's/^[0-9.]* ps //' | tee $(READ_WAIT_BUILD)/figures.txt; \
+	test "$$(grep -c "longest READ_DATA wait" $(READ_WAIT_BUILD)/figures.txt)" = 2 && test $$status = 0
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=read_wait_negative \
+		+log_dir=$(READ_WAIT_BUILD) +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register +trace_live_slots=200 \
+		+trace_read_wait=1 +trace_read_wait_bound_ns=250000 +trace_read_wait_expect_offset=1 \
+		> $(READ_WAIT_BUILD)/negative.log 2>&1
+	grep -m1 "VIOLATION capture 1, READ_DATA released 1 history words into the drain waited 0\.2[5-9][0-9] ms, longer than the bound of 0\.25 ms" \
+		$(READ_WAIT_BUILD)/negative.log
+	grep -m1 "VIOLATION capture 1, READ_DATA released 1 history words into the drain: answered 00 [0-9a-f]*, the SDRAM holds" \
+		$(READ_WAIT_BUILD)/negative.log
 
 # Line coverage of rtl/ over the short scenarios
 $(TB_COVERAGE_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL_FILES) rtl/sources.f sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)

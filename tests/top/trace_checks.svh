@@ -36,9 +36,18 @@
 
   localparam int unsigned TRACE_LIVE_BASE = 147_456;
   localparam int          TRACE_SOURCE_REGISTER = 5;
+  localparam longint      TRACE_REGION_WORDS = (64'd1 << 23) - TRACE_LIVE_BASE / 2;
+  localparam longint      TRACE_REGION_PAGES = TRACE_REGION_WORDS / 256;
 
   // SDRAM
-  sdram_model #(.REFRESH_INTERVAL_NS(7812.5), .RAISE_ERROR(1'b0)) u_sdram (
+  // The full-length build keeps the whole part in arrays, because a wrapped live region fills 16.6 M words
+  // that the sparse store would keep one map node each.
+`ifdef TB_SDRAM_DENSE
+  localparam bit TRACE_SDRAM_DENSE = 1'b1;
+`else
+  localparam bit TRACE_SDRAM_DENSE = 1'b0;
+`endif
+  sdram_model #(.REFRESH_INTERVAL_NS(7812.5), .RAISE_ERROR(1'b0), .DENSE(TRACE_SDRAM_DENSE)) u_sdram (
     .sdram_clock   (sdram_clock),
     .sdram_cke     (sdram_cke),
     .sdram_cs_n    (sdram_cs_n),
@@ -74,6 +83,10 @@
   longint      trace_slot_count;
   longint      trace_keep_from = -1;
   longint      trace_reset_slot;
+  // A capture that wraps the live region runs for some 2 M slots. Its slots go to slots.txt as they come, and
+  // only the last 4,096 stay here.
+  int          trace_slots_file;
+  longint      trace_trigger_slot = -1;
 
 `ifndef TB_NETLIST
   always @(posedge core_clock) begin
@@ -86,16 +99,23 @@
         trace_slot_kept_out.delete(trace_slot_count - 2048);
         trace_slot_released.delete(trace_slot_count - 2048);
       end
+      if (trace_slots_file != 0) begin
+        $fdisplay(trace_slots_file, "%0d %h", trace_slot_count, `TRACE_SLOT_DATA);
+        if (trace_slot.exists(trace_slot_count - 4096))
+          trace_slot.delete(trace_slot_count - 4096);
+      end
       trace_slot_count++;
     end
   end
 
   // The history RAM writes a slot in the cycle after its strobe, unless it is frozen then
   // A slot kept out while the freeze input is already low was released in its own strobe cycle, by an ARM
-  // that acted in that cycle.
+  // that acted in that cycle. A streamed capture stops noting them 4,096 slots after its trigger, since the
+  // history stays frozen from the trigger on.
   always @(posedge core_clock)
     if (core_reset_n === 1'b1 && dut.u_aligner.u_history.write_strobe === 1'b1 &&
-        dut.u_aligner.u_history.frozen !== 1'b0) begin
+        dut.u_aligner.u_history.frozen !== 1'b0 &&
+        !(trace_slots_file != 0 && trace_trigger_slot >= 0 && trace_slot_count > trace_trigger_slot + 4096)) begin
       trace_slot_kept_out[trace_slot_count - 1] = 1;
       if (dut.u_aligner.u_history.freeze === 1'b0)
         trace_slot_released[trace_slot_count - 1] = 1;
@@ -149,6 +169,9 @@
   int     trace_usb_words = 256;
   realtime capture_start_time;
   longint  capture_start_words;
+  // USB reads of a wrapped live region, answers and [address, words] of each read
+  logic [7:0] trace_usb_region [$];
+  string      trace_usb_region_reads;
   // The history stays frozen from a trigger until the next ARM acts, so a later capture drains only the
   // slots from its ARM on when it triggers within 1,023 slots of the ARM
   logic [31:0] trace_previous_column;
@@ -182,6 +205,10 @@
   // +trace_sync_gap_aim_off=B moves each aim B data bits later, for the negative case that must miss.
   // +trace_arm_settle=1 makes the register trigger of a second capture wait its slots from the moment its ARM acts,
   // not from the ARM write, so that a waiting ARM still gets a full history.
+  // +trace_read_wait=N runs N captures, each with a READ_DATA held in the USB chip and released a further 1/N
+  // into its history drain, and times the register reads made during the drains.
+  // +trace_after_wrap=N runs a wrap-mode capture until SDRAM_STATUS shows the live region wrapped and then N live
+  // slots more before the STOP, in place of +trace_live_slots. The host then reads the region around LIVE_POINTER.
   int     trace_hold_aim;
   int     trace_hold_aims = 1;
   int     trace_readout_live;
@@ -189,7 +216,8 @@
   int     trace_sync_gap;
   int     trace_sync_gap_aim_off;
   bit     trace_arm_settle;
-  longint trace_trigger_slot = -1;
+  int     trace_after_wrap;
+  int     trace_read_wait;
 
   initial begin
     int value;
@@ -200,6 +228,8 @@
     void'($value$plusargs("trace_sync_gap=%d", trace_sync_gap));
     void'($value$plusargs("trace_sync_gap_aim_off=%d", trace_sync_gap_aim_off));
     if ($value$plusargs("trace_arm_settle=%d", value)) trace_arm_settle = value != 0;
+    void'($value$plusargs("trace_after_wrap=%d", trace_after_wrap));
+    void'($value$plusargs("trace_read_wait=%d", trace_read_wait));
   end
 
   // Records of the trace streams as they enter their FIFOs
@@ -235,6 +265,8 @@
     longint       first_offset [longint];
     longint       first_slot [longint];
     logic [63:0]  sync_word [longint];
+    longint       recent_offset [longint];
+    longint       recent_slot [longint];
     string        errors [$];
 
     function new(string stream_name);
@@ -265,6 +297,8 @@
       first_offset.delete();
       first_slot.delete();
       sync_word.delete();
+      recent_offset.delete();
+      recent_slot.delete();
     endfunction
 
     function void error(string text);
@@ -361,6 +395,13 @@
         first_offset[frame] = position - frame * TRACE_FRAME_DATA_BITS;
         first_slot[frame] = slot;
         first_gap[frame] = lane_mode && length == 67;
+        // kept for the pick-up of a wrapped region, which starts about one region of frames back
+        recent_offset[frame] = first_offset[frame];
+        recent_slot[frame] = slot;
+        if (recent_slot.exists(frame - 40000)) begin
+          recent_offset.delete(frame - 40000);
+          recent_slot.delete(frame - 40000);
+        end
         if (sync_word.exists(frame)) begin
           compare_sync(frame, sync_word[frame]);
           sync_word.delete(frame);
@@ -576,11 +617,16 @@
     longint run_first;
     void'($system($sformatf("mkdir -p %s", directory)));
 
-    file = $fopen({directory, "/slots.txt"}, "w");
-    for (longint index = first_slot; index <= last_slot; index++)
-      if (trace_slot.exists(index))
-        $fdisplay(file, "%0d %h", index, trace_slot[index]);
-    $fclose(file);
+    if (trace_slots_file != 0) begin
+      $fclose(trace_slots_file);
+      trace_slots_file = 0;
+    end else begin
+      file = $fopen({directory, "/slots.txt"}, "w");
+      for (longint index = first_slot; index <= last_slot; index++)
+        if (trace_slot.exists(index))
+          $fdisplay(file, "%0d %h", index, trace_slot[index]);
+      $fclose(file);
+    end
 
     // Runs of slots that the frozen history did not write, as [first, last]
     kept_out = "";
@@ -595,12 +641,19 @@
         released = {released, released == "" ? "" : ", ", $sformatf("%0d", index)};
 
     void'(u_sdram.dump({directory, "/history.txt"}, 0, 2 * registers["history_words"]));
-    void'(u_sdram.dump({directory, "/live.txt"}, TRACE_LIVE_BASE, 2 * registers["live_words"]));
+    void'(u_sdram.dump({directory, "/live.txt"}, TRACE_LIVE_BASE,
+                       registers["sdram_status"][2] ? 2 * TRACE_REGION_WORDS : 2 * registers["live_words"]));
     // the block read answers byte for byte, status bytes included
     file = $fopen({directory, "/usb_history.bin"}, "wb");
     foreach (usb_history[index])
       $fwrite(file, "%c", usb_history[index]);
     $fclose(file);
+    if (trace_usb_region_reads != "") begin
+      file = $fopen({directory, "/usb_region.bin"}, "wb");
+      foreach (trace_usb_region[index])
+        $fwrite(file, "%c", trace_usb_region[index]);
+      $fclose(file);
+    end
 
     file = $fopen({directory, "/trace.json"}, "w");
     $fdisplay(file, "{\"mode\": \"%s\", \"lanes\": \"0x%06h\", \"trace_status\": %0d,", trace_mode, trace_lanes[23:0],
@@ -616,6 +669,10 @@
               registers["live_pointer"]);
     if (registers.exists("live_syncs"))
       $fdisplay(file, " \"live_sync_words\": %0d,", registers["live_syncs"]);
+    if (registers["sdram_status"][2])
+      trace_dump_pickup(file, registers);
+    if (trace_usb_region_reads != "")
+      $fdisplay(file, " \"usb_region\": \"usb_region.bin\", \"usb_region_reads\": [%0s],", trace_usb_region_reads);
     $fdisplay(file, " \"trigger_column\": %0d, \"trigger_position\": %0d, \"dropped\": %0d, \"live_slots\": %0d,",
               registers["column"], registers["position"], registers["dropped"], registers["live_slots"]);
     if (trace_previous_valid)
@@ -641,6 +698,10 @@
     name = $sformatf("capture %0d", number);
     if (trace_keep_from < 0)
       trace_keep_from = trace_slot_count - 1100;
+    trace_usb_region.delete();
+    trace_usb_region_reads = "";
+    if (trace_after_wrap > 0 && trace_slots_file == 0)
+      trace_stream_slots($sformatf("%s/%s.trace%0d", trace_log_dir, trace_name, number));
     trace_write(ADDRESS_TRACE_LANES, trace_lanes);
     trace_write(ADDRESS_TRACE_EVENTS, trace_event_lanes);
     if (trace_hold && trace_hold_aim == 0 && trace_sync_gap == 0)
@@ -674,7 +735,10 @@
         note($sformatf("%s: ARM acted %0d slots after it was written", name, slot - written));
       end
       wait_slots(1100);
-      trace_write(ADDRESS_TRACE_CONTROL, trace_control(0, 0, 1));
+      if (trace_read_wait > 0)
+        drain_reads(name, number);
+      else
+        trace_write(ADDRESS_TRACE_CONTROL, trace_control(0, 0, 1));
     end
     wait_trace_state(2, 8192, {name, ", trigger"});
     trace_read(ADDRESS_TRACE_POSITION, value);
@@ -720,7 +784,10 @@
     if (trace_sync_gap > 0)
       fail($sformatf("%s: the sync gap windows watch the live FIFO inside the design, which the netlist build has not", name));
 `endif
-    wait_slots(trace_live_slots);
+    if (trace_after_wrap > 0)
+      trace_wait_wrap(name);
+    else
+      wait_slots(trace_live_slots);
     if (trace_hold && trace_hold_aim == 0 && trace_sync_gap == 0 && !trace_hold_stop)
       expect_write(ADDRESS_WRITE_HOLD, 32'h0, "WRITE_HOLD cleared");
     trace_read(ADDRESS_TRACE_LIVE, value);
@@ -758,6 +825,16 @@
     if (!registers["sdram_status"][2] && registers["live_pointer"] != TRACE_LIVE_BASE + 2 * registers["live_words"])
       fail($sformatf("%s: LIVE_POINTER %0d for %0d live words", name, registers["live_pointer"],
                      registers["live_words"]));
+    if (registers["sdram_status"][2]) begin
+      note($sformatf("%s: LIVE_POINTER %0d after %0d live words, the region of %0d words wrapped %0d times", name,
+                     registers["live_pointer"], registers["live_words"], TRACE_REGION_WORDS,
+                     longint'(registers["live_words"]) / TRACE_REGION_WORDS));
+      if (registers["live_pointer"] != TRACE_LIVE_BASE + 2 * (longint'(registers["live_words"]) % TRACE_REGION_WORDS))
+        fail($sformatf("%s: LIVE_POINTER %0d after %0d live words in a wrapped region", name,
+                       registers["live_pointer"], registers["live_words"]));
+    end
+    if (trace_after_wrap > 0 && !registers["sdram_status"][2])
+      fail($sformatf("%s: SDRAM_STATUS %08h does not show the live region wrapped", name, registers["sdram_status"]));
 `ifndef TB_NETLIST
     if (trace_live_index != registers["live_words"] || trace_live_wrap != trace_wrap)
       fail($sformatf("%s: TRACE_LIVE_WORDS %0d, the live FIFO took %0d words of a %s stream", name,
@@ -774,7 +851,9 @@
 `endif
 
     usb_compare(0, 2 * registers["history_words"], {name, ", history"}, usb_words, usb_history);
-    if (2 * registers["live_words"] <= 2 * trace_usb_words) begin
+    if (registers["sdram_status"][2]) begin
+      trace_read_wrapped(name, registers["live_pointer"]);
+    end else if (2 * registers["live_words"] <= 2 * trace_usb_words) begin
       usb_compare(24'(TRACE_LIVE_BASE), 2 * registers["live_words"], {name, ", live"}, usb_words, usb_live);
     end else begin
       usb_compare(24'(TRACE_LIVE_BASE), trace_usb_words, {name, ", first live words"}, usb_words, usb_live);
@@ -834,6 +913,99 @@
     usb_compare(24'(TRACE_LIVE_BASE), trace_readout_live, {name, ", live read while the live capture runs"}, words,
                 answer);
   endtask
+
+  // Slots of a wrapping capture go to slots.txt from here on
+  task automatic trace_stream_slots(input string directory);
+    void'($system($sformatf("mkdir -p %s", directory)));
+    trace_slots_file = $fopen({directory, "/slots.txt"}, "w");
+    if (trace_slots_file == 0) begin
+      fail($sformatf("cannot write %s/slots.txt", directory));
+      return;
+    end
+    for (longint index = trace_keep_from; index < trace_slot_count; index++)
+      if (trace_slot.exists(index))
+        $fdisplay(trace_slots_file, "%0d %h", index, trace_slot[index]);
+  endtask
+
+  // Wrap-mode capture past the end of the live region. SDRAM_STATUS is polled every 1,024 slots, and the STOP
+  // comes trace_after_wrap live slots after the poll that first shows bit 2.
+  task automatic trace_wait_wrap(input string name);
+    logic [31:0] status;
+    logic [31:0] live_slots;
+    longint      capacity;
+    longint      limit;
+    int          polls;
+    capacity = TRACE_REGION_WORDS / 256 * 255 * 64 / trace_unit_bits();
+    limit = slot + 2 * capacity;
+    polls = 0;
+    do begin
+      wait_slots(1024);
+      trace_read(ADDRESS_SDRAM_STATUS, status);
+      polls++;
+      if (polls == 1 && status[2])
+        fail($sformatf("%s: SDRAM_STATUS %08h shows the live region wrapped 1,024 slots after the trigger", name,
+                       status));
+    end while (!status[2] && slot < limit);
+    trace_read(ADDRESS_TRACE_LIVE_SLOTS, live_slots);
+    if (!status[2]) begin
+      fail($sformatf("%s: the live region did not wrap in %0d live slots", name, live_slots));
+      return;
+    end
+    note($sformatf("%s: live region wrapped, SDRAM_STATUS %08h after %0d live slots, %0d units of %0d bits fill it",
+                   name, status, live_slots, capacity, trace_unit_bits()));
+    if (live_slots < capacity)
+      fail($sformatf("%s: the live region wrapped after %0d live slots, before %0d units filled it", name, live_slots,
+                     capacity));
+    wait_slots(trace_after_wrap);
+  endtask
+
+  // A wrapped live region over USB: its first and last words, and the pages around LIVE_POINTER from the newest
+  // ones through the page that holds the pointer to the oldest ones after it, where the host picks the stream up
+  localparam longint TRACE_WRAP_PAGES = 8;
+
+  task automatic trace_read_wrapped(input string name, input logic [31:0] pointer);
+    longint first;
+    longint pages;
+    trace_usb_region_read(TRACE_LIVE_BASE, trace_usb_words, {name, ", first words of the wrapped region"});
+    trace_usb_region_read(TRACE_LIVE_BASE + 2 * TRACE_REGION_WORDS - trace_usb_words, trace_usb_words,
+                          {name, ", last words of the wrapped region"});
+    first = ((longint'(pointer) - TRACE_LIVE_BASE) / 512 - TRACE_WRAP_PAGES + TRACE_REGION_PAGES) % TRACE_REGION_PAGES;
+    pages = 2 * TRACE_WRAP_PAGES + 1;
+    if (first + pages > TRACE_REGION_PAGES) begin
+      trace_usb_region_read(TRACE_LIVE_BASE + 512 * first, 512 * (TRACE_REGION_PAGES - first),
+                            {name, ", live region before LIVE_POINTER"});
+      trace_usb_region_read(TRACE_LIVE_BASE, 512 * (first + pages - TRACE_REGION_PAGES),
+                            {name, ", live region around LIVE_POINTER"});
+    end else begin
+      trace_usb_region_read(TRACE_LIVE_BASE + 512 * first, 512 * pages, {name, ", live region around LIVE_POINTER"});
+    end
+  endtask
+
+  task automatic trace_usb_region_read(input longint address, input longint count, input string what);
+    logic [31:0] words [$];
+    logic [7:0]  answer [$];
+    usb_compare(24'(address), int'(count), what, words, answer);
+    foreach (answer[index])
+      trace_usb_region.push_back(answer[index]);
+    trace_usb_region_reads = {trace_usb_region_reads, trace_usb_region_reads == "" ? "" : ", ",
+                              $sformatf("[%0d, %0d]", address, count)};
+  endtask
+
+  // The host picks a wrapped region up at the page after the newest one, which holds the oldest whole frame. The
+  // bench's own parse of the FIFO words gives the first record of that frame.
+  function automatic void trace_dump_pickup(int file, logic [31:0] registers [string]);
+    longint frame;
+    longint address;
+    frame = (longint'(registers["live_words"]) - 1) / 256 - TRACE_REGION_PAGES + 1;
+    address = TRACE_LIVE_BASE + 2 * ((256 * frame) % TRACE_REGION_WORDS);
+    if (frame < 0 || !trace_live_framing.recent_slot.exists(frame)) begin
+      fail($sformatf("the live stream has no frame %0d to pick the wrapped region up from", frame));
+      return;
+    end
+    $fdisplay(file, " \"live_region_words\": %0d,", TRACE_REGION_WORDS);
+    $fdisplay(file, " \"pickup\": {\"frame\": %0d, \"address\": %0d, \"offset\": %0d, \"slot\": %0d},", frame,
+              address, trace_live_framing.recent_offset[frame], trace_live_framing.recent_slot[frame]);
+  endfunction
 
   // Hold windows aimed so that the drops end in a chosen slot. The first window ends half a period after
   // the trigger and measures the lead, the slots from the WRITE_HOLD clear to the first unit taken, and
@@ -1115,6 +1287,10 @@
         trace_capture(1);
         if (trace_rearm || trace_reset != "none")
           trace_capture(2);
+        for (int number = 2; number <= trace_read_wait; number++)
+          trace_capture(number);
+        if (trace_read_wait > 0)
+          read_wait_summary();
         trace_lanes_readback();
         trace_keep_from = -1;
       end

@@ -8,12 +8,14 @@ unit-long_figures:
 	@mkdir -p build
 	@status=0; \
 	for log in tests/cases/long_figures_good_*.log; do \
-	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
+	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4_wrap*) kind=lane4-wrap ;; \
+	    *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
 	  if python3 tests/long/long_figures.py $$kind $$log > build/long_figures.log 2>&1; then echo "passed $$log"; \
 	  else echo "FAILED $$log"; cat build/long_figures.log; status=1; fi; \
 	done; \
 	for log in tests/cases/long_figures_bad_*.log; do \
-	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
+	  case $$log in *_lane4_readout*) kind=lane4-readout ;; *_lane4_wrap*) kind=lane4-wrap ;; \
+	    *_lane4*) kind=lane4 ;; *) kind=lane ;; esac; \
 	  python3 tests/long/long_figures.py $$kind $$log > build/long_figures.log 2>&1; result=$$?; \
 	  if [ $$result = 1 ] && grep -q "^FIGURES FAILED" build/long_figures.log; then \
 	    echo "rejected $$log: $$(grep -m1 "^FIGURES FAILED" build/long_figures.log)"; \

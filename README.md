@@ -89,6 +89,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `crossing-check`, `crossing-check-negative` | pad paths of every I/O-cell register and the routed clock crossings of the committed seed (`CROSSING_SEEDS` for others) against constraints/crossings.tsv, the reset release into every I/O-cell register, and the bad cases of the check |
 | `trace-long-lane`, `trace-long-event` | 200-metaframe trace captures on the top level, every record checked, with the capture rate and write efficiency (tests/long/README.rst) |
 | `trace-long-lane4`, `trace-long-lane4-readout` | the four-lane lane-mode capture over 200 metaframes, and over 360 metaframes with the history and 1 MB of the live region read over USB while it runs |
+| `trace-long-lane4-wrap`, `trace-read-wait` | a four-lane wrap-mode capture of about 2 M slots that wraps the live region, picked up by scripts/trace_decode.py from the host's USB reads around LIVE_POINTER and checked unit by unit (tests/long/README.rst); register reads timed at the USB pins during history drains with three and four lanes, against the worked wait of the interface document |
 | `usb-readout-rate` | block read rate over the bridge with the USB chip never stalling and with 10% stalls |
 | `sdram-fill` | the whole SDRAM written once in stop mode at full rate, at the three-lane and at the four-lane capture rate, and in wrap mode, on the controller bench |
 | `utilization`, `utilization-negative` | logic, flip-flops and block RAMs of the synthesized netlist by unit of the requirements' table, then the trace unit by sub-unit and by RTL file, and the bad case of the breakdown |
