@@ -423,6 +423,7 @@ def compare_wrapped_image(directory, scratch, settings, trigger, lanes, report):
         taken, dropped, next_slot = compare_lane_region("live", itertools.chain(head[2:], lines),
                                                         lambda number: stream.get(trigger + number), lanes,
                                                         pickup["slot"], report)
+    stream.handle.close()
     return pickup["slot"], taken, dropped, next_slot
 
 
