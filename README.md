@@ -150,11 +150,13 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
 | every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
 | clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
-| all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there | `make sim`, `make sim-long`; runs/trace_test_points.rst |
+| all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
 | relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | `make sim-long` (long clock-loss scenarios), doc/specification.rst |
 | both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
 | lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
+| a wrapped live region captured, read and picked up at the top level | met, four lanes in wrap mode, 1,998,330 live slots at 2.0179 Gb/s with the sync words, 0 dropped, one wrap (LIVE_POINTER 319,340), `scripts/trace_decode.py --wrapped` picks up at frame 336, slot 20,462 as the bench predicts, 1,977,869 units compared with the model; 24 minutes | `make trace-long-lane4-wrap` at 719b14c and 65cfb5f |
+| register read wait during a history drain | measured at the USB pins: READ_DATA 0.284 ms with four lanes (worked bound 1.24 ms) and 0.059 ms with three (0.28 ms), HISTORY_WORD at most 0.4 us | `make trace-read-wait` at 719b14c |
 | event-mode capture of all sixteen lanes with no drop | met, 204,820 live slots, 0 dropped | `make trace-long-event` |
 | SDRAM efficiency of at least 70% | met, 0.787 and 0.798 in three- and four-lane capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make trace-long-lane4`, `make sdram-fill` |
 | whole 64 MB written once, stop and wrap | met, every address written in stop mode at full rate, at the three- and four-lane capture rates and in wrap mode, no SDRAM model error | `make sdram-fill` |
@@ -224,15 +226,20 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
 12. The cycle-level Murphi model has no skew between sides, so a planted skip fault on the least advanced lane and
     a planted removal of the stale-marker drop are not caught by it; to fit in five minutes it also limits where a
     wrong marker can fall (runs/model_check.rst). Mutant M006 is equivalent and stays listed.
-13. Trace capture at the top level: a wrapped live region (66 MB) is not captured; the decoder's pick-up after a
-    wrap is tested on generated regions only (`unit-trace_decode`). The cases whose sync word names a gap record aim
-    WRITE_HOLD windows at a frame start and hit it on the sixth (three lanes) and ninth (four lanes) of up to 32
-    windows in `make sim` at a289c0f, because the live FIFO reads that follow a WRITE_HOLD write varied by up to 704
-    bits there, more than a unit; a change to the SDRAM schedule can make them need more windows or miss. The live
-    region is read over USB at its first and last 256 words and checked in the middle through the SDRAM model. The
-    event stamp bound of 6 to 43 slots is worked out from the deskew figures; `make unit-trace_stamp` measured 7 to
-    39 in the release 2.0 run. The long runs were made once each, with one USB stall pattern, and the sustained rate
-    of the FT232H on the USB side is not modelled.
+13. Trace capture at the top level: a wrapped live region is captured once, by `make trace-long-lane4-wrap` (four
+    lanes, 1,998,330 live slots, no drop, one wrap, picked up at frame 336, slot 20,462, at 719b14c and 65cfb5f).
+    A wrapped region with three lanes, in event mode, or picked up at a gap record is decoded only on the generated
+    regions of `unit-trace_decode`, and scripts/trace_check.py compares a wrapped capture in lane mode only. The
+    host reads a wrapped region over USB only at its first and last 4,096 words and the 17 pages around
+    LIVE_POINTER, and the decoder takes the rest of it from the SDRAM model, as the middle of the other long runs'
+    live regions is checked. A region overwritten more than once and the sync word's frame number wrapping at
+    65,536 frames (about 4 M slots) are not run. The cases whose sync word names a gap record aim WRITE_HOLD windows
+    at a frame start and hit it on the sixth (three lanes) and ninth (four lanes) of up to 32 windows in `make sim`
+    at a289c0f, because the live FIFO reads that follow a WRITE_HOLD write varied by up to 704 bits there, more
+    than a unit; a change to the SDRAM schedule can make them need more windows or miss. The event stamp bound of
+    6 to 43 slots is worked out from the deskew figures; `make unit-trace_stamp` measured 7 to 39 in the release
+    2.0 run. The long runs were made once each (the wrap run twice, with the same figures), with one USB stall
+    pattern, and the sustained rate of the FT232H on the USB side is not modelled.
 14. An SDRAM reset in mid-capture loses the words in the trace FIFOs and up to 15 more per stream, and the host must
     arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
     whole power-up sequence and keeps no SDRAM contents.
@@ -240,10 +247,14 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
     `sim-phase7-negative`, `sim-framing-negative`, `sim-sync-slot-negative` and the SDRAM planted-fault targets each
     build their own testbench and, with `sim-aim-negative` and `sim-sync-gap-negative`, are run outside CI
     (release), to keep CI near twenty minutes.
-16. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only, and
-    the wait for a register read during a history drain (up to 0.28 ms with three lanes, 1.24 ms with four) was
-    not measured. A core reset during a live burst and during the history drain is specified (Resets) and run in
-    `trace_reset_core_live` and `trace_reset_core_drain`; the trace FIFOs now take separate resets.
+16. Interface document: the column output and lane-map outcomes were checked against the RTL by reading only. The
+    wait of a register read during a history drain was measured at the USB pins by `make trace-read-wait` at
+    719b14c: a READ_DATA released at the first word of a four-lane drain waited 0.284 ms, the whole drain, against
+    the worked 1.24 ms, and no READ_DATA during a three-lane drain waited longer than 0.059 ms against the worked
+    0.28 ms, because that drain leaves room between its bursts; HISTORY_WORD, ID and SDRAM_ID reads waited at most
+    0.4 us. A block read during a drain, a drain under WRITE_HOLD and a drain after an SDRAM reset were not timed.
+    A core reset during a live burst and during the history drain is specified (Resets) and run in
+    `trace_reset_core_live` and `trace_reset_core_drain`.
 17. The release now runs `unit-sdram_controller-long`, `make mutants` and the out-of-context build of twelve units
     beside place and route, but these parts have not yet run inside a whole release. They ran once outside one at
     027c632, in the order and side by side as the release runs them, in 36.8 minutes (figures below). Each
