@@ -37,6 +37,8 @@ rtl/capture/capture_fifo.sv
 rtl/capture/capture_logic.sv
 rtl/capture/side_control.sv
 rtl/capture/capture_side.sv
+rtl/capture/eye_training.sv
+rtl/capture/training_registers.sv
 
 // bridge and SDRAM domain
 rtl/bridge/register_crossing.sv

@@ -4,3 +4,4 @@ sim/ecp5/CLKDIVF.sv
 sim/ecp5/IDDRX2F.sv
 sim/ecp5/BB.sv
 sim/ecp5/DELAYG.sv
+sim/ecp5/DELAYF.sv

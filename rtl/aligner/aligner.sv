@@ -8,7 +8,13 @@ module aligner
   input  logic [15:0][15:0]    lane_word,
   input  logic [15:0]          lane_word_valid,
   input  logic [15:0]          lane_enable,
+  input  logic [15:0]          lane_link_enable,
   input  logic [1:0]           side_clock_running,
+
+  output logic [15:0]          lane_locked,
+  output logic [15:0]          lane_block,
+  output logic [15:0]          lane_sync_error,
+  output logic [15:0]          lane_joined,
 
   input  logic                 register_request,
   input  logic                 register_write,
@@ -78,6 +84,21 @@ module aligner
     );
   end
 
+  // Lane status for the training units, not gated by the link enable
+  for (genvar lane = 0; lane < 16; lane++) begin : u_status
+    assign lane_locked[lane] = lane_state[lane] != LANE_DOWN;
+  end
+
+  assign lane_block      = block_valid;
+  assign lane_sync_error = event_sync_error;
+
+  // Link enable
+  // A lane whose link enable is low is not ready for deskew and width control, as if it were down, while its
+  // receiver runs on. Its counters and slot events are held.
+  logic [15:0] link_lane_enable;
+
+  assign link_lane_enable = lane_enable & lane_link_enable;
+
   // Deskew
   logic [2:0]                   slot_phase;
   logic [15:0][ENTRY_WIDTH-1:0] read_entry;
@@ -97,7 +118,7 @@ module aligner
   deskew u_deskew (
     .clock               (clock),
     .reset_n             (reset_n),
-    .lane_enable         (lane_enable),
+    .lane_enable         (link_lane_enable),
     .lane_state          (lane_state),
     .block_valid         (block_valid),
     .block_entry         (block_entry),
@@ -122,7 +143,6 @@ module aligner
   // Width control and mapping
   logic                     history_write_enable;
   logic [HISTORY_WIDTH-1:0] history_write_data;
-  logic [15:0]              lane_joined;
   logic [15:0][4:0]         lane_logical;
   logic [2:0]               link_width;
   logic                     link_up;
@@ -166,6 +186,23 @@ module aligner
     .event_column         (event_column)
   );
 
+  // Lane events of the linked lanes
+  logic [15:0] linked_sync_error;
+  logic [15:0] linked_lock_loss;
+  logic [15:0] linked_marker_checked;
+  logic [15:0] linked_marker_error;
+  logic [15:0] linked_seed_error;
+  logic [15:0] linked_map_mismatch;
+  logic [15:0] linked_missing;
+
+  assign linked_sync_error     = event_sync_error & lane_link_enable;
+  assign linked_lock_loss      = event_lock_loss & lane_link_enable;
+  assign linked_marker_checked = event_marker_checked & lane_link_enable;
+  assign linked_marker_error   = event_marker_error & lane_link_enable;
+  assign linked_seed_error     = event_seed_error & lane_link_enable;
+  assign linked_map_mismatch   = event_map_mismatch & lane_link_enable;
+  assign linked_missing        = event_missing & lane_link_enable;
+
   // Slot events
   // The window closes at the copy phase of the slot, so a map mismatch lands in the slot of its marker.
   logic [15:0][8:0] slot_event;
@@ -174,13 +211,13 @@ module aligner
     .clock                (clock),
     .reset_n              (reset_n),
     .window_end           (slot_phase == 3'd4),
-    .event_sync_error     (event_sync_error),
-    .event_lock_loss      (event_lock_loss),
-    .event_marker_checked (event_marker_checked),
+    .event_sync_error     (linked_sync_error),
+    .event_lock_loss      (linked_lock_loss),
+    .event_marker_checked (linked_marker_checked),
     .event_bip_bits       (event_bip_bits),
-    .event_marker_error   (event_marker_error),
-    .event_seed_error     (event_seed_error),
-    .event_map_mismatch   (event_map_mismatch),
+    .event_marker_error   (linked_marker_error),
+    .event_seed_error     (linked_seed_error),
+    .event_map_mismatch   (linked_map_mismatch),
     .slot_event           (slot_event)
   );
 
@@ -280,13 +317,13 @@ module aligner
     .lane_joined           (lane_joined),
     .lane_logical          (lane_logical),
     .lane_confirmed_width  (marker_width),
-    .event_sync_error      (event_sync_error),
-    .event_lock_loss       (event_lock_loss),
-    .event_marker_checked  (event_marker_checked),
-    .event_marker_error    (event_marker_error),
-    .event_seed_error      (event_seed_error),
-    .event_map_mismatch    (event_map_mismatch),
-    .event_missing         (event_missing),
+    .event_sync_error      (linked_sync_error),
+    .event_lock_loss       (linked_lock_loss),
+    .event_marker_checked  (linked_marker_checked),
+    .event_marker_error    (linked_marker_error),
+    .event_seed_error      (linked_seed_error),
+    .event_map_mismatch    (linked_map_mismatch),
+    .event_missing         (linked_missing),
     .event_bip_bits        (event_bip_bits),
     .link_width            (link_width),
     .link_up               (link_up),

@@ -14,6 +14,7 @@ module register_crossing (
   output logic        ready,
   output logic        done,
   output logic        done_error,
+  output logic        done_refused,
   output logic [31:0] done_read_data,
 
   input  logic        target_clock,
@@ -24,7 +25,8 @@ module register_crossing (
   output logic [31:0] register_write_data,
   input  logic        register_acknowledge,
   input  logic [31:0] register_read_data,
-  input  logic        register_error
+  input  logic        register_error,
+  input  logic        register_refused
 );
 
   logic either_reset_n;
@@ -152,6 +154,7 @@ module register_crossing (
     if (outstanding && register_acknowledge) begin
       done_read_data <= register_read_data;
       done_error     <= register_error;
+      done_refused   <= register_refused;
     end
   end
 

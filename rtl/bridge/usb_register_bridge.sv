@@ -27,6 +27,7 @@ module usb_register_bridge (
   input  logic        core_register_acknowledge,
   input  logic [31:0] core_register_read_data,
   input  logic        core_register_error,
+  input  logic        core_register_refused,
 
   input  logic        sdram_clock,
   input  logic        sdram_reset_n,
@@ -60,6 +61,7 @@ module usb_register_bridge (
   localparam logic [7:0] STATUS_RESET    = 8'h01;
   localparam logic [7:0] STATUS_ADDRESS  = 8'h02;
   localparam logic [7:0] STATUS_OPCODE   = 8'h03;
+  localparam logic [7:0] STATUS_REFUSED  = 8'h04;
   localparam logic [7:0] STATUS_SYNC     = 8'hE0;
   localparam logic [7:0] STATUS_RESYNC   = 8'hE5;
 
@@ -91,6 +93,7 @@ module usb_register_bridge (
   logic        core_ready, sdram_ready;
   logic        core_done, sdram_done;
   logic        core_error, sdram_error;
+  logic        core_refused, sdram_refused;
   logic [31:0] core_read_data, sdram_read_data;
 
   logic [15:0] address;
@@ -109,6 +112,7 @@ module usb_register_bridge (
     .ready                (core_ready),
     .done                 (core_done),
     .done_error           (core_error),
+    .done_refused         (core_refused),
     .done_read_data       (core_read_data),
     .target_clock         (core_clock),
     .target_reset_n       (core_reset_n),
@@ -118,7 +122,8 @@ module usb_register_bridge (
     .register_write_data  (core_register_write_data),
     .register_acknowledge (core_register_acknowledge),
     .register_read_data   (core_register_read_data),
-    .register_error       (core_register_error)
+    .register_error       (core_register_error),
+    .register_refused     (core_register_refused)
   );
 
   register_crossing u_sdram_crossing (
@@ -131,6 +136,7 @@ module usb_register_bridge (
     .ready                (sdram_ready),
     .done                 (sdram_done),
     .done_error           (sdram_error),
+    .done_refused         (sdram_refused),
     .done_read_data       (sdram_read_data),
     .target_clock         (sdram_clock),
     .target_reset_n       (sdram_reset_n),
@@ -140,7 +146,8 @@ module usb_register_bridge (
     .register_write_data  (sdram_register_write_data),
     .register_acknowledge (sdram_register_acknowledge),
     .register_read_data   (sdram_register_read_data),
-    .register_error       (sdram_register_error)
+    .register_error       (sdram_register_error),
+    .register_refused     (1'b0)
   );
 
   // readout crossing
@@ -307,12 +314,13 @@ module usb_register_bridge (
   assign target_core   = !address[15];
   assign target_bridge = address[15:14] == 2'b11;
 
-  logic target_ready, target_done, target_error;
+  logic target_ready, target_done, target_error, target_refused;
   logic [31:0] target_read_data;
 
   assign target_ready     = target_sdram ? sdram_ready : core_ready;
   assign target_done      = target_sdram ? sdram_done : core_done;
   assign target_error     = target_sdram ? sdram_error : core_error;
+  assign target_refused   = target_sdram ? sdram_refused : core_refused;
   assign target_read_data = target_sdram ? sdram_read_data : core_read_data;
 
   logic [7:0] sync_expected;
@@ -444,6 +452,8 @@ module usb_register_bridge (
           respond = 1'b1;
           if (target_error)
             respond_status = STATUS_ADDRESS;
+          else if (target_refused)
+            respond_status = STATUS_REFUSED;
           else if (!command_write)
             respond_data = target_read_data;
         end else if (!target_ready) begin

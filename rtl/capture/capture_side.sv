@@ -6,6 +6,9 @@ module capture_side #(
 ) (
   input  logic             forwarded_clock,
   input  logic [7:0]       lane_data,
+  input  logic [7:0]       delay_load_n,
+  input  logic [7:0]       delay_move,
+  input  logic [7:0]       delay_direction,
 
   input  logic             core_clock,
   input  logic             core_reset_n,
@@ -40,10 +43,29 @@ module capture_side #(
     .CDIVX   (capture_clock)
   );
 
-  // lane input registers
+  // lane input delays and registers
+  // CFLAG goes unused, because the training unit counts the taps itself and never asks for a step past
+  // either end.
+  logic [7:0] delayed_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] delay_limit;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (0)
+    ) u_delay (
+      .A         (lane_data[lane]),
+      .LOADN     (delay_load_n[lane]),
+      .MOVE      (delay_move[lane]),
+      .DIRECTION (delay_direction[lane]),
+      .Z         (delayed_data[lane]),
+      .CFLAG     (delay_limit[lane])
+    );
+
     IDDRX2F u_iddr (
-      .D       (lane_data[lane]),
+      .D       (delayed_data[lane]),
       .SCLK    (capture_clock),
       .ECLK    (edge_clock),
       .RST     (divider_reset),

@@ -1,5 +1,9 @@
 // Receive aligner prototype, FPGA top level
-module bilge_top (
+module bilge_top #(
+  parameter int TRAIN_STEP_RESET = 1,
+  parameter int TRAIN_WINDOW_RESET = 1024,
+  parameter int TRAIN_LOCK_LIMIT = 768
+) (
   input  logic        osc_clock,
   input  logic        reset_n,
 
@@ -75,10 +79,16 @@ module bilge_top (
   logic [1:0]       side_word_valid;
   logic [7:0][15:0] left_word;
   logic [7:0][15:0] right_word;
+  logic [1:0][7:0]  delay_load_n;
+  logic [1:0][7:0]  delay_move;
+  logic [1:0][7:0]  delay_direction;
 
   capture_side u_left (
     .forwarded_clock       (left_clock),
     .lane_data             (left_lane),
+    .delay_load_n          (delay_load_n[0]),
+    .delay_move            (delay_move[0]),
+    .delay_direction       (delay_direction[0]),
     .core_clock            (core_clock),
     .core_reset_n          (core_reset_n),
     .capture_reset_request (capture_reset_request[0]),
@@ -91,6 +101,9 @@ module bilge_top (
   capture_side u_right (
     .forwarded_clock       (right_clock),
     .lane_data             (right_lane),
+    .delay_load_n          (delay_load_n[1]),
+    .delay_move            (delay_move[1]),
+    .delay_direction       (delay_direction[1]),
     .core_clock            (core_clock),
     .core_reset_n          (core_reset_n),
     .capture_reset_request (capture_reset_request[1]),
@@ -109,7 +122,9 @@ module bilge_top (
   assign lane_word_valid = {{8{side_word_valid[1]}}, {8{side_word_valid[0]}}};
   assign lane_enable = {{8{side_up[1]}}, {8{side_up[0]}}};
 
-  // aligner
+  // core register bus
+  // The training page 0x0800 to 0x08FF sits outside the aligner on the board reset, and the aligner answers
+  // every other core address. Only one access is in flight, so the two answers never meet.
   logic        core_register_request;
   logic        core_register_write;
   logic [15:0] core_register_address;
@@ -117,6 +132,38 @@ module bilge_top (
   logic        core_register_acknowledge;
   logic [31:0] core_register_read_data;
   logic        core_register_error;
+  logic        core_register_refused;
+
+  logic        training_page;
+  logic        aligner_register_request;
+  logic        aligner_register_acknowledge;
+  logic [31:0] aligner_register_read_data;
+  logic        aligner_register_error;
+  logic        training_register_request;
+  logic        training_register_acknowledge;
+  logic [31:0] training_register_read_data;
+  logic        training_register_error;
+  logic        training_register_refused;
+
+  assign training_page             = core_register_address[15:8] == 8'h08;
+  assign aligner_register_request  = core_register_request && !training_page;
+  assign training_register_request = core_register_request && training_page;
+
+  assign core_register_acknowledge = aligner_register_acknowledge || training_register_acknowledge;
+  assign core_register_read_data   = training_register_acknowledge ? training_register_read_data
+                                                                   : aligner_register_read_data;
+  assign core_register_error       = training_register_acknowledge ? training_register_error
+                                                                   : aligner_register_error;
+  assign core_register_refused     = training_register_acknowledge && training_register_refused;
+
+  // lane status for training
+  logic [15:0] lane_link_enable;
+  logic [15:0] lane_locked;
+  logic [15:0] lane_block;
+  logic [15:0] lane_sync_error;
+  logic [15:0] lane_joined;
+
+  // aligner
 
   // The column output has no consumer until trace capture is built. The top-level testbench watches it here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -146,13 +193,18 @@ module bilge_top (
     .lane_word             (lane_word),
     .lane_word_valid       (lane_word_valid),
     .lane_enable           (lane_enable),
-    .register_request      (core_register_request),
+    .lane_link_enable      (lane_link_enable),
+    .lane_locked           (lane_locked),
+    .lane_block            (lane_block),
+    .lane_sync_error       (lane_sync_error),
+    .lane_joined           (lane_joined),
+    .register_request      (aligner_register_request),
     .register_write        (core_register_write),
     .register_address      (core_register_address),
     .register_write_data   (core_register_write_data),
-    .register_acknowledge  (core_register_acknowledge),
-    .register_read_data    (core_register_read_data),
-    .register_error        (core_register_error),
+    .register_acknowledge  (aligner_register_acknowledge),
+    .register_read_data    (aligner_register_read_data),
+    .register_error        (aligner_register_error),
     .column_strobe         (column_strobe),
     .column_valid          (column_valid),
     .column_kind           (column_kind),
@@ -172,6 +224,155 @@ module bilge_top (
     .trace_history_write_enable (trace_history_write_enable),
     .trace_history_write_data   (trace_history_write_data),
     .trace_history_write_free   (trace_history_write_free)
+  );
+
+  // eye training, one unit per side
+  logic [1:0][1:0]  train_state;
+  logic [1:0]       train_partial;
+  logic [1:0]       train_abandoned;
+  logic [1:0][6:0]  sweep_tap;
+  logic [1:0][7:0]  sweep_count;
+  logic [15:0][6:0] lane_tap;
+  logic [15:0][6:0] lane_run_start;
+  logic [15:0][7:0] lane_run_width;
+  logic [15:0]      lane_truncated;
+  logic [15:0]      lane_partial;
+  logic [15:0]      lane_failed;
+  logic [15:0]      lane_hand_written;
+  logic [15:0]      link_ready;
+  logic [6:0]       train_step;
+  logic [15:0]      train_window;
+  logic [1:0]       retrain;
+  logic [1:0]       tap_write;
+  logic [2:0]       tap_write_lane;
+  logic [6:0]       tap_write_value;
+  logic [1:0]       eye_read;
+  logic [2:0]       eye_read_lane;
+  logic [1:0]       eye_read_word;
+  logic [1:0][31:0] eye_read_data;
+
+  eye_training #(
+    .LOCK_LIMIT (TRAIN_LOCK_LIMIT)
+  ) u_left_training (
+    .clock               (core_clock),
+    .reset_n             (core_base_reset_n),
+    .core_ready          (core_reset_n),
+    .side_up             (side_up[0]),
+    .side_clock_running  (side_clock_running[0]),
+    .other_clock_running (side_clock_running[1]),
+    .lane_locked         (lane_locked[7:0]),
+    .lane_block          (lane_block[7:0]),
+    .lane_sync_error     (lane_sync_error[7:0]),
+    .step                (train_step),
+    .window              (train_window),
+    .retrain             (retrain[0]),
+    .tap_write           (tap_write[0]),
+    .tap_write_lane      (tap_write_lane),
+    .tap_write_value     (tap_write_value),
+    .delay_load_n        (delay_load_n[0]),
+    .delay_move          (delay_move[0]),
+    .delay_direction     (delay_direction[0]),
+    .state               (train_state[0]),
+    .partial             (train_partial[0]),
+    .abandoned           (train_abandoned[0]),
+    .sweep_tap           (sweep_tap[0]),
+    .sweep_count         (sweep_count[0]),
+    .lane_tap            (lane_tap[7:0]),
+    .lane_run_start      (lane_run_start[7:0]),
+    .lane_run_width      (lane_run_width[7:0]),
+    .lane_truncated      (lane_truncated[7:0]),
+    .lane_partial        (lane_partial[7:0]),
+    .lane_failed         (lane_failed[7:0]),
+    .lane_hand_written   (lane_hand_written[7:0]),
+    .link_ready          (link_ready[7:0]),
+    .eye_read            (eye_read[0]),
+    .eye_read_lane       (eye_read_lane),
+    .eye_read_word       (eye_read_word),
+    .eye_read_data       (eye_read_data[0])
+  );
+
+  eye_training #(
+    .LOCK_LIMIT (TRAIN_LOCK_LIMIT)
+  ) u_right_training (
+    .clock               (core_clock),
+    .reset_n             (core_base_reset_n),
+    .core_ready          (core_reset_n),
+    .side_up             (side_up[1]),
+    .side_clock_running  (side_clock_running[1]),
+    .other_clock_running (side_clock_running[0]),
+    .lane_locked         (lane_locked[15:8]),
+    .lane_block          (lane_block[15:8]),
+    .lane_sync_error     (lane_sync_error[15:8]),
+    .step                (train_step),
+    .window              (train_window),
+    .retrain             (retrain[1]),
+    .tap_write           (tap_write[1]),
+    .tap_write_lane      (tap_write_lane),
+    .tap_write_value     (tap_write_value),
+    .delay_load_n        (delay_load_n[1]),
+    .delay_move          (delay_move[1]),
+    .delay_direction     (delay_direction[1]),
+    .state               (train_state[1]),
+    .partial             (train_partial[1]),
+    .abandoned           (train_abandoned[1]),
+    .sweep_tap           (sweep_tap[1]),
+    .sweep_count         (sweep_count[1]),
+    .lane_tap            (lane_tap[15:8]),
+    .lane_run_start      (lane_run_start[15:8]),
+    .lane_run_width      (lane_run_width[15:8]),
+    .lane_truncated      (lane_truncated[15:8]),
+    .lane_partial        (lane_partial[15:8]),
+    .lane_failed         (lane_failed[15:8]),
+    .lane_hand_written   (lane_hand_written[15:8]),
+    .link_ready          (link_ready[15:8]),
+    .eye_read            (eye_read[1]),
+    .eye_read_lane       (eye_read_lane),
+    .eye_read_word       (eye_read_word),
+    .eye_read_data       (eye_read_data[1])
+  );
+
+  training_registers #(
+    .STEP_RESET   (TRAIN_STEP_RESET),
+    .WINDOW_RESET (TRAIN_WINDOW_RESET)
+  ) u_training_registers (
+    .clock                (core_clock),
+    .reset_n              (core_base_reset_n),
+    .core_ready           (core_reset_n),
+    .register_request     (training_register_request),
+    .register_write       (core_register_write),
+    .register_address     (core_register_address[7:0]),
+    .register_write_data  (core_register_write_data),
+    .register_acknowledge (training_register_acknowledge),
+    .register_read_data   (training_register_read_data),
+    .register_error       (training_register_error),
+    .register_refused     (training_register_refused),
+    .side_up              (side_up),
+    .side_clock_running   (side_clock_running),
+    .lane_joined          (lane_joined),
+    .train_state          (train_state),
+    .train_partial        (train_partial),
+    .train_abandoned      (train_abandoned),
+    .sweep_tap            (sweep_tap),
+    .sweep_count          (sweep_count),
+    .lane_tap             (lane_tap),
+    .lane_run_start       (lane_run_start),
+    .lane_run_width       (lane_run_width),
+    .lane_truncated       (lane_truncated),
+    .lane_partial         (lane_partial),
+    .lane_failed          (lane_failed),
+    .lane_hand_written    (lane_hand_written),
+    .link_ready           (link_ready),
+    .train_step           (train_step),
+    .train_window         (train_window),
+    .retrain              (retrain),
+    .tap_write            (tap_write),
+    .tap_write_lane       (tap_write_lane),
+    .tap_write_value      (tap_write_value),
+    .eye_read             (eye_read),
+    .eye_read_lane        (eye_read_lane),
+    .eye_read_word        (eye_read_word),
+    .eye_read_data        (eye_read_data),
+    .lane_link_enable     (lane_link_enable)
   );
 
   // USB FIFO bridge
@@ -210,6 +411,7 @@ module bilge_top (
     .core_register_acknowledge (core_register_acknowledge),
     .core_register_read_data   (core_register_read_data),
     .core_register_error       (core_register_error),
+    .core_register_refused     (core_register_refused),
     .sdram_clock               (sdram_domain_clock),
     .sdram_reset_n             (sdram_reset_n),
     .sdram_register_request    (sdram_register_request),

@@ -1,0 +1,561 @@
+// Eye training of the eight lanes of one capture side, on the core clock and the board reset.
+// A sweep loads every lane's DELAYF to tap 0 and steps the lanes up together, S taps at a time. At each tested
+// tap every lane gets a window in which its lane receiver must lock and then deliver W blocks without a sync
+// error, with a second window if the first fails, and the result goes into the eye map. Each lane is then
+// stepped to the middle of its widest run of passing taps. The DELAYF does not report its tap, so we count every
+// lane's tap here and never ask for a step past 0 or 127.
+module eye_training #(
+  parameter int LOCK_LIMIT = 768,
+  parameter int SETTLE_CYCLES = 64
+) (
+  input  logic            clock,
+  input  logic            reset_n,
+
+  input  logic            core_ready,
+  input  logic            side_up,
+  input  logic            side_clock_running,
+  input  logic            other_clock_running,
+  input  logic [7:0]      lane_locked,
+  input  logic [7:0]      lane_block,
+  input  logic [7:0]      lane_sync_error,
+
+  input  logic [6:0]      step,
+  input  logic [15:0]     window,
+  input  logic            retrain,
+  input  logic            tap_write,
+  input  logic [2:0]      tap_write_lane,
+  input  logic [6:0]      tap_write_value,
+
+  output logic [7:0]      delay_load_n,
+  output logic [7:0]      delay_move,
+  output logic [7:0]      delay_direction,
+
+  output logic [1:0]      state,
+  output logic            partial,
+  output logic            abandoned,
+  output logic [6:0]      sweep_tap,
+  output logic [7:0]      sweep_count,
+  output logic [7:0][6:0] lane_tap,
+  output logic [7:0][6:0] lane_run_start,
+  output logic [7:0][7:0] lane_run_width,
+  output logic [7:0]      lane_truncated,
+  output logic [7:0]      lane_partial,
+  output logic [7:0]      lane_failed,
+  output logic [7:0]      lane_hand_written,
+  output logic [7:0]      link_ready,
+
+  // Eye map read port: eye_read_data holds bit i = tap 32 x word + i of the lane from the 32nd edge after
+  // eye_read until the next read.
+  input  logic            eye_read,
+  input  logic [2:0]      eye_read_lane,
+  input  logic [1:0]      eye_read_word,
+  output logic [31:0]     eye_read_data
+);
+
+  localparam logic [1:0] STATE_UNTRAINED = 2'd0;
+  localparam logic [1:0] STATE_SWEEPING  = 2'd1;
+  localparam logic [1:0] STATE_MOVING    = 2'd2;
+  localparam logic [1:0] STATE_TRAINED   = 2'd3;
+
+  localparam int LOCK_CYCLES   = 8 * LOCK_LIMIT;
+  localparam int MIN_WIDTH     = 8;
+  localparam int PARTIAL_WIDTH = 16;
+  localparam int TAPS          = 128;
+  localparam int TIMER_BITS    = $clog2(SETTLE_CYCLES > TAPS ? SETTLE_CYCLES : TAPS);
+
+  // After a core reset the side's clock monitor reads stopped until it has seen the clock again, which takes
+  // about ten cycles, so a stopped clock counts only once the core has been up this long.
+  localparam int WATCH_CYCLES  = 64;
+
+  typedef enum logic [3:0] {
+    IDLE_UNTRAINED,
+    IDLE_TRAINED,
+    LOAD,
+    STEP,
+    SETTLE,
+    WINDOW,
+    TAP_END,
+    PAUSE,
+    DECIDE,
+    MOVE,
+    FINISH
+  } training_t;
+
+  typedef enum logic [2:0] {
+    END_SWEEP,
+    END_PARTIAL,
+    END_BACK,
+    END_LOST,
+    END_TAP
+  } ending_t;
+
+  // input stages
+  // A core reset clears the lane receivers and the side controller at any point of a cycle, so the flops that
+  // sample them at that edge can mix old and new values. Every decision takes the second sample and is vetoed
+  // by the first, which is clean by then. The core reset itself clears the first core flop at once and reaches
+  // the decisions through the second.
+  logic            core_release;
+  logic            core_up;
+
+  always_ff @(posedge clock or negedge core_ready) begin
+    if (!core_ready)
+      core_release <= 1'b0;
+    else
+      core_release <= 1'b1;
+  end
+
+  logic [1:0]      side_stage;
+  logic [1:0]      own_clock_stage;
+  logic [1:0]      other_clock_stage;
+  logic [1:0][7:0] locked_stage;
+  logic [1:0][7:0] block_stage;
+  logic [1:0][7:0] error_stage;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      core_up           <= 1'b0;
+      side_stage        <= '0;
+      own_clock_stage   <= '0;
+      other_clock_stage <= '0;
+      locked_stage      <= '0;
+      block_stage       <= '0;
+      error_stage       <= '0;
+    end else begin
+      core_up           <= core_release;
+      side_stage        <= {side_stage[0], side_up};
+      own_clock_stage   <= {own_clock_stage[0], side_clock_running};
+      other_clock_stage <= {other_clock_stage[0], other_clock_running};
+      locked_stage      <= {locked_stage[0], lane_locked};
+      block_stage       <= {block_stage[0], lane_block};
+      error_stage       <= {error_stage[0], lane_sync_error};
+    end
+  end
+
+  logic       live;
+  logic [6:0] watch_count;
+  logic       watched;
+  logic       own_stopped;
+  logic       other_running;
+  logic       other_stopped;
+
+  assign live    = core_up && &side_stage;
+  assign watched = core_up && watch_count == 7'(WATCH_CYCLES);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      watch_count <= '0;
+    else if (!core_up)
+      watch_count <= '0;
+    else if (watch_count != 7'(WATCH_CYCLES))
+      watch_count <= watch_count + 7'd1;
+  end
+
+  assign own_stopped   = watched && !own_clock_stage[1];
+  assign other_running = watched && other_clock_stage[1];
+  assign other_stopped = watched && !other_clock_stage[1];
+
+  // sequence
+  training_t       training;
+  training_t       training_next;
+  ending_t         ending;
+  logic [TIMER_BITS-1:0] timer;
+  logic [6:0]      sweep_step;
+  logic [15:0]     sweep_window;
+  logic            from_trained;
+  logic            other_seen;
+  logic            return_trained;
+  logic [2:0]      written_lane;
+  logic [7:0]      sweep_end;
+
+  logic [7:0][6:0] target;
+  logic [7:0][6:0] trained_tap;
+  logic [7:0][6:0] chosen_tap;
+  logic [7:0]      lane_done;
+  logic [7:0]      lane_pass;
+  logic [7:0]      usable;
+  logic            moves_done;
+  logic            sweeping;
+  logic            starting;
+  logic            writing;
+  logic            abandon_partial;
+  logic            abandon_back;
+  logic            abandon_lost;
+
+  logic [7:0][6:0] best_start;
+  logic [7:0][7:0] best_width;
+  logic [7:0]      best_at_top;
+
+  assign sweep_end = {1'b0, sweep_tap} + {1'b0, sweep_step};
+
+  always_comb begin
+    training_next = training;
+    case (training)
+      IDLE_UNTRAINED:
+        if (tap_write)
+          training_next = MOVE;
+        else if (retrain || live)
+          training_next = LOAD;
+      IDLE_TRAINED:
+        if (tap_write)
+          training_next = MOVE;
+        else if (retrain)
+          training_next = LOAD;
+      LOAD:
+        if (timer == TIMER_BITS'(TAPS - 1))
+          training_next = SETTLE;
+      STEP:
+        if (moves_done)
+          training_next = SETTLE;
+      SETTLE:
+        if (!live)
+          training_next = PAUSE;
+        else if (timer == TIMER_BITS'(SETTLE_CYCLES - 1))
+          training_next = WINDOW;
+      WINDOW:
+        if (!live)
+          training_next = PAUSE;
+        else if (&lane_done)
+          training_next = TAP_END;
+      TAP_END:
+        training_next = sweep_end[7] ? DECIDE : STEP;
+      PAUSE:
+        if (live)
+          training_next = SETTLE;
+      DECIDE:
+        training_next = MOVE;
+      MOVE:
+        if (moves_done)
+          training_next = FINISH;
+      default:
+        training_next = return_trained ? IDLE_TRAINED : IDLE_UNTRAINED;
+    endcase
+
+    if (abandon_partial || abandon_back)
+      training_next = MOVE;
+    else if (abandon_lost)
+      training_next = FINISH;
+  end
+
+  // Sweeps abandoned when a clock stops. The other side's clock counts only if it ran during this sweep.
+  assign sweeping        = training == LOAD || training == STEP || training == SETTLE || training == WINDOW
+                           || training == PAUSE;
+  assign abandon_partial = sweeping && own_stopped && &usable;
+  assign abandon_lost    = sweeping && own_stopped && !(&usable);
+  assign abandon_back    = sweeping && !own_stopped && other_stopped && other_seen && from_trained;
+  assign starting        = training_next == LOAD && training != LOAD;
+  assign writing         = (training == IDLE_UNTRAINED || training == IDLE_TRAINED) && tap_write;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      training       <= IDLE_UNTRAINED;
+      ending         <= END_SWEEP;
+      timer          <= '0;
+      sweep_step     <= 7'd1;
+      sweep_window   <= 16'd1;
+      sweep_tap      <= '0;
+      sweep_count    <= '0;
+      from_trained   <= 1'b0;
+      other_seen     <= 1'b0;
+      return_trained <= 1'b0;
+      written_lane   <= '0;
+      partial        <= 1'b0;
+      abandoned      <= 1'b0;
+      state          <= STATE_UNTRAINED;
+    end else begin
+      training <= training_next;
+
+      if (training_next != training)
+        timer <= '0;
+      else
+        timer <= timer + 1'b1;
+
+      // sweep start
+      if (starting) begin
+        sweep_step   <= step == 7'd0 ? 7'd1 : step;
+        sweep_window <= window == 16'd0 ? 16'd1 : window;
+        sweep_tap    <= '0;
+        from_trained <= training == IDLE_TRAINED;
+        other_seen   <= 1'b0;
+      end else if (other_running) begin
+        other_seen <= 1'b1;
+      end
+
+      if (training == TAP_END && !sweep_end[7])
+        sweep_tap <= sweep_end[6:0];
+
+      // how the moves end
+      if (writing) begin
+        ending         <= END_TAP;
+        written_lane   <= tap_write_lane;
+        return_trained <= training == IDLE_TRAINED;
+      end else if (training == DECIDE || abandon_partial || abandon_back) begin
+        ending         <= training == DECIDE ? END_SWEEP : abandon_partial ? END_PARTIAL : END_BACK;
+        return_trained <= 1'b1;
+      end else if (abandon_lost) begin
+        ending         <= END_LOST;
+        return_trained <= 1'b0;
+      end
+
+      if (training == FINISH && ending != END_TAP) begin
+        sweep_count <= sweep_count + 8'd1;
+        abandoned   <= ending != END_SWEEP;
+        if (ending != END_BACK)
+          partial <= ending == END_PARTIAL;
+      end
+
+      case (training_next)
+        IDLE_UNTRAINED: state <= STATE_UNTRAINED;
+        IDLE_TRAINED:   state <= STATE_TRAINED;
+        MOVE, FINISH:   state <= STATE_MOVING;
+        default:        state <= STATE_SWEEPING;
+      endcase
+    end
+  end
+
+  // lane windows
+  // A window first waits up to LOCK_LIMIT block times for block lock, then counts W blocks. A sync error or a
+  // lock loss fails it, and a failed first window is followed at once by a second.
+  logic [7:0]       attempt_second;
+  logic [7:0]       attempt_counting;
+  logic [7:0][15:0] attempt_count;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_window
+    logic        locked, block, error;
+    logic        fail;
+    logic [15:0] blocks;
+
+    assign locked = locked_stage[1][lane];
+    assign block  = block_stage[1][lane];
+    assign error  = error_stage[1][lane];
+    assign blocks = (attempt_counting[lane] ? attempt_count[lane] : 16'd0) + 16'(block);
+    assign fail   = attempt_counting[lane] || locked ? !locked || error
+                                                      : attempt_count[lane] == 16'(LOCK_CYCLES - 1);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        lane_done[lane]        <= 1'b0;
+        lane_pass[lane]        <= 1'b0;
+        attempt_second[lane]   <= 1'b0;
+        attempt_counting[lane] <= 1'b0;
+        attempt_count[lane]    <= '0;
+      end else if (training != WINDOW) begin
+        lane_done[lane]        <= 1'b0;
+        lane_pass[lane]        <= 1'b0;
+        attempt_second[lane]   <= 1'b0;
+        attempt_counting[lane] <= 1'b0;
+        attempt_count[lane]    <= '0;
+      end else if (live && !lane_done[lane]) begin
+        if (fail) begin
+          lane_done[lane]        <= attempt_second[lane];
+          attempt_second[lane]   <= 1'b1;
+          attempt_counting[lane] <= 1'b0;
+          attempt_count[lane]    <= '0;
+        end else if (attempt_counting[lane] || locked) begin
+          attempt_counting[lane] <= 1'b1;
+          attempt_count[lane]    <= blocks;
+          if (blocks == sweep_window) begin
+            lane_done[lane] <= 1'b1;
+            lane_pass[lane] <= 1'b1;
+          end
+        end else begin
+          attempt_count[lane] <= attempt_count[lane] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // runs of passing taps
+  // The widest run so far is kept as it grows, the lowest one on a tie. It touches the top of the range when
+  // it was widened by the last tap that ended.
+  logic [7:0][6:0] run_start;
+  logic [7:0]      run_open;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_run
+    logic [6:0] start;
+    logic [7:0] width;
+
+    assign start = run_open[lane] ? run_start[lane] : sweep_tap;
+    assign width = {1'b0, sweep_tap} - {1'b0, start} + 8'd1;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        run_start[lane]   <= '0;
+        run_open[lane]    <= 1'b0;
+        best_start[lane]  <= '0;
+        best_width[lane]  <= '0;
+        best_at_top[lane] <= 1'b0;
+      end else if (training == LOAD) begin
+        run_open[lane]    <= 1'b0;
+        best_start[lane]  <= '0;
+        best_width[lane]  <= '0;
+        best_at_top[lane] <= 1'b0;
+      end else if (training == TAP_END) begin
+        run_start[lane]   <= start;
+        run_open[lane]    <= lane_pass[lane];
+        best_at_top[lane] <= lane_pass[lane] && width > best_width[lane];
+        if (lane_pass[lane] && width > best_width[lane]) begin
+          best_start[lane] <= start;
+          best_width[lane] <= width;
+        end
+      end
+    end
+
+    assign chosen_tap[lane] = best_width[lane] == 8'd0 ? 7'd0 : best_start[lane] + 7'((best_width[lane] - 8'd1) >> 1);
+    assign usable[lane]     = best_width[lane] >= 8'(PARTIAL_WIDTH);
+  end
+
+  // eye map
+  // One LUT RAM word per tap holds the eight lanes' pass bits. A read walks the 32 taps of the word.
+  logic [7:0] eye_row;
+  logic       eye_write;
+  logic [6:0] eye_write_tap;
+  logic       read_active;
+  logic [4:0] read_index;
+  logic [2:0] read_lane;
+  logic [1:0] read_word;
+
+  assign eye_write     = training == LOAD || training == TAP_END;
+  assign eye_write_tap = training == LOAD ? timer[6:0] : sweep_tap;
+
+  ram_lut_async #(
+    .DEPTH (TAPS),
+    .WIDTH (8)
+  ) u_eye_map (
+    .write_clock   (clock),
+    .write_enable  (eye_write),
+    .write_address (eye_write_tap),
+    .write_data    (training == LOAD ? 8'd0 : lane_pass),
+    .read_address  ({read_word, read_index}),
+    .read_data     (eye_row)
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_active   <= 1'b0;
+      read_index    <= '0;
+      read_lane     <= '0;
+      read_word     <= '0;
+      eye_read_data <= '0;
+    end else if (eye_read) begin
+      read_active <= 1'b1;
+      read_index  <= '0;
+      read_lane   <= eye_read_lane;
+      read_word   <= eye_read_word;
+    end else if (read_active) begin
+      eye_read_data <= {eye_row[read_lane], eye_read_data[31:1]};
+      read_index    <= read_index + 5'd1;
+      if (read_index == 5'd31)
+        read_active <= 1'b0;
+    end
+  end
+
+  // tap steps
+  // MOVE rises only at phase 2 and falls at phase 0 of a free-running count of four, so it is high for two
+  // cycles and low for at least two. A lane changes DIRECTION at phase 2 of a period in which it does not step,
+  // two cycles after its last MOVE fell and four before its next one rises. We count the tap when MOVE rises,
+  // the edge on which the DELAYF steps.
+  logic [1:0] pulse_phase;
+  logic       rise_edge;
+  logic       fall_edge;
+
+  assign rise_edge = pulse_phase == 2'd1;
+  assign fall_edge = pulse_phase == 2'd3;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      pulse_phase <= '0;
+    else
+      pulse_phase <= pulse_phase + 2'd1;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_delay
+    logic down;
+
+    assign down = target[lane] < lane_tap[lane];
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        lane_tap[lane]        <= '0;
+        target[lane]          <= '0;
+        delay_load_n[lane]    <= 1'b1;
+        delay_move[lane]      <= 1'b0;
+        delay_direction[lane] <= 1'b0;
+      end else begin
+        delay_load_n[lane] <= training_next != LOAD;
+
+        if (training == LOAD) begin
+          lane_tap[lane] <= '0;
+        end else if (rise_edge && lane_tap[lane] != target[lane]) begin
+          if (delay_direction[lane] == down) begin
+            delay_move[lane] <= 1'b1;
+            lane_tap[lane]   <= down ? lane_tap[lane] - 7'd1 : lane_tap[lane] + 7'd1;
+          end else begin
+            delay_direction[lane] <= down;
+          end
+        end else if (fall_edge) begin
+          delay_move[lane] <= 1'b0;
+        end
+
+        // targets
+        if (starting)
+          target[lane] <= '0;
+        else if (training == TAP_END && !sweep_end[7])
+          target[lane] <= sweep_end[6:0];
+        else if (training == DECIDE || abandon_partial)
+          target[lane] <= chosen_tap[lane];
+        else if (abandon_back)
+          target[lane] <= trained_tap[lane];
+        else if (abandon_lost)
+          target[lane] <= lane_tap[lane];
+        else if (writing && tap_write_lane == 3'(lane))
+          target[lane] <= tap_write_value;
+      end
+    end
+  end
+
+  assign moves_done = lane_tap == target && delay_move == '0;
+
+  // results of the last ended sweep
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      trained_tap       <= '0;
+      lane_run_start    <= '0;
+      lane_run_width    <= '0;
+      lane_truncated    <= '0;
+      lane_partial      <= '0;
+      lane_failed       <= '0;
+      lane_hand_written <= '0;
+    end else if (training == FINISH) begin
+      trained_tap <= lane_tap;
+      for (int lane = 0; lane < 8; lane++) begin
+        case (ending)
+          END_SWEEP, END_PARTIAL: begin
+            lane_run_start[lane]    <= best_start[lane];
+            lane_run_width[lane]    <= best_width[lane];
+            lane_truncated[lane]    <= best_width[lane] != 8'd0 && (best_start[lane] == 7'd0 || best_at_top[lane]);
+            lane_partial[lane]      <= ending == END_PARTIAL;
+            lane_failed[lane]       <= best_width[lane] < 8'(MIN_WIDTH);
+            lane_hand_written[lane] <= 1'b0;
+          end
+          END_LOST: begin
+            lane_run_start[lane]    <= '0;
+            lane_run_width[lane]    <= '0;
+            lane_truncated[lane]    <= 1'b0;
+            lane_partial[lane]      <= 1'b0;
+            lane_failed[lane]       <= 1'b1;
+            lane_hand_written[lane] <= 1'b0;
+          end
+          END_TAP:
+            if (written_lane == 3'(lane)) begin
+              lane_failed[lane]       <= 1'b0;
+              lane_hand_written[lane] <= 1'b1;
+            end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign link_ready = training == IDLE_TRAINED ? ~lane_failed : 8'd0;
+
+endmodule
