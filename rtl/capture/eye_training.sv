@@ -92,10 +92,16 @@ module eye_training #(
   // input stages
   // A core reset clears the lane receivers and the side controller at any point of a cycle, so the flops that
   // sample them at that edge can mix old and new values. Every decision takes the second sample and is vetoed
-  // by the first, which is clean by then. The core reset itself clears the first core flop at once and reaches
-  // the decisions through the second.
+  // by the first, which is clean by then. The core reset itself clears its first flop at once and reaches the
+  // decisions through the second.
   logic            core_release;
   logic            core_up;
+  logic [1:0]      side_stage;
+  logic [1:0]      own_clock_stage;
+  logic [1:0]      other_clock_stage;
+  logic [1:0][7:0] locked_stage;
+  logic [1:0][7:0] block_stage;
+  logic [1:0][7:0] error_stage;
 
   always_ff @(posedge clock or negedge core_ready) begin
     if (!core_ready)
@@ -103,13 +109,6 @@ module eye_training #(
     else
       core_release <= 1'b1;
   end
-
-  logic [1:0]      side_stage;
-  logic [1:0]      own_clock_stage;
-  logic [1:0]      other_clock_stage;
-  logic [1:0][7:0] locked_stage;
-  logic [1:0][7:0] block_stage;
-  logic [1:0][7:0] error_stage;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -155,37 +154,32 @@ module eye_training #(
   assign other_stopped = watched && !other_clock_stage[1];
 
   // sequence
-  training_t       training;
-  training_t       training_next;
-  ending_t         ending;
+  training_t             training;
+  training_t             training_next;
+  ending_t               ending;
   logic [TIMER_BITS-1:0] timer;
-  logic [6:0]      sweep_step;
-  logic [15:0]     sweep_window;
-  logic            from_trained;
-  logic            other_seen;
-  logic            return_trained;
-  logic [2:0]      written_lane;
-  logic [7:0]      sweep_end;
+  logic [2:0]            lane_index;
+  logic [6:0]            sweep_step;
+  logic [15:0]           sweep_window;
+  logic [7:0]            sweep_end;
+  logic                  from_trained;
+  logic                  other_seen;
+  logic                  return_trained;
+  logic [2:0]            written_lane;
 
-  logic [7:0][6:0] target;
-  logic [7:0][6:0] trained_tap;
-  logic [7:0][6:0] chosen_tap;
-  logic [7:0]      lane_done;
-  logic [7:0]      lane_pass;
-  logic [7:0]      usable;
-  logic            moves_done;
-  logic            sweeping;
-  logic            starting;
-  logic            writing;
-  logic            abandon_partial;
-  logic            abandon_back;
-  logic            abandon_lost;
+  logic                  sweeping;
+  logic                  starting;
+  logic                  writing;
+  logic                  abandon_partial;
+  logic                  abandon_back;
+  logic                  abandon_lost;
+  logic [7:0]            lane_done;
+  logic [7:0]            lane_pass;
+  logic [7:0]            best_usable;
+  logic                  moves_done;
 
-  logic [7:0][6:0] best_start;
-  logic [7:0][7:0] best_width;
-  logic [7:0]      best_at_top;
-
-  assign sweep_end = {1'b0, sweep_tap} + {1'b0, sweep_step};
+  assign lane_index = timer[2:0];
+  assign sweep_end  = {1'b0, sweep_tap} + {1'b0, sweep_step};
 
   always_comb begin
     training_next = training;
@@ -217,12 +211,14 @@ module eye_training #(
         else if (&lane_done)
           training_next = TAP_END;
       TAP_END:
-        training_next = sweep_end[7] ? DECIDE : STEP;
+        if (lane_index == 3'd7)
+          training_next = sweep_end[7] ? DECIDE : STEP;
       PAUSE:
         if (live)
           training_next = SETTLE;
       DECIDE:
-        training_next = MOVE;
+        if (lane_index == 3'd7)
+          training_next = MOVE;
       MOVE:
         if (moves_done)
           training_next = FINISH;
@@ -230,17 +226,20 @@ module eye_training #(
         training_next = return_trained ? IDLE_TRAINED : IDLE_UNTRAINED;
     endcase
 
-    if (abandon_partial || abandon_back)
+    if (abandon_partial)
+      training_next = DECIDE;
+    else if (abandon_back)
       training_next = MOVE;
     else if (abandon_lost)
       training_next = FINISH;
   end
 
-  // Sweeps abandoned when a clock stops. The other side's clock counts only if it ran during this sweep.
+  // Sweeps abandoned when a clock stops. The other side's clock counts only if it ran during this sweep, and
+  // only when this side has trained taps to go back to.
   assign sweeping        = training == LOAD || training == STEP || training == SETTLE || training == WINDOW
                            || training == PAUSE;
-  assign abandon_partial = sweeping && own_stopped && &usable;
-  assign abandon_lost    = sweeping && own_stopped && !(&usable);
+  assign abandon_partial = sweeping && own_stopped && &best_usable;
+  assign abandon_lost    = sweeping && own_stopped && !(&best_usable);
   assign abandon_back    = sweeping && !own_stopped && other_stopped && other_seen && from_trained;
   assign starting        = training_next == LOAD && training != LOAD;
   assign writing         = (training == IDLE_UNTRAINED || training == IDLE_TRAINED) && tap_write;
@@ -280,7 +279,7 @@ module eye_training #(
         other_seen <= 1'b1;
       end
 
-      if (training == TAP_END && !sweep_end[7])
+      if (training == TAP_END && training_next == STEP)
         sweep_tap <= sweep_end[6:0];
 
       // how the moves end
@@ -288,8 +287,8 @@ module eye_training #(
         ending         <= END_TAP;
         written_lane   <= tap_write_lane;
         return_trained <= training == IDLE_TRAINED;
-      end else if (training == DECIDE || abandon_partial || abandon_back) begin
-        ending         <= training == DECIDE ? END_SWEEP : abandon_partial ? END_PARTIAL : END_BACK;
+      end else if (training == TAP_END || abandon_partial || abandon_back) begin
+        ending         <= training == TAP_END ? END_SWEEP : abandon_partial ? END_PARTIAL : END_BACK;
         return_trained <= 1'b1;
       end else if (abandon_lost) begin
         ending         <= END_LOST;
@@ -315,93 +314,115 @@ module eye_training #(
   // lane windows
   // A window first waits up to LOCK_LIMIT block times for block lock, then counts W blocks. A sync error or a
   // lock loss fails it, and a failed first window is followed at once by a second.
-  logic [7:0]       attempt_second;
-  logic [7:0]       attempt_counting;
-  logic [7:0][15:0] attempt_count;
+  logic [15:0] window_less;
+
+  assign window_less = sweep_window - 16'd1;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_window
     logic        locked, block, error;
-    logic        fail;
-    logic [15:0] blocks;
+    logic        counting, second;
+    logic        fail, begin_count, pass_now;
+    logic [15:0] count;
 
-    assign locked = locked_stage[1][lane];
-    assign block  = block_stage[1][lane];
-    assign error  = error_stage[1][lane];
-    assign blocks = (attempt_counting[lane] ? attempt_count[lane] : 16'd0) + 16'(block);
-    assign fail   = attempt_counting[lane] || locked ? !locked || error
-                                                      : attempt_count[lane] == 16'(LOCK_CYCLES - 1);
+    assign locked      = locked_stage[1][lane];
+    assign block       = block_stage[1][lane];
+    assign error       = error_stage[1][lane];
+    assign fail        = counting || locked ? !locked || error : count == 16'(LOCK_CYCLES - 1);
+    assign begin_count = !counting && locked;
+    assign pass_now    = counting && block && count == window_less;
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        lane_done[lane]        <= 1'b0;
-        lane_pass[lane]        <= 1'b0;
-        attempt_second[lane]   <= 1'b0;
-        attempt_counting[lane] <= 1'b0;
-        attempt_count[lane]    <= '0;
-      end else if (training != WINDOW) begin
-        lane_done[lane]        <= 1'b0;
-        lane_pass[lane]        <= 1'b0;
-        attempt_second[lane]   <= 1'b0;
-        attempt_counting[lane] <= 1'b0;
-        attempt_count[lane]    <= '0;
-      end else if (live && !lane_done[lane]) begin
+        lane_done[lane] <= 1'b0;
+        lane_pass[lane] <= 1'b0;
+        counting        <= 1'b0;
+        second          <= 1'b0;
+      end else if (training == SETTLE) begin
+        lane_done[lane] <= 1'b0;
+        lane_pass[lane] <= 1'b0;
+        counting        <= 1'b0;
+        second          <= 1'b0;
+      end else if (training == WINDOW && live && !lane_done[lane]) begin
         if (fail) begin
-          lane_done[lane]        <= attempt_second[lane];
-          attempt_second[lane]   <= 1'b1;
-          attempt_counting[lane] <= 1'b0;
-          attempt_count[lane]    <= '0;
-        end else if (attempt_counting[lane] || locked) begin
-          attempt_counting[lane] <= 1'b1;
-          attempt_count[lane]    <= blocks;
-          if (blocks == sweep_window) begin
-            lane_done[lane] <= 1'b1;
-            lane_pass[lane] <= 1'b1;
-          end
+          lane_done[lane] <= second;
+          second          <= 1'b1;
+          counting        <= 1'b0;
         end else begin
-          attempt_count[lane] <= attempt_count[lane] + 16'd1;
+          counting        <= counting || locked;
+          lane_done[lane] <= pass_now;
+          lane_pass[lane] <= pass_now;
         end
       end
+    end
+
+    // The count holds the cycles spent waiting for lock, then the blocks seen. It is cleared before it is
+    // used, so it takes no reset.
+    always_ff @(posedge clock) begin
+      if (training == SETTLE || training == WINDOW && live && !lane_done[lane] && (fail || begin_count))
+        count <= '0;
+      else if (training == WINDOW && live && !lane_done[lane] && (!counting || block))
+        count <= count + 16'd1;
     end
   end
 
   // runs of passing taps
-  // The widest run so far is kept as it grows, the lowest one on a tie. It touches the top of the range when
-  // it was widened by the last tap that ended.
+  // After each tested tap the lanes are taken one a cycle. The widest run so far is kept as it grows, the
+  // lowest one on a tie, and it touches the top of the range while the last tap that ended widened it. Its
+  // middle becomes the lane's target at the end of the sweep.
   logic [7:0][6:0] run_start;
   logic [7:0]      run_open;
+  logic [7:0][6:0] best_start;
+  logic [7:0][7:0] best_width;
+  logic [7:0]      best_at_top;
+  logic [7:0]      best_at_bottom;
+  logic [7:0]      best_enough;
+  logic [7:0][6:0] target;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_run
-    logic [6:0] start;
-    logic [7:0] width;
+  logic [6:0]      start;
+  logic [7:0]      width;
+  logic            pass;
+  logic            wider;
+  logic [6:0]      middle;
 
-    assign start = run_open[lane] ? run_start[lane] : sweep_tap;
-    assign width = {1'b0, sweep_tap} - {1'b0, start} + 8'd1;
+  assign pass   = lane_pass[lane_index];
+  assign start  = run_open[lane_index] ? run_start[lane_index] : sweep_tap;
+  assign width  = {1'b0, sweep_tap} - {1'b0, start} + 8'd1;
+  assign wider  = pass && width > best_width[lane_index];
+  assign middle = best_width[lane_index] == 8'd0 ? 7'd0
+                  : best_start[lane_index] + 7'((best_width[lane_index] - 8'd1) >> 1);
 
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        run_start[lane]   <= '0;
-        run_open[lane]    <= 1'b0;
-        best_start[lane]  <= '0;
-        best_width[lane]  <= '0;
-        best_at_top[lane] <= 1'b0;
-      end else if (training == LOAD) begin
-        run_open[lane]    <= 1'b0;
-        best_start[lane]  <= '0;
-        best_width[lane]  <= '0;
-        best_at_top[lane] <= 1'b0;
-      end else if (training == TAP_END) begin
-        run_start[lane]   <= start;
-        run_open[lane]    <= lane_pass[lane];
-        best_at_top[lane] <= lane_pass[lane] && width > best_width[lane];
-        if (lane_pass[lane] && width > best_width[lane]) begin
-          best_start[lane] <= start;
-          best_width[lane] <= width;
-        end
+  // These registers are cleared at the start of every sweep and when a sweep ends with no usable taps, and
+  // the results are copied from them, so they take no reset.
+  always_ff @(posedge clock) begin
+    if (starting || abandon_lost) begin
+      run_open       <= '0;
+      best_start     <= '0;
+      best_width     <= '0;
+      best_at_top    <= '0;
+      best_at_bottom <= '0;
+      best_enough    <= '0;
+      best_usable    <= '0;
+    end else if (training == TAP_END) begin
+      run_start[lane_index]   <= start;
+      run_open[lane_index]    <= pass;
+      best_at_top[lane_index] <= wider;
+      if (wider) begin
+        best_start[lane_index]     <= start;
+        best_width[lane_index]     <= width;
+        best_at_bottom[lane_index] <= start == 7'd0;
+        best_enough[lane_index]    <= width >= 8'(MIN_WIDTH);
+        best_usable[lane_index]    <= width >= 8'(PARTIAL_WIDTH);
       end
     end
+  end
 
-    assign chosen_tap[lane] = best_width[lane] == 8'd0 ? 7'd0 : best_start[lane] + 7'((best_width[lane] - 8'd1) >> 1);
-    assign usable[lane]     = best_width[lane] >= 8'(PARTIAL_WIDTH);
+  // A lane's target keeps its trained tap through a sweep, for a sweep that goes back to it. Only a lane that
+  // moves to its target reads it, so it takes no reset.
+  always_ff @(posedge clock) begin
+    if (training == DECIDE)
+      target[lane_index] <= middle;
+    else if (writing)
+      target[tap_write_lane] <= tap_write_value;
   end
 
   // eye map
@@ -414,7 +435,7 @@ module eye_training #(
   logic [2:0] read_lane;
   logic [1:0] read_word;
 
-  assign eye_write     = training == LOAD || training == TAP_END;
+  assign eye_write     = training == LOAD || training == TAP_END && lane_index == 3'd0;
   assign eye_write_tap = training == LOAD ? timer[6:0] : sweep_tap;
 
   ram_lut_async #(
@@ -453,10 +474,12 @@ module eye_training #(
   // MOVE rises only at phase 2 and falls at phase 0 of a free-running count of four, so it is high for two
   // cycles and low for at least two. A lane changes DIRECTION at phase 2 of a period in which it does not step,
   // two cycles after its last MOVE fell and four before its next one rises. We count the tap when MOVE rises,
-  // the edge on which the DELAYF steps.
+  // the edge on which the DELAYF steps. During a sweep every lane heads for the sweep tap, and afterwards for
+  // its own target. A tap write moves only its lane.
   logic [1:0] pulse_phase;
   logic       rise_edge;
   logic       fall_edge;
+  logic [7:0] lane_arrived;
 
   assign rise_edge = pulse_phase == 2'd1;
   assign fall_edge = pulse_phase == 2'd3;
@@ -468,90 +491,73 @@ module eye_training #(
       pulse_phase <= pulse_phase + 2'd1;
   end
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_delay
-    logic down;
+  // Every lane sits on the same tap during a sweep, with DIRECTION turned up while the taps load, so lane 0
+  // tells when a sweep step has arrived.
+  logic step_arrived;
 
-    assign down = target[lane] < lane_tap[lane];
+  assign step_arrived = lane_tap[0] == sweep_tap;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_delay
+    logic moving;
+    logic down;
+    logic pulse;
+    logic turn;
+
+    assign moving = training == MOVE && (ending != END_TAP || written_lane == 3'(lane));
+    assign down   = training != STEP && training != LOAD && target[lane] < lane_tap[lane];
+    assign pulse  = rise_edge && training != LOAD && !lane_arrived[lane] && delay_direction[lane] == down;
+    assign turn   = rise_edge && (training == LOAD || !lane_arrived[lane]) && delay_direction[lane] != down;
+
+    assign lane_arrived[lane] = training == STEP ? step_arrived : !moving || lane_tap[lane] == target[lane];
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         lane_tap[lane]        <= '0;
-        target[lane]          <= '0;
         delay_load_n[lane]    <= 1'b1;
         delay_move[lane]      <= 1'b0;
         delay_direction[lane] <= 1'b0;
       end else begin
         delay_load_n[lane] <= training_next != LOAD;
 
-        if (training == LOAD) begin
+        if (training == LOAD)
           lane_tap[lane] <= '0;
-        end else if (rise_edge && lane_tap[lane] != target[lane]) begin
-          if (delay_direction[lane] == down) begin
-            delay_move[lane] <= 1'b1;
-            lane_tap[lane]   <= down ? lane_tap[lane] - 7'd1 : lane_tap[lane] + 7'd1;
-          end else begin
-            delay_direction[lane] <= down;
-          end
-        end else if (fall_edge) begin
-          delay_move[lane] <= 1'b0;
-        end
+        else if (pulse)
+          lane_tap[lane] <= lane_tap[lane] + {{6{down}}, 1'b1};
 
-        // targets
-        if (starting)
-          target[lane] <= '0;
-        else if (training == TAP_END && !sweep_end[7])
-          target[lane] <= sweep_end[6:0];
-        else if (training == DECIDE || abandon_partial)
-          target[lane] <= chosen_tap[lane];
-        else if (abandon_back)
-          target[lane] <= trained_tap[lane];
-        else if (abandon_lost)
-          target[lane] <= lane_tap[lane];
-        else if (writing && tap_write_lane == 3'(lane))
-          target[lane] <= tap_write_value;
+        if (pulse)
+          delay_move[lane] <= 1'b1;
+        else if (fall_edge)
+          delay_move[lane] <= 1'b0;
+
+        if (turn)
+          delay_direction[lane] <= down;
       end
     end
   end
 
-  assign moves_done = lane_tap == target && delay_move == '0;
+  assign moves_done = &lane_arrived && delay_move == '0;
 
   // results of the last ended sweep
+  // A sweep that ends with no usable taps has cleared its runs, so its results are copied like any other.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      trained_tap       <= '0;
       lane_run_start    <= '0;
       lane_run_width    <= '0;
       lane_truncated    <= '0;
       lane_partial      <= '0;
       lane_failed       <= '0;
       lane_hand_written <= '0;
-    end else if (training == FINISH) begin
-      trained_tap <= lane_tap;
-      for (int lane = 0; lane < 8; lane++) begin
-        case (ending)
-          END_SWEEP, END_PARTIAL: begin
-            lane_run_start[lane]    <= best_start[lane];
-            lane_run_width[lane]    <= best_width[lane];
-            lane_truncated[lane]    <= best_width[lane] != 8'd0 && (best_start[lane] == 7'd0 || best_at_top[lane]);
-            lane_partial[lane]      <= ending == END_PARTIAL;
-            lane_failed[lane]       <= best_width[lane] < 8'(MIN_WIDTH);
-            lane_hand_written[lane] <= 1'b0;
-          end
-          END_LOST: begin
-            lane_run_start[lane]    <= '0;
-            lane_run_width[lane]    <= '0;
-            lane_truncated[lane]    <= 1'b0;
-            lane_partial[lane]      <= 1'b0;
-            lane_failed[lane]       <= 1'b1;
-            lane_hand_written[lane] <= 1'b0;
-          end
-          END_TAP:
-            if (written_lane == 3'(lane)) begin
-              lane_failed[lane]       <= 1'b0;
-              lane_hand_written[lane] <= 1'b1;
-            end
-          default: ;
-        endcase
+    end else if (training == FINISH && ending != END_BACK) begin
+      if (ending == END_TAP) begin
+        lane_failed[written_lane]       <= 1'b0;
+        lane_hand_written[written_lane] <= 1'b1;
+      end else begin
+        lane_run_start    <= best_start;
+        lane_run_width    <= best_width;
+        lane_truncated    <= best_at_bottom | best_at_top;
+        lane_partial      <= {8{ending == END_PARTIAL}};
+        lane_failed       <= ~best_enough;
+        lane_hand_written <= '0;
       end
     end
   end

@@ -13,7 +13,7 @@ module training_registers #(
 
   input  logic             register_request,
   input  logic             register_write,
-  input  logic [7:0]       register_address,
+  input  logic [15:0]      register_address,
   input  logic [31:0]      register_write_data,
   output logic             register_acknowledge,
   output logic [31:0]      register_read_data,
@@ -104,6 +104,8 @@ module training_registers #(
   assign watched = core_up && watch_count == 7'(WATCH_CYCLES);
 
   // request pipeline
+  // Every core request is staged here, and the page answers only its own, so the held address reaches no
+  // flop but the stage.
   typedef enum logic [1:0] {
     READY,
     DECODE,
@@ -112,6 +114,7 @@ module training_registers #(
   } page_t;
 
   page_t       page;
+  logic        stage_page;
   logic        stage_write;
   logic [7:0]  stage_address;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -122,8 +125,9 @@ module training_registers #(
 
   always_ff @(posedge clock) begin
     if (register_request && page == READY) begin
+      stage_page    <= register_address[15:8] == 8'h08;
       stage_write   <= register_write;
-      stage_address <= register_address;
+      stage_address <= register_address[7:0];
       stage_data    <= register_write_data;
     end
   end
@@ -163,7 +167,7 @@ module training_registers #(
   // Requests to the training units act in the decode cycle, on the state they are checked against.
   logic decoding;
 
-  assign decoding        = page == DECODE && !decode_error && !decode_refused;
+  assign decoding        = page == DECODE && stage_page && !decode_error && !decode_refused;
   assign retrain         = decoding && stage_write && is_control ? stage_data[1:0] : 2'b00;
   assign tap_write[0]    = decoding && stage_write && is_tap_write && !tap_side;
   assign tap_write[1]    = decoding && stage_write && is_tap_write && tap_side;
@@ -226,7 +230,9 @@ module training_registers #(
         DECODE: begin
           waiting_side <= is_eye ? stage_address[5] : tap_side;
           wait_count   <= '0;
-          if (decoding && stage_write && is_tap_write) begin
+          if (!stage_page) begin
+            page <= READY;
+          end else if (decoding && stage_write && is_tap_write) begin
             page <= TAP_WAIT;
           end else if (decoding && is_eye) begin
             page <= EYE_WAIT;

@@ -124,7 +124,8 @@ module bilge_top #(
 
   // core register bus
   // The training page 0x0800 to 0x08FF sits outside the aligner on the board reset, and the aligner answers
-  // every other core address. Only one access is in flight, so the two answers never meet.
+  // every other core address. The page sees every request and answers only its own. Only one access is in
+  // flight, so the two answers never meet.
   logic        core_register_request;
   logic        core_register_write;
   logic [15:0] core_register_address;
@@ -139,15 +140,13 @@ module bilge_top #(
   logic        aligner_register_acknowledge;
   logic [31:0] aligner_register_read_data;
   logic        aligner_register_error;
-  logic        training_register_request;
   logic        training_register_acknowledge;
   logic [31:0] training_register_read_data;
   logic        training_register_error;
   logic        training_register_refused;
 
-  assign training_page             = core_register_address[15:8] == 8'h08;
-  assign aligner_register_request  = core_register_request && !training_page;
-  assign training_register_request = core_register_request && training_page;
+  assign training_page            = core_register_address[15:8] == 8'h08;
+  assign aligner_register_request = core_register_request && !training_page;
 
   assign core_register_acknowledge = aligner_register_acknowledge || training_register_acknowledge;
   assign core_register_read_data   = training_register_acknowledge ? training_register_read_data
@@ -338,9 +337,9 @@ module bilge_top #(
     .clock                (core_clock),
     .reset_n              (core_base_reset_n),
     .core_ready           (core_reset_n),
-    .register_request     (training_register_request),
+    .register_request     (core_register_request),
     .register_write       (core_register_write),
-    .register_address     (core_register_address[7:0]),
+    .register_address     (core_register_address),
     .register_write_data  (core_register_write_data),
     .register_acknowledge (training_register_acknowledge),
     .register_read_data   (training_register_read_data),

@@ -2,7 +2,11 @@
 // lanes and forwarded clocks bit by bit, its scoreboard checks every column slot, and a USB host
 // reads the counters back at the end to compare them with the model's reference receiver. A
 // plusarg picks the case file, and the testbench adds its own action such as a domain reset.
-module tb_top;
+module tb_top #(
+  parameter int TRAIN_STEP_RESET = 1,
+  parameter int TRAIN_WINDOW_RESET = 1024,
+  parameter int TRAIN_LOCK_LIMIT = 768
+);
   timeunit 1ps;
   timeprecision 1fs;
 
@@ -115,7 +119,16 @@ module tb_top;
 
   always #(OSC_HALF_PERIOD_PS) osc_clock = ~osc_clock;
 
+  // The synthesized netlist has its training parameters set when it is built.
+`ifdef TB_NETLIST
   bilge_top dut (
+`else
+  bilge_top #(
+    .TRAIN_STEP_RESET   (TRAIN_STEP_RESET),
+    .TRAIN_WINDOW_RESET (TRAIN_WINDOW_RESET),
+    .TRAIN_LOCK_LIMIT   (TRAIN_LOCK_LIMIT)
+  ) dut (
+`endif
     .osc_clock     (osc_clock),
     .reset_n       (reset_n),
     .left_clock    (left_clock),

@@ -13,7 +13,11 @@ TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null
 SIM_JOBS ?= 8
 SIM_TIMEOUT ?= 1800
 
-TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast \
+# The short scenarios train the lanes at power-up with a coarse sweep (16 tested taps, 128-block windows), so
+# that the link still starts early in every case file.
+TB_TRAINING := -GTRAIN_STEP_RESET=8 -GTRAIN_WINDOW_RESET=128
+
+TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast $(TB_TRAINING) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -Itests/top \
 	-CFLAGS "-std=c++17 -I$(abspath model/include)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1"
 
@@ -82,7 +86,7 @@ TB_ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 $(TB_NETLIST): $(TB_RTL_FILES) rtl/sources.f
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib +/lattice/cells_io.vh; read_slang --keep-hierarchy --empty-blackboxes $(TB_ECP5_BLACKBOXES) \
-		-f rtl/sources.f --top bilge_top; hierarchy -top bilge_top; \
+		-f rtl/sources.f --top bilge_top $(TB_TRAINING); hierarchy -top bilge_top; \
 		setattr -mod -set keep_hierarchy 1 aligner\$$* capture_side\$$* clock_reset\$$* usb_register_bridge\$$*; \
 		synth_ecp5 -top bilge_top; tee -o $(@D)/stat.txt stat; \
 		setparam -unset GSR t:IDDRX2F t:CLKDIVF t:ECLKSYNCB; \

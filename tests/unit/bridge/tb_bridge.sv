@@ -132,6 +132,7 @@ module tb_bridge;
     .core_register_acknowledge  (core_register_acknowledge),
     .core_register_read_data    (core_register_read_data),
     .core_register_error        (core_register_error),
+    .core_register_refused      (1'b0),
     .sdram_clock                (sdram_clock),
     .sdram_reset_n              (sdram_reset_n),
     .sdram_register_request     (sdram_register_request),

@@ -78,6 +78,9 @@ module capture_tb;
   capture_side u_left (
     .forwarded_clock       (forwarded_clock[0]),
     .lane_data             (lane_data[0]),
+    .delay_load_n          ('1),
+    .delay_move            ('0),
+    .delay_direction       ('0),
     .core_clock            (core_clock),
     .core_reset_n          (core_reset_n),
     .capture_reset_request (capture_reset_request[0]),
@@ -90,6 +93,9 @@ module capture_tb;
   capture_side u_right (
     .forwarded_clock       (forwarded_clock[1]),
     .lane_data             (lane_data[1]),
+    .delay_load_n          ('1),
+    .delay_move            ('0),
+    .delay_direction       ('0),
     .core_clock            (core_clock),
     .core_reset_n          (core_reset_n),
     .capture_reset_request (capture_reset_request[1]),
