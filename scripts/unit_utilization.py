@@ -9,7 +9,7 @@ import sys
 
 # unit, estimated LUTs, estimated RAMs, cell name pattern
 UNITS = [
-    ("Lane capture and gearing", 2400, 0, r"^(u_left|u_right|left_lane|right_lane)"),
+    ("Lane capture and gearing", 2400, 0, r"^(u_left|u_right|left_lane|right_lane|u_training_registers)"),
     ("Block lock, decode, descrambler, ordered sets and lane state", 14400 + 6400 + 8000, 0,
      r"^u_aligner\.u_lane\["),
     ("Deskew and skip FIFOs", 7200, 32, r"^u_aligner\.u_deskew"),

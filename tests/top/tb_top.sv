@@ -465,6 +465,29 @@ module tb_top #(
   wire       left_up  = dut.u_left.side_up;
   wire       right_up = dut.u_right.side_up;
 
+  // Eye training progress, for the log. The netlist keeps no training hierarchy.
+`ifndef TB_NETLIST
+  string train_state_name [4] = '{"UNTRAINED", "SWEEPING", "MOVING", "TRAINED"};
+  logic [1:0] train_state_seen [2];
+  logic       hold_seen = 1'b0;
+
+  always @(posedge core_clock) begin
+    logic [1:0] now [2];
+    now[0] = dut.u_left_training.state;
+    now[1] = dut.u_right_training.state;
+    for (int side = 0; side < 2; side++) begin
+      if (now[side] !== train_state_seen[side])
+        note($sformatf("%s side training %s at slot %0d, sweep count %0d", side ? "right" : "left",
+                       train_state_name[now[side]], slot,
+                       side ? dut.u_right_training.sweep_count : dut.u_left_training.sweep_count));
+      train_state_seen[side] = now[side];
+    end
+    if (hold_seen && dut.u_training_registers.power_up_hold === 1'b0)
+      note($sformatf("power-up hold released at slot %0d", slot));
+    hold_seen = dut.u_training_registers.power_up_hold;
+  end
+`endif
+
   // A core reset after start-up is always ours, so the scoreboard expects every lane to go down
   always @(negedge domain_reset_n[DOMAIN_CORE])
     if (reset_n === 1'b1 && watch_enable)
