@@ -68,6 +68,7 @@ module eye_training #(
   localparam int WATCH_CYCLES  = 64;
 
   typedef enum logic [3:0] {
+    INIT,
     IDLE_UNTRAINED,
     IDLE_TRAINED,
     LOAD,
@@ -168,6 +169,7 @@ module eye_training #(
   logic [2:0]            written_lane;
 
   logic                  sweeping;
+  logic                  loading;
   logic                  starting;
   logic                  writing;
   logic                  abandon_partial;
@@ -194,6 +196,9 @@ module eye_training #(
           training_next = MOVE;
         else if (retrain)
           training_next = LOAD;
+      INIT:
+        if (timer == TIMER_BITS'(TAPS - 1))
+          training_next = IDLE_UNTRAINED;
       LOAD:
         if (timer == TIMER_BITS'(TAPS - 1))
           training_next = SETTLE;
@@ -211,14 +216,13 @@ module eye_training #(
         else if (&lane_done)
           training_next = TAP_END;
       TAP_END:
-        if (lane_index == 3'd7)
+        if (timer == TIMER_BITS'(8))
           training_next = sweep_end[7] ? DECIDE : STEP;
       PAUSE:
         if (live)
           training_next = SETTLE;
       DECIDE:
-        if (lane_index == 3'd7)
-          training_next = MOVE;
+        training_next = MOVE;
       MOVE:
         if (moves_done)
           training_next = FINISH;
@@ -238,15 +242,15 @@ module eye_training #(
   // only when this side has trained taps to go back to.
   assign sweeping        = training == LOAD || training == STEP || training == SETTLE || training == WINDOW
                            || training == PAUSE;
-  assign abandon_partial = sweeping && own_stopped && &best_usable;
-  assign abandon_lost    = sweeping && own_stopped && !(&best_usable);
+  assign abandon_partial = sweeping && training != LOAD && own_stopped && &best_usable;
+  assign abandon_lost    = sweeping && (training == LOAD || !(&best_usable)) && own_stopped;
   assign abandon_back    = sweeping && !own_stopped && other_stopped && other_seen && from_trained;
   assign starting        = training_next == LOAD && training != LOAD;
   assign writing         = (training == IDLE_UNTRAINED || training == IDLE_TRAINED) && tap_write;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      training       <= IDLE_UNTRAINED;
+      training       <= INIT;
       ending         <= END_SWEEP;
       timer          <= '0;
       sweep_step     <= 7'd1;
@@ -259,7 +263,7 @@ module eye_training #(
       written_lane   <= '0;
       partial        <= 1'b0;
       abandoned      <= 1'b0;
-      state          <= STATE_UNTRAINED;
+      state          <= STATE_MOVING;
     end else begin
       training <= training_next;
 
@@ -305,7 +309,8 @@ module eye_training #(
       case (training_next)
         IDLE_UNTRAINED: state <= STATE_UNTRAINED;
         IDLE_TRAINED:   state <= STATE_TRAINED;
-        MOVE, FINISH:   state <= STATE_MOVING;
+        INIT, MOVE,
+        FINISH:         state <= STATE_MOVING;
         default:        state <= STATE_SWEEPING;
       endcase
     end
@@ -366,9 +371,10 @@ module eye_training #(
   end
 
   // runs of passing taps
-  // After each tested tap the lanes are taken one a cycle. The widest run so far is kept as it grows, the
+  // After each tested tap the lanes are taken one a cycle, in a two-stage pipeline. The widest run so far is kept as it grows, the
   // lowest one on a tie, and it touches the top of the range while the last tap that ended widened it. Its
-  // middle becomes the lane's target at the end of the sweep.
+  // middle, (start + end) / 2 rounded down, becomes the lane's target at the end of the sweep, and tap 0 when
+  // the lane has no passing tap.
   logic [7:0][6:0] run_start;
   logic [7:0]      run_open;
   logic [7:0][6:0] best_start;
@@ -376,25 +382,40 @@ module eye_training #(
   logic [7:0]      best_at_top;
   logic [7:0]      best_at_bottom;
   logic [7:0]      best_enough;
+  logic [7:0][6:0] best_middle;
   logic [7:0][6:0] target;
 
-  logic [6:0]      start;
-  logic [7:0]      width;
-  logic            pass;
-  logic            wider;
-  logic [6:0]      middle;
+  // The lane's registers are picked in one cycle and its run updated in the next.
+  logic [2:0]      pick_lane;
+  logic            pick_valid;
+  logic            pick_pass;
+  logic            pick_open;
+  logic [6:0]      pick_start;
+  logic [7:0]      pick_width;
 
-  assign pass   = lane_pass[lane_index];
-  assign start  = run_open[lane_index] ? run_start[lane_index] : sweep_tap;
-  assign width  = {1'b0, sweep_tap} - {1'b0, start} + 8'd1;
-  assign wider  = pass && width > best_width[lane_index];
-  assign middle = best_width[lane_index] == 8'd0 ? 7'd0
-                  : best_start[lane_index] + 7'((best_width[lane_index] - 8'd1) >> 1);
-
-  // These registers are cleared at the start of every sweep and when a sweep ends with no usable taps, and
-  // the results are copied from them, so they take no reset.
   always_ff @(posedge clock) begin
-    if (starting || abandon_lost) begin
+    pick_lane  <= lane_index;
+    pick_valid <= training == TAP_END && timer < TIMER_BITS'(8);
+    pick_pass  <= lane_pass[lane_index];
+    pick_open  <= run_open[lane_index];
+    pick_start <= run_start[lane_index];
+    pick_width <= best_width[lane_index];
+  end
+
+  logic [6:0] start;
+  logic [7:0] width;
+  logic       wider;
+  logic [6:0] middle;
+
+  assign start  = pick_open ? pick_start : sweep_tap;
+  assign width  = {1'b0, sweep_tap} - {1'b0, start} + 8'd1;
+  assign wider  = pick_pass && width > pick_width;
+  assign middle = 7'(({1'b0, start} + {1'b0, sweep_tap}) >> 1);
+
+  // These registers are cleared while the taps load and when a sweep ends with no usable taps, and the
+  // results are copied from them, so they take no reset.
+  always_ff @(posedge clock) begin
+    if (training == LOAD || abandon_lost) begin
       run_open       <= '0;
       best_start     <= '0;
       best_width     <= '0;
@@ -402,16 +423,18 @@ module eye_training #(
       best_at_bottom <= '0;
       best_enough    <= '0;
       best_usable    <= '0;
-    end else if (training == TAP_END) begin
-      run_start[lane_index]   <= start;
-      run_open[lane_index]    <= pass;
-      best_at_top[lane_index] <= wider;
+      best_middle    <= '0;
+    end else if (pick_valid) begin
+      run_start[pick_lane]   <= start;
+      run_open[pick_lane]    <= pick_pass;
+      best_at_top[pick_lane] <= wider;
       if (wider) begin
-        best_start[lane_index]     <= start;
-        best_width[lane_index]     <= width;
-        best_at_bottom[lane_index] <= start == 7'd0;
-        best_enough[lane_index]    <= width >= 8'(MIN_WIDTH);
-        best_usable[lane_index]    <= width >= 8'(PARTIAL_WIDTH);
+        best_start[pick_lane]     <= start;
+        best_width[pick_lane]     <= width;
+        best_at_bottom[pick_lane] <= start == 7'd0;
+        best_enough[pick_lane]    <= width >= 8'(MIN_WIDTH);
+        best_usable[pick_lane]    <= width >= 8'(PARTIAL_WIDTH);
+        best_middle[pick_lane]    <= middle;
       end
     end
   end
@@ -420,13 +443,14 @@ module eye_training #(
   // moves to its target reads it, so it takes no reset.
   always_ff @(posedge clock) begin
     if (training == DECIDE)
-      target[lane_index] <= middle;
+      target <= best_middle;
     else if (writing)
       target[tap_write_lane] <= tap_write_value;
   end
 
   // eye map
-  // One LUT RAM word per tap holds the eight lanes' pass bits. A read walks the 32 taps of the word.
+  // One LUT RAM word per tap holds the eight lanes' pass bits. A read walks the 32 taps of the word. The map is
+  // cleared while the taps load, after a board reset as at the start of a sweep.
   logic [7:0] eye_row;
   logic       eye_write;
   logic [6:0] eye_write_tap;
@@ -435,8 +459,9 @@ module eye_training #(
   logic [2:0] read_lane;
   logic [1:0] read_word;
 
-  assign eye_write     = training == LOAD || training == TAP_END && lane_index == 3'd0;
-  assign eye_write_tap = training == LOAD ? timer[6:0] : sweep_tap;
+  assign loading       = training == INIT || training == LOAD;
+  assign eye_write     = loading || training == TAP_END && lane_index == 3'd0;
+  assign eye_write_tap = loading ? timer[6:0] : sweep_tap;
 
   ram_lut_async #(
     .DEPTH (TAPS),
@@ -445,7 +470,7 @@ module eye_training #(
     .write_clock   (clock),
     .write_enable  (eye_write),
     .write_address (eye_write_tap),
-    .write_data    (training == LOAD ? 8'd0 : lane_pass),
+    .write_data    (loading ? 8'd0 : lane_pass),
     .read_address  ({read_word, read_index}),
     .read_data     (eye_row)
   );
@@ -504,25 +529,28 @@ module eye_training #(
     logic turn;
 
     assign moving = training == MOVE && (ending != END_TAP || written_lane == 3'(lane));
-    assign down   = training != STEP && training != LOAD && target[lane] < lane_tap[lane];
-    assign pulse  = rise_edge && training != LOAD && !lane_arrived[lane] && delay_direction[lane] == down;
-    assign turn   = rise_edge && (training == LOAD || !lane_arrived[lane]) && delay_direction[lane] != down;
+    assign down   = training != STEP && !loading && target[lane] < lane_tap[lane];
+    assign pulse  = rise_edge && !loading && !lane_arrived[lane] && delay_direction[lane] == down;
+    assign turn   = rise_edge && (loading || !lane_arrived[lane]) && delay_direction[lane] != down;
 
     assign lane_arrived[lane] = training == STEP ? step_arrived : !moving || lane_tap[lane] == target[lane];
 
+    // A board reset leaves the DELAYF on its tap, so LOADN is held low through the reset and the first 128
+    // cycles after it, and the count is cleared then rather than reset.
+    always_ff @(posedge clock) begin
+      if (loading)
+        lane_tap[lane] <= '0;
+      else if (pulse)
+        lane_tap[lane] <= lane_tap[lane] + {{6{down}}, 1'b1};
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        lane_tap[lane]        <= '0;
-        delay_load_n[lane]    <= 1'b1;
+        delay_load_n[lane]    <= 1'b0;
         delay_move[lane]      <= 1'b0;
         delay_direction[lane] <= 1'b0;
       end else begin
-        delay_load_n[lane] <= training_next != LOAD;
-
-        if (training == LOAD)
-          lane_tap[lane] <= '0;
-        else if (pulse)
-          lane_tap[lane] <= lane_tap[lane] + {{6{down}}, 1'b1};
+        delay_load_n[lane] <= training_next != INIT && training_next != LOAD;
 
         if (pulse)
           delay_move[lane] <= 1'b1;
