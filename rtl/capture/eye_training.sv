@@ -68,7 +68,6 @@ module eye_training #(
   localparam int WATCH_CYCLES  = 64;
 
   typedef enum logic [3:0] {
-    INIT,
     IDLE_UNTRAINED,
     IDLE_TRAINED,
     LOAD,
@@ -196,9 +195,6 @@ module eye_training #(
           training_next = MOVE;
         else if (retrain)
           training_next = LOAD;
-      INIT:
-        if (timer == TIMER_BITS'(TAPS - 1))
-          training_next = IDLE_UNTRAINED;
       LOAD:
         if (timer == TIMER_BITS'(TAPS - 1))
           training_next = SETTLE;
@@ -250,7 +246,7 @@ module eye_training #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      training       <= INIT;
+      training       <= IDLE_UNTRAINED;
       ending         <= END_SWEEP;
       timer          <= '0;
       sweep_step     <= 7'd1;
@@ -263,7 +259,7 @@ module eye_training #(
       written_lane   <= '0;
       partial        <= 1'b0;
       abandoned      <= 1'b0;
-      state          <= STATE_MOVING;
+      state          <= STATE_UNTRAINED;
     end else begin
       training <= training_next;
 
@@ -309,8 +305,7 @@ module eye_training #(
       case (training_next)
         IDLE_UNTRAINED: state <= STATE_UNTRAINED;
         IDLE_TRAINED:   state <= STATE_TRAINED;
-        INIT, MOVE,
-        FINISH:         state <= STATE_MOVING;
+        MOVE, FINISH:   state <= STATE_MOVING;
         default:        state <= STATE_SWEEPING;
       endcase
     end
@@ -450,18 +445,32 @@ module eye_training #(
 
   // eye map
   // One LUT RAM word per tap holds the eight lanes' pass bits. A read walks the 32 taps of the word. The map is
-  // cleared while the taps load, after a board reset as at the start of a sweep.
+  // cleared one tap a cycle after a board reset and while the taps load at the start of a sweep.
   logic [7:0] eye_row;
   logic       eye_write;
   logic [6:0] eye_write_tap;
+  logic       clearing;
+  logic [6:0] clear_tap;
   logic       read_active;
   logic [4:0] read_index;
   logic [2:0] read_lane;
   logic [1:0] read_word;
 
-  assign loading       = training == INIT || training == LOAD;
-  assign eye_write     = loading || training == TAP_END && lane_index == 3'd0;
-  assign eye_write_tap = loading ? timer[6:0] : sweep_tap;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      clearing  <= 1'b1;
+      clear_tap <= '0;
+    end else if (starting) begin
+      clearing  <= 1'b1;
+      clear_tap <= '0;
+    end else if (clearing) begin
+      clearing  <= clear_tap != 7'd127;
+      clear_tap <= clear_tap + 7'd1;
+    end
+  end
+
+  assign eye_write     = clearing || training == TAP_END && lane_index == 3'd0;
+  assign eye_write_tap = clearing ? clear_tap : sweep_tap;
 
   ram_lut_async #(
     .DEPTH (TAPS),
@@ -470,7 +479,7 @@ module eye_training #(
     .write_clock   (clock),
     .write_enable  (eye_write),
     .write_address (eye_write_tap),
-    .write_data    (loading ? 8'd0 : lane_pass),
+    .write_data    (clearing ? 8'd0 : lane_pass),
     .read_address  ({read_word, read_index}),
     .read_data     (eye_row)
   );
@@ -516,6 +525,19 @@ module eye_training #(
       pulse_phase <= pulse_phase + 2'd1;
   end
 
+  // A board reset leaves the DELAYF on its tap, so LOADN is held low through the reset and three cycles after
+  // it, and the counts are cleared meanwhile rather than reset.
+  logic [1:0] reset_hold;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      reset_hold <= '0;
+    else if (reset_hold != 2'd3)
+      reset_hold <= reset_hold + 2'd1;
+  end
+
+  assign loading = reset_hold != 2'd3 || training == LOAD;
+
   // Every lane sits on the same tap during a sweep, with DIRECTION turned up while the taps load, so lane 0
   // tells when a sweep step has arrived.
   logic step_arrived;
@@ -535,8 +557,6 @@ module eye_training #(
 
     assign lane_arrived[lane] = training == STEP ? step_arrived : !moving || lane_tap[lane] == target[lane];
 
-    // A board reset leaves the DELAYF on its tap, so LOADN is held low through the reset and the first 128
-    // cycles after it, and the count is cleared then rather than reset.
     always_ff @(posedge clock) begin
       if (loading)
         lane_tap[lane] <= '0;
@@ -550,7 +570,7 @@ module eye_training #(
         delay_move[lane]      <= 1'b0;
         delay_direction[lane] <= 1'b0;
       end else begin
-        delay_load_n[lane] <= training_next != INIT && training_next != LOAD;
+        delay_load_n[lane] <= training_next != LOAD && reset_hold[1];
 
         if (pulse)
           delay_move[lane] <= 1'b1;
