@@ -366,10 +366,10 @@ module eye_training #(
   end
 
   // runs of passing taps
-  // After each tested tap the lanes are taken one a cycle, in a two-stage pipeline. The widest run so far is kept as it grows, the
-  // lowest one on a tie, and it touches the top of the range while the last tap that ended widened it. Its
-  // middle, (start + end) / 2 rounded down, becomes the lane's target at the end of the sweep, and tap 0 when
-  // the lane has no passing tap.
+  // After each tested tap the lanes are taken one a cycle. The widest run so far is kept as it grows, the lowest
+  // one on a tie, and it touches the top of the range while the last tap that ended widened it. Its middle,
+  // (start + end) / 2 rounded down, becomes the lane's target at the end of the sweep, and tap 0 when the lane
+  // has no passing tap.
   logic [7:0][6:0] run_start;
   logic [7:0]      run_open;
   logic [7:0][6:0] best_start;
