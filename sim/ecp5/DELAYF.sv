@@ -17,14 +17,21 @@ module DELAYF #(
 );
 
   // Edges come out at the femtosecond times of the testbench, so that a lane's transition lands where
-  // the testbench's eye puts it.
+  // the testbench's eye puts it. A wait below that precision would run as #0 and is left out, because
+  // after a #0 the simulator updates the logic behind Z only at the next timed event.
   timeprecision 1fs;
 
   // Two periods of the 60 MHz core clock that drives the controls, less rounding
   localparam realtime CONTROL_HOLD = 33.3;
 
-  // The tap size is not in the timing database, so it is assumed and +delay_tap_ps overrides it.
-  int tap_ps = TAP_PS;
+  // The tap size is not in the timing database, so it is assumed and +delay_tap_ps overrides it. The
+  // plusarg is read as the variable is declared, so that a testbench finds the value at time 0.
+  function automatic int tap_setting();
+    int value;
+    return $value$plusargs("delay_tap_ps=%d", value) ? value : TAP_PS;
+  endfunction
+
+  int tap_ps = tap_setting();
   int tap = DEL_VALUE;
   int violations = 0;
 
@@ -33,7 +40,6 @@ module DELAYF #(
       $fatal(1, "DELAYF %m: only DEL_MODE \"USER_DEFINED\" is modelled");
     if (DEL_VALUE < 0 || DEL_VALUE > 127)
       $fatal(1, "DELAYF %m: DEL_VALUE %0d is outside 0 to 127", DEL_VALUE);
-    void'($value$plusargs("delay_tap_ps=%d", tap_ps));
     if (tap_ps <= 0)
       $fatal(1, "DELAYF %m: tap size %0d ps", tap_ps);
   end
@@ -65,7 +71,7 @@ module DELAYF #(
   initial begin
     forever begin
       wait (edges_queued != 0);
-      if (edge_due[0] > $realtime)
+      if (edge_due[0] - $realtime > 0.0000005)
         #(edge_due[0] - $realtime);
       Z = edge_value.pop_front();
       void'(edge_due.pop_front());

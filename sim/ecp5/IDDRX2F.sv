@@ -21,11 +21,22 @@ module IDDRX2F #(
   output logic Q3
 );
 
-  // Window figures and seed, from plusargs where given
-  int setup_ps = SETUP_PS;
-  int hold_ps = HOLD_PS;
-  int jitter_ps = JITTER_PS;
-  int unsigned seed = 1;
+  // Window figures and seed, from plusargs where given. They are read as the variables are declared, so
+  // that a testbench finds them at time 0.
+  function automatic int setting(int index, int fallback);
+    int value;
+    case (index)
+      0: return $value$plusargs("iddr_setup_ps=%d", value) ? value : fallback;
+      1: return $value$plusargs("iddr_hold_ps=%d", value) ? value : fallback;
+      2: return $value$plusargs("iddr_jitter_ps=%d", value) ? value : fallback;
+      default: return $value$plusargs("iddr_seed=%d", value) ? value : fallback;
+    endcase
+  endfunction
+
+  int setup_ps = setting(0, SETUP_PS);
+  int hold_ps = setting(1, HOLD_PS);
+  int jitter_ps = setting(2, JITTER_PS);
+  int unsigned seed = setting(3, 1);
   int unsigned early_state;
   int unsigned late_state;
   realtime window_before;
@@ -40,10 +51,6 @@ module IDDRX2F #(
   endfunction
 
   initial begin
-    void'($value$plusargs("iddr_setup_ps=%d", setup_ps));
-    void'($value$plusargs("iddr_hold_ps=%d", hold_ps));
-    void'($value$plusargs("iddr_jitter_ps=%d", jitter_ps));
-    void'($value$plusargs("iddr_seed=%d", seed));
     window_before = (setup_ps + jitter_ps) / 1000.0;
     window_after = (hold_ps + jitter_ps) / 1000.0;
     early_state = name_hash($sformatf("%m"), seed) | 32'd1;
@@ -57,6 +64,10 @@ module IDDRX2F #(
     state ^= state << 5;
     return state;
   endfunction
+
+  // Random bits taken, for the testbench
+  longint early_bits = 0;
+  longint late_bits = 0;
 
   // Bits taken on both edges of ECLK, newest at the top
   logic [3:0] history;
@@ -81,6 +92,7 @@ module IDDRX2F #(
       if ($realtime - last_change <= window_before) begin
         early_state = next_state(early_state);
         taken = early_state[16];
+        early_bits++;
       end
       history <= {taken, late_count == sample_count ? late_bit : history[3], history[2:1]};
       sample_time = $realtime;
@@ -96,6 +108,7 @@ module IDDRX2F #(
       late_state = next_state(late_state);
       late_bit = late_state[16];
       late_count = sample_count;
+      late_bits++;
       if (loaded_count == sample_count) begin
         loaded_late_bit = late_bit;
         loaded_late_count = sample_count;

@@ -256,8 +256,12 @@ module lane_models_tb;
     .CDIVX   (slow_clock)
   );
 
+  // In the chain cases the IDDRX2F samples the DELAYF's output, as in a capture side.
+  logic chain = 1'b0;
+  wire  sampled = chain ? z : d;
+
   IDDRX2F u_iddr (
-    .D       (d),
+    .D       (sampled),
     .SCLK    (slow_clock),
     .ECLK    (edge_clock),
     .RST     (iddr_reset),
@@ -314,8 +318,10 @@ module lane_models_tb;
       for (int i = 0; i < 4; i++)
         judge(load_index - 3 + i, q[i], i == 3);
 
-  task automatic run_lane(real offset_ps);
-    lane_offset = offset_ps / 1000.0;
+  // The lane is driven offset ps from the edges, at D or in the chain cases at A, and delay ps is the
+  // DELAYF's part of the way to D.
+  task automatic run_lane(real offset_ps, real delay_ps = 0.0);
+    lane_offset = (offset_ps + delay_ps) / 1000.0;
     uncertain = 0; uncertain_wrong = 0; loaded_uncertain = 0; loaded_wrong = 0; certain = 0; certain_wrong = 0;
     for (int i = 0; i <= EDGES; i++) begin
       line_pattern = next_state(line_pattern);
@@ -327,7 +333,7 @@ module lane_models_tb;
     #20.0;
     iddr_reset = 1'b0;
     #5.0;
-    origin = $realtime + BIT_NS;
+    origin = $realtime + 3 * BIT_NS;
     fork
       for (int m = 0; m <= EDGES + 4; m++) begin
         #(origin + m * BIT_NS - $realtime);
@@ -335,8 +341,11 @@ module lane_models_tb;
         edge_clock = ~edge_clock;
       end
       for (int n = 0; n <= EDGES; n++) begin
-        #(origin + n * BIT_NS + lane_offset - $realtime);
-        d = line_bit[n];
+        #(origin + n * BIT_NS + offset_ps / 1000.0 - $realtime);
+        if (chain)
+          a = line_bit[n];
+        else
+          d = line_bit[n];
       end
     join
     #10.0;
@@ -373,11 +382,27 @@ module lane_models_tb;
     end
   endtask
 
+  // A lane through 120 taps, more than a bit, with its transitions once inside the window and once outside
+  task automatic chain_checks();
+    real delay_ps;
+    load();
+    step(0, 120);
+    delay_ps = 120.0 * u_delay.tap_ps;
+    chain = 1'b1;
+    run_lane(-300.0 - delay_ps, delay_ps);
+    check("chain", u_delay.tap == 120 && random_share(uncertain_wrong + loaded_wrong, uncertain + loaded_uncertain, 200)
+                   && certain_wrong == 0, {"through the DELAYF, ", counts()});
+    run_lane(700.0 - delay_ps, delay_ps);
+    check("chain", certain >= 1000 && certain_wrong == 0 && uncertain == 0, {"through the DELAYF, ", counts()});
+    chain = 1'b0;
+  endtask
+
   initial begin
     fork
       delay_checks();
       window_checks();
     join
+    chain_checks();
     $display("RANDOM DIGEST %08h", digest);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
