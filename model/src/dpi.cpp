@@ -83,6 +83,12 @@ int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecV
     return session.edge(core_reset_n == 0, up, valid, lane_words);
 }
 
+void farend_lane_lag(int lane, int bits)
+{
+    if (ready() && bits >= 0)
+        session.set_lane_lag(lane, unsigned(bits));
+}
+
 void testbench_outage(int lanes)
 {
     if (ready())

@@ -37,6 +37,23 @@ unsigned Session::next_bits(int side)
     return bits;
 }
 
+void Session::set_lane_lag(int lane, unsigned bits)
+{
+    if (lane < 0 || lane > 15 || bits >= SideCapture::RING / 2)
+        return;
+    int side = lane / 8;
+    lane_lag_[side][lane % 8] = bits;
+    most_lag_[side] = 0;
+    for (unsigned lag : lane_lag_[side])
+        most_lag_[side] = lag > most_lag_[side] ? lag : most_lag_[side];
+}
+
+unsigned Session::lane_bit(int side, uint64_t position, int lane) const
+{
+    const SideCapture &capture = capture_[side];
+    return (capture.bits[(position - lane_lag_[side][lane]) % SideCapture::RING] >> lane) & 1u;
+}
+
 // The first word after a side comes up is found in the far end's recent bits, and every
 // later word must follow it bit for bit.
 bool Session::find_word(int side, const uint16_t word[8])
@@ -45,13 +62,14 @@ bool Session::find_word(int side, const uint16_t word[8])
     if (capture.sent < 16)
         return false;
     uint64_t oldest = capture.sent > 4096 ? capture.sent - 4096 : 0;
+    oldest = oldest > most_lag_[side] ? oldest : most_lag_[side];
+    if (capture.sent < oldest + 16)
+        return false;
     for (uint64_t start = capture.sent - 16;; --start) {
         bool match = true;
-        for (unsigned bit = 0; bit < 16 && match; ++bit) {
-            unsigned value = capture.bits[(start + bit) % SideCapture::RING];
+        for (unsigned bit = 0; bit < 16 && match; ++bit)
             for (int lane = 0; lane < 8 && match; ++lane)
-                match = ((value >> lane) & 1u) == ((word[lane] >> bit) & 1u);
-        }
+                match = lane_bit(side, start + bit, lane) == ((word[lane] >> bit) & 1u);
         if (match) {
             capture.position = start;
             capture.aligned = true;
@@ -65,11 +83,10 @@ bool Session::find_word(int side, const uint16_t word[8])
 bool Session::take_word(int side, const uint16_t word[8], uint16_t bits[8])
 {
     SideCapture &capture = capture_[side];
-    bool good = capture.aligned && capture.position + 16 <= capture.sent;
+    bool good = capture.aligned && capture.position + 16 <= capture.sent && capture.position >= most_lag_[side];
     for (int lane = 0; lane < 8 && good; ++lane)
         for (unsigned bit = 0; bit < 16 && good; ++bit)
-            good = ((capture.bits[(capture.position + bit) % SideCapture::RING] >> lane) & 1u)
-                   == ((word[lane] >> bit) & 1u);
+            good = lane_bit(side, capture.position + bit, lane) == ((word[lane] >> bit) & 1u);
     bool first = !capture.aligned;
     if (!good && !find_word(side, word))
         return false;
@@ -78,7 +95,7 @@ bool Session::take_word(int side, const uint16_t word[8], uint16_t bits[8])
     for (int lane = 0; lane < 8; ++lane) {
         bits[lane] = 0;
         for (unsigned bit = 0; bit < 16; ++bit)
-            bits[lane] |= uint16_t(((capture.bits[(capture.position + bit) % SideCapture::RING] >> lane) & 1u) << bit);
+            bits[lane] |= uint16_t(lane_bit(side, capture.position + bit, lane) << bit);
     }
     capture.position += 16;
     return true;

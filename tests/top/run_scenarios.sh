@@ -13,9 +13,12 @@ run_one() {
     local name=$1 scenario=$2 action=$3 extra=$4
     shift 4
     local log=$logs/$name.log
-    local coverage=()
+    local coverage=() delays=()
     if [ -n "${COVERAGE:-}" ]; then
         coverage=(+verilator+coverage+file+"$logs/$name.dat")
+    fi
+    if [ -n "${LANE_DELAYS:-}" ]; then
+        delays=(+lane_delays="$LANE_DELAYS")
     fi
     if [ ! -f "tests/cases/$scenario" ]; then
         echo "missing case file tests/cases/$scenario" > "$log"
@@ -24,7 +27,7 @@ run_one() {
     fi
     rm -rf "$logs/$name".trace*
     timeout "$limit" "$binary" +scn="tests/cases/$scenario" +action="$action" +extra_columns="$extra" \
-        +run_name="$name" +log_dir="$logs" "$@" "${coverage[@]}" > "$log" 2>&1
+        +run_name="$name" +log_dir="$logs" "${delays[@]}" "$@" "${coverage[@]}" > "$log" 2>&1
     local status=$?
     # A trace left by the bench is compared with its slots, and a trace action must leave one
     local trace traces=0 traced=ok

@@ -155,6 +155,8 @@ module tb_top;
     .fpga_driving (dut.u_bridge.bus_driven)
   );
 
+`include "lane_eye.svh"
+
   // Far end
   bit      side_running [2] = '{1, 1};
   realtime side_return_time [2] = '{0, 0};
@@ -165,27 +167,98 @@ module tb_top;
     return ($realtime - start) / (67.0 * bit_period_ps);
   endfunction
 
-  task automatic drive_far_end();
-    realtime edge_time;
-    int      bits;
+  // Each lane goes out lane_delay_ps after its side's bit boundary (see lane_eye.svh). The far end keeps
+  // the last eight bits of each side, so a lane late by more than a bit takes an older one.
+  localparam int LAUNCH_BITS = 8;
 
+  real launch_period_ps = 0.0;
+  real launch_offset_ps [16];
+  int  launch_lag [16];
+  int  launch_order [16];
+
+  function automatic void plan_launch();
+    for (int lane = 0; lane < 16; lane++) begin
+      launch_lag[lane] = int'($floor(lane_delay_ps[lane] / bit_period_ps));
+      launch_offset_ps[lane] = lane_delay_ps[lane] - launch_lag[lane] * bit_period_ps;
+      launch_order[lane] = lane;
+    end
+    for (int i = 1; i < 16; i++)
+      for (int j = i; j > 0 && launch_offset_ps[launch_order[j]] < launch_offset_ps[launch_order[j - 1]]; j--) begin
+        int lane;
+        lane = launch_order[j];
+        launch_order[j] = launch_order[j - 1];
+        launch_order[j - 1] = lane;
+      end
+    launch_period_ps = bit_period_ps;
+  endfunction
+
+  task automatic drive_far_end();
+    realtime    edge_time;
+    realtime    bit_start;
+    int         bits;
+    logic [7:0] sent [2][LAUNCH_BITS];
+    longint     sent_count [2];
+    bit         clock_done;
+
+    sent_count = '{0, 0};
     edge_time = $realtime;
     forever begin
       bit_period_ps = farend_bit_period_ps();
+      if (bit_period_ps != launch_period_ps)
+        plan_launch();
 
       for (int side = 0; side < 2; side++) begin
         if (side_running[side]) begin
           bits = farend_next_bits(side);
-          if (side == 0) left_lane = bits[7:0];
-          else           right_lane = bits[7:0];
+          sent[side][sent_count[side] % LAUNCH_BITS] = bits[7:0];
+          sent_count[side]++;
         end
       end
 
-      // Clock edge in the middle of the data eye
-      edge_time += bit_period_ps / 2.0;
-      #(edge_time - $realtime);
-      if (side_running[0]) left_clock = ~left_clock;
-      if (side_running[1]) right_clock = ~right_clock;
+      // Lane changes and the clock edge in time order. A group of lanes with nothing to change costs no
+      // time step.
+      bit_start = edge_time;
+      clock_done = 0;
+      for (int first = 0; first < 16 || !clock_done; ) begin
+        real        offset;
+        int         last;
+        logic [7:0] next_lane [2];
+        bit         change;
+
+        offset = first < 16 ? launch_offset_ps[launch_order[first]] : bit_period_ps;
+        if (!clock_done && offset >= bit_period_ps / 2.0) begin
+          edge_time += bit_period_ps / 2.0;
+          #(edge_time - $realtime);
+          if (side_running[0]) left_clock = ~left_clock;
+          if (side_running[1]) right_clock = ~right_clock;
+          clock_done = 1;
+          continue;
+        end
+
+        next_lane = '{left_lane, right_lane};
+        change = 0;
+        for (last = first; last < 16 && launch_offset_ps[launch_order[last]] == offset; last++) begin
+          int lane;
+          int side;
+          longint index;
+          lane = launch_order[last];
+          side = lane / 8;
+          index = sent_count[side] - 1 - launch_lag[lane];
+          if (side_running[side] && index >= 0) begin
+            next_lane[side][lane % 8] = sent[side][index % LAUNCH_BITS][lane % 8];
+            change |= next_lane[side][lane % 8] != (side ? right_lane[lane % 8] : left_lane[lane % 8]);
+          end
+        end
+        // A wait below the time precision would run as #0, after which Verilator updates the inputs of
+        // the design only at the next timed event, so such a wait is left out.
+        if (change) begin
+          if (bit_start + offset - $realtime > 0.0005)
+            #(bit_start + offset - $realtime);
+          left_lane = next_lane[0];
+          right_lane = next_lane[1];
+        end
+        first = last;
+      end
 
       edge_time += bit_period_ps / 2.0;
       #(edge_time - $realtime);
@@ -1237,6 +1310,7 @@ module tb_top;
     bit_period_ps = farend_bit_period_ps();
     for (int side = 0; side < 2; side++)
       side_running[side] = farend_side_running(side) != 0;
+    setup_lane_delays();
 
     fork
       drive_far_end();
@@ -1247,6 +1321,7 @@ module tb_top;
 
     // Power-on reset
     #(2.0e6);
+    print_lane_eyes();
     reset_n = 1;
     u_usb.active = 1;
     wait_level(DOMAIN_BRIDGE, 1'b1, 100.0e6, ok);
@@ -1302,6 +1377,9 @@ module tb_top;
     while (farend_columns_sent() < end_column)
       wait_slots(1);
 
+`ifndef TB_NETLIST
+    check_lane_eyes();
+`endif
     final_checks();
     finish_run();
   end

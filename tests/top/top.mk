@@ -6,12 +6,16 @@ endif
 
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
-TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh
+TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
 SIM_JOBS ?= 8
 SIM_TIMEOUT ?= 1800
+
+# Lane launch delays of the far end (+lane_delays). Tap 0 samples some lanes on a transition, so the
+# runs keep every lane centred on its clock unless LANE_DELAYS=1 is given.
+export LANE_DELAYS ?= 0
 
 TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -Itests/top \
@@ -270,6 +274,7 @@ sim-framing-negative: $(TB_FRAMING_NEGATIVE_BINARY)
 sim-aim-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/aim_negative
 	! $(TB_BINARY) +scn=tests/cases/width_map_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
+		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/aim_negative +trace_mode=lane +trace_lanes=103501 +trace_trigger=width \
 		+trace_live_slots=300 +trace_hold=1 +trace_hold_aim=3000 +trace_hold_aims=4 +usb_stall=0 \
 		> $(TB_BUILD)/aim_negative/run.log 2>&1
@@ -281,6 +286,7 @@ sim-aim-negative: $(TB_BINARY)
 sim-sync-gap-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/sync_gap_negative
 	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=sync_gap_negative \
+		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/sync_gap_negative +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register \
 		+trace_live_slots=400 +trace_wrap=1 +trace_hold=1 +trace_sync_gap=1 +trace_sync_gap_aim_off=8160 +usb_stall=0 \
 		> $(TB_BUILD)/sync_gap_negative/run.log 2>&1

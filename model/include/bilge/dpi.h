@@ -33,6 +33,9 @@ int scoreboard_finish(void);    // every violation of the run, end checks includ
 // words 16 x 16 bits by physical lane. Returns capture words that differ from the far end.
 int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecVal *words);
 
+// A lane launched late by the testbench is sampled this many bits behind its side's far-end bits
+void farend_lane_lag(int lane, int bits);
+
 // Lanes that the testbench takes down itself (a capture or core reset)
 void testbench_outage(int lanes);
 

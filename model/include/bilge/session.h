@@ -37,6 +37,9 @@ public:
     int edge(bool core_reset, const bool side_up[2], const bool word_valid[2], const uint16_t words[2][8]);
     void outage(unsigned lanes);
 
+    // Bits by which a lane's sampled stream trails its side's far-end bits, from its launch delay
+    void set_lane_lag(int lane, unsigned bits);
+
     Scenario scenario;
     std::unique_ptr<FarEnd> farend;
     std::unique_ptr<Receiver> receiver;
@@ -45,11 +48,14 @@ public:
 private:
     bool take_word(int side, const uint16_t word[8], uint16_t bits[8]);
     bool find_word(int side, const uint16_t word[8]);
+    unsigned lane_bit(int side, uint64_t position, int lane) const;
     void standalone_edges();
 
     bool standalone_ = false;
     bool in_reset_ = false;
     SideCapture capture_[2];
+    unsigned lane_lag_[2][8] = {};
+    unsigned most_lag_[2] = {0, 0};
     double next_edge_ps_ = 0;
     bool side_up_[2] = {false, false};
     double side_back_ps_[2] = {0, 0};
