@@ -313,7 +313,8 @@ mutants-draw:
 
 # checks seen to fail on their planted bad inputs
 NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative \
-	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative
+	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative \
+	eye-check-negative
 
 .PHONY: negatives
 negatives:

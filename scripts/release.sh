@@ -63,7 +63,7 @@ run_part unit unit
 run_part usb-pins usb-pins
 run_part negatives -k negatives pins-check-negative timing-check-negative
 run_part release-negatives -k sim-marker-negative sim-map-negative sim-sync-negative sim-held-negative sim-core-reset-negative \
-    unit-sdram_cases-planted unit-sdram_controller-planted
+    sim-eye-negative unit-sdram_cases-planted unit-sdram_controller-planted
 run_part lane4-negatives -k sim-phase7-negative sim-framing-negative sim-aim-negative sim-sync-gap-negative \
     sim-sync-slot-negative
 

@@ -2,10 +2,14 @@
 
   import "DPI-C" function void farend_lane_lag(input int lane, input int bits);
 
-  bit    lane_delays_on;
-  real   lane_delay_ps [16];
-  int    lane_delay_seed;
-  string lane_delay_source;
+  bit          lane_delays_on;
+  real         lane_delay_ps [16];
+  int unsigned lane_delay_seed;
+  string       lane_delay_source;
+
+  // +eye_skew_ps moves the testbench's eye off the far end, so that make sim-eye-negative can show the
+  // end-of-run check failing.
+  real eye_skew_ps;
 
   // Tap size and sampling window, filled from the reference models at the start of the run
   real eye_tap_ps;
@@ -63,7 +67,7 @@
   // offset ps after an edge, the edges being centred on the far end's bits.
   function automatic real eye_offset_ps(int lane, int tap);
     real offset;
-    offset = lane_delay_ps[lane] + tap * eye_tap_ps - eye_bit_ps / 2.0;
+    offset = lane_delay_ps[lane] + eye_skew_ps + tap * eye_tap_ps - eye_bit_ps / 2.0;
     return offset - $floor(offset / eye_bit_ps) * eye_bit_ps;
   endfunction
 
@@ -157,9 +161,10 @@
     if (!$value$plusargs("lane_delays=%d", value)) value = 1;
     lane_delays_on = value != 0;
     if (!$value$plusargs("lane_delay_max_ui=%f", range_ui)) range_ui = 1.5;
+    if (!$value$plusargs("eye_skew_ps=%f", eye_skew_ps)) eye_skew_ps = 0.0;
     if (!$value$plusargs("run_name=%s", lane_delay_source)) lane_delay_source = scenario_path;
     if (!$value$plusargs("lane_delay_seed=%d", lane_delay_seed))
-      lane_delay_seed = int'(text_hash(lane_delay_source));
+      lane_delay_seed = text_hash(lane_delay_source);
     else
       lane_delay_source = "+lane_delay_seed";
 

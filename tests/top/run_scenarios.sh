@@ -38,10 +38,15 @@ run_one() {
     if [ "$action" = trace ] && [ $traces -eq 0 ]; then
         traced=missing
     fi
-    if [ $status -eq 0 ] && grep -q "^TEST PASSED" "$log" && [ $traced = ok ]; then
+    # The lane eyes that the bench printed are worked out again from the lane delays
+    local eyed=ok
+    python3 tests/top/eye_check.py "$log" >> "$log" 2>&1 || eyed=failed
+    if [ $status -eq 0 ] && grep -q "^TEST PASSED" "$log" && [ $traced = ok ] && [ $eyed = ok ]; then
         echo "PASS $name"
     elif [ $status -eq 0 ] && [ $traced != ok ]; then
         echo "FAIL $name: trace check $traced, $(grep -m1 "^TRACE MISMATCH\|^TRACE CHECK FAILED" "$log")"
+    elif [ $status -eq 0 ] && [ $eyed != ok ]; then
+        echo "FAIL $name: $(grep -m1 "^EYE CHECK FAILED" "$log")"
     elif [ $status -eq 124 ]; then
         echo "FAIL $name: timed out after $limit s"
     else

@@ -24,7 +24,7 @@ TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast \
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
 TB_COVERAGE_BINARY := $(TB_BUILD)/coverage/Vtb_top
 
-.PHONY: sim sim-long sim-netlist sim-cells sim-icarus coverage sim-build trace-long
+.PHONY: sim sim-long sim-netlist sim-cells sim-icarus coverage sim-build trace-long eye-check-negative sim-eye-negative
 
 sim-build: $(TB_BINARY)
 
@@ -380,3 +380,29 @@ sim-core-reset-negative: $(TB_CUT_NEGATIVE_BINARY)
 		$(SIM_TIMEOUT) | tee $(TB_CUT_NEGATIVE)/result.txt
 	! grep -q "^PASS trace_reset_core_live" $(TB_CUT_NEGATIVE)/result.txt
 	grep -m1 "live: [0-9]* of the [0-9]* words below the pointer differ from the stream" $(TB_CUT_NEGATIVE)/run/trace_reset_core_live.log
+
+# The eye check passes the good cases and rejects every bad case for the reason in its name. The cases
+# come from tests/top/make_eye_cases.py.
+eye-check-negative:
+	@mkdir -p $(TB_BUILD)
+	python3 tests/top/eye_check.py tests/cases/eye_good_*.log
+	@ls tests/cases/eye_bad_*.log > /dev/null
+	@for log in tests/cases/eye_bad_*.log; do \
+		reason=$${log#tests/cases/eye_bad_}; reason=$${reason%.log}; \
+		python3 tests/top/eye_check.py $$log > $(TB_BUILD)/eye_case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" $(TB_BUILD)/eye_case.txt; then \
+			echo "rejected $$log: $$(cat $(TB_BUILD)/eye_case.txt)"; \
+		else echo "NOT REJECTED $$log (status $$status, expected [$$reason])"; exit 1; fi; \
+	done
+
+# clean_link with sixteen lane delays that all sample cleanly at tap 0, and the testbench's eye moved 600 ps
+# off the far end. The end-of-run check must report a lane whose IDDRX2F disagrees with the eye.
+TB_EYE_DELAYS := 0,150,300,450,1450,1600,1750,1900,3450,3600,3750,3900,70,220,370,520
+
+sim-eye-negative: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/eye_negative
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=none +extra_columns=0 +run_name=eye_negative \
+		+log_dir=$(TB_BUILD)/eye_negative +lane_delay_ps=$(TB_EYE_DELAYS) +eye_skew_ps=600 \
+		> $(TB_BUILD)/eye_negative/run.log 2>&1
+	grep -m1 "VIOLATION lane [0-9]* samples on a transition at tap 0, but its IDDRX2F took no random bit" \
+		$(TB_BUILD)/eye_negative/run.log

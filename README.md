@@ -95,8 +95,9 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `usb-pins` | the USB pin test top placed and routed on four seeds, with pin paths, input delay and hold at the pin |
 | `routing-load`, `routing-load-negative` | routed wires per tile, the most loaded tiles and a heat map of each routed seed, and the bad cases of the script |
 | `reset-release-negative` | the reset release check of `crossing-check` on a small routed case and its bad forms |
-| `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests and the trace utilization breakdown on their planted bad cases (in CI) |
+| `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests, the trace utilization breakdown and the lane eye check on their planted bad cases (in CI) |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
+| `sim-eye-negative` | a top-level run whose testbench eye is moved 600 ps off the far end's lane delays, passing only if the end-of-run check reports a lane whose IDDRX2F disagrees |
 | `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
 | `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow and every negative target, ending with a line per part in build/release/summary.txt |
