@@ -20,6 +20,8 @@ run_one() {
     if [ -n "${LANE_DELAYS:-}" ]; then
         delays=(+lane_delays="$LANE_DELAYS")
     fi
+    # SIM_PLUSARGS go to every case, for example +delay_tap_ps=20
+    delays+=(${SIM_PLUSARGS:-})
     if [ ! -f "tests/cases/$scenario" ]; then
         echo "missing case file tests/cases/$scenario" > "$log"
         echo "FAIL $name: missing case file tests/cases/$scenario"

@@ -16,6 +16,7 @@ SIM_TIMEOUT ?= 1800
 # Lane launch delays of the far end (+lane_delays). Tap 0 samples some lanes on a transition, so the
 # runs keep every lane centred on its clock unless LANE_DELAYS=1 is given.
 export LANE_DELAYS ?= 0
+export SIM_PLUSARGS ?=
 
 TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -Itests/top \
