@@ -139,7 +139,9 @@ case file, and `model` on a missing tool of a new machine; 84f914f and 18040b2 f
 release install the tool, and the RTL of the three commits is the same. Release 1.0 (commit 4629034, three lanes,
 runs/release_1_0.rst) is the baseline that release 2.0 compares with. After 18040b2 the RTL is unchanged: a289c0f
 adds three top-level trace cases and two negative targets to the testbench (runs/trace_test_points.rst), and the
-other commits change documents only.
+other commits change documents only. For the lane input delay of the third release, the testbench has since gained
+per-lane launch delays, a DELAYF model, an IDDRX2F model with the lane budget's sampling window and each lane's true
+eye, with the cost in run time and what tap 0 does to the lanes in runs/lane_delays.rst.
 
 | Target | Status | Run |
 |---|---|---|
