@@ -13,10 +13,15 @@ run_one() {
     local name=$1 scenario=$2 action=$3 extra=$4
     shift 4
     local log=$logs/$name.log
-    local coverage=()
+    local coverage=() delays=()
     if [ -n "${COVERAGE:-}" ]; then
         coverage=(+verilator+coverage+file+"$logs/$name.dat")
     fi
+    if [ -n "${LANE_DELAYS:-}" ]; then
+        delays=(+lane_delays="$LANE_DELAYS")
+    fi
+    # SIM_PLUSARGS go to every case, for example +delay_tap_ps=20
+    delays+=(${SIM_PLUSARGS:-})
     if [ ! -f "tests/cases/$scenario" ]; then
         echo "missing case file tests/cases/$scenario" > "$log"
         echo "FAIL $name: missing case file tests/cases/$scenario"
@@ -24,7 +29,7 @@ run_one() {
     fi
     rm -rf "$logs/$name".trace*
     timeout "$limit" "$binary" +scn="tests/cases/$scenario" +action="$action" +extra_columns="$extra" \
-        +run_name="$name" +log_dir="$logs" "$@" "${coverage[@]}" > "$log" 2>&1
+        +run_name="$name" +log_dir="$logs" "${delays[@]}" "$@" "${coverage[@]}" > "$log" 2>&1
     local status=$?
     # A trace left by the bench is compared with its slots, and a trace action must leave one
     local trace traces=0 traced=ok
@@ -35,10 +40,15 @@ run_one() {
     if [ "$action" = trace ] && [ $traces -eq 0 ]; then
         traced=missing
     fi
-    if [ $status -eq 0 ] && grep -q "^TEST PASSED" "$log" && [ $traced = ok ]; then
+    # The lane eyes that the bench printed are worked out again from the lane delays
+    local eyed=ok
+    python3 tests/top/eye_check.py "$log" >> "$log" 2>&1 || eyed=failed
+    if [ $status -eq 0 ] && grep -q "^TEST PASSED" "$log" && [ $traced = ok ] && [ $eyed = ok ]; then
         echo "PASS $name"
     elif [ $status -eq 0 ] && [ $traced != ok ]; then
         echo "FAIL $name: trace check $traced, $(grep -m1 "^TRACE MISMATCH\|^TRACE CHECK FAILED" "$log")"
+    elif [ $status -eq 0 ] && [ $eyed != ok ]; then
+        echo "FAIL $name: $(grep -m1 "^EYE CHECK FAILED" "$log")"
     elif [ $status -eq 124 ]; then
         echo "FAIL $name: timed out after $limit s"
     else

@@ -6,7 +6,7 @@ endif
 
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
-TB_INCLUDES := tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
+TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
 	tests/top/read_wait_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
@@ -18,6 +18,11 @@ SIM_TIMEOUT ?= 1800
 # that the link still starts early in every case file.
 TB_TRAINING := -GTRAIN_STEP_RESET=8 -GTRAIN_WINDOW_RESET=128
 
+# Lane launch delays of the far end (+lane_delays). Tap 0 samples some lanes on a transition, so the
+# runs keep every lane centred on its clock unless LANE_DELAYS=1 is given.
+export LANE_DELAYS ?= 0
+export SIM_PLUSARGS ?=
+
 TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast $(TB_TRAINING) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -Itests/top \
 	-CFLAGS "-std=c++17 -I$(abspath model/include)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1"
@@ -25,7 +30,7 @@ TB_VERILATOR_FLAGS := --binary --timing -O3 --x-assign fast --x-initial fast $(T
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
 TB_COVERAGE_BINARY := $(TB_BUILD)/coverage/Vtb_top
 
-.PHONY: sim sim-long sim-netlist sim-cells sim-icarus coverage sim-build trace-long
+.PHONY: sim sim-long sim-netlist sim-cells sim-icarus coverage sim-build trace-long eye-check-negative sim-eye-negative
 
 sim-build: $(TB_BINARY)
 
@@ -302,6 +307,7 @@ sim-framing-negative: $(TB_FRAMING_NEGATIVE_BINARY)
 sim-aim-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/aim_negative
 	! $(TB_BINARY) +scn=tests/cases/width_map_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
+		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/aim_negative +trace_mode=lane +trace_lanes=103501 +trace_trigger=width \
 		+trace_live_slots=300 +trace_hold=1 +trace_hold_aim=3000 +trace_hold_aims=4 +usb_stall=0 \
 		> $(TB_BUILD)/aim_negative/run.log 2>&1
@@ -313,6 +319,7 @@ sim-aim-negative: $(TB_BINARY)
 sim-sync-gap-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/sync_gap_negative
 	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=sync_gap_negative \
+		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/sync_gap_negative +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register \
 		+trace_live_slots=400 +trace_wrap=1 +trace_hold=1 +trace_sync_gap=1 +trace_sync_gap_aim_off=8160 +usb_stall=0 \
 		> $(TB_BUILD)/sync_gap_negative/run.log 2>&1
@@ -406,3 +413,29 @@ sim-core-reset-negative: $(TB_CUT_NEGATIVE_BINARY)
 		$(SIM_TIMEOUT) | tee $(TB_CUT_NEGATIVE)/result.txt
 	! grep -q "^PASS trace_reset_core_live" $(TB_CUT_NEGATIVE)/result.txt
 	grep -m1 "live: [0-9]* of the [0-9]* words below the pointer differ from the stream" $(TB_CUT_NEGATIVE)/run/trace_reset_core_live.log
+
+# The eye check passes the good cases and rejects every bad case for the reason in its name. The cases
+# come from tests/top/make_eye_cases.py.
+eye-check-negative:
+	@mkdir -p $(TB_BUILD)
+	python3 tests/top/eye_check.py tests/cases/eye_good_*.log
+	@ls tests/cases/eye_bad_*.log > /dev/null
+	@for log in tests/cases/eye_bad_*.log; do \
+		reason=$${log#tests/cases/eye_bad_}; reason=$${reason%.log}; \
+		python3 tests/top/eye_check.py $$log > $(TB_BUILD)/eye_case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" $(TB_BUILD)/eye_case.txt; then \
+			echo "rejected $$log: $$(cat $(TB_BUILD)/eye_case.txt)"; \
+		else echo "NOT REJECTED $$log (status $$status, expected [$$reason])"; exit 1; fi; \
+	done
+
+# clean_link with sixteen lane delays that all sample cleanly at tap 0, and the testbench's eye moved 600 ps
+# off the far end. The end-of-run check must report a lane whose IDDRX2F disagrees with the eye.
+TB_EYE_DELAYS := 0,150,300,450,1450,1600,1750,1900,3450,3600,3750,3900,70,220,370,520
+
+sim-eye-negative: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/eye_negative
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=none +extra_columns=0 +run_name=eye_negative \
+		+log_dir=$(TB_BUILD)/eye_negative +lane_delay_ps=$(TB_EYE_DELAYS) +eye_skew_ps=600 \
+		> $(TB_BUILD)/eye_negative/run.log 2>&1
+	grep -m1 "VIOLATION lane [0-9]* samples on a transition at tap 0, but its IDDRX2F took no random bit" \
+		$(TB_BUILD)/eye_negative/run.log
