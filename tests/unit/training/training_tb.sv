@@ -69,8 +69,11 @@ module training_tb;
   logic [7:0]       lane_partial;
   logic [7:0]       lane_failed;
   logic [7:0]       lane_hand_written;
-  logic [7:0][127:0] eye_pass;
   logic [7:0]       link_ready;
+  logic             eye_read = 1'b0;
+  logic [2:0]       eye_read_lane = '0;
+  logic [1:0]       eye_read_word = '0;
+  logic [31:0]      eye_read_data;
 
   eye_training #(
     .LOCK_LIMIT (LOCK_LIMIT)
@@ -105,8 +108,11 @@ module training_tb;
     .lane_partial        (lane_partial),
     .lane_failed         (lane_failed),
     .lane_hand_written   (lane_hand_written),
-    .eye_pass            (eye_pass),
-    .link_ready          (link_ready)
+    .link_ready          (link_ready),
+    .eye_read            (eye_read),
+    .eye_read_lane       (eye_read_lane),
+    .eye_read_word       (eye_read_word),
+    .eye_read_data       (eye_read_data)
   );
 
   // random draws
@@ -417,7 +423,6 @@ module training_tb;
     bit moved [8];
     int tap_was [8];
     logic [7:0] next_locked, next_block, next_error;
-    logic [127:0] above;
 
     cycle <= cycle + 1;
 
@@ -461,21 +466,11 @@ module training_tb;
         sweeps_ended++;
       end
 
-      // Taps above the one under test have not been tested in this sweep, so their map bits must be clear. The
-      // first cycle of a sweep is let through for sweep_tap and the clearing of the map.
+      // The sweep's first cycle is let through for sweep_tap.
       if (state == SWEEPING) begin
         sweeping_cycles++;
         if (sweeping_cycles > 1 && (sweep_taps_seen.size() == 0 || sweep_taps_seen[$] != int'(sweep_tap)))
           sweep_taps_seen.push_back(int'(sweep_tap));
-        if (sweeping_cycles > 1) begin
-          above = {128{1'b1}} << (int'(sweep_tap) + 1);
-          if (sweep_tap == 7'd127)
-            above = '0;
-          for (int p = 0; p < 8; p++)
-            check((eye_pass[p] & above) == '0,
-                  $sformatf("lane %0d: eye map has bits above tap %0d under test: %h", p, sweep_tap,
-                            eye_pass[p] & above));
-        end
       end
     end
     state_last <= state;
@@ -549,6 +544,24 @@ module training_tb;
     return 1'b1;
   endfunction
 
+  // The map is read a word at a time, each word 32 cycles after its request.
+  logic [127:0] eye_map [8];
+
+  task automatic read_eye_map();
+    for (int p = 0; p < 8; p++)
+      for (int w = 0; w < 4; w++) begin
+        @(negedge clock);
+        eye_read = 1'b1;
+        eye_read_lane = 3'(p);
+        eye_read_word = 2'(w);
+        @(negedge clock);
+        eye_read = 1'b0;
+        cycles(33);
+        @(negedge clock);
+        eye_map[p][32 * w +: 32] = eye_read_data;
+      end
+  endtask
+
   task automatic check_unit(input string label, input bit check_taps = 1'b1);
     check(state == expect_state, $sformatf("%s: state %0d, expected %0d", label, state, expect_state));
     check(partial == expect_partial, $sformatf("%s: partial %0d, expected %0d", label, partial, expect_partial));
@@ -576,11 +589,13 @@ module training_tb;
       check(lane_hand_written[p] == expect_hand_written[p],
             $sformatf("%s: lane %0d hand-written %0d, expected %0d", label, p, lane_hand_written[p],
                       expect_hand_written[p]));
-      check(eye_pass[p] == expect_map[p],
-            $sformatf("%s: lane %0d eye map %h, expected %h", label, p, eye_pass[p], expect_map[p]));
       check(link_ready[p] == (expect_state == TRAINED && !expect_failed[p]),
             $sformatf("%s: lane %0d link_ready %0d", label, p, link_ready[p]));
     end
+    read_eye_map();
+    for (int p = 0; p < 8; p++)
+      check(eye_map[p] == expect_map[p],
+            $sformatf("%s: lane %0d eye map %h, expected %h", label, p, eye_map[p], expect_map[p]));
   endtask
 
   task automatic check_sweep_taps(input string label, input int step_value, input int last);
