@@ -208,6 +208,14 @@ module training_tb;
   int  countdown [8];
   int  window_count [8];
   int  window_errors [8];
+  longint last_block [8];
+
+  // lane model totals
+  int  blocks_sent = 0;
+  int  blocks_close = 0;
+  int  sync_errors_sent = 0;
+  int  lock_losses = 0;
+  int  move_slips = 0;
 
   task automatic reset_models();
     for (int p = 0; p < 8; p++) begin
@@ -245,6 +253,7 @@ module training_tb;
   function automatic void take_lock(input int p);
     locked[p] = 1'b1;
     since_lock[p] = 0;
+    last_block[p] = -100;
     pending[p] = 0;
     window_count[p] = 0;
     window_errors[p] = 0;
@@ -338,6 +347,7 @@ module training_tb;
           out_locked = 1'b1;
           out_block = 1'b1;
           out_error = 1'b1;
+          move_slips++;
           arm_lock(p);
         end else
           out_locked = 1'b1;
@@ -374,6 +384,10 @@ module training_tb;
       pending[p]--;
       since_lock[p]++;
       out_block = 1'b1;
+      blocks_sent++;
+      if (cycle - last_block[p] < 8)
+        blocks_close++;
+      last_block[p] = cycle;
       case (eye_kind[p][delay_tap[p]])
         MARGINAL: begin
           countdown[p]--;
@@ -403,8 +417,12 @@ module training_tb;
         window_count[p] = 0;
         window_errors[p] = 0;
       end
-      if (lose)
+      if (out_error)
+        sync_errors_sent++;
+      if (lose) begin
+        lock_losses++;
         arm_lock(p);
+      end
     end
   endfunction
 
@@ -1217,6 +1235,9 @@ module training_tb;
     case_requests();
 
     $display("%0d core cycles simulated", cycle - start_cycle);
+    $display("lane models: %0d blocks (%0d less than 8 cycles after the one before), %0d sync errors,",
+             blocks_sent, blocks_close, sync_errors_sent);
+    $display("  %0d lock losses, %0d slips on a move", lock_losses, move_slips);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "eye training unit test failed");
