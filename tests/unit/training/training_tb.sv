@@ -809,7 +809,7 @@ module training_tb;
   endtask
 
   // Lanes of the plain sweeps: an eye in the middle, eyes cut at tap 0 and at tap 127, two eyes of different
-  // widths, two of equal widths, a closed lane, an eye of 7 taps and a wide eye.
+  // widths, two of equal widths, a closed lane, an eye of 7 taps, which fails, and one of 8, which does not.
   task automatic lanes_step1();
     open_eye(0, 40, 85);
     open_eye(1, 0, 30);
@@ -819,7 +819,7 @@ module training_tb;
     open_eye(4, 10, 30);
     open_eye(4, 70, 90);
     open_eye(6, 50, 56);
-    open_eye(7, 20, 110);
+    open_eye(7, 100, 107);
   endtask
 
   // The same kinds of lane for a step of 8 (tested taps 0, 8, ... 120). Lane 3 has runs of 9 and 33 taps,
