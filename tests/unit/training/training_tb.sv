@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module training_tb;
 
-  // The lock limit is cut from 768 block times so that a failing tap costs 1,600 cycles, not 12,000. Lock
+  // The lock limit is cut from 768 block times so that a failing tap costs about 1,600 cycles, not 12,400. Lock
   // times are drawn up to two thirds of it, as 512 blocks are to 768 in the full-size unit.
   localparam int LOCK_LIMIT = 96;
   localparam int LOCK_TIME_MAX = LOCK_LIMIT * 2 / 3;
@@ -116,7 +116,7 @@ module training_tb;
   );
 
   // random draws
-  // A small generator of our own keeps the draws the same under Verilator and Icarus.
+  // A small generator of our own, seeded from +seed, gives the same draws on every run of a build.
   int unsigned random_state = 32'h2545_f491;
 
   function automatic int draw(input int low, input int high);
@@ -757,7 +757,7 @@ module training_tb;
   endtask
 
   // A core reset resets the side sequencers as well. With monitor_reset the clock monitor is held in reset
-  // too and shows the clock stopped until the reset ends, as the capture side does today.
+  // too and shows the clock stopped until the reset ends, as the capture side's monitor does.
   task automatic core_reset(input int length, input bit monitor_reset);
     @(negedge clock);
     core_ready = 1'b0;
@@ -1008,9 +1008,9 @@ module training_tb;
     end_case();
   endtask
 
-  // The power-up sweep is abandoned at tap 24 with no run yet, and the side sweeps when it comes up again,
-  // the other side's clock stopping during that sweep without effect. A retrain abandoned at tap 48, where
-  // lane 7 has no run, clears the earlier results, and the side sweeps once more on its return.
+  // The power-up sweep is abandoned at tap 24, before every lane has a run of 16, and the side sweeps when it
+  // comes up again, the other side's clock stopping during that sweep without effect. A retrain abandoned at
+  // tap 48, where lane 7 has no run, clears the earlier results, and the side sweeps once more on its return.
   task automatic case_untrained();
     start_case("own_clock_stop_untrained");
     board_reset(8, 16);
@@ -1077,7 +1077,7 @@ module training_tb;
     end_case();
   endtask
 
-  // The other side's clock stops during the power-up sweep without effect. Every eye then moves up 10 taps
+  // The other side's clock stops during the power-up sweep without effect. Most eyes then move up 10 taps
   // and a retrain is abandoned when the other side's clock stops at tap 72. The lanes go back to their
   // trained taps with the results unchanged, and the eye map holds the retrain's taps up to 64.
   task automatic case_other_clock();
