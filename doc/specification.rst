@@ -31,8 +31,20 @@ Units
    * - Lane capture and gearing
      - ``capture_side``
      - 2 sides of 8 lanes
-     - ECLKSYNCB, CLKDIVF and IDDRX2F, 4-to-16 gearing, crossing FIFO into
-       the core, clock-activity monitor and side reset sequence
+     - ECLKSYNCB, CLKDIVF, a DELAYF and an IDDRX2F per lane, 4-to-16
+       gearing, crossing FIFO into the core, clock-activity monitor and side
+       reset sequence
+   * - Eye training
+     - ``eye_training``
+     - 2, one per side
+     - tap sweep of the side's 8 lanes, eye search from the lane receivers'
+       lock and sync headers, tap choice, DELAYF controls, results and eye
+       map
+   * - Training registers
+     - ``training_registers``
+     - 1
+     - training register page of both sides, refusals, power-up hold of the
+       link start, per-lane link enable
    * - Lane receiver
      - ``lane_rx``
      - 16
@@ -109,7 +121,7 @@ Clocks
      - EHXPLLL CLKOP from the 25 MHz oscillator
      - 60 MHz
      - 80 MHz
-     - aligner subsystem, clock monitors
+     - aligner subsystem, clock monitors, eye training and its registers
    * - SDRAM
      - EHXPLLL CLKOS
      - 100 MHz
@@ -191,6 +203,14 @@ over its bound or a missing report section fails the check.
      - CLKDIVF RST, ECLKSYNCB STOP, IDDRX2F RST
      - core flops straight to the primitives
      - every step of the restart sequence holds for 8 core cycles (133 ns)
+   * - core, DELAYF of every lane
+     - LOADN, MOVE, DIRECTION
+     - core flops of the training unit straight to the primitives
+     - The DELAYF has no clock and steps on the rising edge of MOVE.
+       DIRECTION is set 2 core cycles before MOVE rises and held 2 after it
+       falls, MOVE is high and low for at least 2 core cycles, and LOADN is
+       low for at least 2. The lane's data are disturbed while a tap moves
+       (Lane input delay and eye training).
    * - bridge, core and bridge, SDRAM
      - register request (toggle), write, address, write data
      - request toggle through two target flops
@@ -198,10 +218,11 @@ over its bound or a missing report section fails the check.
        acknowledge or a reset, so they are stable for at least two target
        cycles before they are used
    * - core, bridge and SDRAM, bridge
-     - acknowledge (toggle), read data, error
+     - acknowledge (toggle), read data, error, and from the core a refused
+       flag
      - acknowledge toggle through two bridge flops
-     - read data and error are caught in a target flop at the acknowledge
-       and held until the next access
+     - read data, error and refused are caught in a target flop at the
+       acknowledge and held until the next access
    * - either, bridge
      - crossing alive (ready)
      - two bridge flops
@@ -288,7 +309,14 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through
 two flops of its own clock. The ``reset_n`` pin and the PLL lock reset every
-domain. The table gives what a reset of one domain alone does.
+domain. This board reset is also the only reset of the eye training units and
+their register page, which sit on the core domain's base reset. It holds
+every DELAYF's LOADN low, so each lane is at tap 0 when the reset ends, sets
+both sides UNTRAINED with their results and eye maps cleared, returns
+TRAIN_CONFIG to its reset values and sets the power-up hold of the link
+start. A reset by the pin does not configure the device again, so without
+LOADN a DELAYF would keep the tap it had. The table gives what a reset of one
+domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +335,11 @@ domain. The table gives what a reset of one domain alone does.
        restarts ECLKSYNCB, 8 core cycles a step. It then waits for capture
        activity, releases the capture domain and raises ``side_up`` when the
        capture domain reports its release. The lanes relock and rejoin at an
-       alignment column.
+       alignment column. The side's eye training is not reset. Between sweeps
+       it keeps its taps and results, and a sweep in progress pauses and
+       restarts its tap once the side is up again, unless the reset came
+       from a clock stop, which abandons the sweep (Lane input delay and eye
+       training).
    * - Right capture
      - clock monitor, CONTROL bit 10, core reset
      - the same for lanes 8 to 15
@@ -324,7 +356,12 @@ domain. The table gives what a reset of one domain alone does.
        and ends a write burst it is running at the next word that the FIFO
        no longer shows (SDRAM controller, Write bursts). The bridge answers 0x01 to every core
        access while the reset lasts and until the core crossing is out of
-       reset, at the fifth bridge clock edge after the reset ends.
+       reset, at the fifth bridge clock edge after the reset ends. The eye
+       training units and their register page are not reset. They keep every
+       tap, result and setting, and a sweep in progress pauses and restarts
+       its tap once the core and the side are up again. The reset clears the
+       clock monitors, which then read stopped until they see the clock, and
+       the training units do not take that for a clock stop.
    * - SDRAM
      - RESET_CONTROL bit 1, pin
      - The controller, the SDRAM register crossing and the readout FIFO are
@@ -506,6 +543,220 @@ core is reset.
 The BIP-8 needs no correction, because each swapped bit flips once per
 block, an even number of times over the 1,024 blocks that one BIP-8 covers.
 
+Lane input delay and eye training
+---------------------------------
+
+Every lane passes a DELAYF between its input buffer and its IDDRX2F, and one
+eye training unit per side (``eye_training``) sets the taps of the side's
+eight lanes. It sweeps the taps, finds each lane's eye from the lane
+receiver's own block lock and sync headers, and leaves every lane in the
+middle of its widest eye. The far end may therefore launch its data at any
+phase of its forwarded clock, and the board need not match a lane's length to
+its clock's. The forwarded clocks take no delay, because their route from the
+PCLK pin into ECLKSYNCB must stay dedicated.
+
+The two training units and their register page (``training_registers``) sit
+in the capture speed bridge, outside the aligner subsystem. They run on the
+core clock and are reset only by the board reset (Resets), so a clock loss, a
+capture reset and a core reset leave the trained taps in place. Together they
+are estimated at about 1,000 LUT4, at the two edges of the die.
+
+Delay line
+~~~~~~~~~~
+
+Each DELAYF is built with ``DEL_MODE("USER_DEFINED")`` and ``DEL_VALUE(0)``,
+so its build value is tap 0. It has 128 taps, 0 to 127, of about 25 ps (an
+assumed figure, see the lane budget of the timing budgets and clock crossings
+document). A lane's DELAYF and IDDRX2F share the lane's own I/O logic cell, so
+the lanes still take 16 IOLOGIC sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DELAYF pin
+     - Use
+   * - LOADN
+     - low loads the build value, tap 0
+   * - MOVE
+     - each rising edge steps one tap
+   * - DIRECTION
+     - 0 steps up and 1 steps down (our reading of the device)
+   * - CFLAG
+     - set when a move would pass tap 0 or 127, where the delay then stays.
+       Not used.
+
+The device does not report its tap. The training unit keeps each lane's tap
+as a count and never asks for a step past 0 or 127, so CFLAG is left open.
+The three controls come from core flops and keep one timing rule. DIRECTION
+is set at least 2 core cycles before MOVE rises and held at least 2 after it
+falls, MOVE is high for at least 2 core cycles and low for at least 2 between
+pulses, and LOADN is low for at least 2. A step therefore takes at least 4
+core cycles. A lane's sampled bits are disturbed while its tap moves, so a
+sweep waits after every move, and a tap is moved only while its lane is
+outside the link width.
+
+Sweep
+~~~~~
+
+A sweep starts
+
+* at power-up, when the side's capture first comes up (``side_up``) after
+  the board reset,
+* when the side's clock returns while the side is UNTRAINED, as soon as its
+  capture is up again,
+* on a retrain request from the host.
+
+It runs in these steps.
+
+1. Every lane of the side is loaded to tap 0, the side's eye map is cleared
+   and the state becomes SWEEPING. The step *S* and the window *W* are taken
+   from TRAIN_CONFIG.
+2. The tested taps are 0, *S*, 2\ *S* and so on up to the largest multiple of
+   *S* that is at most 127. At each one the unit waits 64 core cycles, so
+   that the new sampling point has passed the IDDRX2F, the gearing, the
+   capture FIFO and the lane receiver's input, and then gives every lane a
+   window.
+3. When every lane has passed or failed the tap, each lane's eye map bit for
+   it is written, all eight lanes step up *S* taps and the next tested tap
+   begins.
+4. After the last tested tap each lane's tap is chosen, the state becomes
+   MOVING and every lane steps down to its chosen tap.
+5. The state becomes TRAINED and the sweep count goes up by one. Each lane's
+   run start, run width, truncated and failed flags are written, its partial
+   and hand-written flags are cleared, and the lanes that did not fail are
+   ready for the link.
+
+A window is one or two attempts. In an attempt the lane must reach block lock
+within 768 block times of the attempt's start (a block time is 8 core
+cycles), and from its first locked block it must deliver *W* blocks with no
+invalid sync header and no lock loss. *W* clean blocks pass the attempt, and
+an error, a lock loss or no lock within the limit fails it. A failed first
+attempt is followed at once by a second, and the lane fails the tap only if
+both fail, so a single line error or a far-end bit slip does not split an
+eye. The lock limit is half as long again as the worst slip search of block
+lock (Sizes and margins, Relock after a clock returns).
+
+While the core domain or the side's capture is in reset, which is a core
+reset or a capture reset of the side with its clock still running, the tap is
+paused. When both are up again the tap restarts from the 64-cycle wait, with
+fresh windows for every lane.
+
+Each lane's chosen run is its widest run of consecutive passing tested taps,
+the lowest one on a tie. The run start is its first tested tap, the run width
+is last − first + 1 taps, so a single passing tap has width 1, and the chosen
+tap is first + (width − 1) / 2, rounded down. A run that contains tap 0 or the
+last tested tap is flagged truncated, because the eye may go on beyond the
+range. A lane whose widest run is under 8 taps, or that has no passing tap
+(width 0), is marked failed and stays out of the link. It is still moved to
+its chosen tap if it has a run, and left at tap 0 otherwise.
+
+For example, at step 1 a lane that passes taps 12 to 57 and 92 to 103 gets
+the run from 12, width 46, and the chosen tap 12 + 22 = 34. At step 8, passing
+tested taps 16, 24, 32 and 40 give width 25 and the chosen tap 28, which was
+not tested itself. A lane that passes only taps 120 to 127 at step 1 gets
+width 8 and tap 123, flagged truncated but not failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Range
+     - Reset value
+   * - step *S* (TRAIN_CONFIG)
+     - 1 to 127 taps, 0 taken as 1
+     - 1, top-level parameter ``TRAIN_STEP_RESET``
+   * - window *W* (TRAIN_CONFIG)
+     - 1 to 65,535 blocks, 0 taken as 1
+     - 1,024, top-level parameter ``TRAIN_WINDOW_RESET``
+   * - wait after a move
+     - 64 core cycles
+     - fixed
+   * - lock limit of an attempt
+     - 768 block times
+     - fixed
+
+Abandoned sweeps
+~~~~~~~~~~~~~~~~
+
+A sweep is abandoned when a clock stops under it. The unit takes a fall of a
+clock monitor's running flag as a clock stop only while the core domain is
+out of reset, because a core reset clears the monitors (Resets).
+
+When the side's own clock stops, the side keeps what the sweep has found if
+it is usable. If every lane has a passing run of at least 16 taps so far,
+each lane takes the middle of its widest run so far by the rule above, with
+the last tested tap reached taken as the end of the range for the truncated
+flag. The lanes move there, their results are written with every lane
+flagged partial, and the side becomes TRAINED with partial and abandoned set.
+It relocks on the clock's return with those taps and does not train again.
+Otherwise the side keeps no taps. It becomes UNTRAINED with abandoned set,
+every lane's results are cleared to width 0 and failed, those of an earlier
+sweep included, and the side sweeps again once its capture is up after the
+clock returns.
+
+When the other side's clock stops during a retrain of a side that has trained
+taps from an earlier sweep, the retrain is abandoned, because the link must
+go on at eight lanes on this side. Each lane steps back to the tap it had
+before the retrain, the results stay as they were, and the side becomes
+TRAINED with abandoned set and its lanes ready for the link as before. They
+rejoin as the far end narrows onto them. During the power-up sweep, or on a
+side without trained taps, a stop of the other side's clock does not abandon
+the sweep, since there is nothing to step back to.
+
+Every sweep that ends, complete or abandoned, adds one to the sweep count. A
+clock stop while the side is MOVING does not interrupt the moves, since the
+DELAYF needs no clock. Between sweeps a clock stop, a capture reset and a core
+reset change nothing in the training unit. The taps and results are kept, and
+relock after a clock return needs no training (Sizes and margins, Relock after
+a clock returns).
+
+Link enable and link start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner takes a link enable per lane (``lane_link_enable``) apart from
+the receiver enable. The lane receiver runs whenever its side is up (``side_up``), while deskew and
+width control use the lane only while its link enable is high. A lane is
+enabled when its side is TRAINED, the lane has not failed and the power-up
+hold is clear. A lane whose link enable is low is seen by deskew and width
+control as a lane that is down, so it neither starts the link nor joins, and
+a joined lane leaves at the next column. Its lane counters and lane events
+(the history's event word, the trace trigger and event-mode records) are held
+meanwhile, so the error ratios count traffic only, and a lane that leaves
+because training starts counts no missing block. LANE_STATUS still shows the
+receiver's state. The training unit takes each receiver's lock state (any
+state but DOWN), block strobe and sync error events before this gating. The
+sync errors include the block that causes a lock loss.
+
+The board reset sets the power-up hold. It is cleared once, when one side has
+ended its power-up sweep and the other has ended its own too, or has not
+started one and its clock does not run, and it is never set again. A sweep
+ends TRAINED, or UNTRAINED when it is abandoned without usable taps. The link
+therefore never starts at width 16 while a side is still sweeping, and at
+power-up it waits for a whole sweep (Sizes and margins, Eye training). A side
+whose clock starts after the hold has cleared trains once its capture is up and joins
+when the far end widens.
+
+Retrain and tap write
+~~~~~~~~~~~~~~~~~~~~~
+
+The receiver cannot narrow the far end, so the host retrains a side, or writes
+a lane's tap by hand, only while none of the side's lanes is inside the link
+width. It first has the far end narrow to the other side's eight lanes, as
+after a clock loss (lane format document, Transmitter rules), and waits until
+LINK_STATUS shows width 8. A lane is inside the width when it is joined and
+mapped to a logical lane below the width. The lanes of a side that the far end
+has narrowed off stay joined as idle lanes (lane number 31), and they do not
+count. The register page refuses a request that would disturb the link or a
+sweep, and the request then has no effect (receive aligner interface,
+Training registers).
+
+A tap write moves one lane to the written tap, with the side MOVING
+meanwhile, and the side then returns to the state it had. The lane's tap is
+set and flagged hand-written and its failed flag is cleared, so the lane
+joins the link whenever its side is TRAINED. Its run start and width keep the
+values of the last sweep. A tap written on an UNTRAINED side is swept over
+when the side's capture comes up.
+
 Deskew and skip
 ---------------
 
@@ -542,12 +793,14 @@ Joining
     joins when its latest marker carries that metaframe's sequence number.
 
 Leaving
-    A joined lane leaves when its side goes down, it leaves ALIGNED, the
-    mapping turns it away, its block for the column has not arrived
+    A joined lane leaves when its side goes down, it leaves ALIGNED, its
+    link enable falls (Lane input delay and eye training), the mapping turns
+    it away, its block for the column has not arrived
     (underflow), or more than 500 blocks wait in its FIFO (overflow). It is
     reported missing from that column on and can join again only at an
     alignment column. Each departure that the mapping did not ask for counts
-    once as a missing block.
+    once as a missing block, apart from one caused by the link enable, since
+    the lane's counters are then held.
 
 Skip
     At column 2 the controller looks at the fill of the most advanced joined
@@ -1623,6 +1876,11 @@ and a few cycles of synchronizers, about 37 columns. The capture unit test
 (``make unit-capture``) measured the side back 4.9 µs after the clock
 returned, about 37 columns.
 
+A side keeps its trained taps through a clock loss, so this budget holds
+with no training. A side whose clock stopped during a sweep before it had
+usable taps trains again first, which no budget of 4,096 columns can hold
+(Eye training below).
+
 The top-level testbench measures the relock of the RTL in far-end column
 times, from the clock's return until every lane of that side is joined again.
 The figures below come from ``make sim`` and ``make sim-long`` at 3363e54,
@@ -1700,6 +1958,105 @@ the complement check taken out of the lane receiver and the mapping
 (``make sim-marker-negative`` at 49f7e18), the short case fails. The
 testbench found the left side not joined 4,160 columns after the return, and
 the scoreboard saw its last lane back after 4,333 columns.
+
+Eye training
+~~~~~~~~~~~~
+
+The lane budget of the timing budgets and clock crossings document (LVDS
+lanes and forwarded clocks) closes 0.84 ns of every 1,990 ps bit, 0.42 UI,
+for the IDDRX2F's setup and hold and for jitter, and leaves an eye of
+1.15 ns, 0.58 UI. A lane's eyes repeat every bit, so wherever its data sit
+against its clock, a tap range shows at least one whole eye when it spans one
+bit and one eye, 1.58 UI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Range of 127 taps
+     - Widest run, at least
+     - Chosen tap to the nearest failing tap, at least
+   * - 20 ps
+     - 2,540 ps, 1.28 UI
+     - 0.43 UI, 42 taps
+     - 0.21 UI, 21 taps
+   * - 25 ps (assumed)
+     - 3,175 ps, 1.60 UI
+     - a whole eye, 46 taps
+     - 0.29 UI, 575 ps or 23 taps
+   * - 30 ps
+     - 3,810 ps, 1.91 UI
+     - a whole eye, 38 taps
+     - 0.29 UI, 19 taps
+
+With 25 ps taps the range is 35 ps longer than 1.58 UI, so the widest run is
+always a whole eye and the chosen tap sits half an eye from the failing taps
+at both ends. With 20 ps taps the range is too short for that. The widest
+run is then shortest when the range starts 0.15 UI into an eye. The range
+shows the last 0.43 UI of that eye, the 0.42 UI that are closed, and the
+first 0.43 UI of the next eye, where it ends at 0.15 + 1.28 = 1.43 UI. Each
+piece is cut off by the range at one end, so the chosen tap is 0.21 UI from
+the failing tap at the other end and further from the true edge at the cut
+end. Any other start shows a longer piece or a whole eye. With 30 ps taps a
+whole eye is always in range, as with 25 ps.
+
+A lane whose widest run is under 8 taps (200 ps, 0.1 UI at 25 ps) has no
+usable eye and is marked failed. Partial taps kept after a clock stop come
+from a run of at least 16 taps, so they lie at least 8 taps from a failing
+tap. The timing document takes the drift after training from these margins.
+
+The time a tap takes follows from the block rate, one block time being 8
+core cycles (133 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Block times
+   * - passing, wait after the move, block lock in the worst slip search,
+       then *W* = 1,024 clean blocks
+     - 8 + 512 + 1,024 = 1,544
+   * - failing, the lane never locks in either attempt
+     - 8 + 2 x 768 = 1,544
+   * - a lane locks late and fails near the end of both attempts
+     - 8 + 2 x (768 + 1,024) = 3,592
+
+Taking about 1,600 block times a tap, a sweep of 128 taps at the reset values
+takes 204,800 block times, 27.3 ms. It takes somewhat longer where lanes need
+their second attempt at the edges of their eyes, and at most about 460,000
+block times, 61 ms, when no reset pauses it. The rejoin after training then
+follows at the rate of a relock, so the link starts about 28 ms after the
+clocks at power-up.
+
+A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error
+ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show
+an error in both windows and fail. For example, a tap at 10\ :sup:`−3` fails
+with a probability of about 0.76 and one at 10\ :sup:`−4` with about 0.03.
+The eye edges that training finds therefore lie outside the edges at a low
+error ratio, and the jitter of the lane budget must cover the difference.
+
+When a sweep ends, the side's lanes may have lost lock while their taps
+moved. They relock and rejoin as a side does after its clock returns, within
+the 3,672 columns of Relock after a clock returns (64 + 512 + 2,048 + 24 +
+1,024). The far end must not widen onto them sooner (lane format document,
+Transmitter rules).
+
+A stop of the side's own clock during its power-up sweep shows why the far
+end has to wait for training. Before every lane has a run of 16 taps, the
+side keeps no taps. At the build value the lanes that sample on a transition
+never lock, so on the clock's return the side must sweep again, 204,800
+columns at the reset values, against the 4,096 columns within which a
+returning side must be back. A far end that widened 4,096 columns after the
+return would take the wider link three metaframes later, long before the
+side has trained, and the link would report width 16 with eight lanes still
+sweeping, so every block sent on them after the reported width change would
+be lost. The far end therefore widens after a clock return only once its host
+has seen the side trained. With partial taps the side relocks within the
+usual budget. At step 1, with 25 ps taps and the eye of the lane budget (46
+passing taps in every 79.6), every lane has a run of 16 taps once tap 64 has
+been tested. At worst a lane first sees 15 passing taps, then 34 closed ones,
+then the next eye from tap 49. A clock that stops after the first 65 taps,
+about 14 ms into the power-up sweep, therefore leaves the side partial taps.
 
 Block RAM
 ~~~~~~~~~
