@@ -174,9 +174,11 @@ Banks 3 and 6 run at 2.5 V and every LVDS input has the on-die 100 ohm
 differential termination. Banks 0, 1 and 4 run at 3.3 V, and every output
 there drives 8 mA with fast slew.
 
-The lanes are sampled on both edges of their side's forwarded clock with no
-delay adjustment, so the clock must arrive centred in the data eye. The far
-end's rate may differ from the oscillator by up to 100 ppm. A side whose
+The lanes are sampled on both edges of their side's forwarded clock. Each
+lane passes a delay line of 128 taps on its way in, and the eye training of
+its side sets the tap (receive aligner specification, Lane input delay and
+eye training), so a lane's data may arrive at any phase of its clock. The
+forwarded clocks take no delay. The far end's rate may differ from the oscillator by up to 100 ppm. A side whose
 clock stops is taken down about 20 core cycles later and its lanes drop out
 of the link.
 
@@ -416,6 +418,11 @@ running and parses them in order.
    * - ``03``
      - unknown opcode, which is dropped, or ``53`` not followed by the rest
        of ``SYNC``
+   * - ``04``
+     - refused: a lane of the side is inside the link width, or the side is
+       training, or its capture is down. The write has no effect. Only
+       TRAIN_CONTROL and TAP_WRITE writes are answered ``04`` (Training
+       registers).
    * - ``E0``
      - SYNC seen at a command boundary
    * - ``E5``
@@ -473,10 +480,12 @@ Register map
 
 Registers are 32 bits wide at 16-bit word addresses. Only CONTROL,
 HISTORY_INDEX, the trace registers 0x0040 to 0x0047 (0x0043 excepted),
-READ_ADDRESS, WRITE_HOLD and RESET_CONTROL can be written. Any other write, a
-read of RESET_CONTROL and a read of an address not listed are answered ``02``
-and have no effect. Every register that can be written and read reads zero
-after a reset of its domain. The link counters (0x0003 to 0x0007) and the lane
+TRAIN_CONTROL, TRAIN_CONFIG, TAP_WRITE, READ_ADDRESS, WRITE_HOLD and
+RESET_CONTROL can be written. Any other write, a read of RESET_CONTROL,
+TRAIN_CONTROL or TAP_WRITE and a read of an address not listed are answered
+``02`` and have no effect. Every register that can be written and read reads
+zero after a reset of its domain, except TRAIN_CONFIG, which only the board
+reset sets, and then to its reset values (Training registers). The link counters (0x0003 to 0x0007) and the lane
 counters are 32 bits and wrap, and they are cleared by CONTROL bit 0 and by a
 core reset. CONTROL bit 0 does not clear the trace or SDRAM-domain counters.
 
@@ -537,7 +546,8 @@ Core domain
      - bits 1 to 0 lane state, 2 joined, 7 to 3 logical number from the map
        (31 when not mapped), 10 to 8 width code of the lane's markers (the
        confirmed value once its markers are confirmed, the last good marker
-       before that, 0 while DOWN)
+       before that, 0 while DOWN). The state is the lane receiver's, also
+       while training holds the lane out of the link.
    * - 0x0020
      - HISTORY_INDEX
      - RW
@@ -559,6 +569,10 @@ Core domain
      - R
      - *w* from 0 to 44, bit *i* is bit 32\ *w* + *i* of the slot at
        HISTORY_INDEX. Word 44 holds slot bits 1,439 to 1,408.
+   * - 0x0800 to 0x08FF
+     - training registers
+     - W, RW, R
+     - see Training registers below
 
 The slot layout is given in the receive aligner specification (History
 store).
@@ -595,6 +609,11 @@ store).
    * - 7
      - missing blocks
      - times the lane left the link other than at the mapping's request
+
+A lane's counters count nothing while its link enable is low, which is while
+its side trains, until the link starts at power-up, and while the lane has
+failed training, so the error ratios count traffic only (receive aligner specification, Lane input delay and eye
+training).
 
 Trace registers
 ~~~~~~~~~~~~~~~
@@ -778,6 +797,95 @@ capture armed again after an earlier one (whose trigger froze the history)
 and triggered 300 slots later drains about 300 slots, because the older
 slots in the RAM come from before the freeze. A history that the host froze
 before the trigger slot arrived gives *h* = 0.
+
+Training registers
+~~~~~~~~~~~~~~~~~~
+
+The training register page sits in the core domain at 0x0800 to 0x08FF and
+serves the eye training of both sides (receive aligner specification, Lane
+input delay and eye training). Only the board reset resets it, so it keeps
+its values through core and capture resets. While the core domain is in
+reset its accesses are answered ``01`` like any core access. Addresses of the
+page that are not listed answer ``02``, as does a write to a register that
+can only be read or a read of a register that can only be written. Lane *p*
+is the physical lane, 0 to 7 on the left and 8 to 15 on the right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0800
+     - TRAIN_CONTROL
+     - W
+     - bit 0 retrain the left side, bit 1 retrain the right side
+   * - 0x0801
+     - TRAIN_CONFIG
+     - RW
+     - bits 6 to 0 step *S* in taps, bits 31 to 16 window *W* in blocks. A
+       value of 0 is taken as 1. Reads 0x04000001 (step 1, window 1,024)
+       after a board reset.
+   * - 0x0802
+     - TRAIN_STATUS_LEFT
+     - R
+     - bits 1 to 0 state (0 UNTRAINED, 1 SWEEPING, 2 MOVING, 3 TRAINED), 4
+       partial, 5 abandoned, 6 power-up hold (the same in both), 15 to 8
+       failed lanes (bit 8 + *p*), 22 to 16 tap under test while SWEEPING,
+       31 to 24 sweeps ended, modulo 256
+   * - 0x0803
+     - TRAIN_STATUS_RIGHT
+     - R
+     - the same for the right side, with lanes 8 to 15 in bits 8 to 15
+   * - 0x0804
+     - TAP_WRITE
+     - W
+     - bits 3 to 0 lane *p*, bits 14 to 8 tap
+   * - 0x0810 + *p*
+     - LANE_TRAINING *p*
+     - R
+     - bits 6 to 0 the lane's tap now, 14 to 8 run start, 23 to 16 run width
+       in taps (0 to 128), 24 truncated, 25 partial, 26 failed, 27
+       hand-written
+   * - 0x0880 + 4\ *p* + *w*
+     - EYE_MAP *p*, *w*
+     - R
+     - *w* from 0 to 3, bit *i* set when tap 32\ *w* + *i* passed in the
+       side's latest sweep (0 for a tap not tested)
+
+A TRAIN_CONTROL write acts once. A retrain of a side is refused while a lane
+of the side is inside the link width (joined and mapped to a logical lane
+below the width), while the side is SWEEPING or MOVING, and while its capture
+is down. A write that names both sides is refused whole when either is
+refused. A refused write is answered ``04`` and has no effect. An accepted
+one is answered ``00`` at once, and the side reads SWEEPING by the time the
+answer arrives. A
+write with bits 1 and 0 clear is answered ``00`` and does nothing.
+
+A TAP_WRITE is refused in the same way, except that a capture that is down
+does not refuse it, because the DELAYF needs no clock. An accepted write
+moves the lane to the tap, sets its hand-written flag and clears its failed
+flag, and it is answered ``00`` when the lane's DELAYF has reached the tap.
+That takes at most 127 steps of 4 core cycles, under 9 µs, and the side reads
+MOVING meanwhile. A write of the tap the lane already has is answered at once
+and still sets the flag.
+
+TRAIN_CONFIG is taken at the start of each sweep, so a write during a sweep
+reads back at once and acts from the next sweep. Its bits 15 to 7 read zero,
+and a 0 reads back as written. Its reset values are those of the top-level
+parameters ``TRAIN_STEP_RESET`` and ``TRAIN_WINDOW_RESET``.
+
+The partial flag of TRAIN_STATUS shows that the side's taps come from a sweep
+that its own clock stopped, and the abandoned flag that the last sweep to end
+was abandoned. A sweep that ends complete clears both. LANE_TRAINING gives the
+tap as the training unit counts it, also while a sweep or a move runs, and the
+results of the last sweep that ended, so after a sweep abandoned without
+usable taps it reads width 0 and failed. EYE_MAP is cleared when a sweep
+starts and written tap by tap as the sweep goes. For example, a lane that
+passed taps 12 to 57 at step 1 and sits at its chosen tap 34 reads
+LANE_TRAINING 0x002E0C22, and its EYE_MAP words 0 and 1 read 0xFFFFF000 and
+0x03FFFFFF.
 
 SDRAM and bridge domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1272,3 +1380,60 @@ Requests that meet
        event FIFO lacks room drops the record, and a gap record goes in with
        the lane's next record (or alone when the lane offers none).
        TRACE_DROPPED counts both.
+   * - retrain or tap write while a lane of the side is inside the link
+       width
+     - Answered ``04``, no effect, and the link is not disturbed. The host
+       first narrows the far end to the other side and waits until
+       LINK_STATUS shows width 8. The lanes of the narrowed-off side stay
+       joined as idle lanes outside the width and do not refuse the request.
+   * - retrain or tap write while the side is SWEEPING or MOVING
+     - Answered ``04``, no effect. The sweep or move goes on.
+   * - retrain while the side's capture is down
+     - Answered ``04``, no effect. A tap write is taken.
+   * - retrain of both sides with one of them refused
+     - Answered ``04``, and neither side retrains.
+   * - the side's own clock stops during a sweep
+     - The sweep is abandoned. If every lane has a run of at least 16 taps,
+       the lanes move to the middle of their widest runs so far, the side is
+       TRAINED with partial and abandoned set and relocks with those taps
+       when the clock returns. Otherwise it is UNTRAINED with abandoned set,
+       every lane reads width 0 and failed, and it sweeps again once its
+       capture is up after the return.
+   * - the other side's clock stops during a sweep
+     - A retrain of a side with trained taps is abandoned. Each lane steps
+       back to the tap it had before the retrain, the results stay, the side
+       is TRAINED with abandoned set, and its lanes rejoin the link. A
+       power-up sweep, or a sweep of a side without trained taps, goes on.
+   * - core reset during a sweep
+     - The training is not reset. The tap under test pauses and restarts
+       with fresh windows once the core domain and the side's capture are up
+       again, and the sweep then goes on. The reset of the clock monitors is
+       not taken for a clock stop. Page accesses are answered ``01`` while
+       the reset lasts, and the page keeps its values.
+   * - capture reset of the side during a sweep, with its clock running
+     - The tap under test pauses and restarts with fresh windows once the
+       side is up again.
+   * - register read during a sweep
+     - Answered at once with the current values. TRAIN_STATUS shows SWEEPING
+       and the tap under test, EYE_MAP the taps ended so far in this sweep
+       (the rest read 0), and LANE_TRAINING the tap now and the results of
+       the last sweep that ended.
+   * - TRAIN_CONFIG write during a sweep
+     - Reads back at once. The sweep keeps the step and window it took at
+       its start.
+   * - tap write and its answer
+     - The answer is held until the lane's DELAYF is at the tap, under 9 µs,
+       and the bridge waits for it. A core reset meanwhile gives ``01`` and a
+       bridge reset no answer, but the lane still reaches the tap and is
+       flagged hand-written. The host reads LANE_TRAINING to know.
+   * - access in the first cycle after training ends
+     - The state, the sweep count and the results change in the same cycle,
+       so a read shows either the old state and results or TRAINED with the
+       new ones. A retrain or tap write in that cycle is taken, because a
+       lane joins no sooner than the next alignment column after its link
+       enable rises. One that arrives while the side is still MOVING is
+       refused.
+   * - board reset during a sweep or a move
+     - Every DELAYF is loaded to tap 0, both sides are UNTRAINED, the page
+       reads its reset values and the power-up hold is set again. Training
+       starts as at power-up.

@@ -729,7 +729,8 @@ sync errors include the block that causes a lock loss.
 
 The board reset sets the power-up hold. It is cleared once, when one side has
 ended its power-up sweep and the other has ended its own too, or has not
-started one and its clock does not run, and it is never set again. A sweep
+started one and its clock does not run. Only the next board reset sets it
+again. A sweep
 ends TRAINED, or UNTRAINED when it is abandoned without usable taps. The link
 therefore never starts at width 16 while a side is still sweeping, and at
 power-up it waits for a whole sweep (Sizes and margins, Eye training). A side
