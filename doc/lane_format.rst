@@ -285,8 +285,26 @@ When one side's clock stops, the far end continues at width 8 on the other
 side. It announces the change on the surviving lanes with the usual
 countdown and numbers those lanes 0 to 7 from the next alignment column on.
 Payload sent on the lost side's logical lanes until then is lost. When the
-clock returns, that side sends idle lanes and the far end waits at least
-4,096 columns before it announces a wider link.
+clock returns, that side sends idle lanes until the far end widens again.
+
+The receiver sets the sampling point of every lane by training (receive
+aligner specification, Lane input delay and eye training), and it cannot tell
+the far end when it does. Before the receiver retrains a side, or has a
+lane's tap written by hand, the host narrows the far end to the other side's
+eight lanes, as after a clock loss, and waits until the receiver reports
+width 8. The far end then sends idle lanes on the side being trained, the
+full metaframe with idle data and markers with lane number 31. At power-up no
+rule is needed, because the receiver starts the link only after training.
+
+After a clock return and after a retrain, the far end widens only once its
+host has seen the side trained (the side's training state in the receiver's
+registers), and it announces the wider link no sooner than 4,096 columns
+after that, so never sooner than 4,096 columns after a return. A side whose
+clock stopped in the middle of its training may have to train again when the
+clock returns, which takes far longer than 4,096 columns. After training its
+lanes need up to 3,672 columns to rejoin, while a wider link takes effect
+3,070 columns after its first announcement (three metaframes less the two
+columns before the status/control set).
 
 Receiver rules
 --------------
