@@ -730,12 +730,11 @@ sync errors include the block that causes a lock loss.
 The board reset sets the power-up hold. It is cleared once, when one side has
 ended its power-up sweep and the other has ended its own too, or has not
 started one and its clock does not run. Only the next board reset sets it
-again. A sweep
-ends TRAINED, or UNTRAINED when it is abandoned without usable taps. The link
-therefore never starts at width 16 while a side is still sweeping, and at
-power-up it waits for a whole sweep (Sizes and margins, Eye training). A side
-whose clock starts after the hold has cleared trains once its capture is up and joins
-when the far end widens.
+again. A sweep ends TRAINED, or UNTRAINED when it is abandoned without usable
+taps. The link therefore never starts at width 16 while a side is still
+sweeping, and at power-up it waits for a whole sweep (Sizes and margins, Eye
+training). A side whose clock starts after the hold has cleared trains once
+its capture is up and joins when the far end widens.
 
 Retrain and tap write
 ~~~~~~~~~~~~~~~~~~~~~

@@ -21,43 +21,68 @@ and must be rechecked on the release tree.
 LVDS lanes and forwarded clocks
 -------------------------------
 
-Each lane is sampled by an IDDRX2F on both edges of its side's edge clock,
-which comes straight from the forwarded clock pin through ECLKSYNCB. There is
-no input delay element on the clock or the data, so the far end must launch
-the clock centred in the data eye. At 502.5 Mb/s a bit lasts 1.990 ns, which
-leaves 0.995 ns on each side of a centred clock edge. The lane budget takes
-that half-bit and subtracts what can move the edge within it.
+Each lane passes a DELAYF and is sampled by an IDDRX2F on both edges of its
+side's edge clock, which comes straight from the forwarded clock pin through
+ECLKSYNCB. The forwarded clock has no delay element. The eye training of
+each side sets every lane's tap (receive aligner specification, Lane input
+delay and eye training), so the budget no longer depends on where the far end
+launches its clock. At 502.5 Mb/s a bit lasts 1.990 ns. The lane budget takes
+the part of the bit that the IDDRX2F and jitter close, how far from it
+training leaves the sampling point, and what can move that point after
+training.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Setup side (ns)
-     - Hold side (ns)
+     - 20 ps taps (ns)
+     - 25 ps taps (ns)
+     - 30 ps taps (ns)
      - Source
-   * - half bit period
-     - 0.995
-     - 0.995
+   * - bit period
+     - 1.990
+     - 1.990
+     - 1.990
      - derived
    * - IDDRX2F setup and hold at the pins
-     - 0.320
-     - 0.320
+     - 0.320 + 0.320
+     - 0.320 + 0.320
+     - 0.320 + 0.320
      - cited, speed grade assumed
-   * - transmitter clock-to-data skew
-     - 0.200
-     - 0.200
+   * - clock and data jitter, each side
+     - 0.100 + 0.100
+     - 0.100 + 0.100
+     - 0.100 + 0.100
      - assumed
-   * - board skew between a lane and its clock
-     - 0.050
-     - 0.050
-     - assumed
-   * - clock and data jitter
-     - 0.100
-     - 0.100
+   * - eye left
+     - 1.150
+     - 1.150
+     - 1.150
+     - derived
+   * - range of 127 taps
+     - 2.540
+     - 3.175
+     - 3.810
+     - tap size assumed
+   * - half the widest run that the range always shows
+     - 0.426
+     - 0.575
+     - 0.575
+     - derived
+   * - tap resolution, one and a half taps
+     - −0.030
+     - −0.038
+     - −0.045
+     - derived
+   * - drift after training
+     - −0.150
+     - −0.150
+     - −0.150
      - assumed
    * - margin left
-     - 0.325
-     - 0.325
+     - 0.246 (0.12 UI)
+     - 0.387 (0.19 UI)
+     - 0.380 (0.19 UI)
      - derived
 
 The setup and hold figures are the example of the ECP5 and ECP5-5G
@@ -66,14 +91,53 @@ for a GDDRX2_RX.ECLK.Centered interface at its 400 MHz maximum, which the
 note takes from the family data sheet. The note does not name the speed
 grade, so using them for grade 8 is an assumption. They are referred to the
 pins and include the internal skew between the edge clock and the data
-paths, which holds only because the clock uses the dedicated PCLK to
-ECLKSYNCB route. For comparison, the Trellis model gives 0.284 ns setup and
-0.098 ns hold at the IDDRX2F itself (model). The board skew of 0.050 ns is
-about 7 mm of length mismatch within each lane and clock pair group.
+paths. Training finds where each lane's eye sits, so that skew and the
+DELAYF's own delay at tap 0 drop out, and only the width of the window,
+0.640 ns, counts. For comparison, the Trellis model gives 0.284 ns setup and
+0.098 ns hold at the IDDRX2F itself (model). The IDDRX2F model of the
+testbench takes a random value for every bit whose transition falls inside
+the window widened by the jitter, with these figures as its defaults.
 
-The 0.325 ns left on each side is what the far end and the board may spend
-beyond our assumptions. The far end must hold its clock within ±0.2 ns of
-the eye centre, measured at its pins.
+The window and the jitter close 0.840 ns (0.42 UI) and leave 0.58 UI. The
+half-run row is worked out in the receive aligner specification (Sizes and
+margins, Eye training). With 25 and 30 ps taps the range always shows a whole
+eye, and with 20 ps taps it may show only part of one. Each end of a run is
+found to within a tap and the middle is rounded down, so the chosen tap can
+sit up to one and a half taps nearer an edge than half the run. The figures
+are for step 1, the reset value. A coarser step loses up to one and a half
+steps instead.
+
+Training removes the far end's clock-to-data skew and the board skew between
+a lane and its clock. Release 2.0, without training, had to budget them at
+0.200 ns and 0.050 ns (about 7 mm of length mismatch) and needed the far end
+to hold its clock within ±0.2 ns of the eye centre. Each lane now has its own
+tap, so the lanes of a side may be skewed against each other by any amount.
+A lane whose delay puts it more than a bit behind a neighbour samples each
+bit one bit later, which does no harm, because every lane finds its own block
+boundary and deskew aligns whole columns. The skew between the two sides is
+unchanged and stays with the deskew (receive aligner specification, Deskew
+depth and skip range).
+
+The tap size of 25 ps is assumed, as for the USB inputs (USB FIFO bridge).
+The testbench's DELAYF model takes the tap size as a parameter so that 20 and
+30 ps, the range this budget covers, can be run too. Training finds the eye
+edges at the error ratio that one window can see (receive aligner
+specification, Sizes and margins, Eye training), so the jitter row has to
+cover the tails between those edges and the error ratio that the link
+needs.
+
+The drift after training is not trained out, because training runs only at
+power-up, after a clock stop that left a side without taps, and on request.
+The 0.150 ns is assumed for the change with temperature and supply of the
+delay line at up to 127 taps, the edge clock path and the far end's launch.
+The margin left is what the far end, the board and the assumptions above may
+spend beyond these figures. A host that sees a lane's error ratio rise can
+retrain its side once the far end has narrowed to the other side.
+
+Partial taps, kept when a side's own clock stops during a sweep, lie at
+least 8 taps (0.200 ns at 25 ps) from a failing tap, and after the resolution
+and the drift above only about 0.012 ns remain. They serve to relock the
+side at once, and the host should retrain it when the link allows.
 
 Behind the IDDRX2F the gearing runs on the capture clock and is timed by
 nextpnr. In the early run the left side reached 186.64 MHz and the right
@@ -482,16 +546,21 @@ The bounds follow three rules.
        cycles a step (``side_control``)
      - 16.667
      - 1.95
+   * - core, DELAYF controls (``<async>``)
+     - LOADN, MOVE and DIRECTION of every lane's DELAYF from the training
+       unit, each held at least 2 core cycles a step (``eye_training``)
+     - 16.667
+     - not built then
    * - bridge, core
      - request toggle with held address and data (``register_crossing``)
-       into the register block, the trace registers and the history word
-       hold, reset request hold and done (``reset_request``), core reset
-       synchronizers
+       into the register block, the trace registers, the history word hold
+       and the training register page, reset request hold and done
+       (``reset_request``), core reset synchronizers
      - 16.667
      - 3.99
    * - core, bridge
-     - acknowledge toggle with held read data, reset request hold and done,
-       bridge reset synchronizers
+     - acknowledge toggle with held read data, error and refused flags,
+       reset request hold and done, bridge reset synchronizers
      - 16.667
      - 4.12
    * - bridge, SDRAM
@@ -583,6 +652,19 @@ least one reading cycle. While the aligner side of the trace FIFOs is tied
 off, synthesis removes them, and the core and SDRAM pair is then missing
 from a routed run (``make crossing-check`` reports it absent).
 
+The DELAYF controls cross into no clock, because the DELAYF has none. It
+loads tap 0 while LOADN is low and steps on the rising edge of MOVE in the
+direction that DIRECTION gives. The training unit sets DIRECTION at least 2
+core cycles before MOVE rises and keeps it at least 2 after MOVE falls, and
+holds MOVE high and low and LOADN low for at least 2 core cycles. A routed
+delay of under one core period on each control leaves at least one core
+cycle, 16.7 ns, of DIRECTION's lead and trail at the DELAYF, and a pulse
+keeps its width, since its rise and fall take the same route. The DELAYF's
+own timing for these pins is not cited, and one core cycle is assumed to
+cover it. The lane's sampled bits are disturbed while its tap moves, which
+the training allows for (receive aligner specification, Lane input delay and
+eye training).
+
 Reset release
 -------------
 
@@ -656,14 +738,16 @@ What nextpnr does not check
   report names one launch clock per net, so an endpoint fed from several
   clocks cannot have its delay attributed. In the early run 190 of 307
   crossing endpoints were of this kind, and they are checked by name only.
-* The pins to the IDDRX2F are not timed, since the edge clock reaches only
-  I/O logic. The lane budget above stands in for it.
+* The pins through the DELAYF to the IDDRX2F are not timed, since the edge
+  clock reaches only I/O logic. The lane budget above stands in for it, and
+  training places the sampling point at run time.
 * Input and output delays at the pins are not constrained. Nextpnr reports
   the pin paths without the clock tree, and the USB and SDRAM budgets add
   the rest by hand.
 * The input delay of the I/O cells has no figure in the Trellis timing
   database, so nextpnr times the USB inputs as if the 127 taps were not
-  there. The pad-path report adds them at the assumed 25 ps a tap.
+  there. The pad-path report adds them at the assumed 25 ps a tap. The lanes'
+  DELAYF taps change at run time and have no figure either.
 * The capture FIFO keeps its entries in LUT RAM written on the capture clock
   and read asynchronously by the core. Nextpnr has no arc from the write
   clock through the RAM to the read data, so this crossing does not appear
