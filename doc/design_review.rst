@@ -5,7 +5,10 @@ The architecture was reviewed against the requirements before design work
 started (R1 to R8), and the changes made later were reviewed the same way
 (S1 to S4). The four-lane lane mode of trace capture was reviewed against
 the requirements and the trace and SDRAM sections of the specification and
-interface before its RTL was written (R9 to R11).
+interface before its RTL was written (R9 to R11), and the lane input delay
+and eye training of the third release against the requirements and the
+as-built specification before their RTL was written (R12 to R16, in their
+own part at the end).
 The protocol model of deskew, skip and width control added its
 own counterexamples (M1 to M5), and one more fault (P1) was found by reading
 the RTL while the cycle-level pipeline model was written. Reading the
@@ -710,3 +713,89 @@ words were recomputed and held. The interface document's rule of one record
 length per mode and its read wait during a history drain change with it,
 and the interface document gives both as they stand (Trace words, Requests
 that meet).
+
+Lane input delay and eye training
+---------------------------------
+
+The plan for the DELAYF of every lane and the eye training unit of each side
+was read against the requirements, the as-built clock, crossing, reset, lane
+state, width control and relock sections of the specification, the capture
+RTL and the far end of the testbench. The tap range (1.6 UI), the time a tap
+and a sweep take (about 1,600 block times, 27.3 ms), what a window of 1,024
+blocks detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the
+rejoin after training (3,672 columns) were recomputed and held. The
+scenarios named below belong to the top-level testbench, ``make
+unit-training`` is the unit test of the training unit and ``make train-long``
+the full-length training run at the reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R12
+     - The host retrains the right side while the link runs at width 16.
+       Nothing tells the far end, which keeps sending logical lanes 8 to 15
+       on the right lanes for the whole 27 ms sweep, so about 1.64 M blocks
+       are lost and no width change is reported.
+     - serious
+     - A side is retrained, or a lane's tap written by hand, only while none
+       of the side's lanes is inside the link width. The host first narrows
+       the far end to the other side's eight lanes, and a request otherwise
+       is refused with status 04 and no effect. The link does not start at
+       power-up until every side whose clock runs has ended its training.
+     - ``train_retrain_side``, ``train_retrain_refused``
+   * - R13
+     - The left clock stops at tap 64 of the power-up sweep. At the build
+       value the lanes that sample on a transition never lock, and a full
+       sweep on the return takes 204,800 columns, while the far end widens
+       after 4,096 columns and three announcing metaframes and the link
+       reports width 16 with lanes 0 to 7 absent.
+     - serious
+     - A sweep that its own clock stops keeps the middle of each lane's
+       widest run so far when every lane has one of at least 16 taps,
+       flagged partial, and the side relocks on the return. Otherwise the
+       side trains again on the return, and the far end widens only once its
+       host has seen the side trained (lane format, Transmitter rules). The
+       specification works the case out (Sizes and margins, Eye training).
+     - ``train_clock_stop_partial``, ``train_clock_stop_early``, ``make
+       unit-training``
+   * - R14
+     - One sync header error, a far-end bit slip or a core reset inside a
+       window fails a good tap. An eye of taps 28 to 79 split at tap 53
+       gives the chosen tap 66, 14 taps (0.18 UI) from failing tap 80,
+       against 26 taps for the whole eye.
+     - serious
+     - A failed window is tried once more at once, and the tap fails only if
+       both windows fail. A core reset or a capture reset during a window
+       pauses the tap and restarts it with fresh windows.
+     - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
+       ``make unit-training``, ``make train-long``
+   * - R15
+     - The plan took 0.35 UI of each bit as closed, less than the lane
+       budget's own rows. The IDDRX2F setup and hold of 0.32 ns each (cited)
+       and the jitter of 0.1 ns each side (assumed) close 0.84 ns, 0.42 UI,
+       so the margins are 0.29 UI with 25 ps taps and 0.21 UI with 20 ps
+       taps, not 0.3 and 0.23.
+     - minor
+     - The closure is taken from the lane budget and both margins are
+       restated.
+     - the lane budget of the timing budgets and clock crossings document
+       (LVDS lanes and forwarded clocks) and the window of the testbench's
+       IDDRX2F model, which takes the same figures; ``make train-long``
+   * - R16
+     - The host retrains the left side with the far end narrowed to the
+       right, and 5 ms later the right clock stops. The right lanes go down
+       and the left lanes are still held out of the link, so the link stays
+       down for the remaining 22 ms, although it must go on at eight lanes
+       when one side's clock stops.
+     - serious
+     - A retrain of a side with trained taps is abandoned when the other
+       side's clock stops. The side steps back to the taps it had, and its
+       lanes are enabled again and rejoin within the 3,672 columns of the
+       relock budget as the far end narrows onto them.
+     - ``train_other_side_stop``, ``make unit-training``
