@@ -713,19 +713,19 @@ a clock returns).
 Link enable and link start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The aligner takes a link enable per lane (``lane_link_enable``) apart from
-the receiver enable. The lane receiver runs whenever its side is up (``side_up``), while deskew and
-width control use the lane only while its link enable is high. A lane is
-enabled when its side is TRAINED, the lane has not failed and the power-up
-hold is clear. A lane whose link enable is low is seen by deskew and width
-control as a lane that is down, so it neither starts the link nor joins, and
-a joined lane leaves at the next column. Its lane counters and lane events
-(the history's event word, the trace trigger and event-mode records) are held
-meanwhile, so the error ratios count traffic only, and a lane that leaves
-because training starts counts no missing block. LANE_STATUS still shows the
-receiver's state. The training unit takes each receiver's lock state (any
-state but DOWN), block strobe and sync error events before this gating. The
-sync errors include the block that causes a lock loss.
+The aligner takes a link enable per lane (``lane_link_enable``) apart from the
+receiver enable. The lane receiver runs whenever its side is up (``side_up``),
+while deskew and width control use the lane only while its link enable is
+high. A lane is enabled when its side is TRAINED, the lane has not failed and
+the power-up hold is clear. A lane whose link enable is low is seen by deskew
+and width control as a lane that is down, so it neither starts the link nor
+joins, and a joined lane leaves at the next column. Its lane counters and lane
+events (the history's event word, the trace trigger and event-mode records)
+are held meanwhile, so the error ratios count traffic only, and a lane that
+leaves because training starts counts no missing block. LANE_STATUS still
+shows the receiver's state. The training unit takes each receiver's lock state
+(any state but DOWN), block strobe and sync error events before this gating.
+The sync errors include the block that causes a lock loss.
 
 The board reset sets the power-up hold. It is cleared once, when one side has
 ended its power-up sweep and the other has ended its own too, or has not
@@ -793,14 +793,14 @@ Joining
     joins when its latest marker carries that metaframe's sequence number.
 
 Leaving
-    A joined lane leaves when its side goes down, it leaves ALIGNED, its
-    link enable falls (Lane input delay and eye training), the mapping turns
-    it away, its block for the column has not arrived
-    (underflow), or more than 500 blocks wait in its FIFO (overflow). It is
-    reported missing from that column on and can join again only at an
-    alignment column. Each departure that the mapping did not ask for counts
-    once as a missing block, apart from one caused by the link enable, since
-    the lane's counters are then held.
+    A joined lane leaves when its side goes down, it leaves ALIGNED, its link
+    enable falls (Lane input delay and eye training), the mapping turns it
+    away, its block for the column has not arrived (underflow), or more than
+    500 blocks wait in its FIFO (overflow). It is reported missing from that
+    column on and can join again only at an alignment column. Each departure
+    that the mapping did not ask for counts once as a missing block, apart
+    from one caused by the link enable, since the lane's counters are then
+    held.
 
 Skip
     At column 2 the controller looks at the fill of the most advanced joined
@@ -2003,7 +2003,8 @@ whole eye is always in range, as with 25 ps.
 A lane whose widest run is under 8 taps (200 ps, 0.1 UI at 25 ps) has no
 usable eye and is marked failed. Partial taps kept after a clock stop come
 from a run of at least 16 taps, so they lie at least 8 taps from a failing
-tap. The timing document takes the drift after training from these margins.
+tap. The lane budget of the timing document takes the drift after training
+from these margins.
 
 The time a tap takes follows from the block rate, one block time being 8
 core cycles (133 ns).
@@ -2024,16 +2025,15 @@ core cycles (133 ns).
 Taking about 1,600 block times a tap, a sweep of 128 taps at the reset values
 takes 204,800 block times, 27.3 ms. It takes somewhat longer where lanes need
 their second attempt at the edges of their eyes, and at most about 460,000
-block times, 61 ms, when no reset pauses it. The rejoin after training then
-follows at the rate of a relock, so the link starts about 28 ms after the
-clocks at power-up.
+block times, 61 ms, when no reset pauses it. With the rejoin after training
+(below), the link starts about 28 ms after the clocks at power-up.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error
 ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show
 an error in both windows and fail. For example, a tap at 10\ :sup:`−3` fails
 with a probability of about 0.76 and one at 10\ :sup:`−4` with about 0.03.
 The eye edges that training finds therefore lie outside the edges at a low
-error ratio, and the jitter of the lane budget must cover the difference.
+error ratio, which the jitter of the lane budget has to cover.
 
 When a sweep ends, the side's lanes may have lost lock while their taps
 moved. They relock and rejoin as a side does after its clock returns, within
