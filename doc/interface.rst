@@ -174,13 +174,13 @@ Banks 3 and 6 run at 2.5 V and every LVDS input has the on-die 100 ohm
 differential termination. Banks 0, 1 and 4 run at 3.3 V, and every output
 there drives 8 mA with fast slew.
 
-The lanes are sampled on both edges of their side's forwarded clock. Each
-lane passes a delay line of 128 taps on its way in, and the eye training of
-its side sets the tap (receive aligner specification, Lane input delay and
-eye training), so a lane's data may arrive at any phase of its clock. The
-forwarded clocks take no delay. The far end's rate may differ from the oscillator by up to 100 ppm. A side whose
-clock stops is taken down about 20 core cycles later and its lanes drop out
-of the link.
+The lanes are sampled on both edges of their side's forwarded clock. Each lane
+passes a delay line of 128 taps on its way in, and the eye training of its
+side sets the tap (receive aligner specification, Lane input delay and eye
+training), so a lane's data may arrive at any phase of its clock. The
+forwarded clocks take no delay. The far end's rate may differ from the
+oscillator by up to 100 ppm. A side whose clock stops is taken down about 20
+core cycles later and its lanes drop out of the link.
 
 Every SDRAM output except ``sdram_clock`` leaves an I/O-cell register at the
 rising edge of the SDRAM domain clock, and ``sdram_dq`` is sampled by an
@@ -485,9 +485,10 @@ RESET_CONTROL can be written. Any other write, a read of RESET_CONTROL,
 TRAIN_CONTROL or TAP_WRITE and a read of an address not listed are answered
 ``02`` and have no effect. Every register that can be written and read reads
 zero after a reset of its domain, except TRAIN_CONFIG, which only the board
-reset sets, and then to its reset values (Training registers). The link counters (0x0003 to 0x0007) and the lane
-counters are 32 bits and wrap, and they are cleared by CONTROL bit 0 and by a
-core reset. CONTROL bit 0 does not clear the trace or SDRAM-domain counters.
+reset sets, and then to its reset values (Training registers). The link
+counters (0x0003 to 0x0007) and the lane counters are 32 bits and wrap, and
+they are cleared by CONTROL bit 0 and by a core reset. CONTROL bit 0 does not
+clear the trace or SDRAM-domain counters.
 
 Core domain
 ~~~~~~~~~~~
@@ -612,8 +613,8 @@ store).
 
 A lane's counters count nothing while its link enable is low, which is while
 its side trains, until the link starts at power-up, and while the lane has
-failed training, so the error ratios count traffic only (receive aligner specification, Lane input delay and eye
-training).
+failed training, so the error ratios count traffic only (receive aligner
+specification, Lane input delay and eye training).
 
 Trace registers
 ~~~~~~~~~~~~~~~
@@ -858,10 +859,9 @@ A TRAIN_CONTROL write acts once. A retrain of a side is refused while a lane
 of the side is inside the link width (joined and mapped to a logical lane
 below the width), while the side is SWEEPING or MOVING, and while its capture
 is down. A write that names both sides is refused whole when either is
-refused. A refused write is answered ``04`` and has no effect. An accepted
-one is answered ``00`` at once, and the side reads SWEEPING by the time the
-answer arrives. A
-write with bits 1 and 0 clear is answered ``00`` and does nothing.
+refused. A refused write is answered ``04`` and has no effect. An accepted one
+is answered ``00`` at once, and the side reads SWEEPING by the time the answer
+arrives. A write with bits 1 and 0 clear is answered ``00`` and does nothing.
 
 A TAP_WRITE is refused in the same way, except that a capture that is down
 does not refuse it, because the DELAYF needs no clock. An accepted write
@@ -1302,7 +1302,7 @@ Requests that meet
        restarts once its clock has run for 256 core cycles in that state.
    * - core reset and a capture side
      - Both sides are reset with the core and restart as after a clock
-       return.
+       return, with the taps that training left.
    * - reset requests in both directions at once
      - Each target is reset. A domain that is reset does not cut short its
        own request to another domain.

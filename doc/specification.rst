@@ -2033,7 +2033,8 @@ ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show
 an error in both windows and fail. For example, a tap at 10\ :sup:`−3` fails
 with a probability of about 0.76 and one at 10\ :sup:`−4` with about 0.03.
 The eye edges that training finds therefore lie outside the edges at a low
-error ratio, which the jitter of the lane budget has to cover.
+error ratio (timing budgets and clock crossings document, LVDS lanes and
+forwarded clocks).
 
 When a sweep ends, the side's lanes may have lost lock while their taps
 moved. They relock and rejoin as a side does after its clock returns, within
