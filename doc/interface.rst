@@ -869,7 +869,7 @@ moves the lane to the tap, sets its hand-written flag and clears its failed
 flag, and it is answered ``00`` when the lane's DELAYF has reached the tap.
 That takes at most 127 steps of 4 core cycles, under 9 µs, and the side reads
 MOVING meanwhile. A write of the tap the lane already has is answered at once
-and still sets the flag.
+and still sets hand-written and clears failed.
 
 TRAIN_CONFIG is taken at the start of each sweep, so a write during a sweep
 reads back at once and acts from the next sweep. Its bits 15 to 7 read zero,
@@ -880,12 +880,13 @@ The partial flag of TRAIN_STATUS shows that the side's taps come from a sweep
 that its own clock stopped, and the abandoned flag that the last sweep to end
 was abandoned. A sweep that ends complete clears both. LANE_TRAINING gives the
 tap as the training unit counts it, also while a sweep or a move runs, and the
-results of the last sweep that ended, so after a sweep abandoned without
-usable taps it reads width 0 and failed. EYE_MAP is cleared when a sweep
-starts and written tap by tap as the sweep goes. For example, a lane that
-passed taps 12 to 57 at step 1 and sits at its chosen tap 34 reads
-LANE_TRAINING 0x002E0C22, and its EYE_MAP words 0 and 1 read 0xFFFFF000 and
-0x03FFFFFF.
+results as the last sweep left them. A complete or partial sweep writes them,
+a sweep abandoned without usable taps clears them to width 0 and failed, and a
+retrain abandoned because the other side's clock stopped leaves them as they
+were. EYE_MAP is cleared when a sweep starts and written tap by tap as the
+sweep goes. For example, a lane that passed taps 12 to 57 at step 1 and sits
+at its chosen tap 34 reads LANE_TRAINING 0x002E0C22, and its EYE_MAP words 0
+and 1 read 0xFFFFF000 and 0x03FFFFFF.
 
 SDRAM and bridge domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1416,8 +1417,8 @@ Requests that meet
    * - register read during a sweep
      - Answered at once with the current values. TRAIN_STATUS shows SWEEPING
        and the tap under test, EYE_MAP the taps ended so far in this sweep
-       (the rest read 0), and LANE_TRAINING the tap now and the results of
-       the last sweep that ended.
+       (the rest read 0), and LANE_TRAINING the tap now and the results from
+       before the sweep.
    * - TRAIN_CONFIG write during a sweep
      - Reads back at once. The sweep keeps the step and window it took at
        its start.
