@@ -206,11 +206,9 @@ over its bound or a missing report section fails the check.
    * - core, DELAYF of every lane
      - LOADN, MOVE, DIRECTION
      - core flops of the training unit straight to the primitives
-     - The DELAYF has no clock and steps on the rising edge of MOVE.
-       DIRECTION is set 2 core cycles before MOVE rises and held 2 after it
-       falls, MOVE is high and low for at least 2 core cycles, and LOADN is
-       low for at least 2. The lane's data are disturbed while a tap moves
-       (Lane input delay and eye training).
+     - The DELAYF has no clock and steps on the rising edge of MOVE. Every
+       control holds for at least 2 core cycles a step (Lane input delay and
+       eye training, Delay line).
    * - bridge, core and bridge, SDRAM
      - register request (toggle), write, address, write data
      - request toggle through two target flops

@@ -653,17 +653,15 @@ off, synthesis removes them, and the core and SDRAM pair is then missing
 from a routed run (``make crossing-check`` reports it absent).
 
 The DELAYF controls cross into no clock, because the DELAYF has none. It
-loads tap 0 while LOADN is low and steps on the rising edge of MOVE in the
-direction that DIRECTION gives. The training unit sets DIRECTION at least 2
-core cycles before MOVE rises and keeps it at least 2 after MOVE falls, and
-holds MOVE high and low and LOADN low for at least 2 core cycles. A routed
-delay of under one core period on each control leaves at least one core
-cycle, 16.7 ns, of DIRECTION's lead and trail at the DELAYF, and a pulse
-keeps its width, since its rise and fall take the same route. The DELAYF's
-own timing for these pins is not cited, and one core cycle is assumed to
-cover it. The lane's sampled bits are disturbed while its tap moves, which
-the training allows for (receive aligner specification, Lane input delay and
-eye training).
+loads tap 0 while LOADN is low and steps on the rising edge of MOVE. The
+training unit holds each control for at least 2 core cycles a step, with
+DIRECTION settled 2 core cycles before MOVE rises and after it falls
+(receive aligner specification, Lane input delay and eye training, Delay
+line). A routed delay of under one core period on each control leaves at
+least one core cycle, 16.7 ns, of that lead and trail at the DELAYF, and a
+pulse keeps its width, since its rise and fall take the same route. The
+DELAYF's own timing for these pins is not cited, and one core cycle is
+assumed to cover it.
 
 Reset release
 -------------
