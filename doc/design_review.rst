@@ -717,16 +717,16 @@ that meet).
 Lane input delay and eye training
 ---------------------------------
 
-The plan for the DELAYF of every lane and the eye training unit of each side
+The design of the DELAYF of every lane and the eye training unit of each side
 was read against the requirements, the as-built clock, crossing, reset, lane
-state, width control and relock sections of the specification, the capture
-RTL and the far end of the testbench. The tap range (1.6 UI), the time a tap
-and a sweep take (about 1,600 block times, 27.3 ms), what a window of 1,024
-blocks detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the
-rejoin after training (3,672 columns) were recomputed and held. The
-scenarios named below belong to the top-level testbench, ``make
-unit-training`` is the unit test of the training unit and ``make train-long``
-the full-length training run at the reset values.
+state, width control and relock sections of the specification, the capture RTL
+and the far end of the testbench. The tap range (1.6 UI), the time a tap and a
+sweep take (about 1,600 block times, 27.3 ms), what a window of 1,024 blocks
+detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the rejoin after
+training (3,672 columns) were recomputed and held. The scenarios named below
+belong to the top-level testbench, ``make unit-training`` is the unit test of
+the training unit and ``make train-long`` the full-length training run at the
+reset values.
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +746,7 @@ the full-length training run at the reset values.
      - A side is retrained, or a lane's tap written by hand, only while none
        of the side's lanes is inside the link width. The host first narrows
        the far end to the other side's eight lanes, and a request otherwise
-       is refused with status 04 and no effect. The link does not start at
+       is refused with status ``04`` and no effect. The link does not start at
        power-up until every side whose clock runs has ended its training.
      - ``train_retrain_side``, ``train_retrain_refused``
    * - R13
@@ -770,15 +770,15 @@ the full-length training run at the reset values.
        gives the chosen tap 66, 14 taps (0.18 UI) from failing tap 80,
        against 26 taps for the whole eye.
      - serious
-     - A failed window is tried once more at once, and the tap fails only if
-       both windows fail. A core reset or a capture reset during a window
+     - A failed attempt is followed at once by a second, and the tap fails
+       only if both fail. A core reset or a capture reset during a window
        pauses the tap and restarts it with fresh windows.
      - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
        ``make unit-training``, ``make train-long``
    * - R15
-     - The plan took 0.35 UI of each bit as closed, less than the lane
-       budget's own rows. The IDDRX2F setup and hold of 0.32 ns each (cited)
-       and the jitter of 0.1 ns each side (assumed) close 0.84 ns, 0.42 UI,
+     - The training design took 0.35 UI of each bit as closed, less than the
+       lane budget's own rows. The IDDRX2F setup and hold of 0.32 ns each
+       (cited) and the jitter of 0.1 ns each side (assumed) close 0.84 ns, 0.42 UI,
        so the margins are 0.29 UI with 25 ps taps and 0.21 UI with 20 ps
        taps, not 0.3 and 0.23.
      - minor
@@ -786,7 +786,7 @@ the full-length training run at the reset values.
        restated.
      - the lane budget of the timing budgets and clock crossings document
        (LVDS lanes and forwarded clocks) and the window of the testbench's
-       IDDRX2F model, which takes the same figures; ``make train-long``
+       IDDRX2F model, which takes the same figures, and ``make train-long``
    * - R16
      - The host retrains the left side with the far end narrowed to the
        right, and 5 ms later the right clock stops. The right lanes go down
