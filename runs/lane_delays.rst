@@ -106,8 +106,19 @@ half the time precision, and the DELAYF model does the same for its queued
 edges. ``make unit-lane_models`` could not reproduce the effect on its small
 design, so no planted fault covers it.
 
+Other runs
+----------
+
+At f8fdea1, whose testbench and models are those of 8913c41, ``make lint``,
+``make unit`` (16 targets, ``unit-lane_models`` among them, 11 min 18 s),
+``make negatives`` (``eye-check-negative`` among them), ``make
+sim-eye-negative`` and ``make sim-icarus`` pass.
+
 Not checked
 -----------
+
+* ``make sim-long``, ``make sim-netlist`` and ``make coverage``, which were
+  not run on this tree.
 
 * A DELAYF in the design. The lane path through the DELAYF model into the
   IDDRX2F model is checked only in ``make unit-lane_models``.
