@@ -1,2 +1,2 @@
 # chosen tap at the start of the widest run instead of its middle
-s/: best_start\[lane_index\] + 7'((best_width\[lane_index\] - 8'd1) >> 1);/: best_start[lane_index];/
+s/^  assign middle = 7'(({1'b0, start} + {1'b0, sweep_tap}) >> 1);$/  assign middle = start;/
