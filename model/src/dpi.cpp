@@ -21,10 +21,11 @@ bool ready()
 
 extern "C" {
 
-int farend_open(const char *scenario_path)
+int farend_open(const char *scenario_path, int delay_metaframes)
 {
     std::string error;
-    if (!session.open(scenario_path ? scenario_path : "", error, false)) {
+    if (!session.open(scenario_path ? scenario_path : "", error, false,
+                      delay_metaframes > 0 ? uint64_t(delay_metaframes) : 0)) {
         std::fprintf(stderr, "bilge model: %s\n", error.c_str());
         return 1;
     }
@@ -71,7 +72,8 @@ int scoreboard_column(int valid, int kind, int width_code, int lane_valid, int l
     return session.scoreboard->column(output);
 }
 
-int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecVal *words)
+int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecVal *words, int link_enable,
+                  int checked_lanes)
 {
     if (!ready())
         return 1;
@@ -80,13 +82,20 @@ int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecV
     uint16_t lane_words[2][8];
     for (int lane = 0; lane < 16; ++lane)
         lane_words[lane / 8][lane % 8] = uint16_t(words[lane / 2] >> (16 * (lane % 2)));
-    return session.edge(core_reset_n == 0, up, valid, lane_words);
+    return session.edge(core_reset_n == 0, up, valid, lane_words, unsigned(link_enable) & 0xFFFFu,
+                        unsigned(checked_lanes) & 0xFFFFu);
 }
 
 void farend_lane_lag(int lane, int bits)
 {
     if (ready() && bits >= 0)
         session.set_lane_lag(lane, unsigned(bits));
+}
+
+void testbench_training_done(int lanes)
+{
+    if (ready())
+        session.scoreboard->training_done(unsigned(lanes) & 0xFFFFu);
 }
 
 void testbench_outage(int lanes)

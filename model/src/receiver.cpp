@@ -76,9 +76,9 @@ void LaneReceiver::take_block(Bits67 block)
     // locked, windows of 64 blocks
     ++window_;
     if (!valid) {
-        ++counters[SYNC_ERRORS];
+        counters[SYNC_ERRORS] += counting;
         if (++invalid_ >= 16) {
-            ++counters[LOCK_LOSSES];
+            counters[LOCK_LOSSES] += counting;
             clear();
             drop_next_ = true;
             return;
@@ -115,8 +115,10 @@ void LaneReceiver::deliver(Bits67 block)
     // BIP over the raw blocks
     if (is_marker || expected) {
         if (is_marker && expected && bip_running_ && bip_blocks_ == COLUMNS_PER_METAFRAME) {
-            ++counters[MARKERS_CHECKED];
-            counters[BIP_ERRORS] += unsigned(__builtin_popcount(unsigned(marker.bip ^ bip_.value())));
+            if (counting) {
+                ++counters[MARKERS_CHECKED];
+                counters[BIP_ERRORS] += unsigned(__builtin_popcount(unsigned(marker.bip ^ bip_.value())));
+            }
         }
         bip_.reset();
         bip_blocks_ = 0;
@@ -142,7 +144,7 @@ void LaneReceiver::deliver(Bits67 block)
                 markers_confirmed_ = true;
             damaged_run_ = 0;
         } else {
-            ++counters[MARKER_ERRORS];
+            counters[MARKER_ERRORS] += counting;
             if (++damaged_run_ >= 2)
                 markers_confirmed_ = false;
         }
@@ -185,7 +187,7 @@ void LaneReceiver::deliver(Bits67 block)
             confirmed_ = true;
             seed_mismatches_ = 0;
         } else {
-            ++counters[SEED_ERRORS];
+            counters[SEED_ERRORS] += counting;
             if (++seed_mismatches_ >= 2) {
                 scrambler_ = Scrambler(state);
                 confirmed_ = false;
@@ -253,8 +255,12 @@ void Receiver::word(int side, const uint16_t bits[8])
     words_.push_back(word);
 }
 
-bool Receiver::edge(const bool side_up[2])
+bool Receiver::edge(const bool side_up[2], unsigned link_enable)
 {
+    link_enable_ = link_enable & 0xFFFFu;
+    for (int lane = 0; lane < 16; ++lane)
+        lanes_[lane].counting = linked(lane);
+
     // lane enables
     for (int side = 0; side < 2; ++side) {
         if (side_up[side] == side_up_[side])
@@ -288,7 +294,7 @@ bool Receiver::edge(const bool side_up[2])
     }
     words_.erase(words_.begin(), words_.begin() + long(taken));
     for (int lane = 0; lane < 16; ++lane)
-        if (lanes_[lane].state() == DOWN)
+        if (lanes_[lane].state() == DOWN || !linked(lane))
             marker_recorded_[lane] = false;
 
     bool due = edges_ % SLOT_CYCLES == SNAPSHOT_PHASE;
@@ -302,7 +308,7 @@ void Receiver::write_block(int lane)
 {
     const LaneReceiver &receiver = lanes_[lane];
     fifo_[lane][written_[lane] % DEPTH] = receiver.entry;
-    if (receiver.marker_seen) {
+    if (receiver.marker_seen && linked(lane)) {
         marker_recorded_[lane] = true;
         marker_address_[lane] = written_[lane];
         recorded_sequence_[lane] = receiver.marker_sequence;
@@ -310,11 +316,12 @@ void Receiver::write_block(int lane)
     ++written_[lane];
 }
 
+// A lane that leaves because its link enable fell counts no missing block
 void Receiver::leave(int lane)
 {
     if (!joined_[lane])
         return;
-    ++missing_[lane];
+    missing_[lane] += linked(lane);
     release(lane);
 }
 
@@ -389,7 +396,7 @@ void Receiver::join_lanes()
         if (!joinable(lane))
             continue;
         if (!confirmed_marker(lane)) {
-            ++map_mismatches_[lane];
+            map_mismatches_[lane] += linked(lane);
             continue;
         }
         unsigned number = lanes_[lane].marker_lane;
@@ -398,7 +405,7 @@ void Receiver::join_lanes()
             if (joined_[other] && number_[other] == number)
                 held = true;
         if (number < lanes && (held || claims[number] > 1)) {
-            ++map_mismatches_[lane];
+            map_mismatches_[lane] += linked(lane);
             continue;
         }
         joining[lane] = true;
@@ -455,7 +462,7 @@ void Receiver::alignment_column()
             width_code[lane] = unsigned(entry.payload >> 16) & 7u;
             bool agree = marker && number[lane] == number_[lane] && width_code[lane] == width_code_;
             if (!agree)
-                ++map_mismatches_[lane];
+                map_mismatches_[lane] += linked(lane);
             if (!marker)
                 continue;
             Doubt &doubt = doubt_[lane];

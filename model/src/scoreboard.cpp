@@ -28,7 +28,19 @@ unsigned expected_kind(uint64_t sequence)
 Scoreboard::Scoreboard(const FarEnd &farend, const char *source) : farend_(farend), source_(source)
 {
     for (const Disturbance &disturbance : farend.log().disturbances)
-        watches_.push_back({&disturbance, disturbance.start == 0 ? 1 : 0, false});
+        watches_.push_back({&disturbance, disturbance.start == 0 ? 1 : 0, false, disturbance.deadline});
+}
+
+// The link starts only after power-up training, so the start-up allowance runs from its end
+void Scoreboard::training_done(unsigned lanes)
+{
+    uint64_t now = farend_.columns_sent();
+    for (Watch &watch : watches_) {
+        const Disturbance &disturbance = *watch.disturbance;
+        if (disturbance.start == 0 && disturbance.origin == 0 && disturbance.deadline != NEVER
+            && ((lanes >> disturbance.lane) & 1u) && disturbance.reason == "start-up")
+            watch.deadline = disturbance.deadline + now;
+    }
 }
 
 void Scoreboard::outage(unsigned lanes)
@@ -37,7 +49,7 @@ void Scoreboard::outage(unsigned lanes)
     for (int lane = 0; lane < 16; ++lane)
         if ((lanes >> lane) & 1u) {
             outages_.push_back({lane, now, now, now + 4096, NEVER, "reset by the testbench"});
-            watches_.push_back({&outages_.back(), 0, false});
+            watches_.push_back({&outages_.back(), 0, false, now + 4096});
         }
 }
 
@@ -74,10 +86,10 @@ void Scoreboard::track(const ColumnOutput &output, uint64_t column, uint64_t now
                 watch.phase = 2;
         } else if (up && now >= disturbance.start) {
             watch.phase = 2;
-            if (disturbance.deadline != NEVER && disturbance.origin > 0)
+            if (watch.deadline != NEVER && disturbance.origin > 0)
                 relock_columns_.push_back(now > disturbance.origin ? now - disturbance.origin : 0);
         }
-        if (watch.phase == 1 && disturbance.deadline != NEVER && now > disturbance.deadline && !watch.late_reported) {
+        if (watch.phase == 1 && watch.deadline != NEVER && now > watch.deadline && !watch.late_reported) {
             watch.late_reported = true;
             violation(column, "lane " + std::to_string(disturbance.lane) + " not back within 4,096 columns after "
                                   + disturbance.reason);
@@ -236,9 +248,9 @@ int Scoreboard::finish()
         violation(now, "link is down at the end");
     for (Watch &watch : watches_) {
         const Disturbance &disturbance = *watch.disturbance;
-        if (watch.phase != 1 || disturbance.deadline == NEVER || watch.late_reported)
+        if (watch.phase != 1 || watch.deadline == NEVER || watch.late_reported)
             continue;
-        if (now > disturbance.deadline)
+        if (now > watch.deadline)
             violation(now, "lane " + std::to_string(disturbance.lane) + " not back within 4,096 columns after "
                                + disturbance.reason);
         else

@@ -4,13 +4,17 @@
 
 namespace bilge {
 
-bool Session::open(const std::string &path, std::string &error, bool standalone)
+bool Session::open(const std::string &path, std::string &error, bool standalone, uint64_t delay_metaframes)
 {
     scoreboard.reset();
     receiver.reset();
     farend.reset();
     if (!load_scenario(path, scenario, error))
         return false;
+    uint64_t delay = delay_metaframes * COLUMNS_PER_METAFRAME;
+    scenario.end_column += delay;
+    for (ScenarioEvent &event : scenario.events)
+        event.column += delay;
     standalone_ = standalone;
     farend.reset(new FarEnd(scenario));
     receiver.reset(new Receiver());
@@ -55,11 +59,11 @@ unsigned Session::lane_bit(int side, uint64_t position, int lane) const
 }
 
 // The first word after a side comes up is found in the far end's recent bits, and every
-// later word must follow it bit for bit.
-bool Session::find_word(int side, const uint16_t word[8])
+// later word must follow it bit for bit on its checked lanes.
+bool Session::find_word(int side, const uint16_t word[8], unsigned checked)
 {
     SideCapture &capture = capture_[side];
-    if (capture.sent < 16)
+    if (capture.sent < 16 || checked == 0)
         return false;
     uint64_t oldest = capture.sent > 4096 ? capture.sent - 4096 : 0;
     oldest = oldest > most_lag_[side] ? oldest : most_lag_[side];
@@ -69,7 +73,7 @@ bool Session::find_word(int side, const uint16_t word[8])
         bool match = true;
         for (unsigned bit = 0; bit < 16 && match; ++bit)
             for (int lane = 0; lane < 8 && match; ++lane)
-                match = lane_bit(side, start + bit, lane) == ((word[lane] >> bit) & 1u);
+                match = !((checked >> lane) & 1u) || lane_bit(side, start + bit, lane) == ((word[lane] >> bit) & 1u);
         if (match) {
             capture.position = start;
             capture.aligned = true;
@@ -80,28 +84,33 @@ bool Session::find_word(int side, const uint16_t word[8])
     }
 }
 
-bool Session::take_word(int side, const uint16_t word[8], uint16_t bits[8])
+// The receiver takes the capture word as the RTL saw it, so that a lane on a transition locks or
+// fails exactly as the RTL's does. The word's position in the far end's bits runs on through words
+// with no checked lane.
+bool Session::take_word(int side, const uint16_t word[8], unsigned checked)
 {
     SideCapture &capture = capture_[side];
-    bool good = capture.aligned && capture.position + 16 <= capture.sent && capture.position >= most_lag_[side];
-    for (int lane = 0; lane < 8 && good; ++lane)
-        for (unsigned bit = 0; bit < 16 && good; ++bit)
-            good = lane_bit(side, capture.position + bit, lane) == ((word[lane] >> bit) & 1u);
-    bool first = !capture.aligned;
-    if (!good && !find_word(side, word))
-        return false;
-    if (!good && !first)
-        capture_errors_.push_back(std::string(side ? "right" : "left") + " capture word out of step with the far end");
-    for (int lane = 0; lane < 8; ++lane) {
-        bits[lane] = 0;
-        for (unsigned bit = 0; bit < 16; ++bit)
-            bits[lane] |= uint16_t(lane_bit(side, capture.position + bit, lane) << bit);
+    if (!capture.aligned) {
+        if (checked != 0 && !find_word(side, word, checked))
+            return false;
+    } else {
+        bool good = capture.position + 16 <= capture.sent && capture.position >= most_lag_[side];
+        for (int lane = 0; lane < 8 && good; ++lane)
+            for (unsigned bit = 0; bit < 16 && good && ((checked >> lane) & 1u); ++bit)
+                good = lane_bit(side, capture.position + bit, lane) == ((word[lane] >> bit) & 1u);
+        if (!good) {
+            if (!find_word(side, word, checked))
+                return false;
+            capture_errors_.push_back(std::string(side ? "right" : "left") + " capture word out of step with the far end");
+        }
     }
-    capture.position += 16;
+    if (capture.aligned)
+        capture.position += 16;
     return true;
 }
 
-int Session::edge(bool core_reset, const bool side_up[2], const bool word_valid[2], const uint16_t words[2][8])
+int Session::edge(bool core_reset, const bool side_up[2], const bool word_valid[2], const uint16_t words[2][8],
+                  unsigned link_enable, unsigned checked_lanes)
 {
     if (core_reset) {
         if (!in_reset_)
@@ -116,21 +125,19 @@ int Session::edge(bool core_reset, const bool side_up[2], const bool word_valid[
     for (int side = 0; side < 2; ++side) {
         if (!side_up[side])
             capture_[side].aligned = false;
-        uint16_t bits[8];
         if (!word_valid[side])
             continue;
-        if (take_word(side, words[side], bits))
-            receiver->word(side, bits);
-        else
+        if (!take_word(side, words[side], (checked_lanes >> (8 * side)) & 0xFFu))
             capture_errors_.push_back(std::string(side ? "right" : "left")
                                       + " capture word not found in the far end's bits");
+        receiver->word(side, words[side]);
     }
     for (const std::string &text : capture_errors_) {
         std::printf("reference receiver: %s\n", text.c_str());
         ++errors;
     }
     capture_errors_.clear();
-    if (receiver->edge(side_up) && standalone_)
+    if (receiver->edge(side_up, link_enable) && standalone_)
         scoreboard->column(receiver->output());
     return errors;
 }

@@ -268,8 +268,8 @@
     end
   endtask
 
-  // Random bits that each lane's IDDRX2F took, with the lane's tap fixed at 0. A lane that the eye puts on
-  // a transition must have taken some and a clean lane none.
+  // Random bits that each lane's IDDRX2F took. A lane whose tap the eye puts on a transition must have taken
+  // some since its tap settled, and a clean lane none.
 `ifndef TB_NETLIST
   function automatic longint lane_random_bits(int lane);
     longint bits [16];
@@ -292,18 +292,53 @@
     return bits[lane];
   endfunction
 
+  function automatic int lane_tap_now(int lane);
+    int taps [16];
+    taps[0]  = dut.u_left.g_lane[0].u_delay.tap;
+    taps[1]  = dut.u_left.g_lane[1].u_delay.tap;
+    taps[2]  = dut.u_left.g_lane[2].u_delay.tap;
+    taps[3]  = dut.u_left.g_lane[3].u_delay.tap;
+    taps[4]  = dut.u_left.g_lane[4].u_delay.tap;
+    taps[5]  = dut.u_left.g_lane[5].u_delay.tap;
+    taps[6]  = dut.u_left.g_lane[6].u_delay.tap;
+    taps[7]  = dut.u_left.g_lane[7].u_delay.tap;
+    taps[8]  = dut.u_right.g_lane[0].u_delay.tap;
+    taps[9]  = dut.u_right.g_lane[1].u_delay.tap;
+    taps[10] = dut.u_right.g_lane[2].u_delay.tap;
+    taps[11] = dut.u_right.g_lane[3].u_delay.tap;
+    taps[12] = dut.u_right.g_lane[4].u_delay.tap;
+    taps[13] = dut.u_right.g_lane[5].u_delay.tap;
+    taps[14] = dut.u_right.g_lane[6].u_delay.tap;
+    taps[15] = dut.u_right.g_lane[7].u_delay.tap;
+    return taps[lane];
+  endfunction
+
+  longint random_bits_settled [16];
+  int     tap_settled [16];
+
+  function automatic void lane_settled(int lane);
+    random_bits_settled[lane] = lane_random_bits(lane);
+    tap_settled[lane] = lane_tap_now(lane);
+  endfunction
+
   function automatic void check_lane_eyes();
     string counts;
     counts = "";
     for (int lane = 0; lane < 16; lane++) begin
       longint bits;
-      bits = lane_random_bits(lane);
+      int     tap;
+      tap = tap_settled[lane];
+      bits = lane_random_bits(lane) - random_bits_settled[lane];
       counts = {counts, $sformatf(" %0d", bits)};
-      if (eye_clean(lane, 0) && bits != 0)
-        fail($sformatf("lane %0d is clean at tap 0, but its IDDRX2F took %0d random bits", lane, bits));
-      if (!eye_clean(lane, 0) && bits == 0)
-        fail($sformatf("lane %0d samples on a transition at tap 0, but its IDDRX2F took no random bit", lane));
+      if (lane_tap_now(lane) != tap)
+        fail($sformatf("lane %0d tap moved from %0d to %0d in the last %0d core cycles", lane, tap,
+                       lane_tap_now(lane), LANE_SETTLE_CYCLES));
+      else if (eye_clean(lane, tap) && bits != 0)
+        fail($sformatf("lane %0d is clean at tap %0d, but its IDDRX2F took %0d random bits there", lane, tap, bits));
+      else if (!eye_clean(lane, tap) && bits == 0)
+        fail($sformatf("lane %0d samples on a transition at tap %0d, but its IDDRX2F took no random bit there", lane,
+                       tap));
     end
-    note($sformatf("random bits taken by lane:%s", counts));
+    note($sformatf("random bits taken by lane since its tap settled:%s", counts));
   endfunction
 `endif

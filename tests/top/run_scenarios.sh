@@ -20,6 +20,9 @@ run_one() {
     if [ -n "${LANE_DELAYS:-}" ]; then
         delays=(+lane_delays="$LANE_DELAYS")
     fi
+    if [ -n "${CASE_DELAY:-}" ]; then
+        delays+=(+case_delay="$CASE_DELAY")
+    fi
     # SIM_PLUSARGS go to every case, for example +delay_tap_ps=20
     delays+=(${SIM_PLUSARGS:-})
     if [ ! -f "tests/cases/$scenario" ]; then

@@ -10,7 +10,7 @@ module tb_top #(
   timeunit 1ps;
   timeprecision 1fs;
 
-  import "DPI-C" function int farend_open(input string scenario_path);
+  import "DPI-C" function int farend_open(input string scenario_path, input int delay_metaframes);
   import "DPI-C" function int farend_next_bits(input int side);
   import "DPI-C" function real farend_bit_period_ps();
   import "DPI-C" function int farend_side_running(input int side);
@@ -23,8 +23,9 @@ module tb_top #(
   import "DPI-C" function longint expected_counter(input int lane, input int counter);
   import "DPI-C" function longint expected_link_counter(input int which);
   import "DPI-C" function int receiver_edge(input int core_reset_n, input int side_up, input int word_valid,
-                                            input bit [255:0] words);
+                                            input bit [255:0] words, input int link_enable, input int checked_lanes);
   import "DPI-C" function void testbench_outage(input int lanes);
+  import "DPI-C" function void testbench_training_done(input int lanes);
   import "DPI-C" function longint scoreboard_lane_flips(input int logical);
   import "DPI-C" function int scoreboard_lane_vouched(input int logical);
 
@@ -67,6 +68,7 @@ module tb_top #(
   string  action;
   longint end_column;
   longint extra_columns;
+  int     case_delay;
   int     expect_joined;
   bit     expect_link;
   int     usb_seed;
@@ -509,10 +511,66 @@ module tb_top #(
   wire [15:0] lane_word_valid = dut.u_aligner.lane_word_valid;
   wire [255:0] lane_word      = dut.u_aligner.lane_word;
 
+  wire [15:0] lane_link_enable = dut.u_aligner.lane_link_enable;
+
+  // A lane's capture bits are checked against the far end while its tap is clean and has not moved for
+  // LANE_SETTLE_CYCLES, which covers the edges still queued in the DELAYF and the words in flight behind
+  // it. Each move gives the far end the lane's new lag. The netlist keeps no DELAYF tap that we can read,
+  // so there only lanes whose link enable has been high as long are checked.
+  localparam int LANE_SETTLE_CYCLES = 64;
+
+  bit [15:0] lane_checked;
+  int        lane_settle [16];
+  bit [15:0] link_enable_seen;
+
+`ifndef TB_NETLIST
+  int lane_tap_seen [16];
+
+  always @(posedge core_clock) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      int tap;
+      tap = lane_tap_now(lane);
+      if (tap != lane_tap_seen[lane]) begin
+        lane_tap_seen[lane] = tap;
+        lane_settle[lane] = LANE_SETTLE_CYCLES;
+        farend_lane_lag(lane, eye_lag(lane, tap));
+      end else if (lane_settle[lane] > 0) begin
+        lane_settle[lane]--;
+        if (lane_settle[lane] == 0)
+          lane_settled(lane);
+      end
+      lane_checked[lane] = lane_settle[lane] == 0 && eye_clean(lane, tap);
+    end
+  end
+`else
+  always @(posedge core_clock) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane_link_enable[lane] !== 1'b1)
+        lane_settle[lane] = LANE_SETTLE_CYCLES;
+      else if (lane_settle[lane] > 0)
+        lane_settle[lane]--;
+      lane_checked[lane] = lane_settle[lane] == 0;
+    end
+  end
+`endif
+
+  // The start-up allowance of a lane counts from the end of its power-up training, when its link enable
+  // first rises.
+  always @(posedge core_clock) begin
+    bit [15:0] risen;
+    risen = lane_link_enable & ~link_enable_seen;
+    if (core_reset_n === 1'b1 && risen != 0) begin
+      testbench_training_done(int'(risen));
+      note($sformatf("link enable of lanes %04h rises at slot %0d, column %0d", risen, slot, farend_columns_sent()));
+      link_enable_seen |= risen;
+    end
+  end
+
   always @(posedge core_clock) begin
     int errors;
     errors = receiver_edge(int'(core_reset_n === 1'b1), int'({lane_enable[8], lane_enable[0]}),
-                           int'({lane_word_valid[8], lane_word_valid[0]}), lane_word);
+                           int'({lane_word_valid[8], lane_word_valid[0]}), lane_word, int'(lane_link_enable),
+                           int'(lane_checked));
     if (errors != 0)
       fail($sformatf("%0d capture word(s) differ from the far end's bits", errors));
   end
@@ -1315,6 +1373,7 @@ module tb_top #(
 `include "held_checks.svh"
 `include "core_reset_checks.svh"
 `include "read_wait_checks.svh"
+`include "training_checks.svh"
 
   // Scenario
   initial begin
@@ -1324,6 +1383,8 @@ module tb_top #(
     if (!$value$plusargs("scn=%s", scenario_path)) scenario_path = "";
     if (!$value$plusargs("action=%s", action)) action = "none";
     if (!$value$plusargs("extra_columns=%d", extra_columns)) extra_columns = 0;
+    // The case's events wait this many metaframes, so that they fall after power-up training
+    if (!$value$plusargs("case_delay=%d", case_delay)) case_delay = 0;
     if (!$value$plusargs("expect_joined=%h", expect_joined)) expect_joined = -1;
     if (!$value$plusargs("expect_link=%d", value)) value = 1;
     expect_link = value != 0;
@@ -1332,7 +1393,7 @@ module tb_top #(
     u_usb.receive_stall_percent = value;
     u_usb.transmit_stall_percent = value;
     u_usb.seed = usb_seed;
-    if (scenario_path == "" || farend_open(scenario_path) != 0) begin
+    if (scenario_path == "" || farend_open(scenario_path, case_delay) != 0) begin
       fail($sformatf("cannot open scenario '%s'", scenario_path));
       finish_run();
     end
@@ -1341,9 +1402,10 @@ module tb_top #(
       fail($sformatf("no end line in scenario '%s'", scenario_path));
       finish_run();
     end
-    end_column += extra_columns;
+    end_column += longint'(case_delay) * 1024 + extra_columns;
     time_limit = 2.0e9 + 4.0 * end_column * COLUMN_PS;
-    note($sformatf("scenario %s, action %s, %0d columns", scenario_path, action, end_column));
+    note($sformatf("scenario %s, action %s, %0d columns, events delayed %0d metaframes", scenario_path, action,
+                   end_column, case_delay));
     bit_period_ps = farend_bit_period_ps();
     for (int side = 0; side < 2; side++)
       side_running[side] = farend_side_running(side) != 0;
@@ -1369,6 +1431,9 @@ module tb_top #(
 
     bridge_checks();
     watch_enable = 1;
+    fork
+      training_check();
+    join_none
 
     // Link-up with every expected lane joined
     begin
@@ -1379,8 +1444,10 @@ module tb_top #(
       note($sformatf("lanes %04h joined by slot %0d", joined_now, slot));
     end
 
-    // Mid-traffic action
+    // Mid-traffic action, at the case's own time
     if (action != "none" && action != "clock_loss") begin
+      while (farend_columns_sent() < longint'(case_delay) * 1024)
+        wait_slots(1);
       wait_sequence(500, 4096);
     end
     case (action)
@@ -1417,6 +1484,8 @@ module tb_top #(
 `ifndef TB_NETLIST
     check_lane_eyes();
 `endif
+    if (!training_checked)
+      fail("training check: the run ended before both sides were read back");
     final_checks();
     finish_run();
   end

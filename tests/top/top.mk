@@ -7,16 +7,19 @@ endif
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
-	tests/top/read_wait_checks.svh
+	tests/top/read_wait_checks.svh tests/top/training_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
 SIM_JOBS ?= 8
 SIM_TIMEOUT ?= 1800
 
-# The short scenarios train the lanes at power-up with a coarse sweep (16 tested taps, 128-block windows), so
-# that the link still starts early in every case file.
-TB_TRAINING := -GTRAIN_STEP_RESET=8 -GTRAIN_WINDOW_RESET=128
+# Power-up training of the short and long builds: 8 tested taps (step 16), 128-block windows and a lock limit
+# of 512 block times, the worst slip search. A failing tap then costs 8 + 2 x 512 block times, so a sweep with
+# a failing lane at every tested tap takes 8,256 columns and the link starts within 8,256 + 3,672 columns.
+# Every case's events wait CASE_DELAY metaframes so that they fall after that.
+TB_TRAINING := -GTRAIN_STEP_RESET=16 -GTRAIN_WINDOW_RESET=128 -GTRAIN_LOCK_LIMIT=512
+export CASE_DELAY ?= 12
 
 # Lane launch delays of the far end (+lane_delays). Tap 0 samples some lanes on a transition, so the
 # runs keep every lane centred on its clock unless LANE_DELAYS=1 is given.
@@ -69,7 +72,7 @@ trace-read-wait: $(TB_BINARY)
 	grep -h "read wait, " $(foreach name,$(READ_WAIT_CASES),$(READ_WAIT_BUILD)/$(name)/$(name).log) \
 		| sed -e 's/^[0-9.]* ps //' | tee $(READ_WAIT_BUILD)/figures.txt; \
 	test "$$(grep -c "longest READ_DATA wait" $(READ_WAIT_BUILD)/figures.txt)" = 2 && test $$status = 0
-	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=read_wait_negative \
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +case_delay=$(CASE_DELAY) +run_name=read_wait_negative \
 		+log_dir=$(READ_WAIT_BUILD) +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register +trace_live_slots=200 \
 		+trace_read_wait=1 +trace_read_wait_bound_ns=250000 +trace_read_wait_expect_offset=1 \
 		> $(READ_WAIT_BUILD)/negative.log 2>&1
@@ -306,7 +309,7 @@ sim-framing-negative: $(TB_FRAMING_NEGATIVE_BINARY)
 # width or lane map.
 sim-aim-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/aim_negative
-	! $(TB_BINARY) +scn=tests/cases/width_map_changes.scn +action=trace +extra_columns=0 +run_name=aim_negative \
+	! $(TB_BINARY) +scn=tests/cases/width_map_changes.scn +action=trace +extra_columns=0 +case_delay=$(CASE_DELAY) +run_name=aim_negative \
 		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/aim_negative +trace_mode=lane +trace_lanes=103501 +trace_trigger=width \
 		+trace_live_slots=300 +trace_hold=1 +trace_hold_aim=3000 +trace_hold_aims=4 +usb_stall=0 \
@@ -318,7 +321,7 @@ sim-aim-negative: $(TB_BINARY)
 # frame. The bench must report that no sync word named a gap record.
 sim-sync-gap-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/sync_gap_negative
-	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +run_name=sync_gap_negative \
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=trace +extra_columns=0 +case_delay=$(CASE_DELAY) +run_name=sync_gap_negative \
 		+lane_delays=$(LANE_DELAYS) \
 		+log_dir=$(TB_BUILD)/sync_gap_negative +trace_mode=lane +trace_lanes=10AF05 +trace_trigger=register \
 		+trace_live_slots=400 +trace_wrap=1 +trace_hold=1 +trace_sync_gap=1 +trace_sync_gap_aim_off=8160 +usb_stall=0 \
@@ -434,8 +437,10 @@ TB_EYE_DELAYS := 0,150,300,450,1450,1600,1750,1900,3450,3600,3750,3900,70,220,37
 
 sim-eye-negative: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/eye_negative
-	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=none +extra_columns=0 +run_name=eye_negative \
+	! $(TB_BINARY) +scn=tests/cases/clean_link.scn +action=none +extra_columns=0 +case_delay=$(CASE_DELAY) +run_name=eye_negative \
 		+log_dir=$(TB_BUILD)/eye_negative +lane_delay_ps=$(TB_EYE_DELAYS) +eye_skew_ps=600 \
 		> $(TB_BUILD)/eye_negative/run.log 2>&1
-	grep -m1 "VIOLATION lane [0-9]* samples on a transition at tap 0, but its IDDRX2F took no random bit" \
+	grep -m1 "VIOLATION lane [0-9]* samples on a transition at tap [0-9]*, but its IDDRX2F took no random bit there" \
 		$(TB_BUILD)/eye_negative/run.log
+	grep -m1 "VIOLATION training check: lane [0-9]* chose tap [0-9]*, outside the band" $(TB_BUILD)/eye_negative/run.log
+	grep -m1 "VIOLATION training check: lane [0-9]* EYE_MAP tap [0-9]* " $(TB_BUILD)/eye_negative/run.log

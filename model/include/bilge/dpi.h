@@ -17,7 +17,8 @@ typedef uint32_t svBitVecVal;
 extern "C" {
 #endif
 
-int farend_open(const char *scenario_path);
+// The case's events and end are delayed by whole metaframes
+int farend_open(const char *scenario_path, int delay_metaframes);
 int farend_next_bits(int side);
 double farend_bit_period_ps(void);
 int farend_side_running(int side);
@@ -31,10 +32,14 @@ int scoreboard_finish(void);    // every violation of the run, end checks includ
 
 // Aligner inputs at every core clock edge: side_up and word_valid by side (bit 0 left),
 // words 16 x 16 bits by physical lane. Returns capture words that differ from the far end.
-int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecVal *words);
+int receiver_edge(int core_reset_n, int side_up, int word_valid, const svBitVecVal *words, int link_enable,
+                  int checked_lanes);
 
 // A lane launched late by the testbench is sampled this many bits behind its side's far-end bits
 void farend_lane_lag(int lane, int bits);
+
+// Lanes whose power-up training has ended, so that their start-up deadline counts from now
+void testbench_training_done(int lanes);
 
 // Lanes that the testbench takes down itself (a capture or core reset)
 void testbench_outage(int lanes);

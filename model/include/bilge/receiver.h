@@ -57,6 +57,7 @@ public:
     unsigned confirmed_lane = 0;         // kept until two markers agree on new fields
     unsigned confirmed_width = 0;
     uint64_t counters[COUNTERS] = {};
+    bool counting = true;    // the lane's link enable: events count only while it is high
     bool polarity_swapped() const { return polarity_; }
 
 private:
@@ -108,7 +109,7 @@ public:
 
     void reset();                                        // core reset, counters included
     void word(int side, const uint16_t bits[8]);         // capture word of a side at this edge
-    bool edge(const bool side_up[2]);                    // one core edge out of reset, true after a slot
+    bool edge(const bool side_up[2], unsigned link_enable = 0xFFFFu);    // one core edge out of reset, true after a slot
     const ColumnOutput &output() const { return output_; }
     uint64_t edges() const { return edges_; }
 
@@ -143,7 +144,8 @@ private:
 
     void write_block(int lane);
     uint64_t fill(int lane) const { return (written_[lane] - read_[lane] - 1) & 1023u; }
-    bool ready(int lane) const { return side_up_[lane / 8] && lanes_[lane].state() == ALIGNED; }
+    bool ready(int lane) const { return side_up_[lane / 8] && linked(lane) && lanes_[lane].state() == ALIGNED; }
+    bool linked(int lane) const { return (link_enable_ >> lane) & 1u; }
     void leave(int lane);      // counted as a missing block
     void release(int lane);    // at the mapping's request, not counted
     bool start_link();
@@ -155,6 +157,7 @@ private:
 
     LaneReceiver lanes_[16];
     bool side_up_[2] = {false, false};
+    unsigned link_enable_ = 0xFFFFu;
     uint64_t edges_ = 0;
     std::vector<Word> words_;
 

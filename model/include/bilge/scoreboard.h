@@ -18,6 +18,7 @@ public:
     int column(const ColumnOutput &output);
     int finish();
     void outage(unsigned lanes);    // the testbench took these lanes down
+    void training_done(unsigned lanes);    // start-up deadlines of these lanes count from now
 
     // What the last data column's logical lane carried beyond the far end's payload
     uint64_t lane_flips(int logical) const { return flips_[logical & 15]; }
@@ -35,6 +36,7 @@ private:
         const Disturbance *disturbance;
         int phase;          // 0 not yet seen down, 1 down, 2 back
         bool late_reported;
+        uint64_t deadline;  // the disturbance's, or counted from the end of power-up training
     };
 
     bool excused(int lane, uint64_t column) const;

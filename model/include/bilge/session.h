@@ -30,11 +30,16 @@ public:
     static constexpr double CAPTURE_LATENCY_PS = 60000;
     static constexpr double RESTART_PS = 4.9e6;
 
-    bool open(const std::string &path, std::string &error, bool standalone);
+    // A case whose events are delayed by whole metaframes keeps their phase, so that they fall after
+    // the receiver's power-up training.
+    bool open(const std::string &path, std::string &error, bool standalone, uint64_t delay_metaframes = 0);
     unsigned next_bits(int side);
 
-    // One core edge as the testbench saw it. Returns capture words that differ from the far end.
-    int edge(bool core_reset, const bool side_up[2], const bool word_valid[2], const uint16_t words[2][8]);
+    // One core edge as the testbench saw it, with each lane's link enable. Only the checked lanes of a
+    // capture word are compared with the far end, because a lane whose tap samples on a transition or has
+    // just moved takes bits of its own. Returns capture words that differ from the far end.
+    int edge(bool core_reset, const bool side_up[2], const bool word_valid[2], const uint16_t words[2][8],
+             unsigned link_enable = 0xFFFFu, unsigned checked_lanes = 0xFFFFu);
     void outage(unsigned lanes);
 
     // Bits by which a lane's sampled stream trails its side's far-end bits, from its launch delay
@@ -46,8 +51,8 @@ public:
     std::unique_ptr<Scoreboard> scoreboard;
 
 private:
-    bool take_word(int side, const uint16_t word[8], uint16_t bits[8]);
-    bool find_word(int side, const uint16_t word[8]);
+    bool take_word(int side, const uint16_t word[8], unsigned checked);
+    bool find_word(int side, const uint16_t word[8], unsigned checked);
     unsigned lane_bit(int side, uint64_t position, int lane) const;
     void standalone_edges();
 

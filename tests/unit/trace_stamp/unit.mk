@@ -9,7 +9,7 @@ UNIT_STAMP_HIGHEST := 43
 .PHONY: unit-trace_stamp
 
 $(UNIT_STAMP_BUILD)/Vtb_top: tests/unit/trace/stamp_monitor.sv tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv \
-  tests/top/tb_top.sv tests/top/lane_eye.svh tests/top/trace_checks.svh $(RTL_FILES) rtl/sources.f sim/sources.f tests/unit/trace_stamp/unit.mk
+  tests/top/tb_top.sv $(wildcard tests/top/*.svh) $(wildcard model/src/*.cpp model/include/bilge/*.h) $(RTL_FILES) rtl/sources.f sim/sources.f tests/unit/trace_stamp/unit.mk
 	mkdir -p $(UNIT_STAMP_BUILD)
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(UNIT_STAMP_BUILD)/obj -o ../Vtb_top -j 4 \
 	  -f rtl/sources.f -f sim/sources.f $(TB_SOURCES) tests/unit/trace/stamp_monitor.sv $(abspath $(MODEL_SOURCES)) \
@@ -19,7 +19,7 @@ $(UNIT_STAMP_BUILD)/Vtb_top: tests/unit/trace/stamp_monitor.sv tests/sim/sdram_m
 unit-trace_stamp: $(UNIT_STAMP_BUILD)/Vtb_top
 	for case in $(UNIT_STAMP_CASES); do \
 	  $(UNIT_STAMP_BUILD)/Vtb_top +scn=tests/cases/$$case.scn +action=clock_loss +extra_columns=0 \
-	    +run_name=$$case +log_dir=$(UNIT_STAMP_BUILD) +lane_delays=$(LANE_DELAYS) > $(UNIT_STAMP_BUILD)/$$case.log 2>&1 \
+	    +case_delay=$(CASE_DELAY) +run_name=$$case +log_dir=$(UNIT_STAMP_BUILD) +lane_delays=$(LANE_DELAYS) > $(UNIT_STAMP_BUILD)/$$case.log 2>&1 \
 	    || { tail -n 20 $(UNIT_STAMP_BUILD)/$$case.log; exit 1; }; \
 	  grep -q "^TEST PASSED" $(UNIT_STAMP_BUILD)/$$case.log || { echo "$$case: testbench failed"; exit 1; }; \
 	  grep "^STAMP OFFSETS" $(UNIT_STAMP_BUILD)/$$case.log | sed "s/^/$$case: /"; \
