@@ -5,4 +5,3 @@ sim/ecp5/DELAYF.sv
 sim/ecp5/IDDRX2F.sv
 sim/ecp5/BB.sv
 sim/ecp5/DELAYG.sv
-sim/ecp5/DELAYF.sv
