@@ -212,8 +212,10 @@ module eye_training #(
         else if (&lane_done)
           training_next = TAP_END;
       TAP_END:
-        if (timer == TIMER_BITS'(8))
-          training_next = sweep_end[7] ? DECIDE : STEP;
+        if (timer == TIMER_BITS'(8) && sweep_end[7])
+          training_next = DECIDE;
+        else if (timer == TIMER_BITS'(8))
+          training_next = STEP;
       PAUSE:
         if (live)
           training_next = SETTLE;
@@ -223,7 +225,10 @@ module eye_training #(
         if (moves_done)
           training_next = FINISH;
       default:
-        training_next = return_trained ? IDLE_TRAINED : IDLE_UNTRAINED;
+        if (return_trained)
+          training_next = IDLE_TRAINED;
+        else
+          training_next = IDLE_UNTRAINED;
     endcase
 
     if (abandon_partial)
@@ -288,7 +293,12 @@ module eye_training #(
         written_lane   <= tap_write_lane;
         return_trained <= training == IDLE_TRAINED;
       end else if (training == TAP_END || abandon_partial || abandon_back) begin
-        ending         <= training == TAP_END ? END_SWEEP : abandon_partial ? END_PARTIAL : END_BACK;
+        if (training == TAP_END)
+          ending <= END_SWEEP;
+        else if (abandon_partial)
+          ending <= END_PARTIAL;
+        else
+          ending <= END_BACK;
         return_trained <= 1'b1;
       end else if (abandon_lost) begin
         ending         <= END_LOST;
