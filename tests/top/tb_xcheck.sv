@@ -129,6 +129,9 @@ module tb_xcheck;
                            sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_address,
                            sdram_dqm));
       if (sdram_dq !== 32'bz) complain("SDRAM data not released");
+      if (unknown({dut.delay_load_n, dut.delay_move, dut.delay_direction}))
+        complain($sformatf("DELAYF LOADN %b MOVE %b DIRECTION %b", dut.delay_load_n, dut.delay_move,
+                           dut.delay_direction));
     end
   end
 
