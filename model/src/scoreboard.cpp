@@ -28,7 +28,22 @@ unsigned expected_kind(uint64_t sequence)
 Scoreboard::Scoreboard(const FarEnd &farend, const char *source) : farend_(farend), source_(source)
 {
     for (const Disturbance &disturbance : farend.log().disturbances)
-        watches_.push_back({&disturbance, disturbance.start == 0 ? 1 : 0, false, disturbance.deadline});
+        watches_.push_back({&disturbance, disturbance.start == 0 ? 1 : 0, false, disturbance.deadline, false});
+}
+
+bool Scoreboard::startup(const Disturbance &disturbance)
+{
+    return disturbance.start == 0 && disturbance.origin == 0 && disturbance.deadline != NEVER
+           && disturbance.reason == "start-up";
+}
+
+void Scoreboard::await_training()
+{
+    for (Watch &watch : watches_)
+        if (startup(*watch.disturbance)) {
+            watch.training = true;
+            watch.deadline = NEVER;
+        }
 }
 
 // The link starts only after power-up training, so the start-up allowance runs from its end
@@ -37,9 +52,10 @@ void Scoreboard::training_done(unsigned lanes)
     uint64_t now = farend_.columns_sent();
     for (Watch &watch : watches_) {
         const Disturbance &disturbance = *watch.disturbance;
-        if (disturbance.start == 0 && disturbance.origin == 0 && disturbance.deadline != NEVER
-            && ((lanes >> disturbance.lane) & 1u) && disturbance.reason == "start-up")
+        if (watch.training && ((lanes >> disturbance.lane) & 1u)) {
+            watch.training = false;
             watch.deadline = disturbance.deadline + now;
+        }
     }
 }
 
@@ -49,7 +65,7 @@ void Scoreboard::outage(unsigned lanes)
     for (int lane = 0; lane < 16; ++lane)
         if ((lanes >> lane) & 1u) {
             outages_.push_back({lane, now, now, now + 4096, NEVER, "reset by the testbench"});
-            watches_.push_back({&outages_.back(), 0, false, now + 4096});
+            watches_.push_back({&outages_.back(), 0, false, now + 4096, false});
         }
 }
 
@@ -248,6 +264,10 @@ int Scoreboard::finish()
         violation(now, "link is down at the end");
     for (Watch &watch : watches_) {
         const Disturbance &disturbance = *watch.disturbance;
+        if (watch.training) {
+            violation(now, "lane " + std::to_string(disturbance.lane) + " never ended its power-up training");
+            continue;
+        }
         if (watch.phase != 1 || watch.deadline == NEVER || watch.late_reported)
             continue;
         if (now > watch.deadline)

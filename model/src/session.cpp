@@ -20,6 +20,8 @@ bool Session::open(const std::string &path, std::string &error, bool standalone,
     receiver.reset(new Receiver());
     scoreboard.reset(new Scoreboard(*farend, standalone ? "reference receiver" : "RTL"));
     scoreboard->reference = receiver.get();
+    if (!standalone)
+        scoreboard->await_training();
     for (SideCapture &capture : capture_)
         capture = SideCapture();
     next_edge_ps_ = scenario.receiver_phase_ps;

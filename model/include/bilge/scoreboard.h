@@ -18,6 +18,7 @@ public:
     int column(const ColumnOutput &output);
     int finish();
     void outage(unsigned lanes);    // the testbench took these lanes down
+    void await_training();                 // start-up deadlines wait for the end of power-up training
     void training_done(unsigned lanes);    // start-up deadlines of these lanes count from now
 
     // What the last data column's logical lane carried beyond the far end's payload
@@ -37,8 +38,10 @@ private:
         int phase;          // 0 not yet seen down, 1 down, 2 back
         bool late_reported;
         uint64_t deadline;  // the disturbance's, or counted from the end of power-up training
+        bool training;      // start-up deadline not yet known, power-up training still running
     };
 
+    static bool startup(const Disturbance &disturbance);
     bool excused(int lane, uint64_t column) const;
     void track(const ColumnOutput &output, uint64_t column, uint64_t now);
     void violation(uint64_t column, const std::string &text);
