@@ -1,2 +1,2 @@
 # the sweep steps on from its last tested tap, past tap 127
-s/training_next = sweep_end\[7\] ? DECIDE : STEP;/training_next = sweep_end > 8'd128 ? DECIDE : STEP;/
+s/if (timer == TIMER_BITS'(8) \&\& sweep_end\[7\])$/if (timer == TIMER_BITS'(8) \&\& sweep_end > 8'd128)/
