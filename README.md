@@ -28,7 +28,7 @@ reference for the top-level testbench.
 
 ## Hand-off
 
-The hand-off is release 2.0, commit 18040b2 (see Status). A board or a later change starts from these documents.
+The hand-off is release 2.1, commit 4d0f46d, whose RTL is that of release 2.0, commit 18040b2 (see Status). A board or a later change starts from these documents.
 
 | Item | Where |
 |---|---|
@@ -133,15 +133,21 @@ map, counters and block read, and the host decoder (scripts/trace_decode.py).
 Release 2.0 is commit 18040b2. It adds the four-lane capture that the requirements ask for after the first
 release, separate resets of the trace FIFOs' two sides, core resets during capture at the top level and crossing
 endpoints named by RTL register. `make release` ran on it from a clean clone with an empty build folder and an
-empty HOME and passed every one of its 27 parts in 111.5 minutes (runs/release_2_0.rst). Every figure in the
-status table below and in the figures table comes from that run unless it names its own run. The first release
+empty HOME and passed every one of its 27 parts in 111.5 minutes (runs/release_2_0.rst). The first release
 run, on 16cbadd, failed `sim-long` on a case whose aimed WRITE_HOLD windows missed the width changes of its long
 case file, and `model` on a missing tool of a new machine; 84f914f and 18040b2 fix the case file and make the
 release install the tool, and the RTL of the three commits is the same. Release 1.0 (commit 4629034, three lanes,
-runs/release_1_0.rst) is the baseline that release 2.0 compares with. After 18040b2 the RTL is unchanged: a289c0f
-adds three top-level trace cases and two negative targets to the testbench (runs/trace_test_points.rst), later
-commits add the out-of-context builds, the controller's long bench and the planted bugs to the release and bring
-the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other commits change documents only.
+runs/release_1_0.rst) is the baseline that release 2.0 compares with.
+
+Release 2.1 is commit 4d0f46d. Its RTL is that of release 2.0, and its release run adds what release 2.0 did not
+run: the wrapped live region at the top level (`trace-long-lane4-wrap`), the register read wait during a history
+drain (`trace-read-wait`), the long SDRAM controller bench, the out-of-context build of twelve units against their
+unit targets and `make mutants`; the bridge unit bench's FIFO stand-in takes the RTL FIFO's separate resets.
+`make release` ran on it from a clean clone with an empty build folder and an empty HOME, and all of its 43 parts passed
+(runs/release_2_1.rst). Its place and route, `mutants` and its last five parts were run again in the same clone
+after the first attempts were stopped or timed out under load, as the record describes; the four routed seeds are
+byte for byte those of release 2.0. Every figure in the status table below and in the figures table comes from
+the release 2.1 run unless it names its own run.
 
 | Target | Status | Run |
 |---|---|---|
@@ -161,13 +167,13 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
 | SDRAM efficiency of at least 70% | met, 0.787 and 0.798 in three- and four-lane capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make trace-long-lane4`, `make sdram-fill` |
 | whole 64 MB written once, stop and wrap | met, every address written in stop mode at full rate, at the three- and four-lane capture rates and in wrap mode, no SDRAM model error | `make sdram-fill` |
 | USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling | `make usb-readout-rate` |
-| line coverage of 90% | met, 98.0% of 2,756 lines | `make coverage` |
+| line coverage of 90% | met, 98.6% of 2,756 lines | `make coverage` |
 | no unknown control output after reset (four-state run) | met | `make sim-icarus` |
 | smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
 | bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
-| planted bugs caught in CI | met, 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` in CI at 47db548 |
-| every unit meets its unit timing target out of context | met by the twelve units that build out of context, the capture side through its capture logic; least margin the SDRAM controller's, 143.49 MHz against 133 | `make ooc-<module>` at 027c632 |
+| planted bugs caught | met, 14 of 14 rows that are not equivalent caught, M006 equivalent, in CI at 47db548 and as a part of the release 2.1 run | `make mutants` |
+| every unit meets its unit timing target out of context | met in the release 2.1 run by the twelve units that build out of context, the capture side through its capture logic; least margin the SDRAM controller's, 143.49 MHz against 133 | `make ooc-<module>` at 027c632 and in release 2.1 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative`; in `make negatives` at 027c632 and in CI from then on: the release summary on a bad log of every part that runs beside place and route (`release-summary-negative`); by hand at 85ea672: the bridge bench's separate-reset checks on two planted faults of its FIFO stand-in (tests/unit/bridge/NOTES.rst) | `make negatives`, `make release` |
 
 ## Known issues
@@ -255,29 +261,33 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
     0.4 us. A block read during a drain, a drain under WRITE_HOLD and a drain after an SDRAM reset were not timed.
     A core reset during a live burst and during the history drain is specified (Resets) and run in
     `trace_reset_core_live` and `trace_reset_core_drain`.
-17. The release now runs `unit-sdram_controller-long`, `make mutants` and the out-of-context build of twelve units
-    beside place and route, but these parts have not yet run inside a whole release. They ran once outside one at
-    027c632, in the order and side by side as the release runs them, in 36.8 minutes (figures below). Each
-    out-of-context build is placed and routed once, on seed 7, on an empty device without pads, so the pin paths
-    of the bridge and the SDRAM controller are not what it times. The capture side cannot be built out of
-    context, because its IDDRX2F cells need their pads, and is timed by its capture logic. The history is placed
+17. The out-of-context builds of the release run once each, on seed 7, on an empty device without pads, so the
+    pin paths of the bridge and the SDRAM controller are not what they time. The capture side cannot be built out
+    of context, because its IDDRX2F cells need their pads, and is timed by its capture logic. The history is placed
     by the heap placer, since the static placer never legalised its flip-flops. The FIFO is timed in the trace
     FIFOs' form with both sides at 133 MHz, and its readout form (36 bits, shared reset) is not timed alone, nor
     is the aligner subsystem as a whole (`ooc-aligner` was stopped after 66 minutes in the router,
-    runs/trace_review.rst).
+    runs/trace_review.rst). With `make mutants` beside place and route, the machine's load can push a control
+    build past the script's 1,500 s limit, as in the first attempt of the release 2.1 run.
+18. Lane input delay and eye training (the third release) is not in this commit. A trial build with a DELAYF in
+    front of every lane's IDDRX2F packs into the lanes' own I/O logic cells, routes with every clock met and packs
+    into a bitstream (runs/delay_line_pack.rst); the training units, their register page, the behavioural DELAYF
+    and IDDRX2F models, the far end's lane delays and the top-level checks against each lane's eye are not yet
+    built and tested together, and the release 3.0 closure has not been run.
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
 | relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`) | `make sim-long`, release 2.0 |
-| release run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
+| release run from a clean clone | 43 of 43 parts passed, 210.4 minutes from start to the last rerun part, the four seeds side by side with every other part beside them | `make release` at 4d0f46d, runs/release_2_1.rst |
+| release 2.0 run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
 | release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
 | CI on a clean clone with an empty HOME | 12 stages passed in 19 min 8 s, 14 of 14 planted bugs caught | `bash .ci/run` at 47db548 |
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
 | whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
 | logic of the synthesized design | 36,474 LUT4, 2,918 CCU2C, 29,341 flip-flops, 131 of 208 DP16KD; 45,340 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 2.0 |
-| line coverage | 98.0% of 2,756 lines | `make coverage`, release 2.0 |
+| line coverage | 98.6% of 2,756 lines (98.0% in release 2.0, before the read-wait cases) | `make coverage`, release 2.1 |
 | lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7873 (bench count 0.7184) | `make trace-long-lane`, release 2.0 |
 | lane-mode capture, four lanes, 204,841 live slots | 2.0100 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7979 (bench count 0.7336) | `make trace-long-lane4`, release 2.0 |
 | lane-mode capture, four lanes, 367,285 live slots with USB readouts during the capture | 2.0100 Gb/s, 0 dropped, write efficiency 0.7496; history read at 59.93 MB/s and 1,048,576 bytes of the live region at 59.99 MB/s while the capture runs | `make trace-long-lane4-readout`, release 2.0 |
@@ -286,8 +296,8 @@ the bridge unit bench's FIFO stand-in in line with the RTL FIFO, and the other c
 | whole SDRAM in stop mode at full rate, at the three- and four-lane capture rates, and in wrap mode | write efficiency 0.9722, 0.7893, 0.7925 and 0.9804, longest refresh gap 690 cycles of 781 | `make sdram-fill`, release 2.0 |
 | bitstream | 1,349,306 bytes, compressed | `make bitstream`, release 2.0 |
 | USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out from `make usb-pins` at 9a51932, with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
-| units out of context, seed 7, against their unit targets | trace capture 87.40, lane mapping 98.01, deskew 119.13, register block 96.58, lane receiver 184.37, history 174.22 and slot events 343.64 MHz (each 80); SDRAM controller 143.49 (133); capture logic 357.65 and 239.46 (capture 167, core 80); bridge 119.27, 404.53 and 359.20 (USB 80, core 80, SDRAM 133); FIFO 148.68 and 156.59 (write and read, 133 each); clocks and resets 344.47, 334.00 and 356.25 (core 80, SDRAM 133, USB 80) | `make ooc-<module>` at 027c632 |
+| units out of context, seed 7, against their unit targets | trace capture 87.40, lane mapping 98.01, deskew 119.13, register block 96.58, lane receiver 184.37, history 174.22 and slot events 343.64 MHz (each 80); SDRAM controller 143.49 (133); capture logic 357.65 and 239.46 (capture 167, core 80); bridge 119.27, 404.53 and 359.20 (USB 80, core 80, SDRAM 133); FIFO 148.68 and 156.59 (write and read, 133 each); clocks and resets 344.47, 334.00 and 356.25 (core 80, SDRAM 133, USB 80) | `make ooc-<module>` at 027c632 and in release 2.1 |
 | SDRAM controller out of context, other runs | 143.49 MHz on seed 7 at 18040b2 as well; 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` |
 | trace capture out of context, other runs | 87.40 MHz on seed 7 at 18040b2 as well; 89.69 MHz at cfe68ab, before the four-lane change (runs/trace_review.rst) | `make ooc-trace_capture` |
-| controller bench, whole live region in stop and wrap mode | 16 of 16 cases, longest refresh gap 675 cycles | `make unit-sdram_controller-long` at 027c632 |
-| planted bugs, run as a release part | 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` at 027c632 |
+| controller bench, whole live region in stop and wrap mode | 16 of 16 cases, longest refresh gap 675 cycles | `make unit-sdram_controller-long` at 027c632 and in release 2.1 (longest gap 675 cycles) |
+| planted bugs, run as a release part | 14 of 14 rows that are not equivalent caught, M006 equivalent | `make mutants` at 027c632 and in release 2.1 (second attempt) |
