@@ -37,6 +37,9 @@ module training_registers #(
   input  logic [15:0]      lane_failed,
   input  logic [15:0]      lane_hand_written,
   input  logic [15:0]      link_ready,
+  input  logic [15:0]      lane_locked,
+  input  logic [15:0]      lane_block,
+  input  logic [15:0]      lane_sync_error,
 
   output logic [6:0]       train_step,
   output logic [15:0]      train_window,
@@ -284,6 +287,42 @@ module training_registers #(
                             || !clock_stage[1][side];
   end
 
+  // A lane joins the link only after SETTLE_BLOCKS clean blocks in a row on its new tap. The last tap move of a
+  // sweep or a tap write can slip the lane's bits, and the relock that follows belongs to training, not to the
+  // traffic that the lane counters measure. Once settled, a lane stays enabled through clock stops and resets
+  // until the unit takes its link_ready away for the next sweep or tap move.
+  localparam int SETTLE_BLOCKS = 64;
+
+  logic [15:0]      settle_locked;
+  logic [15:0]      settle_block;
+  logic [15:0]      settle_error;
+  logic [15:0]      settled;
+  logic [15:0][6:0] settle_count;
+
+  always_ff @(posedge clock) begin
+    settle_locked <= lane_locked;
+    settle_block  <= lane_block;
+    settle_error  <= lane_sync_error;
+  end
+
+  for (genvar settle_lane = 0; settle_lane < 16; settle_lane++) begin : g_settle
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        settled[settle_lane]      <= 1'b0;
+        settle_count[settle_lane] <= '0;
+      end else if (!link_ready[settle_lane]) begin
+        settled[settle_lane]      <= 1'b0;
+        settle_count[settle_lane] <= '0;
+      end else if (!settled[settle_lane]) begin
+        if (!settle_locked[settle_lane] || settle_error[settle_lane] || !core_up)
+          settle_count[settle_lane] <= '0;
+        else if (settle_block[settle_lane])
+          settle_count[settle_lane] <= settle_count[settle_lane] + 7'd1;
+        settled[settle_lane] <= settle_count[settle_lane] == 7'(SETTLE_BLOCKS);
+      end
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       power_up_hold    <= 1'b1;
@@ -291,7 +330,7 @@ module training_registers #(
     end else begin
       if (watched && &finished)
         power_up_hold <= 1'b0;
-      lane_link_enable <= power_up_hold ? '0 : link_ready;
+      lane_link_enable <= power_up_hold ? '0 : link_ready & settled;
     end
   end
 
