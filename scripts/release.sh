@@ -45,6 +45,7 @@ pnr_job=$!
 # out-of-context units three at a time, longest first, each in its own build/ooc folder, then the planted
 # bugs, two at a time with two simulations each.
 ooc_units="trace_capture lane_map deskew aligner_regs lane_rx history slot_events sdram_controller capture_logic \
+    eye_training training_registers \
     usb_register_bridge async_fifo clock_reset"
 (
     run_part unit-sdram_controller-long unit-sdram_controller-long

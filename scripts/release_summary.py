@@ -72,6 +72,8 @@ OOC_TARGETS = {
     "history": {"clock": 80},
     "slot_events": {"clock": 80},
     "sdram_controller": {"clock": 133},
+    "eye_training": {"clock": 80},
+    "training_registers": {"clock": 80},
     "capture_logic": {"capture_clock": 167, "core_clock": 80},
     "usb_register_bridge": {"usb_clock": 80, "core_clock": 80, "sdram_clock": 133},
     "async_fifo": {"write_clock": 133, "read_clock": 133},
