@@ -714,8 +714,13 @@ Link enable and link start
 The aligner takes a link enable per lane (``lane_link_enable``) apart from the
 receiver enable. The lane receiver runs whenever its side is up (``side_up``),
 while deskew and width control use the lane only while its link enable is
-high. A lane is enabled when its side is TRAINED, the lane has not failed and
-the power-up hold is clear. A lane whose link enable is low is seen by deskew
+high. A lane is enabled when its side is TRAINED, the lane has not failed,
+the power-up hold is clear and the lane has delivered 64 blocks in a row
+without a sync error on its new tap. The last tap move of a sweep, or a tap
+write, can slip the lane's bits by one, and the relock that follows belongs to
+training rather than to the traffic the lane counters measure. Once enabled,
+the lane stays enabled through clock stops and resets until the training unit
+next moves its tap. A lane whose link enable is low is seen by deskew
 and width control as a lane that is down, so it neither starts the link nor
 joins, and a joined lane leaves at the next column. Its lane counters and lane
 events (the history's event word, the trace trigger and event-mode records)
@@ -2037,8 +2042,9 @@ forwarded clocks).
 When a sweep ends, the side's lanes may have lost lock while their taps
 moved. They relock and rejoin as a side does after its clock returns, within
 the 3,672 columns of Relock after a clock returns (64 + 512 + 2,048 + 24 +
-1,024). The far end must not widen onto them sooner (lane format document,
-Transmitter rules).
+1,024), to which the 64 clean blocks of the link enable add 64 columns at
+most, giving 3,736. The far end must not widen onto them sooner (lane format
+document, Transmitter rules).
 
 A stop of the side's own clock during its power-up sweep shows why the far
 end has to wait for training. Before every lane has a run of 16 taps, the
