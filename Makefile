@@ -291,7 +291,7 @@ crossing-check-negative: $(CROSSINGS) $(CROSSING_NETLIST)
 	done
 
 # routed wires per tile of every routed seed, with the hottest tiles and a load map
-.PHONY: routing-load routing-load-negative
+.PHONY: routing-load routing-load-negative router-ripups router-ripups-negative
 
 routing-load:
 	@runs=$$(ls build/pnr/seed*/routed.json 2>/dev/null); \
@@ -316,6 +316,29 @@ routing-load-negative:
 		else echo "NOT REJECTED $$routed (status $$status, expected [$$reason])"; exit 1; fi; \
 	done
 
+# Where router1 rips up wires on one seed (RIPUP_SEED), from a run of its own with --debug-router: the same
+# placement and route as the seed's place and route, and only the ripup figures are kept of the debug output.
+RIPUP_SEED ?= 1
+RIPUP_DIR = build/pnr_debug/seed$(RIPUP_SEED)
+
+router-ripups: $(SYNTH_JSON) $(LPF) scripts/floorplan.py scripts/router_ripups.py
+	@mkdir -p $(RIPUP_DIR)
+	set -o pipefail; nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --seed $(RIPUP_SEED) \
+		--pre-place scripts/floorplan.py --debug-router 2>&1 \
+		| python3 scripts/router_ripups.py --keep $(RIPUP_DIR)/info.log > $(RIPUP_DIR)/ripups.txt
+	cat $(RIPUP_DIR)/ripups.txt
+
+router-ripups-negative:
+	@mkdir -p build/router_ripups
+	python3 scripts/router_ripups.py < tests/cases/router_ripups_good.log > /dev/null
+	@for log in tests/cases/router_ripups_bad_*.log; do \
+		reason=$${log#tests/cases/router_ripups_bad_}; reason=$${reason%.log}; \
+		python3 scripts/router_ripups.py < $$log > build/router_ripups/case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "\[$$reason\]" build/router_ripups/case.txt; then \
+			echo "rejected $$log: $$(cat build/router_ripups/case.txt)"; \
+		else echo "NOT REJECTED $$log (status $$status, expected [$$reason])"; exit 1; fi; \
+	done
+
 # unit tests from the fragments
 UNIT_NAMES := $(sort $(patsubst tests/unit/%/unit.mk,%,$(wildcard tests/unit/*/unit.mk)))
 
@@ -333,7 +356,7 @@ mutants-draw:
 # checks seen to fail on their planted bad inputs
 NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative \
 	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative \
-	release-summary-negative eye-check-negative
+	release-summary-negative eye-check-negative router-ripups-negative
 
 # the release summary of the parts that run beside place and route, on good and bad logs
 .PHONY: release-summary-negative
