@@ -470,7 +470,17 @@ trace capture sits, and stays high below it through the mapping logic and
 the history. On every seed the most loaded tiles hold mostly trace capture
 and mapping cells. Against the release 1.0 run (three lanes) the mean load
 rose by 0.1 to 0.8 wires a tile and the most loaded tile stayed at 62 to 64
-wires; the comparison per seed is in the run record Release 2.0. Router1 time is in the seed table above. The routing
+wires; the comparison per seed is in the run record Release 2.0. Router1 time is in the seed table above.
+
+Router1 spends most of its time at the end, when few arcs are left but each
+one is routed by ripping up others. On seed 1 with the eye training RTL
+(run record Place and route with eye training, ``make router-ripups``), two
+thirds of its 4,968 s came after iteration 350,000 of 710,365, when fewer
+than 45,000 arcs were left, and from then on most ripups were of two-tile
+wires in the region x 48 to 63, y 32 to 47, between EBR rows 22 and 46,
+whose cells are mostly trace capture's per-lane event FIFOs. Spreading those
+FIFOs, or moving them into block RAM, is where a shorter route would start.
+The routing
 depends on the block RAM floorplan and on the static placer, and the changes
 that were tried and did not help are listed in Floorplan history (Routing
 changes that did not help).
