@@ -629,9 +629,13 @@ within 768 block times of the attempt's start (a block time is 8 core
 cycles), and from its first locked block it must deliver *W* blocks with no
 invalid sync header and no lock loss. *W* clean blocks pass the attempt, and
 an error, a lock loss or no lock within the limit fails it. A failed first
-attempt is followed at once by a second, and the lane fails the tap only if
-both fail, so a single line error or a far-end bit slip does not split an
-eye. The lock limit is half as long again as the worst slip search of block
+attempt is followed by a second after a guard of 128 block times in which
+nothing is counted, and the lane fails the tap only if both fail. A far-end
+bit slip or a burst of errors leaves the receiver locked on bad headers until
+its lock loss rule trips, within 64 blocks, so a second attempt that started
+at once would fail on the same event. After the guard the receiver has
+dropped that lock and searches again, so a single line error, a burst shorter
+than the guard or a far-end bit slip does not split an eye. The lock limit is half as long again as the worst slip search of block
 lock (Sizes and margins, Relock after a clock returns).
 
 While the core domain or the side's capture is in reset, which is a core
@@ -2021,14 +2025,14 @@ core cycles (133 ns).
        then *W* = 1,024 clean blocks
      - 8 + 512 + 1,024 = 1,544
    * - failing, the lane never locks in either attempt
-     - 8 + 2 x 768 = 1,544
+     - 8 + 768 + 128 + 768 = 1,672
    * - a lane locks late and fails near the end of both attempts
-     - 8 + 2 x (768 + 1,024) = 3,592
+     - 8 + 2 x (768 + 1,024) + 128 = 3,720
 
 Taking about 1,600 block times a tap, a sweep of 128 taps at the reset values
 takes 204,800 block times, 27.3 ms. It takes somewhat longer where lanes need
-their second attempt at the edges of their eyes, and at most about 460,000
-block times, 61 ms, when no reset pauses it. With the rejoin after training
+their second attempt at the edges of their eyes, and at most about 476,000
+block times, 63 ms, when no reset pauses it. With the rejoin after training
 (below), the link starts about 28 ms after the clocks at power-up.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error

@@ -6,6 +6,7 @@
 // lane's tap here and never ask for a step past 0 or 127.
 module eye_training #(
   parameter int LOCK_LIMIT = 768,
+  parameter int GUARD_BLOCKS = 128,
   parameter int SETTLE_CYCLES = 64
 ) (
   input  logic            clock,
@@ -323,23 +324,29 @@ module eye_training #(
 
   // lane windows
   // A window first waits up to LOCK_LIMIT block times for block lock, then counts W blocks. A sync error or a
-  // lock loss fails it, and a failed first window is followed at once by a second.
+  // lock loss fails it. A failed first window is followed by a second after a guard of GUARD_BLOCKS block
+  // times, in which nothing is counted. A far-end slip or a long burst leaves the receiver locked on bad
+  // headers until its lock loss rule trips, and a second window that started at once would fail on the same
+  // event.
+  localparam int GUARD_CYCLES = 8 * GUARD_BLOCKS;
+
   logic [15:0] window_less;
 
   assign window_less = sweep_window - 16'd1;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_window
     logic        locked, block, error;
-    logic        counting, second;
-    logic        fail, begin_count, pass_now;
+    logic        counting, second, guarding;
+    logic        fail, begin_count, pass_now, guard_end;
     logic [15:0] count;
 
     assign locked      = locked_stage[1][lane];
     assign block       = block_stage[1][lane];
     assign error       = error_stage[1][lane];
-    assign fail        = counting || locked ? !locked || error : count == 16'(LOCK_CYCLES - 1);
-    assign begin_count = !counting && locked;
+    assign fail        = guarding ? 1'b0 : counting || locked ? !locked || error : count == 16'(LOCK_CYCLES - 1);
+    assign begin_count = !guarding && !counting && locked;
     assign pass_now    = counting && block && count == window_less;
+    assign guard_end   = guarding && count == 16'(GUARD_CYCLES - 1);
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -347,16 +354,21 @@ module eye_training #(
         lane_pass[lane] <= 1'b0;
         counting        <= 1'b0;
         second          <= 1'b0;
+        guarding        <= 1'b0;
       end else if (training == SETTLE) begin
         lane_done[lane] <= 1'b0;
         lane_pass[lane] <= 1'b0;
         counting        <= 1'b0;
         second          <= 1'b0;
+        guarding        <= 1'b0;
       end else if (training == WINDOW && live && !lane_done[lane]) begin
-        if (fail) begin
+        if (guarding) begin
+          guarding        <= !guard_end;
+        end else if (fail) begin
           lane_done[lane] <= second;
           second          <= 1'b1;
           counting        <= 1'b0;
+          guarding        <= !second;
         end else begin
           counting        <= counting || locked;
           lane_done[lane] <= pass_now;
@@ -365,10 +377,10 @@ module eye_training #(
       end
     end
 
-    // The count holds the cycles spent waiting for lock, then the blocks seen. It is cleared before it is
-    // used, so it takes no reset.
+    // The count holds the guard's cycles, then the cycles spent waiting for lock, then the blocks seen. It is
+    // cleared before it is used, so it takes no reset.
     always_ff @(posedge clock) begin
-      if (training == SETTLE || training == WINDOW && live && !lane_done[lane] && (fail || begin_count))
+      if (training == SETTLE || training == WINDOW && live && !lane_done[lane] && (fail || begin_count || guard_end))
         count <= '0;
       else if (training == WINDOW && live && !lane_done[lane] && (!counting || block))
         count <= count + 16'd1;
