@@ -770,8 +770,12 @@ reset values.
        gives the chosen tap 66, 14 taps (0.18 UI) from failing tap 80,
        against 26 taps for the whole eye.
      - serious
-     - A failed attempt is followed at once by a second, and the tap fails
-       only if both fail. A core reset or a capture reset during a window
+     - A failed attempt is followed by a second after a guard of 128 block
+       times, and the tap fails only if both fail. The guard was added when
+       ``train_bit_slip`` and ``train_bit_errors`` showed a second attempt
+       that started at once failing on the same slip or burst, because the
+       receiver stays locked on bad headers until its lock loss rule trips.
+       A core reset or a capture reset during a window
        pauses the tap and restarts it with fresh windows.
      - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
        ``make unit-training``, ``make train-long``
