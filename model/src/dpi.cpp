@@ -98,6 +98,52 @@ void testbench_training_done(int lanes)
         session.scoreboard->training_done(unsigned(lanes) & 0xFFFFu);
 }
 
+void testbench_training_failed(int lanes)
+{
+    if (ready())
+        session.scoreboard->training_failed(unsigned(lanes) & 0xFFFFu);
+}
+
+double farend_lane_delay_ps(int lane)
+{
+    return ready() && lane >= 0 && lane < 16 ? session.scenario.lane_delay_ps[lane] : -1.0;
+}
+
+int farend_lane_eye_none(int lane)
+{
+    return ready() && lane >= 0 && lane < 16 && session.scenario.eye_none[lane] ? 1 : 0;
+}
+
+int farend_sweep_actions(void)
+{
+    return ready() ? int(session.scenario.sweep_events.size()) : 0;
+}
+
+void farend_sweep_action(int index, int *side, int *tap, int *lane, int *reset, int *line)
+{
+    *side = *tap = *lane = *reset = *line = -1;
+    if (!ready() || index < 0 || size_t(index) >= session.scenario.sweep_events.size())
+        return;
+    const bilge::ScenarioEvent &event = session.scenario.sweep_events[size_t(index)];
+    *side = event.sweep_side;
+    *tap = event.sweep_tap;
+    *line = event.line;
+    if (event.action == bilge::Action::Reset)
+        *reset = event.side + 1;
+    else if (event.action != bilge::Action::Stop)
+        *lane = event.lane;
+}
+
+long long farend_sweep_fire(int index)
+{
+    if (!ready() || index < 0 || size_t(index) >= session.scenario.sweep_events.size())
+        return -1;
+    const bilge::ScenarioEvent &event = session.scenario.sweep_events[size_t(index)];
+    if (event.action == bilge::Action::Reset)
+        return (long long)session.farend->columns_sent();
+    return (long long)session.farend->inject(event);
+}
+
 void testbench_outage(int lanes)
 {
     if (ready())

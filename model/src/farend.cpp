@@ -44,41 +44,44 @@ uint64_t Transmitter::next_random(uint64_t &state)
 void Transmitter::take_events()
 {
     const std::vector<ScenarioEvent> &events = scenario_.events;
-    for (; next_event_ < events.size() && events[next_event_].column <= column_; ++next_event_) {
-        const ScenarioEvent &event = events[next_event_];
-        switch (event.action) {
-        case Action::Flip:
-            flips_.push_back(event);
-            break;
-        case Action::Burst:
-            bursts_.push_back({event.lane, event.column * BLOCK_BITS + event.bit, event.length,
-                               scenario_.seed * 0x9E3779B97F4A7C15ull + uint64_t(event.line) * 0xD1B54A32D192ED03ull
-                                   + 1});
-            break;
-        case Action::Stop: {
-            side_up_[event.side] = false;
-            std::vector<int> order;
-            for (int lane = 0; lane < 8; ++lane)
-                order.push_back((1 - event.side) * 8 + lane);
-            requests_.push_back({event.column, 3, order, true, event.line});
-            break;
-        }
-        case Action::Start:
-            side_up_[event.side] = true;
-            returned_[event.side] = event.column;
-            returned_ever_[event.side] = true;
-            break;
-        case Action::Width:
-            requests_.push_back({event.column, event.width_code, event.order, false, event.line});
-            break;
-        case Action::Marker:
-            fake_marker_[event.lane] = 1;
-            fake_lane_[event.lane] = event.lane_number;
-            fake_width_[event.lane] = event.width_code;
-            break;
-        default:
-            break;
-        }
+    for (; next_event_ < events.size() && events[next_event_].column <= column_; ++next_event_)
+        apply(events[next_event_]);
+}
+
+void Transmitter::apply(const ScenarioEvent &event)
+{
+    switch (event.action) {
+    case Action::Flip:
+        flips_.push_back(event);
+        break;
+    case Action::Burst:
+        bursts_.push_back({event.lane, event.column * BLOCK_BITS + event.bit, event.length,
+                           scenario_.seed * 0x9E3779B97F4A7C15ull + uint64_t(event.line) * 0xD1B54A32D192ED03ull
+                               + 1});
+        break;
+    case Action::Stop: {
+        side_up_[event.side] = false;
+        std::vector<int> order;
+        for (int lane = 0; lane < 8; ++lane)
+            order.push_back((1 - event.side) * 8 + lane);
+        requests_.push_back({event.column, 3, order, true, event.line});
+        break;
+    }
+    case Action::Start:
+        side_up_[event.side] = true;
+        returned_[event.side] = event.column;
+        returned_ever_[event.side] = true;
+        break;
+    case Action::Width:
+        requests_.push_back({event.column, event.width_code, event.order, false, event.line});
+        break;
+    case Action::Marker:
+        fake_marker_[event.lane] = 1;
+        fake_lane_[event.lane] = event.lane_number;
+        fake_width_[event.lane] = event.width_code;
+        break;
+    default:
+        break;
     }
 }
 
@@ -301,6 +304,38 @@ FarEnd::FarEnd(const Scenario &scenario) : scenario_(scenario), transmitter_(sce
                 log_.disturbances.push_back({lane, marker_flips[lane][i]->column, marker_flips[lane][i]->column,
                                              marker_flips[lane][i]->column + 4096, marker_flips[lane][i]->column + 2048,
                                              "two damaged markers at line " + std::to_string(marker_flips[lane][i]->line)});
+}
+
+uint64_t FarEnd::inject(ScenarioEvent event)
+{
+    // Block events go into the first column that no lane has taken yet, and wire events one bit after
+    // the latest bit sent.
+    uint64_t now = bit_time() + 1;
+    if (event.action == Action::Flip || event.action == Action::Burst) {
+        event.column = generated_;
+        event.bit = event.action == Action::Burst ? event.bit : 0;
+        transmitter_.apply(event);
+        return event.column;
+    }
+    event.column = now / BLOCK_BITS;
+    event.bit = unsigned(now % BLOCK_BITS);
+    if (event.action == Action::Slip) {
+        std::vector<ScenarioEvent> &slips = slips_[event.lane / 8];
+        auto place = slips.begin() + long(next_slip_[event.lane / 8]);
+        while (place != slips.end() && place->bit_time() <= event.bit_time())
+            ++place;
+        slips.insert(place, event);
+    } else if (event.action == Action::Stop) {
+        uint64_t back = NEVER;
+        for (const ScenarioEvent &later : scenario_.events)
+            if (later.action == Action::Start && later.side == event.side && later.bit_time() > event.bit_time()) {
+                back = later.bit_time();
+                break;
+            }
+        stops_[event.side].push_back({event.bit_time(), back});
+        transmitter_.apply(event);
+    }
+    return event.column;
 }
 
 double FarEnd::ppm_at(uint64_t column) const

@@ -169,6 +169,21 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
         if (words.empty())
             continue;
 
+        // A sweep_at line takes the actions of an at line, fired by the testbench when the side's sweep
+        // has started its window at the tested tap, so it is rewritten as one.
+        int sweep_side = -1;
+        int sweep_tap = -1;
+        if (words[0] == "sweep_at") {
+            uint64_t tap;
+            if (words.size() < 4 || (sweep_side = parse_side(words[1])) < 0 || !parse_unsigned(words[2], tap)
+                || tap > 127)
+                return fail("expected: sweep_at <left|right> <tap> <action> ...");
+            sweep_tap = int(tap);
+            words.erase(words.begin() + 1);
+            words[0] = "at";
+            words[1] = "0";
+        }
+
         const std::string &keyword = words[0];
         size_t count = words.size();
         uint64_t value;
@@ -219,6 +234,15 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
         } else if (keyword == "phase") {
             if (count != 2 || !parse_double(words[1], scenario.receiver_phase_ps))
                 return fail("expected: phase <ps>");
+        } else if (keyword == "lane_delay") {
+            double delay;
+            if (count != 3 || !parse_lane(words[1], lane) || !parse_double(words[2], delay) || delay < 0)
+                return fail("expected: lane_delay <lane> <ps>");
+            scenario.lane_delay_ps[lane] = delay;
+        } else if (keyword == "eye_none") {
+            if (count != 2 || !parse_lane(words[1], lane))
+                return fail("expected: eye_none <lane>");
+            scenario.eye_none[lane] = true;
 
         // timed actions
         } else if (keyword == "at") {
@@ -281,10 +305,26 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
                 event.action = Action::Ppm;
                 if (count != 4 || !parse_double(words[3], event.ppm))
                     return fail("expected: ppm <value>");
+            } else if (action == "reset" && sweep_side >= 0) {
+                event.action = Action::Reset;
+                event.side = count == 4 ? parse_side(words[3]) : -2;
+                if (count == 4 && words[3] == "core")
+                    event.side = -1;
+                if (event.side < -1)
+                    return fail("expected: reset core|left|right");
             } else {
                 return fail("unknown action '" + action + "'");
             }
-            scenario.events.push_back(event);
+            if (sweep_side >= 0) {
+                if (event.action != Action::Slip && event.action != Action::Flip && event.action != Action::Burst
+                    && event.action != Action::Stop && event.action != Action::Reset)
+                    return fail("sweep_at takes slip, flip, burst, stop or reset");
+                event.sweep_side = sweep_side;
+                event.sweep_tap = sweep_tap;
+                scenario.sweep_events.push_back(event);
+            } else {
+                scenario.events.push_back(event);
+            }
 
         // expectations
         } else if (keyword == "expect") {
@@ -338,8 +378,17 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
     std::stable_sort(scenario.events.begin(), scenario.events.end(),
                      [](const ScenarioEvent &a, const ScenarioEvent &b) { return a.bit_time() < b.bit_time(); });
 
-    // sides stop and start in turn, and never both at once
+    // sides stop and start in turn, and never both at once. A clock stop of a sweep_at line comes during
+    // power-up training, before every timed event.
     int stopped[2] = {0, 0};
+    for (const ScenarioEvent &event : scenario.sweep_events) {
+        if (event.action != Action::Stop)
+            continue;
+        number = event.line;
+        if (stopped[0] || stopped[1])
+            return fail("only one sweep_at line may stop a clock");
+        stopped[event.side] = 1;
+    }
     for (const ScenarioEvent &event : scenario.events) {
         if (event.action != Action::Stop && event.action != Action::Start)
             continue;

@@ -59,6 +59,16 @@ void Scoreboard::training_done(unsigned lanes)
     }
 }
 
+// A lane whose training fails never gets its link enable, so its start-up disturbance has no end
+void Scoreboard::training_failed(unsigned lanes)
+{
+    for (Watch &watch : watches_)
+        if (watch.training && ((lanes >> watch.disturbance->lane) & 1u)) {
+            watch.training = false;
+            watch.deadline = NEVER;
+        }
+}
+
 void Scoreboard::outage(unsigned lanes)
 {
     uint64_t now = farend_.columns_sent();

@@ -11,6 +11,7 @@ LANE = re.compile(r"^EYE lane +(\d+) delay +([\d.]+) ps \(([\d.]+) UI\), lag (\d
 STEP = re.compile(r"^EYE lane +(\d+) step (\d+): tap (\d+), run start (\d+), width (\d+)((?:, truncated)?)"
                   r"((?:, failed)?), band (-?\d+) to (-?\d+)$")
 MAP = re.compile(r"^EYE lane +(\d+) ([#.]{128})$")
+WINDOW = re.compile(r"^EYE lane +(\d+) window ([\d.]+) ps before and ([\d.]+) ps after each edge$")
 
 
 class Rejected(Exception):
@@ -64,7 +65,7 @@ def band(taps, step, tap):
 
 
 def check(path):
-    figures, lanes, steps, maps = None, {}, [], {}
+    figures, lanes, steps, maps, windows = None, {}, [], {}, {}
     for line in open(path, errors="replace"):
         line = line.rstrip("\n")
         if not line.startswith("EYE "):
@@ -77,6 +78,8 @@ def check(path):
             steps.append(match)
         elif match := MAP.match(line):
             maps[int(match.group(1))] = match.group(2)
+        elif match := WINDOW.match(line):
+            windows[int(match.group(1))] = (float(match.group(2)), float(match.group(3)))
         else:
             raise Rejected(f"[unparsed] {line}")
     if figures is None:
@@ -87,7 +90,8 @@ def check(path):
     taps = {}
     for lane, match in lanes.items():
         delay = float(match.group(2))
-        taps[lane] = [clean(delay, tap, figures) for tap in range(128)]
+        own = figures[:2] + windows[lane] if lane in windows else figures
+        taps[lane] = [clean(delay, tap, own) for tap in range(128)]
         expected_map = "".join("#" if ok else "." for ok in taps[lane])
         if maps[lane] != expected_map:
             tap = next(t for t in range(128) if maps[lane][t] != expected_map[t])

@@ -17,6 +17,10 @@
   real eye_after_ps;
   real eye_bit_ps;
 
+  // Window of each lane, which a lane with no eye (eye_none of the case file) widens
+  real lane_before_ps [16];
+  real lane_after_ps [16];
+
   // The eye takes the tap size and the window from models of its own, so that the figures and their
   // plusargs live in the models alone.
   logic       reference_z;
@@ -74,7 +78,7 @@
   function automatic bit eye_clean(int lane, int tap);
     real offset;
     offset = eye_offset_ps(lane, tap);
-    return offset > eye_after_ps && offset < eye_bit_ps - eye_before_ps;
+    return offset > lane_after_ps[lane] && offset < eye_bit_ps - lane_before_ps[lane];
   endfunction
 
   // Bits by which the sampled stream trails the far end's bits of the side
@@ -156,6 +160,7 @@
   task automatic setup_lane_delays();
     int    value;
     real   range_ui;
+    real   told_tap_ps;
     string list;
 
     if (!$value$plusargs("lane_delays=%d", value)) value = 1;
@@ -172,6 +177,15 @@
     eye_before_ps = u_window_reference.setup_ps + u_window_reference.jitter_ps;
     eye_after_ps = u_window_reference.hold_ps + u_window_reference.jitter_ps;
     eye_bit_ps = farend_bit_period_ps();
+
+    // +eye_tap_ps tells the testbench's eye a tap size of its own, so that a run can show the training
+    // check failing on the wrong tap size.
+    if ($value$plusargs("eye_tap_ps=%f", told_tap_ps))
+      eye_tap_ps = told_tap_ps;
+    foreach (lane_before_ps[lane]) begin
+      lane_before_ps[lane] = eye_before_ps;
+      lane_after_ps[lane] = eye_after_ps;
+    end
 
     foreach (lane_delay_ps[lane])
       lane_delay_ps[lane] = 0.0;
@@ -205,6 +219,7 @@
           fail($sformatf("no draw of %s lane delays puts a lane on a transition at tap 0", side ? "right" : "left"));
       end
     end
+    case_lanes();
 
     foreach (lane_delay_ps[lane]) begin
       if (lane_delay_ps[lane] < 0.0 || lane_delay_ps[lane] >= (LAUNCH_BITS - 1) * eye_bit_ps)
@@ -250,6 +265,9 @@
         runs = " none";
       $display("EYE lane %2d delay %7.1f ps (%5.3f UI), lag %0d, tap 0 %s, clean runs%s", lane, lane_delay_ps[lane],
                lane_delay_ps[lane] / eye_bit_ps, eye_lag(lane, 0), sampled, runs);
+      if (lane_before_ps[lane] != eye_before_ps || lane_after_ps[lane] != eye_after_ps)
+        $display("EYE lane %2d window %0.1f ps before and %0.1f ps after each edge", lane, lane_before_ps[lane],
+                 lane_after_ps[lane]);
       foreach (steps[i]) begin
         int    tap, start, width, low, high;
         bit    truncated, failed;

@@ -619,9 +619,10 @@ module tb_top #(
   end
 `endif
 
-  // A core reset after start-up is always ours, so the scoreboard expects every lane to go down
+  // A core reset after start-up is always ours, so the scoreboard expects every lane to go down. Before any
+  // link enable has risen the lanes are still in their start-up allowance.
   always @(negedge domain_reset_n[DOMAIN_CORE])
-    if (reset_n === 1'b1 && watch_enable)
+    if (reset_n === 1'b1 && watch_enable && link_enable_seen != 16'h0)
       testbench_outage(16'hFFFF);
 
   // No crossing delivers words while its side is down
@@ -1374,6 +1375,7 @@ module tb_top #(
 `include "core_reset_checks.svh"
 `include "read_wait_checks.svh"
 `include "training_checks.svh"
+`include "training_cases.svh"
 
   // Scenario
   initial begin
@@ -1486,6 +1488,7 @@ module tb_top #(
 `endif
     if (!training_checked)
       fail("training check: the run ended before both sides were read back");
+    sweep_actions_done();
     final_checks();
     finish_run();
   end

@@ -7,7 +7,7 @@ endif
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
-	tests/top/read_wait_checks.svh tests/top/training_checks.svh
+	tests/top/read_wait_checks.svh tests/top/training_checks.svh tests/top/training_cases.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)

@@ -12,8 +12,8 @@
   function automatic bit eye_marginal(int lane, int tap);
     real offset;
     offset = eye_offset_ps(lane, tap);
-    return (offset - eye_after_ps < 2.0 && offset - eye_after_ps > -2.0) ||
-           (eye_bit_ps - eye_before_ps - offset < 2.0 && eye_bit_ps - eye_before_ps - offset > -2.0);
+    return (offset - lane_after_ps[lane] < 2.0 && offset - lane_after_ps[lane] > -2.0) ||
+           (eye_bit_ps - lane_before_ps[lane] - offset < 2.0 && eye_bit_ps - lane_before_ps[lane] - offset > -2.0);
   endfunction
 
   task automatic training_read(input logic [15:0] address, output logic [31:0] data, output bit ok);

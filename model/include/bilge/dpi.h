@@ -44,6 +44,20 @@ void testbench_training_done(int lanes);
 // Lanes that the testbench takes down itself (a capture or core reset)
 void testbench_outage(int lanes);
 
+// Lanes that the true eye fails at power-up, which stay out of the link
+void testbench_training_failed(int lanes);
+
+// Lanes of the case file: a launch delay in ps (negative when the draw stands), and a lane with no eye
+double farend_lane_delay_ps(int lane);
+int farend_lane_eye_none(int lane);
+
+// sweep_at lines: how many, and action n's side, tested tap, lane (-1 for none) and reset (-1 none,
+// 0 core, 1 left capture, 2 right capture). Firing a far-end action returns the far-end column where
+// it takes effect, and a reset is the testbench's own.
+int farend_sweep_actions(void);
+void farend_sweep_action(int index, int *side, int *tap, int *lane, int *reset, int *line);
+long long farend_sweep_fire(int index);
+
 // Last data column: bits flipped in a logical lane's payload by the far end, and whether only
 // the reference receiver could say what the lane carries
 long long scoreboard_lane_flips(int logical);

@@ -49,6 +49,7 @@ class Transmitter {
 public:
     Transmitter(const Scenario &scenario, FarEndLog &log);
     void generate(Bits67 blocks[16]);     // next column on all lanes
+    void apply(const ScenarioEvent &event);    // an event due at the next column generated
     uint64_t column() const { return column_; }
     unsigned inverted_blocks(int lane) const { return inverted_[lane]; }
 
@@ -111,6 +112,10 @@ public:
     double time_ps() const { return time_ps_; }
     const FarEndLog &log() const { return log_; }
     const Transmitter &transmitter() const { return transmitter_; }
+
+    // A slip, flip, burst or clock stop of a sweep_at line, placed just ahead of the bits already sent.
+    // Returns the far-end column where it takes effect.
+    uint64_t inject(ScenarioEvent event);
 
 private:
     struct Wire {

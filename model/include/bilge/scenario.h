@@ -7,7 +7,7 @@
 
 namespace bilge {
 
-enum class Action { Slip, Flip, Burst, Stop, Start, Width, Marker, Ppm };
+enum class Action { Slip, Flip, Burst, Stop, Start, Width, Marker, Ppm, Reset };
 
 struct ScenarioEvent {
     Action action;
@@ -23,6 +23,8 @@ struct ScenarioEvent {
     std::vector<int> order;            // width: physical lane of each logical lane
     double ppm = 0;
     int line = 0;
+    int sweep_side = -1;     // sweep_at: the side whose sweep fires the action, -1 for a timed action
+    int sweep_tap = -1;      // sweep_at: the tested tap
 
     uint64_t bit_time() const { return column * 67 + bit; }
 };
@@ -53,6 +55,12 @@ struct Scenario {
     double receiver_phase_ps = 0;
     std::vector<ScenarioEvent> events;
     std::vector<Expectation> expectations;
+
+    // Lanes of the testbench: launch delays that replace the drawn ones (negative where not given),
+    // lanes with no eye at any tap, and actions that the receiver's power-up sweep fires
+    double lane_delay_ps[16] = {-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+    bool eye_none[16] = {};
+    std::vector<ScenarioEvent> sweep_events;
 };
 
 // Returns false and fills error on a bad file

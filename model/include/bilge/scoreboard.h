@@ -20,6 +20,7 @@ public:
     void outage(unsigned lanes);    // the testbench took these lanes down
     void await_training();                 // start-up deadlines wait for the end of power-up training
     void training_done(unsigned lanes);    // start-up deadlines of these lanes count from now
+    void training_failed(unsigned lanes);  // these lanes stay out of the link, as lanes that are down
 
     // What the last data column's logical lane carried beyond the far end's payload
     uint64_t lane_flips(int logical) const { return flips_[logical & 15]; }
