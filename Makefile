@@ -333,7 +333,7 @@ mutants-draw:
 # checks seen to fail on their planted bad inputs
 NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative \
 	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative \
-	release-summary-negative eye-check-negative
+	release-summary-negative eye-check-negative sim-training-negative
 
 # the release summary of the parts that run beside place and route, on good and bad logs
 .PHONY: release-summary-negative

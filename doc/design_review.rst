@@ -774,7 +774,13 @@ reset values.
        only if both fail. A core reset or a capture reset during a window
        pauses the tap and restarts it with fresh windows.
      - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
-       ``make unit-training``, ``make train-long``
+       ``make unit-training``, ``make train-long``. In ``make sim`` at
+       1f15b4d a core reset at tap 48 pauses and restarts the tap, and a sync
+       bit error or a 40-bit burst passes on the second attempt, but a far-end
+       slip or a 3,000-bit burst fails both attempts and the lane is marked
+       failed (``train_bit_slip`` and ``train_bit_errors`` fail): the second
+       attempt starts while the lane receiver still holds its lock and meets
+       the next bad header. Open.
    * - R15
      - The training design took 0.35 UI of each bit as closed, less than the
        lane budget's own rows. The IDDRX2F setup and hold of 0.32 ns each

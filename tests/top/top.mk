@@ -444,3 +444,51 @@ sim-eye-negative: $(TB_BINARY)
 		$(TB_BUILD)/eye_negative/run.log
 	grep -m1 "VIOLATION training check: lane [0-9]* chose tap [0-9]*, outside the band" $(TB_BUILD)/eye_negative/run.log
 	grep -m1 "VIOLATION training check: lane [0-9]* EYE_MAP tap [0-9]* " $(TB_BUILD)/eye_negative/run.log
+
+# The power-up training cases on their bad inputs. A copy of the RTL takes the faults of
+# tests/top/planted_training.sed and the unit test's planted_no_retry.sed, and train_eye_cut, train_no_eye,
+# train_bit_errors, train_bit_slip and train_core_reset must fail there for their own reason. train_tap_20ps
+# and train_tap_30ps run on the design with the testbench's eye told 25 ps taps (+eye_tap_ps), and the capture
+# word check, which takes each lane's lag from that eye, must report them. All run with the drawn lane delays.
+TB_TRAINING_NEGATIVE := $(TB_BUILD)/training_negative
+TB_TRAINING_NEGATIVE_BINARY := $(TB_TRAINING_NEGATIVE)/verilator/Vtb_top
+TB_TRAINING_PLANTED := tests/top/planted_training.sed tests/unit/training/planted_no_retry.sed
+
+.PHONY: sim-training-negative
+
+$(TB_TRAINING_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f $(TB_TRAINING_PLANTED)
+	rm -rf $(TB_TRAINING_NEGATIVE)/rtl
+	mkdir -p $(TB_TRAINING_NEGATIVE)
+	cp -r rtl $(TB_TRAINING_NEGATIVE)/rtl
+	sed $(foreach planted,$(TB_TRAINING_PLANTED),-f $(planted)) rtl/capture/eye_training.sv \
+		> $(TB_TRAINING_NEGATIVE)/rtl/capture/eye_training.sv
+	test "$$(diff rtl/capture/eye_training.sv $(TB_TRAINING_NEGATIVE)/rtl/capture/eye_training.sv | grep -c '^>')" = 4
+	sed -e 's:^rtl/:$(TB_TRAINING_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_TRAINING_NEGATIVE_BINARY): $(TB_TRAINING_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_TRAINING_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-training-negative: $(TB_BINARY) $(TB_TRAINING_NEGATIVE_BINARY)
+	@rm -rf $(TB_TRAINING_NEGATIVE)/run $(TB_TRAINING_NEGATIVE)/eye
+	@mkdir -p $(TB_TRAINING_NEGATIVE)
+	grep -E '^(train_eye_cut|train_no_eye|train_bit_errors|train_bit_slip|train_core_reset) ' $(TB_SCENARIOS) \
+		> $(TB_TRAINING_NEGATIVE)/planted.txt
+	grep -E '^train_tap_[0-9]+ps ' $(TB_SCENARIOS) | sed -e 's/$$/ +eye_tap_ps=25/' > $(TB_TRAINING_NEGATIVE)/eye.txt
+	test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/planted.txt)" = 5 && test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/eye.txt)" = 2
+	! LANE_DELAYS=1 bash $(TB_RUNNER) $(TB_TRAINING_NEGATIVE_BINARY) $(TB_TRAINING_NEGATIVE)/planted.txt short $(SIM_JOBS) \
+		$(TB_TRAINING_NEGATIVE)/run $(SIM_TIMEOUT)
+	! LANE_DELAYS=1 bash $(TB_RUNNER) $(TB_BINARY) $(TB_TRAINING_NEGATIVE)/eye.txt short $(SIM_JOBS) \
+		$(TB_TRAINING_NEGATIVE)/eye $(SIM_TIMEOUT)
+	! grep -q '^PASS' $(TB_TRAINING_NEGATIVE)/run/results.txt $(TB_TRAINING_NEGATIVE)/eye/results.txt
+	grep -m1 "VIOLATION training check: lane \(6\|13\) truncated 0 failed 0, the eye gives 1 and 0" \
+		$(TB_TRAINING_NEGATIVE)/run/train_eye_cut.log
+	grep -m1 "VIOLATION training check: *left side failed lanes 00, the eyes give 20" $(TB_TRAINING_NEGATIVE)/run/train_no_eye.log
+	grep -m1 "VIOLATION training check: lane 4 EYE_MAP tap 48 failed" $(TB_TRAINING_NEGATIVE)/run/train_bit_errors.log
+	grep -m1 "VIOLATION training check: lane 2 EYE_MAP tap 48 failed" $(TB_TRAINING_NEGATIVE)/run/train_bit_slip.log
+	grep -m1 "VIOLATION sweep_at line 4: after the pause the left side went to state 6 at tap 48" \
+		$(TB_TRAINING_NEGATIVE)/run/train_core_reset.log
+	grep -m1 "VIOLATION [0-9]* capture word(s) differ from the far end's bits" $(TB_TRAINING_NEGATIVE)/eye/train_tap_20ps.log
+	grep -m1 "VIOLATION [0-9]* capture word(s) differ from the far end's bits" $(TB_TRAINING_NEGATIVE)/eye/train_tap_30ps.log
