@@ -9,14 +9,18 @@ module training_tb;
   localparam int SETTLE_CYCLES = 64;
   localparam int STOP_CYCLES = 16;
   localparam int SIDE_START_CYCLES = 280;
-  localparam int PAUSE_CYCLES = 2 * LOCK_LIMIT * 8 + 400;
+
+  // The guard before a second window keeps its full 128 block times here, since it is what the far-end slip
+  // and sync error lanes are built around. A pause outlasts a whole failing window.
+  localparam int GUARD_BLOCKS = 128;
+  localparam int PAUSE_CYCLES = 8 * (2 * LOCK_LIMIT + GUARD_BLOCKS) + 400;
 
   localparam logic [1:0] UNTRAINED = 2'd0;
   localparam logic [1:0] SWEEPING = 2'd1;
   localparam logic [1:0] MOVING = 2'd2;
   localparam logic [1:0] TRAINED = 2'd3;
 
-  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS} tap_kind_t;
+  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS, SLIP} tap_kind_t;
 
   // case bookkeeping
   int    passed = 0;
@@ -127,8 +131,11 @@ module training_tb;
   endfunction
 
   // true eye of every lane
-  // MARGINAL taps give a sync error every value blocks on average (the gap drawn within 25%). ERRORS taps pass
-  // but give value single sync errors, half a window apart from the lane's lock.
+  // MARGINAL taps give a sync error every value blocks on average (the gap drawn within 25%). ERRORS taps give
+  // value single sync errors, the first half a window after the lane's lock and each next one a window and a
+  // guard later, so that each lands in its own attempt. SLIP taps are clean, except that the far end slips a
+  // bit once in the first window after the lane arrives. The receiver then stays locked on bad headers until
+  // its lock loss rule trips, and relocks.
   tap_kind_t eye_kind [8][128];
   int        eye_value [8][128];
   int        table_window = 16;
@@ -139,6 +146,12 @@ module training_tb;
       eye_value[p][t] = 0;
     end
   endtask
+
+  // Error interval of a marginal tap that passes. The next error after the one that failed the first attempt
+  // must come after the guard and a whole second window.
+  function automatic int clean_interval(input int window_blocks);
+    return 2 * (window_blocks + GUARD_BLOCKS);
+  endfunction
 
   // An eye passes from first to last. Two failing marginal taps lie outside each edge and the edge taps
   // themselves are marginal but pass.
@@ -154,9 +167,9 @@ module training_tb;
       end
     if (last - first >= 6) begin
       eye_kind[p][first] = MARGINAL;
-      eye_value[p][first] = 3 * table_window;
+      eye_value[p][first] = clean_interval(table_window);
       eye_kind[p][last] = MARGINAL;
-      eye_value[p][last] = 3 * table_window;
+      eye_value[p][last] = clean_interval(table_window);
     end
   endtask
 
@@ -170,9 +183,10 @@ module training_tb;
   function automatic bit tap_passes(input int p, input int t, input int window_blocks);
     case (eye_kind[p][t])
       PASS:    return 1'b1;
+      SLIP:    return 1'b1;
       ERRORS:  return eye_value[p][t] <= 1;
       MARGINAL: begin
-        if (eye_value[p][t] * 3 / 4 >= window_blocks + 4)
+        if (eye_value[p][t] * 3 / 4 >= GUARD_BLOCKS + window_blocks + 8)
           return 1'b1;
         check((eye_value[p][t] * 5 + 3) / 4 <= window_blocks - 2,
               $sformatf("table: lane %0d tap %0d error interval %0d is neither clearly passing nor failing at W %0d",
@@ -209,6 +223,10 @@ module training_tb;
   int  window_count [8];
   int  window_errors [8];
   longint last_block [8];
+  bit  slip_due [8];
+  longint slip_at [8];
+  bit  bad_headers [8];
+  int  bad_run [8];
 
   // lane model totals
   int  blocks_sent = 0;
@@ -216,6 +234,10 @@ module training_tb;
   int  sync_errors_sent = 0;
   int  lock_losses = 0;
   int  move_slips = 0;
+  int  far_end_slips = 0;
+  int  sweep_slips = 0;
+  int  shortest_bad_run = 0;
+  int  longest_bad_run = 0;
 
   task automatic reset_models();
     for (int p = 0; p < 8; p++) begin
@@ -234,6 +256,8 @@ module training_tb;
       stall[p] = 0;
       phase[p] = p;
       since_lock[p] = 0;
+      slip_due[p] = 1'b0;
+      bad_headers[p] = 1'b0;
     end
     words_stopped = 1'b0;
     control_activity = 0;
@@ -262,6 +286,15 @@ module training_tb;
       FLAKY:    countdown[p] = draw(2, sweep_window / 2);
       default:  countdown[p] = 0;
     endcase
+  endfunction
+
+  // A lane that reaches a SLIP tap, by a move or by its receiver starting, slips within the first half of the
+  // window that follows the wait after a move.
+  function automatic void arrive(input int p);
+    int spread = sweep_window / 2 > 8 ? sweep_window / 2 - 8 : 0;
+    slip_due[p] = eye_kind[p][delay_tap[p]] == SLIP;
+    slip_at[p] = cycle + SETTLE_CYCLES + 48 + 8 * draw(0, spread);
+    bad_headers[p] = 1'b0;
   endfunction
 
   // The controls come from core-clock flops, so one sample a cycle sees every change. Returns 1 when the tap
@@ -322,8 +355,8 @@ module training_tb;
   endfunction
 
   // One cycle of a lane receiver: lock after the drawn lock time, one block every 8 cycles with an occasional
-  // stall that the lane then catches up on, sync errors from the table, and the lock loss of the receiver's
-  // 16 errors in 64 blocks. A move across an eye edge slips the lane, as does one move in 32 inside the eye.
+  // stall that the lane then catches up on, sync errors from the table and from far-end slips, and the lock
+  // loss of the receiver's 16 errors in 64 blocks. A move across an eye edge slips the lane, as does one move in 32 inside the eye.
   function automatic void lane_cycle(input int p, input bit moved, input int tap_before, output bit out_locked,
                                      output bit out_block, output bit out_error);
     bit lose = 1'b0;
@@ -339,9 +372,11 @@ module training_tb;
     if (!receiving[p]) begin
       receiving[p] = 1'b1;
       arm_lock(p);
+      arrive(p);
     end
 
     if (moved) begin
+      arrive(p);
       if (locked[p]) begin
         if (eye_kind[p][tap_before] != PASS || eye_kind[p][delay_tap[p]] != PASS || draw(0, 31) == 0) begin
           out_locked = 1'b1;
@@ -388,7 +423,18 @@ module training_tb;
       if (cycle - last_block[p] < 8)
         blocks_close++;
       last_block[p] = cycle;
-      case (eye_kind[p][delay_tap[p]])
+      if (slip_due[p] && cycle >= slip_at[p]) begin
+        slip_due[p] = 1'b0;
+        bad_headers[p] = 1'b1;
+        bad_run[p] = 0;
+        far_end_slips++;
+        if (state == SWEEPING)
+          sweep_slips++;
+      end
+      if (bad_headers[p]) begin
+        out_error = 1'b1;
+        bad_run[p]++;
+      end else case (eye_kind[p][delay_tap[p]])
         MARGINAL: begin
           countdown[p]--;
           if (countdown[p] == 0) begin
@@ -396,9 +442,12 @@ module training_tb;
             countdown[p] = draw(eye_value[p][delay_tap[p]] * 3 / 4, (eye_value[p][delay_tap[p]] * 5 + 3) / 4);
           end
         end
-        ERRORS:
-          out_error = since_lock[p] % (sweep_window / 2) == 0
-                      && since_lock[p] / (sweep_window / 2) <= eye_value[p][delay_tap[p]];
+        ERRORS: begin
+          int spacing = sweep_window + GUARD_BLOCKS;
+          int after_first = since_lock[p] - sweep_window / 2;
+          out_error = after_first >= 0 && after_first % spacing == 0
+                      && after_first / spacing < eye_value[p][delay_tap[p]];
+        end
         FLAKY: begin
           countdown[p]--;
           if (countdown[p] == 0) begin
@@ -421,6 +470,14 @@ module training_tb;
         sync_errors_sent++;
       if (lose) begin
         lock_losses++;
+        if (bad_headers[p]) begin
+          bad_headers[p] = 1'b0;
+          check(bad_run[p] < 64, $sformatf("lane %0d: %0d bad headers before the lock loss", p, bad_run[p]));
+          if (shortest_bad_run == 0 || bad_run[p] < shortest_bad_run)
+            shortest_bad_run = bad_run[p];
+          if (bad_run[p] > longest_bad_run)
+            longest_bad_run = bad_run[p];
+        end
         arm_lock(p);
       end
     end
@@ -641,9 +698,12 @@ module training_tb;
     check(state == wanted, $sformatf("time-out after %0d cycles waiting for %s", limit, what));
   endtask
 
+  // Every tested tap is allowed the longest window, two attempts that lock late and fail near their ends with
+  // the guard between them.
   function automatic int sweep_limit(input int step_value, input int window_blocks);
     int s = step_value == 0 ? 1 : step_value;
-    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (LOCK_LIMIT + window_blocks + 8) + 8 * s + 200) + 20_000;
+    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (LOCK_LIMIT + window_blocks + 8) + 8 * GUARD_BLOCKS + 8 * s + 200)
+           + 20_000;
   endfunction
 
   task automatic wait_sweep_end(input int step_value, input int window_blocks, input string what);
@@ -874,7 +934,7 @@ module training_tb;
   endtask
 
   // A single sync error in the first window passes on the retry, and an error in each of two windows fails
-  // the tap. Marginal taps inside eyes pass or fail by their rates.
+  // the tap. Marginal taps inside eyes pass or fail by their rates, lane 5's just over the passing rate.
   task automatic case_sync_errors();
     start_case("sync_errors");
     board_reset(4, 24);
@@ -891,11 +951,11 @@ module training_tb;
     set_tap(3, 80, ERRORS, 2);
     open_eye(4, 0, 60);
     for (int t = 20; t <= 28; t++)
-      set_tap(4, t, MARGINAL, 3 * 24);
+      set_tap(4, t, MARGINAL, clean_interval(24));
     set_tap(4, 32, MARGINAL, 8);
     open_eye(5, 30, 70);
     for (int t = 30; t <= 70; t++)
-      set_tap(5, t, MARGINAL, 40);
+      set_tap(5, t, MARGINAL, 216);
     open_eye(6, 40, 127);
     set_tap(6, 100, FLAKY, 0);
     open_eye(7, 45, 90);
@@ -919,7 +979,7 @@ module training_tb;
   endtask
 
   // A core reset in the window at tap 50 and a capture reset of the side alone at tap 70, each longer than
-  // two lock limits, with the clock running. Step 0 is taken as 1.
+  // a failing window, with the clock running. Step 0 is taken as 1.
   task automatic case_pause();
     start_case("core_ready_and_side_up_low");
     board_reset(0, 16);
