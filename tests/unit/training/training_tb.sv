@@ -132,10 +132,10 @@ module training_tb;
 
   // true eye of every lane
   // MARGINAL taps give a sync error every value blocks on average (the gap drawn within 25%). ERRORS taps give
-  // value single sync errors, the first half a window after the lane's lock and each next one a window and a
-  // guard later, so that each lands in its own attempt. SLIP taps are clean, except that the far end slips a
-  // bit once in the first window after the lane arrives. The receiver then stays locked on bad headers until
-  // its lock loss rule trips, and relocks.
+  // value single sync errors, the first half a window after the lane's lock and each next one a guard and
+  // half a window later, so that each lands in the middle of its own attempt. SLIP taps are clean, except
+  // that the far end slips a bit once in the first window after the lane arrives. The receiver then stays
+  // locked on bad headers until its lock loss rule trips, and relocks.
   tap_kind_t eye_kind [8][128];
   int        eye_value [8][128];
   int        table_window = 16;
@@ -297,6 +297,11 @@ module training_tb;
     bad_headers[p] = 1'b0;
   endfunction
 
+  // A far-end slip does not change the sampling point, so a move onto a SLIP tap is a move inside the eye.
+  function automatic bit inside_eye(input int p, input int t);
+    return eye_kind[p][t] == PASS || eye_kind[p][t] == SLIP;
+  endfunction
+
   // The controls come from core-clock flops, so one sample a cycle sees every change. Returns 1 when the tap
   // moved.
   function automatic bit delayf_cycle(input int p);
@@ -356,7 +361,8 @@ module training_tb;
 
   // One cycle of a lane receiver: lock after the drawn lock time, one block every 8 cycles with an occasional
   // stall that the lane then catches up on, sync errors from the table and from far-end slips, and the lock
-  // loss of the receiver's 16 errors in 64 blocks. A move across an eye edge slips the lane, as does one move in 32 inside the eye.
+  // loss of the receiver's 16 errors in 64 blocks. A move across an eye edge slips the lane, as does one move
+  // in 32 inside the eye.
   function automatic void lane_cycle(input int p, input bit moved, input int tap_before, output bit out_locked,
                                      output bit out_block, output bit out_error);
     bit lose = 1'b0;
@@ -378,7 +384,7 @@ module training_tb;
     if (moved) begin
       arrive(p);
       if (locked[p]) begin
-        if (eye_kind[p][tap_before] != PASS || eye_kind[p][delay_tap[p]] != PASS || draw(0, 31) == 0) begin
+        if (!inside_eye(p, tap_before) || !inside_eye(p, delay_tap[p]) || draw(0, 31) == 0) begin
           out_locked = 1'b1;
           out_block = 1'b1;
           out_error = 1'b1;
@@ -443,7 +449,7 @@ module training_tb;
           end
         end
         ERRORS: begin
-          int spacing = sweep_window + GUARD_BLOCKS;
+          int spacing = GUARD_BLOCKS + sweep_window / 2;
           int after_first = since_lock[p] - sweep_window / 2;
           out_error = after_first >= 0 && after_first % spacing == 0
                       && after_first / spacing < eye_value[p][delay_tap[p]];
@@ -965,6 +971,52 @@ module training_tb;
     end_case();
   endtask
 
+  // The far end slips at tested taps inside the eyes, so that the first attempt fails there and the second,
+  // after the guard, passes. Lane 1 must pass its whole eye on second attempts. A second attempt that started
+  // at once would split the eyes of lanes 0, 3 and 4 and move their chosen taps, and would fail lane 1.
+  // Lane 3 has a tap with an error in each attempt, which must still fail.
+  task automatic case_far_end_slip();
+    int slip_taps = 0;
+    start_case("far_end_slip");
+    board_reset(4, 64);
+    open_eye(0, 20, 100);
+    for (int t = 36; t <= 56; t += 4)
+      set_tap(0, t, SLIP, 0);
+    open_eye(1, 10, 70);
+    for (int t = 12; t <= 68; t += 4)
+      set_tap(1, t, SLIP, 0);
+    open_eye(2, 60, 127);
+    set_tap(2, 64, SLIP, 0);
+    set_tap(2, 124, SLIP, 0);
+    open_eye(3, 0, 50);
+    set_tap(3, 24, SLIP, 0);
+    set_tap(3, 36, ERRORS, 2);
+    open_eye(4, 8, 28);
+    open_eye(4, 60, 100);
+    for (int t = 72; t <= 88; t += 4)
+      set_tap(4, t, SLIP, 0);
+    open_eye(5, 30, 90);
+    open_eye(7, 40, 80);
+    set_tap(7, 48, SLIP, 0);
+    set_tap(7, 60, ERRORS, 1);
+    for (int p = 0; p < 8; p++)
+      for (int t = 0; t < 128; t += 4)
+        if (eye_kind[p][t] == SLIP)
+          slip_taps++;
+
+    sweep_slips = 0;
+    shortest_bad_run = 0;
+    longest_bad_run = 0;
+    run_power_up_sweep(4, 64, "sweep with far-end slips");
+    check(sweep_slips == slip_taps,
+          $sformatf("%0d far-end slips during the sweep, expected one at each of %0d taps", sweep_slips, slip_taps));
+    check(shortest_bad_run >= 16 && longest_bad_run < 64,
+          $sformatf("bad headers for %0d to %0d blocks before the lock loss", shortest_bad_run, longest_bad_run));
+    $display("  %0d far-end slips, bad headers for %0d to %0d blocks", sweep_slips, shortest_bad_run,
+             longest_bad_run);
+    end_case();
+  endtask
+
   // Lanes whose eyes all hold taps 50 and 70 off their middles, so that a failed tap there would move the
   // chosen tap.
   task automatic lanes_pause();
@@ -1287,6 +1339,7 @@ module training_tb;
     case_sweep_step1();
     case_sweep_step8();
     case_sync_errors();
+    case_far_end_slip();
     case_pause();
     case_pause_monitor();
     case_partial();
@@ -1297,7 +1350,7 @@ module training_tb;
     $display("%0d core cycles simulated", cycle - start_cycle);
     $display("lane models: %0d blocks (%0d less than 8 cycles after the one before), %0d sync errors,",
              blocks_sent, blocks_close, sync_errors_sent);
-    $display("  %0d lock losses, %0d slips on a move", lock_losses, move_slips);
+    $display("  %0d lock losses, %0d slips on a move, %0d far-end slips", lock_losses, move_slips, far_end_slips);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "eye training unit test failed");
