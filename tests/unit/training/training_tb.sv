@@ -973,8 +973,8 @@ module training_tb;
 
   // The far end slips at tested taps inside the eyes, so that the first attempt fails there and the second,
   // after the guard, passes. Lane 1 must pass its whole eye on second attempts. A second attempt that started
-  // at once would split the eyes of lanes 0, 3 and 4 and move their chosen taps, and would fail lane 1.
-  // Lane 3 has a tap with an error in each attempt, which must still fail.
+  // at once would move the chosen taps of lanes 0, 2, 3, 4 and 7 and leave lane 1 with no passing tap. Lane 3
+  // has a tap with an error in each attempt, which must still fail.
   task automatic case_far_end_slip();
     int slip_taps = 0;
     start_case("far_end_slip");
