@@ -10,7 +10,7 @@ def event_hold():
     lines = [f"# {GENERATED}",
              "# Event-mode capture with the SDRAM held: 360 sync errors on lanes 2 and 10 overflow their event FIFOs",
              "end 9/0"]
-    for metaframe in (4, 5):
+    for metaframe in (2, 3):
         for column in range(100, 1000, 5):
             for lane in (2, 10):
                 lines.append(f"at {metaframe}/{column} flip {lane} sync.0")
