@@ -14,7 +14,7 @@ module aligner
   output logic [15:0]          lane_locked,
   output logic [15:0]          lane_block,
   output logic [15:0]          lane_sync_error,
-  output logic [15:0]          lane_joined,
+  output logic [15:0]          lane_in_width,
 
   input  logic                 register_request,
   input  logic                 register_write,
@@ -143,12 +143,19 @@ module aligner
   // Width control and mapping
   logic                     history_write_enable;
   logic [HISTORY_WIDTH-1:0] history_write_data;
+  logic [15:0]              lane_joined;
   logic [15:0][4:0]         lane_logical;
   logic [2:0]               link_width;
   logic                     link_up;
   logic [15:0]              event_map_mismatch;
   logic                     event_width_change;
   logic                     event_column;
+
+  // A lane is inside the link width when it is joined and mapped below the width. The lanes that the far
+  // end has narrowed off stay joined as idle lanes (lane number 31), so lane_joined alone does not tell.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_in_width
+    assign lane_in_width[lane] = lane_joined[lane] && {1'b0, lane_logical[lane]} < (6'd1 << link_width);
+  end
 
   lane_map u_map (
     .clock                (clock),

@@ -22,7 +22,7 @@ module training_registers #(
 
   input  logic [1:0]       side_up,
   input  logic [1:0]       side_clock_running,
-  input  logic [15:0]      lane_joined,
+  input  logic [15:0]      lane_in_width,
 
   input  logic [1:0][1:0]  train_state,
   input  logic [1:0]       train_partial,
@@ -158,7 +158,7 @@ module training_registers #(
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     assign side_busy[side]       = train_state[side] == STATE_SWEEPING || train_state[side] == STATE_MOVING;
-    assign side_in_link[side]    = |lane_joined[8 * side +: 8];
+    assign side_in_link[side]    = |lane_in_width[8 * side +: 8];
     assign retrain_refused[side] = stage_data[side] && (side_busy[side] || side_in_link[side] || !side_up[side]);
   end
 

@@ -160,7 +160,7 @@ module bilge_top #(
   logic [15:0] lane_locked;
   logic [15:0] lane_block;
   logic [15:0] lane_sync_error;
-  logic [15:0] lane_joined;
+  logic [15:0] lane_in_width;
 
   // aligner
 
@@ -196,7 +196,7 @@ module bilge_top #(
     .lane_locked           (lane_locked),
     .lane_block            (lane_block),
     .lane_sync_error       (lane_sync_error),
-    .lane_joined           (lane_joined),
+    .lane_in_width         (lane_in_width),
     .register_request      (aligner_register_request),
     .register_write        (core_register_write),
     .register_address      (core_register_address),
@@ -347,7 +347,7 @@ module bilge_top #(
     .register_refused     (training_register_refused),
     .side_up              (side_up),
     .side_clock_running   (side_clock_running),
-    .lane_joined          (lane_joined),
+    .lane_in_width        (lane_in_width),
     .train_state          (train_state),
     .train_partial        (train_partial),
     .train_abandoned      (train_abandoned),

@@ -39,7 +39,7 @@ module aligner_tb;
     .lane_locked                (),
     .lane_block                 (),
     .lane_sync_error            (),
-    .lane_joined                (),
+    .lane_in_width              (),
     .side_clock_running         ('0),
     .register_request           (register_request),
     .register_write             (register_write),
