@@ -134,6 +134,51 @@ int scoreboard_finish(void)
     return int(session.scoreboard->violations());
 }
 
+int farend_training_request(int index, long long *column, int *kind, int *sides, int *lane, int *tap, int *refused)
+{
+    if (!ready() || index < 0 || size_t(index) >= session.scenario.training_requests.size())
+        return 0;
+    const bilge::TrainingRequest &request = session.scenario.training_requests[size_t(index)];
+    *column = (long long)request.column;
+    *kind = request.kind == bilge::TrainingRequest::Retrain ? 0 : 1;
+    *sides = int(request.sides);
+    *lane = request.lane;
+    *tap = int(request.tap);
+    *refused = request.refused ? 1 : 0;
+    return 1;
+}
+
+int farend_training_expectation(int index, int *side, int *state, int *partial, int *abandoned, int *sweeps)
+{
+    if (!ready() || index < 0 || size_t(index) >= session.scenario.training_expectations.size())
+        return 0;
+    const bilge::TrainingExpectation &expectation = session.scenario.training_expectations[size_t(index)];
+    *side = expectation.side;
+    *state = int(expectation.state);
+    *partial = expectation.partial ? 1 : 0;
+    *abandoned = expectation.abandoned ? 1 : 0;
+    *sweeps = int(expectation.sweeps);
+    return 1;
+}
+
+int farend_widen_when_trained(int side)
+{
+    return ready() && side >= 0 && side < 2 && session.scenario.widen_when_trained[side] ? 1 : 0;
+}
+
+void farend_host_narrow(int side)
+{
+    if (ready() && side >= 0 && side < 2)
+        session.farend->transmitter().narrow_off(side);
+}
+
+void farend_host_widen(void)
+{
+    // The transmitter runs one column ahead of the wire.
+    if (ready())
+        session.farend->transmitter().widen_from(session.farend->columns_sent() + 4096 + 1);
+}
+
 long long expected_counter(int lane, int counter)
 {
     if (!ready() || lane < 0 || lane > 15 || counter < 0 || counter >= bilge::COUNTERS)

@@ -82,10 +82,42 @@ void Transmitter::take_events()
     }
 }
 
+void Transmitter::narrow_off(int side)
+{
+    std::vector<int> order;
+    bool narrow = width_code_ == 3;
+    for (int lane = 0; lane < 8; ++lane) {
+        order.push_back((1 - side) * 8 + lane);
+        narrow = narrow && number_[order.back()] == unsigned(lane);
+    }
+    if (!narrow || pending_ || !requests_.empty())
+        requests_.push_back({column_, 3, order, false, 0});
+}
+
+void Transmitter::widen_from(uint64_t column)
+{
+    for (const Request &request : requests_)
+        if (request.width_code == 4 && request.order.empty() && !request.side_loss)
+            return;
+    requests_.push_back({column_, 4, {}, false, 0, column});
+}
+
 void Transmitter::announce(unsigned metaframe)
 {
     while (!requests_.empty()) {
         Request request = requests_.front();
+        if (column_ < request.not_before)
+            return;
+        // the host's widening when the link is already at sixteen lanes in order
+        if (request.not_before > 0 && width_code_ == 4) {
+            bool same = true;
+            for (int lane = 0; lane < 16; ++lane)
+                same = same && number_[lane] == unsigned(lane);
+            if (same) {
+                requests_.erase(requests_.begin());
+                continue;
+            }
+        }
 
         // hold a wider link back for 4,096 columns after a side returns
         if (!request.side_loss) {

@@ -281,10 +281,57 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
                 event.action = Action::Ppm;
                 if (count != 4 || !parse_double(words[3], event.ppm))
                     return fail("expected: ppm <value>");
+            } else if (action == "retrain" || action == "tap_write") {
+                TrainingRequest request;
+                request.column = event.column;
+                request.line = number;
+                request.refused = words[count - 1] == "refused";
+                size_t given = count - (request.refused ? 1 : 0);
+                if (action == "retrain") {
+                    int side = given == 4 ? parse_side(words[3]) : -1;
+                    if (given != 4 || (side < 0 && words[3] != "both"))
+                        return fail("expected: retrain <left|right|both> [refused]");
+                    request.sides = side < 0 ? 3u : 1u << side;
+                } else {
+                    request.kind = TrainingRequest::TapWrite;
+                    if (given != 5 || !parse_lane(words[3], request.lane) || !parse_unsigned(words[4], value)
+                        || value > 127)
+                        return fail("expected: tap_write <lane> <tap 0 to 127> [refused]");
+                    request.tap = unsigned(value);
+                }
+                scenario.training_requests.push_back(request);
+                continue;
             } else {
                 return fail("unknown action '" + action + "'");
             }
             scenario.events.push_back(event);
+
+        // the far end's host and the receiver's eye training
+        } else if (keyword == "widen_when_trained") {
+            int side = count == 2 ? parse_side(words[1]) : -1;
+            if (side < 0)
+                return fail("expected: widen_when_trained <left|right>");
+            scenario.widen_when_trained[side] = true;
+        } else if (keyword == "expect_train") {
+            TrainingExpectation expectation;
+            expectation.line = number;
+            expectation.side = count >= 3 ? parse_side(words[1]) : -1;
+            if (expectation.side < 0 || (words[2] != "trained" && words[2] != "untrained"))
+                return fail("expected: expect_train <left|right> trained|untrained [partial] [abandoned] sweeps <n>");
+            expectation.state = words[2] == "trained" ? 3u : 0u;
+            size_t index = 3;
+            for (; index < count && words[index] != "sweeps"; ++index) {
+                if (words[index] == "partial")
+                    expectation.partial = true;
+                else if (words[index] == "abandoned")
+                    expectation.abandoned = true;
+                else
+                    return fail("unknown training flag '" + words[index] + "'");
+            }
+            if (index + 2 != count || !parse_unsigned(words[index + 1], value) || value > 255)
+                return fail("expected: sweeps <n> at the end of expect_train");
+            expectation.sweeps = unsigned(value);
+            scenario.training_expectations.push_back(expectation);
 
         // expectations
         } else if (keyword == "expect") {

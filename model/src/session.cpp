@@ -15,6 +15,8 @@ bool Session::open(const std::string &path, std::string &error, bool standalone,
     scenario.end_column += delay;
     for (ScenarioEvent &event : scenario.events)
         event.column += delay;
+    for (TrainingRequest &request : scenario.training_requests)
+        request.column += delay;
     standalone_ = standalone;
     farend.reset(new FarEnd(scenario));
     receiver.reset(new Receiver());

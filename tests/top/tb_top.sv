@@ -1374,6 +1374,7 @@ module tb_top #(
 `include "core_reset_checks.svh"
 `include "read_wait_checks.svh"
 `include "training_checks.svh"
+`include "training_requests.svh"
 
   // Scenario
   initial begin
@@ -1434,6 +1435,7 @@ module tb_top #(
     fork
       training_check();
     join_none
+    training_host_start();
 
     // Link-up with every expected lane joined
     begin
@@ -1486,6 +1488,7 @@ module tb_top #(
 `endif
     if (!training_checked)
       fail("training check: the run ended before both sides were read back");
+    training_expectations_check();
     final_checks();
     finish_run();
   end

@@ -7,7 +7,7 @@ endif
 TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
-	tests/top/read_wait_checks.svh tests/top/training_checks.svh
+	tests/top/read_wait_checks.svh tests/top/training_checks.svh tests/top/training_requests.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
@@ -444,3 +444,62 @@ sim-eye-negative: $(TB_BINARY)
 		$(TB_BUILD)/eye_negative/run.log
 	grep -m1 "VIOLATION training check: lane [0-9]* chose tap [0-9]*, outside the band" $(TB_BUILD)/eye_negative/run.log
 	grep -m1 "VIOLATION training check: lane [0-9]* EYE_MAP tap [0-9]* " $(TB_BUILD)/eye_negative/run.log
+
+# The training request cases on a copy of the RTL with four planted faults: a register page that refuses no
+# request, a tap write that leaves the hand-written flag clear, a retrain that goes on when the other side's
+# clock stops, and a trained side that sweeps again when its clock returns. Each case must fail on its own.
+TB_REQUEST_NEGATIVE := $(TB_BUILD)/request_negative
+TB_REQUEST_NEGATIVE_BINARY := $(TB_REQUEST_NEGATIVE)/verilator/Vtb_top
+TB_REQUEST_NEGATIVE_CASES := train_retrain_refused train_tap_write_outside train_other_side_stop
+
+.PHONY: sim-request-negative sim-train-aim-negative
+
+$(TB_REQUEST_NEGATIVE)/sources.f: $(TB_RTL_FILES) rtl/sources.f tests/unit/training/planted_clock_return.sed
+	rm -rf $(TB_REQUEST_NEGATIVE)/rtl
+	mkdir -p $(TB_REQUEST_NEGATIVE)
+	cp -r rtl $(TB_REQUEST_NEGATIVE)/rtl
+	sed -i -e "s/^  assign decode_refused        = stage_write && .*;$$/  assign decode_refused        = 1'b0;/" \
+		$(TB_REQUEST_NEGATIVE)/rtl/capture/training_registers.sv
+	sed -i -e "s/^\( *\)lane_hand_written\[written_lane\] <= 1'b1;$$/\1lane_hand_written[written_lane] <= 1'b0;/" \
+		-e "s/^  assign abandon_back    = sweeping && .*;$$/  assign abandon_back    = 1'b0;/" \
+		-f tests/unit/training/planted_clock_return.sed $(TB_REQUEST_NEGATIVE)/rtl/capture/eye_training.sv
+	grep -q "assign decode_refused        = 1'b0;" $(TB_REQUEST_NEGATIVE)/rtl/capture/training_registers.sv
+	grep -q "lane_hand_written\[written_lane\] <= 1'b0;" $(TB_REQUEST_NEGATIVE)/rtl/capture/eye_training.sv
+	grep -q "assign abandon_back    = 1'b0;" $(TB_REQUEST_NEGATIVE)/rtl/capture/eye_training.sv
+	grep -q "else if (retrain || own_clock_stage == 2'b01)" $(TB_REQUEST_NEGATIVE)/rtl/capture/eye_training.sv
+	sed -e 's:^rtl/:$(TB_REQUEST_NEGATIVE)/rtl/:' rtl/sources.f > $@
+
+$(TB_REQUEST_NEGATIVE_BINARY): $(TB_REQUEST_NEGATIVE)/sources.f $(TB_SOURCES) $(TB_INCLUDES) sim/sources.f $(MODEL_SOURCES) $(wildcard model/include/bilge/*.h)
+	@mkdir -p $(@D)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vtb_top -j 2 \
+		-f $(TB_REQUEST_NEGATIVE)/sources.f -f sim/sources.f $(TB_SOURCES) $(abspath $(MODEL_SOURCES)) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+sim-request-negative: $(TB_REQUEST_NEGATIVE_BINARY)
+	@rm -rf $(TB_REQUEST_NEGATIVE)/run
+	@for name in $(TB_REQUEST_NEGATIVE_CASES); do \
+		ONLY=$$name bash $(TB_RUNNER) $(TB_REQUEST_NEGATIVE_BINARY) $(TB_SCENARIOS) short 1 $(TB_REQUEST_NEGATIVE)/run \
+			$(SIM_TIMEOUT) > $(TB_REQUEST_NEGATIVE)/$$name.result & \
+	done; wait
+	cat $(foreach name,$(TB_REQUEST_NEGATIVE_CASES),$(TB_REQUEST_NEGATIVE)/$(name).result)
+	! grep -q "^PASS" $(foreach name,$(TB_REQUEST_NEGATIVE_CASES),$(TB_REQUEST_NEGATIVE)/$(name).result)
+	grep -m1 "VIOLATION retrain request 2: TRAIN_CONTROL answered 00, the case wants 04" \
+		$(TB_REQUEST_NEGATIVE)/run/train_retrain_refused.log
+	grep -m1 "VIOLATION tap write of lane 11 to tap 62: LANE_TRAINING reads [0-9a-f]*, expected [0-9a-f]* (the tap, hand-written" \
+		$(TB_REQUEST_NEGATIVE)/run/train_tap_write_outside.log
+	grep -m1 "VIOLATION left side TRAIN_STATUS reads [0-9a-f]* at the end, the case expects state 3, partial 0, abandoned 1" \
+		$(TB_REQUEST_NEGATIVE)/run/train_other_side_stop.log
+
+# train_retrain_side with its aimed reads let go a core cycle late. The bench must report both reads in the
+# second cycle after the move.
+TB_AIM_NEGATIVE := $(TB_BUILD)/train_aim_negative
+
+sim-train-aim-negative: $(TB_BINARY)
+	@mkdir -p $(TB_AIM_NEGATIVE)
+	! $(TB_BINARY) +scn=tests/cases/train_retrain_side.scn +action=none +extra_columns=0 +case_delay=$(CASE_DELAY) \
+		+run_name=train_retrain_side +lane_delays=$(LANE_DELAYS) +log_dir=$(TB_AIM_NEGATIVE) +usb_stall=0 \
+		+train_aim_right=0000 +train_aim_retrain=1 +train_aim_late_ps=16667 > $(TB_AIM_NEGATIVE)/run.log 2>&1
+	grep -m1 "VIOLATION right power-up sweep: the read of 0000 reached the core 1 cycles after the right side's move ended" \
+		$(TB_AIM_NEGATIVE)/run.log
+	grep -m1 "VIOLATION retrain of the left side: the read of 0802 reached the core 1 cycles after the left side's move ended" \
+		$(TB_AIM_NEGATIVE)/run.log

@@ -49,6 +49,19 @@ void testbench_outage(int lanes);
 long long scoreboard_lane_flips(int logical);
 int scoreboard_lane_vouched(int logical);
 
+// Host requests to the eye training of the case, index from 0. Returns 0 past the last one. kind is 0 for
+// a retrain (sides bit 0 left, bit 1 right) and 1 for a tap write.
+int farend_training_request(int index, long long *column, int *kind, int *sides, int *lane, int *tap, int *refused);
+
+// A side's TRAIN_STATUS expected at the end of the run (state 0 UNTRAINED, 3 TRAINED). Returns 0 past the last.
+int farend_training_expectation(int index, int *side, int *state, int *partial, int *abandoned, int *sweeps);
+
+// The far end's host: whether it widens onto a side only once it has seen the side trained, a narrowing
+// to the other side's eight lanes, and a widening to sixteen lanes no sooner than 4,096 columns from now
+int farend_widen_when_trained(int side);
+void farend_host_narrow(int side);
+void farend_host_widen(void);
+
 // Counter indices as in the register map
 long long expected_counter(int lane, int counter);
 long long expected_link_counter(int which);

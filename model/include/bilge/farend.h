@@ -52,6 +52,11 @@ public:
     uint64_t column() const { return column_; }
     unsigned inverted_blocks(int lane) const { return inverted_[lane]; }
 
+    // The host's own width requests: narrow to the other side's eight lanes, and widen to sixteen lanes
+    // no sooner than a given column
+    void narrow_off(int side);
+    void widen_from(uint64_t column);
+
 private:
     struct Request {
         uint64_t column;
@@ -59,6 +64,7 @@ private:
         std::vector<int> order;
         bool side_loss;
         int line;
+        uint64_t not_before = 0;
     };
     struct Burst {
         int lane;
@@ -111,6 +117,7 @@ public:
     double time_ps() const { return time_ps_; }
     const FarEndLog &log() const { return log_; }
     const Transmitter &transmitter() const { return transmitter_; }
+    Transmitter &transmitter() { return transmitter_; }
 
 private:
     struct Wire {

@@ -38,6 +38,27 @@ struct Expectation {
     int line = 0;
 };
 
+// Host requests to the receiver's eye training, which the testbench carries out at their column
+struct TrainingRequest {
+    enum Kind { Retrain, TapWrite } kind = Retrain;
+    uint64_t column = 0;
+    unsigned sides = 0;      // retrain: bit 0 left, bit 1 right
+    int lane = -1;           // tap write: physical lane
+    unsigned tap = 0;
+    bool refused = false;    // the receiver must answer 04
+    int line = 0;
+};
+
+// A side's TRAIN_STATUS at the end of the run
+struct TrainingExpectation {
+    int side = 0;
+    unsigned state = 3;      // 0 UNTRAINED, 3 TRAINED
+    bool partial = false;
+    bool abandoned = false;
+    unsigned sweeps = 1;
+    int line = 0;
+};
+
 struct Scenario {
     std::string path;
     std::string name;
@@ -53,6 +74,9 @@ struct Scenario {
     double receiver_phase_ps = 0;
     std::vector<ScenarioEvent> events;
     std::vector<Expectation> expectations;
+    std::vector<TrainingRequest> training_requests;
+    std::vector<TrainingExpectation> training_expectations;
+    bool widen_when_trained[2] = {false, false};    // the far end widens onto the side only once its host saw it trained
 };
 
 // Returns false and fills error on a bad file
