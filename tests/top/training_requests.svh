@@ -37,16 +37,12 @@
         side_stop_time[side] = $realtime;
       end
 
-  function automatic string side_name(int side);
-    return side ? "right" : "left";
-  endfunction
-
   // TRAIN_STATUS without the sweep tap, which only means something while SWEEPING
   function automatic logic [31:0] status_fields(logic [31:0] data);
     return data & 32'hFF00_FF73;
   endfunction
 
-  function automatic logic [7:0] eye_failed_lanes(int side, int step);
+  function automatic logic [7:0] eye_failed_side(int side, int step);
     logic [7:0] lanes;
     for (int lane = 0; lane < 8; lane++) begin
       int tap, start, width;
@@ -439,7 +435,7 @@
 
     // the sweep's results against the true eye
     training_step(step);
-    failed = eye_failed_lanes(side, step);
+    failed = eye_failed_side(side, step);
     note($sformatf("%s: TRAIN_STATUS %08h", what, data));
     if (status_fields(data) != {earlier[31:24] + 8'd1, 8'd0, failed, 8'h03})
       fail($sformatf("%s: TRAIN_STATUS reads %08h, expected TRAINED after %0d sweeps with failed lanes %02h, not partial, abandoned or held",
