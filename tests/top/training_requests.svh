@@ -66,9 +66,13 @@
     return side ? dut.u_right_training.state : dut.u_left_training.state;
   endfunction
 
+  // The window of the last tested tap is over once the unit ends that tap (TAP_END of the unit's sequence).
+  // The lanes' done flags alone would also show the step up to the last tap.
+  localparam int TRAINING_TAP_END = 6;
+
   function automatic bit unit_last_tap_ended(int side);
-    return side ? dut.u_right_training.sweep_end[7] && &dut.u_right_training.lane_done
-                : dut.u_left_training.sweep_end[7] && &dut.u_left_training.lane_done;
+    return training_sequence(side) == TRAINING_TAP_END &&
+           (side ? dut.u_right_training.sweep_end[7] : dut.u_left_training.sweep_end[7]);
   endfunction
 
   // Core cycles from this edge to the edge that first samples the side out of MOVING, worked out from the
