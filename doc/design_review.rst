@@ -748,7 +748,17 @@ reset values.
        the far end to the other side's eight lanes, and a request otherwise
        is refused with status ``04`` and no effect. The link does not start at
        power-up until every side whose clock runs has ended its training.
-     - ``train_retrain_side``, ``train_retrain_refused``
+       The register page first took any joined lane of the side as inside
+       the width, which also holds the idle lanes that the far end narrowed
+       off, so it refused every retrain of a narrowed side. It now takes a
+       lane as inside the width only when it is joined and mapped below the
+       width (8f8f13a).
+     - ``train_retrain_side``, ``train_retrain_refused``, ``make
+       sim-request-negative``. The refusals pass in ``make sim``. The retrain
+       of ``train_retrain_side`` is accepted and its results agree with the
+       eye, but the load to tap 0 fails that tap on lanes whose trained taps
+       lie in the next eye, the slip of R14 (testbench document, Training
+       requests). Open.
    * - R13
      - The left clock stops at tap 64 of the power-up sweep. At the build
        value the lanes that sample on a transition never lock, and a full
@@ -763,7 +773,8 @@ reset values.
        host has seen the side trained (lane format, Transmitter rules). The
        specification works the case out (Sizes and margins, Eye training).
      - ``train_clock_stop_partial``, ``train_clock_stop_early``, ``make
-       unit-training``
+       unit-training``. The two scenarios are not written yet, so the top
+       level does not cover the case. Open.
    * - R14
      - One sync header error, a far-end bit slip or a core reset inside a
        window fails a good tap. An eye of taps 28 to 79 split at tap 53
@@ -804,4 +815,8 @@ reset values.
        side's clock stops. The side steps back to the taps it had, and its
        lanes are enabled again and rejoin within the 3,672 columns of the
        relock budget as the far end narrows onto them.
-     - ``train_other_side_stop``, ``make unit-training``
+     - ``train_other_side_stop``, ``make unit-training``, ``make
+       sim-request-negative``. In ``make sim`` on 8f8f13a the left retrain
+       was abandoned with its taps and results kept, and the link went on at
+       width 8 with the left side 1,779 columns after the right clock
+       stopped.
