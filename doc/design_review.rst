@@ -753,8 +753,9 @@ reset values.
        off, so it refused every retrain of a narrowed side. It now takes a
        lane as inside the width only when it is joined and mapped below the
        width (8f8f13a).
-     - ``train_retrain_side``, ``train_retrain_refused``, ``make
-       sim-request-negative``. The refusals pass in ``make sim``. The retrain
+     - ``train_retrain_side``, ``train_retrain_refused`` and ``make
+       sim-request-negative``, which has not been run yet. The refusals pass
+       in their runs at ``LANE_DELAYS=1``. The retrain
        of ``train_retrain_side`` is accepted and its results agree with the
        eye, but the load to tap 0 fails that tap on lanes whose trained taps
        lie in the next eye, the slip of R14 (testbench document, Training
@@ -815,8 +816,8 @@ reset values.
        side's clock stops. The side steps back to the taps it had, and its
        lanes are enabled again and rejoin within the 3,672 columns of the
        relock budget as the far end narrows onto them.
-     - ``train_other_side_stop``, ``make unit-training``, ``make
-       sim-request-negative``. In ``make sim`` on 8f8f13a the left retrain
+     - ``train_other_side_stop``, ``make unit-training`` and ``make
+       sim-request-negative``, which has not been run yet. In the case's runs on 8f8f13a the left retrain
        was abandoned with its taps and results kept, and the link went on at
        width 8 with the left side 1,779 columns after the right clock
        stopped.
