@@ -754,8 +754,8 @@ reset values.
        lane as inside the width only when it is joined and mapped below the
        width (8f8f13a).
      - ``train_retrain_side``, ``train_retrain_refused`` and ``make
-       sim-request-negative``, which has not been run yet. The refusals pass
-       in their runs at ``LANE_DELAYS=1``. The retrain
+       sim-request-negative``, which has not been run yet. The refusals and
+       the tap write outside the width pass at ``LANE_DELAYS=1`` (d8647bc). The retrain
        of ``train_retrain_side`` is accepted and its results agree with the
        eye, but the load to tap 0 fails that tap on lanes whose trained taps
        lie in the next eye, the slip of R14 (testbench document, Training
