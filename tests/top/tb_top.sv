@@ -1376,6 +1376,7 @@ module tb_top #(
 `include "read_wait_checks.svh"
 `include "training_checks.svh"
 `include "training_cases.svh"
+`include "training_requests.svh"
 
   // Scenario
   initial begin
@@ -1436,6 +1437,7 @@ module tb_top #(
     fork
       training_check();
     join_none
+    training_host_start();
 
     // Link-up with every expected lane joined
     begin
@@ -1488,6 +1490,7 @@ module tb_top #(
 `endif
     if (!training_checked)
       fail("training check: the run ended before both sides were read back");
+    training_expectations_check();
     sweep_actions_done();
     final_checks();
     finish_run();

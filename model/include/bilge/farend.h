@@ -53,6 +53,11 @@ public:
     uint64_t column() const { return column_; }
     unsigned inverted_blocks(int lane) const { return inverted_[lane]; }
 
+    // The host's own width requests: narrow to the other side's eight lanes, and widen to sixteen lanes
+    // no sooner than a given column
+    void narrow_off(int side);
+    void widen_from(uint64_t column);
+
 private:
     struct Request {
         uint64_t column;
@@ -60,6 +65,7 @@ private:
         std::vector<int> order;
         bool side_loss;
         int line;
+        uint64_t not_before = 0;
     };
     struct Burst {
         int lane;
@@ -112,6 +118,7 @@ public:
     double time_ps() const { return time_ps_; }
     const FarEndLog &log() const { return log_; }
     const Transmitter &transmitter() const { return transmitter_; }
+    Transmitter &transmitter() { return transmitter_; }
 
     // A slip, flip, burst or clock stop of a sweep_at line, placed just ahead of the bits already sent.
     // Returns the far-end column where it takes effect.
