@@ -70,6 +70,10 @@
   // The lanes' done flags alone would also show the step up to the last tap.
   localparam int TRAINING_TAP_END = 6;
 
+  function automatic bit unit_last_tap_started(int side);
+    return side ? dut.u_right_training.sweep_end[7] : dut.u_left_training.sweep_end[7];
+  endfunction
+
   function automatic bit unit_last_tap_ended(int side);
     return training_sequence(side) == TRAINING_TAP_END &&
            (side ? dut.u_right_training.sweep_end[7] : dut.u_left_training.sweep_end[7]);
@@ -173,7 +177,7 @@
   endtask
 
   // A read whose request reaches the core in the first cycle after the side's move ends. The bus is taken
-  // once the sweep's last tested tap has ended, and the same read, let go at a USB edge, gives the latency
+  // during the sweep's last tested tap, and the same read, let go at a USB edge, gives the latency
   // from that edge to the core. The USB chip must not stall (+usb_stall=0), and the USB and core clocks
   // differ by 31 ppm, so the latency holds for the few hundred cycles of the move.
   task automatic training_aim(int side, logic [15:0] address, string what);
@@ -187,10 +191,15 @@
     int          starts;
     int          cycles;
 
-    while (!(unit_state(side) == TRAIN_SWEEPING && unit_last_tap_ended(side)) && farend_columns_sent() < end_column)
+    // The bus is taken while the last tested tap is still under test, so that the host's other reads, such
+    // as those of the other side's results, cannot hold it past the start of the move.
+    while (!(unit_state(side) == TRAIN_SWEEPING && unit_last_tap_started(side)) && farend_columns_sent() < end_column)
       @(posedge core_clock);
     starts = move_starts[side];
     host_acquire();
+    while (!(unit_state(side) == TRAIN_SWEEPING && unit_last_tap_ended(side)) && move_starts[side] == starts &&
+           farend_columns_sent() < end_column)
+      @(posedge core_clock);
     if (move_starts[side] != starts) begin
       host_release();
       fail($sformatf("%s: the bus was busy until the %s side's last move had begun", what, side_name(side)));
