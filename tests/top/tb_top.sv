@@ -1374,6 +1374,7 @@ module tb_top #(
 `include "core_reset_checks.svh"
 `include "read_wait_checks.svh"
 `include "training_checks.svh"
+`include "training_figures.svh"
 
   // Scenario
   initial begin
@@ -1487,6 +1488,7 @@ module tb_top #(
     if (!training_checked)
       fail("training check: the run ended before both sides were read back");
     final_checks();
+    training_figures();
     finish_run();
   end
 

@@ -8,6 +8,7 @@ TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
 	tests/top/read_wait_checks.svh tests/top/training_checks.svh
+TB_INCLUDES += tests/top/training_figures.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
@@ -53,6 +54,8 @@ sim-long: $(TB_BINARY)
 trace-long: $(TB_BINARY)
 	bash $(TB_RUNNER) $(TB_BINARY) tests/top/scenarios_trace_long.txt long 2 $(TB_BUILD)/trace-long 14400
 	grep -h "live capture of\|MB/s\|TRACE CHECK" $(TB_BUILD)/trace-long/*.log
+
+include tests/top/train_long.mk
 
 # Register reads timed during the history drains of trace_read_wait (three lanes) and trace_lane4_read_wait
 # (four lanes), with the longest wait of each kind against the worked bound. A four-lane capture then runs
