@@ -52,7 +52,9 @@ PREFIXES = {
 
 
 class FigureError(Exception):
-    pass
+    def __init__(self, tag, text):
+        super().__init__(text)
+        self.tag = tag
 
 
 def read(path):
@@ -67,20 +69,20 @@ def read(path):
                     found[key].append(match.groups())
                     matched = True
             if not matched and any(prefix in body for prefix in PREFIXES.values()):
-                raise FigureError(f"unparsed line: {body}")
+                raise FigureError("unparsed", f"unparsed line: {body}")
     return found
 
 
 def one(found, key, what):
     if len(found[key]) != 1:
-        raise FigureError(f"{what}: {len(found[key])} lines found, expected 1")
+        raise FigureError("missing", f"{what}: {len(found[key])} lines found, expected 1")
     return found[key][0]
 
 
 def by_lane(found, key, what):
     lanes = {int(groups[0]): groups for groups in found[key]}
     if sorted(lanes) != list(range(16)) or len(found[key]) != 16:
-        raise FigureError(f"{what}: lanes {sorted(lanes)} in {len(found[key])} lines, expected lanes 0 to 15 once each")
+        raise FigureError("missing", f"{what}: lanes {sorted(lanes)} in {len(found[key])} lines, expected lanes 0 to 15 once each")
     return lanes
 
 
@@ -93,27 +95,27 @@ def main():
     try:
         found = read(path)
         if not found["test"]:
-            failures.append("no TEST PASSED line")
+            failures.append(("test", "no TEST PASSED line"))
         if not found["eye_check"]:
-            failures.append("no EYE CHECK line for 16 lanes")
+            failures.append(("eye", "no EYE CHECK line for 16 lanes"))
 
         step, window, lock_limit = (int(value) for value in one(found, "build", "training build"))
         print(f"train-long run {path}")
         print(f"  training at step {step}, window {window} blocks, lock limit {lock_limit} block times")
         if (step, window, lock_limit) != (RESET_STEP, RESET_WINDOW, RESET_LOCK_LIMIT):
-            failures.append(f"trained at step {step}, window {window}, lock limit {lock_limit}, not the reset "
-                            f"values {RESET_STEP}, {RESET_WINDOW} and {RESET_LOCK_LIMIT}")
+            failures.append(("build", f"trained at step {step}, window {window}, lock limit {lock_limit}, not the reset "
+                            f"values {RESET_STEP}, {RESET_WINDOW} and {RESET_LOCK_LIMIT}"))
 
         longest_ps, longest_ui, left, right = one(found, "delays", "lane delays")
         print(f"  lane delays up to {float(longest_ps):.1f} ps ({float(longest_ui):.3f} UI), "
               f"on a transition at tap 0: {left} left, {right} right")
         if float(longest_ui) <= 1.0 or int(left) == 0 or int(right) == 0:
-            failures.append(f"lane delays up to {longest_ui} UI with {left} left and {right} right lanes on a "
-                            f"transition at tap 0, the run needs more than 1 UI and a lane of each side")
+            failures.append(("delays", f"lane delays up to {longest_ui} UI with {left} left and {right} right lanes on a "
+                            f"transition at tap 0, the run needs more than 1 UI and a lane of each side"))
 
         sweeps = {side: (int(columns), float(ms)) for side, columns, ms, _, _ in found["sweep"]}
         if sorted(sweeps) != ["left", "right"] or len(found["sweep"]) != 2:
-            raise FigureError(f"sweep time: {len(found['sweep'])} lines for sides {sorted(sweeps)}")
+            raise FigureError("missing", f"sweep time: {len(found['sweep'])} lines for sides {sorted(sweeps)}")
         for side in ("left", "right"):
             print(f"  {side} side sweep {sweeps[side][0]:,} columns, {sweeps[side][1]:.3f} ms")
 
@@ -126,20 +128,20 @@ def main():
                   f"{float(off_taps):5.2f} taps {float(off_ps):6.1f} ps  {int(margin_taps):2} taps {float(margin_ps):5.1f} ps "
                   f"{float(margin_ui):.3f} UI")
             if abs(float(off_taps)) > CENTRE_TAPS:
-                failures.append(f"lane {lane} tap {tap} lies {off_taps} taps off its eye centre {centre}")
+                failures.append(("centre", f"lane {lane} tap {tap} lies {off_taps} taps off its eye centre {centre}"))
             if float(margin_ui) < LEAST_MARGIN_UI:
-                failures.append(f"lane {lane} margin {margin_ui} UI below {LEAST_MARGIN_UI} UI")
+                failures.append(("margin", f"lane {lane} margin {margin_ui} UI below {LEAST_MARGIN_UI} UI"))
             if least is None or float(margin_ps) < least[0]:
                 least = (float(margin_ps), lane)
         least_ps, least_ui, least_lane = one(found, "least", "least margin")
         print(f"  least margin {float(least_ps):.1f} ps ({float(least_ui):.3f} UI), lane {least_lane}")
         if abs(float(least_ps) - least[0]) > 0.05:
-            failures.append(f"least margin {least_ps} ps, the lanes give {least[0]:.1f} ps (lane {least[1]})")
+            failures.append(("least", f"least margin {least_ps} ps, the lanes give {least[0]:.1f} ps (lane {least[1]})"))
 
         link_up, slots, metaframes = one(found, "traffic", "traffic")
         print(f"  traffic {float(metaframes):.1f} metaframes after link-up at slot {int(link_up):,}")
         if int(link_up) < 0 or float(metaframes) < METAFRAMES:
-            failures.append(f"{metaframes} metaframes of traffic, fewer than {METAFRAMES}")
+            failures.append(("traffic", f"{metaframes} metaframes of traffic, fewer than {METAFRAMES}"))
         counters = by_lane(found, "counters", "lane counters")
         fewest = None
         for lane in range(16):
@@ -147,15 +149,15 @@ def main():
             for item in counters[lane][1].split(", "):
                 match = re.match(r"^(.+) ([0-9]+)$", item)
                 if not match:
-                    raise FigureError(f"lane {lane} counters: unparsed item '{item}'")
+                    raise FigureError("unparsed", f"lane {lane} counters: unparsed item '{item}'")
                 counts[match.group(1)] = int(match.group(2))
             if sorted(counts) != sorted(COUNTERS):
-                raise FigureError(f"lane {lane} counters: {sorted(counts)} read, expected {list(COUNTERS)}")
+                raise FigureError("missing", f"lane {lane} counters: {sorted(counts)} read, expected {list(COUNTERS)}")
             errors = {name: value for name, value in counts.items() if name != "markers checked" and value}
             if errors:
-                failures.append(f"lane {lane} counted {', '.join(f'{value} {name}' for name, value in errors.items())}")
+                failures.append(("errors", f"lane {lane} counted {', '.join(f'{value} {name}' for name, value in errors.items())}"))
             if counts["markers checked"] < METAFRAMES:
-                failures.append(f"lane {lane} checked {counts['markers checked']} markers, fewer than {METAFRAMES}")
+                failures.append(("markers", f"lane {lane} checked {counts['markers checked']} markers, fewer than {METAFRAMES}"))
             fewest = counts["markers checked"] if fewest is None else min(fewest, counts["markers checked"])
         print(f"  every lane's error counters 0, at least {fewest} markers checked on every lane")
 
@@ -163,11 +165,13 @@ def main():
             seconds = int(found["run_time"][-1][0])
             print(f"  run time {seconds:,} s ({seconds / 60:.1f} min)")
         else:
-            failures.append("no run time line")
-    except (FigureError, OSError, ValueError) as error:
-        failures.append(str(error))
-    for failure in failures:
-        print(f"FIGURES FAILED: {failure}")
+            failures.append(("run_time", "no run time line"))
+    except FigureError as error:
+        failures.append((error.tag, str(error)))
+    except (OSError, ValueError) as error:
+        failures.append(("read", str(error)))
+    for tag, failure in failures:
+        print(f"FIGURES FAILED [{tag}]: {failure}")
     if failures:
         return 1
     print("FIGURES PASSED")
