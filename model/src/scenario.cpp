@@ -326,6 +326,10 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
                 return fail("unknown expectation");
             }
             scenario.expectations.push_back(expectation);
+        // read by the testbench alone
+        } else if (keyword == "expect_taps_kept") {
+            if (count > 2 || (count == 2 && !parse_unsigned(words[1], value)))
+                return fail("expected: expect_taps_kept [<relock columns>]");
         } else {
             return fail("unknown keyword '" + keyword + "'");
         }

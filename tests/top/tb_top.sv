@@ -1375,6 +1375,8 @@ module tb_top #(
 `include "read_wait_checks.svh"
 `include "training_checks.svh"
 `include "training_figures.svh"
+`include "taps_kept_checks.svh"
+`include "register_edge_checks.svh"
 
   // Scenario
   initial begin
@@ -1487,6 +1489,8 @@ module tb_top #(
 `endif
     if (!training_checked)
       fail("training check: the run ended before both sides were read back");
+    taps_kept_check();
+    edge_reads_check();
     final_checks();
     training_figures();
     finish_run();

@@ -9,6 +9,8 @@ TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_t
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
 	tests/top/read_wait_checks.svh tests/top/training_checks.svh
 TB_INCLUDES += tests/top/training_figures.svh
+TB_INCLUDES += tests/top/taps_kept_checks.svh
+TB_INCLUDES += tests/top/register_edge_checks.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
@@ -56,6 +58,7 @@ trace-long: $(TB_BINARY)
 	grep -h "live capture of\|MB/s\|TRACE CHECK" $(TB_BUILD)/trace-long/*.log
 
 include tests/top/train_long.mk
+include tests/top/training_keep.mk
 
 # Register reads timed during the history drains of trace_read_wait (three lanes) and trace_lane4_read_wait
 # (four lanes), with the longest wait of each kind against the worked bound. A four-lane capture then runs
