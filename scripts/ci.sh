@@ -18,13 +18,15 @@ declare -A needs=(
     [timing-check-negative]=""
     [test-model]="reference-model"
     [unit]="reference-model"
-    [sim]="reference-model"
+    [sim-build]="reference-model"
+    [sim]="sim-build"
     [synth]=""
     [pack]="synth"
     [mutants]="synth reference-model"
-    [negatives]="reference-model"
+    [negatives]="reference-model sim-build"
 )
-order=(reference-model synth lint pins-check pins-check-negative timing-check-negative test-model unit sim pack mutants negatives)
+order=(reference-model synth lint pins-check pins-check-negative timing-check-negative test-model unit sim-build sim pack mutants
+    negatives)
 
 declare -A state started
 for stage in "${order[@]}"; do state[$stage]=pending; done

@@ -72,6 +72,7 @@ run_part trace-long-lane4-readout trace-long-lane4-readout
 run_part trace-long-lane4-wrap trace-long-lane4-wrap
 run_part trace-read-wait trace-read-wait
 run_part trace-long-event trace-long-event
+run_part train-long train-long
 run_part usb-readout-rate usb-readout-rate
 run_part sdram-fill sdram-fill
 run_part coverage coverage

@@ -39,6 +39,7 @@ PARTS = [
     ("trace-read-wait", [], [r"^read wait, 3 lanes: longest READ_DATA wait .*",
                              r"^read wait, 4 lanes: longest READ_DATA wait .*",
                              r"VIOLATION .*, longer than the bound of 0\.25 ms$"]),
+    ("train-long", [], [r"^  least margin .*", r"^FIGURES PASSED$"]),
     ("trace-long-event", ["long/run/trace_long_event.figures"],
      [r"capture rate into the SDRAM live region .*", r"write efficiency, registers: .*", r"^FIGURES PASSED$"]),
     ("usb-readout-rate", ["long/run/usb_readout_rate.figures", "long/run/usb_readout_rate_stalls.figures"],
@@ -140,7 +141,29 @@ def ooc_figures(unit, text):
     return problems, [", ".join(figures)]
 
 
-FIGURE_CHECKS = {"mutants": mutant_figures,
+def train_long_figures(text):
+    """Sweep time of each side, least margin and traffic, from the figures of tests/top/train_long_figures.py"""
+    problems = [f"figure script: {line}" for line in re.findall(r"^FIGURES FAILED (.*)$", text, re.MULTILINE)]
+    if not re.search(r"^FIGURES PASSED$", text, re.MULTILINE):
+        problems.append("no FIGURES PASSED line")
+    if not re.search(r"^PASS train_long$", text, re.MULTILINE):
+        problems.append("no PASS train_long line")
+    sweeps = dict(re.findall(r"^  (left|right) side sweep [\d,]+ columns, ([\d.]+) ms$", text, re.MULTILINE))
+    least = re.findall(r"^  least margin ([\d.]+) ps \(([\d.]+) UI\), lane (\d+)$", text, re.MULTILINE)
+    traffic = re.findall(r"^  traffic ([\d.]+) metaframes after link-up", text, re.MULTILINE)
+    if sorted(sweeps) != ["left", "right"]:
+        problems.append(f"sweep time of {', '.join(sorted(sweeps)) or 'no side'} only")
+    if not least:
+        problems.append("no least margin")
+    if not traffic or float(traffic[-1]) < 200:
+        problems.append(f"{traffic[-1] if traffic else 'no'} metaframes of traffic, 200 needed")
+    if problems:
+        return problems, []
+    return [], [f"sweeps {sweeps['left']} ms left, {sweeps['right']} ms right, least margin {least[-1][0]} ps "
+                f"({least[-1][1]} UI, lane {least[-1][2]}), {traffic[-1]} metaframes of traffic"]
+
+
+FIGURE_CHECKS = {"mutants": mutant_figures, "train-long": train_long_figures,
                  **{f"ooc-{unit}": lambda text, unit=unit: ooc_figures(unit, text) for unit in OOC_TARGETS}}
 
 def read(path):

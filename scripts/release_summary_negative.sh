@@ -36,6 +36,11 @@ check unit-sdram_controller-long tests/cases/release_good_sdram_long.log 0 "16 p
 check unit-sdram_controller-long tests/cases/release_bad_sdram_long_short.log 1 "no line matches '^PASS live_region_full_stop$'"
 check unit-sdram_controller-long none 1 "missing log"
 
+check train-long tests/cases/release_good_train_long.log 0 "least margin"
+check train-long tests/cases/release_bad_train_long_margin.log 1 "figure script: [margin]: lane 7 margin"
+check train-long tests/cases/release_bad_train_long_sweep.log 1 "sweep time of left only"
+check train-long none 1 "missing log"
+
 check ooc-trace_capture tests/cases/release_good_ooc_trace_capture.log 0 "MHz (target 80)"
 check ooc-usb_register_bridge tests/cases/release_good_ooc_usb_register_bridge.log 0 "sdram_clock"
 check ooc-trace_capture tests/cases/release_bad_ooc_below.log 1 "clock reaches 76.39 MHz, unit target 80"

@@ -28,3 +28,18 @@ train-long: $(TRAIN_LONG_BINARY)
 	echo "train_long: run time $$(( $$(date +%s) - start )) s" | tee -a $(TRAIN_LONG_BUILD)/run/train_long.log; \
 	python3 tests/top/train_long_figures.py $(TRAIN_LONG_BUILD)/run/train_long.log | tee $(TRAIN_LONG_BUILD)/train_long.figures; \
 	test $${PIPESTATUS[0]} = 0 && test $$status = 0
+
+# The figure script passes the good case and rejects every bad case for the reason in its name. The cases come
+# from tests/top/make_train_long_cases.py.
+train-long-figures-negative:
+	@mkdir -p $(TB_BUILD)
+	python3 tests/top/train_long_figures.py tests/cases/train_long_good.log > $(TB_BUILD)/train_long_case.txt 2>&1 \
+		|| { cat $(TB_BUILD)/train_long_case.txt; exit 1; }
+	@ls tests/cases/train_long_bad_*.log > /dev/null
+	@for log in tests/cases/train_long_bad_*.log; do \
+		reason=$${log#tests/cases/train_long_bad_}; reason=$${reason%.log}; \
+		python3 tests/top/train_long_figures.py $$log > $(TB_BUILD)/train_long_case.txt 2>&1; status=$$?; \
+		if [ $$status = 1 ] && grep -q "^FIGURES FAILED \[$$reason\]" $(TB_BUILD)/train_long_case.txt; then \
+			echo "rejected $$log: $$(grep -m1 "^FIGURES FAILED \[$$reason\]" $(TB_BUILD)/train_long_case.txt)"; \
+		else echo "NOT REJECTED $$log (status $$status, expected [$$reason])"; exit 1; fi; \
+	done

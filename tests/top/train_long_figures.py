@@ -146,8 +146,8 @@ def main():
         fewest = None
         for lane in range(16):
             counts = {}
-            for item in counters[lane][1].split(", "):
-                match = re.match(r"^(.+) ([0-9]+)$", item)
+            for item in counters[lane][1].split(","):
+                match = re.match(r"^(.+) ([0-9]+)$", item.strip())
                 if not match:
                     raise FigureError("unparsed", f"lane {lane} counters: unparsed item '{item}'")
                 counts[match.group(1)] = int(match.group(2))

@@ -99,6 +99,8 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `negatives` | the crossing check, reset release, routing load, model test, capture (gearing and divider release), deskew and trace unit tests, the trace utilization breakdown, the lane eye check and the release summary (`release-summary-negative`) on their planted bad cases (in CI) |
 | `release-summary-negative` | scripts/release_summary.py on good and bad logs of the planted bugs, the long controller bench and every out-of-context unit, passing only if each bad log fails for its reason |
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
+| `train-long` | power-up training of both sides at the design's reset values (step 1, window 1,024, lock limit 768) over drawn lane delays, then 200 metaframes of traffic, with each side's sweep time and each lane's tap and margin against its true eye (tests/top/README.rst, Full-length training), outside CI and in the release |
+| `sim-taps-kept-negative`, `sim-register-edge-negative`, `train-long-figures-negative` | the taps-kept check on a DELAYF that loses its tap in a capture reset and on a moved expected tap, the register read at the end of a sweep aimed one cycle late and judged against a changed value, and the train-long figure script on its bad cases (in `make negatives`) |
 | `sim-eye-negative` | a top-level run whose testbench eye is moved 600 ps off the far end's lane delays, passing only if the end-of-run check reports a lane whose IDDRX2F disagrees |
 | `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
