@@ -726,7 +726,12 @@ detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the rejoin after
 training (3,672 columns) were recomputed and held. The scenarios named below
 belong to the top-level testbench, ``make unit-training`` is the unit test of
 the training unit and ``make train-long`` the full-length training run at the
-reset values.
+reset values. That run trains both sides over drawn lane delays at step 1 and
+then carries 200 metaframes of traffic or more with every error counter at
+zero. At 1c2c334 both sweeps took 25.9 and 26.4 ms and every lane sat 23 taps
+(575 ps, 0.289 UI) from the nearest failing tap of its true eye (top-level
+testbench document, Full-length training). It plants no line error or slip
+in a window, so it shows the two-window rule only at the eye edges.
 
 .. list-table::
    :header-rows: 1
