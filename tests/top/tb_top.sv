@@ -1377,6 +1377,9 @@ module tb_top #(
 `include "training_checks.svh"
 `include "training_cases.svh"
 `include "training_requests.svh"
+`include "training_figures.svh"
+`include "taps_kept_checks.svh"
+`include "register_edge_checks.svh"
 
   // Scenario
   initial begin
@@ -1492,7 +1495,10 @@ module tb_top #(
       fail("training check: the run ended before both sides were read back");
     training_expectations_check();
     sweep_actions_done();
+    taps_kept_check();
+    edge_reads_check();
     final_checks();
+    training_figures();
     finish_run();
   end
 
