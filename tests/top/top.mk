@@ -8,7 +8,6 @@ TB_BUILD := build/top
 TB_SOURCES := tests/sim/sdram_model.sv tests/top/usb_fifo_chip.sv tests/top/tb_top.sv
 TB_INCLUDES := tests/top/lane_eye.svh tests/top/trace_checks.svh tests/top/held_checks.svh tests/top/core_reset_checks.svh \
 	tests/top/read_wait_checks.svh tests/top/training_checks.svh tests/top/training_cases.svh tests/top/training_requests.svh
-	tests/top/read_wait_checks.svh tests/top/training_checks.svh
 TB_INCLUDES += tests/top/training_figures.svh
 TB_INCLUDES += tests/top/taps_kept_checks.svh
 TB_INCLUDES += tests/top/register_edge_checks.svh
