@@ -10,14 +10,14 @@
   // core edges counted from the start, so that the request and the state change can be compared by edge
   longint  core_edges;
   realtime core_edge_time;
-  real     core_period_ps;
+  real     edge_core_period_ps;
 
   longint  edge_trained [2] = '{-1, -1};
   longint  edge_predicted [2] = '{-1, -1};
   longint  edge_request [2] = '{-1, -1};
   bit      edge_watching [2];
 
-  localparam real USB_PERIOD_PS = 2.0 * 8333.592;
+  localparam real EDGE_USB_PERIOD_PS = 2.0 * 8333.592;
 
   initial begin
     string text;
@@ -64,7 +64,7 @@
     logic [1:0] phase [2];
     core_edges++;
     if (core_edge_time > 0)
-      core_period_ps = $realtime - core_edge_time;
+      edge_core_period_ps = $realtime - core_edge_time;
     core_edge_time = $realtime;
     state[0] = dut.u_left_training.state;
     state[1] = dut.u_right_training.state;
@@ -118,7 +118,7 @@
 
   // First core edge after a time, by index
   function automatic longint core_edge_after(realtime when);
-    return core_edges + longint'($floor((when - core_edge_time) / core_period_ps)) + 1;
+    return core_edges + longint'($floor((when - core_edge_time) / edge_core_period_ps)) + 1;
   endfunction
 
   task automatic edge_read(int side);
@@ -142,7 +142,7 @@
              (side ? dut.u_right_training.sweep_tap : dut.u_left_training.sweep_tap) == 7'(last_tested)))
       @(posedge core_clock);
     host_acquire();
-    if (usb_release_edges < 0 || core_period_ps <= 0.0)
+    if (usb_release_edges < 0 || edge_core_period_ps <= 0.0)
       edge_calibrate();
 
     // Held read, released at the USB edge whose request lands on the edge that shows TRAINED
@@ -156,7 +156,7 @@
     while (!released && edge_trained[side] < 0) begin
       longint request_edge;
       @(posedge usb_clock);
-      request_edge = core_edge_after($realtime + usb_release_edges * USB_PERIOD_PS) + 2;
+      request_edge = core_edge_after($realtime + usb_release_edges * EDGE_USB_PERIOD_PS) + 2;
       if (request_edge >= edge_predicted[side] + edge_aim_offset) begin
         aimed = request_edge;
         edge_watching[side] = 1;

@@ -41,7 +41,7 @@
     $fclose(file);
   endtask
 
-  function automatic string side_name(int side);
+  function automatic string kept_side_name(int side);
     return side ? "right" : "left";
   endfunction
 
@@ -111,12 +111,12 @@
       for (int side = 0; side < 2; side++) begin
         if (!kept_state_left[side] && state[side] !== 2'd3) begin
           kept_state_left[side] = 1;
-          fail($sformatf("taps kept: %s side training left TRAINED for %s at slot %0d", side_name(side),
+          fail($sformatf("taps kept: %s side training left TRAINED for %s at slot %0d", kept_side_name(side),
                          train_state_name[state[side]], slot));
         end
         if (!kept_count_moved[side] && count[side] !== kept_sweep_count[side]) begin
           kept_count_moved[side] = 1;
-          fail($sformatf("taps kept: %s side sweep count went from %0d to %0d at slot %0d", side_name(side),
+          fail($sformatf("taps kept: %s side sweep count went from %0d to %0d at slot %0d", kept_side_name(side),
                          kept_sweep_count[side], count[side], slot));
         end
       end
@@ -173,7 +173,7 @@
         if (side_stop_count[side] != 0 && side_return_time[side] > taps_kept_armed_time) begin
           lanes |= side_lanes(side);
           from = side_return_time[side];
-          cause = $sformatf("the %s clock returned", side_name(side));
+          cause = $sformatf("the %s clock returned", kept_side_name(side));
         end
     end else if (action == "reset_left" || action == "reset_right") begin
       int side;
@@ -181,7 +181,7 @@
       if (kept_side_downs[side] != 0 && kept_side_up_time[side] > taps_kept_armed_time) begin
         lanes = side_lanes(side);
         from = kept_side_up_time[side];
-        cause = $sformatf("the %s capture reset ended", side_name(side));
+        cause = $sformatf("the %s capture reset ended", kept_side_name(side));
       end
     end else if (action == "reset_core") begin
       if (reset_fall_time[DOMAIN_CORE] > taps_kept_armed_time) begin
@@ -203,7 +203,7 @@
       return;
     for (int side = 0; side < 2; side++)
       if (status[side] !== kept_train_status[side])
-        fail($sformatf("taps kept: %s TRAIN_STATUS reads %08h, before the action %08h", side_name(side), status[side],
+        fail($sformatf("taps kept: %s TRAIN_STATUS reads %08h, before the action %08h", kept_side_name(side), status[side],
                        kept_train_status[side]));
     for (int lane = 0; lane < 16; lane++) begin
       if (training[lane] !== kept_lane_training[lane])
