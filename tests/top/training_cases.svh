@@ -31,6 +31,13 @@
   int sweep_actions;
   int sweep_fired;
 
+  // A choice between two string literals comes out padded to the longer one, so names come from here.
+  function automatic string side_name(int side);
+    if (side != 0)
+      return "right";
+    return "left";
+  endfunction
+
 `ifndef TB_NETLIST
   // The IDDRX2F models set their windows at time 0, so a closed lane's window is set after that.
 `define CLOSE_WINDOW(side_unit, index, lane) \
@@ -116,12 +123,6 @@
     return second[lane];
   endfunction
 
-  // A choice between two string literals comes out padded to the longer one, so names come from here.
-  function automatic string side_name(int side);
-    if (side != 0)
-      return "right";
-    return "left";
-  endfunction
 
   function automatic string action_name(int lane, int reset);
     if (reset == 0)

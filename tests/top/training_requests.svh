@@ -510,10 +510,12 @@
     if (move_ends[side] == ends) begin
       if (int'(earlier[6:0]) != tap)
         fail($sformatf("%s: answered 00, but the side never left MOVING", what));
+`ifndef TB_NETLIST
     end else begin
       cycles = int'((register_request_time - move_end_time[side]) / core_period_ps);
       note($sformatf("%s: the LINK_STATUS read behind it reached the core %0d cycles after the move ended, answered %02h %08h",
                      what, cycles, read_status, link));
+`endif
     end
     if (read_status !== STATUS_OK || !link[3] || link[2:0] != 3'd3)
       fail($sformatf("%s: LINK_STATUS read behind the write answered %02h %08h, expected width 8", what, read_status,

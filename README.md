@@ -155,6 +155,12 @@ after the first attempts were stopped or timed out under load, as the record des
 byte for byte those of release 2.0. Every figure in the status table below and in the figures table comes from
 the release 2.1 run unless it names its own run.
 
+This commit adds the third release's lane input delay and eye training: a DELAYF in front of every lane's IDDRX2F,
+one training unit per side that sweeps the taps at power-up and on request, the training register page, a link
+start that waits for training and a link enable per lane. The release 2.1 figures are of 4d0f46d, whose RTL has no
+training. The rows marked third release below give what was run on the training RTL, each with its commit.
+Release 3.0 has not been run (known issue 18).
+
 | Target | Status | Run |
 |---|---|---|
 | every clock met on the full device, committed seed and at least one other | met on all four seeds: committed seed 7 core 69.49, SDRAM 113.65, bridge 102.76, capture 255.89 and 216.68 MHz; seeds 1, 2 and 3 core 67.69 to 72.42, SDRAM 108.97 to 115.86, bridge 96.85 to 99.80, right capture 171.85 to 189.43 MHz; least margin 0.82 ns (SDRAM clock, seed 1) | `make pnr-seeds`, runs/release_2_0.rst |
@@ -163,6 +169,12 @@ the release 2.1 run unless it names its own run.
 | clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
+| third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at @C@: each of the @N@ cases draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at @C@ |
+| third release: training scenarios | met in `make sim` at @C@: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; @R13@ | `make sim` at @C@ |
+| third release: full-length training at the reset values | met once, on the RTL before the window guard (testbench of 1c2c334): sweeps of 194,525 and 197,954 columns (25.94 and 26.39 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 272.7 metaframes with no error on any lane | `make train-long` |
+| third release: training unit and register page out of context at 80 MHz | met: eye training unit 138.12 MHz with 1,008 LUT4 and 915 flip-flops a side (RTL of 473c546), register page 183.65 MHz (RTL of dadc195) | `make ooc-eye_training`, `make ooc-training_registers` |
+| third release: every clock and hold on four seeds with the delay lines and training | met on the RTL of dadc195, which has neither the window guard nor the refusal by lanes inside the width: core 64.99 to 69.68, SDRAM 110.74 to 113.95, bridge 89.22 to 99.03, capture 166.67 to 318.37 MHz, hold slack at least 0.090 ns; crossing check with the delay control row passes on all four seeds; bitstream 1,420,901 bytes; router1 3,212 to 5,257 s, and where seed 1 spends it is located (runs/training_closure.rst) | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
+| third release: unit test of the training unit | met, 10 of 10 cases, six planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted` |
 | relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | `make sim-long` (long clock-loss scenarios), doc/specification.rst |
 | both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
@@ -186,8 +198,11 @@ the release 2.1 run unless it names its own run.
 
 1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 48 to
    100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 285 s on seed 7 before trace
-   capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far; its routed result has the
-   most wires of the four but no more congested tiles, and the cause of its run time was not found. Without the
+   capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far. With the training RTL
+   (dadc195) router1 took 54 to 88 minutes. `make router-ripups` ran seed 1 again with router debug output: two
+   thirds of its time come after iteration 350,000 of 710,365, when each arc left is routed by ripping up others,
+   and most of those ripups are of two-tile wires in the region around trace capture's per-lane event FIFOs
+   (runs/training_closure.rst); no change was tried on that finding. Without the
    block RAM floorplan of scripts/floorplan.py the design did not converge. Confining the capture logic to regions
    near its pins stalled nextpnr's static placer in legalisation, and we did not find why. The core clock's worst
    paths run from the deskew read entry into the mapping and from a deskew decision into a lane's aligned flag
@@ -202,9 +217,12 @@ the release 2.1 run unless it names its own run.
    RTL file.
 3. The FT232H clock-to-output and setup times are cited; its hold, the SDRAM figures, the 25 ps input delay tap,
    the 1.0 ns global clock tree, board skew and PLL jitter in doc/timing.rst are assumed. The side restart order,
-   the IDDRX2F bit order and the PLL phase convention are our reading of the device, not checked against the
-   vendor's text. The IDDRX2F capture and the pin-to-IDDRX2F path are not timed, the forwarded clock is assumed
-   centred in the eye, and there is no eye training.
+   the IDDRX2F bit order, the DELAYF's step direction and the PLL phase convention are our reading of the device,
+   not checked against the vendor's text. Eye training finds each lane's sampling point, so the forwarded clock
+   need no longer be centred in the eye, but two figures that it rests on are unmeasured: the DELAYF tap size
+   (25 ps assumed, 20 and 30 ps run in simulation) and how far an eye drifts after training with temperature and
+   supply, which must stay inside the margin of 0.29 UI at 25 ps taps (0.21 UI at 20 ps). The IDDRX2F capture
+   and the pin-to-IDDRX2F path through the DELAYF are not timed by nextpnr, and nothing has run on a board.
 4. nextpnr's hold check does not cover a clock made in fabric through LUTs (runs/hold_check.rst); the design has
    none. Reset release is timed: nextpnr times every LSR pin as a register input, and `make crossing-check` bounds
    each of the 68 I/O-cell resets from its synchronizer against its clock period (least slack 3.69 ns, sdram_ba[1],
@@ -275,11 +293,22 @@ the release 2.1 run unless it names its own run.
     is the aligner subsystem as a whole (`ooc-aligner` was stopped after 66 minutes in the router,
     runs/trace_review.rst). With `make mutants` beside place and route, the machine's load can push a control
     build past the script's 1,500 s limit, as in the first attempt of the release 2.1 run.
-18. Lane input delay and eye training (the third release) is not in this commit. A trial build with a DELAYF in
-    front of every lane's IDDRX2F packs into the lanes' own I/O logic cells, routes with every clock met and packs
-    into a bitstream (runs/delay_line_pack.rst); the training units, their register page, the behavioural DELAYF
-    and IDDRX2F models, the far end's lane delays and the top-level checks against each lane's eye are not yet
-    built and tested together, and the release 3.0 closure has not been run.
+18. Release 3.0 has not been run, so the third release is open. The four-seed closure (runs/training_closure.rst)
+    is of dadc195, before the window guard and the refusal by lanes inside the width; `sim-long`, coverage, the
+    mutants, the other units out of context, `make usb-pins` and the long trace runs were not run on the training
+    RTL; @ICARUS@ The full-length training ran once, on the RTL before the window guard. @R13K@
+19. Simulation time: every top-level case now trains at power-up with its lane delays on the wires, and `make sim`
+    took 153 CPU-minutes at 675c3f7 against 37 at zero delays without the new cases, because every distinct lane
+    delay and DELAYF tap is a time step of its own. A model that applies the delays at the IDDRX2F's sampling
+    times is being written and is not in this commit.
+20. Training checks with limits: the check that a lane with no eye is never link-enabled has not been seen to fail,
+    because the link enable's 64 clean blocks keep such a lane out whatever the failed flag says; a read cannot
+    reach the core in the first cycle after a tap write, since the write is answered only when its move ends; the
+    register-edge cases predict the end of a sweep from the training unit's internal signals; mutant row M019
+    follows its line onto the branch that steps to the next tap, not the one that ends the sweep; the unit test's
+    slips leave bad headers for 16 to 31 blocks, not the 64 the lock loss rule allows; and a side whose sweep was
+    abandoned without usable taps may, by reading the RTL, see its capture still up for a few cycles after its
+    clock stops, which was not checked.
 
 ## Figures
 
