@@ -288,7 +288,50 @@
 
   // Random bits that each lane's IDDRX2F took. A lane whose tap the eye puts on a transition must have taken
   // some since its tap settled, and a clean lane none.
-`ifndef TB_NETLIST
+// The netlist keeps the capture side's hierarchy, with the generate names escaped.
+`ifdef TB_NETLIST
+  function automatic longint lane_random_bits(int lane);
+    longint bits [16];
+    bits[0]  = dut.u_left.\g_lane[0].u_iddr .early_bits + dut.u_left.\g_lane[0].u_iddr .late_bits;
+    bits[1]  = dut.u_left.\g_lane[1].u_iddr .early_bits + dut.u_left.\g_lane[1].u_iddr .late_bits;
+    bits[2]  = dut.u_left.\g_lane[2].u_iddr .early_bits + dut.u_left.\g_lane[2].u_iddr .late_bits;
+    bits[3]  = dut.u_left.\g_lane[3].u_iddr .early_bits + dut.u_left.\g_lane[3].u_iddr .late_bits;
+    bits[4]  = dut.u_left.\g_lane[4].u_iddr .early_bits + dut.u_left.\g_lane[4].u_iddr .late_bits;
+    bits[5]  = dut.u_left.\g_lane[5].u_iddr .early_bits + dut.u_left.\g_lane[5].u_iddr .late_bits;
+    bits[6]  = dut.u_left.\g_lane[6].u_iddr .early_bits + dut.u_left.\g_lane[6].u_iddr .late_bits;
+    bits[7]  = dut.u_left.\g_lane[7].u_iddr .early_bits + dut.u_left.\g_lane[7].u_iddr .late_bits;
+    bits[8]  = dut.u_right.\g_lane[0].u_iddr .early_bits + dut.u_right.\g_lane[0].u_iddr .late_bits;
+    bits[9]  = dut.u_right.\g_lane[1].u_iddr .early_bits + dut.u_right.\g_lane[1].u_iddr .late_bits;
+    bits[10] = dut.u_right.\g_lane[2].u_iddr .early_bits + dut.u_right.\g_lane[2].u_iddr .late_bits;
+    bits[11] = dut.u_right.\g_lane[3].u_iddr .early_bits + dut.u_right.\g_lane[3].u_iddr .late_bits;
+    bits[12] = dut.u_right.\g_lane[4].u_iddr .early_bits + dut.u_right.\g_lane[4].u_iddr .late_bits;
+    bits[13] = dut.u_right.\g_lane[5].u_iddr .early_bits + dut.u_right.\g_lane[5].u_iddr .late_bits;
+    bits[14] = dut.u_right.\g_lane[6].u_iddr .early_bits + dut.u_right.\g_lane[6].u_iddr .late_bits;
+    bits[15] = dut.u_right.\g_lane[7].u_iddr .early_bits + dut.u_right.\g_lane[7].u_iddr .late_bits;
+    return bits[lane];
+  endfunction
+
+  function automatic int lane_tap_now(int lane);
+    int taps [16];
+    taps[0]  = dut.u_left.\g_lane[0].u_delay .tap;
+    taps[1]  = dut.u_left.\g_lane[1].u_delay .tap;
+    taps[2]  = dut.u_left.\g_lane[2].u_delay .tap;
+    taps[3]  = dut.u_left.\g_lane[3].u_delay .tap;
+    taps[4]  = dut.u_left.\g_lane[4].u_delay .tap;
+    taps[5]  = dut.u_left.\g_lane[5].u_delay .tap;
+    taps[6]  = dut.u_left.\g_lane[6].u_delay .tap;
+    taps[7]  = dut.u_left.\g_lane[7].u_delay .tap;
+    taps[8]  = dut.u_right.\g_lane[0].u_delay .tap;
+    taps[9]  = dut.u_right.\g_lane[1].u_delay .tap;
+    taps[10] = dut.u_right.\g_lane[2].u_delay .tap;
+    taps[11] = dut.u_right.\g_lane[3].u_delay .tap;
+    taps[12] = dut.u_right.\g_lane[4].u_delay .tap;
+    taps[13] = dut.u_right.\g_lane[5].u_delay .tap;
+    taps[14] = dut.u_right.\g_lane[6].u_delay .tap;
+    taps[15] = dut.u_right.\g_lane[7].u_delay .tap;
+    return taps[lane];
+  endfunction
+`else
   function automatic longint lane_random_bits(int lane);
     longint bits [16];
     bits[0]  = dut.u_left.g_lane[0].u_iddr.early_bits + dut.u_left.g_lane[0].u_iddr.late_bits;
@@ -330,6 +373,9 @@
     taps[15] = dut.u_right.g_lane[7].u_delay.tap;
     return taps[lane];
   endfunction
+`endif
+
+`ifndef TB_NETLIST
 
   longint random_bits_settled [16];
   int     tap_settled [16];

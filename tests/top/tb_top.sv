@@ -543,13 +543,21 @@ module tb_top #(
     end
   end
 `else
+  // The netlist run follows each DELAYF model's tap as the RTL run does, without the random-bit record.
+  int lane_tap_seen [16];
+
   always @(posedge core_clock) begin
     for (int lane = 0; lane < 16; lane++) begin
-      if (lane_link_enable[lane] !== 1'b1)
+      int tap;
+      tap = lane_tap_now(lane);
+      if (tap != lane_tap_seen[lane]) begin
+        lane_tap_seen[lane] = tap;
         lane_settle[lane] = LANE_SETTLE_CYCLES;
-      else if (lane_settle[lane] > 0)
+        farend_lane_lag(lane, eye_lag(lane, tap));
+      end else if (lane_settle[lane] > 0) begin
         lane_settle[lane]--;
-      lane_checked[lane] = lane_settle[lane] == 0;
+      end
+      lane_checked[lane] = lane_settle[lane] == 0 && eye_clean(lane, tap);
     end
   end
 `endif
