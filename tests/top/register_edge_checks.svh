@@ -10,14 +10,11 @@
   // core edges counted from the start, so that the request and the state change can be compared by edge
   longint  core_edges;
   realtime core_edge_time;
-  real     core_period_ps;
 
   longint  edge_trained [2] = '{-1, -1};
   longint  edge_predicted [2] = '{-1, -1};
   longint  edge_request [2] = '{-1, -1};
   bit      edge_watching [2];
-
-  localparam real USB_PERIOD_PS = 2.0 * 8333.592;
 
   initial begin
     string text;

@@ -41,10 +41,6 @@
     $fclose(file);
   endtask
 
-  function automatic string side_name(int side);
-    return side ? "right" : "left";
-  endfunction
-
   task automatic taps_kept_read(output logic [31:0] status [2], output logic [31:0] training [16], output bit ok);
     logic [7:0] answer;
     ok = 1;
