@@ -1377,6 +1377,7 @@ module tb_top #(
 `include "training_checks.svh"
 `include "training_cases.svh"
 `include "training_requests.svh"
+`include "training_clock_stop.svh"
 `include "training_figures.svh"
 `include "taps_kept_checks.svh"
 `include "register_edge_checks.svh"
@@ -1495,6 +1496,7 @@ module tb_top #(
       fail("training check: the run ended before both sides were read back");
     training_expectations_check();
     sweep_actions_done();
+    clock_stop_done();
     taps_kept_check();
     edge_reads_check();
     final_checks();

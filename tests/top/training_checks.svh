@@ -6,6 +6,7 @@
   localparam logic [15:0] ADDRESS_EYE_MAP       = 16'h0880;
 
   bit training_checked;
+  bit power_up_stopped [2];
 
   // A tap whose bit boundary lies within 2 ps of the sampling window may be judged either way by the
   // models once the far end's rate drifts, so its pass bit and the run it bounds are not compared.
@@ -112,6 +113,9 @@
 
     for (int side = 0; side < 2; side++) begin
       logic [7:0] failed_lanes;
+      // a sweep stopped by its own clock has checks of its own
+      if (power_up_stopped[side])
+        continue;
       training_read(ADDRESS_TRAIN_STATUS + 16'(side), data, ok);
       while (ok && data[1:0] != 2'd3 && farend_columns_sent() < end_column) begin
         wait_slots(16);
