@@ -778,9 +778,20 @@ in a window, so it shows the two-window rule only at the eye edges.
        side trains again on the return, and the far end widens only once its
        host has seen the side trained (lane format, Transmitter rules). The
        specification works the case out (Sizes and margins, Eye training).
-     - ``train_clock_stop_partial``, ``train_clock_stop_early``, ``make
-       unit-training``. The two scenarios are not written yet, so the top
-       level does not cover the case. Open.
+     - ``train_clock_stop_partial``, ``train_clock_stop_early`` and ``make
+       unit-training``. At 636043d, with drawn lane delays, the first case
+       stops the left clock at tap 96. The side keeps the middle of each
+       lane's widest run below it, flagged partial, on a clean tap of the
+       true eye, rejoins 2,083 columns after the return and never sweeps
+       again. The second stops it at tap 16. The side is left untrained with
+       every lane failed, the link starts at width 8 on the right side, and
+       on the return the side sweeps again, matches every true eye and
+       rejoins 1,849 columns after that sweep, with no block lost when the
+       far end widens. ``make sim-request-negative`` shows the first case
+       failing when a trained side sweeps again on its clock's return, and
+       ``make sim-training-negative`` the second when lanes without a run
+       are not marked failed. The cases do not time the widening against
+       the host's read of the side.
    * - R14
      - One sync header error, a far-end bit slip or a core reset inside a
        window fails a good tap. An eye of taps 28 to 79 split at tap 53

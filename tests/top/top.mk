@@ -456,7 +456,8 @@ sim-eye-negative: $(TB_BINARY)
 
 # The power-up training cases on their bad inputs. A copy of the RTL takes the faults of
 # tests/top/planted_training.sed and the unit test's planted_no_retry.sed, and train_eye_cut, train_no_eye,
-# train_bit_errors, train_bit_slip and train_core_reset must fail there for their own reason. train_tap_20ps
+# train_bit_errors, train_bit_slip, train_core_reset and train_clock_stop_early must fail there for their own
+# reason. train_tap_20ps
 # and train_tap_30ps run on the design with the testbench's eye told 25 ps taps (+eye_tap_ps), and the capture
 # word check, which takes each lane's lag from that eye, must report them. All run with the drawn lane delays.
 TB_TRAINING_NEGATIVE := $(TB_BUILD)/training_negative
@@ -483,10 +484,10 @@ $(TB_TRAINING_NEGATIVE_BINARY): $(TB_TRAINING_NEGATIVE)/sources.f $(TB_SOURCES) 
 sim-training-negative: $(TB_BINARY) $(TB_TRAINING_NEGATIVE_BINARY)
 	@rm -rf $(TB_TRAINING_NEGATIVE)/run $(TB_TRAINING_NEGATIVE)/eye
 	@mkdir -p $(TB_TRAINING_NEGATIVE)
-	grep -E '^(train_eye_cut|train_no_eye|train_bit_errors|train_bit_slip|train_core_reset) ' $(TB_SCENARIOS) \
+	grep -E '^(train_eye_cut|train_no_eye|train_bit_errors|train_bit_slip|train_core_reset|train_clock_stop_early) ' $(TB_SCENARIOS) \
 		> $(TB_TRAINING_NEGATIVE)/planted.txt
 	grep -E '^train_tap_[0-9]+ps ' $(TB_SCENARIOS) | sed -e 's/$$/ +eye_tap_ps=25/' > $(TB_TRAINING_NEGATIVE)/eye.txt
-	test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/planted.txt)" = 5 && test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/eye.txt)" = 2
+	test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/planted.txt)" = 6 && test "$$(wc -l < $(TB_TRAINING_NEGATIVE)/eye.txt)" = 2
 	! LANE_DELAYS=1 bash $(TB_RUNNER) $(TB_TRAINING_NEGATIVE_BINARY) $(TB_TRAINING_NEGATIVE)/planted.txt short $(SIM_JOBS) \
 		$(TB_TRAINING_NEGATIVE)/run $(SIM_TIMEOUT)
 	! LANE_DELAYS=1 bash $(TB_RUNNER) $(TB_BINARY) $(TB_TRAINING_NEGATIVE)/eye.txt short $(SIM_JOBS) \
@@ -499,15 +500,18 @@ sim-training-negative: $(TB_BINARY) $(TB_TRAINING_NEGATIVE_BINARY)
 	grep -m1 "VIOLATION training check: lane 2 EYE_MAP tap 48 failed" $(TB_TRAINING_NEGATIVE)/run/train_bit_slip.log
 	grep -m1 "VIOLATION sweep_at line 4: after the pause the left side went to state 6 at tap 48" \
 		$(TB_TRAINING_NEGATIVE)/run/train_core_reset.log
+	grep -m1 "VIOLATION clock stop: TRAIN_STATUS of the left side reads [0-9a-f]*, expected UNTRAINED and abandoned after one sweep with every lane failed" \
+		$(TB_TRAINING_NEGATIVE)/run/train_clock_stop_early.log
 	grep -m1 "VIOLATION [0-9]* capture word(s) differ from the far end's bits" $(TB_TRAINING_NEGATIVE)/eye/train_tap_20ps.log
 	grep -m1 "VIOLATION [0-9]* capture word(s) differ from the far end's bits" $(TB_TRAINING_NEGATIVE)/eye/train_tap_30ps.log
 
-# The training request cases on a copy of the RTL with four planted faults: a register page that refuses no
-# request, a tap write that leaves the hand-written flag clear, a retrain that goes on when the other side's
-# clock stops, and a trained side that sweeps again when its clock returns. Each case must fail on its own.
+# The training request cases and train_clock_stop_partial on a copy of the RTL with four planted faults: a
+# register page that refuses no request, a tap write that leaves the hand-written flag clear, a retrain that
+# goes on when the other side's clock stops, and a trained side that sweeps again when its clock returns. Each
+# case must fail on its own.
 TB_REQUEST_NEGATIVE := $(TB_BUILD)/request_negative
 TB_REQUEST_NEGATIVE_BINARY := $(TB_REQUEST_NEGATIVE)/verilator/Vtb_top
-TB_REQUEST_NEGATIVE_CASES := train_retrain_refused train_tap_write_outside train_other_side_stop
+TB_REQUEST_NEGATIVE_CASES := train_retrain_refused train_tap_write_outside train_other_side_stop train_clock_stop_partial
 
 .PHONY: sim-request-negative sim-train-aim-negative
 
@@ -546,6 +550,8 @@ sim-request-negative: $(TB_REQUEST_NEGATIVE_BINARY)
 		$(TB_REQUEST_NEGATIVE)/run/train_tap_write_outside.log
 	grep -m1 "VIOLATION left side TRAIN_STATUS reads [0-9a-f]* at the end, the case expects state 3, partial 0, abandoned 1" \
 		$(TB_REQUEST_NEGATIVE)/run/train_other_side_stop.log
+	grep -m1 "VIOLATION the left side left TRAINED after keeping its partial taps" \
+		$(TB_REQUEST_NEGATIVE)/run/train_clock_stop_partial.log
 
 # train_retrain_side with its aimed reads let go a core cycle late. The bench must report both reads in the
 # second cycle after the move.
