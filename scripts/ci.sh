@@ -22,10 +22,9 @@ declare -A needs=(
     [sim]="sim-build"
     [synth]=""
     [pack]="synth"
-    [mutants]="synth reference-model"
     [negatives]="reference-model sim-build"
 )
-order=(reference-model synth lint pins-check pins-check-negative timing-check-negative test-model unit sim-build sim pack mutants
+order=(reference-model synth lint pins-check pins-check-negative timing-check-negative test-model unit sim-build sim pack
     negatives)
 
 declare -A state started

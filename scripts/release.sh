@@ -54,7 +54,7 @@ ooc_units="trace_capture lane_map deskew aligner_regs lane_rx history slot_event
         run_part "ooc-$unit" "ooc-$unit" &
     done
     wait
-    run_part mutants mutants MUTANT_JOBS=2 SIM_JOBS=2
+    run_part mutants mutants MUTANT_JOBS=2 SIM_JOBS=4 MUTANT_TIMEOUT=7200
 ) &
 side_job=$!
 
