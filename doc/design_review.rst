@@ -758,13 +758,11 @@ in a window, so it shows the two-window rule only at the eye edges.
        off, so it refused every retrain of a narrowed side. It now takes a
        lane as inside the width only when it is joined and mapped below the
        width (8f8f13a).
-     - ``train_retrain_side``, ``train_retrain_refused`` and ``make
-       sim-request-negative``, which has not been run yet. The refusals and
-       the tap write outside the width pass at ``LANE_DELAYS=1`` (d8647bc). The retrain
-       of ``train_retrain_side`` is accepted and its results agree with the
-       eye, but the load to tap 0 fails that tap on lanes whose trained taps
-       lie in the next eye, the slip of R14 (testbench document, Training
-       requests). Open.
+     - ``train_retrain_side``, ``train_retrain_refused``,
+       ``train_tap_write_outside`` and ``make sim-request-negative``. At
+       d8647bc the load to tap 0 of a retrain failed that tap on lanes whose
+       trained taps lay in the next eye, the slip of R14. With the guard of
+       R14 all three cases pass in ``make sim`` at 24c396e.
    * - R13
      - The left clock stops at tap 64 of the power-up sweep. At the build
        value the lanes that sample on a transition never lock, and a full
@@ -806,13 +804,12 @@ in a window, so it shows the two-window rule only at the eye edges.
        A core reset or a capture reset during a window
        pauses the tap and restarts it with fresh windows.
      - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
-       ``make unit-training``, ``make train-long``. In ``make sim`` at
-       1f15b4d a core reset at tap 48 pauses and restarts the tap, and a sync
-       bit error or a 40-bit burst passes on the second attempt, but a far-end
-       slip or a 3,000-bit burst fails both attempts and the lane is marked
-       failed (``train_bit_slip`` and ``train_bit_errors`` fail): the second
-       attempt starts while the lane receiver still holds its lock and meets
-       the next bad header. Open.
+       ``make unit-training`` (case ``far_end_slip`` and the planted fault
+       ``no_guard``). In ``make sim`` at 1f15b4d, before the guard, a far-end
+       slip or a 3,000-bit burst failed both attempts and the lane was marked
+       failed. With the guard, ``train_bit_errors``, ``train_bit_slip`` and
+       ``train_core_reset`` pass in ``make sim`` at 24c396e. ``make
+       train-long`` plants no error in a window.
    * - R15
      - The training design took 0.35 UI of each bit as closed, less than the
        lane budget's own rows. The IDDRX2F setup and hold of 0.32 ns each

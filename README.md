@@ -169,8 +169,8 @@ Release 3.0 has not been run (known issue 18).
 | clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
-| third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at @C@: each of the @N@ cases draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at @C@ |
-| third release: training scenarios | met in `make sim` at @C@: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile, rejoin 1,849 columns after it), were added after that run and passed when run alone at 835a1de's testbench | `make sim` at @C@ |
+| third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at 24c396e (CI on a clean clone): each of its 85 cases, all passed, draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at 24c396e |
+| third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile, rejoin 1,849 columns after it), were added after that run and passed when run alone at 835a1de's testbench | `make sim` at 24c396e |
 | third release: full-length training at the reset values | met once, on the RTL before the window guard (testbench of 1c2c334): sweeps of 194,525 and 197,954 columns (25.94 and 26.39 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 272.7 metaframes with no error on any lane | `make train-long` |
 | third release: training unit and register page out of context at 80 MHz | met: eye training unit 138.12 MHz with 1,008 LUT4 and 915 flip-flops a side (RTL of 473c546), register page 183.65 MHz (RTL of dadc195) | `make ooc-eye_training`, `make ooc-training_registers` |
 | third release: every clock and hold on four seeds with the delay lines and training | met on the RTL of dadc195, which has neither the window guard nor the refusal by lanes inside the width: core 64.99 to 69.68, SDRAM 110.74 to 113.95, bridge 89.22 to 99.03, capture 166.67 to 318.37 MHz, hold slack at least 0.090 ns; crossing check with the delay control row passes on all four seeds; bitstream 1,420,901 bytes; router1 3,212 to 5,257 s, and where seed 1 spends it is located (runs/training_closure.rst) | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
@@ -296,7 +296,7 @@ Release 3.0 has not been run (known issue 18).
 18. Release 3.0 has not been run, so the third release is open. The four-seed closure (runs/training_closure.rst)
     is of dadc195, before the window guard and the refusal by lanes inside the width; `sim-long`, coverage, the
     mutants, the other units out of context, `make usb-pins` and the long trace runs were not run on the training
-    RTL; @ICARUS@ The full-length training ran once, on the RTL before the window guard.
+    RTL. The four-state run passed at 19f939c with the DELAYF controls among the checked outputs (`make sim-icarus`), and the netlist smoke run passed with the testbench of abdd230 (`make sim-netlist`, clean_link with its lane delays and power-up training). The full-length training ran once, on the RTL before the window guard.
 19. Simulation time: every top-level case now trains at power-up with its lane delays on the wires, and `make sim`
     took 153 CPU-minutes at 675c3f7 against 37 at zero delays without the new cases, because every distinct lane
     delay and DELAYF tap is a time step of its own. A model that applies the delays at the IDDRX2F's sampling
