@@ -129,28 +129,29 @@ Where router1 spends its time on seed 1
 
 ``make router-ripups RIPUP_SEED=1`` ran router1 once more on seed 1 with
 ``--debug-router`` and counted every ``ripup wire`` line of the debug
-output by batch of iterations and by region of 16 x 16 tiles. The run took
-the same 710,365 iterations as the seed's own run, with the same progress
-rows, so it is the same route. The first run of the script counted a ripup
-in the batch it was seen in rather than in the batch that the next progress
-row reports, which moves the last 1,000 iterations of each row into the
-next row; the table below is from that first run::
+output by batch of iterations and by region of 16 x 16 tiles. It ran twice
+(the second time at 913f9e4, whose script gives a progress row's batch the
+ripups seen before it). Both runs took the same 710,365 iterations as the
+seed's own run, with the same progress rows and the same 265,404 wire
+ripups, so it is the same route; router1 took 4,968 and 4,124 s there
+against 5,257 s in the seed's own run, on a machine less loaded. The second
+run, every other row::
 
            iterations  seconds arcs left  w/ripup wire ripups  busiest 16x16 regions (x,y: ripups)
-           0-50000          41    179514     5003        5877  48,64: 710, 32,64: 645, 64,48: 474
-       100000-150000       195    125712    10745       12071  32,64: 1731, 48,64: 1423, 32,80: 834
-       200000-250000       567     85848    14306       16419  48,64: 2692, 48,32: 2578, 32,64: 2527
-       300000-350000      1315     58252    17510       19686  48,64: 2935, 48,32: 2818, 32,64: 2018
-       400000-450000      2062     30541    18855       20964  48,32: 3759, 48,64: 3509, 32,64: 2007
-       500000-550000      2941     18080    21867       24435  48,32: 4668, 48,64: 2996, 64,32: 2343
-       600000-650000      4344     10699    22865       24986  48,32: 4286, 48,64: 2546, 32,32: 1986
-       650000-700000      4914      7304    24447       27198  48,32: 6611, 64,32: 3270, 48,64: 2761
+           0-50000          32    178773     5138        5877  48,64: 710, 32,64: 645, 64,48: 474
+       100000-150000       149    125279    10805       12071  32,64: 1731, 48,64: 1423, 32,80: 834
+       200000-250000       436     85735    14471       16419  48,64: 2692, 48,32: 2578, 32,64: 2527
+       300000-350000       988     57755    17540       19686  48,64: 2935, 48,32: 2818, 32,64: 2018
+       400000-450000      1542     30783    18725       20964  48,32: 3759, 48,64: 3509, 32,64: 2007
+       500000-550000      2258     18059    21853       24435  48,32: 4668, 48,64: 2996, 64,32: 2343
+       600000-650000      3456      9977    22642       24986  48,32: 4286, 48,64: 2546, 32,32: 1986
+       650000-700000      4072      7221    24653       27198  48,32: 6611, 64,32: 3270, 48,64: 2761
 
-    router1 4967.6 s, 710365 iterations, 265404 wire ripups on 8020 tiles
+    router1 4124.4 s, 710365 iterations, 265404 wire ripups on 8020 tiles, 0 net ripups
     most ripped-up tiles: X57/Y41 322, X58/Y47 319, X59/Y45 318, X58/Y45 314, X57/Y47 309, X46/Y69 306
-    wire kinds ripped up in the last quarter: V02S 9337, H02E 9198, H02W 8646, V02N 8454, V06S 4581
+    wire kinds ripped up in the last quarter: H02E 12250, V02S 11989, V02N 11071, H02W 11031, V06S 5931
 
-Router1 spends two thirds of its time after iteration 350,000, when fewer
+Router1 spends about two thirds of its time after iteration 350,000, when fewer
 than 45,000 arcs are left: each batch of 50,000 iterations then routes
 about 20,000 to 25,000 arcs by ripping up others, so the queue shrinks by
 only 3,000 to 6,000 arcs a batch, and every arc takes longer to route as
