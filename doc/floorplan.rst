@@ -475,7 +475,7 @@ wires; the comparison per seed is in the run record Release 2.0. Router1 time is
 Router1 spends most of its time at the end, when few arcs are left but each
 one is routed by ripping up others. On seed 1 with the eye training RTL
 (run record Place and route with eye training, ``make router-ripups``), about
-two thirds of its 4,124 s came after iteration 350,000 of 710,365, when fewer
+three quarters of its 4,124 s came after iteration 350,000 of 710,365, when fewer
 than 45,000 arcs were left, and from then on most ripups were of two-tile
 wires in the region x 48 to 63, y 32 to 47, between EBR rows 22 and 46,
 whose cells are mostly trace capture's per-lane event FIFOs. Spreading those

@@ -151,7 +151,7 @@ run, every other row::
     most ripped-up tiles: X57/Y41 322, X58/Y47 319, X59/Y45 318, X58/Y45 314, X57/Y47 309, X46/Y69 306
     wire kinds ripped up in the last quarter: H02E 12250, V02S 11989, V02N 11071, H02W 11031, V06S 5931
 
-Router1 spends about two thirds of its time after iteration 350,000, when fewer
+Router1 spends about three quarters of its time after iteration 350,000, when fewer
 than 45,000 arcs are left: each batch of 50,000 iterations then routes
 about 20,000 to 25,000 arcs by ripping up others, so the queue shrinks by
 only 3,000 to 6,000 arcs a batch, and every arc takes longer to route as

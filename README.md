@@ -199,8 +199,8 @@ Release 3.0 has not been run (known issue 18).
 1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 48 to
    100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 285 s on seed 7 before trace
    capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far. With the training RTL
-   (dadc195) router1 took 54 to 88 minutes. `make router-ripups` ran seed 1 again with router debug output: two
-   thirds of its time come after iteration 350,000 of 710,365, when each arc left is routed by ripping up others,
+   (dadc195) router1 took 54 to 88 minutes. `make router-ripups` ran seed 1 again with router debug output: three
+   quarters of its time come after iteration 350,000 of 710,365, when each arc left is routed by ripping up others,
    and most of those ripups are of two-tile wires in the region around trace capture's per-lane event FIFOs
    (runs/training_closure.rst); no change was tried on that finding. Without the
    block RAM floorplan of scripts/floorplan.py the design did not converge. Confining the capture logic to regions
