@@ -1076,7 +1076,9 @@ Lane mode
      - Field
    * - 1 to 0
      - sync bits in line order, bit 0 sent first: ``10`` data, ``01``
-       control, ``00`` missing, ``11`` gap
+       control, ``00`` missing, ``11`` gap. A block with an invalid sync
+       header is delivered as a data block with its error bit set (sync bits
+       ``10`` in a lane record, control bit clear in a history entry).
    * - 65 to 2
      - payload (data descrambled, control de-inverted), zero when missing
    * - 66
@@ -1139,7 +1141,8 @@ Event mode
    * - 94
      - column valid
    * - 98 to 95
-     - logical number of the lane from the slot's map (``F`` when not mapped)
+     - logical number of the lane from the slot's map (``F`` when not mapped,
+       and for logical lane 15)
    * - 101 to 99
      - width code of the slot
    * - 102, 103, 104, 105, 106
@@ -1160,7 +1163,8 @@ equal to it. A gap record (kind 5) stands for records that one lane's event
 FIFO dropped. Its content is the slot number of the first dropped record in
 bits 63 to 32 and the number of dropped records in bits 31 to 0, its lane
 is the lane that dropped them, and its slot fields are those of the slot in
-which it is written.
+which it is written. A gap record written after STOP carries the number of
+the last live slot and the column fields of the slot that writes it.
 
 Requests that meet
 ------------------
@@ -1253,9 +1257,10 @@ Requests that meet
        burst, history burst, READ_DATA, block read burst. The live stream
        therefore goes before the history, and a due refresh before both.
    * - READ_DATA before the power-up sequence has ended
-     - The access waits until SDRAM_STATUS bit 0 is set (200 µs after the
-       board reset, about 70 SDRAM cycles after an SDRAM reset alone) and
-       then completes.
+     - The access waits until SDRAM_STATUS bit 0 is set and then completes.
+       That is 200 µs after the first board reset since configuration, and
+       about 70 SDRAM cycles after any later board reset or an SDRAM reset,
+       which skip the 200 µs wait.
    * - block read while the host does not read (TXE# high)
      - The readout FIFO fills to within 9 words of full and the SDRAM
        controller waits for room. No word is lost, and the read goes on when

@@ -687,8 +687,8 @@ out of reset, because a core reset clears the monitors (Resets).
 When the side's own clock stops, the side keeps what the sweep has found if
 it is usable. If every lane has a passing run of at least 16 taps so far,
 each lane takes the middle of its widest run so far by the rule above, with
-the last tested tap reached taken as the end of the range for the truncated
-flag. The lanes move there, their results are written with every lane
+the last tap whose window ended taken as the end of the range for the
+truncated flag. The lanes move there, their results are written with every lane
 flagged partial, and the side becomes TRAINED with partial and abandoned set.
 It relocks on the clock's return with those taps and does not train again.
 Otherwise the side keeps no taps. It becomes UNTRAINED with abandoned set,
@@ -970,7 +970,9 @@ sets of lanes outside the width.
      - control block
    * - 65
      - error (invalid sync, invalid ordered set, or data while the
-       descrambler is unconfirmed)
+       descrambler is unconfirmed). A block with an invalid sync header is
+       delivered as a data block with its error bit set (sync bits ``10`` in
+       a lane record, control bit clear in a history entry).
    * - 67 to 66
      - ordered-set kind (0 marker, 1 seed, 2 status/control, 3 skip)
    * - 68
@@ -988,7 +990,8 @@ sets of lanes outside the width.
    * - Status bits
      - Field
    * - 63 to 0
-     - logical map, 4 bits per physical lane (``F`` when not mapped)
+     - logical map, 4 bits per physical lane (``F`` when not mapped, and for
+       logical lane 15)
    * - 66 to 64
      - width code
    * - 76 to 67

@@ -271,8 +271,10 @@ Release 3.0 has not been run (known issue 18).
     2.0 run. The long runs were made once each (the wrap run twice, with the same figures), with one USB stall
     pattern, and the sustained rate of the FT232H on the USB side is not modelled.
 14. An SDRAM reset in mid-capture loses the words in the trace FIFOs and up to 15 more per stream, and the host must
-    arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). A board reset runs the
-    whole power-up sequence and keeps no SDRAM contents.
+    arm again; the refresh bound across resets assumes a requested reset (about 28 cycles). Only the first board
+    reset since configuration runs the whole power-up sequence with its 200 µs wait. A later board reset skips the
+    wait, as an SDRAM reset does (receive aligner interface, Requests that meet, READ_DATA before the power-up
+    sequence has ended).
 15. `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`,
     `sim-phase7-negative`, `sim-framing-negative`, `sim-sync-slot-negative` and the SDRAM planted-fault targets each
     build their own testbench and, with `sim-aim-negative` and `sim-sync-gap-negative`, are run outside CI
