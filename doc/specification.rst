@@ -232,7 +232,9 @@ over its bound or a missing report section fails the check.
      - the target reset lasts at least 16 target cycles
    * - core, bridge
      - bridge reset request
-     - the same circuit in the other direction
+     - the same circuit in the other direction, with the bridge reset
+       delayed three bridge flops after the hold, which stops the bridge
+       reading meanwhile
      - as above
    * - board, every domain
      - ``reset_n`` pin and PLL lock
@@ -383,9 +385,15 @@ domain alone does.
        access already accepted there completes without an answer. The
        readout FIFO is reset with the bridge, and the SDRAM controller
        abandons a block read in progress when it sees the FIFO in reset and
-       drops its words still in flight. After the reset the bridge discards input
-       bytes until it has seen ``SYNC`` and then answers 0xE5. The
-       interrupted access may or may not have been executed.
+       drops its words still in flight. After the reset the bridge discards
+       input bytes until the last four bytes it received are ``SYNC`` and
+       then answers 0xE5. The interrupted access may or may not have been
+       executed. For a requested reset the bridge first stops reading the
+       USB chip and is reset three bridge clock edges later, once every byte
+       the chip has handed over is in its receive buffer. The receive buffer
+       and the last four bytes received are cleared only by the board reset,
+       so the bytes read ahead before the reset count towards ``SYNC`` and
+       are parsed after it.
 
 No port accepts a transfer while the logic behind it is in reset. The core
 reads a capture FIFO only while its side is up, and a lane whose side is down

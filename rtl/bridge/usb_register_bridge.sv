@@ -4,12 +4,16 @@
 // bytes go through a four-byte transmit buffer and are offered at every edge while TXE# stays low, and
 // when a refusal comes back we offer the refused byte again and go on from there. That keeps the order
 // only because the chip holds TXE# high for at least two edges once it raises it. After its own reset
-// the bridge drops every byte until it has seen "SYNC" and then answers 0xE5, because the bytes left in
-// the chip may start anywhere inside a command.
+// the bridge drops every byte until the last four it received spell "SYNC" and then answers 0xE5, because
+// the bytes left in the chip may start anywhere inside a command. The receive buffer and the last bytes
+// received are kept through a requested reset, which comes only after RD# has been high long enough for
+// every byte the chip handed over to be in the buffer.
 
 module usb_register_bridge (
   input  logic        usb_clock,
   input  logic        bridge_reset_n,
+  input  logic        bridge_base_reset_n,
+  input  logic        bridge_quiet,
   inout  wire  [7:0]  usb_data,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
@@ -84,7 +88,8 @@ module usb_register_bridge (
   logic        command_block;
   logic [2:0]  argument_count;
   logic [47:0] argument;
-  logic [23:0] sync_window;
+  logic [31:0] received_history;
+  logic        parser_up;
   logic [1:0]  sync_index;
   logic        target_sdram;
 
@@ -239,8 +244,8 @@ module usb_register_bridge (
   // move at this edge and the one after it, since each of them is seen a cycle late.
   assign receive_room = receive_count + 3'(byte_received) + 3'(rd_low) < 3'(RECEIVE_DEPTH);
 
-  always_ff @(posedge usb_clock or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  always_ff @(posedge usb_clock or negedge bridge_base_reset_n) begin
+    if (!bridge_base_reset_n) begin
       receive_write_pointer <= '0;
       receive_read_pointer  <= '0;
       receive_count         <= '0;
@@ -380,13 +385,18 @@ module usb_register_bridge (
     block_start    = 1'b0;
 
     case (state)
-      HUNT: begin
-        byte_taken = byte_valid;
-        if (byte_valid && {sync_window, byte_in} == SYNC_WORD) begin
+      // The four bytes can have arrived before the reset, or run across it.
+      HUNT:
+        if (parser_up && received_history == SYNC_WORD) begin
           respond        = 1'b1;
           respond_status = STATUS_RESYNC;
+        end else if (parser_up) begin
+          byte_taken = byte_valid;
+          if (byte_valid && {received_history[23:0], byte_in} == SYNC_WORD) begin
+            respond        = 1'b1;
+            respond_status = STATUS_RESYNC;
+          end
         end
-      end
 
       OPCODE:
         if (byte_valid) begin
@@ -486,7 +496,6 @@ module usb_register_bridge (
       command_write         <= 1'b0;
       command_block         <= 1'b0;
       argument_count        <= '0;
-      sync_window           <= '0;
       sync_index            <= '0;
       target_sdram          <= 1'b0;
       answer_status_pending <= 1'b0;
@@ -496,9 +505,6 @@ module usb_register_bridge (
       block_reset_seen      <= 1'b0;
     end else begin
       state <= state_next;
-
-      if (state == HUNT && byte_valid)
-        sync_window <= {sync_window[15:0], byte_in};
 
       if (state == OPCODE && byte_valid) begin
         command_write  <= byte_in == OPCODE_WRITE;
@@ -543,6 +549,21 @@ module usb_register_bridge (
     end
   end
 
+  // last bytes received, through requested resets
+  always_ff @(posedge usb_clock or negedge bridge_base_reset_n) begin
+    if (!bridge_base_reset_n)
+      received_history <= '0;
+    else if (byte_taken)
+      received_history <= {received_history[23:0], byte_in};
+  end
+
+  always_ff @(posedge usb_clock or negedge bridge_reset_n) begin
+    if (!bridge_reset_n)
+      parser_up <= 1'b0;
+    else
+      parser_up <= 1'b1;
+  end
+
   // argument bytes, no reset
   always_ff @(posedge usb_clock) begin
     if (state == ARGUMENT && byte_valid)
@@ -571,7 +592,7 @@ module usb_register_bridge (
   // OE# to have been seen low at the chip.
   assign oe_high_next = sending_next;
   assign drive_next   = sending_next && !oe_low;
-  assign rd_next      = !sending_next && oe_low && receive_room;
+  assign rd_next      = !sending_next && oe_low && receive_room && !bridge_quiet;
   assign wr_next      = offer;
   assign data_next    = transmit_buffer[offer_index[1:0]];
 

@@ -44,6 +44,7 @@ module bilge_top #(
   logic sdram_reset_n;
   /* verilator lint_on SYNCASYNCNET */
   logic bridge_reset_n;
+  logic bridge_quiet;
   logic core_reset_request;
   logic sdram_reset_request;
   logic bridge_reset_request;
@@ -69,6 +70,7 @@ module bilge_top #(
     .core_reset_n         (core_reset_n),
     .sdram_reset_n        (sdram_reset_n),
     .bridge_reset_n       (bridge_reset_n),
+    .bridge_quiet         (bridge_quiet),
     .pll_locked           (pll_locked)
   );
 
@@ -397,6 +399,8 @@ module bilge_top #(
   usb_register_bridge u_bridge (
     .usb_clock                 (usb_clock),
     .bridge_reset_n            (bridge_reset_n),
+    .bridge_base_reset_n       (bridge_base_reset_n),
+    .bridge_quiet              (bridge_quiet),
     .usb_data                  (usb_data),
     .usb_rxf_n                 (usb_rxf_n),
     .usb_txe_n                 (usb_txe_n),

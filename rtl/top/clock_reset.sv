@@ -22,6 +22,7 @@ module clock_reset #(
   output logic core_reset_n,
   output logic sdram_reset_n,
   output logic bridge_reset_n,
+  output logic bridge_quiet,
   output logic pll_locked
 );
 
@@ -142,6 +143,19 @@ module clock_reset #(
     .target_hold    (bridge_hold)
   );
 
+  // A requested bridge reset first stops the bridge reading the USB chip and comes three edges later, so
+  // that the byte the chip may hand over at the first of them is in the bridge's receive buffer by then.
+  logic [2:0] bridge_hold_delay;
+
+  always_ff @(posedge usb_clock or negedge bridge_base_reset_n) begin
+    if (!bridge_base_reset_n)
+      bridge_hold_delay <= '0;
+    else
+      bridge_hold_delay <= {bridge_hold_delay[1:0], bridge_hold};
+  end
+
+  assign bridge_quiet = bridge_hold || |bridge_hold_delay;
+
   // domain resets
   reset_synchronizer u_core_reset (
     .clock       (core_clock),
@@ -157,7 +171,7 @@ module clock_reset #(
 
   reset_synchronizer u_bridge_reset (
     .clock       (usb_clock),
-    .reset_in_n  (board_reset_n && !bridge_hold),
+    .reset_in_n  (board_reset_n && !bridge_hold_delay[2]),
     .reset_out_n (bridge_reset_n)
   );
 

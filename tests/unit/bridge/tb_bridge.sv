@@ -39,7 +39,19 @@ module tb_bridge;
 
   assign core_raw_n   = !core_hold && !core_request_active;
   assign sdram_raw_n  = !sdram_hold && !sdram_request_active;
-  assign bridge_raw_n = !bridge_hold && !bridge_request_active;
+  // A bridge reset comes three edges after the bridge is told to stop reading, as in the clock and reset
+  // block. The board reset, here the power-on hold, resets the bridge at once.
+  logic       bridge_base_reset_n = 1'b1;
+  logic       bridge_coming;
+  logic [2:0] bridge_hold_delay = '0;
+  logic       bridge_quiet;
+
+  assign bridge_coming = bridge_hold || bridge_request_active;
+  assign bridge_quiet  = bridge_coming || |bridge_hold_delay;
+  assign bridge_raw_n  = bridge_base_reset_n && !bridge_hold_delay[2];
+
+  always_ff @(posedge usb_clock)
+    bridge_hold_delay <= {bridge_hold_delay[1:0], bridge_coming};
 
   always_ff @(posedge core_clock or negedge core_raw_n)
     if (!core_raw_n) core_sync <= 2'b00; else core_sync <= {core_sync[0], 1'b1};
@@ -74,8 +86,8 @@ module tb_bridge;
     .siwu_n         (usb_siwu_n)
   );
 
-  // Every byte the chip gives up must reach the command parser once and in order. Bytes still in
-  // the bridge when it is reset are lost with it.
+  // Every byte the chip gives up must reach the command parser once and in order, across bridge resets
+  // too.
   int parsed_bytes = 0, parse_errors = 0;
 
   always @(posedge usb_clock) begin
@@ -93,10 +105,8 @@ module tb_bridge;
     end
   end
 
-  always @(negedge bridge_reset_n) begin
-    u_chip.given.delete();
+  always @(negedge bridge_reset_n)
     u_chip.forget_refusal();
-  end
 
   logic        core_register_request, core_register_write;
   logic [15:0] core_register_address;
@@ -116,6 +126,8 @@ module tb_bridge;
   usb_register_bridge u_bridge (
     .usb_clock                  (usb_clock),
     .bridge_reset_n             (bridge_reset_n),
+    .bridge_base_reset_n        (bridge_base_reset_n),
+    .bridge_quiet               (bridge_quiet),
     .usb_data                   (usb_data),
     .usb_rxf_n                  (usb_rxf_n),
     .usb_txe_n                  (usb_txe_n),
@@ -1404,12 +1416,14 @@ module tb_bridge;
     core_hold   = 1'b1;
     sdram_hold  = 1'b1;
     bridge_hold = 1'b1;
+    bridge_base_reset_n = 1'b0;
     repeat (40) @(posedge core_clock);
     sdram_hold = 1'b0;
     repeat (3) @(posedge usb_clock);
     core_hold = 1'b0;
     repeat (5) @(posedge usb_clock);
     bridge_hold = 1'b0;
+    bridge_base_reset_n = 1'b1;
     repeat (10) @(posedge usb_clock);
 
     // bridge starts hunting: opcode-like bytes and partial matches are dropped
@@ -1722,6 +1736,26 @@ module tb_bridge;
     expect_read(8'h00, 32'h123, "core registers kept across a bridge reset");
     send_read(16'h0002);
     expect_read(8'h00, 32'h2, "CONTROL kept across a bridge reset");
+
+    // CONTROL bit 8 with SYNC queued behind it. The bridge reads part of SYNC ahead while the write runs and
+    // is reset before it parses it, and the last four bytes it received still spell SYNC.
+    u_chip.rx_gate = 1'b0;
+    send_write(16'h0002, 32'h0000_0102);
+    send_sync();
+    u_chip.rx_gate = 1'b1;
+    begin
+      int value;
+      receive(value);
+      if (value == 0)
+        receive(value);
+      check(value == 8'hE5, $sformatf("SYNC queued behind CONTROL bit 8: answer %0h, expected e5", value));
+    end
+    check(bridge_pulses == 2, "the queued CONTROL write pulses the bridge reset request");
+    bridge_recovering = 1'b0;
+    stray_requests    = 0;
+    expect_silence(100, "nothing after the queued SYNC's E5");
+    send_read(16'h0002);
+    expect_read(8'h00, 32'h2, "read after the queued SYNC");
 
     edge_table();
     block_reads();

@@ -63,6 +63,7 @@ module capture_tb;
     .core_base_reset_n    (core_base_reset_n),
     .sdram_base_reset_n   (sdram_base_reset_n),
     .bridge_base_reset_n  (bridge_base_reset_n),
+    .bridge_quiet         (),
     .pll_locked           (pll_locked)
   );
 
