@@ -277,14 +277,15 @@ module training_registers #(
   end
 
   // power-up hold and link enables
-  // The hold ends once, when every side whose clock runs has ended its power-up sweep. A side whose clock has
-  // not started counts as finished, so it trains and joins later without holding the other side back.
+  // The hold ends once, when one side has ended its power-up sweep and the other has ended its own or, with its
+  // clock stopped, has not started one. That side then trains and joins later without holding the link back.
+  logic [1:0] ended;
   logic [1:0] finished;
 
   for (genvar side = 0; side < 2; side++) begin : g_finished
-    assign finished[side] = train_state[side] == STATE_TRAINED
-                            || train_state[side] == STATE_UNTRAINED && train_abandoned[side]
-                            || !clock_stage[1][side];
+    assign ended[side]    = train_state[side] == STATE_TRAINED
+                            || train_state[side] == STATE_UNTRAINED && train_abandoned[side];
+    assign finished[side] = ended[side] || train_state[side] == STATE_UNTRAINED && !clock_stage[1][side];
   end
 
   // A lane joins the link only after SETTLE_BLOCKS clean blocks in a row on its new tap. The last tap move of a
@@ -328,7 +329,7 @@ module training_registers #(
       power_up_hold    <= 1'b1;
       lane_link_enable <= '0;
     end else begin
-      if (watched && &finished)
+      if (watched && |ended && &finished)
         power_up_hold <= 1'b0;
       lane_link_enable <= power_up_hold ? '0 : link_ready & settled;
     end
