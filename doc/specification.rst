@@ -632,19 +632,32 @@ It runs in these steps.
    and hand-written flags are cleared, and the lanes that did not fail are
    ready for the link.
 
-A window is one or two attempts. In an attempt the lane must reach block lock
-within 768 block times of the attempt's start (a block time is 8 core
-cycles), and from its first locked block it must deliver *W* blocks with no
+A window is one or two attempts. An attempt first waits for the lane to
+settle on the tap. The lane must deliver 64 locked blocks in a row with no
+invalid sync header within 832 block times of the attempt's start (the lock
+limit of 768 block times plus those 64, a block time being 8 core cycles).
+An invalid header or a lock loss during the wait only starts the run of 64
+again. From the end of the run the lane must deliver *W* blocks with no
 invalid sync header and no lock loss. *W* clean blocks pass the attempt, and
-an error, a lock loss or no lock within the limit fails it. A failed first
-attempt is followed by a second after a guard of 128 block times in which
-nothing is counted, and the lane fails the tap only if both fail. A far-end
-bit slip or a burst of errors leaves the receiver locked on bad headers until
-its lock loss rule trips, within 64 blocks, so a second attempt that started
-at once would fail on the same event. After the guard the receiver has
-dropped that lock and searches again, so a single line error, a burst shorter
-than the guard or a far-end bit slip does not split an eye. The lock limit is half as long again as the worst slip search of block
-lock (Sizes and margins, Relock after a clock returns).
+an error or a lock loss after the run, or no run within the limit, fails it.
+
+A tap move that crosses a transition slips the lane's bits by one while its
+receiver is still locked on the old block boundary, and the receiver sees
+bad headers until its lock loss rule trips, within 64 blocks. The run keeps
+such a slip from counting as an attempt, because on a slipped boundary each
+header of scrambled data is valid with a probability of one half, so a run
+of 64 is as likely as 64 coin tosses alike. The lane drops the old lock,
+relocks and settles within the limit, which is half as long again as the
+worst slip search of block lock (Sizes and margins, Relock after a clock
+returns). This holds for every move that training makes: a step of the
+sweep, the load to tap 0 from a trained tap, and a step from one eye into
+the next at a large step.
+
+A failed first attempt is followed by a second after a guard of 128 block
+times in which nothing is counted, and the lane fails the tap only if both
+fail. The second attempt settles again with a run of its own, so a single
+line error, a burst shorter than the guard or a far-end bit slip does not
+split an eye.
 
 While the core domain or the side's capture is in reset, which is a core
 reset or a capture reset of the side with its clock still running, the tap is
@@ -683,6 +696,9 @@ width 8 and tap 123, flagged truncated but not failed.
      - fixed
    * - lock limit of an attempt
      - 768 block times
+     - fixed
+   * - run that settles an attempt
+     - 64 blocks
      - fixed
 
 Abandoned sweeps
@@ -2033,17 +2049,17 @@ core cycles (133 ns).
    * - Tap
      - Block times
    * - passing, wait after the move, block lock in the worst slip search,
-       then *W* = 1,024 clean blocks
-     - 8 + 512 + 1,024 = 1,544
-   * - failing, the lane never locks in either attempt
-     - 8 + 768 + 128 + 768 = 1,672
-   * - a lane locks late and fails near the end of both attempts
-     - 8 + 2 x (768 + 1,024) + 128 = 3,720
+       the run of 64, then *W* = 1,024 clean blocks
+     - 8 + 512 + 64 + 1,024 = 1,608
+   * - failing, the lane never settles in either attempt
+     - 8 + 832 + 128 + 832 = 1,800
+   * - a lane settles late and fails near the end of both attempts
+     - 8 + 2 x (832 + 1,024) + 128 = 3,848
 
 Taking about 1,600 block times a tap, a sweep of 128 taps at the reset values
 takes 204,800 block times, 27.3 ms. It takes somewhat longer where lanes need
-their second attempt at the edges of their eyes, and at most about 476,000
-block times, 63 ms, when no reset pauses it. With the rejoin after training
+their second attempt at the edges of their eyes, and at most about 493,000
+block times, 66 ms, when no reset pauses it. With the rejoin after training
 (below), the link starts about 28 ms after the clocks at power-up.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error

@@ -1,9 +1,9 @@
 // Eye training of the eight lanes of one capture side, on the core clock and the board reset.
 // A sweep loads every lane's DELAYF to tap 0 and steps the lanes up together, S taps at a time. At each tested
-// tap every lane gets a window in which its lane receiver must lock and then deliver W blocks without a sync
-// error, with a second window if the first fails, and the result goes into the eye map. Each lane is then
-// stepped to the middle of its widest run of passing taps. The DELAYF does not report its tap, so we count every
-// lane's tap here and never ask for a step past 0 or 127.
+// tap every lane gets a window in which its lane receiver must settle on the tap and then deliver W blocks
+// without a sync error, with a second window if the first fails, and the result goes into the eye map. Each
+// lane is then stepped to the middle of its widest run of passing taps. The DELAYF does not report its tap, so
+// we count every lane's tap here and never ask for a step past 0 or 127.
 module eye_training #(
   parameter int LOCK_LIMIT = 768,
   parameter int GUARD_BLOCKS = 128,
@@ -58,7 +58,6 @@ module eye_training #(
   localparam logic [1:0] STATE_MOVING    = 2'd2;
   localparam logic [1:0] STATE_TRAINED   = 2'd3;
 
-  localparam int LOCK_CYCLES   = 8 * LOCK_LIMIT;
   localparam int MIN_WIDTH     = 8;
   localparam int PARTIAL_WIDTH = 16;
   localparam int TAPS          = 128;
@@ -323,11 +322,14 @@ module eye_training #(
   end
 
   // lane windows
-  // A window first waits up to LOCK_LIMIT block times for block lock, then counts W blocks. A sync error or a
-  // lock loss fails it. A failed first window is followed by a second after a guard of GUARD_BLOCKS block
-  // times, in which nothing is counted. A far-end slip or a long burst leaves the receiver locked on bad
-  // headers until its lock loss rule trips, and a second window that started at once would fail on the same
-  // event.
+  // A window first waits for RUN_BLOCKS locked blocks in a row without a sync error, up to LOCK_LIMIT +
+  // RUN_BLOCKS block times, then counts W blocks. A sync error or a lock loss while counting fails it, and so
+  // does no such run within the limit. A tap move that slips the lane's bits leaves the receiver locked on bad
+  // headers until its lock loss rule trips, and the run keeps that slip from failing the window. A failed
+  // first window is followed by a second after a guard of GUARD_BLOCKS block times, in which nothing is
+  // counted.
+  localparam int RUN_BLOCKS   = 64;
+  localparam int WAIT_CYCLES  = 8 * (LOCK_LIMIT + RUN_BLOCKS);
   localparam int GUARD_CYCLES = 8 * GUARD_BLOCKS;
 
   logic [15:0] window_less;
@@ -339,12 +341,13 @@ module eye_training #(
     logic        counting, second, guarding;
     logic        fail, begin_count, pass_now, guard_end;
     logic [15:0] count;
+    logic [6:0]  run;
 
     assign locked      = locked_stage[1][lane];
     assign block       = block_stage[1][lane];
     assign error       = error_stage[1][lane];
-    assign fail        = guarding ? 1'b0 : counting || locked ? !locked || error : count == 16'(LOCK_CYCLES - 1);
-    assign begin_count = !guarding && !counting && locked;
+    assign fail        = guarding ? 1'b0 : counting ? !locked || error : count == 16'(WAIT_CYCLES - 1);
+    assign begin_count = !guarding && !counting && run == 7'(RUN_BLOCKS) && locked && !error;
     assign pass_now    = counting && block && count == window_less;
     assign guard_end   = guarding && count == 16'(GUARD_CYCLES - 1);
 
@@ -355,12 +358,14 @@ module eye_training #(
         counting        <= 1'b0;
         second          <= 1'b0;
         guarding        <= 1'b0;
+        run             <= '0;
       end else if (training == SETTLE) begin
         lane_done[lane] <= 1'b0;
         lane_pass[lane] <= 1'b0;
         counting        <= 1'b0;
         second          <= 1'b0;
         guarding        <= 1'b0;
+        run             <= '0;
       end else if (training == WINDOW && live && !lane_done[lane]) begin
         if (guarding) begin
           guarding        <= !guard_end;
@@ -369,15 +374,21 @@ module eye_training #(
           second          <= 1'b1;
           counting        <= 1'b0;
           guarding        <= !second;
+          run             <= '0;
+        end else if (!counting) begin
+          counting        <= begin_count;
+          if (!locked || error)
+            run <= '0;
+          else if (block)
+            run <= run + 7'd1;
         end else begin
-          counting        <= counting || locked;
           lane_done[lane] <= pass_now;
           lane_pass[lane] <= pass_now;
         end
       end
     end
 
-    // The count holds the guard's cycles, then the cycles spent waiting for lock, then the blocks seen. It is
+    // The count holds the guard's cycles, then the cycles spent waiting for the run, then the blocks seen. It is
     // cleared before it is used, so it takes no reset.
     always_ff @(posedge clock) begin
       if (training == SETTLE || training == WINDOW && live && !lane_done[lane] && (fail || begin_count || guard_end))
