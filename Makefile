@@ -357,7 +357,7 @@ mutants-draw:
 NEGATIVES := crossing-check-negative reset-release-negative routing-load-negative test-model-negative \
 	unit-capture-planted unit-capture-release-negative unit-deskew-negative unit-trace-planted utilization-negative \
 	release-summary-negative eye-check-negative router-ripups-negative
-NEGATIVES += train-long-figures-negative sim-taps-kept-negative sim-register-edge-negative
+NEGATIVES += train-long-figures-negative sim-taps-kept-negative sim-register-edge-negative sim-known-misses-negative
 
 # the release summary of the parts that run beside place and route, on good and bad logs
 .PHONY: release-summary-negative

@@ -80,11 +80,5 @@ grep -v '^#' "$list" | grep -v '^[[:space:]]*$' | while read -r name scenario ac
     echo "$name $scenario $action $extra ${options:-}" | sed -e 's/[[:space:]]*$//'
 done | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run_one | tee "$results"
 
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
-if [ $((passed + failed)) -eq 0 ]; then
-    echo "no scenario ran"
-    failed=1
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# A case on the list of known misses must fail for its listed reason (README, Known issues)
+python3 tests/top/known_misses.py "$results" tests/top/known_misses.txt

@@ -566,3 +566,19 @@ sim-train-aim-negative: $(TB_BINARY)
 		$(TB_AIM_NEGATIVE)/run.log
 	grep -m1 "VIOLATION retrain of the left side: the read of 0802 reached the core 1 cycles after the left side's move ended" \
 		$(TB_AIM_NEGATIVE)/run.log
+
+# The listed-miss verdict on good and bad result lists: it must pass the good list and reject a listed case
+# that passes, one that fails for another reason or with a second violation, an unlisted failure, an
+# unparsed line and an empty run.
+KNOWN_MISS_CASES := tests/cases/known_misses
+
+.PHONY: sim-known-misses-negative
+
+sim-known-misses-negative:
+	python3 tests/top/known_misses.py $(KNOWN_MISS_CASES)/good_results.txt $(KNOWN_MISS_CASES)/list.txt
+	@for bad in $(KNOWN_MISS_CASES)/bad_*.txt; do \
+		if python3 tests/top/known_misses.py $$bad $(KNOWN_MISS_CASES)/list.txt > /dev/null; then \
+			echo "known_misses.py passed $$bad"; exit 1; \
+		fi; \
+		echo "rejected $$bad"; \
+	done

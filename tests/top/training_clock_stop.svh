@@ -29,16 +29,6 @@
         end
       end
 
-  // The rejoin after a second sweep is judged from the end of that sweep, not from the clock's return.
-  always @(posedge core_clock)
-    for (int side = 0; side < 2; side++)
-      if (power_up_stopped[side] && !partial_kept[side] && relock_pending[side] &&
-          relock_cause[side] == "its clock returned") begin
-        relock_pending[side] = 0;
-        note($sformatf("%s side sweeps again on its clock's return, so its rejoin is judged from the sweep's end",
-                       side_name(side)));
-      end
-
   // A side that kept partial taps must not sweep again
   always @(posedge core_clock)
     for (int side = 0; side < 2; side++)
