@@ -2,25 +2,29 @@
 `timescale 1ns/1ps
 module training_tb;
 
-  // The lock limit is cut from 768 block times so that a failing tap costs about 1,600 cycles, not 12,400. Lock
-  // times are drawn up to two thirds of it, as 512 blocks are to 768 in the full-size unit.
+  // The lock limit is cut from 768 block times so that a failing tap costs about 3,600 cycles, not 14,400. Lock
+  // times are drawn up to two thirds of it, as 512 blocks are to 768 in the full-size unit. A move slip's lock
+  // loss (31 blocks at most), the longest lock time and the run then take at most 159 block times from the
+  // move, inside the attempt's limit of 160 from the end of the wait after it.
   localparam int LOCK_LIMIT = 96;
   localparam int LOCK_TIME_MAX = LOCK_LIMIT * 2 / 3;
+  localparam int RUN_BLOCKS = 64;
+  localparam int ATTEMPT_LIMIT = LOCK_LIMIT + RUN_BLOCKS;
   localparam int SETTLE_CYCLES = 64;
   localparam int STOP_CYCLES = 16;
   localparam int SIDE_START_CYCLES = 280;
 
-  // The guard before a second window keeps its full 128 block times here, since it is what the far-end slip
-  // and sync error lanes are built around. A pause outlasts a whole failing window.
+  // The guard before a second attempt keeps its full 128 block times here, since it is what the sync error
+  // lanes are built around. A pause outlasts a whole failing window.
   localparam int GUARD_BLOCKS = 128;
-  localparam int PAUSE_CYCLES = 8 * (2 * LOCK_LIMIT + GUARD_BLOCKS) + 400;
+  localparam int PAUSE_CYCLES = 8 * (2 * ATTEMPT_LIMIT + GUARD_BLOCKS) + 400;
 
   localparam logic [1:0] UNTRAINED = 2'd0;
   localparam logic [1:0] SWEEPING = 2'd1;
   localparam logic [1:0] MOVING = 2'd2;
   localparam logic [1:0] TRAINED = 2'd3;
 
-  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS, SLIP} tap_kind_t;
+  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS, SLIP, SLIP_ERROR} tap_kind_t;
 
   // case bookkeeping
   int    passed = 0;
@@ -132,10 +136,12 @@ module training_tb;
 
   // true eye of every lane
   // MARGINAL taps give a sync error every value blocks on average (the gap drawn within 25%). ERRORS taps give
-  // value single sync errors, the first half a window after the lane's lock and each next one a guard and
-  // half a window later, so that each lands in the middle of its own attempt. SLIP taps are clean, except
-  // that the far end slips a bit once in the first window after the lane arrives. The receiver then stays
-  // locked on bad headers until its lock loss rule trips, and relocks.
+  // value single sync errors, the first half a window after the run that follows the lane's lock and each
+  // next one a guard, a run and half a window later, so that each lands in the middle of the counted part of
+  // its own attempt. SLIP taps are clean, except that the far end slips a bit once in the first attempt's
+  // counted part. The receiver then stays locked on bad headers until its lock loss rule trips, and relocks.
+  // A move onto a SLIP_ERROR tap slips a locked lane, which relocks late and gives one sync error half a
+  // window after its run.
   tap_kind_t eye_kind [8][128];
   int        eye_value [8][128];
   int        table_window = 16;
@@ -147,10 +153,9 @@ module training_tb;
     end
   endtask
 
-  // Error interval of a marginal tap that passes. The next error after the one that failed the first attempt
-  // must come after the guard and a whole second window.
+  // Error interval of a marginal tap that passes (see tap_passes)
   function automatic int clean_interval(input int window_blocks);
-    return 2 * (window_blocks + GUARD_BLOCKS);
+    return 2 * (window_blocks + GUARD_BLOCKS + RUN_BLOCKS);
   endfunction
 
   // An eye passes from first to last. Two failing marginal taps lie outside each edge and the edge taps
@@ -179,16 +184,22 @@ module training_tb;
   endtask
 
   // Whether a tap passes follows from the table. A marginal tap must be clearly on one side for the window in
-  // use, so that the outcome does not hang on the draws.
+  // use, so that the outcome does not hang on the draws. It fails when no gap between errors holds a run and W
+  // blocks. It passes when the next error after the one that ends the first attempt comes after the second
+  // attempt's counted part. After an error in the counted part that is the guard, the second run and W blocks,
+  // W + 192 in all. An error that keeps the first attempt from settling lies more than LOCK_LIMIT block times
+  // into it, and the second counted part then ends up to W + 256 blocks after it, which sets the bound. Both
+  // sides keep 8 blocks of slack for stalls.
   function automatic bit tap_passes(input int p, input int t, input int window_blocks);
     case (eye_kind[p][t])
-      PASS:    return 1'b1;
-      SLIP:    return 1'b1;
-      ERRORS:  return eye_value[p][t] <= 1;
+      PASS:       return 1'b1;
+      SLIP:       return 1'b1;
+      SLIP_ERROR: return 1'b1;
+      ERRORS:     return eye_value[p][t] <= 1;
       MARGINAL: begin
-        if (eye_value[p][t] * 3 / 4 >= GUARD_BLOCKS + window_blocks + 8)
+        if (eye_value[p][t] * 3 / 4 >= GUARD_BLOCKS + 2 * RUN_BLOCKS + window_blocks + 8)
           return 1'b1;
-        check((eye_value[p][t] * 5 + 3) / 4 <= window_blocks - 2,
+        check((eye_value[p][t] * 5 + 3) / 4 <= RUN_BLOCKS + window_blocks - 2,
               $sformatf("table: lane %0d tap %0d error interval %0d is neither clearly passing nor failing at W %0d",
                         p, t, eye_value[p][t], window_blocks));
         return 1'b0;
@@ -224,9 +235,14 @@ module training_tb;
   int  window_errors [8];
   longint last_block [8];
   bit  slip_due [8];
-  longint slip_at [8];
+  int  slip_offset [8];
   bit  bad_headers [8];
+  bit  far_end_bad [8];
   int  bad_run [8];
+  longint run_open [8];
+  longint settle_due [8];
+  int  run_blocks [8];
+  bit  settled [8];
 
   // lane model totals
   int  blocks_sent = 0;
@@ -238,6 +254,8 @@ module training_tb;
   int  sweep_slips = 0;
   int  shortest_bad_run = 0;
   int  longest_bad_run = 0;
+  int  slip_error_arrivals = 0;
+  int  longest_settle = 0;
 
   task automatic reset_models();
     for (int p = 0; p < 8; p++) begin
@@ -258,19 +276,26 @@ module training_tb;
       since_lock[p] = 0;
       slip_due[p] = 1'b0;
       bad_headers[p] = 1'b0;
+      settled[p] = 1'b1;
     end
     words_stopped = 1'b0;
     control_activity = 0;
     move_pulses = 0;
   endtask
 
+  // An ERRORS lane locks after the wait that follows a move, so that its run starts at its lock. A SLIP_ERROR
+  // lane relocks 40 to 48 block times after the lock loss of its move slip.
   function automatic void arm_lock(input int p);
     locked[p] = 1'b0;
+    bad_headers[p] = 1'b0;
+    far_end_bad[p] = 1'b0;
+    run_blocks[p] = 0;
     case (eye_kind[p][delay_tap[p]])
-      DEAD:    lock_wait[p] = -1;
-      FLAKY:   lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX / 4);
-      ERRORS:  lock_wait[p] = 8 * (SETTLE_CYCLES / 8 + 8 + draw(0, 8));
-      default: lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX);
+      DEAD:       lock_wait[p] = -1;
+      FLAKY:      lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX / 4);
+      ERRORS:     lock_wait[p] = 8 * (SETTLE_CYCLES / 8 + 8 + draw(0, 8));
+      SLIP_ERROR: lock_wait[p] = 8 * (40 + draw(0, 8));
+      default:    lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX);
     endcase
   endfunction
 
@@ -283,23 +308,35 @@ module training_tb;
     window_errors[p] = 0;
     case (eye_kind[p][delay_tap[p]])
       MARGINAL: countdown[p] = draw(1, eye_value[p][delay_tap[p]]);
-      FLAKY:    countdown[p] = draw(2, sweep_window / 2);
+      FLAKY:    countdown[p] = draw(RUN_BLOCKS + 2, RUN_BLOCKS + sweep_window / 2);
       default:  countdown[p] = 0;
     endcase
   endfunction
 
-  // A lane that reaches a SLIP tap, by a move or by its receiver starting, slips within the first half of the
-  // window that follows the wait after a move.
+  // arrival on a tap
+  // The lane counts its own run of locked blocks without a sync error, from 48 cycles after the wait that
+  // follows its move. That is later than the unit's attempt starts, so a far-end slip placed after the lane's
+  // run falls after the unit's run too, within the first half of the counted part. A lane at a tap that
+  // passes must finish its run by the attempt's limit, counted from the earliest start of the attempt.
   function automatic void arrive(input int p);
-    int spread = sweep_window / 2 > 8 ? sweep_window / 2 - 8 : 0;
+    int spread = sweep_window / 2 > 8 ? sweep_window / 2 - 8 : 1;
     slip_due[p] = eye_kind[p][delay_tap[p]] == SLIP;
-    slip_at[p] = cycle + SETTLE_CYCLES + 48 + 8 * draw(0, spread);
-    bad_headers[p] = 1'b0;
+    slip_offset[p] = draw(1, spread);
+    run_open[p] = cycle + SETTLE_CYCLES + 48;
+    settle_due[p] = cycle + SETTLE_CYCLES + 8 * ATTEMPT_LIMIT;
+    run_blocks[p] = 0;
+    settled[p] = 1'b0;
   endfunction
 
-  // A far-end slip does not change the sampling point, so a move onto a SLIP tap is a move inside the eye.
+  // A far-end slip or a single line error does not change the sampling point, so a move onto a SLIP or
+  // SLIP_ERROR tap is a move inside the eye.
   function automatic bit inside_eye(input int p, input int t);
-    return eye_kind[p][t] == PASS || eye_kind[p][t] == SLIP;
+    return eye_kind[p][t] == PASS || eye_kind[p][t] == SLIP || eye_kind[p][t] == SLIP_ERROR;
+  endfunction
+
+  function automatic bit settles_in_time(input int p);
+    tap_kind_t kind = eye_kind[p][delay_tap[p]];
+    return kind == PASS || kind == SLIP || kind == ERRORS || kind == SLIP_ERROR;
   endfunction
 
   // The controls come from core-clock flops, so one sample a cycle sees every change. Returns 1 when the tap
@@ -360,9 +397,12 @@ module training_tb;
   endfunction
 
   // One cycle of a lane receiver: lock after the drawn lock time, one block every 8 cycles with an occasional
-  // stall that the lane then catches up on, sync errors from the table and from far-end slips, and the lock
-  // loss of the receiver's 16 errors in 64 blocks. A move across an eye edge slips the lane, as does one move
-  // in 32 inside the eye.
+  // stall that the lane then catches up on, sync errors from the table and from slips, and the lock loss of
+  // the receiver's 16 errors in 64 blocks. A move across an eye edge slips a locked lane, as do a move onto a
+  // SLIP_ERROR tap and one move in 32 inside the eye. The receiver stays locked on the old boundary and every
+  // header is bad until the lock loss rule trips, 16 to 31 blocks later, the quickest the rule allows. Headers
+  // that were bad one time in two would take up to about 80 blocks, which with the longest lock time and the
+  // run would not fit in the cut limit.
   function automatic void lane_cycle(input int p, input bit moved, input int tap_before, output bit out_locked,
                                      output bit out_block, output bit out_error);
     bit lose = 1'b0;
@@ -383,24 +423,28 @@ module training_tb;
 
     if (moved) begin
       arrive(p);
-      if (locked[p]) begin
-        if (!inside_eye(p, tap_before) || !inside_eye(p, delay_tap[p]) || draw(0, 31) == 0) begin
-          out_locked = 1'b1;
-          out_block = 1'b1;
-          out_error = 1'b1;
-          move_slips++;
-          arm_lock(p);
-        end else
-          out_locked = 1'b1;
-        return;
+      if (!locked[p])
+        arm_lock(p);
+      else if (!inside_eye(p, tap_before) || !inside_eye(p, delay_tap[p])
+               || eye_kind[p][delay_tap[p]] == SLIP_ERROR || draw(0, 31) == 0) begin
+        if (!bad_headers[p])
+          bad_run[p] = 0;
+        bad_headers[p] = 1'b1;
+        far_end_bad[p] = 1'b0;
+        move_slips++;
+        if (eye_kind[p][delay_tap[p]] == SLIP_ERROR && state == SWEEPING)
+          slip_error_arrivals++;
       end
-      arm_lock(p);
     end
 
     if (words_stopped) begin
       out_locked = locked[p];
       return;
     end
+
+    if (!settled[p] && cycle == settle_due[p] && state == SWEEPING && settles_in_time(p))
+      check(1'b0, $sformatf("table: lane %0d has not settled at tap %0d within %0d block times",
+                            p, delay_tap[p], ATTEMPT_LIMIT));
 
     if (!locked[p]) begin
       if (lock_wait[p] > 0) begin
@@ -429,9 +473,10 @@ module training_tb;
       if (cycle - last_block[p] < 8)
         blocks_close++;
       last_block[p] = cycle;
-      if (slip_due[p] && cycle >= slip_at[p]) begin
+      if (slip_due[p] && settled[p] && run_blocks[p] == RUN_BLOCKS + slip_offset[p] - 1) begin
         slip_due[p] = 1'b0;
         bad_headers[p] = 1'b1;
+        far_end_bad[p] = 1'b1;
         bad_run[p] = 0;
         far_end_slips++;
         if (state == SWEEPING)
@@ -449,11 +494,13 @@ module training_tb;
           end
         end
         ERRORS: begin
-          int spacing = GUARD_BLOCKS + sweep_window / 2;
-          int after_first = since_lock[p] - sweep_window / 2;
+          int spacing = GUARD_BLOCKS + RUN_BLOCKS + sweep_window / 2;
+          int after_first = since_lock[p] - RUN_BLOCKS - sweep_window / 2;
           out_error = after_first >= 0 && after_first % spacing == 0
                       && after_first / spacing < eye_value[p][delay_tap[p]];
         end
+        SLIP_ERROR:
+          out_error = since_lock[p] == RUN_BLOCKS + sweep_window / 2;
         FLAKY: begin
           countdown[p]--;
           if (countdown[p] == 0) begin
@@ -463,6 +510,14 @@ module training_tb;
         end
         default: ;
       endcase
+      if (cycle >= run_open[p]) begin
+        run_blocks[p] = out_error ? 0 : run_blocks[p] + 1;
+        if (run_blocks[p] == RUN_BLOCKS && !settled[p]) begin
+          settled[p] = 1'b1;
+          if (settles_in_time(p) && settle_due[p] - cycle < 8 * ATTEMPT_LIMIT - longest_settle)
+            longest_settle = 8 * ATTEMPT_LIMIT - int'(settle_due[p] - cycle);
+        end
+      end
       window_count[p]++;
       if (out_error)
         window_errors[p]++;
@@ -474,11 +529,13 @@ module training_tb;
       end
       if (out_error)
         sync_errors_sent++;
+      // Errors before a move slip count towards the lock loss, so only a far-end slip on a clean tap shows
+      // the full run of bad headers.
       if (lose) begin
         lock_losses++;
-        if (bad_headers[p]) begin
-          bad_headers[p] = 1'b0;
-          check(bad_run[p] < 64, $sformatf("lane %0d: %0d bad headers before the lock loss", p, bad_run[p]));
+        if (bad_headers[p])
+          check(bad_run[p] <= 31, $sformatf("lane %0d: %0d bad headers before the lock loss", p, bad_run[p]));
+        if (far_end_bad[p]) begin
           if (shortest_bad_run == 0 || bad_run[p] < shortest_bad_run)
             shortest_bad_run = bad_run[p];
           if (bad_run[p] > longest_bad_run)
@@ -704,11 +761,11 @@ module training_tb;
     check(state == wanted, $sformatf("time-out after %0d cycles waiting for %s", limit, what));
   endtask
 
-  // Every tested tap is allowed the longest window, two attempts that lock late and fail near their ends with
+  // Every tested tap is allowed the longest window, two attempts that settle late and fail near their ends with
   // the guard between them.
   function automatic int sweep_limit(input int step_value, input int window_blocks);
     int s = step_value == 0 ? 1 : step_value;
-    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (LOCK_LIMIT + window_blocks + 8) + 8 * GUARD_BLOCKS + 8 * s + 200)
+    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (ATTEMPT_LIMIT + window_blocks + 8) + 8 * GUARD_BLOCKS + 8 * s + 200)
            + 20_000;
   endfunction
 
@@ -939,7 +996,7 @@ module training_tb;
     end_case();
   endtask
 
-  // A single sync error in the first window passes on the retry, and an error in each of two windows fails
+  // A single sync error in the first attempt passes on the retry, and an error in each of two attempts fails
   // the tap. Marginal taps inside eyes pass or fail by their rates, lane 5's just over the passing rate.
   task automatic case_sync_errors();
     start_case("sync_errors");
@@ -961,7 +1018,7 @@ module training_tb;
     set_tap(4, 32, MARGINAL, 8);
     open_eye(5, 30, 70);
     for (int t = 30; t <= 70; t++)
-      set_tap(5, t, MARGINAL, 216);
+      set_tap(5, t, MARGINAL, 384);
     open_eye(6, 40, 127);
     set_tap(6, 100, FLAKY, 0);
     open_eye(7, 45, 90);
@@ -971,10 +1028,10 @@ module training_tb;
     end_case();
   endtask
 
-  // The far end slips at tested taps inside the eyes, so that the first attempt fails there and the second,
-  // after the guard, passes. Lane 1 must pass its whole eye on second attempts. A second attempt that started
-  // at once would move the chosen taps of lanes 0, 2, 3, 4 and 7 and leave lane 1 with no passing tap. Lane 3
-  // has a tap with an error in each attempt, which must still fail.
+  // The far end slips at tested taps inside the eyes, in the counted part of the first attempt, so that the
+  // first attempt fails there and the second, which settles with a run of its own, passes. Lane 1 must pass its
+  // whole eye on second attempts. Without them the chosen taps of lanes 0, 2, 3, 4 and 7 would move and lane 1
+  // would have no passing tap. Lane 3 has a tap with an error in each attempt, which must still fail.
   task automatic case_far_end_slip();
     int slip_taps = 0;
     start_case("far_end_slip");
@@ -1010,10 +1067,53 @@ module training_tb;
     run_power_up_sweep(4, 64, "sweep with far-end slips");
     check(sweep_slips == slip_taps,
           $sformatf("%0d far-end slips during the sweep, expected one at each of %0d taps", sweep_slips, slip_taps));
-    check(shortest_bad_run >= 16 && longest_bad_run < 64,
+    check(shortest_bad_run >= 16 && longest_bad_run <= 31,
           $sformatf("bad headers for %0d to %0d blocks before the lock loss", shortest_bad_run, longest_bad_run));
     $display("  %0d far-end slips, bad headers for %0d to %0d blocks", sweep_slips, shortest_bad_run,
              longest_bad_run);
+    end_case();
+  endtask
+
+  // The move onto every SLIP_ERROR tap slips the locked lane, which sees bad headers into the first attempt,
+  // relocks and gives one sync error in the middle of that attempt's counted part. Each such tap must pass on
+  // the second attempt. Were counting to start at the first locked block, the first attempt would fail on the
+  // slip, the error would fall in the second, and the chosen taps of every lane but 6 would move. Lane 5 also
+  // has a marginal tap whose runs settle and whose counted parts then always see an error, so it fails.
+  task automatic case_move_slip();
+    int slip_error_taps = 0;
+    start_case("move_slip_error");
+    board_reset(4, 64);
+    open_eye(0, 20, 100);
+    set_tap(0, 48, SLIP_ERROR, 0);
+    open_eye(1, 10, 70);
+    set_tap(1, 36, SLIP_ERROR, 0);
+    set_tap(1, 40, SLIP_ERROR, 0);
+    open_eye(2, 60, 127);
+    set_tap(2, 96, SLIP_ERROR, 0);
+    open_eye(3, 0, 50);
+    set_tap(3, 28, SLIP_ERROR, 0);
+    open_eye(4, 8, 28);
+    open_eye(4, 60, 100);
+    set_tap(4, 80, SLIP_ERROR, 0);
+    open_eye(5, 30, 90);
+    set_tap(5, 44, SLIP_ERROR, 0);
+    set_tap(5, 72, MARGINAL, 96);
+    open_eye(6, 40, 110);
+    open_eye(7, 40, 80);
+    set_tap(7, 44, SLIP_ERROR, 0);
+    set_tap(7, 56, SLIP_ERROR, 0);
+    set_tap(7, 72, SLIP_ERROR, 0);
+    for (int p = 0; p < 8; p++)
+      for (int t = 0; t < 128; t += 4)
+        if (eye_kind[p][t] == SLIP_ERROR)
+          slip_error_taps++;
+
+    slip_error_arrivals = 0;
+    run_power_up_sweep(4, 64, "sweep with slips on moves");
+    check(slip_error_arrivals == slip_error_taps,
+          $sformatf("%0d moves slipped a locked lane onto a SLIP_ERROR tap, expected %0d", slip_error_arrivals,
+                    slip_error_taps));
+    $display("  %0d slips onto SLIP_ERROR taps", slip_error_arrivals);
     end_case();
   endtask
 
@@ -1340,6 +1440,7 @@ module training_tb;
     case_sweep_step8();
     case_sync_errors();
     case_far_end_slip();
+    case_move_slip();
     case_pause();
     case_pause_monitor();
     case_partial();
@@ -1351,6 +1452,8 @@ module training_tb;
     $display("lane models: %0d blocks (%0d less than 8 cycles after the one before), %0d sync errors,",
              blocks_sent, blocks_close, sync_errors_sent);
     $display("  %0d lock losses, %0d slips on a move, %0d far-end slips", lock_losses, move_slips, far_end_slips);
+    $display("  longest run to settle at a passing tap %0d of %0d block times", (longest_settle + 7) / 8,
+             ATTEMPT_LIMIT);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "eye training unit test failed");
