@@ -347,7 +347,7 @@ module eye_training #(
     assign block       = block_stage[1][lane];
     assign error       = error_stage[1][lane];
     assign fail        = guarding ? 1'b0 : counting ? !locked || error : count == 16'(WAIT_CYCLES - 1);
-    assign begin_count = !guarding && !counting && run == 7'(RUN_BLOCKS) && locked && !error;
+    assign begin_count = !guarding && !counting && locked && !error && block && run == 7'(RUN_BLOCKS - 1);
     assign pass_now    = counting && block && count == window_less;
     assign guard_end   = guarding && count == 16'(GUARD_CYCLES - 1);
 
