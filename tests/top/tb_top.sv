@@ -1389,6 +1389,7 @@ module tb_top #(
 `include "training_figures.svh"
 `include "taps_kept_checks.svh"
 `include "register_edge_checks.svh"
+`include "bridge_sync_queued.svh"
 
   // Scenario
   initial begin
@@ -1485,6 +1486,10 @@ module tb_top #(
       "reset_bridge": begin
         undisturbed_armed = 16'hFFFF;
         bridge_reset();
+      end
+      "reset_bridge_sync": begin
+        undisturbed_armed = 16'hFFFF;
+        bridge_reset_sync_queued();
       end
       default: begin
         bit known;
