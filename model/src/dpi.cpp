@@ -134,6 +134,16 @@ void farend_sweep_action(int index, int *side, int *tap, int *lane, int *reset, 
         *lane = event.lane;
 }
 
+int farend_sweep_after(int index, int *sweep)
+{
+    *sweep = 0;
+    if (!ready() || index < 0 || size_t(index) >= session.scenario.sweep_events.size())
+        return -1;
+    const bilge::ScenarioEvent &event = session.scenario.sweep_events[size_t(index)];
+    *sweep = event.sweep_number;
+    return event.sweep_after;
+}
+
 long long farend_sweep_fire(int index)
 {
     if (!ready() || index < 0 || size_t(index) >= session.scenario.sweep_events.size())

@@ -173,12 +173,23 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
         // has started its window at the tested tap, so it is rewritten as one.
         int sweep_side = -1;
         int sweep_tap = -1;
+        int sweep_number = 1;
+        int sweep_after = -1;
         if (words[0] == "sweep_at") {
             uint64_t tap;
             if (words.size() < 4 || (sweep_side = parse_side(words[1])) < 0 || !parse_unsigned(words[2], tap)
                 || tap > 127)
                 return fail("expected: sweep_at <left|right> <tap> <action> ...");
             sweep_tap = int(tap);
+            if (words[3] == "sweep") {
+                uint64_t sweep, after;
+                if (words.size() < 8 || !parse_unsigned(words[4], sweep) || sweep < 1 || sweep > 255
+                    || words[5] != "after" || !parse_unsigned(words[6], after) || after > 65535)
+                    return fail("expected: sweep_at <left|right> <tap> sweep <n> after <block times> <action> ...");
+                sweep_number = int(sweep);
+                sweep_after = int(after);
+                words.erase(words.begin() + 3, words.begin() + 7);
+            }
             words.erase(words.begin() + 1);
             words[0] = "at";
             words[1] = "0";
@@ -339,8 +350,12 @@ bool load_scenario(const std::string &path, Scenario &scenario, std::string &err
                 if (event.action != Action::Slip && event.action != Action::Flip && event.action != Action::Burst
                     && event.action != Action::Stop && event.action != Action::Reset)
                     return fail("sweep_at takes slip, flip, burst, stop or reset");
+                if (sweep_after >= 0 && event.action != Action::Slip && event.action != Action::Flip)
+                    return fail("sweep_at with a sweep and a time takes slip or flip");
                 event.sweep_side = sweep_side;
                 event.sweep_tap = sweep_tap;
+                event.sweep_number = sweep_number;
+                event.sweep_after = sweep_after;
                 scenario.sweep_events.push_back(event);
             } else {
                 scenario.events.push_back(event);

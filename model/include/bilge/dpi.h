@@ -58,6 +58,10 @@ int farend_sweep_actions(void);
 void farend_sweep_action(int index, int *side, int *tap, int *lane, int *reset, int *line);
 long long farend_sweep_fire(int index);
 
+// A sweep_at line with a sweep and a time: the side's sweep (1 at power-up) in sweep, and the block times
+// from the start of the tap as the result. -1 for a line without them.
+int farend_sweep_after(int index, int *sweep);
+
 // Last data column: bits flipped in a logical lane's payload by the far end, and whether only
 // the reference receiver could say what the lane carries
 long long scoreboard_lane_flips(int logical);

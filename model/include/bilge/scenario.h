@@ -25,6 +25,8 @@ struct ScenarioEvent {
     int line = 0;
     int sweep_side = -1;     // sweep_at: the side whose sweep fires the action, -1 for a timed action
     int sweep_tap = -1;      // sweep_at: the tested tap
+    int sweep_number = 1;    // sweep_at: the side's sweep, 1 at power-up
+    int sweep_after = -1;    // sweep_at: block times from the start of the tap, -1 for the lane's first attempt
 
     uint64_t bit_time() const { return column * 67 + bit; }
 };
