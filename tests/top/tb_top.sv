@@ -1390,6 +1390,7 @@ module tb_top #(
 `include "taps_kept_checks.svh"
 `include "register_edge_checks.svh"
 `include "bridge_sync_queued.svh"
+`include "training_timed.svh"
 
   // Scenario
   initial begin

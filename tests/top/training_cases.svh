@@ -6,6 +6,7 @@
   import "DPI-C" function void farend_sweep_action(input int index, output int side, output int tap, output int lane,
                                                    output int reset, output int line);
   import "DPI-C" function longint farend_sweep_fire(input int index);
+  import "DPI-C" function int farend_sweep_after(input int index, output int sweep);
   import "DPI-C" function void testbench_training_failed(input int lanes);
 
   // A lane with no eye takes this jitter on each side in its IDDRX2F, as a far-end lane whose jitter closes
@@ -144,10 +145,15 @@
   // formed where they are printed, because the simulator shares them between the forked calls.
   task automatic sweep_action(int index);
     int     side, tap, lane, reset, line;
+    int     sweep;
     longint column;
     logic [7:0] status;
 
     farend_sweep_action(index, side, tap, lane, reset, line);
+    if (farend_sweep_after(index, sweep) >= 0) begin
+      sweep_action_after(index);
+      return;
+    end
     while (!in_window(side, tap))
       @(posedge core_clock);
     if (lane >= 0) begin
@@ -210,13 +216,13 @@
     for (int lane = 0; lane < 16; lane++) begin
       int tap, start, width;
       bit truncated, failed;
-      eye_choice(lane, TRAIN_STEP_RESET, tap, start, width, truncated, failed);
+      eye_choice(lane, power_up_step(), tap, start, width, truncated, failed);
       eye_failed_lanes[lane] = failed;
     end
     if (eye_failed_lanes != 0) begin
       testbench_training_failed(int'(eye_failed_lanes));
       note($sformatf("lanes %04h have no run of 8 taps at step %0d and must stay out of the link", eye_failed_lanes,
-                     TRAIN_STEP_RESET));
+                     power_up_step()));
     end
 
     sweep_actions = farend_sweep_actions();

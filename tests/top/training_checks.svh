@@ -8,6 +8,18 @@
   bit training_checked;
   bit power_up_stopped [2];
 
+  // TRAIN_CONFIG of the power-up sweep: the build's values, or those that the host writes before the sweep
+  // starts (+train_config, in hex)
+  logic [31:0] power_up_config;
+
+  initial
+    if (!$value$plusargs("train_config=%h", power_up_config))
+      power_up_config = {16'(TRAIN_WINDOW_RESET), 9'd0, 7'(TRAIN_STEP_RESET)};
+
+  function automatic int power_up_step();
+    return power_up_config[6:0] == 0 ? 1 : int'(power_up_config[6:0]);
+  endfunction
+
   // A tap whose bit boundary lies within 2 ps of the sampling window may be judged either way by the
   // models once the far end's rate drifts, so its pass bit and the run it bounds are not compared.
   function automatic bit eye_marginal(int lane, int tap);
@@ -107,8 +119,9 @@
     training_read(ADDRESS_TRAIN_CONFIG, data, ok);
     if (!ok)
       return;
-    if (data !== {16'(TRAIN_WINDOW_RESET), 9'd0, 7'(TRAIN_STEP_RESET)})
-      fail($sformatf("training check: TRAIN_CONFIG reads %08h after the power-up sweep", data));
+    if (data !== (power_up_config & 32'hFFFF_007F))
+      fail($sformatf("training check: TRAIN_CONFIG reads %08h after the power-up sweep, expected %08h", data,
+                     power_up_config & 32'hFFFF_007F));
     step = data[6:0] == 0 ? 1 : int'(data[6:0]);
 
     for (int side = 0; side < 2; side++) begin
