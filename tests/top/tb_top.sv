@@ -174,6 +174,7 @@ module tb_top #(
 
   // Far end
   bit      side_running [2] = '{1, 1};
+  bit      far_end_off;
   realtime side_return_time [2] = '{0, 0};
   int      side_stop_count [2] = '{0, 0};
   real     bit_period_ps = 1990.05;
@@ -244,8 +245,8 @@ module tb_top #(
         if (!clock_done && offset >= bit_period_ps / 2.0) begin
           edge_time += bit_period_ps / 2.0;
           #(edge_time - $realtime);
-          if (side_running[0]) left_clock = ~left_clock;
-          if (side_running[1]) right_clock = ~right_clock;
+          if (side_running[0] && !far_end_off) left_clock = ~left_clock;
+          if (side_running[1] && !far_end_off) right_clock = ~right_clock;
           clock_done = 1;
           continue;
         end
@@ -259,7 +260,7 @@ module tb_top #(
           lane = launch_order[last];
           side = lane / 8;
           index = sent_count[side] - 1 - launch_lag[lane];
-          if (side_running[side] && index >= 0) begin
+          if (side_running[side] && !far_end_off && index >= 0) begin
             next_lane[side][lane % 8] = sent[side][index % LAUNCH_BITS][lane % 8];
             change |= next_lane[side][lane % 8] != (side ? right_lane[lane % 8] : left_lane[lane % 8]);
           end
@@ -1386,6 +1387,7 @@ module tb_top #(
 `include "training_cases.svh"
 `include "training_requests.svh"
 `include "training_clock_stop.svh"
+`include "training_hold.svh"
 `include "training_figures.svh"
 `include "taps_kept_checks.svh"
 `include "register_edge_checks.svh"
@@ -1450,6 +1452,7 @@ module tb_top #(
     watch_enable = 1;
     fork
       training_check();
+      clocks_late_start();
     join_none
     training_host_start();
 
@@ -1511,6 +1514,7 @@ module tb_top #(
     training_expectations_check();
     sweep_actions_done();
     clock_stop_done();
+    clocks_late_done();
     taps_kept_check();
     edge_reads_check();
     final_checks();

@@ -6,6 +6,7 @@
   localparam logic [15:0] ADDRESS_EYE_MAP       = 16'h0880;
 
   bit training_checked;
+
   bit power_up_stopped [2];
 
   // TRAIN_CONFIG of the power-up sweep: the build's values, or those that the host writes before the sweep
