@@ -79,7 +79,7 @@
   // Until both power-up sweeps have ended, no read may show the link up or the hold clear. Each read comes
   // after the one before it, so a link or a clear hold that an earlier read showed still stood when a later
   // read found a sweep not yet ended.
-  task automatic hold_during_sweeps(output realtime both_ended);
+  task automatic hold_during_sweeps(output realtime last_running);
     logic [31:0] data;
     logic [31:0] link;
     logic [7:0]  status;
@@ -100,7 +100,9 @@
                                  link, link[2:0], link[31:16], us_since(clocks_start_time));
 
       for (int side = 0; side < 2; side++) begin
-        string read;
+        string   read;
+        realtime asked;
+        asked = $realtime;
         training_read(ADDRESS_TRAIN_STATUS + 16'(side), data, ok);
         if (!ok)
           continue;
@@ -110,34 +112,37 @@
           if (!ended[side])
             note($sformatf("hold check: %s, the %s power-up sweep has ended", read, side_name(side)));
           ended[side] = 1;
-        end else if (!data[6] && !hold_reported) begin
-          fail($sformatf("hold check: %s (%s, tap %0d), the power-up hold clear before the side's sweep ended", read,
-                         train_state_text(data[1:0]), data[22:16]));
-          hold_reported = 1;
-        end else if (hold_clear_read != "" && !hold_reported) begin
-          fail($sformatf("hold check: %s, and %s (%s, tap %0d) after it, no sweep ended", hold_clear_read, read,
-                         train_state_text(data[1:0]), data[22:16]));
-          hold_reported = 1;
-        end
-        if (data[31:24] == 8'd0 && link_up_read != "" && !link_reported) begin
-          fail($sformatf("hold check: %s, and %s (%s, tap %0d) after it, no sweep ended", link_up_read, read,
-                         train_state_text(data[1:0]), data[22:16]));
-          link_reported = 1;
+        end else begin
+          last_running = asked;
+          if (!data[6] && !hold_reported) begin
+            fail($sformatf("hold check: %s (%s, tap %0d), the power-up hold clear before the side's sweep ended", read,
+                           train_state_text(data[1:0]), data[22:16]));
+            hold_reported = 1;
+          end else if (hold_clear_read != "" && !hold_reported) begin
+            fail($sformatf("hold check: %s, and %s after it (%s, tap %0d, the side's power-up sweep not ended)",
+                           hold_clear_read, read, train_state_text(data[1:0]), data[22:16]));
+            hold_reported = 1;
+          end
+          if (link_up_read != "" && !link_reported) begin
+            fail($sformatf("hold check: %s, and %s after it (%s, tap %0d, the side's power-up sweep not ended)",
+                           link_up_read, read, train_state_text(data[1:0]), data[22:16]));
+            link_reported = 1;
+          end
         end
         if (!data[6] && hold_clear_read == "")
           hold_clear_read = {read, " (power-up hold clear)"};
       end
       wait_slots(16);
     end
-    both_ended = $realtime;
     for (int side = 0; side < 2; side++)
       if (!ended[side])
         fail($sformatf("hold check: the %s power-up sweep had not ended by the end of the run", side_name(side)));
   endtask
 
-  // Once both sweeps have ended, the link starts at width 16 with every lane that trained, within
-  // RELOCK_COLUMNS of the read that showed both sweeps ended
-  task automatic hold_link_start(realtime both_ended);
+  // Once both sweeps have ended, the link starts at width 16 with every lane that trained within RELOCK_COLUMNS.
+  // The columns are counted from the request of the last read that still found a sweep running, which lies
+  // before the sweep's end, so that the host's other reads on the bus cannot widen the bound.
+  task automatic hold_link_start(realtime last_running);
     logic [31:0] link;
     logic [7:0]  status;
     logic [15:0] wanted;
@@ -145,7 +150,7 @@
 
     wanted = expect_joined < 0 ? 16'hFFFF : expect_joined[15:0];
     link = 0;
-    while (columns_since(both_ended) <= RELOCK_COLUMNS && farend_columns_sent() < end_column) begin
+    while (columns_since(last_running) <= RELOCK_COLUMNS && farend_columns_sent() < end_column) begin
       register_read(ADDRESS_LINK_STATUS, status, link);
       if (status === STATUS_OK && link[3]) begin
         if (link[2:0] != 3'd4 && !width_reported) begin
@@ -159,18 +164,18 @@
       wait_slots(16);
     end
     if (link[3] && link[2:0] == 3'd4 && (link[31:16] & wanted) == wanted)
-      note($sformatf("hold check: LINK_STATUS %08h, the link up at width 16 with lanes %04h joined %0.0f columns after both sweeps ended",
-                     link, link[31:16], columns_since(both_ended)));
+      note($sformatf("hold check: LINK_STATUS %08h, the link up at width 16 with lanes %04h joined %0.0f columns after the last read of a sweep running",
+                     link, link[31:16], columns_since(last_running)));
     else
-      fail($sformatf("hold check: LINK_STATUS reads %08h %0.0f columns after both sweeps ended, expected the link up at width 16 with lanes %04h joined",
-                     link, columns_since(both_ended), wanted));
+      fail($sformatf("hold check: LINK_STATUS reads %08h %0.0f columns after the last read of a sweep running, expected the link up at width 16 with lanes %04h joined",
+                     link, columns_since(last_running), wanted));
   endtask
 
   task automatic clocks_late_start();
     logic [31:0] data;
     logic [7:0]  status;
     bit          ok;
-    realtime     both_ended;
+    realtime     last_running;
 
     if (!clocks_late)
       return;
@@ -192,8 +197,8 @@
     note($sformatf("hold check: TRAIN_CONFIG %08h written, both forwarded clocks start %0.1f us after the board reset",
                    data, us_since(board_release_time)));
 
-    hold_during_sweeps(both_ended);
-    hold_link_start(both_ended);
+    hold_during_sweeps(last_running);
+    hold_link_start(last_running);
     clocks_late_checked = 1;
   endtask
 
