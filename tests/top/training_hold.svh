@@ -119,12 +119,12 @@
                            train_state_text(data[1:0]), data[22:16]));
             hold_reported = 1;
           end else if (hold_clear_read != "" && !hold_reported) begin
-            fail($sformatf("hold check: %s, and %s after it (%s, tap %0d, the side's power-up sweep not ended)",
+            fail($sformatf("hold check: %s, then %s (%s, tap %0d, the side's power-up sweep not ended)",
                            hold_clear_read, read, train_state_text(data[1:0]), data[22:16]));
             hold_reported = 1;
           end
           if (link_up_read != "" && !link_reported) begin
-            fail($sformatf("hold check: %s, and %s after it (%s, tap %0d, the side's power-up sweep not ended)",
+            fail($sformatf("hold check: %s, then %s (%s, tap %0d, the side's power-up sweep not ended)",
                            link_up_read, read, train_state_text(data[1:0]), data[22:16]));
             link_reported = 1;
           end
