@@ -752,7 +752,8 @@ in a window, so it shows the two-window rule only at the eye edges.
        of the side's lanes is inside the link width. The host first narrows
        the far end to the other side's eight lanes, and a request otherwise
        is refused with status ``04`` and no effect. The link does not start at
-       power-up until every side whose clock runs has ended its training.
+       power-up until one side has ended its power-up sweep and the other has
+       ended its own or, with its clock stopped, has not started one.
        The register page first took any joined lane of the side as inside
        the width, which also holds the idle lanes that the far end narrowed
        off, so it refused every retrain of a narrowed side. It now takes a
@@ -801,11 +802,14 @@ in a window, so it shows the two-window rule only at the eye edges.
        ``train_bit_slip`` and ``train_bit_errors`` showed a second attempt
        that started at once failing on the same slip or burst, because the
        receiver stays locked on bad headers until its lock loss rule trips.
-       A core reset or a capture reset during a window
-       pauses the tap and restarts it with fresh windows.
+       Each attempt counts only after 64 locked blocks in a row without an
+       invalid header on the tap, so a tap move that slips the lane's bits
+       does not spend the first attempt. A core reset or a capture reset
+       during a window pauses the tap and restarts it with fresh windows.
      - ``train_bit_errors``, ``train_bit_slip``, ``train_core_reset``,
-       ``make unit-training`` (case ``far_end_slip`` and the planted fault
-       ``no_guard``). In ``make sim`` at 1f15b4d, before the guard, a far-end
+       ``make unit-training`` (cases ``far_end_slip``, ``sync_errors`` and
+       ``move_slip_error``, and the planted faults ``no_guard`` and
+       ``old_count``). In ``make sim`` at 1f15b4d, before the guard, a far-end
        slip or a 3,000-bit burst failed both attempts and the lane was marked
        failed. With the guard, ``train_bit_errors``, ``train_bit_slip`` and
        ``train_core_reset`` pass in ``make sim`` at 24c396e. ``make
