@@ -509,7 +509,8 @@ Core domain
      - R
      - bits 2 to 0 width code, 3 link up (columns being read), 4 left clock
        running, 5 right clock running, 31 to 16 joined lanes by physical
-       lane
+       lane. The joined bits follow bits 3 to 0 by one core cycle, so a read
+       in the cycle that the link starts shows it up with no lane joined.
    * - 0x0002
      - CONTROL
      - RW

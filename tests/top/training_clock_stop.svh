@@ -153,6 +153,12 @@
         link = 0;
       wait_slots(16);
     end
+    // The joined bits follow the link-up bit by one core cycle, so a read in the cycle the link starts shows no
+    // lane joined and is taken again.
+    if (link[3] && link[31:16] == 16'd0) begin
+      note($sformatf("clock stop: LINK_STATUS %08h in the cycle the link starts, read again", link));
+      register_read(ADDRESS_LINK_STATUS, answer, link);
+    end
     note($sformatf("clock stop: LINK_STATUS %08h once the link is up", link));
     if (!link[3] || link[2:0] != 3'd3 || (link[31:16] & side_lanes(1 - side)) != side_lanes(1 - side))
       fail($sformatf("clock stop: LINK_STATUS reads %08h, expected the link up at width 8 on the %s side", link,
