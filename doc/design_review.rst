@@ -785,8 +785,10 @@ in a window, so it shows the two-window rule only at the eye edges.
        again. The second stops it at tap 16. The side is left untrained with
        every lane failed, the link starts at width 8 on the right side, and
        on the return the side sweeps again, matches every true eye and
-       rejoins 1,849 columns after that sweep, with no block lost when the
-       far end widens. ``make sim-request-negative`` shows the first case
+       rejoins about 1,850 columns after that sweep, with no block lost when
+       the far end widens. Its rejoin from the clock's return misses the
+       requirement's 4,096 columns, and the case stays in as a listed miss
+       (README, Known issues). ``make sim-request-negative`` shows the first case
        failing when a trained side sweeps again on its clock's return, and
        ``make sim-training-negative`` the second when lanes without a run
        are not marked failed. The cases do not time the widening against

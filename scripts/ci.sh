@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-2}
-limit=${CI_STAGE_TIMEOUT:-2400}
+limit=${CI_STAGE_TIMEOUT:-3000}
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.rc "$logs"/*.log

@@ -102,7 +102,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative` | top-level runs on RTL with a check removed or a fault planted, each passing only if the bench fails |
 | `sim-training-negative` | the power-up training cases, on a copy of the RTL with four planted faults of the training unit and with the testbench's eye told the wrong tap size, passing only if each case fails for its own reason (in the release) |
 | `train-long` | power-up training of both sides at the design's reset values (step 1, window 1,024, lock limit 768) over drawn lane delays, then 200 metaframes of traffic, with each side's sweep time and each lane's tap and margin against its true eye (tests/top/README.rst, Full-length training), outside CI and in the release |
-| `sim-taps-kept-negative`, `sim-register-edge-negative`, `train-long-figures-negative` | the taps-kept check on a DELAYF that loses its tap in a capture reset and on a moved expected tap, the register read at the end of a sweep aimed one cycle late and judged against a changed value, and the train-long figure script on its bad cases (in `make negatives`) |
+| `sim-taps-kept-negative`, `sim-register-edge-negative`, `train-long-figures-negative`, `sim-known-misses-negative` | the taps-kept check on a DELAYF that loses its tap in a capture reset and on a moved expected tap, the register read at the end of a sweep aimed one cycle late and judged against a changed value, and the train-long figure script on its bad cases and the listed-miss verdict of the scenario runs on a good result list and six bad ones (in `make negatives`) |
 | `sim-eye-negative` | a top-level run whose testbench eye is moved 600 ps off the far end's lane delays, passing only if the end-of-run check reports a lane whose IDDRX2F disagrees |
 | `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
@@ -155,27 +155,30 @@ after the first attempts were stopped or timed out under load, as the record des
 byte for byte those of release 2.0. Every figure in the status table below and in the figures table comes from
 the release 2.1 run unless it names its own run.
 
-This commit adds the third release's lane input delay and eye training: a DELAYF in front of every lane's IDDRX2F,
-one training unit per side that sweeps the taps at power-up and on request, the training register page, a link
-start that waits for training and a link enable per lane. The release 2.1 figures are of 4d0f46d, whose RTL has no
-training. The rows marked third release below give what was run on the training RTL, each with its commit.
-Release 3.0 has not been run (known issue 18).
+The third release adds lane input delay and eye training: a DELAYF in front of every lane's IDDRX2F, one
+training unit per side that sweeps the taps at power-up and on request, the training register page, a link start
+that waits for training and a link enable per lane. Commit 12d6e5c mends three faults of it seen at the pins (the
+power-up hold cleared before any sweep, a SYNC read ahead before a requested bridge reset went unanswered, and a
+training attempt spent on the unit's own tap move), and its RTL is placed and routed again on all four seeds
+(runs/hold_sync_retry.rst). The rows for clocks, hold, crossings, coverage, the netlist and four-state runs and the
+bitstream give that run, on the RTL of 12d6e5c; the other rows name their own run, and the release 2.1 figures are of
+4d0f46d, whose RTL has no training. Release 3.0 has not been run (known issue 18).
 
 | Target | Status | Run |
 |---|---|---|
-| every clock met on the full device, committed seed and at least one other | met on all four seeds: committed seed 7 core 69.49, SDRAM 113.65, bridge 102.76, capture 255.89 and 216.68 MHz; seeds 1, 2 and 3 core 67.69 to 72.42, SDRAM 108.97 to 115.86, bridge 96.85 to 99.80, right capture 171.85 to 189.43 MHz; least margin 0.82 ns (SDRAM clock, seed 1) | `make pnr-seeds`, runs/release_2_0.rst |
-| hold | met on all four seeds, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
+| every clock met on the full device, committed seed and at least one other | met on all four seeds at 12d6e5c: committed seed 7 core 71.79, SDRAM 108.57, bridge 87.19, capture 271.15 and 193.27 MHz; seeds 1, 2 and 3 core 63.72 to 71.36, SDRAM 111.09 to 119.05, bridge 83.80 to 92.57, right capture 160.77 to 183.99 MHz; least margin 0.79 ns (SDRAM clock, seed 7) | `make pnr-seeds`, runs/hold_sync_retry.rst |
+| hold | met on all four seeds at 12d6e5c, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow in release 2.0 | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
 | every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.40 ns (core reset into the right capture reset synchronizer, seed 3), least reset release slack 3.69 ns, sdram_ba[1], seed 7 | `make crossing-check`, runs/release_2_0.rst |
+| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds at 12d6e5c, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 0.70 ns (core reset into the right capture reset synchronizer, seed 2), least reset release slack 3.32 ns, sdram_dqm[1], seed 1 | `make crossing-check`, runs/hold_sync_retry.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
 | third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at 24c396e (CI on a clean clone): each of its 85 cases, all passed, draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at 24c396e |
-| third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile, rejoin 1,849 columns after it), were added after that run and passed when run alone at 835a1de's testbench | `make sim` at 24c396e |
+| third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile), were added after that run. At 12d6e5c `make sim` passes 89 of 90 cases with `train_clock_stop_early` as a listed miss (known issue 21), among them `train_hold_clocks_late` (the power-up hold with both clocks started late), `train_retry_move_slip` (one line error after a retrain's slipping load to tap 0) and `bridge_reset_sync_queued` (SYNC queued behind CONTROL bit 8) | `make sim` at 24c396e and at 12d6e5c |
 | third release: full-length training at the reset values | met once, on the RTL before the window guard (testbench of 1c2c334): sweeps of 194,525 and 197,954 columns (25.94 and 26.39 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 272.7 metaframes with no error on any lane | `make train-long` |
-| third release: training unit and register page out of context at 80 MHz | met: eye training unit 138.12 MHz with 1,008 LUT4 and 915 flip-flops a side (RTL of 473c546), register page 183.65 MHz (RTL of dadc195) | `make ooc-eye_training`, `make ooc-training_registers` |
-| third release: every clock and hold on four seeds with the delay lines and training | met on the RTL of dadc195, which has neither the window guard nor the refusal by lanes inside the width: core 64.99 to 69.68, SDRAM 110.74 to 113.95, bridge 89.22 to 99.03, capture 166.67 to 318.37 MHz, hold slack at least 0.090 ns; crossing check with the delay control row passes on all four seeds; bitstream 1,420,901 bytes; router1 3,212 to 5,257 s, and where seed 1 spends it is located (runs/training_closure.rst) | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
-| third release: unit test of the training unit | met, 10 of 10 cases, six planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted` |
-| relock within 4,096 columns of a clock's return | met, worst 3,348 columns in the receive-path scenarios; `trace_side_loss` reads 3,570, an upper bound because its trace readout holds the USB bus that the status polls use | `make sim-long` (long clock-loss scenarios), doc/specification.rst |
+| third release: training unit and register page out of context at 80 MHz | met at 12d6e5c: eye training unit 137.85 MHz, register page 181.69 MHz; the bridge 124.56, 436.68 and 437.64 MHz (USB 80, core 80, SDRAM 133) and the clock and reset block 330.58, 349.53 and 378.79 MHz (core 80, SDRAM 133, USB 80) | `make ooc-eye_training`, `make ooc-training_registers`, `make ooc-usb_register_bridge`, `make ooc-clock_reset` |
+| third release: every clock and hold on four seeds with the delay lines and training | met at 12d6e5c (the rows above; router1 3,884 to 5,487 s, runs/hold_sync_retry.rst); the earlier closure of dadc195 and where seed 1 spends its router1 time are in runs/training_closure.rst | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
+| third release: unit test of the training unit | met at 12d6e5c, 11 of 11 cases, seven planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted`, `make mutants` on the three rows |
+| relock within 4,096 columns of a clock's return | met for a side that keeps its taps: worst 3,348 columns in the receive-path scenarios of release 2.0 (RTL without training), `trace_side_loss` 3,570 as an upper bound, and worst 3,312 columns in `make sim` at 12d6e5c. Not met for a side whose power-up sweep its clock stopped before any lane had a usable run, which trains again on the return: `train_clock_stop_early` rejoins about 12,330 columns after the return (known issue 21) | `make sim-long` in release 2.0, `make sim` at 12d6e5c |
 | both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
 | lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
@@ -185,11 +188,11 @@ Release 3.0 has not been run (known issue 18).
 | SDRAM efficiency of at least 70% | met, 0.787 and 0.798 in three- and four-lane capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make trace-long-lane4`, `make sdram-fill` |
 | whole 64 MB written once, stop and wrap | met, every address written in stop mode at full rate, at the three- and four-lane capture rates and in wrap mode, no SDRAM model error | `make sdram-fill` |
 | USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling | `make usb-readout-rate` |
-| line coverage of 90% | met, 98.6% of 2,756 lines | `make coverage` |
-| no unknown control output after reset (four-state run) | met | `make sim-icarus` |
-| smoke test on the synthesized netlist | met, clean_link passes on the netlist | `make sim-netlist` |
+| line coverage of 90% | met at 12d6e5c, 98.4% of 3,173 lines, the coverage run passing 89 cases with the listed miss | `make coverage` |
+| no unknown control output after reset (four-state run) | met at 12d6e5c | `make sim-icarus` |
+| smoke test on the synthesized netlist | met at 12d6e5c, clean_link passes on the netlist with its lane delays and power-up training | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
-| bitstream packs | met, the seed 7 result packs (1,349,306 bytes, compressed); not loaded on a board | `make bitstream` |
+| bitstream packs | met at 12d6e5c, the seed 7 result packs (1,422,392 bytes, compressed); not loaded on a board | `make bitstream` |
 | planted bugs caught | met, 14 of 14 rows that are not equivalent caught, M006 equivalent, in CI at 47db548 and as a part of the release 2.1 run | `make mutants` |
 | every unit meets its unit timing target out of context | met in the release 2.1 run by the twelve units that build out of context, the capture side through its capture logic; least margin the SDRAM controller's, 143.49 MHz against 133 | `make ooc-<module>` at 027c632 and in release 2.1 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative`; in `make negatives` at 027c632 and in CI from then on: the release summary on a bad log of every part that runs beside place and route (`release-summary-negative`); by hand at 85ea672: the bridge bench's separate-reset checks on two planted faults of its FIFO stand-in (tests/unit/bridge/NOTES.rst) | `make negatives`, `make release` |
@@ -199,7 +202,7 @@ Release 3.0 has not been run (known issue 18).
 1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 48 to
    100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 285 s on seed 7 before trace
    capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far. With the training RTL
-   (dadc195) router1 took 54 to 88 minutes. `make router-ripups` ran seed 1 again with router debug output: three
+   (dadc195) router1 took 54 to 88 minutes, and 65 to 91 minutes at 12d6e5c. `make router-ripups` ran seed 1 again with router debug output: three
    quarters of its time come after iteration 350,000 of 710,365, when each arc left is routed by ripping up others,
    and most of those ripups are of two-tile wires in the region around trace capture's per-lane event FIFOs
    (runs/training_closure.rst); no change was tried on that finding. Without the
@@ -295,14 +298,16 @@ Release 3.0 has not been run (known issue 18).
     is the aligner subsystem as a whole (`ooc-aligner` was stopped after 66 minutes in the router,
     runs/trace_review.rst). With `make mutants` beside place and route, the machine's load can push a control
     build past the script's 1,500 s limit, as in the first attempt of the release 2.1 run.
-18. Release 3.0 has not been run, so the third release is open. The four-seed closure (runs/training_closure.rst)
-    is of dadc195, before the window guard and the refusal by lanes inside the width; `sim-long`, coverage, the
-    mutants, the other units out of context, `make usb-pins` and the long trace runs were not run on the training
-    RTL. The four-state run passed at 19f939c with the DELAYF controls among the checked outputs (`make sim-icarus`), and the netlist smoke run passed with the testbench of abdd230 (`make sim-netlist`, clean_link with its lane delays and power-up training). The full-length training ran once, on the RTL before the window guard.
+18. Release 3.0 has not been run, so the third release is open. At 12d6e5c the four seeds, the crossing check, the
+    bitstream, line coverage, the netlist smoke run, the four-state run, `make sim`, the unit tests and four units out
+    of context were run (runs/hold_sync_retry.rst). `sim-long`, `make train-long`, the whole of `make mutants`, the
+    other units out of context, `make usb-pins`, `make routing-load` and the long trace runs were not run on the
+    training RTL as it now stands; the full-length training ran once, on the RTL before the window guard and the
+    settling run, so its sweep times are about 64 block times a tap short of the present rule.
 19. Simulation time: every top-level case now trains at power-up with its lane delays on the wires, and `make sim`
     took 153 CPU-minutes at 675c3f7 against 37 at zero delays without the new cases, because every distinct lane
-    delay and DELAYF tap is a time step of its own. A model that applies the delays at the IDDRX2F's sampling
-    times is being written and is not in this commit. For the same reason `make mutants` left CI: in CI at 24c396e
+    delay and DELAYF tap is a time step of its own. A lane model that applied the delays at the IDDRX2F's sampling
+    times would remove most of that cost, and none is in the tree. At 12d6e5c `make sim`, 89 cases and the listed miss, took 222 CPU-minutes and 28 minutes with eight jobs beside a coverage run, and CI's stage limit is 3,000 s. For the same reason `make mutants` left CI: in CI at 24c396e
     its control run of `make sim`, which rows M008 and M011 need, was stopped at the script's 1,500 s limit. It
     runs in the release with a limit of 7,200 s, and has not run on the training RTL.
 20. Training checks with limits: the check that a lane with no eye is never link-enabled has not been seen to fail,
@@ -314,13 +319,23 @@ Release 3.0 has not been run (known issue 18).
     follows its line onto the branch that steps to the next tap, not the one that ends the sweep; the unit test's
     slips leave bad headers for 16 to 31 blocks, not the 64 the lock loss rule allows; and a side whose sweep was
     abandoned without usable taps may, by reading the RTL, see its capture still up for a few cycles after its
-    clock stops, which was not checked.
+    clock stops, which was not checked. LINK_STATUS's joined bits follow its link-up bit by one core cycle, so a
+    read in the cycle that the link starts shows the link up with no lane joined (receive aligner interface,
+    register map); `train_clock_stop_early` reads it again when it sees that.
+21. Relock within 4,096 columns of the clock's return is not met for a side whose own clock stopped during its
+    power-up sweep before every lane had a run of 16 taps. That side keeps no taps and must sweep again on the
+    return, and the sweep alone takes longer than 4,096 columns: about 10,440 columns in the short build (step 16,
+    window 128), and at the reset values (step 1, window 1,024) 194,525 to 197,954 in `make train-long` and up to
+    about 493,000 by the specification (Sizes and margins, Eye training). `train_clock_stop_early` judges the rejoin
+    from the return, as every clock return is judged, and stays in `make sim` as a listed miss
+    (tests/top/known_misses.txt): its left side is not rejoined 4,160 columns after the return and rejoins
+    about 12,330 columns after it. A side that keeps its taps, partial or trained, relocks within the limit.
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
-| relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`) | `make sim-long`, release 2.0 |
+| relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`), RTL without training; worst 3,312 columns with training, and about 12,330 for a side that trains again on the return (not met) | `make sim-long`, release 2.0; `make sim` at 12d6e5c |
 | release run from a clean clone | 43 of 43 parts passed, 210.4 minutes from start to the last rerun part, the four seeds side by side with every other part beside them | `make release` at 4d0f46d, runs/release_2_1.rst |
 | release 2.0 run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
 | release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
@@ -328,14 +343,14 @@ Release 3.0 has not been run (known issue 18).
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
 | whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
 | logic of the synthesized design | 36,474 LUT4, 2,918 CCU2C, 29,341 flip-flops, 131 of 208 DP16KD; 45,340 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 2.0 |
-| line coverage | 98.6% of 2,756 lines (98.0% in release 2.0, before the read-wait cases) | `make coverage`, release 2.1 |
+| line coverage | 98.4% of 3,173 lines, the coverage run passing 89 cases with the listed miss at 12d6e5c; 98.6% of 2,756 lines in release 2.1 | `make coverage` |
 | lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7873 (bench count 0.7184) | `make trace-long-lane`, release 2.0 |
 | lane-mode capture, four lanes, 204,841 live slots | 2.0100 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7979 (bench count 0.7336) | `make trace-long-lane4`, release 2.0 |
 | lane-mode capture, four lanes, 367,285 live slots with USB readouts during the capture | 2.0100 Gb/s, 0 dropped, write efficiency 0.7496; history read at 59.93 MB/s and 1,048,576 bytes of the live region at 59.99 MB/s while the capture runs | `make trace-long-lane4-readout`, release 2.0 |
 | event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event`, release 2.0 |
 | USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 2.0 |
 | whole SDRAM in stop mode at full rate, at the three- and four-lane capture rates, and in wrap mode | write efficiency 0.9722, 0.7893, 0.7925 and 0.9804, longest refresh gap 690 cycles of 781 | `make sdram-fill`, release 2.0 |
-| bitstream | 1,349,306 bytes, compressed | `make bitstream`, release 2.0 |
+| bitstream | 1,422,392 bytes, compressed, at 12d6e5c; 1,349,306 bytes in release 2.0 | `make bitstream` |
 | USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out from `make usb-pins` at 9a51932, with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
 | units out of context, seed 7, against their unit targets | trace capture 87.40, lane mapping 98.01, deskew 119.13, register block 96.58, lane receiver 184.37, history 174.22 and slot events 343.64 MHz (each 80); SDRAM controller 143.49 (133); capture logic 357.65 and 239.46 (capture 167, core 80); bridge 119.27, 404.53 and 359.20 (USB 80, core 80, SDRAM 133); FIFO 148.68 and 156.59 (write and read, 133 each); clocks and resets 344.47, 334.00 and 356.25 (core 80, SDRAM 133, USB 80) | `make ooc-<module>` at 027c632 and in release 2.1 |
 | SDRAM controller out of context, other runs | 143.49 MHz on seed 7 at 18040b2 as well; 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` |
