@@ -1224,7 +1224,9 @@ Requests that meet
        The next block read may be sent at once.
    * - CONTROL write with bit 8 set
      - The bridge is reset while it answers, so the ``00`` status may or may
-       not come out. The host sends SYNC and waits for ``E5``.
+       not come out. The host sends SYNC and waits for ``E5``. It may queue
+       the SYNC in the USB chip right behind the write, since bytes that the
+       bridge read ahead before the reset count towards ``SYNC``.
    * - bytes arriving in the first cycle after a bridge reset
      - Discarded until SYNC.
    * - SYNC and data bytes
