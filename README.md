@@ -321,7 +321,12 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
     abandoned without usable taps may, by reading the RTL, see its capture still up for a few cycles after its
     clock stops, which was not checked. LINK_STATUS's joined bits follow its link-up bit by one core cycle, so a
     read in the cycle that the link starts shows the link up with no lane joined (receive aligner interface,
-    register map); `train_clock_stop_early` reads it again when it sees that.
+    register map); `train_clock_stop_early` reads it again when it sees that. `make model-scenarios`, the case files
+    run on the model alone outside CI, fails on `train_clock_stop_partial` ("no relock was seen"), with and without
+    the model's new `sweep_at` form, and this was not looked into. The new top-level cases read registers under
+    limits of their own: `train_hold_clocks_late` counts the link start from its last read of a running sweep,
+    because the testbench's USB bus is shared without fairness, and needs the build's step; the register-edge cases
+    take the build's step and are not combined with a TRAIN_CONFIG written before the sweeps.
 21. Relock within 4,096 columns of the clock's return is not met for a side whose own clock stopped during its
     power-up sweep before every lane had a run of 16 taps. That side keeps no taps and must sweep again on the
     return, and the sweep alone takes longer than 4,096 columns: about 10,440 columns in the short build (step 16,
