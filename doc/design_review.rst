@@ -721,7 +721,7 @@ The design of the DELAYF of every lane and the eye training unit of each side
 was read against the requirements, the as-built clock, crossing, reset, lane
 state, width control and relock sections of the specification, the capture RTL
 and the far end of the testbench. The tap range (1.6 UI), the time a tap and a
-sweep take (about 1,600 block times, 27.3 ms), what a window of 1,024 blocks
+sweep take (about 1,800 block times, 30.7 ms), what a window of 1,024 blocks
 detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the rejoin after
 training (3,672 columns) were recomputed and held. The scenarios named below
 belong to the top-level testbench, ``make unit-training`` is the unit test of

@@ -2056,11 +2056,13 @@ core cycles (133 ns).
    * - a lane settles late and fails near the end of both attempts
      - 8 + 2 x (832 + 1,024) + 128 = 3,848
 
-Taking about 1,600 block times a tap, a sweep of 128 taps at the reset values
-takes 204,800 block times, 27.3 ms. It takes somewhat longer where lanes need
-their second attempt at the edges of their eyes, and at most about 493,000
-block times, 66 ms, when no reset pauses it. With the rejoin after training
-(below), the link starts about 28 ms after the clocks at power-up.
+At step 1 most tested taps have some lane of the side on a transition, which
+fails the tap in both attempts, so a tap takes about 1,800 block times and a
+sweep of 128 taps at the reset values about 230,000 block times, 30.7 ms. It
+takes longer where lanes settle late and fail near the end of their
+attempts, and at most about 493,000 block times, 66 ms, when no reset pauses
+it. With the rejoin after training (below), the link starts about 31 ms
+after the clocks at power-up.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error
 ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show

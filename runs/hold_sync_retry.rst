@@ -176,7 +176,20 @@ cycle. The interface states the lag, and the case reads the register again.
 What was not run
 ----------------
 
-Release 3.0 was not run. ``make sim-long``, ``make train-long``, ``make
+``make train-long`` ran at f7412da, whose RTL is that of a589229. Each side's
+sweep now takes about 1,790 block times a tap, because a lane on a transition
+no longer fails an attempt at its first error but waits out the run's limit::
+
+    left side sweep 226,671 columns, 30.223 ms
+    right side sweep 230,722 columns, 30.763 ms
+    least margin 575.0 ps (0.289 UI), lane 0
+    traffic 240.7 metaframes after link-up at slot 231,436
+    every lane's error counters 0, at least 240 markers checked on every lane
+
+On the RTL before the window guard the sweeps took 194,525 and 197,954
+columns, and every lane's tap and margin are the same as then.
+
+Release 3.0 was not run. ``make sim-long``, ``make
 mutants`` as a whole, ``make usb-pins``, ``make routing-load``, the long trace
 runs and the release negatives were not run on the mended RTL. No ECO script
 or patch exists for the design, so none is kept.

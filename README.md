@@ -174,7 +174,7 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
 | third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at 24c396e (CI on a clean clone): each of its 85 cases, all passed, draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at 24c396e |
 | third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile), were added after that run. At 12d6e5c `make sim` passes 89 of 90 cases with `train_clock_stop_early` as a listed miss (known issue 21), among them `train_hold_clocks_late` (the power-up hold with both clocks started late), `train_retry_move_slip` (one line error after a retrain's slipping load to tap 0) and `bridge_reset_sync_queued` (SYNC queued behind CONTROL bit 8) | `make sim` at 24c396e and at 12d6e5c |
-| third release: full-length training at the reset values | met once, on the RTL before the window guard (testbench of 1c2c334): sweeps of 194,525 and 197,954 columns (25.94 and 26.39 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 272.7 metaframes with no error on any lane | `make train-long` |
+| third release: full-length training at the reset values | met at f7412da (RTL of a589229): sweeps of 226,671 and 230,722 columns (30.22 and 30.76 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 240.7 metaframes with no error on any lane, 42.7 minutes; on the RTL before the window guard and the settling run the sweeps took 194,525 and 197,954 columns | `make train-long` |
 | third release: training unit and register page out of context at 80 MHz | met at 12d6e5c: eye training unit 137.85 MHz, register page 181.69 MHz; the bridge 124.56, 436.68 and 437.64 MHz (USB 80, core 80, SDRAM 133) and the clock and reset block 330.58, 349.53 and 378.79 MHz (core 80, SDRAM 133, USB 80) | `make ooc-eye_training`, `make ooc-training_registers`, `make ooc-usb_register_bridge`, `make ooc-clock_reset` |
 | third release: every clock and hold on four seeds with the delay lines and training | met at 12d6e5c (the rows above; router1 3,884 to 5,487 s, runs/hold_sync_retry.rst); the earlier closure of dadc195 and where seed 1 spends its router1 time are in runs/training_closure.rst | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
 | third release: unit test of the training unit | met at 12d6e5c, 11 of 11 cases, seven planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted`, `make mutants` on the three rows |
@@ -300,10 +300,9 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
     build past the script's 1,500 s limit, as in the first attempt of the release 2.1 run.
 18. Release 3.0 has not been run, so the third release is open. At 12d6e5c the four seeds, the crossing check, the
     bitstream, line coverage, the netlist smoke run, the four-state run, `make sim`, the unit tests and four units out
-    of context were run (runs/hold_sync_retry.rst). `sim-long`, `make train-long`, the whole of `make mutants`, the
-    other units out of context, `make usb-pins`, `make routing-load` and the long trace runs were not run on the
-    training RTL as it now stands; the full-length training ran once, on the RTL before the window guard and the
-    settling run, so its sweep times are about 64 block times a tap short of the present rule.
+    of context were run (runs/hold_sync_retry.rst), and `make train-long` at f7412da, whose RTL is the same.
+    `sim-long`, the whole of `make mutants`, the other units out of context, `make usb-pins`, `make routing-load`
+    and the long trace runs were not run on the training RTL as it now stands.
 19. Simulation time: every top-level case now trains at power-up with its lane delays on the wires, and `make sim`
     took 153 CPU-minutes at 675c3f7 against 37 at zero delays without the new cases, because every distinct lane
     delay and DELAYF tap is a time step of its own. A lane model that applied the delays at the IDDRX2F's sampling
@@ -330,7 +329,7 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
 21. Relock within 4,096 columns of the clock's return is not met for a side whose own clock stopped during its
     power-up sweep before every lane had a run of 16 taps. That side keeps no taps and must sweep again on the
     return, and the sweep alone takes longer than 4,096 columns: about 10,440 columns in the short build (step 16,
-    window 128), and at the reset values (step 1, window 1,024) 194,525 to 197,954 in `make train-long` and up to
+    window 128), and at the reset values (step 1, window 1,024) 226,671 to 230,722 in `make train-long` and up to
     about 493,000 by the specification (Sizes and margins, Eye training). `train_clock_stop_early` judges the rejoin
     from the return, as every clock return is judged, and stays in `make sim` as a listed miss
     (tests/top/known_misses.txt): its left side is not rejoined 4,160 columns after the return and rejoins
