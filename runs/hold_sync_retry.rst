@@ -187,7 +187,8 @@ no longer fails an attempt at its first error but waits out the run's limit::
     every lane's error counters 0, at least 240 markers checked on every lane
 
 On the RTL before the window guard the sweeps took 194,525 and 197,954
-columns, and every lane's tap and margin are the same as then.
+columns. Every lane again sits 0.04 to 0.88 taps below its true eye centre and
+23 taps from the nearest failing tap.
 
 Release 3.0 was not run. ``make sim-long``, ``make
 mutants`` as a whole, ``make usb-pins``, ``make routing-load``, the long trace
