@@ -322,14 +322,14 @@ module eye_training #(
   end
 
   // lane windows
-  // A window first waits for RUN_BLOCKS locked blocks in a row without a sync error, up to LOCK_LIMIT +
-  // RUN_BLOCKS block times, then counts W blocks. A sync error or a lock loss while counting fails it, and so
-  // does no such run within the limit. A tap move that slips the lane's bits leaves the receiver locked on bad
-  // headers until its lock loss rule trips, and the run keeps that slip from failing the window. A failed
-  // first window is followed by a second after a guard of GUARD_BLOCKS block times, in which nothing is
-  // counted.
+  // A window first waits for RUN_BLOCKS locked blocks in a row without a sync error, up to LOCK_LIMIT block
+  // times, then counts W blocks. A sync error or a lock loss while counting fails it, and so does no such run
+  // within the limit. A tap move that slips the lane's bits leaves the receiver locked on bad headers until its
+  // lock loss rule trips, and the run keeps that slip from failing the window; the lock loss, the worst slip
+  // search and the run fit in the limit of 768 block times. A failed first window is followed by a second after
+  // a guard of GUARD_BLOCKS block times, in which nothing is counted.
   localparam int RUN_BLOCKS   = 64;
-  localparam int WAIT_CYCLES  = 8 * (LOCK_LIMIT + RUN_BLOCKS);
+  localparam int WAIT_CYCLES  = 8 * LOCK_LIMIT;
   localparam int GUARD_CYCLES = 8 * GUARD_BLOCKS;
 
   logic [15:0] window_less;
