@@ -721,7 +721,7 @@ The design of the DELAYF of every lane and the eye training unit of each side
 was read against the requirements, the as-built clock, crossing, reset, lane
 state, width control and relock sections of the specification, the capture RTL
 and the far end of the testbench. The tap range (1.6 UI), the time a tap and a
-sweep take (about 1,800 block times, 30.7 ms), what a window of 1,024 blocks
+sweep take (Sizes and margins, Eye training), what a window of 1,024 blocks
 detects (a bit error ratio above about 5 x 10\ :sup:`−4`) and the rejoin after
 training (3,672 columns) were recomputed and held. The scenarios named below
 belong to the top-level testbench, ``make unit-training`` is the unit test of
@@ -745,7 +745,7 @@ in a window, so it shows the two-window rule only at the eye edges.
    * - R12
      - The host retrains the right side while the link runs at width 16.
        Nothing tells the far end, which keeps sending logical lanes 8 to 15
-       on the right lanes for the whole 27 ms sweep, so about 1.64 M blocks
+       on the right lanes for the whole sweep, so about 1.64 M blocks
        are lost and no width change is reported.
      - serious
      - A side is retrained, or a lane's tap written by hand, only while none
@@ -767,7 +767,7 @@ in a window, so it shows the two-window rule only at the eye edges.
    * - R13
      - The left clock stops at tap 64 of the power-up sweep. At the build
        value the lanes that sample on a transition never lock, and a full
-       sweep on the return takes 204,800 columns, while the far end widens
+       sweep on the return takes some 200,000 columns, while the far end widens
        after 4,096 columns and three announcing metaframes and the link
        reports width 16 with lanes 0 to 7 absent.
      - serious

@@ -634,24 +634,24 @@ It runs in these steps.
 
 A window is one or two attempts. An attempt first waits for the lane to
 settle on the tap. The lane must deliver 64 locked blocks in a row with no
-invalid sync header within 832 block times of the attempt's start (the lock
-limit of 768 block times plus those 64, a block time being 8 core cycles).
-An invalid header or a lock loss during the wait only starts the run of 64
-again. From the end of the run the lane must deliver *W* blocks with no
-invalid sync header and no lock loss. *W* clean blocks pass the attempt, and
-an error or a lock loss after the run, or no run within the limit, fails it.
+invalid sync header within the lock limit of 768 block times from the
+attempt's start, a block time being 8 core cycles. An invalid header or a
+lock loss during the wait only starts the run of 64 again. From the end of
+the run the lane must deliver *W* blocks with no invalid sync header and no
+lock loss. *W* clean blocks pass the attempt, and an error or a lock loss
+after the run, or no run within the limit, fails it.
 
 A tap move that crosses a transition slips the lane's bits by one while its
 receiver is still locked on the old block boundary, and the receiver sees
 bad headers until its lock loss rule trips, within 64 blocks. The run keeps
 such a slip from counting as an attempt, because on a slipped boundary each
 header of scrambled data is valid with a probability of one half, so a run
-of 64 is as likely as 64 coin tosses alike. The lane drops the old lock,
-relocks and settles within the limit, which is half as long again as the
-worst slip search of block lock (Sizes and margins, Relock after a clock
-returns). This holds for every move that training makes: a step of the
-sweep, the load to tap 0 from a trained tap, and a step from one eye into
-the next at a large step.
+of 64 is as likely as 64 coin tosses alike. The lock loss, the worst slip
+search of block lock (512 block times, Sizes and margins, Relock after a
+clock returns) and the run take 640 block times in all, inside the limit.
+This holds for every move that training makes: a step of the sweep, the load
+to tap 0 from a trained tap, and a step from one eye into the next at a
+large step.
 
 A failed first attempt is followed by a second after a guard of 128 block
 times in which nothing is counted, and the lane fails the tap only if both
@@ -2052,17 +2052,18 @@ core cycles (133 ns).
        the run of 64, then *W* = 1,024 clean blocks
      - 8 + 512 + 64 + 1,024 = 1,608
    * - failing, the lane never settles in either attempt
-     - 8 + 832 + 128 + 832 = 1,800
+     - 8 + 768 + 128 + 768 = 1,672
    * - a lane settles late and fails near the end of both attempts
-     - 8 + 2 x (832 + 1,024) + 128 = 3,848
+     - 8 + 2 x (768 + 1,024) + 128 = 3,720
 
 At step 1 most tested taps have some lane of the side on a transition, which
-fails the tap in both attempts, so a tap takes about 1,800 block times and a
-sweep of 128 taps at the reset values about 230,000 block times, 30.7 ms. It
+fails the tap in both attempts. Unless a lane settles late, a tap therefore
+takes at most 1,672 block times and the move of one tap, and a sweep of 128
+taps at the reset values at most about 214,000 block times, 28.5 ms. It
 takes longer where lanes settle late and fail near the end of their
-attempts, and at most about 493,000 block times, 66 ms, when no reset pauses
-it. With the rejoin after training (below), the link starts about 31 ms
-after the clocks at power-up.
+attempts, and at most about 476,000 block times, 63 ms, when no reset pauses
+it. With the rejoin after training (below), the link starts at most about
+29 ms after the clocks at power-up when no lane settles late.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error
 ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show
@@ -2082,19 +2083,20 @@ document, Transmitter rules).
 A stop of the side's own clock during its power-up sweep shows why the far
 end has to wait for training. Before every lane has a run of 16 taps, the
 side keeps no taps. At the build value the lanes that sample on a transition
-never lock, so on the clock's return the side must sweep again, 204,800
-columns at the reset values, against the 4,096 columns within which a
-returning side must be back. A far end that widened 4,096 columns after the
-return would take the wider link three metaframes later, long before the
-side has trained, and the link would report width 16 with eight lanes still
-sweeping, so every block sent on them after the reported width change would
-be lost. The far end therefore widens after a clock return only once its host
-has seen the side trained. With partial taps the side relocks within the
-usual budget. At step 1, with 25 ps taps and the eye of the lane budget (46
-passing taps in every 79.6), every lane has a run of 16 taps once tap 64 has
-been tested. At worst a lane first sees 15 passing taps, then 34 closed ones,
-then the next eye from tap 49. A clock that stops after the first 65 taps,
-about 14 ms into the power-up sweep, therefore leaves the side partial taps.
+never lock, so on the clock's return the side must sweep again, a whole
+sweep as above, against the 4,096 columns within which a returning side must
+be back. A far end that widened 4,096 columns after the return would take
+the wider link three metaframes later, long before the side has trained, and
+the link would report width 16 with eight lanes still sweeping, so every
+block sent on them after the reported width change would be lost. The far
+end therefore widens after a clock return only once its host has seen the
+side trained. With partial taps the side relocks within the usual budget. At
+step 1, with 25 ps taps and the eye of the lane budget (46 passing taps in
+every 79.6), every lane has a run of 16 taps once tap 64 has been tested. At
+worst a lane first sees 15 passing taps, then 34 closed ones, then the next
+eye from tap 49. A clock that stops after the first 65 taps, at most about
+14.5 ms into the power-up sweep when no lane settles late, therefore leaves
+the side partial taps.
 
 Block RAM
 ~~~~~~~~~

@@ -22,9 +22,9 @@ SIM_JOBS ?= 8
 SIM_TIMEOUT ?= 1800
 
 # Power-up training of the short and long builds: 8 tested taps (step 16), 128-block windows and a lock limit
-# of 512 block times, the worst slip search. An attempt waits up to that limit and the settling run of 64
-# blocks, so a failing tap costs 8 + 576 + 128 + 576 block times with the guard before the second attempt, a
-# sweep with a failing lane at every tested tap takes 10,304 columns and the link starts within 10,304 +
+# of 512 block times, the worst slip search. An attempt's settling run of 64 blocks must end within that limit,
+# so a failing tap costs 8 + 512 + 128 + 512 block times with the guard before the second attempt and 8 for the
+# move, a sweep with a failing lane at every tested tap takes 9,344 columns and the link starts within 9,344 +
 # 3,736 columns. Every case's events wait CASE_DELAY metaframes of 1,024 columns so that they fall after that.
 TB_TRAINING := -GTRAIN_STEP_RESET=16 -GTRAIN_WINDOW_RESET=128 -GTRAIN_LOCK_LIMIT=512
 export CASE_DELAY ?= 14
