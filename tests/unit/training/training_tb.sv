@@ -2,14 +2,13 @@
 `timescale 1ns/1ps
 module training_tb;
 
-  // The lock limit is cut from 768 block times so that a failing tap costs about 3,600 cycles, not 14,400. Lock
-  // times are drawn up to two thirds of it, as 512 blocks are to 768 in the full-size unit. A move slip's lock
-  // loss (31 blocks at most), the longest lock time and the run then take at most 159 block times from the
-  // move, inside the attempt's limit of 160 from the end of the wait after it.
-  localparam int LOCK_LIMIT = 96;
-  localparam int LOCK_TIME_MAX = LOCK_LIMIT * 2 / 3;
+  // The lock limit is cut from 768 block times so that a failing tap costs about 4,200 cycles, not 13,400. A
+  // move slip's lock loss (31 blocks at most), the longest lock time and the run take at most 159 block times
+  // from the move, and the limit starts 8 block times after the move. The worst lane then has 41 block times
+  // to spare, about the share that the full-size unit keeps (128 of 768).
+  localparam int LOCK_LIMIT = 192;
+  localparam int LOCK_TIME_MAX = 64;
   localparam int RUN_BLOCKS = 64;
-  localparam int ATTEMPT_LIMIT = LOCK_LIMIT + RUN_BLOCKS;
   localparam int SETTLE_CYCLES = 64;
   localparam int STOP_CYCLES = 16;
   localparam int SIDE_START_CYCLES = 280;
@@ -17,7 +16,7 @@ module training_tb;
   // The guard before a second attempt keeps its full 128 block times here, since it is what the sync error
   // lanes are built around. A pause outlasts a whole failing window.
   localparam int GUARD_BLOCKS = 128;
-  localparam int PAUSE_CYCLES = 8 * (2 * ATTEMPT_LIMIT + GUARD_BLOCKS) + 400;
+  localparam int PAUSE_CYCLES = 8 * (2 * LOCK_LIMIT + GUARD_BLOCKS) + 400;
 
   localparam logic [1:0] UNTRAINED = 2'd0;
   localparam logic [1:0] SWEEPING = 2'd1;
@@ -187,9 +186,9 @@ module training_tb;
   // use, so that the outcome does not hang on the draws. It fails when no gap between errors holds a run and W
   // blocks. It passes when the next error after the one that ends the first attempt comes after the second
   // attempt's counted part. After an error in the counted part that is the guard, the second run and W blocks,
-  // W + 192 in all. An error that keeps the first attempt from settling lies more than LOCK_LIMIT block times
-  // into it, and the second counted part then ends up to W + 256 blocks after it, which sets the bound. Both
-  // sides keep 8 blocks of slack for stalls.
+  // W + 192 in all. An error that keeps the first attempt from settling lies in the last RUN_BLOCKS block times
+  // of its limit, and the second counted part then ends up to W + 256 blocks after it, which sets the bound.
+  // Both sides keep 8 blocks of slack for stalls.
   function automatic bit tap_passes(input int p, input int t, input int window_blocks);
     case (eye_kind[p][t])
       PASS:       return 1'b1;
@@ -323,7 +322,7 @@ module training_tb;
     slip_due[p] = eye_kind[p][delay_tap[p]] == SLIP;
     slip_offset[p] = draw(1, spread);
     run_open[p] = cycle + SETTLE_CYCLES + 48;
-    settle_due[p] = cycle + SETTLE_CYCLES + 8 * ATTEMPT_LIMIT;
+    settle_due[p] = cycle + SETTLE_CYCLES + 8 * LOCK_LIMIT;
     run_blocks[p] = 0;
     settled[p] = 1'b0;
   endfunction
@@ -444,7 +443,7 @@ module training_tb;
 
     if (!settled[p] && cycle == settle_due[p] && state == SWEEPING && settles_in_time(p))
       check(1'b0, $sformatf("table: lane %0d has not settled at tap %0d within %0d block times",
-                            p, delay_tap[p], ATTEMPT_LIMIT));
+                            p, delay_tap[p], LOCK_LIMIT));
 
     if (!locked[p]) begin
       if (lock_wait[p] > 0) begin
@@ -514,8 +513,8 @@ module training_tb;
         run_blocks[p] = out_error ? 0 : run_blocks[p] + 1;
         if (run_blocks[p] == RUN_BLOCKS && !settled[p]) begin
           settled[p] = 1'b1;
-          if (settles_in_time(p) && settle_due[p] - cycle < 8 * ATTEMPT_LIMIT - longest_settle)
-            longest_settle = 8 * ATTEMPT_LIMIT - int'(settle_due[p] - cycle);
+          if (settles_in_time(p) && settle_due[p] - cycle < 8 * LOCK_LIMIT - longest_settle)
+            longest_settle = 8 * LOCK_LIMIT - int'(settle_due[p] - cycle);
         end
       end
       window_count[p]++;
@@ -765,7 +764,7 @@ module training_tb;
   // the guard between them.
   function automatic int sweep_limit(input int step_value, input int window_blocks);
     int s = step_value == 0 ? 1 : step_value;
-    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (ATTEMPT_LIMIT + window_blocks + 8) + 8 * GUARD_BLOCKS + 8 * s + 200)
+    return (127 / s + 1) * (SETTLE_CYCLES + 16 * (LOCK_LIMIT + window_blocks + 8) + 8 * GUARD_BLOCKS + 8 * s + 200)
            + 20_000;
   endfunction
 
@@ -1453,7 +1452,7 @@ module training_tb;
              blocks_sent, blocks_close, sync_errors_sent);
     $display("  %0d lock losses, %0d slips on a move, %0d far-end slips", lock_losses, move_slips, far_end_slips);
     $display("  longest run to settle at a passing tap %0d of %0d block times", (longest_settle + 7) / 8,
-             ATTEMPT_LIMIT);
+             LOCK_LIMIT);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "eye training unit test failed");
