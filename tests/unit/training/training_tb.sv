@@ -13,6 +13,12 @@ module training_tb;
   localparam int STOP_CYCLES = 16;
   localparam int SIDE_START_CYCLES = 280;
 
+  // A LATE lane's run ends up to 7 cycles before the block time set by the phase of its blocks, so a LATE tap
+  // keeps 2 block times from the limit. A tap takes 10 to 13 cycles more than the wait, its attempts and the
+  // move, to leave the window, end the tap and meet the phase of the MOVE pulses, and 16 are allowed.
+  localparam int LATE_MARGIN = 2;
+  localparam int TAP_OVERHEAD = 16;
+
   // The guard before a second attempt keeps its full 128 block times here, since it is what the sync error
   // lanes are built around. A pause outlasts a whole failing window.
   localparam int GUARD_BLOCKS = 128;
@@ -23,7 +29,7 @@ module training_tb;
   localparam logic [1:0] MOVING = 2'd2;
   localparam logic [1:0] TRAINED = 2'd3;
 
-  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS, SLIP, SLIP_ERROR} tap_kind_t;
+  typedef enum int {PASS, DEAD, FLAKY, MARGINAL, ERRORS, SLIP, SLIP_ERROR, LATE} tap_kind_t;
 
   // case bookkeeping
   int    passed = 0;
@@ -140,7 +146,9 @@ module training_tb;
   // its own attempt. SLIP taps are clean, except that the far end slips a bit once in the first attempt's
   // counted part. The receiver then stays locked on bad headers until its lock loss rule trips, and relocks.
   // A move onto a SLIP_ERROR tap slips a locked lane, which relocks late and gives one sync error half a
-  // window after its run.
+  // window after its run. At a LATE tap the lane locks so that its run ends value block times into each
+  // attempt, with no stalls, and drops lock W + 8 blocks after the run. The attempts are timed from the move
+  // onto the tap, so a LATE tap must not be the first tested tap or see a pause.
   tap_kind_t eye_kind [8][128];
   int        eye_value [8][128];
   int        table_window = 16;
@@ -188,13 +196,20 @@ module training_tb;
   // attempt's counted part. After an error in the counted part that is the guard, the second run and W blocks,
   // W + 192 in all. An error that keeps the first attempt from settling lies in the last RUN_BLOCKS block times
   // of its limit, and the second counted part then ends up to W + 256 blocks after it, which sets the bound.
-  // Both sides keep 8 blocks of slack for stalls.
+  // Both sides keep 8 blocks of slack for stalls. A LATE tap must end its run LATE_MARGIN block times or more
+  // inside or outside the limit.
   function automatic bit tap_passes(input int p, input int t, input int window_blocks);
     case (eye_kind[p][t])
       PASS:       return 1'b1;
       SLIP:       return 1'b1;
       SLIP_ERROR: return 1'b1;
       ERRORS:     return eye_value[p][t] <= 1;
+      LATE: begin
+        check(eye_value[p][t] <= LOCK_LIMIT - LATE_MARGIN || eye_value[p][t] >= LOCK_LIMIT + LATE_MARGIN,
+              $sformatf("table: lane %0d tap %0d ends its run %0d block times into the attempt, too near the limit",
+                        p, t, eye_value[p][t]));
+        return eye_value[p][t] < LOCK_LIMIT;
+      end
       MARGINAL: begin
         if (eye_value[p][t] * 3 / 4 >= GUARD_BLOCKS + 2 * RUN_BLOCKS + window_blocks + 8)
           return 1'b1;
@@ -240,6 +255,7 @@ module training_tb;
   int  bad_run [8];
   longint run_open [8];
   longint settle_due [8];
+  longint attempt_start [8];
   int  run_blocks [8];
   bit  settled [8];
 
@@ -294,6 +310,12 @@ module training_tb;
       FLAKY:      lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX / 4);
       ERRORS:     lock_wait[p] = 8 * (SETTLE_CYCLES / 8 + 8 + draw(0, 8));
       SLIP_ERROR: lock_wait[p] = 8 * (40 + draw(0, 8));
+      LATE: begin
+        longint next_lock = attempt_start[p] + 8 * (eye_value[p][delay_tap[p]] - RUN_BLOCKS);
+        while (next_lock <= cycle)
+          next_lock += 8 * (LOCK_LIMIT + GUARD_BLOCKS);
+        lock_wait[p] = int'(next_lock - cycle);
+      end
       default:    lock_wait[p] = 8 * draw(1, LOCK_TIME_MAX);
     endcase
   endfunction
@@ -323,6 +345,7 @@ module training_tb;
     slip_offset[p] = draw(1, spread);
     run_open[p] = cycle + SETTLE_CYCLES + 48;
     settle_due[p] = cycle + SETTLE_CYCLES + 8 * LOCK_LIMIT;
+    attempt_start[p] = cycle + SETTLE_CYCLES;
     run_blocks[p] = 0;
     settled[p] = 1'b0;
   endfunction
@@ -416,13 +439,13 @@ module training_tb;
     end
     if (!receiving[p]) begin
       receiving[p] = 1'b1;
-      arm_lock(p);
       arrive(p);
+      arm_lock(p);
     end
 
     if (moved) begin
       arrive(p);
-      if (!locked[p])
+      if (!locked[p] || eye_kind[p][delay_tap[p]] == LATE)
         arm_lock(p);
       else if (!inside_eye(p, tap_before) || !inside_eye(p, delay_tap[p])
                || eye_kind[p][delay_tap[p]] == SLIP_ERROR || draw(0, 31) == 0) begin
@@ -460,7 +483,7 @@ module training_tb;
       pending[p]++;
     if (stall[p] > 0)
       stall[p]--;
-    else if (draw(0, 255) == 0)
+    else if (eye_kind[p][delay_tap[p]] != LATE && draw(0, 255) == 0)
       stall[p] = draw(4, 24);
 
     out_locked = 1'b1;
@@ -500,6 +523,8 @@ module training_tb;
         end
         SLIP_ERROR:
           out_error = since_lock[p] == RUN_BLOCKS + sweep_window / 2;
+        LATE:
+          lose = since_lock[p] == RUN_BLOCKS + sweep_window + 8;
         FLAKY: begin
           countdown[p]--;
           if (countdown[p] == 0) begin
@@ -554,6 +579,8 @@ module training_tb;
   bit         in_sweep = 1'b0;
   int         sweeping_cycles = 0;
   int         sweep_taps_seen [$];
+  longint     tap_began = 0;
+  int         tap_cycles [128];
   bit         checking = 1'b0;
 
   always @(posedge clock) begin
@@ -597,18 +624,27 @@ module training_tb;
         sweep_window = window == 0 ? 1 : int'(window);
         sweep_taps_seen.delete();
         sweeping_cycles = 0;
+        for (int t = 0; t < 128; t++)
+          tap_cycles[t] = 0;
       end
       if (in_sweep && (state == UNTRAINED || state == TRAINED)) begin
         in_sweep = 1'b0;
         sweeps_ended++;
       end
 
-      // The sweep's first cycle is let through for sweep_tap.
+      // The sweep's first cycle is let through for sweep_tap. A tap is timed from the step onto it to the step
+      // off it or the end of the sweep.
       if (state == SWEEPING) begin
         sweeping_cycles++;
-        if (sweeping_cycles > 1 && (sweep_taps_seen.size() == 0 || sweep_taps_seen[$] != int'(sweep_tap)))
+        if (sweeping_cycles > 1 && (sweep_taps_seen.size() == 0 || sweep_taps_seen[$] != int'(sweep_tap))) begin
+          if (sweep_taps_seen.size() > 0)
+            tap_cycles[sweep_taps_seen[$]] = int'(cycle - tap_began);
+          tap_began = cycle;
           sweep_taps_seen.push_back(int'(sweep_tap));
+        end
       end
+      if (in_sweep && state == MOVING && state_last == SWEEPING && sweep_taps_seen.size() > 0)
+        tap_cycles[sweep_taps_seen[$]] = int'(cycle - tap_began);
     end
     state_last <= state;
     failed_last <= lane_failed;
@@ -1116,6 +1152,53 @@ module training_tb;
     end_case();
   endtask
 
+  // tap time against its block times and the move
+  task automatic check_tap_time(input string label, input int t, input int blocks, input int step_value);
+    int expected = 8 * blocks + 4 * step_value;
+    check(tap_cycles[t] >= expected && tap_cycles[t] <= expected + TAP_OVERHEAD,
+          $sformatf("%s: tap %0d took %0d core cycles, expected %0d to %0d", label, t, tap_cycles[t], expected,
+                    expected + TAP_OVERHEAD));
+    $display("  %s: tap %0d took %0d block times and %0d cycles, %0d cycles over %0d block times", label, t,
+             tap_cycles[t] / 8, tap_cycles[t] % 8, tap_cycles[t] - expected, expected / 8);
+  endtask
+
+  // Every lane passes every tap early, except that at the first tested tap after 0 lane 0 never locks, at the
+  // second lane 1 ends its runs just inside the limit and at the third lane 2 just outside it. The power-up
+  // sweep is at step 32 and a retrain at step 42, both with window 32.
+  task automatic case_attempt_limit();
+    int window_blocks = 32;
+    int fail_blocks = 8 + 2 * LOCK_LIMIT + GUARD_BLOCKS;
+    start_case("attempt_limit");
+    board_reset(32, window_blocks);
+    for (int p = 0; p < 8; p++)
+      for (int t = 0; t < 128; t++)
+        set_tap(p, t, PASS, 0);
+    for (int i = 0; i < 2; i++) begin
+      int s = i == 0 ? 32 : 42;
+      set_tap(0, s, DEAD, 0);
+      set_tap(1, 2 * s, LATE, LOCK_LIMIT - LATE_MARGIN);
+      set_tap(2, 3 * s, LATE, LOCK_LIMIT + LATE_MARGIN);
+    end
+
+    run_power_up_sweep(32, window_blocks, "sweep at step 32");
+    check_tap_time("sweep at step 32", 32, fail_blocks, 32);
+    check_tap_time("sweep at step 32", 64, 8 + LOCK_LIMIT - LATE_MARGIN + window_blocks, 32);
+    check_tap_time("sweep at step 32", 96, fail_blocks, 32);
+
+    @(negedge clock);
+    step = 7'd42;
+    pulse_retrain();
+    wait_sweep_start(200, "retrain at step 42");
+    wait_sweep_end(42, window_blocks, "retrain at step 42");
+    check_sweep_taps("retrain at step 42", 42, 126);
+    expect_full_sweep(42, window_blocks);
+    check_unit("retrain at step 42");
+    check_tap_time("retrain at step 42", 42, fail_blocks, 42);
+    check_tap_time("retrain at step 42", 84, 8 + LOCK_LIMIT - LATE_MARGIN + window_blocks, 42);
+    check_tap_time("retrain at step 42", 126, fail_blocks, 42);
+    end_case();
+  endtask
+
   // Lanes whose eyes all hold taps 50 and 70 off their middles, so that a failed tap there would move the
   // chosen tap.
   task automatic lanes_pause();
@@ -1440,6 +1523,7 @@ module training_tb;
     case_sync_errors();
     case_far_end_slip();
     case_move_slip();
+    case_attempt_limit();
     case_pause();
     case_pause_monitor();
     case_partial();

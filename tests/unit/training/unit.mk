@@ -5,7 +5,7 @@ UNIT_TRAINING_RTL := rtl/common/ram_lut_async.sv rtl/capture/eye_training.sv
 UNIT_TRAINING_TB := tests/unit/training/training_tb.sv
 UNIT_TRAINING_FLAGS := --binary --timing --timescale 1ns/1ps -O2 -CFLAGS -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module training_tb
-UNIT_TRAINING_CASES := 11
+UNIT_TRAINING_CASES := 12
 
 .PHONY: unit-training
 
