@@ -20,12 +20,14 @@ unit-training: $(UNIT_TRAINING_BUILD)/obj/Vtraining_tb
 
 # The bench must fail on a unit that takes the start of the widest run in place of its middle, on one that
 # gives a failing tap no second window, on one that starts the second window at once with no guard, on one
-# that starts counting at the first locked block with no run before it, and on one that sweeps again when
-# its clock returns although it has trained taps. Two more faults show that the DELAYF checks fail: a MOVE
-# pulse one cycle long, and a sweep that steps past tap 127. Each fault is a one-line sed script applied to a
-# copy of the unit, and each copy must fail the case named with it. Three are built and run at a time.
+# that starts counting at the first locked block with no run before it, on one that sweeps again when
+# its clock returns although it has trained taps, and on one that waits for the run up to the lock limit and
+# 64 block times more. Two more faults show that the DELAYF checks fail: a MOVE pulse one cycle long, and a
+# sweep that steps past tap 127. Each fault is a one-line sed script applied to a copy of the unit, and each
+# copy must fail the case named with it. Three are built and run at a time.
 UNIT_TRAINING_PLANTED := middle_edge:sweep_step1 no_retry:sync_errors no_guard:sync_errors \
-  old_count:move_slip_error clock_return:own_clock_stop_partial short_move:sweep_step1 past_127:sweep_step1
+  old_count:move_slip_error clock_return:own_clock_stop_partial long_wait:attempt_limit short_move:sweep_step1 \
+  past_127:sweep_step1
 UNIT_TRAINING_PLANTED_LOGS := $(foreach planted,$(UNIT_TRAINING_PLANTED),\
   $(UNIT_TRAINING_BUILD)/planted/$(firstword $(subst :, ,$(planted)))/run.log)
 

@@ -106,7 +106,7 @@ Verilog, g++ and Python 3. No vendor tool is used.
 | `sim-eye-negative` | a top-level run whose testbench eye is moved 600 ps off the far end's lane delays, passing only if the end-of-run check reports a lane whose IDDRX2F disagrees |
 | `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `sim-sync-gap-negative`, `sim-sync-slot-negative` | four-lane top-level runs: RTL that asks for record 3 in phase 7, RTL that ignores TRACE_LANES bit 20 and shortens a gap record's piece, WRITE_HOLD windows aimed to miss the width changes, WRITE_HOLD windows aimed to miss the frame starts, and RTL whose sync word names the slot before a gap record, each passing only if the bench fails |
 | `unit-sdram_cases-planted`, `unit-sdram_controller-planted` | the SDRAM benches on planted controller faults |
-| `unit-training-planted` | the eye training bench on seven planted faults of the unit: the start of the widest run taken for its middle, no second window for a failing tap, a second window that starts at once with no guard, an attempt that counts from the first locked block with no settling run, a trained side that sweeps again when its clock returns, a MOVE pulse one cycle long and a sweep that steps past tap 127 |
+| `unit-training-planted` | the eye training bench on eight planted faults of the unit: the start of the widest run taken for its middle, no second window for a failing tap, a second window that starts at once with no guard, an attempt that counts from the first locked block with no settling run, a trained side that sweeps again when its clock returns, an attempt that waits for its run up to the lock limit and 64 block times more, a MOVE pulse one cycle long and a sweep that steps past tap 127 |
 | `release` | the full-size runs from a clean checkout (scripts/release.sh): four seeds, crossing check and routing load on all four, bitstream, long and netlist simulation, Icarus, coverage, model check, the full-length trace runs, the USB rate, the SDRAM fill, the USB pin flow, the full-length training run (`train-long`) and every negative target, and beside them `unit-sdram_controller-long`, the out-of-context build of each of fourteen units (the twelve of release 2.1, the eye training unit and the training register page) against its unit target and `make mutants`, ending with a line per part in build/release/summary.txt |
 
 Place and route, the seed comparison, the bitstream, the long scenarios and the model check are full-size runs
