@@ -2056,14 +2056,16 @@ core cycles (133 ns).
    * - a lane settles late and fails near the end of both attempts
      - 8 + 2 x (768 + 1,024) + 128 = 3,720
 
-At step 1 most tested taps have some lane of the side on a transition, which
-fails the tap in both attempts. Unless a lane settles late, a tap therefore
-takes at most 1,672 block times and the move of one tap, and a sweep of 128
-taps at the reset values at most about 214,000 block times, 28.5 ms. It
-takes longer where lanes settle late and fail near the end of their
-attempts, and at most about 476,000 block times, 63 ms, when no reset pauses
-it. With the rejoin after training (below), the link starts at most about
-29 ms after the clocks at power-up when no lane settles late.
+A tap also spends 10 to 13 core cycles leaving its windows and starting the
+next move, which the table leaves out, and the move takes 4 core cycles a
+tap. At step 1 most tested taps have some lane of the side on a transition,
+which fails the tap in both attempts. Unless a lane settles late, a tap
+therefore takes about 1,674 block times, and a sweep of 128 taps at the
+reset values at most about 214,000 block times, 28.6 ms. It takes longer
+where lanes settle late and fail near the end of their attempts, and at most
+about 476,000 block times, 63.5 ms, when no reset pauses it. With the rejoin
+after training (below), the link starts at most about 29 ms after the clocks
+at power-up when no lane settles late.
 
 A window of 1,024 blocks checks 2,048 sync bits, so a tap whose bit error
 ratio is above about 1 / 2,048, about 5 x 10\ :sup:`−4`, is likely to show
