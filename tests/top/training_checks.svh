@@ -10,11 +10,12 @@
   bit power_up_stopped [2];
 
   // TRAIN_CONFIG of the power-up sweep: the build's values, or those that the host writes before the sweep
-  // starts (+train_config, in hex)
+  // starts (+train_config, or +clocks_late_config before late clocks, in hex)
   logic [31:0] power_up_config;
 
   initial
-    if (!$value$plusargs("train_config=%h", power_up_config))
+    if (!$value$plusargs("train_config=%h", power_up_config) &&
+        !$value$plusargs("clocks_late_config=%h", power_up_config))
       power_up_config = {16'(TRAIN_WINDOW_RESET), 9'd0, 7'(TRAIN_STEP_RESET)};
 
   function automatic int power_up_step();

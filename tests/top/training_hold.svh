@@ -22,6 +22,8 @@
       clocks_late_config = {16'(TRAIN_WINDOW_RESET), 9'd0, 7'(TRAIN_STEP_RESET)};
     else if (!clocks_late)
       fail("+clocks_late_config is written only before late clocks start (+clocks_late=1)");
+    else if ($test$plusargs("train_config="))
+      fail("+clocks_late_config and +train_config both set the power-up TRAIN_CONFIG");
     @(posedge reset_n);
     board_release_time = $realtime;
   end
@@ -179,10 +181,6 @@
 
     if (!clocks_late)
       return;
-    // The lanes that must stay out of the link were worked out at reset from the build's step.
-    if (clocks_late_config[6:0] != 7'(TRAIN_STEP_RESET))
-      fail($sformatf("hold check: +clocks_late_config=%08h changes the step, which must stay at the build's %0d",
-                     clocks_late_config, TRAIN_STEP_RESET));
     hold_before_clocks();
 
     register_write(ADDRESS_TRAIN_CONFIG, clocks_late_config, status);
