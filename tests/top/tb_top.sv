@@ -1393,6 +1393,7 @@ module tb_top #(
 `include "register_edge_checks.svh"
 `include "bridge_sync_queued.svh"
 `include "training_timed.svh"
+`include "training_tap_time.svh"
 
   // Scenario
   initial begin
@@ -1515,6 +1516,7 @@ module tb_top #(
     sweep_actions_done();
     clock_stop_done();
     clocks_late_done();
+    tap_time_done();
     taps_kept_check();
     edge_reads_check();
     final_checks();

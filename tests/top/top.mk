@@ -15,6 +15,7 @@ TB_INCLUDES += tests/top/training_clock_stop.svh
 TB_INCLUDES += tests/top/bridge_sync_queued.svh
 TB_INCLUDES += tests/top/training_timed.svh
 TB_INCLUDES += tests/top/training_hold.svh
+TB_INCLUDES += tests/top/training_tap_time.svh
 TB_SCENARIOS := tests/top/scenarios.txt
 TB_RUNNER := tests/top/run_scenarios.sh
 TB_RTL_FILES = $(shell sed -e 's://.*::' rtl/sources.f sim/sources.f 2>/dev/null)
