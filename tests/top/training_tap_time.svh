@@ -140,9 +140,14 @@
       shortest = (second.low - first.high) / COLUMN_PS;
       longest = (second.high - first.low) / COLUMN_PS;
       seen = (second.high - first.high) / COLUMN_PS;
-      if (index == 0 || second.tap < 0) begin
-        note($sformatf("tap time: %s tap %0d took %0.1f block times (%0.1f to %0.1f), not compared because the sweep %s it",
-                       side_name(side), first.tap, seen, shortest, longest, index == 0 ? "starts" : "ends"));
+      if (index == 0) begin
+        note($sformatf("tap time: %s tap %0d took %0.1f block times (%0.1f to %0.1f), not compared because the sweep starts it",
+                       side_name(side), first.tap, seen, shortest, longest));
+        continue;
+      end
+      if (second.tap < 0) begin
+        note($sformatf("tap time: %s tap %0d took %0.1f block times (%0.1f to %0.1f), not compared because the sweep ends it",
+                       side_name(side), first.tap, seen, shortest, longest));
         continue;
       end
       taps_timed++;
