@@ -8,7 +8,7 @@
 
   // A change of the field lies between the request of the read before it and the answer of the read that
   // shows it. Other checks share the host, and a burst of their reads can hold ours back, so an edge whose
-  // two reads span more than this is reported rather than used.
+  // two reads span more than this fails the run rather than widen the bracket.
   localparam real TAP_EDGE_LIMIT_PS = 4.0e6;
 
   typedef struct {
