@@ -37,9 +37,23 @@ module capture_logic #(
     .reset_out_n (capture_reset_n)
   );
 
+  // The core reset synchronizer sits wherever the placer puts the whole core, and its route to the far
+  // side's monitor synchronizer reached 8.2 ns on one seed, over the capture period that bounds it. A flop of
+  // the side's own, placed among its loads, releases the monitor one core edge later, and the assertion stays
+  // asynchronous. keep stops synthesis merging the two sides' flops into one.
+  logic monitor_core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n)
+      monitor_core_reset_n <= 1'b0;
+    else
+      monitor_core_reset_n <= 1'b1;
+  end
+
   reset_synchronizer u_monitor_reset (
     .clock       (capture_clock),
-    .reset_in_n  (core_reset_n),
+    .reset_in_n  (monitor_core_reset_n),
     .reset_out_n (monitor_reset_n)
   );
 
