@@ -529,6 +529,13 @@ The bounds follow three rules.
 * A reset synchronizer input is bounded by one destination period, so the
   routed delay adds at most one cycle to the reset latency.
 
+The core reset comes out of one synchronizer that serves the whole core, so
+its route to a far capture side can be as long as the die. Each side's
+monitor reset synchronizer therefore takes it from a core flop of the side's
+own, which sits among its loads and releases the monitor one core edge
+later. Without that flop the route to the right side's monitor synchronizer
+came to 8.22 ns on seed 7 at 0b6edb0, over the 7.960 ns bound.
+
 .. list-table::
    :header-rows: 1
 
