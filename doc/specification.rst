@@ -2061,7 +2061,7 @@ next move, which the table leaves out, and the move takes 4 core cycles a
 tap. At step 1 most tested taps have some lane of the side on a transition,
 which fails the tap in both attempts. Unless a lane settles late, a tap
 therefore takes about 1,674 block times, and a sweep of 128 taps at the
-reset values at most about 214,000 block times, 28.6 ms. It takes longer
+reset values at most about 214,300 block times, 28.6 ms. It takes longer
 where lanes settle late and fail near the end of their attempts, and at most
 about 476,000 block times, 63.5 ms, when no reset pauses it. With the rejoin
 after training (below), the link starts at most about 29 ms after the clocks

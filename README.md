@@ -159,26 +159,30 @@ The third release adds lane input delay and eye training: a DELAYF in front of e
 training unit per side that sweeps the taps at power-up and on request, the training register page, a link start
 that waits for training and a link enable per lane. Commit 12d6e5c mends three faults of it seen at the pins (the
 power-up hold cleared before any sweep, a SYNC read ahead before a requested bridge reset went unanswered, and a
-training attempt spent on the unit's own tap move), and its RTL is placed and routed again on all four seeds
-(runs/hold_sync_retry.rst). The rows for clocks, hold, crossings, coverage, the netlist and four-state runs and the
-bitstream give that run, on the RTL of 12d6e5c; the other rows name their own run, and the release 2.1 figures are of
-4d0f46d, whose RTL has no training. Release 3.0 has not been run (known issue 18).
+training attempt spent on the unit's own tap move, runs/hold_sync_retry.rst). Commit 0b6edb0 puts an attempt's
+wait for its settling run back within the lock limit, so a tap that a lane fails takes the 1,672 block times of the
+specification again, and de4aabd gives each capture side's monitor reset synchronizer a core flop of its own, after
+the crossing check found the core reset's route to the right side over its bound on seed 7 (runs/attempt_limit.rst).
+The rows for clocks, hold, crossings, coverage, the netlist and four-state runs and the bitstream give the place and
+route of de4aabd and the runs at be2c034, whose RTL is that of de4aabd and of the tip; the other rows name their own
+run, and the release 2.1 figures are of 4d0f46d, whose RTL has no training. Release 3.0 has not been run (known issue
+18).
 
 | Target | Status | Run |
 |---|---|---|
-| every clock met on the full device, committed seed and at least one other | met on all four seeds at 12d6e5c: committed seed 7 core 71.79, SDRAM 108.57, bridge 87.19, capture 271.15 and 193.27 MHz; seeds 1, 2 and 3 core 63.72 to 71.36, SDRAM 111.09 to 119.05, bridge 83.80 to 92.57, right capture 160.77 to 183.99 MHz; least margin 0.79 ns (SDRAM clock, seed 7) | `make pnr-seeds`, runs/hold_sync_retry.rst |
-| hold | met on all four seeds at 12d6e5c, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow in release 2.0 | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
+| every clock met on the full device, committed seed and at least one other | met on all four seeds at de4aabd: committed seed 7 core 69.51, SDRAM 105.59, bridge 91.43, capture 275.94 and 160.05 MHz; seeds 1, 2 and 3 core 66.50 to 70.71, SDRAM 107.37 to 114.18, bridge 91.06 to 94.29, right capture 170.88 to 200.96 MHz; least margin 0.53 ns (SDRAM clock, seed 7) | `make pnr-seeds`, runs/attempt_limit.rst |
+| hold | met on all four seeds at de4aabd, no violation logged by nextpnr and a worked-out hold slack of at least 0.090 ns on every clock; all four seeds of the USB pin flow in release 2.0 | `make pnr-seeds`, `make usb-pins`, runs/hold_check.rst |
 | every port has its pin and I/O standard | met, 92 ports on 110 package pins | `make pins-check` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds at 12d6e5c, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 0.70 ns (core reset into the right capture reset synchronizer, seed 2), least reset release slack 3.32 ns, sdram_dqm[1], seed 1 | `make crossing-check`, runs/hold_sync_retry.rst |
+| clock crossings listed, synchronized and bounded in the routed delays | met on all four seeds at de4aabd, every crossing endpoint named by its RTL register and inside its row's bound, the pin rows bounded by the pad paths of every USB and SDRAM I/O-cell register, and the reset release into all 68 USB and SDRAM I/O cells bounded by the clock period; least margin 1.03 ns (sequenced edge-clock control into the left capture, seed 3), least reset release slack 3.29 ns, sdram_dqm[1], seed 2; at 0b6edb0 the core reset into the right monitor reset synchronizer was 0.26 ns over its bound on seed 7 | `make crossing-check`, runs/attempt_limit.rst |
 | every external interface has a timing budget | met, assumed figures marked (doc/timing.rst); the pad paths of every USB and SDRAM I/O-cell register are worked out on each routed seed by `make crossing-check`, and the USB pin flow passes on four seeds | `make usb-pins`, runs/usb_input_delay.rst |
 | all 16 lanes lock, deskew and map in every scenario | met, 63 of 63 short and 63 of 63 long scenarios in release 2.0; 66 of 66 short and 66 of 66 long at a289c0f, with the three trace cases added there; 68 of 68 short at 65cfb5f with the two read-wait cases | `make sim`, `make sim-long`; runs/trace_test_points.rst |
 | third release: eye training of all sixteen lanes at power-up, checked against each lane's true eye | met in `make sim` at 24c396e (CI on a clean clone): each of its 85 cases, all passed, draws per-lane launch delays across more than one UI (lanes of each side on a transition at tap 0), trains both sides at power-up with the short build's step of 16 taps and window of 128 blocks, and the host's TRAIN_STATUS, LANE_TRAINING and EYE_MAP reads are checked against each lane's true eye | `make sim` at 24c396e |
-| third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile), were added after that run. At 12d6e5c `make sim` passes 89 of 90 cases with `train_clock_stop_early` as a listed miss (known issue 21), among them `train_hold_clocks_late` (the power-up hold with both clocks started late), `train_retry_move_slip` (one line error after a retrain's slipping load to tap 0) and `bridge_reset_sync_queued` (SYNC queued behind CONTROL bit 8) | `make sim` at 24c396e and at 12d6e5c |
-| third release: full-length training at the reset values | met at f7412da (RTL of a589229): sweeps of 226,671 and 230,722 columns (30.22 and 30.76 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, then 240.7 metaframes with no error on any lane, 42.7 minutes; on the RTL before the window guard and the settling run the sweeps took 194,525 and 197,954 columns | `make train-long` |
-| third release: training unit and register page out of context at 80 MHz | met at 12d6e5c: eye training unit 137.85 MHz, register page 181.69 MHz; the bridge 124.56, 436.68 and 437.64 MHz (USB 80, core 80, SDRAM 133) and the clock and reset block 330.58, 349.53 and 378.79 MHz (core 80, SDRAM 133, USB 80) | `make ooc-eye_training`, `make ooc-training_registers`, `make ooc-usb_register_bridge`, `make ooc-clock_reset` |
-| third release: every clock and hold on four seeds with the delay lines and training | met at 12d6e5c (the rows above; router1 3,884 to 5,487 s, runs/hold_sync_retry.rst); the earlier closure of dadc195 and where seed 1 spends its router1 time are in runs/training_closure.rst | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
-| third release: unit test of the training unit | met at 12d6e5c, 11 of 11 cases, seven planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted`, `make mutants` on the three rows |
-| relock within 4,096 columns of a clock's return | met for a side that keeps its taps: worst 3,348 columns in the receive-path scenarios of release 2.0 (RTL without training), `trace_side_loss` 3,570 as an upper bound, and worst 3,312 columns in `make sim` at 12d6e5c. Not met for a side whose power-up sweep its clock stopped before any lane had a usable run, which trains again on the return: `train_clock_stop_early` rejoins about 12,330 columns after the return (known issue 21) | `make sim-long` in release 2.0, `make sim` at 12d6e5c |
+| third release: training scenarios | met in `make sim` at 24c396e: eyes cut at tap 0 and beyond tap 127, 20 and 30 ps taps, a lane with no eye, bit errors, a far-end bit slip and a core reset inside a sweep, a retrain of one side after the far end narrowed to the other, a retrain and a tap write refused at width 16, a tap write on a lane outside the width, the other side's clock stopping during a retrain, taps kept across a clock loss, a capture reset and a core reset (rejoin 1,511 to 1,886 columns), and register reads whose request reaches the core in the first cycle after a sweep ends; the two clock stops during the power-up sweep (R13), `train_clock_stop_partial` (partial taps kept, rejoin 2,083 columns after the return) and `train_clock_stop_early` (a second sweep on the return with the link at width 8 meanwhile), were added after that run. At 12d6e5c `make sim` passes 89 of 90 cases with `train_clock_stop_early` as a listed miss (known issue 21), among them `train_hold_clocks_late` (the power-up hold with both clocks started late), `train_retry_move_slip` (one line error after a retrain's slipping load to tap 0) and `bridge_reset_sync_queued` (SYNC queued behind CONTROL bit 8). At be2c034 `make sim` in CI passes 91 of 92 with the same listed miss, among them `train_tap_time_step32` and `train_tap_time_step42` (every left tap between the first and the last lasts the failing-tap time of the build, 1,176 and 1,181 block times, as timed over USB; both fail on c61e023 at 1,299 to 1,324) | `make sim` at 24c396e, 12d6e5c and be2c034 |
+| third release: full-length training at the reset values | met at 0b6edb0: sweeps of 210,982 and 214,338 columns (28.13 and 28.58 ms), every lane's tap 0.04 to 0.88 taps below its true eye centre and 23 taps (575 ps, 0.289 UI) from the nearest failing tap, link up at slot 215,052, then 256.7 metaframes with no error on any lane, 39.9 minutes (runs/attempt_limit.rst); the RTL of 0b6edb0 differs from that of the place and route only in the capture side's monitor reset flop | `make train-long` |
+| third release: training unit and register page out of context at 80 MHz | met: eye training unit 132.17 MHz at 0b6edb0; at 12d6e5c register page 181.69 MHz; the bridge 124.56, 436.68 and 437.64 MHz (USB 80, core 80, SDRAM 133) and the clock and reset block 330.58, 349.53 and 378.79 MHz (core 80, SDRAM 133, USB 80) | `make ooc-eye_training`, `make ooc-training_registers`, `make ooc-usb_register_bridge`, `make ooc-clock_reset` |
+| third release: every clock and hold on four seeds with the delay lines and training | met at de4aabd (the rows above; router1 4,898 to 6,925 s, runs/attempt_limit.rst); the earlier closure of dadc195 and where seed 1 spends its router1 time are in runs/training_closure.rst | `make pnr-seeds`, `make crossing-check`, `make router-ripups` |
+| third release: unit test of the training unit | met at be2c034, 12 of 12 cases, among them `attempt_limit` (failing-tap times and the attempt limit), eight planted faults caught; mutant rows M016, M018 and M019 caught, M017 equivalent | `make unit-training`, `make unit-training-planted`, `make mutants` on the four rows |
+| relock within 4,096 columns of a clock's return | met for a side that keeps its taps: worst 3,348 columns in the receive-path scenarios of release 2.0 (RTL without training), `trace_side_loss` 3,570 as an upper bound, worst 3,312 columns in `make sim` at ea9bbf1, and 3,309 and 3,311 columns in the two damaged-second-marker cases run alone at 330ff3e with their new start (runs/attempt_limit.rst). Not met for a side whose power-up sweep its clock stopped before any lane had a usable run, which trains again on the return: `train_clock_stop_early` rejoins about 11,300 columns after the return (known issue 21) | `make sim-long` in release 2.0, `make sim` at ea9bbf1 and be2c034 |
 | both trace modes, SDRAM and readout at the top level, record by record against the model | met, 66 of 66 short scenarios at a289c0f (63 of 63 in release 2.0), among them lane mode with three and four lanes from both sides with pattern, BIP, lane-event, width and register triggers, event mode clean, with errors and skips and across a width change from 16 to 4, a side lost under a chosen lane, drops under WRITE_HOLD with gap records (four-lane drops aimed at width and map changes), re-arm, readout during capture, wrap-mode sync words (one naming a gap record with three and with four lanes), the SDRAM and bridge resets mid-capture and mid-readout, core resets during a live burst and during the history drain, counter clear and history readout | `make sim` |
 | lane-mode capture of three lanes at 1.51 Gb/s with no drop | met, 1.5075 Gb/s over 204,820 live slots, 0 dropped, write efficiency 0.7873 | `make trace-long-lane`, runs/trace_long.rst |
 | lane-mode capture of four lanes at 2.01 Gb/s with no drop (after the first release) | met, 2.0100 Gb/s over 204,841 live slots, 0 dropped, write efficiency 0.7979; with the history drain beside the live stream and USB readouts during the capture, 367,285 live slots, 0 dropped, history read at 59.93 MB/s and live region at 59.99 MB/s | `make trace-long-lane4`, `make trace-long-lane4-readout` |
@@ -188,11 +192,11 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
 | SDRAM efficiency of at least 70% | met, 0.787 and 0.798 in three- and four-lane capture, 0.972 and 0.980 when saturated | `make trace-long-lane`, `make trace-long-lane4`, `make sdram-fill` |
 | whole 64 MB written once, stop and wrap | met, every address written in stop mode at full rate, at the three- and four-lane capture rates and in wrap mode, no SDRAM model error | `make sdram-fill` |
 | USB readout at the rate the chip allows | met, 59.99 MB/s of 60 with the chip never stalling | `make usb-readout-rate` |
-| line coverage of 90% | met at 12d6e5c, 98.4% of 3,173 lines, the coverage run passing 89 cases with the listed miss | `make coverage` |
-| no unknown control output after reset (four-state run) | met at 12d6e5c | `make sim-icarus` |
-| smoke test on the synthesized netlist | met at 12d6e5c, clean_link passes on the netlist with its lane delays and power-up training | `make sim-netlist` |
+| line coverage of 90% | met at be2c034, 98.4% of 3,177 lines | `make coverage` |
+| no unknown control output after reset (four-state run) | met at be2c034 | `make sim-icarus` |
+| smoke test on the synthesized netlist | met at be2c034, clean_link passes on the netlist with its lane delays and power-up training | `make sim-netlist` |
 | protocol model check | both Murphi models pass, 29.6 M states in 80 s and 31.5 M states in 97 s (runs/model_check.rst) | `make model` |
-| bitstream packs | met at 12d6e5c, the seed 7 result packs (1,422,392 bytes, compressed); not loaded on a board | `make bitstream` |
+| bitstream packs | met at de4aabd, the seed 7 result packs (1,426,949 bytes, compressed); not loaded on a board | `make bitstream` |
 | planted bugs caught | met, 14 of 14 rows that are not equivalent caught, M006 equivalent, in CI at 47db548 and as a part of the release 2.1 run | `make mutants` |
 | every unit meets its unit timing target out of context | met in the release 2.1 run by the twelve units that build out of context, the capture side through its capture logic; least margin the SDRAM controller's, 143.49 MHz against 133 | `make ooc-<module>` at 027c632 and in release 2.1 |
 | checks seen to fail on bad inputs | met, in CI: pins, timing summary, crossing check (with an I/O-cell good case, a fabric pin register case and a bridge register into an unnamed controller flop), reset release, routing load, model test, capture (gearing and divider release), deskew and trace units, the trace utilization breakdown, long-run figures; in the release run: `sim-marker-negative`, `sim-map-negative`, `sim-sync-negative`, `sim-held-negative`, `sim-core-reset-negative`, `sim-phase7-negative`, `sim-framing-negative`, `sim-aim-negative`, `unit-sdram_cases-planted`, `unit-sdram_controller-planted`; run by hand at a289c0f and in the release from then on: `sim-sync-gap-negative`, `sim-sync-slot-negative`; in `make negatives` at 027c632 and in CI from then on: the release summary on a bad log of every part that runs beside place and route (`release-summary-negative`); by hand at 85ea672: the bridge bench's separate-reset checks on two planted faults of its FIFO stand-in (tests/unit/bridge/NOTES.rst) | `make negatives`, `make release` |
@@ -202,7 +206,7 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
 1. Place and route closes, but slowly and with the block RAMs bound by hand (doc/floorplan.rst). Router1 takes 48 to
    100 minutes a seed in the release 2.0 run (51 to 66 minutes in release 1.0) against 285 s on seed 7 before trace
    capture (499eeaf, runs/pnr_trace.rst), and seed 1 took the longest of any seed so far. With the training RTL
-   (dadc195) router1 took 54 to 88 minutes, and 65 to 91 minutes at 12d6e5c. `make router-ripups` ran seed 1 again with router debug output: three
+   (dadc195) router1 took 54 to 88 minutes, 65 to 91 minutes at 12d6e5c, and 82 to 115 minutes at de4aabd with CI and the coverage run beside it. `make router-ripups` ran seed 1 again with router debug output: three
    quarters of its time come after iteration 350,000 of 710,365, when each arc left is routed by ripping up others,
    and most of those ripups are of two-tile wires in the region around trace capture's per-lane event FIFOs
    (runs/training_closure.rst); no change was tried on that finding. Without the
@@ -298,15 +302,16 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
     is the aligner subsystem as a whole (`ooc-aligner` was stopped after 66 minutes in the router,
     runs/trace_review.rst). With `make mutants` beside place and route, the machine's load can push a control
     build past the script's 1,500 s limit, as in the first attempt of the release 2.1 run.
-18. Release 3.0 has not been run, so the third release is open. At 12d6e5c the four seeds, the crossing check, the
-    bitstream, line coverage, the netlist smoke run, the four-state run, `make sim`, the unit tests and four units out
-    of context were run (runs/hold_sync_retry.rst), and `make train-long` at f7412da, whose RTL is the same.
-    `sim-long`, the whole of `make mutants`, the other units out of context, `make usb-pins`, `make routing-load`
-    and the long trace runs were not run on the training RTL as it now stands.
+18. Release 3.0 has not been run, so the third release is open. The four seeds, the crossing check and the
+    bitstream ran at de4aabd, and CI, line coverage, the netlist smoke run, the four-state run and the unit tests at
+    be2c034, whose RTL is the same (runs/attempt_limit.rst). `make train-long` and the eye training unit out of
+    context ran at 0b6edb0, before the capture side's monitor reset flop, and the three other training-release units
+    out of context at 12d6e5c. `sim-long`, the whole of `make mutants`, the other units out of context, `make
+    usb-pins`, `make routing-load` and the long trace runs were not run on the training RTL as it now stands.
 19. Simulation time: every top-level case now trains at power-up with its lane delays on the wires, and `make sim`
     took 153 CPU-minutes at 675c3f7 against 37 at zero delays without the new cases, because every distinct lane
     delay and DELAYF tap is a time step of its own. A lane model that applied the delays at the IDDRX2F's sampling
-    times would remove most of that cost, and none is in the tree. At 12d6e5c `make sim`, 89 cases and the listed miss, took 222 CPU-minutes and 28 minutes with eight jobs beside a coverage run, and CI's stage limit is 3,000 s. For the same reason `make mutants` left CI: in CI at 24c396e
+    times would remove most of that cost, and none is in the tree. At 12d6e5c `make sim`, 89 cases and the listed miss, took 222 CPU-minutes and 28 minutes with eight jobs beside a coverage run. In CI at be2c034, beside place and route and a coverage run, it took 2,548 s of CI's stage limit of 3,000 s, so a CI on a busy machine can time out. For the same reason `make mutants` left CI: in CI at 24c396e
     its control run of `make sim`, which rows M008 and M011 need, was stopped at the script's 1,500 s limit. It
     runs in the release with a limit of 7,200 s, and has not run on the training RTL.
 20. Training checks with limits: the check that a lane with no eye is never link-enabled has not been seen to fail,
@@ -328,34 +333,44 @@ bitstream give that run, on the RTL of 12d6e5c; the other rows name their own ru
     take the build's step and are not combined with a TRAIN_CONFIG written before the sweeps.
 21. Relock within 4,096 columns of the clock's return is not met for a side whose own clock stopped during its
     power-up sweep before every lane had a run of 16 taps. That side keeps no taps and must sweep again on the
-    return, and the sweep alone takes longer than 4,096 columns: about 10,440 columns in the short build (step 16,
-    window 128), and at the reset values (step 1, window 1,024) 226,671 to 230,722 in `make train-long` and up to
-    about 493,000 by the specification (Sizes and margins, Eye training). `train_clock_stop_early` judges the rejoin
+    return, and the sweep alone takes longer than 4,096 columns: 9,416 columns in the short build (step 16, window
+    128), and at the reset values (step 1, window 1,024) 210,982 to 214,338 in `make train-long` at 0b6edb0 and up
+    to about 476,000 by the specification (Sizes and margins, Eye training). `train_clock_stop_early` judges the rejoin
     from the return, as every clock return is judged, and stays in `make sim` as a listed miss
     (tests/top/known_misses.txt): its left side is not rejoined 4,160 columns after the return and rejoins
-    about 12,330 columns after it. A side that keeps its taps, partial or trained, relocks within the limit.
+    about 11,300 columns after it (CI at be2c034). A side that keeps its taps, partial or trained, relocks within the limit.
+22. Cases aimed to the core cycle: `relock_second_marker_damaged` and `relock_second_marker_sequence` need the last
+    left lanes to lock just after a marker, and where a clock return falls on the clock monitor's sampling follows
+    the release of the monitor reset at power-up. The monitor reset flop of de4aabd moved it, and in `make sim` at
+    be2c034 both cases passed with every left lane relocked at 1,261 columns, so the damaged marker was never needed.
+    Their start is now 8/816+13, where lanes 6 and 7 relock at 3,308 columns (run alone at 330ff3e); nothing in the
+    cases fails when the aim is lost, and their long forms in `sim-long` keep the old start, not checked against
+    the flop. `make sim-marker-negative`, which depends on the sequence case's aim, ran at 330ff3e as described in
+    runs/attempt_limit.rst. The short build's lock limit of 512 block times is the worst slip search, so a lane
+    that needs the whole search cannot also end its settling run in the first attempt and is left to the second;
+    this is reasoned from the specification and was not seen in a run.
 
 ## Figures
 
 | Figure | Value | Run |
 |---|---|---|
-| relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`), RTL without training; worst 3,312 columns with training, and about 12,330 for a side that trains again on the return (not met) | `make sim-long`, release 2.0; `make sim` at 12d6e5c |
+| relock after a clock return, worst | 3,348 columns of 4,096 (3,570 as an upper bound in `trace_side_loss`), RTL without training; worst 3,312 columns with training at ea9bbf1, 3,311 in the damaged-second-marker cases at 330ff3e, and about 11,300 for a side that trains again on the return (not met) | `make sim-long`, release 2.0; `make sim` at ea9bbf1 and be2c034 |
 | release run from a clean clone | 43 of 43 parts passed, 210.4 minutes from start to the last rerun part, the four seeds side by side with every other part beside them | `make release` at 4d0f46d, runs/release_2_1.rst |
 | release 2.0 run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
 | release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
-| CI on a clean clone with an empty HOME | 12 of 12 stages passed in 44.6 minutes, `make sim` 89 passed with one listed miss in 1,772 s, the unit tests in 1,658 s; the planted bugs are not in CI (known issue 19) | `bash .ci/run` at 5f018b4 |
+| CI on a clean clone with an empty HOME | 12 of 12 stages passed in 57.5 minutes beside place and route, `make sim` 91 passed with one listed miss in 2,548 s, the unit tests in 2,217 s; the planted bugs are not in CI (known issue 19) | `bash .ci/run` at be2c034 |
 | CI before the training RTL | 12 stages passed in 19 min 8 s, 14 of 14 planted bugs caught | `bash .ci/run` at 47db548 |
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
 | whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
 | logic of the synthesized design | 36,474 LUT4, 2,918 CCU2C, 29,341 flip-flops, 131 of 208 DP16KD; 45,340 of 83,640 logic cells after packing | `make utilization`, `make pack`, release 2.0 |
-| line coverage | 98.4% of 3,173 lines, the coverage run passing 89 cases with the listed miss at 12d6e5c; 98.6% of 2,756 lines in release 2.1 | `make coverage` |
+| line coverage | 98.4% of 3,177 lines at be2c034; 98.6% of 2,756 lines in release 2.1 | `make coverage` |
 | lane-mode capture, three lanes, 204,820 live slots | 1.5075 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7873 (bench count 0.7184) | `make trace-long-lane`, release 2.0 |
 | lane-mode capture, four lanes, 204,841 live slots | 2.0100 Gb/s into the SDRAM, 0 dropped, write efficiency 0.7979 (bench count 0.7336) | `make trace-long-lane4`, release 2.0 |
 | lane-mode capture, four lanes, 367,285 live slots with USB readouts during the capture | 2.0100 Gb/s, 0 dropped, write efficiency 0.7496; history read at 59.93 MB/s and 1,048,576 bytes of the live region at 59.99 MB/s while the capture runs | `make trace-long-lane4-readout`, release 2.0 |
 | event-mode capture, sixteen lanes, 204,820 live slots | 0.0683 Gb/s, 0 dropped, write efficiency 0.7558 | `make trace-long-event`, release 2.0 |
 | USB block read | 59.99 MB/s with the chip never stalling, 45.04 MB/s with 10% stalls | `make usb-readout-rate`, release 2.0 |
 | whole SDRAM in stop mode at full rate, at the three- and four-lane capture rates, and in wrap mode | write efficiency 0.9722, 0.7893, 0.7925 and 0.9804, longest refresh gap 690 cycles of 781 | `make sdram-fill`, release 2.0 |
-| bitstream | 1,422,392 bytes, compressed, at 12d6e5c; 1,349,306 bytes in release 2.0 | `make bitstream` |
+| bitstream | 1,426,949 bytes, compressed, at de4aabd; 1,349,306 bytes in release 2.0 | `make bitstream` |
 | USB pins, four seeds of the pin flow | every check passes (timing, I/O-cell registers, 127 delay taps in the bitstream, hold at the pin); setup margin 4.00 ns and hold margin 0.70 to 1.09 ns at the pin were worked out from `make usb-pins` at 9a51932, with the reset pin on the bottom bank (runs/usb_input_delay.rst) | `make usb-pins`, release 2.0 |
 | units out of context, seed 7, against their unit targets | trace capture 87.40, lane mapping 98.01, deskew 119.13, register block 96.58, lane receiver 184.37, history 174.22 and slot events 343.64 MHz (each 80); SDRAM controller 143.49 (133); capture logic 357.65 and 239.46 (capture 167, core 80); bridge 119.27, 404.53 and 359.20 (USB 80, core 80, SDRAM 133); FIFO 148.68 and 156.59 (write and read, 133 each); clocks and resets 344.47, 334.00 and 356.25 (core 80, SDRAM 133, USB 80) | `make ooc-<module>` at 027c632 and in release 2.1 |
 | SDRAM controller out of context, other runs | 143.49 MHz on seed 7 at 18040b2 as well; 143.49 / 142.94 / 141.52 / 142.29 MHz on seeds 7 / 1 / 2 / 3 at 7ccc472 (runs/sdram_review.rst) | `make ooc-sdram_controller` |
