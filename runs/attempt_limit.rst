@@ -217,6 +217,18 @@ Simulation and other checks
   equivalent; ``make unit-capture`` 39 passed at de4aabd.
 * ``make ooc-eye_training`` at 0b6edb0: 132.17 MHz against 80.
 
+* ``make sim-marker-negative`` at 330ff3e fails. Its relock part passes:
+  on the RTL without the sequence complement check,
+  ``relock_second_marker_sequence`` is rejected with "left side not rejoined
+  4160 columns after its clock returned". Its start-up part does not:
+  ``startup_marker_sequence`` fails on that RTL with "lane 0 markers
+  checked: read 12, model expects 11", not with the scoreboard line at
+  metaframe 11 that the negative expects, since training now delays the
+  case's events. This negative runs only in the release and had not run on
+  the training RTL before.
+* CI on a clean clone with an empty HOME at 21dd799: 12 of 12 stages in
+  52.6 minutes, ``make sim`` in 1,802 s.
+
 What was not run
 ----------------
 

@@ -345,8 +345,11 @@ run, and the release 2.1 figures are of 4d0f46d, whose RTL has no training. Rele
     be2c034 both cases passed with every left lane relocked at 1,261 columns, so the damaged marker was never needed.
     Their start is now 8/816+13, where lanes 6 and 7 relock at 3,308 columns (run alone at 330ff3e); nothing in the
     cases fails when the aim is lost, and their long forms in `sim-long` keep the old start, not checked against
-    the flop. `make sim-marker-negative`, which depends on the sequence case's aim, ran at 330ff3e as described in
-    runs/attempt_limit.rst. The short build's lock limit of 512 block times is the worst slip search, so a lane
+    the flop. `make sim-marker-negative`, which depends on the sequence case's aim, ran at 330ff3e and fails: its
+    relock part is rejected as it should be ("left side not rejoined 4160 columns after its clock returned"), but
+    `startup_marker_sequence` on the same bad RTL fails on its counters ("lane 0 markers checked: read 12, model
+    expects 11") and not on the scoreboard line at metaframe 11 that the negative looks for, because the case's
+    events now fall after power-up training. The negative's expected line was not brought up to date. The short build's lock limit of 512 block times is the worst slip search, so a lane
     that needs the whole search cannot also end its settling run in the first attempt and is left to the second;
     this is reasoned from the specification and was not seen in a run.
 
@@ -358,7 +361,7 @@ run, and the release 2.1 figures are of 4d0f46d, whose RTL has no training. Rele
 | release run from a clean clone | 43 of 43 parts passed, 210.4 minutes from start to the last rerun part, the four seeds side by side with every other part beside them | `make release` at 4d0f46d, runs/release_2_1.rst |
 | release 2.0 run from a clean clone | 27 of 27 parts passed in 111.5 minutes, the four seeds side by side with every other part beside them | `make release` at 18040b2, runs/release_2_0.rst |
 | release 1.0 run from a clean clone | 24 of 24 parts passed in 74.5 minutes | `make release` at 4629034, runs/release_1_0.rst |
-| CI on a clean clone with an empty HOME | 12 of 12 stages passed in 57.5 minutes beside place and route, `make sim` 91 passed with one listed miss in 2,548 s, the unit tests in 2,217 s; the planted bugs are not in CI (known issue 19) | `bash .ci/run` at be2c034 |
+| CI on a clean clone with an empty HOME | 12 of 12 stages passed in 52.6 minutes at 21dd799, `make sim` 91 passed with one listed miss in 1,802 s; at be2c034, beside place and route, 57.5 minutes with `make sim` in 2,548 s; the planted bugs are not in CI (known issue 19) | `bash .ci/run` at 21dd799 and be2c034 |
 | CI before the training RTL | 12 stages passed in 19 min 8 s, 14 of 14 planted bugs caught | `bash .ci/run` at 47db548 |
 | whole design routed, four seeds | seed 7 / 1 / 2 / 3: core 69.49 / 67.69 / 72.06 / 72.42 MHz, SDRAM 113.65 / 108.97 / 115.86 / 111.38 MHz, bridge 102.76 / 99.80 / 99.02 / 96.85 MHz, capture left 255.89 / 263.78 / 330.36 / 287.36 MHz, right 216.68 / 172.68 / 189.43 / 171.85 MHz, no hold violation, router1 48 / 100 / 60 / 56 minutes | `make pnr-seeds`, release 2.0 |
 | whole design routed, release 1.0 (three lanes) | core 76.57 / 72.03 / 69.67 / 68.83 MHz on seeds 7 / 1 / 2 / 3, router1 63 / 51 / 62 / 66 minutes | `make pnr-seeds`, release 1.0 |
